@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# atr_corr.limits.toml      Specification limits of the correlator partition
+# ------------------------------------------------------------------
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
