@@ -1,0 +1,33 @@
+// ------------------------------------------------------------------
+// atr_clkrst.sv      Clock root and reset synchronizer
+// ------------------------------------------------------------------
+module atr_clkrst (
+    input  logic pad_clk,
+    input  logic pad_rst_n,
+    input  logic test_mode,
+    output logic clk,
+    output logic rst_n
+);
+
+    logic synced_rst_n;
+
+    // Clock root
+    (* keep *) sg13g2_buf_16 u_clk_root (
+        .A (pad_clk),
+        .X (clk)
+    );
+
+    // Reset release
+    atr_sync2 #(
+        .RESET_VALUE (1'b0)
+    ) u_rst_sync (
+        .clk   (clk),
+        .rst_n (pad_rst_n),
+        .d     (1'b1),
+        .q     (synced_rst_n)
+    );
+
+    // Scan drives the reset pin straight from the pad.
+    assign rst_n = test_mode ? pad_rst_n : synced_rst_n;
+
+endmodule
