@@ -1,0 +1,438 @@
+Residual buffer, RAKE, canceller and acquisition
+================================================
+
+The residual buffer holds the last 2,048 samples of each hydrophone. At every
+window close the acquisition sequencer freezes it, has the correlator search it
+for preambles, and for each tag found runs the RAKE and the canceller over it,
+so that the next pass searches what is left. Samples that arrive during the
+search wait in a staging store and are moved into the buffer afterwards. The
+four units are ``atr_resbuf``, ``atr_acq``, ``atr_rake`` and ``atr_cancel``,
+all at the chip level.
+
+Every rule below is exact. Integer division is written ``>>>`` (arithmetic
+shift right, which rounds towards minus infinity), ``sat_n(v)`` limits ``v`` to
+the range of an ``n``-bit two's complement number, and a complex value is
+handled as its two components, each with the same rule.
+
+
+1 Residual buffer
+-----------------
+
+1.1 Word layout
+~~~~~~~~~~~~~~~
+
+A sample is ``{I[15:0], Q[15:0]}``. Buffer position ``q`` (0 to 2,047) of a
+hydrophone is held in word ``q >> 1``, bits 31:0 for an even ``q`` and bits
+63:32 for an odd ``q``. The macros are assigned as in the following table.
+
+=========  ==========  ==================  ==========
+Macro      Hydrophone  Buffer positions    Selected by
+=========  ==========  ==================  ==========
+u_res0     0           0 to 1,023          ``q[10] = 0``
+u_res1     0           1,024 to 2,047      ``q[10] = 1``
+u_res2     1           0 to 1,023          ``q[10] = 0``
+u_res3     1           1,024 to 2,047      ``q[10] = 1``
+=========  ==========  ==================  ==========
+
+The macro address is ``q[9:1]``.
+
+1.2 Write pointer
+~~~~~~~~~~~~~~~~~
+
+The front ends deliver the samples of both hydrophones in the same cycle, so
+one write pointer ``wp`` (11 bits) serves both. It starts at 0 when the clear
+ends and advances by one for each accepted sample, modulo 2,048. A sample is
+written at position ``wp``, which therefore always holds the oldest sample.
+
+The macro byte mask is tied to all ones, so a word is written whole. A sample
+at an even position is held in a register, and the word is written when the
+odd sample arrives. A sample is accepted when ``fe0_valid`` is asserted, the
+clear has ended, and the staging store is not full (section 2.3).
+
+1.3 Clear after reset
+~~~~~~~~~~~~~~~~~~~~~
+
+After reset the four residual macros are written with zeros, one address per
+cycle in all four at once, for 512 cycles. Samples that arrive during the clear
+are not accepted and are not counted. The staging store is not cleared, because
+it is read only where it has been written.
+
+
+2 Windows
+---------
+
+2.1 Window timer and close
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window timer counts accepted samples from 0 to 799. The sample that it
+counts as 799 ends a window, and the timer returns to 0. The window then holds
+buffer positions ``wp`` to ``wp + 2047`` (modulo 2,048), window position ``n``
+(lag) being buffer position ``(base + n) mod 2048`` with ``base = wp``. Closes
+fall every 800 accepted samples since the clear, so ``base`` is always a
+multiple of 32, and the window holds whole words.
+
+A window is searched only when all of these hold at its close:
+
+* ``cfg_run`` is high,
+* it is the third close after reset or a later one (at least 2,400 samples,
+  more than the 2,048 of a full buffer, have been written since the clear),
+* the sequencer is idle, that is the previous loop and its move have ended
+  and no preamble operation is running.
+
+A close that does not meet them is skipped. It freezes nothing, does not pulse
+``win_close`` and is not time-stamped, and the timer runs on. A searched close
+is time-stamped (section 7), pulses ``win_close`` one cycle after the sample
+that ends the window, and freezes the window in the same cycle.
+
+2.2 Freeze and staging
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window is frozen from its close until its loop ends. While it is frozen,
+and while its staged samples are moved, every accepted sample goes to the
+staging store ``u_pre1`` instead of the residual macros. Staged sample ``k``
+(counting from 0 at the close) is word ``k`` of ``u_pre1``, with hydrophone 0
+in bits 31:0 and hydrophone 1 in bits 63:32. Its buffer position is
+``(base + k) mod 2048``, and ``wp`` advances for it as for any other sample.
+
+Only the correlator's window reads, the RAKE and the canceller access the
+residual macros while the window is frozen, and the canceller writes only
+inside the frozen window.
+
+2.3 Staging limits
+~~~~~~~~~~~~~~~~~~
+
+The staging store holds 512 samples per hydrophone. A sample that arrives when
+512 are staged is discarded. It is not accepted, so neither the pointer nor the
+window timer counts it. This happens only when the sample rate is raised far
+above 16 kS/s (the capture setting or a short conversion period).
+
+A pass is started only while fewer than 448 samples are staged. Otherwise the
+loop ends at once for both hydrophones. At 16 kS/s a pass of 225,000 cycles
+adds 30 samples, so the sixteen passes of the worst window (480 samples in all)
+are never cut, and the 64 free entries cover one pass at one butterfly lane.
+
+2.4 Move after the loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the loop ends the staged samples are moved, two at a time, in the order
+they arrived. Staged samples ``2i`` and ``2i + 1`` are read from ``u_pre1`` and
+written as one word to both hydrophones' residual macros at buffer position
+``base + 2i``. Samples that arrive during the move are staged behind the others.
+The move ends when every staged sample has been moved and the staged count is
+even. If it is odd, the move waits for the next sample. The following sample
+is then written directly again, at an even position, and the staged count
+returns to 0.
+
+
+3 Pass loop
+-----------
+
+3.1 Preamble spectrum
+~~~~~~~~~~~~~~~~~~~~~
+
+After reset the sequencer starts a preamble operation (``ctl_op`` 1, with
+``ctl_code`` equal to ``cfg_pre_code``) as soon as the correlator is idle. When
+the settings loaded at a searched close report a changed code
+(``cfg_code_changed``), a new preamble operation runs first in that window's
+loop, before its first forward transform. The spectrum is marked ready from the
+end of that operation until the next code change.
+
+3.2 Loop
+~~~~~~~~
+
+The loop searches hydrophone 0 and then hydrophone 1. Each hydrophone gets up
+to PASSES passes. A pass consists of these steps:
+
+#. Forward transform of the hydrophone's window (``ctl_op`` 0).
+#. SHIFTS shift operations (``ctl_op`` 2). Operation ``i`` (0 to SHIFTS - 1)
+   uses ``ctl_shift = i`` and ``ctl_doppler = DOPPLER[i]``.
+#. Threshold decision and finger selection (section 4). When no peak passes
+   the threshold, the hydrophone's loop ends.
+#. RAKE and canceller, interleaved segment by segment (sections 5 and 6).
+#. Record (section 7).
+
+The loop ends when hydrophone 1 has ended or at the staging limit of section
+2.3. The window then thaws and the move of section 2.4 starts. Each correlator
+operation is started with a one-cycle ``ctl_start`` while ``ctl_busy`` is low,
+and the next step waits for its ``ctl_done``.
+
+The settings (threshold, SHIFTS, PASSES, codes and Doppler table) are read from
+the host's active copies, which change only at a searched close and are
+therefore constant during a loop.
+
+
+4 Threshold decision and finger selection
+-----------------------------------------
+
+The peak list is sorted from the strongest entry, its entries share one
+exponent, and its lags are unique and at most 799 (correlator chapter, section
+9). The value of an entry is ``pk_mag * 2^pk_exp``, and the threshold is
+``THRESHOLD * 2^THRESH_EXP``. Values are compared exactly as integers.
+
+Finger 0 is entry 0 when ``pk_count`` is at least 1 and its value reaches the
+threshold. Otherwise no tag is found, and the hydrophone's loop ends. Its lag is
+``L0`` and its shift ``s0``. The entries 1 to ``pk_count - 1`` are then
+considered once each, in list order. An entry becomes the next finger when all
+of these hold:
+
+* its value reaches the threshold,
+* its shift is ``s0`` and its lag lies within 16 samples of ``L0``,
+* fewer than four fingers have been chosen,
+* no finger lies one sample from its lag, or exactly one does and that finger
+  has no partner yet.
+
+In the last case the two become partners. Every other peak, including those of
+the same tag at other Doppler shifts, is left for later passes, so a second tag
+at another lag is never taken as a finger. A half-sample arrival gives two
+fingers one sample apart, which become partners, and the partner rule never
+lets three adjacent lags form a chain.
+
+Finger ``f`` has lag ``L_f``, in the order of selection, and ``F`` is the
+number of fingers. ``L_min`` and ``L_max`` are the smallest and largest finger
+lags, and ``E = L_min - (L_min mod 2)``. The burst's Doppler offset ``d`` is
+``DOPPLER[s0]``.
+
+
+5 RAKE
+------
+
+5.1 Burst and segments
+~~~~~~~~~~~~~~~~~~~~~~
+
+A burst occupies 1,246 samples, burst sample ``m`` lying at window position
+``L + m``. Chip ``k = m >> 1`` is preamble chip ``k`` for ``k < 127`` and data
+chip ``(k - 127) mod 31`` of data bit ``(k - 127) / 31`` otherwise. Chip ``i``
+of a code is +1 when bit ``i`` of ``cfg_pre_code`` or ``cfg_data_code`` is 1,
+and -1 when it is 0. ``c(m)`` is that code chip, without the data symbol.
+
+A tag sends symbol ``a_b`` on data bit ``b``, with ``a_-1 = +1`` and
+``a_b = -a_(b-1)`` when its bit ``b`` is 1, ``a_b = a_(b-1)`` when it is 0. A
+tag whose samples turn by ``2 pi d / 2048`` per sample is found at Doppler
+offset ``d``.
+
+The burst is split into 20 segments, whose boundaries are listed in the
+following table.
+
+=========  ========================  ===========================  ======
+Segment s  Chips                     Burst samples                Length
+=========  ========================  ===========================  ======
+0, 1, 2    preamble 32s to 32s + 31  64s to 64s + 63              64
+3          preamble 96 to 126        192 to 253                   62
+4 to 19    data bit s - 4            254 + 62(s - 4), 62 samples  62
+=========  ========================  ===========================  ======
+
+``start_s`` is the first burst sample of segment ``s`` (``start_20`` = 1,246),
+and ``N_s`` is its chip count (32 for segments 0 to 2, 31 otherwise).
+
+5.2 Rotation
+~~~~~~~~~~~~
+
+The rotation phase at window position ``p`` is ``phi(p) = (d * p) mod 2048``,
+and its table index is ``t(p) = ((phi(p) + 4) >> 3) mod 256``. The rotation is
+``(C[t], S[t])`` with ``S[t] = round(256 sin(2 pi t / 256))`` and
+``C[t] = S[(t + 64) mod 256]``. ``S`` is built from the quarter table ``T[k]``
+as ``T[t]`` for ``t`` up to 64, ``T[128 - t]`` up to 128, ``-T[t - 128]`` up to
+192 and ``-T[256 - t]`` above. The quarter table is listed in the following
+table, eight entries a row.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+k      +0   +1   +2   +3   +4   +5   +6   +7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+0      0    6    13   19   25   31   38   44
+8      50   56   62   68   74   80   86   92
+16     98   104  109  115  121  126  132  137
+24     142  147  152  157  162  167  172  177
+32     181  185  190  194  198  202  206  209
+40     213  216  220  223  226  229  231  234
+48     237  239  241  243  245  247  248  250
+56     251  252  253  254  255  255  256  256
+64     256
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The derotated sample is
+
+.. code-block:: text
+
+   v_I(p) = (x_I(p) * C[t] + x_Q(p) * S[t] + 128) >>> 8
+   v_Q(p) = (x_Q(p) * C[t] - x_I(p) * S[t] + 128) >>> 8
+
+and fits 17 bits.
+
+5.3 Despreading
+~~~~~~~~~~~~~~~
+
+The despread value of finger ``f`` in segment ``s`` is
+
+.. code-block:: text
+
+   y(f,s) = sum of c(m) * v(L_f + m)   over start_s <= m < start_(s+1)
+
+at two samples a chip. It fits 23 bits. The RAKE reads positions
+``E + start_s`` to ``L_max + start_(s+1) - 1`` for segment ``s`` and forms the
+sums of all fingers in one sweep. The reads of segment ``s`` follow the
+canceller's writes of segment ``s - 1`` (section 6.3). A position that those
+writes changed can lie in the first word read, but it is never summed.
+
+5.4 Differential detection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference of data bit 0 is segment 3, the last 31 chips of the preamble,
+and that of bit ``b > 0`` is the segment of bit ``b - 1``. Values are scaled
+before the products. With ``mag(a) = a`` for ``a >= 0`` and ``-a - 1``
+otherwise, ``n`` is the bit length of ``max(mag(y_I(0,3)), mag(y_Q(0,3)))``
+(0 for a value of 0) and ``sh = n - 9`` when ``n > 9``, else 0. Then
+
+.. code-block:: text
+
+   r(f)   = sat_10(y(f,s-1) >>> sh)                      reference, per component
+   z(f)   = sat_16(y(f,s) >>> sh)
+   M(b)   = sum over f < F of  r_I(f) * z_I(f) + r_Q(f) * z_Q(f)
+   bit b  = 1 when M(b) < 0, else 0                      s = b + 4
+
+The tag ID holds bit 0 in bit 15 and bit 15 in bit 0.
+
+
+6 Canceller
+-----------
+
+6.1 Segment gains
+~~~~~~~~~~~~~~~~~
+
+Each finger gets one complex gain per segment. A finger without a partner
+takes its own despread value, ``w = y(f,s)``. Two partner fingers one sample
+apart overlap by half a sample period, and their chip waveforms correlate by
+0.5. Their gains are taken jointly from that known correlation,
+``w = 2 y(f,s) - y(partner,s)``. The gain is
+
+.. code-block:: text
+
+   g(f,s) = ((w >>> 6) * K + 512) >>> 10
+
+with ``K`` from the following table, which is ``2^16 / (2 N_s)`` for a single
+finger and ``2^16 / (3 N_s)`` for a partner, rounded.
+
+===========  ======  =======
+N_s          Single  Partner
+===========  ======  =======
+32           1024    683
+31           1057    705
+===========  ======  =======
+
+``g`` fits 18 bits. For a data segment the gain taken from the despread value
+times the decided symbol is multiplied by the same symbol again in the
+regenerated chips. The canceller therefore uses the despread value directly,
+and its result does not depend on the bit decisions. A burst received as
+``0.5 (code at lag L + code at lag L + 1)`` despreads to 0.75 at both lags,
+and cancelling each lag with its own value leaves it at -6 dB. The partner
+gains remove it to below -25 dB.
+
+6.2 Regeneration and subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At window position ``p`` the regenerated burst, in the derotated frame, is
+
+.. code-block:: text
+
+   R(p) = sum over fingers with 0 <= p - L_f <= 1245 of  c(p - L_f) * g(f, seg(p - L_f))
+
+where ``seg(m)`` is the segment holding burst sample ``m``. ``R`` fits 20
+bits. It is turned back by the rotation of section 5.2 and subtracted:
+
+.. code-block:: text
+
+   r_I(p) = (R_I(p) * C[t] - R_Q(p) * S[t] + 128) >>> 8
+   r_Q(p) = (R_Q(p) * C[t] + R_I(p) * S[t] + 128) >>> 8
+   x(p)  <- sat_16(x(p) - r(p))
+
+Saturation is the only limit on the result, and each position is written once
+per burst, so the outcome does not depend on the order of the fingers.
+
+6.3 Sweeps
+~~~~~~~~~~
+
+The RAKE and the canceller alternate. After the RAKE's sweep of segment ``s``
+(``s`` = 0 to 19) the canceller computes the gains of segment ``s`` and
+subtracts at positions ``L_min + start_s`` to ``L_min + start_(s+1) - 1``. Each
+finger covering such a position is in segment ``s`` or ``s - 1``. A last sweep
+covers ``L_min + 1246`` to ``L_max + 1245`` with the gains of segment 19. Whole
+words are read and written, and a sample outside the sweep's range is written
+back unchanged.
+
+Lags are at most 799, so a finger ends at position 2,044 at the latest. The
+rule that a finger is cut at window position 2,047 therefore holds without a
+check, and the canceller never writes outside the frozen window.
+
+
+7 Records
+---------
+
+7.1 Fields
+~~~~~~~~~~
+
+Every pass that finds a tag pushes one record with ``rec_push``. The fields,
+from the most significant bit of ``rec_data``, are given in the following
+table.
+
+==========  =====  ============================================
+Field       Bits   Content
+==========  =====  ============================================
+tag_id      16     decided bits, bit 0 in bit 15
+hydro       1      hydrophone of the pass
+doppler     8      ``DOPPLER[s0]``, signed bins
+arr_sec     16     arrival, PPS seconds
+arr_cyc     27     arrival, ``clk`` cycles after that PPS edge
+finger0..3  4x11   lags of fingers 0 to 3, ``11'h7FF`` when absent
+mag, exp    16, 6  ``pk_mag`` and ``pk_exp`` of finger 0
+==========  =====  ============================================
+
+A record pushed while the host's queue is full is dropped by the host. The
+burst is still cancelled and the loop continues.
+
+7.2 Arrival time
+~~~~~~~~~~~~~~~~
+
+The close is time-stamped in the cycle in which ``fe0_valid`` delivers the
+sample that ends the window. ``pps_seconds``, ``pps_cycles`` and
+``pps_last_len`` of that cycle are kept as ``Wsec``, ``Wcyc`` and ``Wlen``, and
+the sample period as ``Ts = P`` in the capture setting or ``30 P`` otherwise,
+where ``P = max(CONV_PERIOD, 40)``. The arrival is the time at which the
+burst's first sample (window position ``L0``) was written:
+
+.. code-block:: text
+
+   t   = Wcyc - (2047 - L0) * Ts              signed
+   sec = Wsec
+   while t < 0:
+       t   = t + (Wlen if Wlen != 0 else 2^27)
+       sec = (sec - 1) mod 2^16
+   arr_cyc = t,  arr_sec = sec
+
+This is exact at any PPS phase as long as the seconds before the close last
+``Wlen`` cycles. It takes one cycle per borrowed second. The front ends' fixed
+latency is not removed. If ``CONV_PERIOD`` or the capture setting changes
+within the window, the arrival is not exact.
+
+
+8 Cycle budget
+--------------
+
+A RAKE sweep takes four cycles a word and a canceller sweep four cycles a word
+as well, because each sample needs two cycles of the two multipliers of its
+unit. The cycles of a pass at two butterfly lanes are given in the following
+table. The RAKE and canceller figure was measured in the unit testbench.
+
+=============================================  ==========================
+Step                                           Cycles
+=============================================  ==========================
+forward transform                              6,800
+32 shift operations of 6,300                   201,600
+peak scan and finger selection                 18
+RAKE and canceller, one finger                 5,370
+RAKE and canceller, three fingers              5,790
+record                                         at most 40
+total with one finger                          about 213,800
+=============================================  ==========================
+
+The pass limit is 225,000 cycles, which leaves the RAKE, the canceller and the
+overhead about 15,000. Four fingers 16 samples apart add about 16 words to
+every RAKE sweep, about 1,300 cycles in all.
