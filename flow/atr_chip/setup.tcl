@@ -1,0 +1,151 @@
+# ------------------------------------------------------------------
+# setup.tcl      Chip-level settings of the layout flow
+# ------------------------------------------------------------------
+
+# --- Design -------------------------------------------------------
+set top       atr_chip
+set corners   {slow}
+set sdc_files {constraints/atr_chip.func.sdc}
+
+set synth_blackboxes {atr_corr}
+
+set macros {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+# The partition's views come from its own flow. PARTITION_VIEWS
+# points at another folder with the same file names.
+set partition_dir build/atr_corr/abstract
+if {[info exists ::env(PARTITION_VIEWS)]} { set partition_dir $::env(PARTITION_VIEWS) }
+set hard_blocks [dict create atr_corr [dict create \
+    lef $partition_dir/atr_corr.lef \
+    lib [dict create slow $partition_dir/atr_corr_slow.lib]]]
+
+set pad_lefs [list $kit_dir/lef/sg13g2_io.lef $kit_dir/lef/bondpad_70x70.lef]
+set pad_libs [dict create \
+    slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+
+# The kit's clock gates are instantiated in the RTL, and the pads are
+# placed by hand.
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# --- Die and core -------------------------------------------------
+# Cells and macros fill this share of the square core at the start.
+set utilization 0.52
+
+# The core side and its distance from the die edge are whole numbers
+# of 30.24 um steps (8 rows of 3.78 um, 63 sites of 0.48 um), so the
+# rows and the routing tracks start on the core's corner.
+set core_step 30.24
+
+# Die edge to core, outward in: seal ring, bond pad, pad cell, core
+# ring space.
+set sealring_space 70.0
+set bondpad_size   70.0
+set core_to_pads   35.0
+
+# --- Pad ring -----------------------------------------------------
+# Pads by side, west and east from south to north, north and south
+# from west to east. Names follow the pad instances (u_pad_<name>).
+set pad_sides {
+    south {
+        clk rst_n scan_en test_mode vdd_s0 vss_s0
+        scan_in_0 scan_in_1 scan_in_2 scan_in_3 iovdd_s iovss_s
+        scan_out_0 scan_out_1 vdd_s1 vss_s1 scan_out_2 scan_out_3
+    }
+    west {
+        adc_d_0 adc_d_1 adc_d_2 adc_d_3 vdd_w0 vss_w0
+        adc_d_4 adc_d_5 adc_d_6 adc_d_7 iovdd_w iovss_w
+        adc_d_8 adc_d_9 adc_d_10 adc_d_11 vdd_w1 vss_w1
+        adc_d_12 adc_d_13 adc_d_14 adc_d_15
+    }
+    north {
+        adc_cs_n_0 adc_cs_n_1 adc_cnv adc_rd_n vdd_n0 vss_n0 iovdd_n iovss_n
+    }
+    east {
+        pps irq iovdd_e iovss_e vdd_e0 vss_e0
+        spi_sck spi_cs_n spi_mosi spi_miso
+    }
+}
+
+# Ports by side, for the check of the pad order above.
+set port_sides {
+    clk south  rst_n south  scan_en south  test_mode south
+    scan_in south  scan_out south
+    adc_d west
+    adc_cs_n north  adc_cnv north  adc_rd_n north
+    spi_sck east  spi_cs_n east  spi_mosi east  spi_miso east
+    irq east  pps east
+}
+
+set pad_corner  sg13g2_Corner
+set pad_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+set bondpad        bondpad_70x70
+set bondpad_offset {5.0 -70.0}
+
+# --- Macro rows ---------------------------------------------------
+# Rows from the north edge of the core to the south. A channel row
+# gives its least height and shares the height left over with the
+# other channel. Each macro pair is centred on the core's vertical
+# centre line, west macro first.
+set macro_rows {
+    N1 {macros {u_pre0 u_pre1}   orient R0}
+    N2 {channel 120.0}
+    N3 {macros {u_spec0 u_spec1} orient MX}
+    N4 {macros {u_bank0 u_bank1} orient R0}
+    C  {macros {u_corr}          orient R0}
+    S4 {macros {u_bank2 u_bank3} orient MX}
+    S3 {macros {u_res0 u_res1}   orient R0}
+    S2 {channel 150.0}
+    S1 {macros {u_res2 u_res3}   orient MX}
+}
+set macro_gap    20.0
+set bank_channel 40.0
+
+# The named cells of these units (registers and clock gates) are
+# kept in the side columns, next to their pads, and their logic
+# follows them.
+set unit_columns {
+    west {u_adc u_fe0 u_fe1}
+    east {u_host u_acq}
+}
+
+# Rows are cut this far from every macro edge.
+set halo_x 10.0
+set halo_y 5.0
+
+# --- Power grid ---------------------------------------------------
+set ring_width    10.0
+set ring_spacing   4.0
+set ring_offset    4.0
+
+set rail_width     0.44
+set strap_pitch   75.6
+set tm1_width      4.0
+set tm1_offset    20.0
+set tm2_width     10.0
+set tm2_offset    20.0
+
+# Metal5 stripes over each SRAM, crossing its Metal4 supply pins.
+set sram_stripe_width  3.0
+set sram_stripe_pitch 15.0
+set sram_stripe_offset 3.0
+
+# --- Scan ---------------------------------------------------------
+set scan_chains 4
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_band 60.0
+set sync_first_stages {*stage1*}
+
+# --- Placement ----------------------------------------------------
+set place_density 0.60
+set signal_layers {Metal2 TopMetal1}
