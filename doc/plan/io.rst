@@ -240,7 +240,7 @@ Address      Name             Access       Reset    Content
                                                     as 40
 0x05         THRESHOLD        RW shadowed  0100     bits 15:0
 0x06         SHIFTS           RW shadowed  0020     bits 5:0, Doppler shifts a pass
-0x07         PASSES           RW shadowed  0008     bits 3:0, most passes a hydrophone and window
+0x07         PASSES           RW shadowed  0004     bits 3:0, most passes a hydrophone and window
 0x08         COMMIT           RW           0000     bit 0, load pending
 0x09         THRESH_EXP       RW shadowed  0000     bits 5:0
 0x0A         PPS_SECONDS      RO           0000     bits 15:0, PPS edges since reset, modulo 2^16
@@ -274,8 +274,9 @@ table.
 ======== ======== ======== ======== ======== ======== ======== ========
 
 The active values of SHIFTS and PASSES are limited when they are loaded:
-SHIFTS 0 acts as 1 and above 32 as 32, PASSES 0 acts as 1 and above 8 as
-8. The registers themselves read back what was written.
+SHIFTS 0 acts as 1 and above 32 as 32, PASSES 0 acts as 1 and above 4 as
+4. The registers themselves read back what was written. Four passes a
+hydrophone is the most that one butterfly lane completes in a window step.
 
 Shadow settings and COMMIT
 --------------------------

@@ -42,7 +42,7 @@ module atr_host (
     localparam logic [31:0]  DATA_CODE_RESET  = 32'h0DD4_259F;
     localparam logic [15:0]  THRESHOLD_RESET  = 16'h0100;
     localparam logic [5:0]   SHIFTS_RESET     = 6'd32;
-    localparam logic [3:0]   PASSES_RESET     = 4'd8;
+    localparam logic [3:0]   PASSES_RESET     = 4'd4;
     localparam logic [7:0]   PERIOD_RESET     = 8'd250;
 
     localparam logic [6:0] ADDR_CHIP_ID     = 7'h00;
@@ -281,7 +281,7 @@ module atr_host (
             cfg_threshold  <= threshold_shadow;
             cfg_thresh_exp <= thresh_exp_shadow;
             cfg_shifts     <= limit(shifts_shadow, 6'd32);
-            cfg_passes     <= 4'(limit({2'b00, passes_shadow}, 6'd8));
+            cfg_passes     <= 4'(limit({2'b00, passes_shadow}, 6'd4));
             cfg_pre_code   <= pre_shadow;
             cfg_data_code  <= data_shadow;
             doppler_active <= doppler_shadow;

@@ -2,7 +2,7 @@
 // atr_corr.sv      Correlator partition
 // ------------------------------------------------------------------
 module atr_corr #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic         clk,
     // rst_n also disables the bank access assertions.

@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# atr_chip.toml      Sign-off configuration of the chip level
+# ------------------------------------------------------------------
+include = "signoff/atr_chip.limits.toml"
+design  = "designs/atr_chip.json"
+patience = 6
+
+[files]
+synth = "build/atr_chip/synth.v"
+def   = "build/atr_chip/final.def"
+gds   = "build/atr_chip/final.gds"
+
+# ------------------------------------------------------------------
+# Corners: the pad cells have their own Liberty
+# ------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/atr_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/atr_chip.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "atr_corr"
+lef  = "build/atr_corr/abstract/atr_corr.lef"
+gds  = "build/atr_corr/final.gds"
+lib  = { slow = "build/atr_corr/abstract/atr_corr_slow.lib", typical = "build/atr_corr/abstract/atr_corr_typ.lib", fast = "build/atr_corr/abstract/atr_corr_fast.lib" }
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sck", "spi_cs_n", "spi_mosi", "pps"]
+reason = "SPI and PPS are asynchronous to clk and pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that scan controls the reset"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
