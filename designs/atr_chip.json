@@ -63,7 +63,8 @@
   "model": "model/atr_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "atr_corr"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
