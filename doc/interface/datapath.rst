@@ -24,8 +24,8 @@ Port                                   Unit               Dir  Content
 ``ctl_doppler``, ``ctl_shift``         acq                out  offset and table index of a shift operation
 ``ctl_code``                           acq                out  preamble code, equal to ``cfg_pre_code``
 ``ctl_busy``, ``ctl_done``             acq                in   correlator state
-``pk_sel``                             acq                out  peak list entry, from a register, held two cycles
-                                                               an entry
+``pk_sel``                             acq                out  peak list entry, from a register, held four
+                                                               cycles an entry
 ``pk_count``, ``pk_lag``               acq                in   peak list, two cycles after ``pk_sel``
 ``pk_shift``, ``pk_mag``, ``pk_exp``   acq                in   peak list, two cycles after ``pk_sel``
 ``cfg_run``, ``cfg_capture``           acq                in   CTRL bits
@@ -95,14 +95,14 @@ Request                             Result
 sample that ends a searched window  ``win_close`` and ``acq_freeze`` in cycle 1
 ``win_close``                       settings read from cycle 4 on, so the host must present its
                                     loaded settings and ``cfg_code_changed`` within two cycles
-``pk_sel`` changed                  threshold taken in cycle 2, entry judged in cycle 3
+``pk_sel`` changed                  entry registered at the end of cycle 2, judged in cycle 4
 ``burst_start``                     ``rake_seg_valid`` for segment 0 after its sweep
 ``rake_seg_valid``                  ``cancel_seg_done`` after the gains and the sweep
 ``cancel_seg_done``, segment 20     ``burst_done`` in cycle 1
 ==================================  ==============================================================
 
 ``rb_rdata`` holds its word until the next read returns, so the RAKE and the
-canceller use it over the four cycles of a word without a copy.
+canceller use it over the eight cycles of a word without a copy.
 
 4 Requests that meet
 --------------------

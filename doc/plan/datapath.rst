@@ -107,9 +107,11 @@ window timer counts it. This happens only when the sample rate is raised far
 above 16 kS/s (the capture setting or a short conversion period).
 
 A pass is started only while fewer than 448 samples are staged. Otherwise the
-loop ends at once for both hydrophones. At 16 kS/s a pass of 225,000 cycles
-adds 30 samples, so the sixteen passes of the worst window (480 samples in all)
-are never cut, and the 64 free entries cover one pass at one butterfly lane.
+loop ends at once for both hydrophones. At 16 kS/s (7,500 cycles a sample) a
+pass of at most 450,000 cycles adds at most 60 samples. The eight passes of the
+worst window at one butterfly lane (four per hydrophone) therefore add at most
+480 samples, the last pass starts with at most 420 staged, and no pass is cut.
+With PASSES above 4 at one lane the staging limit ends the loop instead.
 
 2.4 Move after the loop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,23 +418,27 @@ within the window, the arrival is not exact.
 8 Cycle budget
 --------------
 
-A RAKE sweep takes four cycles a word and a canceller sweep four cycles a word
-as well, because each sample needs two cycles of the two multipliers of its
-unit. The cycles of a pass at two butterfly lanes are given in the following
-table. The RAKE and canceller figure was measured in the unit testbench.
+The RAKE and the canceller each have one multiplier and take four cycles per
+window position, because a position needs four products. A RAKE sweep reads ``L_max - E`` plus 64 or 62
+positions and a canceller sweep about as many, so a burst takes about
+``2 x 21 x 4 x (64 + L_max - E)`` cycles plus a few hundred for the gains and
+the detection. The correlator runs with one butterfly lane. The cycles of a
+pass are given in the following table.
 
 =============================================  ==========================
 Step                                           Cycles
 =============================================  ==========================
-forward transform                              6,800
-32 shift operations of 6,300                   201,600
-peak scan and finger selection                 18
-RAKE and canceller, one finger                 5,370
-RAKE and canceller, three fingers              5,790
+forward transform and 32 shift operations      about 401,000
+peak scan and finger selection                 33
+RAKE and canceller, one finger                 10,650
+RAKE and canceller, three fingers over 9 lags  11,500
+RAKE and canceller, four fingers over 32 lags  about 17,000
 record                                         at most 40
-total with one finger                          about 213,800
+total, four fingers                            about 418,000
 =============================================  ==========================
 
-The pass limit is 225,000 cycles, which leaves the RAKE, the canceller and the
-overhead about 15,000. Four fingers 16 samples apart add about 16 words to
-every RAKE sweep, about 1,300 cycles in all.
+The RAKE and canceller figures for one to three fingers were measured in the
+unit testbench, and the four-finger figure follows from the sweep length. The
+pass limit at one lane is 450,000 cycles. The sequencer then runs at most four
+passes per hydrophone in a window (PASSES at most 4), so the worst window takes
+eight passes, at most 3.6 million cycles, or 30 ms of the 50 ms window step.

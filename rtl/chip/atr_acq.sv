@@ -150,13 +150,12 @@ module atr_acq (
     logic [1:0]  load_wait;
     logic [4:0]  shift_index;
     logic [3:0]  pass_count;
-    logic [4:0]  scan_step;
+    logic [5:0]  scan_step;
     logic        scan_end;
     logic [2:0]  finger_count;
     logic        time_busy;
     logic        correlator_ready;
 
-    assign scan_end         = (state == SCAN) && (scan_step == 5'd17);
     assign correlator_ready = !ctl_busy && !ctl_start;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -312,18 +311,26 @@ module atr_acq (
     // ==============================================================
 
     // Entries are sorted from the strongest and share one exponent. Each
-    // entry is selected for two cycles. Its threshold result is registered
-    // in the first cycle in which the peak outputs show it, and the entry
-    // is judged in the second.
+    // entry is selected for four cycles. The peak outputs show it from
+    // the third, where it is registered. Its threshold result and lag
+    // tests are registered in the fourth, and it is judged in the cycle
+    // after.
     logic [4:0]  burst_shift;
     logic [15:0] peak_mag;
     logic [5:0]  peak_exp;
-    logic [2:0]  judge_entry;
+    logic [10:0] entry_lag;
+    logic [4:0]  entry_shift;
+    logic [15:0] entry_mag;
+    logic [5:0]  entry_exp;
+    logic        entry_valid;
+    logic        entry_passes;
+    logic        entry_near;
+    logic        entry_same_shift;
+    logic [3:0]  entry_adjacent;
+    logic [1:0]  entry_adjacent_finger;
     logic        judge;
-    logic        passes;
-    logic        passes_held;
+    logic        judge_first;
     logic [11:0] distance;
-    logic        near;
     logic [10:0] lag_above;
     logic [10:0] lag_below;
     logic [3:0]  adjacent;
@@ -332,14 +339,13 @@ module atr_acq (
     logic        candidate;
     logic        take;
 
-    assign pk_sel      = scan_step[3:1];
-    assign judge_entry = 3'((scan_step - 5'd3) >> 1);
-    assign judge       = (state == SCAN) && scan_step[0] && (scan_step >= 5'd3) && ({1'b0, judge_entry} < pk_count);
-    assign passes      = at_threshold(pk_mag, pk_exp, cfg_threshold, cfg_thresh_exp);
-    assign distance    = {1'b0, pk_lag} - {1'b0, burst_lag[10:0]};
-    assign near        = ($signed(distance) >= -12'sd16) && ($signed(distance) <= 12'sd16);
-    assign lag_above   = pk_lag + 11'd1;
-    assign lag_below   = pk_lag - 11'd1;
+    assign pk_sel      = scan_step[4:2];
+    assign scan_end    = (state == SCAN) && (scan_step == 6'd32);
+    assign judge       = (state == SCAN) && (scan_step[1:0] == 2'd0) && (scan_step != 6'd0) && entry_valid;
+    assign judge_first = judge && (scan_step == 6'd4);
+    assign distance    = {1'b0, entry_lag} - {1'b0, burst_lag[10:0]};
+    assign lag_above   = entry_lag + 11'd1;
+    assign lag_below   = entry_lag - 11'd1;
 
     always_comb begin
         adjacent_finger = 2'd0;
@@ -353,10 +359,10 @@ module atr_acq (
         end
     end
 
-    assign candidate = judge && passes_held && (finger_count != 3'd0) && (finger_count != 3'd4)
-                       && (pk_shift == burst_shift) && near;
-    assign take      = candidate && ((adjacent == 4'd0)
-                       || (((adjacent & (adjacent - 4'd1)) == 4'd0) && !paired[adjacent_finger]));
+    assign candidate = judge && entry_passes && (finger_count != 3'd0) && (finger_count != 3'd4)
+                       && entry_same_shift && entry_near;
+    assign take      = candidate && ((entry_adjacent == 4'd0)
+                       || (((entry_adjacent & (entry_adjacent - 4'd1)) == 4'd0) && !paired[entry_adjacent_finger]));
 
     function automatic logic at_threshold(input logic [15:0] mag, input logic [5:0] mag_exp,
                                           input logic [15:0] limit, input logic [5:0] limit_exp);
@@ -372,9 +378,44 @@ module atr_acq (
         return {16'd0, mag} >= scaled;
     endfunction
 
+    // entry registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan_step     <= 5'd0;
+            entry_lag   <= 11'd0;
+            entry_shift <= 5'd0;
+            entry_mag   <= 16'd0;
+            entry_exp   <= 6'd0;
+            entry_valid <= 1'b0;
+        end else if (state == SCAN && scan_step[1:0] == 2'd2) begin
+            entry_lag   <= pk_lag;
+            entry_shift <= pk_shift;
+            entry_mag   <= pk_mag;
+            entry_exp   <= pk_exp;
+            entry_valid <= {1'b0, scan_step[4:2]} < pk_count;
+        end else if (state != SCAN) begin
+            entry_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_passes          <= 1'b0;
+            entry_near            <= 1'b0;
+            entry_same_shift      <= 1'b0;
+            entry_adjacent        <= 4'd0;
+            entry_adjacent_finger <= 2'd0;
+        end else if (scan_step[1:0] == 2'd3) begin
+            entry_passes          <= at_threshold(entry_mag, entry_exp, cfg_threshold, cfg_thresh_exp);
+            entry_near            <= ($signed(distance) >= -12'sd16) && ($signed(distance) <= 12'sd16);
+            entry_same_shift      <= (entry_shift == burst_shift);
+            entry_adjacent        <= adjacent;
+            entry_adjacent_finger <= adjacent_finger;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_step     <= 6'd0;
             finger_count  <= 3'd0;
             burst_shift   <= 5'd0;
             burst_lag     <= {44{1'b1}};
@@ -384,48 +425,40 @@ module atr_acq (
             peak_mag      <= 16'd0;
             peak_exp      <= 6'd0;
         end else if (state != SCAN) begin
-            scan_step <= 5'd0;
+            scan_step <= 6'd0;
             if (state == SHIFT_WAIT) begin
                 finger_count  <= 3'd0;
                 burst_lag     <= {44{1'b1}};
                 burst_partner <= 12'd0;
             end
         end else begin
-            scan_step <= scan_step + 5'd1;
-            if (judge && judge_entry == 3'd0 && passes_held) begin
-                finger_count        <= 3'd1;
-                burst_shift         <= pk_shift;
-                burst_lag[10:0]     <= pk_lag;
-                burst_lag_min       <= pk_lag;
-                burst_lag_max       <= pk_lag;
-                peak_mag            <= pk_mag;
-                peak_exp            <= pk_exp;
+            scan_step <= scan_step + 6'd1;
+            if (judge_first && entry_passes) begin
+                finger_count    <= 3'd1;
+                burst_shift     <= entry_shift;
+                burst_lag[10:0] <= entry_lag;
+                burst_lag_min   <= entry_lag;
+                burst_lag_max   <= entry_lag;
+                peak_mag        <= entry_mag;
+                peak_exp        <= entry_exp;
             end else if (take) begin
-                finger_count                    <= finger_count + 3'd1;
-                burst_lag[11*finger_count +: 11] <= pk_lag;
-                if (pk_lag < burst_lag_min) begin
-                    burst_lag_min <= pk_lag;
+                finger_count                     <= finger_count + 3'd1;
+                burst_lag[11*finger_count +: 11] <= entry_lag;
+                if (entry_lag < burst_lag_min) begin
+                    burst_lag_min <= entry_lag;
                 end
-                if (pk_lag > burst_lag_max) begin
-                    burst_lag_max <= pk_lag;
+                if (entry_lag > burst_lag_max) begin
+                    burst_lag_max <= entry_lag;
                 end
-                if (adjacent != 4'd0) begin
-                    burst_partner[3*finger_count +: 3]    <= {1'b1, adjacent_finger};
-                    burst_partner[3*adjacent_finger +: 3] <= {1'b1, 2'(finger_count)};
+                if (entry_adjacent != 4'd0) begin
+                    burst_partner[3*finger_count +: 3]          <= {1'b1, entry_adjacent_finger};
+                    burst_partner[3*entry_adjacent_finger +: 3] <= {1'b1, 2'(finger_count)};
                 end
             end
         end
     end
 
     assign burst_count = finger_count;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            passes_held <= 1'b0;
-        end else begin
-            passes_held <= passes;
-        end
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -43,10 +43,11 @@ module atr_cancel (
     logic [10:0] sweep_start;
     logic [6:0]  range_end;
     logic [5:0]  last_word;
-    logic [5:0]  frame;
-    logic [1:0]  slot;
-    logic [2:0]  step;
+    logic [6:0]  position;
+    logic [1:0]  tick;
+    logic [3:0]  step;
     logic        sweep_end;
+    logic        sweeping;
 
     logic [6:0]  finger_offset [4];
     logic [3:0]  finger_present;
@@ -58,6 +59,7 @@ module atr_cancel (
     assign prev_short = (segment >= 5'd4);
     assign last_sweep = (segment == 5'd20);
     assign range_end  = last_sweep ? 7'(lag_spread) : 7'(odd_min) + (seg_short ? 7'd62 : 7'd64);
+    assign sweeping   = (state == SWEEP);
 
     // burst geometry, fixed from the first segment on
     always_ff @(posedge clk or negedge rst_n) begin
@@ -77,8 +79,11 @@ module atr_cancel (
             odd_min        <= burst_lag_min[0];
         end
     end
-    assign last_word  = 6'((range_end - 7'd1) >> 1);
-    assign sweep_end  = (state == SWEEP) && (frame == last_word + 6'd2) && (slot == 2'd1);
+
+    // Word w is read in tick 0 of position 2w + 2 and written back in
+    // tick 3 of position 2w + 3, once both of its samples are rotated.
+    assign last_word = 6'((range_end - 7'd1) >> 1);
+    assign sweep_end = sweeping && (position == {last_word, 1'b1} + 7'd2) && (tick == 2'd3);
 
     // ==============================================================
     // Segment sequence
@@ -89,9 +94,9 @@ module atr_cancel (
             state           <= IDLE;
             segment         <= 5'd0;
             sweep_start     <= 11'd0;
-            frame           <= 6'd0;
-            slot            <= 2'd0;
-            step            <= 3'd0;
+            position        <= 7'd0;
+            tick            <= 2'd0;
+            step            <= 4'd0;
             cancel_seg_done <= 1'b0;
         end else begin
             cancel_seg_done <= 1'b0;
@@ -99,7 +104,7 @@ module atr_cancel (
                 IDLE: begin
                     if (rake_seg_valid) begin
                         segment <= rake_seg;
-                        step    <= 3'd0;
+                        step    <= 4'd0;
                         if (rake_seg == 5'd0) begin
                             sweep_start <= even_min;
                         end else begin
@@ -116,22 +121,22 @@ module atr_cancel (
                 end
 
                 GAIN: begin
-                    step <= step + 3'd1;
-                    if (step == 3'd5) begin
+                    step <= step + 4'd1;
+                    if (step == 4'd9) begin
                         state <= PHASE;
                     end
                 end
 
                 PHASE: begin
-                    frame <= 6'd0;
-                    slot  <= 2'd2;
-                    state <= SWEEP;
+                    position <= 7'd0;
+                    tick     <= 2'd0;
+                    state    <= SWEEP;
                 end
 
                 default: begin
-                    slot <= slot + 2'd1;
-                    if (slot == 2'd3) begin
-                        frame <= frame + 6'd1;
+                    tick <= tick + 2'd1;
+                    if (tick == 2'd3) begin
+                        position <= position + 7'd1;
                     end
                     if (sweep_end) begin
                         cancel_seg_done <= 1'b1;
@@ -152,36 +157,29 @@ module atr_cancel (
 
     // A finger one sample from its partner overlaps it by half a
     // sample, so the pair is solved with the chip correlation of 0.5.
+    // Step k takes component k (finger k / 2, Q when k is odd), step
+    // k + 1 multiplies it and step k + 2 stores the rounded gain.
+    logic [2:0]         gain_index;
     logic [1:0]         gain_finger;
-    logic [1:0]         product_finger;
-    logic [1:0]         write_finger;
     logic [1:0]         partner;
     logic               paired;
-    logic signed [22:0] own_i;
-    logic signed [22:0] own_q;
-    logic signed [22:0] other_i;
-    logic signed [22:0] other_q;
-    logic signed [24:0] weight_i;
-    logic signed [24:0] weight_q;
-    logic signed [18:0] operand_i;
-    logic signed [18:0] operand_q;
-    logic [3:0]         operand_paired;
+    logic signed [22:0] own;
+    logic signed [22:0] other;
+    logic signed [24:0] weight;
+    logic signed [18:0] operand;
+    logic               operand_paired;
     logic signed [11:0] gain_constant;
 
-    assign gain_finger  = step[1:0];
-    assign product_finger = 2'(step - 3'd1);
-    assign write_finger = 2'(step - 3'd2);
-    assign partner      = burst_partner[3*gain_finger +: 2];
-    assign paired       = burst_partner[3*gain_finger + 2];
-    assign own_i        = rake_y[46*gain_finger + 23 +: 23];
-    assign own_q        = rake_y[46*gain_finger +: 23];
-    assign other_i      = rake_y[46*partner + 23 +: 23];
-    assign other_q      = rake_y[46*partner +: 23];
-    assign weight_i     = paired ? 2 * 25'(own_i) - 25'(other_i) : 25'(own_i);
-    assign weight_q     = paired ? 2 * 25'(own_q) - 25'(other_q) : 25'(own_q);
+    assign gain_index  = step[2:0];
+    assign gain_finger = gain_index[2:1];
+    assign partner     = burst_partner[3*gain_finger +: 2];
+    assign paired      = burst_partner[3*gain_finger + 2];
+    assign own         = rake_y[46*gain_finger + (gain_index[0] ? 0 : 23) +: 23];
+    assign other       = rake_y[46*partner + (gain_index[0] ? 0 : 23) +: 23];
+    assign weight      = paired ? 2 * 25'(own) - 25'(other) : 25'(own);
 
     always_comb begin
-        case ({operand_paired[product_finger], seg_short})
+        case ({operand_paired, seg_short})
             2'b00:   gain_constant = 12'sd1024;
             2'b01:   gain_constant = 12'sd1057;
             2'b10:   gain_constant = 12'sd683;
@@ -191,69 +189,43 @@ module atr_cancel (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand_i      <= 19'sd0;
-            operand_q      <= 19'sd0;
-            operand_paired <= 4'd0;
-        end else if (state == GAIN && !step[2]) begin
-            operand_i                   <= 19'(weight_i >>> 6);
-            operand_q                   <= 19'(weight_q >>> 6);
-            operand_paired[gain_finger] <= paired;
+            operand        <= 19'sd0;
+            operand_paired <= 1'b0;
+        end else if (state == GAIN && !step[3]) begin
+            operand        <= 19'(weight >>> 6);
+            operand_paired <= paired;
         end
     end
 
     // ==============================================================
-    // Multipliers
+    // Multiplier
     // ==============================================================
 
-    logic               phase_zero;
-    logic               phase_one;
-    logic signed [19:0] mul_a1;
-    logic signed [19:0] mul_a2;
+    logic signed [19:0] mul_a;
     logic signed [11:0] mul_b;
-    logic signed [31:0] product1;
-    logic signed [31:0] product2;
-    logic signed [31:0] cos_product1;
-    logic signed [31:0] cos_product2;
-    logic signed [31:0] sin_product1;
-    logic signed [31:0] sin_product2;
+    logic signed [31:0] product;
     logic signed [19:0] regen_i;
     logic signed [19:0] regen_q;
     logic [9:0]         coefficient;
 
-    assign phase_zero = (state == SWEEP) && !slot[0];
-    assign phase_one  = (state == SWEEP) && slot[0];
-
     always_comb begin
         if (state == PHASE) begin
-            mul_a1 = {9'd0, sweep_start};
-            mul_a2 = mul_a1;
-            mul_b  = {{4{burst_doppler[7]}}, burst_doppler};
+            mul_a = {9'd0, sweep_start};
+            mul_b = {{4{burst_doppler[7]}}, burst_doppler};
         end else if (state == GAIN) begin
-            mul_a1 = 20'(operand_i);
-            mul_a2 = 20'(operand_q);
-            mul_b  = gain_constant;
+            mul_a = 20'(operand);
+            mul_b = gain_constant;
         end else begin
-            mul_a1 = slot[0] ? regen_q : regen_i;
-            mul_a2 = slot[0] ? regen_i : regen_q;
-            mul_b  = {{2{coefficient[9]}}, coefficient};
+            mul_a = tick[1] ? regen_q : regen_i;
+            mul_b = {{2{coefficient[9]}}, coefficient};
         end
     end
 
-    assign product1 = mul_a1 * mul_b;
-    assign product2 = mul_a2 * mul_b;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cos_product1 <= 32'sd0;
-            cos_product2 <= 32'sd0;
-            sin_product1 <= 32'sd0;
-            sin_product2 <= 32'sd0;
-        end else if (phase_one) begin
-            sin_product1 <= product1;
-            sin_product2 <= product2;
+            product <= 32'sd0;
         end else begin
-            cos_product1 <= product1;
-            cos_product2 <= product2;
+            product <= mul_a * mul_b;
         end
     end
 
@@ -261,17 +233,15 @@ module atr_cancel (
     // Gain registers
     // ==============================================================
 
-    logic signed [17:0] gain_i [4];
-    logic signed [17:0] gain_q [4];
-    logic signed [17:0] prev_gain_i [4];
-    logic signed [17:0] prev_gain_q [4];
-    logic signed [17:0] rounded_i;
-    logic signed [17:0] rounded_q;
+    logic signed [17:0] gain [8];
+    logic signed [17:0] prev_gain [8];
+    logic signed [17:0] rounded;
+    logic [2:0]         store_index;
     logic               prev_clk;
-    logic [3:0]         gain_clk;
 
-    assign rounded_i = 18'((cos_product1 + 32'sd512) >>> 10);
-    assign rounded_q = 18'((cos_product2 + 32'sd512) >>> 10);
+    // (p + 512) >>> 10 is the upper part plus bit 9
+    assign rounded     = 18'(product[27:10]) + 18'(product[9]);
+    assign store_index = 3'(step - 4'd2);
 
     atr_clock_gate u_prev_gate (
         .clk       (clk),
@@ -281,45 +251,39 @@ module atr_cancel (
     );
 
     always_ff @(posedge prev_clk) begin
-        prev_gain_i <= gain_i;
-        prev_gain_q <= gain_q;
+        prev_gain <= gain;
     end
 
-    for (genvar f = 0; f < 4; f++) begin : g_gain
+    for (genvar k = 0; k < 8; k++) begin : g_gain
+        logic               gain_clk;
+        logic signed [17:0] stored;
+
         atr_clock_gate u_gain_gate (
             .clk       (clk),
-            .enable    (state == GAIN && step >= 3'd2 && write_finger == 2'(f)),
+            .enable    (state == GAIN && step >= 4'd2 && store_index == 3'(k)),
             .scan_en   (scan_en),
-            .gated_clk (gain_clk[f])
+            .gated_clk (gain_clk)
         );
 
-        logic signed [17:0] stored_i;
-        logic signed [17:0] stored_q;
-
-        always_ff @(posedge gain_clk[f]) begin
-            stored_i <= rounded_i;
-            stored_q <= rounded_q;
+        always_ff @(posedge gain_clk) begin
+            stored <= rounded;
         end
 
-        assign gain_i[f] = stored_i;
-        assign gain_q[f] = stored_q;
+        assign gain[k] = stored;
     end
 
     // ==============================================================
-    // Rotation
+    // Rotation coefficient
     // ==============================================================
 
-    logic        load;
+    // Tick 3 of a position takes its table index, which the rotation
+    // uses in the ticks of the position after next.
     logic [10:0] phase;
-    logic [7:0]  table_index;
     logic [7:0]  current_index;
     logic [7:0]  sine_index;
     logic [9:0]  sine_value;
 
-    // a position enters the multipliers in slots 3 and 1
-    assign load        = phase_one;
-    assign table_index = 8'((12'(phase) + 12'd4) >> 3);
-    assign sine_index  = load ? table_index + 8'd64 : current_index;
+    assign sine_index = current_index + (tick[0] ? 8'd0 : 8'd64);
 
     atr_rake_sine u_sine (
         .index (sine_index),
@@ -331,12 +295,12 @@ module atr_cancel (
             phase         <= 11'd0;
             current_index <= 8'd0;
             coefficient   <= 10'd0;
-        end else if (state == PHASE) begin
-            phase <= product1[10:0];
-        end else if (state == SWEEP) begin
-            if (load) begin
+        end else begin
+            if (sweeping && position == 7'd0 && tick == 2'd0) begin
+                phase <= product[10:0];
+            end else if (sweeping && tick == 2'd3) begin
                 phase         <= phase + {{3{burst_doppler[7]}}, burst_doppler};
-                current_index <= table_index;
+                current_index <= 8'((12'(phase) + 12'd4) >> 3);
             end
             coefficient <= sine_value;
         end
@@ -346,16 +310,20 @@ module atr_cancel (
     // Finger chips
     // ==============================================================
 
-    logic [31:0] code_now;
-    logic [31:0] code_prev;
-    logic [6:0]  position;
-    logic        in_range;
-    logic [3:0]  use_now;
-    logic [3:0]  use_prev;
-    logic [3:0]  chip_sign;
+    // Tick f decides finger f of the current position, and its term is
+    // summed in the cycle after.
+    logic [31:0]       code_now;
+    logic [31:0]       code_prev;
+    logic              in_range;
+    logic signed [5:0] chip_index;
+    logic [4:0]        prev_chip;
+    logic              use_now;
+    logic              use_prev;
+    logic              chip_sign;
+    logic [1:0]        term_finger;
 
-    assign code_now       = segment_code(segment, cfg_pre_code, cfg_data_code);
-    assign code_prev      = segment_code(segment - 5'd1, cfg_pre_code, cfg_data_code);
+    assign code_now  = segment_code(segment, cfg_pre_code, cfg_data_code);
+    assign code_prev = segment_code(segment - 5'd1, cfg_pre_code, cfg_data_code);
 
     function automatic logic [31:0] segment_code(input logic [4:0] seg, input logic [126:0] preamble,
                                                  input logic [30:0] data);
@@ -368,25 +336,20 @@ module atr_cancel (
         endcase
     endfunction
 
-    // slot 2 decides the even position of a frame, slot 0 the odd one before it
-    assign position = {frame, 1'b0} - 7'(!slot[1]);
-    assign in_range = (position >= 7'(odd_min)) && (position < range_end);
+    assign in_range    = (position >= 7'(odd_min)) && (position < range_end);
+    assign chip_index  = 6'(($signed({1'b0, position}) + $signed({finger_offset[tick][6], finger_offset[tick]})) >>> 1);
+    assign prev_chip   = chip_index[4:0] - 5'(prev_short);
+    assign term_finger = tick - 2'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            use_now   <= 4'd0;
-            use_prev  <= 4'd0;
-            chip_sign <= 4'd0;
-        end else if (phase_zero) begin
-            for (int f = 0; f < 4; f++) begin
-                logic signed [5:0] chip_index;
-                logic [4:0]        prev_chip;
-                chip_index   = 6'(($signed({1'b0, position}) + $signed({finger_offset[f][6], finger_offset[f]})) >>> 1);
-                prev_chip    = chip_index[4:0] - 5'(prev_short);
-                use_now[f]   <= in_range && finger_present[f] && !last_sweep && !chip_index[5];
-                use_prev[f]  <= in_range && finger_present[f] && (segment != 5'd0) && chip_index[5];
-                chip_sign[f] <= chip_index[5] ? code_prev[prev_chip] : code_now[chip_index[4:0]];
-            end
+            use_now   <= 1'b0;
+            use_prev  <= 1'b0;
+            chip_sign <= 1'b0;
+        end else begin
+            use_now   <= sweeping && in_range && finger_present[tick] && !last_sweep && !chip_index[5];
+            use_prev  <= sweeping && in_range && finger_present[tick] && (segment != 5'd0) && chip_index[5];
+            chip_sign <= chip_index[5] ? code_prev[prev_chip] : code_now[chip_index[4:0]];
         end
     end
 
@@ -394,67 +357,129 @@ module atr_cancel (
     // Regeneration
     // ==============================================================
 
-    logic signed [19:0] term_i [4];
-    logic signed [19:0] term_q [4];
+    logic signed [17:0] pick_i;
+    logic signed [17:0] pick_q;
+    logic signed [19:0] term_i;
+    logic signed [19:0] term_q;
+    logic signed [19:0] partial_i;
+    logic signed [19:0] partial_q;
+
+    assign pick_i = use_now ? gain[{term_finger, 1'b0}] : prev_gain[{term_finger, 1'b0}];
+    assign pick_q = use_now ? gain[{term_finger, 1'b1}] : prev_gain[{term_finger, 1'b1}];
 
     always_comb begin
-        for (int f = 0; f < 4; f++) begin
-            logic signed [17:0] pick_i;
-            logic signed [17:0] pick_q;
-            pick_i = use_now[f] ? gain_i[f] : prev_gain_i[f];
-            pick_q = use_now[f] ? gain_q[f] : prev_gain_q[f];
-            if (!(use_now[f] || use_prev[f])) begin
-                term_i[f] = 20'sd0;
-                term_q[f] = 20'sd0;
-            end else if (chip_sign[f]) begin
-                term_i[f] = 20'(pick_i);
-                term_q[f] = 20'(pick_q);
-            end else begin
-                term_i[f] = -20'(pick_i);
-                term_q[f] = -20'(pick_q);
-            end
+        if (!(use_now || use_prev)) begin
+            term_i = 20'sd0;
+            term_q = 20'sd0;
+        end else if (chip_sign) begin
+            term_i = 20'(pick_i);
+            term_q = 20'(pick_q);
+        end else begin
+            term_i = -20'(pick_i);
+            term_q = -20'(pick_q);
         end
     end
 
+    // ticks 1 to 3 sum fingers 0 to 2, and tick 0 adds finger 3
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            regen_i <= 20'sd0;
-            regen_q <= 20'sd0;
-        end else if (load) begin
-            regen_i <= term_i[0] + term_i[1] + term_i[2] + term_i[3];
-            regen_q <= term_q[0] + term_q[1] + term_q[2] + term_q[3];
+            partial_i <= 20'sd0;
+            partial_q <= 20'sd0;
+            regen_i   <= 20'sd0;
+            regen_q   <= 20'sd0;
+        end else if (tick == 2'd1) begin
+            partial_i <= term_i;
+            partial_q <= term_q;
+        end else if (tick == 2'd0) begin
+            regen_i <= partial_i + term_i;
+            regen_q <= partial_q + term_q;
+        end else begin
+            partial_i <= partial_i + term_i;
+            partial_q <= partial_q + term_q;
         end
     end
 
     // ==============================================================
-    // Subtraction
+    // Rotation back
     // ==============================================================
 
+    // The products of a position arrive in ticks 2, 3, 0 and 1 of the
+    // position after next. Each pair is summed as a 13-bit low part and
+    // a high part whose carry is added one step later, to avoid a
+    // 31-bit carry chain.
+    logic [12:0]        low_i;
+    logic [12:0]        low_q;
+    logic               carry_i;
+    logic               carry_q;
+    logic signed [19:0] high_i;
+    logic signed [19:0] high_q;
+    logic signed [19:0] resolved_i;
+    logic signed [19:0] resolved_q;
     logic signed [21:0] even_i;
     logic signed [21:0] even_q;
     logic signed [21:0] odd_i;
     logic signed [21:0] odd_q;
-    logic signed [21:0] rotated_i;
-    logic signed [21:0] rotated_q;
+    logic [12:0]        inverted_low;
 
-    assign rotated_i = 22'((cos_product1 - sin_product1 + 32'sd128) >>> 8);
-    assign rotated_q = 22'((cos_product2 + sin_product2 + 32'sd128) >>> 8);
+    assign inverted_low = ~product[12:0];
+    assign resolved_i = high_i + 20'(carry_i);
+    assign resolved_q = high_q + 20'(carry_q);
 
-    // slot 2 closes the even position, slot 0 the odd one
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_i   <= 13'd0;
+            carry_i <= 1'b0;
+            high_i  <= 20'sd0;
+            low_q   <= 13'd0;
+            carry_q <= 1'b0;
+            high_q  <= 20'sd0;
+        end else begin
+            case (tick)
+                2'd2: begin
+                    {carry_i, low_i} <= 14'(product[12:0]) + 14'd128;
+                    high_i           <= 20'($signed(product[31:13]));
+                end
+                2'd3: begin
+                    {carry_i, low_i} <= 14'(low_i) + 14'(inverted_low) + 14'd1;
+                    high_i           <= resolved_i + 20'($signed(~product[31:13]));
+                end
+                2'd0: begin
+                    {carry_q, low_q} <= 14'(product[12:0]) + 14'd128;
+                    high_q           <= 20'($signed(product[31:13]));
+                end
+                default: begin
+                    {carry_q, low_q} <= 14'(low_q) + 14'(product[12:0]);
+                    high_q           <= resolved_q + 20'($signed(product[31:13]));
+                end
+            endcase
+        end
+    end
+
+    // tick 0 closes the I part and tick 2 the Q part
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             even_i <= 22'sd0;
             even_q <= 22'sd0;
             odd_i  <= 22'sd0;
             odd_q  <= 22'sd0;
-        end else if (state == SWEEP && slot == 2'd2) begin
-            even_i <= rotated_i;
-            even_q <= rotated_q;
-        end else if (state == SWEEP && slot == 2'd0) begin
-            odd_i <= rotated_i;
-            odd_q <= rotated_q;
+        end else if (sweeping && tick == 2'd0) begin
+            if (position[0]) begin
+                odd_i <= {resolved_i[16:0], low_i[12:8]};
+            end else begin
+                even_i <= {resolved_i[16:0], low_i[12:8]};
+            end
+        end else if (sweeping && tick == 2'd2) begin
+            if (position[0]) begin
+                odd_q <= {resolved_q[16:0], low_q[12:8]};
+            end else begin
+                even_q <= {resolved_q[16:0], low_q[12:8]};
+            end
         end
     end
+
+    // ==============================================================
+    // Subtraction
+    // ==============================================================
 
     function automatic logic [15:0] subtract(input logic [15:0] sample, input logic signed [21:0] regen);
         logic signed [22:0] difference;
@@ -470,8 +495,10 @@ module atr_cancel (
     assign cancel_wdata = {subtract(rb_rdata[63:48], odd_i),  subtract(rb_rdata[47:32], odd_q),
                            subtract(rb_rdata[31:16], even_i), subtract(rb_rdata[15:0], even_q)};
 
-    assign cancel_rd   = (state == SWEEP) && (slot == 2'd2) && (frame != 6'd0) && (frame <= last_word + 6'd1);
-    assign cancel_wr   = (state == SWEEP) && (slot == 2'd1) && (frame >= 6'd2);
-    assign cancel_word = sweep_start[10:1] + 10'(frame) - (cancel_wr ? 10'd2 : 10'd1);
+    assign cancel_rd   = sweeping && (tick == 2'd0) && !position[0] && (position >= 7'd2)
+                         && (position[6:1] <= last_word + 6'd1);
+    assign cancel_wr   = sweeping && (tick == 2'd3) && position[0] && (position >= 7'd3)
+                         && (position[6:1] <= last_word + 6'd1);
+    assign cancel_word = sweep_start[10:1] + 10'(position[6:1]) - 10'd1;
 
 endmodule

@@ -45,11 +45,12 @@ module atr_rake (
     logic [10:0] even_min;
     logic [10:0] sweep_start;
     logic [5:0]  lag_spread;
-    logic [5:0]  last_frame;
-    logic [5:0]  frame;
-    logic [1:0]  slot;
+    logic [5:0]  last_word;
+    logic [6:0]  last_position;
+    logic [6:0]  position;
+    logic [1:0]  tick;
     logic        sweep_end;
-    logic [2:0]  step;
+    logic [3:0]  step;
     logic        cancel_seen;
 
     // ==============================================================
@@ -59,10 +60,11 @@ module atr_rake (
     logic [6:0]  finger_offset [4];
     logic [3:0]  finger_present;
 
-    assign even_min    = {burst_lag_min[10:1], 1'b0};
-    assign seg_short   = (segment >= 5'd3);
-    assign last_frame  = 6'((7'(lag_spread) + (seg_short ? 7'd61 : 7'd63)) >> 1);
-    assign sweep_end   = (state == SWEEP) && (frame == last_frame + 6'd2) && (slot == 2'd0);
+    assign even_min      = {burst_lag_min[10:1], 1'b0};
+    assign seg_short     = (segment >= 5'd3);
+    assign last_word     = 6'((7'(lag_spread) + (seg_short ? 7'd61 : 7'd63)) >> 1);
+    assign last_position = {last_word, 1'b1};
+    assign sweep_end     = (state == SWEEP) && (position == last_position + 7'd3) && (tick == 2'd3);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -89,9 +91,9 @@ module atr_rake (
             state          <= IDLE;
             segment        <= 5'd0;
             sweep_start    <= 11'd0;
-            frame          <= 6'd0;
-            slot           <= 2'd0;
-            step           <= 3'd0;
+            position       <= 7'd0;
+            tick           <= 2'd0;
+            step           <= 4'd0;
             cancel_seen    <= 1'b0;
             rake_seg_valid <= 1'b0;
             burst_done     <= 1'b0;
@@ -112,20 +114,20 @@ module atr_rake (
                 end
 
                 PHASE: begin
-                    frame <= 6'd0;
-                    slot  <= 2'd0;
-                    state <= SWEEP;
+                    position <= 7'd0;
+                    tick     <= 2'd0;
+                    state    <= SWEEP;
                 end
 
                 SWEEP: begin
-                    slot <= slot + 2'd1;
-                    if (slot == 2'd3) begin
-                        frame <= frame + 6'd1;
+                    tick <= tick + 2'd1;
+                    if (tick == 2'd3) begin
+                        position <= position + 7'd1;
                     end
                     if (sweep_end) begin
                         rake_seg_valid <= 1'b1;
                         cancel_seen    <= 1'b0;
-                        step           <= 3'd0;
+                        step           <= 4'd0;
                         if (segment == 5'd3) begin
                             state <= SCALE;
                         end else if (segment > 5'd3) begin
@@ -141,8 +143,8 @@ module atr_rake (
                 end
 
                 DETECT: begin
-                    step <= step + 3'd1;
-                    if (step == 3'd7) begin
+                    step <= step + 4'd1;
+                    if (step == 4'd10) begin
                         state <= WAIT;
                     end
                 end
@@ -167,39 +169,28 @@ module atr_rake (
         end
     end
 
-    assign rake_seg    = segment;
-    assign rake_rd     = (state == SWEEP) && (slot == 2'd0) && (frame <= last_frame);
-    assign rake_word   = sweep_start[10:1] + 10'(frame);
+    assign rake_seg  = segment;
+    assign rake_rd   = (state == SWEEP) && (tick == 2'd0) && !position[0] && (position[6:1] <= last_word);
+    assign rake_word = sweep_start[10:1] + 10'(position[6:1]);
 
     // ==============================================================
-    // Sample pipeline
+    // Sample and rotation coefficient
     // ==============================================================
 
-    // Each word takes one frame of four cycles. A sample is loaded,
-    // multiplied by the cosine and then by the sine, and summed into
-    // the fingers in the cycle after.
-    logic        load_even;
-    logic        load_odd;
+    // A position takes four cycles. Its sample is loaded in tick 3 and
+    // meets the cosine, sine, cosine and sine in the four ticks after.
     logic        load;
-    logic        phase_zero;
-    logic        phase_one;
-    logic        sum_cycle;
+    logic        sweeping;
     logic [31:0] sample;
     logic [10:0] phase;
-    logic [7:0]  table_index;
     logic [7:0]  current_index;
     logic [7:0]  sine_index;
     logic [9:0]  sine_value;
     logic [9:0]  coefficient;
 
-    assign load_even   = (state == SWEEP) && (slot == 2'd3) && (frame <= last_frame);
-    assign load_odd    = (state == SWEEP) && (slot == 2'd1) && (frame != 6'd0) && (frame <= last_frame + 6'd1);
-    assign load        = load_even | load_odd;
-    assign phase_zero  = (state == SWEEP) && !slot[0];
-    assign phase_one   = (state == SWEEP) && slot[0];
-    assign sum_cycle   = phase_zero && (frame != 6'd0);
-    assign table_index = 8'((12'(phase) + 12'd4) >> 3);
-    assign sine_index  = load ? table_index + 8'd64 : current_index;
+    assign sweeping   = (state == SWEEP);
+    assign load       = sweeping && (tick == 2'd3) && (position <= last_position);
+    assign sine_index = current_index + ((tick == 2'd1 || tick == 2'd3) ? 8'd64 : 8'd0);
 
     atr_rake_sine u_sine (
         .index (sine_index),
@@ -212,89 +203,139 @@ module atr_rake (
             current_index <= 8'd0;
             coefficient   <= 10'd0;
         end else begin
-            if (load_even) begin
-                sample <= rb_rdata[31:0];
-            end else if (load_odd) begin
-                sample <= rb_rdata[63:32];
-            end
             if (load) begin
-                current_index <= table_index;
+                sample <= position[0] ? rb_rdata[63:32] : rb_rdata[31:0];
             end
-            if (load || phase_zero) begin
-                coefficient <= sine_value;
+            if (sweeping && tick == 2'd2) begin
+                current_index <= 8'((12'(phase) + 12'd4) >> 3);
             end
+            coefficient <= sine_value;
         end
     end
 
     // ==============================================================
-    // Multipliers
+    // Multiplier
     // ==============================================================
 
-    logic signed [15:0] mul_a1;
-    logic signed [15:0] mul_a2;
-    logic signed [9:0]  mul_b1;
-    logic signed [9:0]  mul_b2;
-    logic signed [25:0] product1;
-    logic signed [25:0] product2;
-    logic signed [25:0] cos_product1;
-    logic signed [25:0] cos_product2;
-    logic signed [25:0] sin_product1;
-    logic signed [25:0] sin_product2;
-    logic signed [15:0] scaled_i;
-    logic signed [15:0] scaled_q;
-    logic signed [9:0]  reference_i [4];
-    logic signed [9:0]  reference_q [4];
-    logic [1:0]         scale_finger;
-    logic [1:0]         product_finger;
-
-    assign scale_finger   = step[1:0];
-    assign product_finger = 2'(step - 3'd1);
+    logic signed [15:0] mul_a;
+    logic signed [9:0]  mul_b;
+    logic signed [25:0] product;
+    logic signed [15:0] scaled;
+    logic signed [9:0]  reference [8];
 
     always_comb begin
         if (state == PHASE) begin
-            mul_a1 = {5'd0, sweep_start};
-            mul_a2 = mul_a1;
-            mul_b1 = {{2{burst_doppler[7]}}, burst_doppler};
-            mul_b2 = mul_b1;
+            mul_a = {5'd0, sweep_start};
+            mul_b = {{2{burst_doppler[7]}}, burst_doppler};
         end else if (state == DETECT) begin
-            mul_a1 = scaled_i;
-            mul_a2 = scaled_q;
-            mul_b1 = reference_i[product_finger];
-            mul_b2 = reference_q[product_finger];
+            mul_a = scaled;
+            mul_b = reference[3'(step - 4'd1)];
         end else begin
-            mul_a1 = slot[0] ? sample[15:0] : sample[31:16];
-            mul_a2 = slot[0] ? sample[31:16] : sample[15:0];
-            mul_b1 = coefficient;
-            mul_b2 = coefficient;
+            mul_a = (tick == 2'd0 || tick == 2'd3) ? sample[31:16] : sample[15:0];
+            mul_b = coefficient;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cos_product1 <= 26'sd0;
-            cos_product2 <= 26'sd0;
-            sin_product1 <= 26'sd0;
-            sin_product2 <= 26'sd0;
-        end else if (phase_one) begin
-            sin_product1 <= product1;
-            sin_product2 <= product2;
+            product <= 26'sd0;
         end else begin
-            cos_product1 <= product1;
-            cos_product2 <= product2;
+            product <= mul_a * mul_b;
         end
     end
-
-    assign product1 = mul_a1 * mul_b1;
-    assign product2 = mul_a2 * mul_b2;
 
     // rotation phase in units of 2 pi / 2048, from the window position
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= 11'd0;
-        end else if (state == PHASE) begin
-            phase <= product1[10:0];
-        end else if (load) begin
+        end else if (sweeping && position == 7'd0 && tick == 2'd0) begin
+            phase <= product[10:0];
+        end else if (sweeping && tick == 2'd2) begin
             phase <= phase + {{3{burst_doppler[7]}}, burst_doppler};
+        end
+    end
+
+    // ==============================================================
+    // Split accumulators
+    // ==============================================================
+
+    // Products are summed as a 13-bit low part and a high part whose
+    // carry is added one step later, to avoid a 29-bit carry chain. The
+    // I part sums the rotation and the detection metric, the Q part the
+    // rotation only.
+    logic [12:0]        low_i;
+    logic [12:0]        low_q;
+    logic               carry_i;
+    logic               carry_q;
+    logic signed [15:0] high_i;
+    logic signed [15:0] high_q;
+    logic signed [15:0] resolved_i;
+    logic signed [15:0] resolved_q;
+    logic               first_i;
+    logic               add_i;
+    logic               first_q;
+    logic               add_q;
+    logic               subtract_q;
+    logic [12:0]        operand_low_q;
+    logic [12:0]        operand_high_q;
+
+    assign first_i    = (sweeping && tick == 2'd1) || (state == DETECT && step == 4'd2);
+    assign add_i      = (sweeping && tick == 2'd2) || (state == DETECT && step >= 4'd3 && step <= 4'd9);
+    assign first_q    = sweeping && tick == 2'd3;
+    assign add_q      = sweeping && tick == 2'd0;
+    assign subtract_q = add_q;
+    assign resolved_i = high_i + 16'(carry_i);
+    assign resolved_q = high_q + 16'(carry_q);
+
+    assign operand_low_q  = subtract_q ? ~product[12:0] : product[12:0];
+    assign operand_high_q = subtract_q ? ~product[25:13] : product[25:13];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_i   <= 13'd0;
+            carry_i <= 1'b0;
+            high_i  <= 16'sd0;
+        end else if (first_i) begin
+            {carry_i, low_i} <= 14'(product[12:0]) + (sweeping ? 14'd128 : 14'd0);
+            high_i           <= 16'($signed(product[25:13]));
+        end else if (add_i) begin
+            {carry_i, low_i} <= 14'(low_i) + 14'(product[12:0]);
+            high_i           <= resolved_i + 16'($signed(product[25:13]));
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_q   <= 13'd0;
+            carry_q <= 1'b0;
+            high_q  <= 16'sd0;
+        end else if (first_q) begin
+            {carry_q, low_q} <= 14'(product[12:0]) + 14'd128;
+            high_q           <= 16'($signed(product[25:13]));
+        end else if (add_q) begin
+            {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);
+            high_q           <= resolved_q + 16'($signed(operand_high_q));
+        end
+    end
+
+    // ==============================================================
+    // Derotated sample
+    // ==============================================================
+
+    logic signed [16:0] rotated_i;
+    logic signed [16:0] rotated_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotated_i <= 17'sd0;
+            rotated_q <= 17'sd0;
+        end else if (sweeping) begin
+            if (tick == 2'd3) begin
+                rotated_i <= {resolved_i[11:0], low_i[12:8]};
+            end
+            if (tick == 2'd1) begin
+                rotated_q <= {resolved_q[11:0], low_q[12:8]};
+            end
         end
     end
 
@@ -302,10 +343,17 @@ module atr_rake (
     // Finger chips
     // ==============================================================
 
+    // Tick f decides finger f of the position loaded last. The I sum of
+    // that finger follows four cycles later and the Q sum two after that.
     logic [31:0] seg_code;
-    logic [6:0]  sample_index;
-    logic [3:0]  chip_active;
-    logic [3:0]  chip_sign;
+    logic [6:0]  loaded_position;
+    logic        loaded;
+    logic [3:0]  active_i;
+    logic [3:0]  sign_i;
+    logic [3:0]  active_q;
+    logic [3:0]  sign_q;
+    logic signed [7:0] relative;
+    logic [1:0]  q_finger;
 
     always_comb begin
         case (segment)
@@ -317,21 +365,31 @@ module atr_rake (
         endcase
     end
 
-    // slot 1 decides the even sample of the previous frame, slot 3 the odd one
-    assign sample_index = {frame - 6'd1, slot[1]};
+    assign relative = $signed({1'b0, loaded_position}) + $signed({finger_offset[tick][6], finger_offset[tick]});
+    assign q_finger = tick - 2'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            chip_active <= 4'd0;
-            chip_sign   <= 4'd0;
-        end else if (phase_one) begin
-            for (int f = 0; f < 4; f++) begin
-                logic signed [7:0] relative;
-                relative       = $signed({1'b0, sample_index}) + $signed({finger_offset[f][6], finger_offset[f]});
-                chip_active[f] <= finger_present[f] && (frame != 6'd0) && (frame <= last_frame + 6'd1)
-                                  && !relative[7] && (relative < (seg_short ? 8'sd62 : 8'sd64));
-                chip_sign[f]   <= seg_code[relative[5:1]];
+            loaded_position <= 7'd0;
+            loaded          <= 1'b0;
+            active_i        <= 4'd0;
+            sign_i          <= 4'd0;
+            active_q        <= 4'd0;
+            sign_q          <= 4'd0;
+        end else if (sweeping) begin
+            if (tick == 2'd3) begin
+                loaded_position <= position;
+                loaded          <= load;
             end
+            active_i[tick] <= loaded && finger_present[tick]
+                              && !relative[7] && (relative < (seg_short ? 8'sd62 : 8'sd64));
+            sign_i[tick]   <= seg_code[relative[5:1]];
+            active_q[tick] <= active_i[tick];
+            sign_q[tick]   <= sign_i[tick];
+        end else begin
+            loaded   <= 1'b0;
+            active_i <= 4'd0;
+            active_q <= 4'd0;
         end
     end
 
@@ -339,53 +397,62 @@ module atr_rake (
     // Finger sums
     // ==============================================================
 
-    logic signed [26:0] rotated_i_full;
-    logic signed [26:0] rotated_q_full;
-    logic signed [16:0] rotated_i;
-    logic signed [16:0] rotated_q;
     logic signed [22:0] sum_i [4];
     logic signed [22:0] sum_q [4];
-    logic               sum_enable;
-    logic               sum_clk;
+    logic signed [22:0] next_i;
+    logic signed [22:0] next_q;
 
-    assign rotated_i_full = 27'(cos_product1) + 27'(sin_product1) + 27'sd128;
-    assign rotated_q_full = 27'(cos_product2) - 27'(sin_product2) + 27'sd128;
-    assign rotated_i      = 17'(rotated_i_full >>> 8);
-    assign rotated_q      = 17'(rotated_q_full >>> 8);
-    assign sum_enable     = (state == PHASE) || (sum_cycle && |chip_active);
+    assign next_i = sign_i[tick] ? sum_i[tick] + 23'(rotated_i) : sum_i[tick] - 23'(rotated_i);
+    assign next_q = sign_q[q_finger] ? sum_q[q_finger] + 23'(rotated_q) : sum_q[q_finger] - 23'(rotated_q);
 
-    atr_clock_gate u_sum_gate (
-        .clk       (clk),
-        .enable    (sum_enable),
-        .scan_en   (scan_en),
-        .gated_clk (sum_clk)
-    );
+    for (genvar f = 0; f < 4; f++) begin : g_finger
+        logic               enable_i;
+        logic               enable_q;
+        logic               clk_i;
+        logic               clk_q;
+        logic signed [22:0] stored_i;
+        logic signed [22:0] stored_q;
 
-    always_ff @(posedge sum_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int f = 0; f < 4; f++) begin
-                sum_i[f] <= 23'sd0;
-                sum_q[f] <= 23'sd0;
-            end
-        end else if (state == PHASE) begin
-            for (int f = 0; f < 4; f++) begin
-                sum_i[f] <= 23'sd0;
-                sum_q[f] <= 23'sd0;
-            end
-        end else begin
-            for (int f = 0; f < 4; f++) begin
-                if (chip_active[f]) begin
-                    sum_i[f] <= chip_sign[f] ? sum_i[f] + 23'(rotated_i) : sum_i[f] - 23'(rotated_i);
-                    sum_q[f] <= chip_sign[f] ? sum_q[f] + 23'(rotated_q) : sum_q[f] - 23'(rotated_q);
-                end
+        assign enable_i = (state == PHASE) || (sweeping && tick == 2'(f) && active_i[f]);
+        assign enable_q = (state == PHASE) || (sweeping && q_finger == 2'(f) && active_q[f]);
+
+        atr_clock_gate u_gate_i (
+            .clk       (clk),
+            .enable    (enable_i),
+            .scan_en   (scan_en),
+            .gated_clk (clk_i)
+        );
+
+        atr_clock_gate u_gate_q (
+            .clk       (clk),
+            .enable    (enable_q),
+            .scan_en   (scan_en),
+            .gated_clk (clk_q)
+        );
+
+        always_ff @(posedge clk_i or negedge rst_n) begin
+            if (!rst_n) begin
+                stored_i <= 23'sd0;
+            end else if (state == PHASE) begin
+                stored_i <= 23'sd0;
+            end else begin
+                stored_i <= next_i;
             end
         end
-    end
 
-    always_comb begin
-        for (int f = 0; f < 4; f++) begin
-            rake_y[46*f +: 46] = {sum_i[f], sum_q[f]};
+        always_ff @(posedge clk_q or negedge rst_n) begin
+            if (!rst_n) begin
+                stored_q <= 23'sd0;
+            end else if (state == PHASE) begin
+                stored_q <= 23'sd0;
+            end else begin
+                stored_q <= next_q;
+            end
         end
+
+        assign sum_i[f]           = stored_i;
+        assign sum_q[f]           = stored_q;
+        assign rake_y[46*f +: 46] = {stored_i, stored_q};
     end
 
     // ==============================================================
@@ -394,15 +461,15 @@ module atr_rake (
 
     logic [3:0]         scale_shift;
     logic [22:0]        scale_magnitude;
-    logic signed [22:0] shifted_i;
-    logic signed [22:0] shifted_q;
-    logic signed [26:0] product_sum;
-    logic signed [28:0] metric;
+    logic [2:0]         scale_index;
+    logic signed [22:0] scale_source;
+    logic signed [22:0] shifted;
     logic [15:0]        tag;
 
     assign scale_magnitude = (sum_i[0] ^ {23{sum_i[0][22]}}) | (sum_q[0] ^ {23{sum_q[0][22]}});
-    assign shifted_i       = sum_i[scale_finger] >>> scale_shift;
-    assign shifted_q       = sum_q[scale_finger] >>> scale_shift;
+    assign scale_index     = step[2:0];
+    assign scale_source    = scale_index[0] ? sum_q[scale_index[2:1]] : sum_i[scale_index[2:1]];
+    assign shifted         = scale_source >>> scale_shift;
 
     function automatic logic signed [15:0] saturate16(input logic signed [22:0] value);
         if (value > 23'sd32767) begin
@@ -436,44 +503,32 @@ module atr_rake (
         end
     end
 
-    // steps 0 to 3 scale a finger, 1 to 4 multiply it, 2 to 5 add the
-    // two products and 3 to 6 accumulate them
+    // Steps 0 to 7 scale component k (finger k / 2, Q when k is odd),
+    // steps 1 to 8 multiply it by its reference and replace the
+    // reference, steps 2 to 9 sum the products and step 10 decides.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scaled_i <= 16'sd0;
-            scaled_q <= 16'sd0;
-        end else if (state == DETECT && !step[2]) begin
-            scaled_i <= saturate16(shifted_i);
-            scaled_q <= saturate16(shifted_q);
+            scaled <= 16'sd0;
+        end else if (state == DETECT && !step[3]) begin
+            scaled <= saturate16(shifted);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int f = 0; f < 4; f++) begin
-                reference_i[f] <= 10'sd0;
-                reference_q[f] <= 10'sd0;
+            for (int k = 0; k < 8; k++) begin
+                reference[k] <= 10'sd0;
             end
-        end else if (state == DETECT && step != 3'd0 && step <= 3'd4) begin
-            reference_i[product_finger] <= saturate10(scaled_i);
-            reference_q[product_finger] <= saturate10(scaled_q);
+        end else if (state == DETECT && step != 4'd0 && step <= 4'd8) begin
+            reference[3'(step - 4'd1)] <= saturate10(scaled);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_sum <= 27'sd0;
-            metric      <= 29'sd0;
-            tag         <= 16'd0;
-        end else if (state == DETECT) begin
-            product_sum <= 27'(cos_product1) + 27'(cos_product2);
-            if (step == 3'd0) begin
-                metric <= 29'sd0;
-            end else if (step >= 3'd3 && step <= 3'd6) begin
-                metric <= metric + 29'(product_sum);
-            end else if (step == 3'd7 && segment != 5'd3) begin
-                tag <= {tag[14:0], metric[28]};
-            end
+            tag <= 16'd0;
+        end else if (state == DETECT && step == 4'd10 && segment != 5'd3) begin
+            tag <= {tag[14:0], resolved_i[15]};
         end
     end
 
