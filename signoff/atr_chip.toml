@@ -90,3 +90,32 @@ name   = ["u_padring/u_pad_adc_cs_n_0/u_io/pad", "u_padring/u_pad_adc_cs_n_1/u_i
           "u_padring/u_pad_scan_out_0/u_io/pad", "u_padring/u_pad_scan_out_1/u_io/pad",
           "u_padring/u_pad_scan_out_2/u_io/pad", "u_padring/u_pad_scan_out_3/u_io/pad"]
 reason = "the 10 pF board load lies above the output pad's Liberty limit of 2.09 pF but inside its delay tables"
+
+# ------------------------------------------------------------------
+# Port budgets beyond the ADC bus
+# ------------------------------------------------------------------
+# The host samples MISO and IRQ with the budget of a 10 MHz SPI
+# half period, and the tester drives and reads scan at 25 MHz.
+[[timing.port]]
+name      = ["spi_miso", "irq"]
+output_ns = [0.0, 2.0]
+load_ff   = 10000
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+load_ff   = 10000
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff   = 10000
+
+[[timing.port]]
+name     = ["adc_d*"]
+modes    = ["shift"]
+input_ns = [0.0, 2.0]

@@ -1,0 +1,244 @@
+# ------------------------------------------------------------------
+# Makefile      Synthesis, layout and checks of Durance-ATR
+# ------------------------------------------------------------------
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD        := build
+LEVELS       := atr_corr atr_chip
+STAGES       := floorplan place clock route finish
+SIGNOFF      ?= signoff
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+.PHONY: help
+help:
+	@echo "make synth-LEVEL            netlist in $(BUILD)/LEVEL/synth.v"
+	@echo "make LEVEL-STAGE            layout stage ($(STAGES), abstract)"
+	@echo "make synth-lanes            atr_corr cell counts at LANES = 1 and 2"
+	@echo "make equiv-atr_corr         placed netlist against the RTL"
+	@echo "make early                  sign-off of constraints before routing"
+	@echo "make check-floorplan        floorplan and scan targets"
+	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
+	@echo "make ci                     the checks that run on every landing"
+	@echo "LEVEL is one of: $(LEVELS)"
+
+FORCE:
+
+# Stamps and source lists are kept between runs, as steps compare them.
+.PRECIOUS: $(BUILD)/synth/%/sources.tcl $(BUILD)/synth/%/inputs.sum
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+# A stamp lists the hashes of a step's inputs and is rewritten only
+# when they change, so a step reruns on content and not on dates.
+# $(call stamp,STAMP,FILES,WORDS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)); echo "$(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+# designs/LEVEL.json lists the RTL. It becomes a Tcl file for the
+# synthesis script and a plain file list for the other tools.
+define read_design
+import json, sys
+design = json.load(open(sys.argv[1]))
+files = design["files"]
+include = design.get("inc") or []
+defines = design.get("defines") or []
+if isinstance(defines, dict):
+    defines = [f"{name}={value}" for name, value in defines.items()]
+if sys.argv[2] == "tcl":
+    print("set rtl_files   {%s}" % " ".join(files))
+    print("set rtl_include {%s}" % " ".join(include))
+    print("set rtl_defines {%s}" % " ".join(defines))
+elif sys.argv[2] == "bench":
+    bench = design["bench"]
+    for folder in include + (bench.get("inc") or []):
+        print(f"+incdir+{folder}")
+    for name in files + bench["files"]:
+        print(name)
+elif sys.argv[2] == "bench_top":
+    print(design["bench"]["top"])
+else:
+    for folder in include:
+        print(f"+incdir+{folder}")
+    for define in defines:
+        print(f"+define+{define}")
+    for name in files:
+        print(name)
+endef
+export read_design
+
+rtl_files = $(shell python3 -c "$$read_design" designs/$(1).json list 2>/dev/null | grep -v '^+')
+
+$(BUILD)/synth/%/sources.tcl: designs/%.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c "$$read_design" $< tcl > $@.new
+	@python3 -c "$$read_design" $< list > $(@D)/sources.f
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+# LANES is left to the RTL's default unless given.
+LANES ?=
+lanes_parameter = $(if $(LANES),LANES=$(LANES))
+
+$(BUILD)/synth/%/inputs.sum: $(BUILD)/synth/%/sources.tcl FORCE
+	$(call stamp,$@,$< $(call rtl_files,$*) tools/synth.tcl flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc,$(lanes_parameter))
+
+$(BUILD)/%/synth.v: $(BUILD)/synth/%/inputs.sum
+	@mkdir -p $(@D)
+	$(call synth,$*,$(BUILD)/synth/$*,$@,$(lanes_parameter))
+
+.PHONY: $(addprefix synth-,$(LEVELS)) synth-lanes
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+
+# Counts at one and two lanes, apart from the flow's netlist, for the
+# choice of LANES.
+synth-lanes: $(BUILD)/synth/atr_corr/sources.tcl
+	@mkdir -p $(BUILD)/synth/atr_corr_lanes1 $(BUILD)/synth/atr_corr_lanes2
+	@cp $< $(BUILD)/synth/atr_corr_lanes1/sources.tcl
+	@cp $< $(BUILD)/synth/atr_corr_lanes2/sources.tcl
+	$(call synth,atr_corr,$(BUILD)/synth/atr_corr_lanes1,$(BUILD)/synth/atr_corr_lanes1/synth.v,LANES=1)
+	$(call synth,atr_corr,$(BUILD)/synth/atr_corr_lanes2,$(BUILD)/synth/atr_corr_lanes2/synth.v,LANES=2)
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+# One run of a level's testbench in the four-state simulator, with
+# PLUSARGS such as +test=workload.
+SEED     ?= 1
+PLUSARGS ?=
+
+# The kit's own models stand in for the cells, pads and SRAMs that the
+# RTL instantiates.
+kit_refs   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+sim_models = $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(kit_refs)/sg13g2_io/verilog/sg13g2_io.v \
+             $(kit_refs)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(kit_refs)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+             $(kit_refs)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(kit_refs)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+.PHONY: $(addprefix sim-,$(LEVELS))
+$(addprefix sim-,$(LEVELS)): sim-%: designs/%.json
+	@mkdir -p $(BUILD)/sim/$*
+	@{ printf '%s\n' $(sim_models); python3 -c "$$read_design" $< bench; } > $(BUILD)/sim/$*/bench.f
+	$(call simulate,$(BUILD)/sim/$*/bench.f,$$(python3 -c "$$read_design" $< bench_top),$(SEED),$(PLUSARGS))
+
+# ------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------
+# flow/LEVEL/STAGE.tcl reads the previous stage from build/LEVEL and
+# writes STAGE.odb, STAGE.def and reports/STAGE/.
+flow_library = $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
+
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS_OUTPUT,EXTRA_INPUTS)
+define layout_stage
+$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3) $(4) FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/$(3) $(4) $(flow_library) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(wildcard constraints/$(1).*.sdc))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+# The chip places the partition as a hard macro from its abstract.
+corr_abstract = $(BUILD)/atr_corr/abstract/atr_corr.lef \
+                $(foreach corner,slow typ fast,$(BUILD)/atr_corr/abstract/atr_corr_$(corner).lib)
+
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),floorplan,synth.v,$(if $(filter atr_chip,$(level)),$(corr_abstract)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),place,floorplan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),clock,place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,clock.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),finish,route.odb)))
+
+# ------------------------------------------------------------------
+# Partition abstract
+# ------------------------------------------------------------------
+# Each timing view is written in a session of its own, since a
+# session with several corners gives every view the slow clock to
+# output. ABSTRACT_FROM names the stage that the views describe.
+ABSTRACT_FROM ?= place
+
+$(BUILD)/atr_corr/abstract/inputs.sum: $(BUILD)/atr_corr/$(ABSTRACT_FROM).odb FORCE
+	$(call stamp,$@,$< $(flow_library) flow/atr_corr/setup.tcl flow/atr_corr/abstract.tcl constraints/atr_corr.func.sdc,$(ABSTRACT_FROM))
+
+$(corr_abstract) &: $(BUILD)/atr_corr/abstract/inputs.sum
+	@mkdir -p $(BUILD)/atr_corr/logs
+	for corner in slow typ fast; do \
+	    export ABSTRACT_FROM=$(ABSTRACT_FROM) ABSTRACT_CORNER=$$corner; \
+	    $(call layout_command,flow/atr_corr/abstract.tcl,$(BUILD)/atr_corr/logs/abstract_$$corner.log); \
+	done
+
+.PHONY: atr_corr-abstract
+atr_corr-abstract: $(corr_abstract)
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+# The netlist of the partition's placement, scan held off, against
+# its RTL.
+.PHONY: equiv-atr_corr
+equiv-atr_corr: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_corr/synth.v
+	$(call equiv,atr_corr,$(BUILD)/atr_corr/place.odb,$(BUILD)/synth/atr_corr/sources.f,$(BUILD)/synth/atr_corr/stages)
+
+# ------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------
+CHECK_LEVELS ?= $(LEVELS)
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/place.odb)
+	@status=0; for level in $(CHECK_LEVELS); do \
+	    export FLOORPLAN_LEVEL=$$level; \
+	    $(call layout_shown,scripts/check_floorplan.tcl,$(BUILD)/$$level/logs/check_floorplan.log) || status=1; \
+	done; exit $$status
+
+# A settings file with wrong layers and pin sides must fail the check.
+check-floorplan-bad: $(BUILD)/atr_corr/place.odb
+	@export FLOORPLAN_LEVEL=atr_corr FLOORPLAN_SETTINGS=tests/cases/check_floorplan_bad_setup.tcl; \
+	if $(call layout_shown,scripts/check_floorplan.tcl,$(BUILD)/atr_corr/logs/check_floorplan_bad.log); then \
+	    echo "the bad settings passed"; exit 1; else echo "the bad settings failed as they must"; fi
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+.PHONY: bench mutants early signoff
+bench:
+	$(SIGNOFF) run signoff/atr_corr.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/atr_chip.toml --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run signoff/atr_corr.toml --only mutants
+	$(SIGNOFF) run signoff/atr_chip.toml --only mutants
+
+early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
+	$(SIGNOFF) run signoff/atr_corr.toml --early $(BUILD)/atr_corr/place.def
+	$(SIGNOFF) run signoff/atr_chip.toml --early $(BUILD)/atr_chip/synth.v
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+.PHONY: ci
+ci:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) atr_corr-place
+	$(MAKE) equiv-atr_corr
+	$(MAKE) early
+	$(MAKE) check-floorplan
