@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# checks.mk      Project sign-off checks beyond the sign-off command
+# ------------------------------------------------------------------
+# Every check reads the sign-off output of both levels (CHECK_OUT) and
+# writes its reports to build/checks/NAME. A check that cannot run
+# fails, as does its bad case if it passes.
+CHECK_OUT    ?= $(BUILD)/signoff
+CHECK_DIR    := $(BUILD)/checks
+CHECK_CASES  := tests/cases
+
+CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
+          check-current-density check-ir-share check-bus-slack
+
+.PHONY: checks checks-bad $(CHECKS)
+checks:
+	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# ------------------------------------------------------------------
+# Timing across the levels
+# ------------------------------------------------------------------
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	CHECK_OUT=$(CHECK_OUT) $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/session.log)
+
+check-clock-arrival:
+	@mkdir -p $(CHECK_DIR)/clock_arrival
+	CHECK_OUT=$(CHECK_OUT) $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/clock_arrival/session.log)
+
+check-bus-slack:
+	@mkdir -p $(CHECK_DIR)/bus_slack
+	CHECK_OUT=$(CHECK_OUT) CHECK_CHIP_DEF=$(BUILD)/atr_chip/final.def \
+	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bus_slack/session.log)
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+# The simulator's own exit status is kept in its log, where the
+# verdict script finds it.
+check-scan-shift:
+	python3 scripts/scan_shift.py prepare $(CHECK_DIR)/scan_shift $(CHECK_OUT) \
+	    $(BUILD)/atr_chip/reports/place/scan_lengths.txt
+	$(call simulate,$(CHECK_DIR)/scan_shift/files.f,scan_shift_tb,1,$$(cat $(CHECK_DIR)/scan_shift/plusargs)) \
+	    > $(CHECK_DIR)/scan_shift/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(CHECK_DIR)/scan_shift/sim.log
+	python3 scripts/scan_shift.py judge $(CHECK_DIR)/scan_shift/sim.log
+
+check-known-outputs:
+	@status=0; for view in rtl netlist; do \
+	    python3 scripts/known_outputs.py prepare $$view $(CHECK_DIR)/known_outputs/$$view || { status=1; continue; }; \
+	    $(call simulate,$(CHECK_DIR)/known_outputs/$$view/files.f,known_outputs_tb,1,) \
+	        > $(CHECK_DIR)/known_outputs/$$view/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(CHECK_DIR)/known_outputs/$$view/sim.log; \
+	    python3 scripts/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
+	done; exit $$status
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+check-current-density:
+	python3 scripts/current_density.py $(CHECK_OUT)/atr_chip $(BUILD)/atr_chip/final.def
+
+check-ir-share:
+	python3 scripts/ir_share.py $(CHECK_OUT)
+
+# ------------------------------------------------------------------
+# Bad cases
+# ------------------------------------------------------------------
+# Each check must fail on its own bad input in tests/cases.
+define expect_failure
+	@if $(1) > $(CHECK_DIR)/bad/$(2).log 2>&1; then \
+	    echo "FAIL  $(2) passed its bad case"; cat $(CHECK_DIR)/bad/$(2).log; exit 1; \
+	else \
+	    { grep -E '^(FAIL|Error|[A-Z ]+ FAIL)' $(CHECK_DIR)/bad/$(2).log || true; } | head -6; \
+	    echo "PASS  $(2) failed its bad case"; \
+	fi
+endef
+
+checks-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing \
+	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_session.log),flat_timing)
+	$(call expect_failure,python3 scripts/scan_shift.py judge $(CHECK_CASES)/scan_shift_broken.log,scan_shift)
+	$(call expect_failure,python3 scripts/known_outputs.py judge rtl $(CHECK_CASES)/known_outputs_unknown.log,known_outputs)
+	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/clock_arrival \
+	    $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/bad/clock_session.log),clock_arrival)
+	$(call expect_failure,python3 scripts/current_density.py $(CHECK_CASES)/current_density_over \
+	    $(CHECK_CASES)/current_density_over/grid.def,current_density)
+	$(call expect_failure,python3 scripts/ir_share.py $(CHECK_CASES)/signoff_reports_only,ir_share)
+	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/bus_slack \
+	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bad/bus_session.log),bus_slack)
