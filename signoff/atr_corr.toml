@@ -99,3 +99,11 @@ output_ns = [0.0, 10.0]
 name      = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
 input_ns  = [0.2, 4.0]
 output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's memories sit at the chip level, so nothing inside it changes in test mode; the port keeps the scan interface of both levels alike"

@@ -463,9 +463,9 @@ module atr_resbuf (
 
     // The front ends share the conversion frame, so their samples
     // arrive together and one pointer serves both hydrophones.
-    assert property (@(posedge clk) fe0_valid == fe1_valid);
+    assert property (@(posedge clk) disable iff (!rst_n) fe0_valid == fe1_valid);
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         $onehot0({clearing, direct_write & write_pointer[0], move_odd_back, window_read, rake_rd, cancel_rd, cancel_wr}));
 
 endmodule
