@@ -11,6 +11,7 @@ STAGES       := floorplan place clock route finish
 SIGNOFF      ?= signoff
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
@@ -19,12 +20,15 @@ export PDK_ROOT  ?= /opt/pdk
 help:
 	@echo "make synth-LEVEL            netlist in $(BUILD)/LEVEL/synth.v"
 	@echo "make LEVEL-STAGE            layout stage ($(STAGES), abstract)"
+	@echo "make LEVEL-gds              GDS of the final layout"
+	@echo "make LEVEL-picture          PNG of a layout stage (STAGE, IMAGE)"
 	@echo "make synth-lanes            atr_corr cell counts at LANES = 1 and 2"
 	@echo "make equiv-atr_corr         placed netlist against the RTL"
 	@echo "make early                  sign-off of constraints before routing"
 	@echo "make check-floorplan        floorplan and scan targets"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
+	@echo "make signoff                every level from its sources to GDS, and its sign-off"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 FORCE:
@@ -145,16 +149,17 @@ $(addprefix sim-,$(LEVELS)): sim-%: designs/%.json
 # writes STAGE.odb, STAGE.def and reports/STAGE/.
 flow_library = $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
 
-# $(call layout_stage,LEVEL,STAGE,PREVIOUS_OUTPUT,EXTRA_INPUTS)
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS_OUTPUT,EXTRA_INPUTS[,OUTPUT])
+# OUTPUT names the database when it is not the stage's own name.
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3) $(4) FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1)/$(3) $(4) $(flow_library) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(wildcard constraints/$(1).*.sdc))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+$(BUILD)/$(1)/$(or $(5),$(2)).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 
 .PHONY: $(1)-$(2)
-$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+$(1)-$(2): $(BUILD)/$(1)/$(or $(5),$(2)).odb
 endef
 
 # The chip places the partition as a hard macro from its abstract.
@@ -165,15 +170,48 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),floorplan,synth.v,
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),place,floorplan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),clock,place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,clock.odb)))
-$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),finish,route.odb)))
+
+# An ECO edits the routed partition with the commands in ECO_SCRIPT,
+# and the finish stage then starts from it (FINISH_FROM = eco).
+ECO_SCRIPT ?=
+export ECO_SCRIPT
+export FINISH_FROM ?= route
+
+$(eval $(call layout_stage,atr_corr,eco,route.odb,$(ECO_SCRIPT)))
+$(eval $(call layout_stage,atr_corr,finish,$(FINISH_FROM).odb,,final))
+$(eval $(call layout_stage,atr_chip,finish,route.odb,$(BUILD)/atr_corr/final.gds,final))
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+# The partition's final DEF is streamed with the kit's layer map, and
+# every cell is taken from its own GDS. The chip's finish stage streams
+# its own GDS, with seal ring and fill, beside its final database.
+kit_platform  = $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_layer_map = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+kit_lefs      = $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef
+kit_layouts   = $(kit_refs)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+$(BUILD)/atr_corr/final.gds: $(BUILD)/atr_corr/final.odb flow/lib/stream_gds.py
+	klayout -zz -r flow/lib/stream_gds.py -rd design=$(BUILD)/atr_corr/final.def -rd gds=$@.part \
+	    -rd map=$(kit_layer_map) -rd lefs="$(kit_lefs)" -rd layouts="$(kit_layouts)" \
+	    > $(BUILD)/atr_corr/logs/gds.log 2>&1 || { tail -20 $(BUILD)/atr_corr/logs/gds.log; exit 1; }
+	mv $@.part $@
+	tail -1 $(BUILD)/atr_corr/logs/gds.log
+
+$(BUILD)/atr_chip/final.gds: $(BUILD)/atr_chip/final.odb ;
+
+.PHONY: $(addsuffix -gds,$(LEVELS))
+$(addsuffix -gds,$(LEVELS)): %-gds: $(BUILD)/%/final.gds
 
 # ------------------------------------------------------------------
 # Partition abstract
 # ------------------------------------------------------------------
 # Each timing view is written in a session of its own, since a
 # session with several corners gives every view the slow clock to
-# output. ABSTRACT_FROM names the stage that the views describe.
-ABSTRACT_FROM ?= place
+# output. ABSTRACT_FROM names the stage that the views describe. The
+# netlist and nominal parasitics of a routed stage go beside them.
+ABSTRACT_FROM ?= final
 
 $(BUILD)/atr_corr/abstract/inputs.sum: $(BUILD)/atr_corr/$(ABSTRACT_FROM).odb FORCE
 	$(call stamp,$@,$< $(flow_library) flow/atr_corr/setup.tcl flow/atr_corr/abstract.tcl constraints/atr_corr.func.sdc,$(ABSTRACT_FROM))
@@ -184,6 +222,10 @@ $(corr_abstract) &: $(BUILD)/atr_corr/abstract/inputs.sum
 	    export ABSTRACT_FROM=$(ABSTRACT_FROM) ABSTRACT_CORNER=$$corner; \
 	    $(call layout_command,flow/atr_corr/abstract.tcl,$(BUILD)/atr_corr/logs/abstract_$$corner.log); \
 	done
+	if [ -f $(BUILD)/atr_corr/$(ABSTRACT_FROM).spef ]; then \
+	    cp $(BUILD)/atr_corr/$(ABSTRACT_FROM).v $(BUILD)/atr_corr/abstract/atr_corr.v; \
+	    cp $(BUILD)/atr_corr/$(ABSTRACT_FROM).spef $(BUILD)/atr_corr/abstract/atr_corr.spef; \
+	fi
 
 .PHONY: atr_corr-abstract
 atr_corr-abstract: $(corr_abstract)
@@ -216,9 +258,31 @@ check-floorplan-bad: $(BUILD)/atr_corr/place.odb
 	    echo "the bad settings passed"; exit 1; else echo "the bad settings failed as they must"; fi
 
 # ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+STAGE ?= final
+IMAGE ?=
+
+.PHONY: $(addsuffix -picture,$(LEVELS))
+$(addsuffix -picture,$(LEVELS)): %-picture:
+	QT_QPA_PLATFORM=offscreen STAGE=$(STAGE) $(if $(IMAGE),IMAGE=$(IMAGE)) \
+	    openroad -exit -no_splash -log $(BUILD)/$*/logs/picture.log flow/$*/picture.tcl > /dev/null
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-.PHONY: bench mutants early signoff
+# A whole run writes to build/signoff/LEVEL, where the chip's check of
+# its hardened blocks looks for it. The partition goes first.
+.PHONY: bench mutants early signoff $(addprefix signoff-,$(LEVELS))
+signoff:
+	$(MAKE) signoff-atr_corr
+	$(MAKE) signoff-atr_chip
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml
+
+signoff-atr_chip: $(corr_abstract)
+
 bench:
 	$(SIGNOFF) run signoff/atr_corr.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/atr_chip.toml --only lock,design,bench

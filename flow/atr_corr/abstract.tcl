@@ -37,8 +37,8 @@ if {$source_stage in {place floorplan}} {
     read_constraints [list $view_sdc]
     set_propagated_clock [all_clocks]
     set_kit_rc
-    if {$source_stage in {route finish}} {
-        extract_parasitics -ext_model_file $kit_rc_rules
+    if {[file exists $build_dir/$source_stage.spef]} {
+        read_spef $build_dir/$source_stage.spef
     } else {
         estimate_parasitics -placement
     }

@@ -10,6 +10,7 @@ set design_json   designs/atr_corr.json
 set macros        {}
 set corners       {slow fast}
 set sdc_files     {constraints/atr_corr.func.sdc}
+set modes         {func constraints/atr_corr.func.sdc shift constraints/atr_corr.shift.sdc}
 set supply_nets   {VDD VSS}
 
 # ------------------------------------------------------------------
@@ -57,6 +58,8 @@ set pdn_mesh_pitch     50.4
 set pdn_top_width      4.0
 set pdn_top_pitch      50.4
 
+set power_activity     0.2
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
@@ -78,12 +81,30 @@ set place_density      0.62
 set halo               0.0
 
 # ------------------------------------------------------------------
-# Clock tree and hold
+# Clock tree and repair
 # ------------------------------------------------------------------
+# The partition keeps its own skew small, since the chip spends most
+# of the 0.6 ns on directing the clock at the macros. Its insertion
+# delay must stay inside the 1.2 ns that the chip allows it.
 set clock_root_buffer  sg13g2_buf_16
 set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_max_skew     0.3
-set hold_margin        0.05
+set clock_max_skew     0.1
+set clock_latency_max  1.2
+
+# Sign-off extracts the slow corner with maximum and the fast corner
+# with minimum wire RC, about 11% off the nominal rules that the flow
+# uses, so both repairs keep a margin. Hold into the bank macros needs
+# the larger one.
+set setup_margin       0.1
+set hold_margin        0.1
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+# Every input port gets a diode at its first gate, because the chip
+# sees no antenna values in this block's abstract.
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
 
 # ------------------------------------------------------------------
 # Pin sides

@@ -65,3 +65,36 @@ proc ports_matching {pattern} {
     }
     return $names
 }
+
+# ------------------------------------------------------------------
+# Port diodes
+# ------------------------------------------------------------------
+# A diode goes on every input port's net, at the first gate that the
+# port drives. The level above sees no antenna values in a block's
+# abstract, so its long wires to these pins are protected here.
+proc add_port_diodes {diode_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode_master]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+
+        set load [[lindex [$net getITerms] 0] getInst]
+        lassign [$load getLocation] x y
+        set diode [odb::dbInst_create $block $master port_diode_$count]
+        [$diode findITerm [antenna_pin $master]] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+
+proc antenna_pin {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { return [$mterm getName] }
+    }
+    error "no signal pin on [$master getName]"
+}

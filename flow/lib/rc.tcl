@@ -39,3 +39,14 @@ proc set_routing_resources {bottom top} {
         set_global_routing_layer_adjustment $layer [dict get $adjustment $layer]
     }
 }
+
+# ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+# The timer takes extracted values only through a SPEF file. The
+# rules hold one model, which serves every corner.
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::kit_rc_rules
+    write_spef $spef
+    read_spef $spef
+}

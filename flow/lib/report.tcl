@@ -79,3 +79,47 @@ proc record_property {name value} {
         $property setValue $value
     }
 }
+
+# ------------------------------------------------------------------
+# Modes and corners
+# ------------------------------------------------------------------
+# modes: name and SDC pairs. Each mode is read over the last, which
+# works because every mode's SDC sets the same ports and clocks. The
+# first mode is read again at the end. A tag keeps an earlier table.
+proc report_modes {modes {tag ""}} {
+    set table $::report_dir/modes$tag.txt
+    set out [open $table w]
+    puts $out [format "%-6s %-5s %9s %9s %9s %9s" mode corner setup_ns hold_ns latency_min latency_max]
+    foreach {mode sdc} $modes {
+        set ::clock_tree_built 1
+        read_constraints [list $sdc]
+        set_propagated_clock [all_clocks]
+        foreach corner $::corners {
+            report_checks -path_delay max -corner $corner -group_path_count 10 -digits 3 \
+                -fields {slew cap fanout} > $::report_dir/${mode}_${corner}_setup$tag.rpt
+            report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 \
+                > $::report_dir/${mode}_${corner}_hold$tag.rpt
+            lassign [clock_latency_range $corner] early late
+            puts $out [format "%-6s %-5s %9.3f %9.3f %9.3f %9.3f" $mode $corner \
+                [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $early $late]
+        }
+    }
+    close $out
+    set ::clock_tree_built 1
+    read_constraints [list [lindex $modes 1]]
+    set_propagated_clock [all_clocks]
+
+    set file [open $table]
+    puts [read $file]
+    close $file
+}
+
+# Earliest and latest clock arrival at the registers of one corner,
+# read from report_clock_latency.
+proc clock_latency_range {corner} {
+    with_output_to_variable text { report_clock_latency -corner $corner -digits 3 }
+    set early 0.0
+    set late 0.0
+    regexp {\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> early late
+    list $early $late
+}

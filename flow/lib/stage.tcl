@@ -63,13 +63,16 @@ proc reload_constraints_after_tree {} {
 # ------------------------------------------------------------------
 # Hand-over
 # ------------------------------------------------------------------
-proc stage_end {} {
+# A stage writes STAGE.odb and STAGE.def, or NAME.odb and NAME.def
+# where it gives a name.
+proc stage_end {{name ""}} {
     flow_stop_on_failures
-    set base $::build_dir/$::stage
+    if {$name eq ""} { set name $::stage }
+    set base $::build_dir/$name
     write_def $base.def
     write_db $base.odb.part
     file rename -force $base.odb.part $base.odb
-    puts "stage $::stage of $::top written"
+    puts "stage $::stage of $::top written as $name"
 }
 
 # ------------------------------------------------------------------
