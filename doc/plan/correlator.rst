@@ -221,11 +221,13 @@ time, which takes its input in natural order:
        (y[i], y[i + h]) = DIT(y[i], y[i + h], sigma_t, conj(W(e)))
 
 After stage 10, lag ``L`` of the correlation is ``c[L] = y[bitrev_11(L)]``.
-Only lags 0 to 799 are used. For them ``bitrev_11(L) = 2 * bitrev_10(L)``, so
-only output ``A`` of the butterflies of stage 10 is computed, and only for
-those 800 lags. The operation exponent is ``E_cur = E_S + E_P + E_inv``, where
-``E_inv`` is the block exponent of this transform (``sigma_0`` to
-``sigma_10``). ``E_cur`` appears on ``ctl_exp`` and is at most 63.
+Only lags 0 to 800 are used. Lags 0 to 799 are the accepted lags, and lag 800
+serves only the candidate rule of section 9. For these lags
+``bitrev_11(L) = 2 * bitrev_10(L)``, so only output ``A`` of the butterflies of
+stage 10 is computed, and only for those 801 lags. The operation exponent is
+``E_cur = E_S + E_P + E_inv``, where ``E_inv`` is the block exponent of this
+transform (``sigma_0`` to ``sigma_10``). ``E_cur`` appears on ``ctl_exp`` and
+is at most 63.
 
 Up to rounding, ``c[L] * 2^E_cur`` equals 2^-4 times the correlation of the
 window, shifted by ``-d`` bins, with the preamble of section 7:
@@ -254,6 +256,15 @@ one exponent ``E_list`` for all of them, so the value of an entry is
 entry Y when ``X.mag > Y.mag``, or when the magnitudes are equal and
 ``X.lag < Y.lag``. No lag appears twice.
 
+The candidates of a shift operation are lags 0 to 798, and lag 799 only when
+its ``mag`` is strictly greater than the ``mag`` of lag 800 of the same
+operation. Both magnitudes are taken as defined above, before the alignment of
+step 1 below. Lag 800 is never a candidate. A burst that starts at lag 800 is
+decoded in the next window, where it lies at lag 0, but at two samples a chip
+its correlation at lag 799 is half of its peak. The rule leaves a burst at lag
+800, or at 799.5 where both lags are equal, to the next window, and keeps a
+burst at lag 799 in its own window.
+
 Each shift operation updates the list in three steps:
 
 1. The exponents are aligned. ``E_new = max(E_list, E_cur)``. Every entry's
@@ -270,7 +281,7 @@ Truncation in step 1 depends on the order of the shift operations, which is
 why the exponents are aligned once per operation and not per entry. The
 result of steps 2 and 3 does not depend on the order in which the candidates
 are examined. After any shift operation the list holds eight entries, because
-every operation offers 800 candidates.
+every operation offers at least 799 candidates.
 
 The outputs show entry ``pk_sel`` (0 is the strongest) as listed in the
 following table.
@@ -325,7 +336,7 @@ its reads nor in its writes.
 Lane 1 takes the butterfly whose twiddle exponent is that of lane 0 plus 512,
 so one table lookup serves both lanes (section 3). In forward stage ``s`` this
 is position ``i + h/2``, in inverse stage ``t`` position ``i + 2h``, and in
-inverse stage 10 lag ``L + 512``, used only while ``L + 512 <= 799``.
+inverse stage 10 lag ``L + 512``, used only while ``L + 512 <= 800``.
 
 Every position is read once and written once in a stage, and a butterfly
 writes the positions it has read. A read and a write in the same cycle
@@ -348,7 +359,7 @@ Cycle  Step                                                Place
 1      bank read, data captured in the input register      macro
 2      operand select, input shift, DIF pre-add, sums of   lane
        the multiplier operands
-3      three real products (16 x 17 and 16 x 18 bits)     lane
+3      three real products (16 x 17 and 16 x 18 bits)      lane
 4      complex sum of the products                         lane
 5      add and subtract with the rounding offset           lane
 6      saturate, OR mask, write crossbar                   lane
@@ -389,9 +400,9 @@ shift operation                       6,240 + D         6,300
 With ``LANES`` = 1, lane 0 takes the two butterflies of each cycle above in
 two successive cycles, lane 0's butterfly first. Stages 1 to 9 then take
 1,032 cycles each, the product stage reads each spectrum and preamble word
-twice and takes 2,058 cycles, and inverse stage 10 takes 809 + ``D`` cycles for
-its 800 lags. A forward operation takes 11,356 + ``lambda`` cycles and a shift
-operation 12,160 + ``D``, so a pass with 32 shifts stays near 401,000 cycles
+twice and takes 2,058 cycles, and inverse stage 10 takes 810 + ``D`` cycles for
+its 801 lags. A forward operation takes 11,356 + ``lambda`` cycles and a shift
+operation 12,161 + ``D``, so a pass with 32 shifts stays near 401,000 cycles
 plus the RAKE and the canceller, within the one-lane limit of 450,000. The
 results are the same at both values of ``LANES``.
 

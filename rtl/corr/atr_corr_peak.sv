@@ -75,20 +75,39 @@ module atr_corr_peak #(
     // ----------------------------------------------------------------
     // Candidates: value, then aligned magnitude
     // ----------------------------------------------------------------
+    localparam int LAST = LANES - 1;
+
     logic [LANES-1:0] value_valid;
     logic [31:0]      value [LANES];
     logic [9:0]       value_lag [LANES];
+    logic [LANES-1:0] held_back;
+    logic             decide_799;
+    logic [15:0]      magnitude_799;
+    logic [15:0]      magnitude_800;
     logic [LANES-1:0] insert_valid;
     logic [15:0]      insert_magnitude [LANES];
     logic [9:0]       insert_lag [LANES];
 
+    // Lags 799 and 800 reach only the last lane, and nothing follows lag
+    // 800 there. Both are held back, and lag 799 takes the free slot after
+    // lag 800 so that the comparison runs between registers.
+    always_comb begin
+        held_back = '0;
+        held_back[LAST] = (value_lag[LAST] >= 10'd799);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             value_valid <= '0;
+            decide_799 <= 1'b0;
             insert_valid <= '0;
         end else begin
             value_valid <= candidate_valid;
-            insert_valid <= value_valid;
+            decide_799 <= value_valid[LAST] && (value_lag[LAST] == 10'd800);
+            insert_valid <= value_valid & ~held_back;
+            if (decide_799) begin
+                insert_valid[LAST] <= (magnitude_799 > magnitude_800);
+            end
         end
     end
 
@@ -98,6 +117,16 @@ module atr_corr_peak #(
             value_lag[lane] <= candidate_lag[10*lane +: 10];
             insert_magnitude[lane] <= magnitude(value[lane]) >> candidate_shift;
             insert_lag[lane] <= value_lag[lane];
+        end
+        if (value_valid[LAST] && (value_lag[LAST] == 10'd799)) begin
+            magnitude_799 <= magnitude(value[LAST]);
+        end
+        if (value_valid[LAST] && (value_lag[LAST] == 10'd800)) begin
+            magnitude_800 <= magnitude(value[LAST]);
+        end
+        if (decide_799) begin
+            insert_magnitude[LAST] <= magnitude_799 >> candidate_shift;
+            insert_lag[LAST] <= 10'd799;
         end
     end
 
@@ -112,6 +141,8 @@ module atr_corr_peak #(
             magnitude = part_im + (part_re >> 1);
         end
     endfunction
+
+    assert property (@(posedge clk) disable iff (!rst_n) decide_799 |-> !value_valid[LAST]);
 
     // ----------------------------------------------------------------
     // Insertion, one candidate after the other

@@ -123,7 +123,7 @@ module atr_corr_position (
                 position_a = {bitrev10(bin_last), 1'b0};
                 position_b = {bitrev10(bin_last), 1'b1};
                 exponent   = (kind == KIND_PEAK) ? lag : 10'd0;
-                valid      = (kind != KIND_PEAK) || (lag < 10'd800);
+                valid      = (kind != KIND_PEAK) || (lag <= 10'd800);
             end
         endcase
     end
