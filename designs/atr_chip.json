@@ -56,7 +56,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=late_pass",
+      "+test=lags",
+      "+test=adc_frame",
+      "+test=settings",
+      "+test=pps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -57,7 +57,13 @@
     "seconds": 40,
     "instance": "dut.u_corr",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=late_pass",
+      "+test=lags",
+      "+test=adc_frame",
+      "+test=settings",
+      "+test=pps"
     ]
   },
   "spec": "doc/plan.rst",

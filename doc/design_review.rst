@@ -1,0 +1,172 @@
+.. ------------------------------------------------------------------
+.. design_review.rst      Review findings and their coverage
+.. ------------------------------------------------------------------
+
+=========================
+Durance-ATR design review
+=========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the plan alone. Each
+finding below is a failing case that was worked through by hand. The
+following table gives each case, its severity, the fix that the
+specification now carries, and the test or run that covers it. A run named
+``test=NAME`` is a run of the chip testbench (Durance-ATR specification,
+verification chapter).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 30 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The residual buffer holds exactly one window. A loop of 16 passes lasts
+       up to 30 ms, in which 480 new samples per hydrophone would overwrite the
+       oldest lags. A tag at lag 100 found in a late pass of hydrophone 1 has
+       lost its preamble, and the canceller then subtracts it from new samples,
+       which plants a negated preamble that a later window reports.
+     - high
+     - The window is frozen from its close to the end of its loop. New samples
+       go to the staging store in u_pre1 and are moved into the residual
+       macros after the loop. The canceller writes only inside the frozen
+       window.
+     - test=late_pass
+   * - R2
+     - With no lag limit, a burst starting at lag 1,100 is found one window
+       early, before its last 298 samples have arrived. The RAKE reads wrapped
+       samples, a wrong ID is queued, and the canceller removes the tag before
+       the window that could decode it.
+     - high
+     - Lags count from the window's oldest sample and only lags 0 to 799 are
+       accepted, so each burst is decoded whole in exactly one window. A
+       finger past sample 2,047 is cut there.
+     - test=lags
+   * - R3
+     - The residual and spectrum buses carry two samples a cycle. The forward
+       transform's first and last stages then take 1,024 cycles each, and a
+       separate product stage would push a pass past 225,000 cycles.
+     - high
+     - The inverse transform is decimation in time. Its first stage, whose
+       twiddles are all one, forms both Doppler products and their butterfly
+       in one cycle.
+     - test=workload (FIGURE pass_cycles, held to 225,000 by sign-off)
+   * - R4
+     - A conversion every 250 cycles falls at phases 0, 2, 4 and 6 of a
+       free-running divide-by-8 strobe. At phase 6, adc_cnv leaves 16.7 ns
+       before the strobe edge against the 25 ns budget, and no single
+       multicycle path holds at every phase.
+     - high
+     - One 250-cycle frame drives adc_cnv, adc_cs_n and adc_rd_n at fixed
+       counts, and the strobe pulses only for the two reads. Each multicycle
+       path is stated against the frame and asserted in the RTL.
+     - RTL assertions in atr_adc_if, test=adc_frame
+   * - R5
+     - One gain per finger on the whole-bin Doppler grid leaves a tag half a
+       bin off at -5.7 dB after cancellation, because its phase turns by
+       1.91 rad over the burst. The tag is found again in later passes.
+     - high
+     - Finger gains are taken per segment: each data bit, and four segments
+       of the preamble.
+     - test=workload (the tag half a bin off gives exactly one record)
+   * - R6
+     - LANES = 1 is allowed by the sizing rule but gives a pass of about
+       441,000 cycles, which fails the pass goal of 225,000.
+     - high
+     - The pass limit follows the lanes (225,000 at two, 450,000 at one). The
+       first synthesis selected two lanes, so the goal stands as written.
+     - run record of the first synthesis
+   * - R7
+     - The planned atr_corr box of 1,390 x 420 um starts at 63% utilization
+       for 18,000 cells and ends above 80% after scan, tree and repair.
+     - medium
+     - The box is sized from the first synthesis at no more than 55%
+       starting utilization, scan flops included, and row C grows into the
+       free height.
+     - first placement of atr_corr, floorplan check
+   * - R8
+     - The bank read leaves about 0.7 ns. A tree within the skew limit but
+       with the bank clock late fails it by about 0.06 ns, and a late capture
+       clock needs about 1.3 ns of hold padding on the bank inputs.
+     - medium
+     - Skew is directed: each macro clock pin arrives 0.2 to 0.4 ns before the
+       registers that capture its outputs.
+     - routed timing of the bank bus in the bus plan, clock skew script
+   * - R9
+     - The first window after reset searches old or random SRAM content,
+       which gives false records, and X from the SRAM models reaches the
+       threshold decision and irq in four-state simulation.
+     - medium
+     - The residual macros are cleared after reset, and no window is searched
+       before 2,048 new samples per hydrophone.
+     - test=reset, four-state simulation after reset
+   * - R10
+     - A preamble code written during a pass would recompute the spectrum in
+       the middle of the pass, and a Doppler table write before the host
+       reads a record changes the meaning of its stored index.
+     - medium
+     - Settings are shadowed and take effect at a window close. A record
+       holds the Doppler offset in bins, not the index.
+     - test=settings
+   * - R11
+     - Lower-severity cases: a PPS edge between a burst and its window's
+       close, an SPI frame cut by reset, ADC outputs driven by scan data in
+       shift mode, a saturating first transform stage, MISO margin with a
+       weak pad, and TopMetal1 capacity across the macro rows.
+     - low
+     - Cycle counter latched at each PPS and the close time-stamped. SPI armed
+       only after spi_cs_n is seen high. ADC outputs inactive while test_mode
+       is high. Fixed one-bit shift at the first stage. A 16 mA MISO pad. The
+       bus plan counts the TopMetal1 tracks.
+     - test=pps, test=reset, test=adc_frame, bus plan
+   * - S1
+     - A single-path burst half a sample off the sample grid despreads to 0.75
+       at two adjacent lags. Subtracting each finger with its own despread
+       value leaves the burst at -6 dB, so the next pass finds it again and a
+       weaker tag stays masked. Bursts written sample-aligned hide this.
+     - high
+     - Fingers one sample apart are allowed, and their per-segment gains are
+       solved jointly from the code's correlation between their lags.
+     - test=lags
+   * - S2
+     - A strong burst starting after lag 799 is neither demodulated nor
+       cancelled in its window. A weaker tag earlier in the same window whose
+       data bits it overlaps is decoded with a wrong ID, and the weak tag is
+       never searched again.
+     - medium
+     - Open. The fix (demodulate and subtract the part inside the window
+       without a record, then add it back after the last pass) changes the
+       canceller and the staging of the window.
+     - listed as open in the README
+   * - S3
+     - Nothing kept another tag's peak out of the RAKE fingers. A second tag
+       3 dB weaker at another lag with the same Doppler became a finger of the
+       first and was subtracted without a record.
+     - high
+     - Fingers are taken only from finger 0's Doppler shift and within a
+       fixed distance of its lag. Every other peak is left for later passes.
+     - test=late_pass
+   * - S4
+     - The outcome of a push into a full record queue was undefined, and each
+       natural choice loses different data.
+     - medium
+     - A push into a full queue drops the new record and sets OVERFLOW, which
+       the host reads and clears. The burst is still cancelled and the pass
+       loop goes on.
+     - test=late_pass
+   * - S5
+     - A window close in the middle of a host update of the preamble code
+       would load half the old and half the new code, and tags of either code
+       would correlate at half amplitude.
+     - medium
+     - Shadow settings are loaded at a window close only after the host has
+       written COMMIT, which clears with the load.
+     - test=settings

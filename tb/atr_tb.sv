@@ -1,0 +1,953 @@
+// ------------------------------------------------------------------
+// atr_tb.sv      Chip-level self-checking testbench
+// ------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module atr_tb;
+
+    import atr_model_pkg::*;
+
+    // ------------------------------------------------------------------
+    // Pins
+    // ------------------------------------------------------------------
+    logic        clk       = 1'b0;
+    logic        rst_n     = 1'b0;
+    logic        pps       = 1'b0;
+    logic        scan_en   = 1'b0;
+    logic        test_mode = 1'b0;
+    logic [3:0]  scan_in   = 4'h0;
+    logic        spi_sck   = 1'b0;
+    logic        spi_cs_n  = 1'b1;
+    logic        spi_mosi  = 1'b0;
+    wire  [15:0] adc_d;
+    wire  [1:0]  adc_cs_n;
+    wire         adc_cnv;
+    wire         adc_rd_n;
+    wire         spi_miso;
+    wire         irq;
+    wire  [3:0]  scan_out;
+
+    atr_chip dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .adc_d     (adc_d),
+        .adc_cs_n  (adc_cs_n),
+        .adc_cnv   (adc_cnv),
+        .adc_rd_n  (adc_rd_n),
+        .spi_sck   (spi_sck),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
+        .spi_miso  (spi_miso),
+        .irq       (irq),
+        .pps       (pps),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    atr_adc_source u_adc (
+        .adc_cs_n (adc_cs_n),
+        .adc_cnv  (adc_cnv),
+        .adc_rd_n (adc_rd_n),
+        .adc_d    (adc_d)
+    );
+
+    // ------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------
+    real    period_ns;
+    string  test;
+    int     seed;
+    longint cycle = 0;
+    longint timeout_cycles;
+    int     errors = 0;
+
+    atr_model_pkg::atr_chip_model model = new();
+    atr_signal_pkg::atr_scene     scene = new();
+
+    string first_error = "";
+
+    function automatic void fail(string text);
+        if (errors == 0)
+            first_error = text;
+        errors++;
+        $display("%0t cycle %0d ERROR %s", $realtime, cycle, text);
+    endfunction
+
+    function automatic void note(string text);
+        $display("%0t cycle %0d %s", $realtime, cycle, text);
+    endfunction
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 8.333;
+        if (!$value$plusargs("test=%s", test))
+            test = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
+            timeout_cycles = 4_000_000;
+        u_adc.garbage_seed = seed;
+        scene.seed = seed;
+        if ($test$plusargs("verbose"))
+            model.verbose = 1'b1;
+    end
+
+    initial begin
+        #1;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // ------------------------------------------------------------------
+    // Timeline
+    // ------------------------------------------------------------------
+    // cycle counts rising clk edges. The model steps at every active
+    // edge, that is from the third edge that samples rst_n high. What the
+    // bench needs from a step comes back through its output arguments,
+    // because a simulator may order reads of class members ahead of the
+    // method call that changes them.
+    int     release_edges  = 0;
+    bit     reset_acted    = 1'b0;
+    int     resets         = 0;
+    real    raw_scale      = 1.0;
+    bit     irq_expected   = 1'b0;
+
+    always @(negedge rst_n) begin
+        model.reset();
+        resets++;
+    end
+
+    always @(posedge clk) begin
+        bit frame_start;
+        bit irq_level;
+
+        cycle++;
+        frame_start = 1'b0;
+        irq_level   = 1'b0;
+        if (!rst_n) begin
+            release_edges = 0;
+            reset_acted   = 1'b1;
+        end else if (release_edges < 2) begin
+            release_edges++;
+        end else begin
+            model.step(cycle, pps, int'(u_adc.delivered[0]), int'(u_adc.delivered[1]), frame_start, irq_level);
+        end
+        irq_expected = irq_level;
+        if (frame_start)
+            prepare_frame();
+    end
+
+    // Values for the two reads of the frame that starts now
+    int frame_index = 0;
+
+    function automatic void prepare_frame();
+        bit restart;
+        int n;
+        int j;
+        frame_index++;
+        restart = model.frame_capture != model.previous_capture;
+        for (int hydro = 0; hydro < 2; hydro++) begin
+            if (model.frame_capture) begin
+                n = restart ? 0 : model.front_end[hydro].n;
+                j = int'(model.accepted) + model.output_cycle.size();
+                u_adc.next_value[hydro] = scene.capture_value(hydro, j, (3 * n) % 8);
+            end else begin
+                u_adc.next_value[hydro] = 16'(int'(real'(sign16(scene.raw_value(hydro, frame_index))) * raw_scale));
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Pin checks
+    // ------------------------------------------------------------------
+    // ADC outputs follow the frame count exactly, irq is the registered
+    // queue condition, and spi_miso is 0 while spi_cs_n is high. Pins
+    // are judged in the middle of each cycle, once the reset has acted.
+    int     cs_high_cycles  = 0;
+    longint irq_rise_cycle  = -1;
+    bit     irq_previous    = 1'b0;
+
+    always @(negedge clk) begin
+        if (reset_acted) begin
+            logic       expected_cnv;
+            logic [1:0] expected_cs_n;
+            logic       expected_rd_n;
+            int         count;
+
+            count         = model.frame_count;
+            expected_cnv  = (count < 8);
+            expected_cs_n = (count >= 8 && count < 24) ? 2'b10 : (count >= 24 && count < 40) ? 2'b01 : 2'b11;
+            expected_rd_n = !((count >= 12 && count < 16) || (count >= 28 && count < 32));
+            if (test_mode) begin
+                expected_cnv  = 1'b0;
+                expected_cs_n = 2'b11;
+                expected_rd_n = 1'b1;
+            end
+            if (adc_cnv !== expected_cnv || adc_cs_n !== expected_cs_n || adc_rd_n !== expected_rd_n)
+                fail($sformatf("ADC pins cnv %b cs_n %b rd_n %b at frame count %0d, expected %b %b %b",
+                               adc_cnv, adc_cs_n, adc_rd_n, count, expected_cnv, expected_cs_n, expected_rd_n));
+
+            if (!rst_n || release_edges < 2 || test_mode) begin
+                if (irq !== 1'b0 && !test_mode)
+                    fail("irq high in reset");
+            end else if (model.loop_active) begin
+                if (irq !== irq_expected && irq !== model.irq_condition_before_loop()
+                    && irq !== model.irq_condition())
+                    fail($sformatf("irq %b during a loop", irq));
+            end else if (irq !== irq_expected) begin
+                fail($sformatf("irq %b, expected %b", irq, irq_expected));
+            end
+
+            if (spi_cs_n)
+                cs_high_cycles++;
+            else
+                cs_high_cycles = 0;
+            if (cs_high_cycles >= 4 && spi_miso !== 1'b0)
+                fail("spi_miso not 0 while spi_cs_n is high");
+
+            if (irq === 1'b1 && irq_previous !== 1'b1 && irq_rise_cycle < 0)
+                irq_rise_cycle = cycle;
+            irq_previous = irq;
+        end
+    end
+
+
+    // ------------------------------------------------------------------
+    // Watchdog
+    // ------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (model.verbose && cycle % 100000 == 0)
+            note("heartbeat");
+        if (cycle > timeout_cycles) begin
+            $display("BENCH FAIL watchdog: run %s still going after %0d cycles", test, cycle);
+            $finish;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // SPI master
+    // ------------------------------------------------------------------
+    // The master moves spi_sck on falling clk edges, six cycles a half
+    // period (10 MHz at 8.333 ns), so that every edge the chip finds and
+    // every read sample can be placed exactly.
+    int spi_half_cycles = 6;
+
+    // MISO after a falling spi_sck edge: old bit up to edge e + 2, new
+    // bit from it.
+    task automatic check_miso_change(bit old_known, logic old_bit, logic new_bit, int address, int bit_index);
+        repeat (2) @(posedge clk);
+        #0.5;
+        if (old_known && spi_miso !== old_bit)
+            fail($sformatf("register %02h bit %0d: spi_miso %b two cycles after the falling edge, expected %b",
+                           address, bit_index, spi_miso, old_bit));
+        @(posedge clk);
+        #0.5;
+        if (spi_miso !== new_bit)
+            fail($sformatf("register %02h bit %0d: spi_miso %b three cycles after the falling edge, expected %b",
+                           address, bit_index, spi_miso, new_bit));
+    endtask
+
+    // Frames are run by one driver process, so that the frame code exists
+    // once however many tasks ask for frames.
+    bit     spi_busy        = 1'b0;
+    int     spi_request     = 0;
+    int     spi_done        = 0;
+    bit     request_write;
+    int     request_address;
+    int     request_count;
+    int     request_data[$];
+    bit     request_check;
+    int     response_data[$];
+
+    task automatic spi_frame(input bit write, input int address, input int count, input int write_data[$],
+                             output int read_data[$], input bit check = 1'b1);
+        int id;
+        while (spi_busy)
+            @(negedge clk);
+        spi_busy        = 1'b1;
+        request_write   = write;
+        request_address = address;
+        request_count   = count;
+        request_data    = write_data;
+        request_check   = check;
+        spi_request++;
+        id = spi_request;
+        while (spi_done != id)
+            @(negedge clk);
+        read_data = response_data;
+        spi_busy  = 1'b0;
+    endtask
+
+    initial begin
+        forever begin
+            while (spi_request == spi_done)
+                @(negedge clk);
+            drive_frame();
+            spi_done = spi_request;
+        end
+    end
+
+    // The chip samples a word's register in the third cycle after the
+    // rising spi_sck edge before the word, so the expected value is taken
+    // from the model in that cycle.
+    int sampled_value;
+    int sampled_mask;
+
+    task automatic sample_word(int address);
+        repeat (3) @(posedge clk);
+        #0.2;
+        model.host_read(address, sampled_value, sampled_mask);
+    endtask
+
+    task automatic drive_frame();
+        int      frame_resets;
+        bit      frame_live;
+        bit      write;
+        bit      check;
+        int      address;
+        logic    miso_sampled;
+        logic    previous_bit;
+        bit      previous_known;
+
+        write         = request_write;
+        address       = request_address;
+        check         = request_check;
+        frame_resets  = resets;
+        response_data = {};
+        @(negedge clk);
+        frame_live = (rst_n === 1'b1);
+        spi_cs_n   = 1'b0;
+
+        // Command
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+            spi_mosi = (bit_index == 7) ? write : address[bit_index];
+            repeat (spi_half_cycles) @(negedge clk);
+            spi_sck = 1'b1;
+            if (check && spi_miso !== 1'b0 && frame_live && resets == frame_resets)
+                fail($sformatf("spi_miso %b in command bit %0d", spi_miso, bit_index));
+            if (bit_index == 0)
+                fork
+                    sample_word(address);
+                join_none
+            repeat (spi_half_cycles) @(negedge clk);
+            spi_sck = 1'b0;
+        end
+
+        previous_bit   = 1'b0;
+        previous_known = 1'b1;
+        for (int word_index = 0; word_index < request_count; word_index++) begin
+            int word_address = (address + word_index) % 128;
+            int value;
+            int mask;
+            int word;
+
+            value = sampled_value;
+            mask  = sampled_mask;
+            word  = 0;
+            for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+                logic expected_bit;
+                expected_bit = value[bit_index];
+                // The forked check takes copies, because it runs after this
+                // loop has moved on.
+                if (check && mask[bit_index] && frame_live && resets == frame_resets)
+                    fork
+                        automatic bit     known_copy = previous_known;
+                        automatic logic   old_copy  = previous_bit;
+                        automatic logic   new_copy  = expected_bit;
+                        automatic int     address_copy = word_address;
+                        automatic int     bit_copy     = bit_index;
+                        check_miso_change(known_copy, old_copy, new_copy, address_copy, bit_copy);
+                    join_none
+                previous_bit   = expected_bit;
+                previous_known = mask[bit_index];
+                spi_mosi = write ? request_data[word_index][bit_index] : 1'b0;
+                repeat (spi_half_cycles) @(negedge clk);
+                spi_sck      = 1'b1;
+                miso_sampled = spi_miso;
+                word[bit_index] = miso_sampled;
+                if (bit_index == 0) begin
+                    if (write && frame_live && resets == frame_resets)
+                        model.schedule_write(cycle + 3, word_address, request_data[word_index] & 16'hFFFF);
+                    fork
+                        sample_word((word_address + 1) % 128);
+                    join_none
+                end
+                repeat (spi_half_cycles) @(negedge clk);
+                spi_sck = 1'b0;
+            end
+            if (check && frame_live && resets == frame_resets && ((word ^ value) & mask & 16'hFFFF) != 0)
+                fail($sformatf("register %02h read %04h, expected %04h (mask %04h)", word_address, word,
+                               value & 16'hFFFF, mask & 16'hFFFF));
+            response_data.push_back(word);
+        end
+
+        repeat (spi_half_cycles) @(negedge clk);
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+        repeat (spi_half_cycles) @(negedge clk);
+    endtask
+
+    task automatic spi_write(int address, int data);
+        int unused[$];
+        spi_frame(1'b1, address, 1, '{data}, unused);
+    endtask
+
+    task automatic spi_read(int address, output int data);
+        int words[$];
+        int none[$];
+        spi_frame(1'b0, address, 1, none, words);
+        data = words[0];
+    endtask
+
+    task automatic spi_write_burst(int address, int data[$]);
+        int unused[$];
+        spi_frame(1'b1, address, data.size(), data, unused);
+    endtask
+
+    task automatic spi_read_burst(int address, int count, output int data[$]);
+        int none[$];
+        spi_frame(1'b0, address, count, none, data);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Chip control
+    // ------------------------------------------------------------------
+    task automatic repeat_cycles(int cycles);
+        repeat (cycles) @(negedge clk);
+    endtask
+
+    task automatic reset_chip(int cycles = 8);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (cycles) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+    endtask
+
+    task automatic read_status(output int status);
+        spi_read(REG_STATUS, status);
+        if (model.loop_active && (status & 1) == 0 && model.cycle > model.loop_close_cycle + 8)
+            model.loop_seen_ended();
+    endtask
+
+    task automatic wait_ready();
+        int status;
+        int polls = 0;
+        do begin
+            repeat_cycles(2000);
+            read_status(status);
+            polls++;
+        end while ((status & 2) == 0 && polls < 20);
+        if ((status & 2) == 0)
+            fail("preamble spectrum not ready after reset");
+    endtask
+
+    // Search settings, loaded at the next searched close
+    task automatic configure(int threshold, int thresh_exp, int shifts, int passes, int doppler[$] = {});
+        spi_write(REG_THRESHOLD, threshold);
+        spi_write(REG_THRESH_EXP, thresh_exp);
+        spi_write(REG_SHIFTS, shifts);
+        spi_write(REG_PASSES, passes);
+        if (doppler.size() > 0)
+            spi_write_burst(REG_DOPPLER, doppler);
+        spi_write(REG_COMMIT, 1);
+    endtask
+
+    task automatic wait_accepted(longint target);
+        while (model.accepted < target)
+            @(negedge clk);
+        @(negedge clk);
+    endtask
+
+    task automatic wait_loop_end(int poll_cycles = 3000);
+        int status;
+        int polls = 0;
+        while (!model.loop_active)
+            @(negedge clk);
+        do begin
+            repeat_cycles(poll_cycles);
+            read_status(status);
+            polls++;
+        end while (model.loop_active && polls < 2000);
+    endtask
+
+    // Reads every queued record, each checked field by field
+    task automatic read_records(int expected, output int ids[$]);
+        int status;
+        int words[$];
+        ids = {};
+        read_status(status);
+        if (((status >> 8) & 31) != expected)
+            fail($sformatf("%0d records queued, expected %0d", (status >> 8) & 31, expected));
+        for (int k = 0; k < ((status >> 8) & 31); k++) begin
+            spi_read_burst(REG_REC, 11, words);
+            note($sformatf("record id %04h hydro %0d doppler %0d sec %0d cyc %0d fingers %0d %0d %0d %0d mag %0d exp %0d",
+                           words[0], words[1] >> 15, sign8(words[1]), words[2], (words[3] << 16) | words[4],
+                           words[5], words[6], words[7], words[8], words[9], words[10]));
+            ids.push_back(words[0]);
+            spi_write(REG_REC_POP, 0);
+        end
+    endtask
+
+    function automatic int count_id(int ids[$], int id);
+        int found = 0;
+        foreach (ids[k])
+            if (ids[k] == id)
+                found++;
+        return found;
+    endfunction
+
+    // Window of the n-th searched close (n from 3) starts at this sample
+    function automatic int window_start(int close_index);
+        return HOP * close_index - WINDOW;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Common steps of the runs
+    // ------------------------------------------------------------------
+    // Fill at the capture setting with a short frame, then return to
+    // 16 kS/s once the close has passed.
+    task automatic fill_window(longint target, int ctrl_extra = CTRL_IRQ_EN, int loop_period = 250);
+        spi_write(REG_CONV_PERIOD, 40);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_CAPTURE | ctrl_extra);
+        wait_accepted(target);
+        spi_write(REG_CTRL, CTRL_RUN | ctrl_extra);
+        spi_write(REG_CONV_PERIOD, loop_period);
+    endtask
+
+    task automatic expect_id(int ids[$], int id, int times, string what);
+        if (count_id(ids, id) != times)
+            fail($sformatf("%s: tag %04h gave %0d records, expected %0d", what, id, count_id(ids, id), times));
+    endtask
+
+    // ------------------------------------------------------------------
+    // workload: full pass with 32 shifts on two overlapping tags
+    // ------------------------------------------------------------------
+    task automatic run_workload();
+        int     ids[$];
+        int     start = window_start(3);
+        longint pass_cycles;
+
+        scene.noise = 150.0;
+        void'(scene.add(0, 16'hA5C3, start + 300, 0.0, 5.5, 6000.0, 0.3));
+        void'(scene.add(0, 16'h3C96, start + 340, 0.0, -3.0, 3200.0, 1.1));
+
+        reset_chip();
+        wait_ready();
+        configure(12500, 15, 40, 2);
+        fill_window(2400);
+
+        irq_rise_cycle = -1;
+        while (irq_rise_cycle < 0)
+            @(negedge clk);
+        pass_cycles = irq_rise_cycle - (model.close_sample_cycle - 17);
+        $display("FIGURE pass_cycles %0d", pass_cycles);
+        if (pass_cycles > 450000)
+            fail($sformatf("pass of %0d cycles exceeds the one-lane limit of 450,000", pass_cycles));
+
+        wait_loop_end(20000);
+        read_records(2, ids);
+        expect_id(ids, 16'hA5C3, 1, "tag half a bin off the grid");
+        expect_id(ids, 16'h3C96, 1, "weaker overlapping tag");
+    endtask
+
+    // ------------------------------------------------------------------
+    // late_pass: many passes, late pass of hydrophone 1, full queue
+    // ------------------------------------------------------------------
+    // Samples that arrive while a loop runs are decimated and carry no
+    // tag, so each tag lies where it misses those of earlier loops. Every
+    // tag sends the same data code, so no two lags differ by a multiple
+    // of 62 samples (one data bit).
+    task automatic run_late_pass();
+        int  ids[$];
+        int  all_ids[$];
+        int  status;
+        int  flags;
+        int  words[$];
+        int  sent[$];
+        real h0_amplitude[4] = '{3000.0, 2700.0, 2400.0, 2100.0};
+        real h1_amplitude[4] = '{3200.0, 2900.0, 2300.0, 2600.0};
+        int  h1_lag[4]       = '{230, 420, 590, 100};
+
+        // First window: four tags a hydrophone at one Doppler offset, the
+        // tag at lag 100 of hydrophone 1 among them. Samples arrive every
+        // 1,200 cycles during its loop, so a window that was not frozen
+        // would lose lag 100 before the passes of hydrophone 1.
+        scene.noise = 150.0;
+        raw_scale   = 0.2;
+        for (int k = 0; k < 4; k++) begin
+            int id0 = 16'h1111 * (k + 1);
+            int id1 = 16'h2468 + 16'h1013 * k;
+            void'(scene.add(0, id0, window_start(3) + 40 + 200 * k, 0.0, 2.0, h0_amplitude[k], 0.7 * k));
+            void'(scene.add(1, id1, window_start(3) + h1_lag[k], 0.0, 2.0, h1_amplitude[k], 0.5 * k));
+            sent.push_back(id0);
+            sent.push_back(id1);
+        end
+
+        // Second window: eight more records fill the queue.
+        for (int k = 0; k < 4; k++) begin
+            void'(scene.add(0, 16'h1111 * (k + 5), window_start(4) + 90 + 200 * k, 0.0, 2.0, h0_amplitude[k], 0.3 * k));
+            void'(scene.add(1, 16'h2468 + 16'h1013 * (k + 4), window_start(4) + 190 + 180 * k, 0.0, 2.0,
+                            h1_amplitude[k], 0.9 * k));
+        end
+
+        // Third window: the first burst fills the queue again after one
+        // pop, the others are dropped and set OVERFLOW.
+        void'(scene.add(0, 16'hC001, window_start(5) + 700, 0.0, 2.0, 3000.0, 0.4));
+        void'(scene.add(0, 16'hC002, window_start(5) + 740, 0.0, 2.0, 2400.0, 1.4));
+        void'(scene.add(1, 16'hC003, window_start(5) + 720, 0.0, 2.0, 2800.0, 2.4));
+
+        reset_chip();
+        wait_ready();
+        configure(8000, 15, 1, 4, '{2});
+        fill_window(2400, CTRL_IRQ_EN, 40);
+        wait_loop_end(5000);
+        read_status(status);
+        if (((status >> 8) & 31) == 8 && model.queue[7].hydro == 1 && model.queue[3].hydro == 0)
+            note("hydrophone 1 searched after the four passes of hydrophone 0");
+        else
+            fail("first loop did not run four passes on each hydrophone");
+
+        fill_window(3200);
+        wait_loop_end(5000);
+        read_status(status);
+        if (((status >> 8) & 31) != 16 || irq !== 1'b1)
+            fail($sformatf("queue holds %0d records after two windows, irq %b", (status >> 8) & 31, irq));
+
+        spi_read_burst(REG_REC, 11, words);
+        spi_write(REG_REC_POP, 0);
+        all_ids.push_back(words[0]);
+        fill_window(4000);
+        wait_loop_end(5000);
+
+        read_status(status);
+        if (((status >> 8) & 31) != 16 || (status & 16'h2000) == 0)
+            fail($sformatf("STATUS %04h after the overflow window", status));
+        spi_read(REG_FLAGS, flags);
+        spi_write(REG_FLAGS, 1);
+        spi_read(REG_FLAGS, flags);
+        if (flags != 0)
+            fail("OVERFLOW not cleared by FLAGS");
+        read_records(16, ids);
+        all_ids = {all_ids, ids};
+        foreach (sent[k])
+            expect_id(all_ids, sent[k], 1, "tag of the first window");
+        expect_id(all_ids, 16'hC001, 1, "burst that filled the queue");
+        expect_id(all_ids, 16'hC002, 0, "burst dropped by the full queue");
+    endtask
+
+    // ------------------------------------------------------------------
+    // lags: bursts at lags 0, 799 and 800, and half a sample off
+    // ------------------------------------------------------------------
+    task automatic run_lags();
+        int ids[$];
+        int all_ids[$];
+        int start = window_start(3);
+
+        scene.noise = 150.0;
+        void'(scene.add(0, 16'h0C0C, start + 0,   0.0, 0.0, 3000.0, 0.2));
+        void'(scene.add(0, 16'h7997, start + 799, 0.0, 0.0, 2500.0, 1.2));
+        void'(scene.add(1, 16'h8008, start + 800, 0.0, 0.0, 3000.0, 2.2));
+        void'(scene.add(1, 16'h4A4A, start + 400, 0.5, 0.0, 2600.0, 0.9));
+        // Second window: a burst over the samples decimated during the
+        // first loop, so the front end filters are checked bit for bit.
+        void'(scene.add(0, 16'h5115, window_start(4) + 200, 0.0, 0.0, 2800.0, 0.6));
+        raw_scale = 0.2;
+
+        reset_chip();
+        wait_ready();
+        configure(7500, 15, 1, 4, '{0});
+        fill_window(2400);
+        wait_loop_end(5000);
+        read_records(model.queue.size(), ids);
+        all_ids = ids;
+
+        fill_window(3200);
+        wait_loop_end(5000);
+        read_records(model.queue.size(), ids);
+        all_ids = {all_ids, ids};
+
+        expect_id(all_ids, 16'h0C0C, 1, "burst at lag 0");
+        expect_id(all_ids, 16'h7997, 1, "burst at lag 799");
+        expect_id(all_ids, 16'h8008, 1, "burst at lag 800");
+        expect_id(all_ids, 16'h4A4A, 1, "burst half a sample off the grid");
+        expect_id(all_ids, 16'h5115, 1, "burst over decimated samples");
+        if (count_id(ids, 16'h8008) != 1)
+            fail("burst at lag 800 not decoded in the next window");
+    endtask
+
+    // ------------------------------------------------------------------
+    // adc_frame: conversion frame at every period, and test_mode
+    // ------------------------------------------------------------------
+    task automatic run_adc_frame();
+        int periods[$] = '{40, 39, 0, 255, 100, 41, 77, 250};
+        int value;
+
+        reset_chip();
+        repeat (600) @(negedge clk);
+        foreach (periods[k]) begin
+            spi_write(REG_CONV_PERIOD, periods[k]);
+            spi_write(REG_CTRL, (k % 2) ? CTRL_CAPTURE : 0);
+            repeat (3 * 256 + k * 37) @(negedge clk);
+        end
+
+        // test_mode reaches the pins without a register, so it changes
+        // away from the sampling edge of the pin checks.
+        while (model.frame_count != 13)
+            @(negedge clk);
+        @(posedge clk);
+        #1;
+        test_mode = 1'b1;
+        repeat (1000) @(posedge clk);
+        #1;
+        test_mode = 1'b0;
+        repeat (600) @(negedge clk);
+
+        reset_chip();
+        spi_read(REG_CHIP_ID, value);
+        spi_read(REG_CONV_PERIOD, value);
+        repeat (700) @(negedge clk);
+    endtask
+
+    // ------------------------------------------------------------------
+    // settings: settings rewritten in a pass, code split over a close
+    // ------------------------------------------------------------------
+    task automatic run_settings();
+        int           ids[$];
+        int           all_ids[$];
+        int           doppler[$];
+        logic [126:0] new_code;
+        logic [30:0]  new_data_code;
+        atr_signal_pkg::atr_tag tag;
+
+        for (int chip = 0; chip < 127; chip++)
+            new_code[chip] = default_pre_code()[(chip * 5 + 3) % 127] ^ chip[0];
+        for (int chip = 0; chip < 31; chip++)
+            new_data_code[chip] = default_data_code()[30 - chip];
+
+        scene.noise = 150.0;
+        void'(scene.add(0, 16'h1C1C, window_start(3) + 200, 0.0, 3.0, 3000.0, 0.5));
+        void'(scene.add(0, 16'h2C2C, window_start(4) + 300, 0.0, 3.0, 3000.0, 1.5));
+        tag = scene.add(0, 16'h3C3C, window_start(5) + 400, 0.0, -5.0, 3000.0, 2.5);
+        tag.pre_code  = new_code;
+        tag.data_code = new_data_code;
+
+        reset_chip();
+        wait_ready();
+        configure(7500, 15, 2, 2, '{0, 3});
+        fill_window(2400);
+
+        // In the middle of the first pass: new table entry, threshold and
+        // the first half of the code, without COMMIT.
+        repeat (9000) @(negedge clk);
+        spi_write(REG_DOPPLER + 1, -5 & 16'hFF);
+        spi_write(REG_THRESHOLD, 7000);
+        for (int word = 0; word < 4; word++)
+            spi_write(REG_PRE_CODE + word, new_code[16 * word +: 16]);
+        spi_write(REG_COMMIT, 1);
+        spi_write(REG_COMMIT, 0);
+        wait_loop_end(5000);
+        read_records(1, ids);
+        all_ids = ids;
+
+        // The second window still uses the old settings. The second half
+        // of the code and COMMIT follow its close.
+        fill_window(3200);
+        repeat (5000) @(negedge clk);
+        for (int word = 4; word < 8; word++)
+            spi_write(REG_PRE_CODE + word, (word == 7) ? {1'b0, new_code[126:112]} : new_code[16 * word +: 16]);
+        spi_write_burst(REG_DATA_CODE, '{new_data_code[15:0], {1'b0, new_data_code[30:16]}});
+        spi_write(REG_PASSES, 0);
+        spi_write(REG_COMMIT, 1);
+        wait_loop_end(5000);
+        read_records(1, ids);
+        all_ids = {all_ids, ids};
+
+        fill_window(4000);
+        wait_loop_end(5000);
+        read_records(1, ids);
+        all_ids = {all_ids, ids};
+
+        expect_id(all_ids, 16'h1C1C, 1, "tag before the update");
+        expect_id(all_ids, 16'h2C2C, 1, "tag in the window after the uncommitted update");
+        expect_id(all_ids, 16'h3C3C, 1, "tag with the new preamble code");
+    endtask
+
+    // ------------------------------------------------------------------
+    // pps: PPS edge between a burst and its window close
+    // ------------------------------------------------------------------
+    task automatic pulse_pps();
+        @(negedge clk);
+        pps = 1'b1;
+        repeat (20) @(negedge clk);
+        pps = 1'b0;
+    endtask
+
+    task automatic run_pps();
+        int ids[$];
+        int value;
+        int start = window_start(3);
+
+        scene.noise = 150.0;
+        void'(scene.add(0, 16'hB0B0, start + 100, 0.0, 0.0, 3000.0, 0.5));
+        void'(scene.add(1, 16'hB1B1, start + 790, 0.0, 0.0, 3000.0, 1.5));
+
+        reset_chip();
+        wait_ready();
+        configure(7500, 15, 1, 2, '{0});
+        spi_write(REG_CONV_PERIOD, 40);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_CAPTURE | CTRL_IRQ_EN);
+        wait_accepted(200);
+        pulse_pps();
+        wait_accepted(1000);
+        pulse_pps();
+        spi_read(REG_PPS_SECONDS, value);
+        spi_read(REG_PPS_LEN_HI, value);
+        spi_read(REG_PPS_LEN_LO, value);
+        wait_accepted(2400);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_EN);
+        spi_write(REG_CONV_PERIOD, 250);
+        repeat (3000) @(negedge clk);
+        pulse_pps();
+        wait_loop_end(5000);
+        spi_read(REG_PPS_SECONDS, value);
+        read_records(2, ids);
+        expect_id(ids, 16'hB0B0, 1, "burst before the PPS edge");
+        expect_id(ids, 16'hB1B1, 1, "burst after the PPS edge");
+    endtask
+
+    // ------------------------------------------------------------------
+    // reset: mid-pass, mid-frame and mid-SPI, then the first windows
+    // ------------------------------------------------------------------
+    // A frame that starts in the first cycle after the release must be
+    // served.
+    task automatic release_and_access();
+        int value;
+        int words[$];
+        @(negedge clk);
+        rst_n = 1'b1;
+        spi_read_burst(REG_CHIP_ID, 2, words);
+        if (words[0] != CHIP_ID)
+            fail("CHIP_ID not read in the first frame after reset");
+        spi_write(REG_THRESHOLD, 16'h0123);
+        spi_read(REG_THRESHOLD, value);
+    endtask
+
+    // Writes to read-only and unused addresses, and a pop of the empty
+    // queue, must change nothing.
+    task automatic check_reset_values();
+        int words[$];
+        spi_read_burst(REG_CHIP_ID, 13, words);
+        spi_read_burst(REG_PRE_CODE, 10, words);
+        spi_read_burst(REG_DOPPLER, 32, words);
+        spi_read_burst(REG_REC, 12, words);
+        spi_write_burst(REG_CHIP_ID, '{16'h1234, 16'hFFFF, 16'hFFFF});
+        spi_write(REG_PPS_SECONDS, 16'hFFFF);
+        spi_write(7'h0F, 16'hFFFF);
+        spi_write(7'h7F, 16'hFFFF);
+        spi_write(REG_REC_POP, 0);
+        spi_read_burst(7'h7E, 6, words);
+        spi_read_burst(7'h0D, 3, words);
+        spi_read_burst(REG_REC_POP, 5, words);
+    endtask
+
+    task automatic run_reset();
+        int ids[$];
+        int value;
+        int status;
+
+        scene.noise = 150.0;
+        void'(scene.add(0, 16'hD00D, window_start(3) + 250, 0.0, 1.0, 3000.0, 0.5));
+
+        reset_chip();
+        wait_ready();
+        configure(10000, 15, 4, 1, '{-1 & 16'hFF, 0, 1, 2});
+        fill_window(2400);
+
+        // Reset in the middle of a pass, while an ADC frame runs
+        repeat (15000) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (5) @(negedge clk);
+        release_and_access();
+        check_reset_values();
+
+        // Reset in the middle of an ADC read strobe
+        spi_write(REG_CONV_PERIOD, 40);
+        repeat (400) @(negedge clk);
+        while (model.frame_count != 13)
+            @(negedge clk);
+        #1;
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        release_and_access();
+
+        // Reset in the middle of an SPI write, whose remaining bits must
+        // be ignored, and a write while the chip is in reset
+        fork
+            spi_frame(1'b1, REG_THRESHOLD, 1, '{16'h4321}, ids, 1'b0);
+            begin
+                repeat (12 * 12) @(negedge clk);
+                rst_n = 1'b0;
+                repeat (4) @(negedge clk);
+                rst_n = 1'b1;
+            end
+        join
+        spi_read(REG_THRESHOLD, value);
+        rst_n = 1'b0;
+        spi_write(REG_SHIFTS, 5);
+        release_and_access();
+        spi_read(REG_SHIFTS, value);
+        spi_read(REG_THRESHOLD, value);
+
+        // First windows after reset: the first two closes are not
+        // searched, so the burst that only they hold gives no record.
+        scene.clear();
+        void'(scene.add(0, 16'hE00E, 150, 0.0, 1.0, 3000.0, 0.5));
+        void'(scene.add(1, 16'hF00F, window_start(3) + 300, 0.0, 1.0, 3000.0, 0.5));
+        wait_ready();
+        configure(10000, 15, 4, 1, '{-1 & 16'hFF, 0, 1, 2});
+        spi_write(REG_CONV_PERIOD, 40);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_CAPTURE | CTRL_IRQ_EN);
+        wait_accepted(1700);
+        read_status(status);
+        if ((status & 16'h1F01) != 0 || irq !== 1'b0)
+            fail($sformatf("STATUS %04h before the third close", status));
+        wait_accepted(2400);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_EN);
+        spi_write(REG_CONV_PERIOD, 250);
+        wait_loop_end(5000);
+        spi_write(REG_CTRL, CTRL_RUN);
+        read_records(1, ids);
+        expect_id(ids, 16'hE00E, 0, "burst before the third close");
+        expect_id(ids, 16'hF00F, 1, "burst of the first searched window");
+    endtask
+
+
+    initial begin
+        $timeformat(-9, 1, " ns", 12);
+        #1;
+        note($sformatf("run %s, period %.3f ns", test, period_ns));
+        case (test)
+            "workload":    run_workload();
+            "reset":       run_reset();
+            "late_pass":   run_late_pass();
+            "lags":        run_lags();
+            "adc_frame":   run_adc_frame();
+            "settings":    run_settings();
+            "pps":         run_pps();
+            default:       fail($sformatf("unknown run %s", test));
+        endcase
+        repeat (10) @(negedge clk);
+        note($sformatf("run %s ends after %0d cycles", test, cycle));
+        if (model.errors > 0 && errors == 0)
+            first_error = "reference model error";
+        errors += model.errors;
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL run %s: %0d errors, the first: %s", test, errors, first_error);
+        $finish;
+    end
+
+endmodule
