@@ -76,3 +76,12 @@ define equiv
 endef
 
 SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------
+# Presence
+# ------------------------------------------------------------------
+.PHONY: programs
+programs:
+	@for program in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	    command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
+	done
