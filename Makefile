@@ -11,7 +11,7 @@ STAGES       := floorplan place clock route finish
 SIGNOFF      ?= signoff
 
 include tools/tools.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
@@ -274,9 +274,14 @@ $(addsuffix -picture,$(LEVELS)): %-picture:
 # A whole run writes to build/signoff/LEVEL, where the chip's check of
 # its hardened blocks looks for it. The partition goes first.
 .PHONY: bench mutants early signoff $(addprefix signoff-,$(LEVELS))
+# Every level and every own check runs even when one fails, so that one
+# call lists all the misses; the call fails if any of them failed.
 signoff:
-	$(MAKE) signoff-atr_corr
-	$(MAKE) signoff-atr_chip
+	@status=0; \
+	$(MAKE) signoff-atr_corr || status=1; \
+	$(MAKE) signoff-atr_chip || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml
@@ -306,3 +311,4 @@ ci:
 	$(MAKE) equiv-atr_corr
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) checks-bad
