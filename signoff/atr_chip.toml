@@ -84,11 +84,11 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 # Board loads
 # ------------------------------------------------------------------
 [[timing.macro_pin]]
-name   = ["u_padring/u_pad_adc_cs_n_0/u_io/pad", "u_padring/u_pad_adc_cs_n_1/u_io/pad",
-          "u_padring/u_pad_adc_cnv/u_io/pad", "u_padring/u_pad_adc_rd_n/u_io/pad",
-          "u_padring/u_pad_spi_miso/u_io/pad", "u_padring/u_pad_irq/u_io/pad",
-          "u_padring/u_pad_scan_out_0/u_io/pad", "u_padring/u_pad_scan_out_1/u_io/pad",
-          "u_padring/u_pad_scan_out_2/u_io/pad", "u_padring/u_pad_scan_out_3/u_io/pad"]
+name   = ["u_padring.u_pad_adc_cs_n_0.u_io/pad", "u_padring.u_pad_adc_cs_n_1.u_io/pad",
+          "u_padring.u_pad_adc_cnv.u_io/pad", "u_padring.u_pad_adc_rd_n.u_io/pad",
+          "u_padring.u_pad_spi_miso.u_io/pad", "u_padring.u_pad_irq.u_io/pad",
+          "u_padring.u_pad_scan_out_0.u_io/pad", "u_padring.u_pad_scan_out_1.u_io/pad",
+          "u_padring.u_pad_scan_out_2.u_io/pad", "u_padring.u_pad_scan_out_3.u_io/pad"]
 reason = "the 10 pF board load lies above the output pad's Liberty limit of 2.09 pF but inside its delay tables"
 
 # ------------------------------------------------------------------
