@@ -393,11 +393,9 @@ burst is still cancelled and the loop continues.
 7.2 Arrival time
 ~~~~~~~~~~~~~~~~
 
-The close is time-stamped two cycles after the cycle in which ``fe0_valid``
-delivers the sample that ends the window, which is the cycle in which the
-sequencer takes the close. ``pps_seconds``, ``pps_cycles`` and
-``pps_last_len`` of that later cycle are kept as ``Wsec``, ``Wcyc`` and
-``Wlen``, and
+The close is time-stamped in the cycle in which ``fe0_valid`` delivers the
+sample that ends the window. ``pps_seconds``, ``pps_cycles`` and
+``pps_last_len`` of that cycle are kept as ``Wsec``, ``Wcyc`` and ``Wlen``, and
 the sample period as ``Ts = P`` in the capture setting or ``30 P`` otherwise,
 where ``P = max(CONV_PERIOD, 40)``. The arrival is the time at which the
 burst's first sample (window position ``L0``) was written:
