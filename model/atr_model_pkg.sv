@@ -22,6 +22,10 @@ package atr_model_pkg;
     localparam int NO_FINGER   = 11'h7FF;
     localparam int CHIP_ID     = 16'hDA71;
 
+    // Front end delay from adc_valid to fe_valid, in cycles
+    localparam int DECIMATED_DELAY = 180;
+    localparam int CAPTURE_DELAY   = 19;
+
     // Register addresses
     localparam int REG_CHIP_ID     = 'h00;
     localparam int REG_CTRL        = 'h01;
@@ -394,7 +398,7 @@ package atr_model_pkg;
 
         function void shift(int doppler, int shift_index);
             int    sigma;
-            int    candidate[MAX_LAG + 1];
+            int    candidate[MAX_LAG + 2];
 
             for (int k = 0; k < 1024; k++) begin
                 cplx_t top;
@@ -437,7 +441,7 @@ package atr_model_pkg;
             end
             current_exp = spectrum_exp + preamble_exp + inverse_exp;
 
-            for (int lag = 0; lag <= MAX_LAG; lag++) begin
+            for (int lag = 0; lag <= MAX_LAG + 1; lag++) begin
                 cplx_t c = work[bit_reverse(lag, 11)];
                 int    u = (c.re < 0) ? -c.re : c.re;
                 int    v = (c.im < 0) ? -c.im : c.im;
@@ -446,10 +450,13 @@ package atr_model_pkg;
             update_peaks(candidate, shift_index);
         endfunction
 
-        function void update_peaks(int candidate[MAX_LAG + 1], int shift_index);
+        // Lag 800 only decides whether lag 799 is offered, so that a
+        // burst at lag 800 is left whole to the next window.
+        function void update_peaks(int candidate[MAX_LAG + 2], int shift_index);
             int new_exp;
             int rep_mag[MAX_LAG + 1];
             int rep_shift[MAX_LAG + 1];
+            bit rep_valid[MAX_LAG + 1];
             int list_shift;
             int candidate_shift;
 
@@ -461,12 +468,15 @@ package atr_model_pkg;
             for (int lag = 0; lag <= MAX_LAG; lag++) begin
                 rep_mag[lag]   = (candidate_shift >= 16) ? 0 : (candidate[lag] >> candidate_shift);
                 rep_shift[lag] = shift_index;
+                rep_valid[lag] = 1'b1;
             end
+            rep_valid[MAX_LAG] = candidate[MAX_LAG] > candidate[MAX_LAG + 1];
             for (int e = 0; e < peak_count; e++) begin
                 int held = (list_shift >= 16) ? 0 : (peak_mag[e] >> list_shift);
-                if (!(rep_mag[peak_lag[e]] > held)) begin
+                if (!rep_valid[peak_lag[e]] || !(rep_mag[peak_lag[e]] > held)) begin
                     rep_mag[peak_lag[e]]   = held;
                     rep_shift[peak_lag[e]] = peak_shift[e];
+                    rep_valid[peak_lag[e]] = 1'b1;
                 end
             end
 
@@ -474,6 +484,8 @@ package atr_model_pkg;
             peak_count = 0;
             for (int lag = 0; lag <= MAX_LAG; lag++) begin
                 int position = peak_count;
+                if (!rep_valid[lag])
+                    continue;
                 while (position > 0 && rep_mag[lag] > peak_mag[position - 1])
                     position--;
                 if (position < PEAKS) begin
@@ -818,9 +830,9 @@ package atr_model_pkg;
                 previous_capture = frame_capture;
             end
             // A decimated output still in flight when capture starts is dropped.
-            if (capture_start && cycle - last_decimated_cycle < 115) begin
+            if (capture_start && cycle - last_decimated_cycle < DECIMATED_DELAY) begin
                 for (int k = 0; k < output_cycle.size(); k++) begin
-                    if (output_cycle[k] == last_decimated_cycle + 115) begin
+                    if (output_cycle[k] == last_decimated_cycle + DECIMATED_DELAY) begin
                         output_cycle.delete(k);
                         output_sample0.delete(k);
                         output_sample1.delete(k);
@@ -831,7 +843,7 @@ package atr_model_pkg;
             done = front_end[0].step(x0, frame_capture, sample[0]);
             void'(front_end[1].step(x1, frame_capture, sample[1]));
             if (done) begin
-                output_cycle.push_back(cycle + (frame_capture ? 17 : 115));
+                output_cycle.push_back(cycle + (frame_capture ? CAPTURE_DELAY : DECIMATED_DELAY));
                 output_sample0.push_back(sample[0]);
                 output_sample1.push_back(sample[1]);
                 if (!frame_capture)
@@ -1070,17 +1082,19 @@ package atr_model_pkg;
             run_loop(time_seconds, time_cycles, time_length, sample_period);
         endfunction
 
-        // Time stamp of the cycle that delivered the closing sample
+        // Sample period of the frame that delivered the closing sample.
+        // The time base itself is taken two cycles later, in
+        // close_window().
+        int close_period;
+
         int close_seconds;
         int close_cycles;
         int close_length;
-        int close_period;
-
         function void stamp_close();
             close_seconds = pps_seconds;
             close_cycles  = pps_cycles;
             close_length  = pps_last_len;
-            close_period  = frame_capture ? frame_period : 30 * frame_period;
+            close_period = frame_capture ? frame_period : 30 * frame_period;
         endfunction
 
         function void run_loop(int seconds, int cycles, int length, int sample_period);

@@ -11,7 +11,7 @@ module atr_tb;
     // Pins
     // ------------------------------------------------------------------
     logic        clk       = 1'b0;
-    logic        rst_n     = 1'b0;
+    logic        rst_n     = 1'b1;
     logic        pps       = 1'b0;
     logic        scan_en   = 1'b0;
     logic        test_mode = 1'b0;
@@ -125,7 +125,9 @@ module atr_tb;
         cycle++;
         frame_start = 1'b0;
         irq_level   = 1'b0;
-        if (!rst_n) begin
+        if (!powered) begin
+            release_edges = 0;
+        end else if (!rst_n) begin
             release_edges = 0;
             reset_acted   = 1'b1;
         end else if (release_edges < 2) begin
@@ -541,7 +543,7 @@ module atr_tb;
         irq_rise_cycle = -1;
         while (irq_rise_cycle < 0)
             @(negedge clk);
-        pass_cycles = irq_rise_cycle - (model.close_sample_cycle - 17);
+        pass_cycles = irq_rise_cycle - (model.close_sample_cycle - CAPTURE_DELAY);
         $display("FIGURE pass_cycles %0d", pass_cycles);
         if (pass_cycles > 450000)
             fail($sformatf("pass of %0d cycles exceeds the one-lane limit of 450,000", pass_cycles));
@@ -924,9 +926,25 @@ module atr_tb;
     endtask
 
 
+    // Power-up reset. Registers behind a closed clock gate take their
+    // asynchronous reset only from a falling edge of the synchronized
+    // reset, and the synchronizer may start at 0, so rst_n falls before
+    // the first clk edge and is pulsed once more after the synchronizer
+    // has released. Nothing is judged before that second reset.
+    bit powered = 1'b0;
+
+    task automatic power_up();
+        #1;
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (4) @(negedge clk);
+        powered = 1'b1;
+    endtask
+
     initial begin
         $timeformat(-9, 1, " ns", 12);
-        #1;
+        power_up();
         note($sformatf("run %s, period %.3f ns", test, period_ns));
         case (test)
             "workload":    run_workload();
