@@ -31,8 +31,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_load             10.0 [all_outputs]
 set_input_transition 1.0  [all_inputs]
 
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The pad ports are timed against the clock edge at the clk pin, as the
+# host and the tester see it.
 
 # --- ADC bus ------------------------------------------------------
 # The ADC drives adc_d 2 to 30 ns after a falling edge of adc_rd_n.
@@ -63,10 +63,12 @@ set_output_delay -clock adc_clk -clock_fall -min  0.0 -add_delay $adc_controls
 set_multicycle_path -setup -start 4  -from [get_clocks clk] -to $adc_controls
 set_multicycle_path -hold  -start 11 -from [get_clocks clk] -to $adc_controls
 
-# The strobe itself is held to the host-side budget, so its pad
-# delay stays within one cycle of the frame counts.
-set_output_delay {*}$outside -max 2.0 [get_ports adc_rd_n]
-set_output_delay {*}$outside -min 0.0 [get_ports adc_rd_n]
+# Every ADC budget counts from the adc_rd_n pin, so the strobe's own
+# delay needs only to stay within the clock cycle after the frame count
+# that starts it. Its 10 pF pad takes most of that cycle, so no external
+# delay is added.
+set_output_delay -clock clk -max 0.0 [get_ports adc_rd_n]
+set_output_delay -clock clk -min 0.0 [get_ports adc_rd_n]
 
 # --- SPI, PPS and reset -------------------------------------------
 # These inputs are asynchronous to clk and pass two-flop
@@ -76,6 +78,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports adc_rd_n]
 set async_inputs [get_ports {spi_sck spi_cs_n spi_mosi pps}]
 set_input_delay -clock clk 0.0 $async_inputs
 set_max_delay 2.0 -ignore_clock_latency -from $async_inputs
+# Asynchronous, so no hold check at the first stages.
 set_false_path -hold -from $async_inputs
 
 # rst_n asserts the reset at once, through the clear pins of the
@@ -85,31 +88,30 @@ set_false_path -hold -from $async_inputs
 # one clock period.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+# Asserted asynchronously, so no hold check on the reset pins.
 set_false_path -hold -from [get_ports rst_n]
 
-# MISO changes at most four cycles (33.3 ns) after a falling edge of
-# spi_sck. With 2 ns on the way in and 6 ns from the MISO register to
-# the pin, at least 8 ns of the 50 ns half period at 10 MHz remain
-# for the board and the host's setup.
-set_output_delay {*}$outside -max 2.0 [get_ports spi_miso]
-set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
-
-# irq is sampled by the host at any time and gets the MISO budget.
-set_output_delay {*}$outside -max 2.0 [get_ports irq]
-set_output_delay {*}$outside -min 0.0 [get_ports irq]
+# The MISO register loads at most four cycles after the falling edge of
+# spi_sck, and the host samples at the next rising edge, six cycles
+# (50 ns) after it at 10 MHz. The register therefore has two cycles to
+# reach the host, whose setup the 2 ns budget holds. irq is polled by
+# the host and gets the same window. Hold stays at the launching edge.
+set_output_delay -clock clk -max 2.0 [get_ports {spi_miso irq}]
+set_output_delay -clock clk -min 0.0 [get_ports {spi_miso irq}]
+set_multicycle_path -setup 2 -to [get_ports {spi_miso irq}]
+set_multicycle_path -hold  1 -to [get_ports {spi_miso irq}]
 
 # --- Test ---------------------------------------------------------
-# The tester drives scan_in and reads scan_out only in shift mode.
-# Here scan_in gets the host-side budget, and scan_out, which follows
-# the last flop of each chain, keeps only its hold check.
-set_input_delay  {*}$outside -max 2.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-set_false_path -setup -to [get_ports scan_out*]
+# The tester drives scan_in and reads scan_out only in shift mode, and
+# both get the host-side budget here. scan_out follows the chain ends
+# inside atr_corr, whose view has no arc to them in this mode.
+set_input_delay  -clock clk -max 2.0 [get_ports scan_in*]
+set_input_delay  -clock clk -min 0.0 [get_ports scan_in*]
+set_output_delay -clock clk -max 2.0 [get_ports scan_out*]
+set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
 
 # scan_en and test_mode are held by case analysis above. Their budget
 # serves the layout, which leaves scan_en free so that the shift paths
 # are timed and repaired for hold at this period.
-set_input_delay {*}$outside -max 2.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -max 2.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_en test_mode}]

@@ -25,27 +25,27 @@ set_case_analysis 1 [get_ports test_mode]
 set_load             10.0 [all_outputs]
 set_input_transition 1.0  [all_inputs]
 
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The pad ports are timed against the clock edge at the clk pin, as the
+# host and the tester see it.
 
 # --- Test ---------------------------------------------------------
 # The tester gets a quarter of the 40 ns shift period on each side.
-set_input_delay  {*}$outside -max 10.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min  0.0 [get_ports scan_out*]
+set_input_delay  -clock clk -max 10.0 [get_ports scan_in*]
+set_input_delay  -clock clk -min  0.0 [get_ports scan_in*]
+set_output_delay -clock clk -max 10.0 [get_ports scan_out*]
+set_output_delay -clock clk -min  0.0 [get_ports scan_out*]
 
 # With test_mode high rst_n drives the flop resets directly, so the
 # tester times it like a scan input.
-set_input_delay  {*}$outside -max 10.0 [get_ports rst_n]
-set_input_delay  {*}$outside -min  0.0 [get_ports rst_n]
+set_input_delay  -clock clk -max 10.0 [get_ports rst_n]
+set_input_delay  -clock clk -min  0.0 [get_ports rst_n]
 
 # --- ADC bus ------------------------------------------------------
 # The ADC outputs are held inactive, and adc_d reaches only the
 # functional inputs of scan flops, which shift mode holds off. It
 # keeps a delay so that no input is left without one.
-set_input_delay {*}$outside -max 2.0 [get_ports adc_d*]
-set_input_delay {*}$outside -min 0.0 [get_ports adc_d*]
+set_input_delay -clock clk -max 2.0 [get_ports adc_d*]
+set_input_delay -clock clk -min 0.0 [get_ports adc_d*]
 
 # --- SPI and PPS --------------------------------------------------
 # These inputs are asynchronous to clk and pass two-flop
@@ -54,9 +54,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports adc_d*]
 set async_inputs [get_ports {spi_sck spi_cs_n spi_mosi pps}]
 set_input_delay -clock clk 0.0 $async_inputs
 set_max_delay 2.0 -ignore_clock_latency -from $async_inputs
+# Asynchronous, so no hold check at the first stages.
 set_false_path -hold -from $async_inputs
 
 # spi_miso and irq follow scan data in this mode and keep the
 # host-side budget of functional mode.
-set_output_delay {*}$outside -max 2.0 [get_ports {spi_miso irq}]
-set_output_delay {*}$outside -min 0.0 [get_ports {spi_miso irq}]
+set_output_delay -clock clk -max 2.0 [get_ports {spi_miso irq}]
+set_output_delay -clock clk -min 0.0 [get_ports {spi_miso irq}]

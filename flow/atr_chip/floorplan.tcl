@@ -139,6 +139,28 @@ connect_by_abutment
 place_bondpad -bond $bondpad -offset $bondpad_offset [dict values $pads]
 remove_io_rows
 
+# The ports take the bond pads' TopMetal1 shape, since TopMetal2
+# carries the supplies and nothing else.
+set port_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {
+            list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        if {[lsearch -index 0 $boxes TopMetal2] < 0} continue
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer eq "TopMetal2"} {
+                odb::dbBox_create $moved $port_layer $x0 $y0 $x1 $y1
+            }
+        }
+        $moved setPlacementStatus FIRM
+    }
+}
+
 # --- Macro rows ---------------------------------------------------
 set core_x0  [um [$core xMin]]
 set core_x1  [um [$core xMax]]
@@ -164,7 +186,7 @@ dict for {row content} $macro_rows {
     dict set macro_rows $row height $height
     set stack [expr {$stack + $height}]
 }
-set stack [expr {$stack + 2 * $bank_channel}]
+set stack [expr {$stack + 2 * $bank_channel + 2 * $macro_row_gap}]
 set spare [expr {$core_side - $stack}]
 if {$spare < 0} {
     flow_fail [format "the macro rows need %.1f um more than the core side" [expr {-$spare}]]
@@ -204,19 +226,31 @@ proc place_row {row top} {
     return [expr {$top - $height}]
 }
 
+# Two macro rows that meet keep macro_row_gap apart, because the
+# SRAMs' Metal4 supply pins reach their edges and would short.
 set row_top $core_y1
+set previous channel
 foreach row [lrange $names 0 [expr {$middle - 1}]] {
+    set kind [expr {[dict exists [dict get $macro_rows $row] channel] ? "channel" : "macros"}]
+    if {$kind eq "macros" && $previous eq "macros"} {
+        set row_top [expr {$row_top - $macro_row_gap}]
+    }
     set row_top [place_row $row $row_top]
+    set previous $kind
 }
 set north_edge $row_top
 
 set bottom $core_y0
+set previous channel
 foreach row [lreverse [lrange $names [expr {$middle + 1}] end]] {
     set content [dict get $macro_rows $row]
     if {[dict exists $content channel]} {
         set height [expr {[dict get $content channel] + $spare / $channel_rows}]
+        set previous channel
     } else {
         set height [dict get $content height]
+        if {$previous eq "macros"} { set bottom [expr {$bottom + $macro_row_gap}] }
+        set previous macros
     }
     place_row $row [expr {$bottom + $height}]
     set bottom [expr {$bottom + $height}]

@@ -4,7 +4,7 @@
 
 # --- Design -------------------------------------------------------
 set top       atr_chip
-set corners   {slow}
+set corners   {slow fast}
 set sdc_files {constraints/atr_chip.func.sdc}
 
 set synth_blackboxes {atr_corr}
@@ -18,13 +18,17 @@ set macros {
 # points at another folder with the same file names.
 set partition_dir build/atr_corr/abstract
 if {[info exists ::env(PARTITION_VIEWS)]} { set partition_dir $::env(PARTITION_VIEWS) }
+set partition_gds build/atr_corr/final.gds
 set hard_blocks [dict create atr_corr [dict create \
     lef $partition_dir/atr_corr.lef \
-    lib [dict create slow $partition_dir/atr_corr_slow.lib]]]
+    lib [dict create slow $partition_dir/atr_corr_slow.lib \
+                     fast $partition_dir/atr_corr_fast.lib]]]
 
 set pad_lefs [list $kit_dir/lef/sg13g2_io.lef $kit_dir/lef/bondpad_70x70.lef]
+set pad_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set pad_libs [dict create \
-    slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+    slow $pad_lib_dir/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    fast $pad_lib_dir/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 
 # The kit's clock gates are instantiated in the RTL, and the pads are
 # placed by hand.
@@ -103,8 +107,9 @@ set macro_rows {
     S2 {channel 150.0}
     S1 {macros {u_res2 u_res3}   orient MX}
 }
-set macro_gap    20.0
-set bank_channel 40.0
+set macro_gap     20.0
+set macro_row_gap  2.0
+set bank_channel  40.0
 
 # The named cells of these units (registers and clock gates) are
 # kept in the side columns, next to their pads, and their logic
@@ -149,3 +154,30 @@ set sync_first_stages {*stage1*}
 # --- Placement ----------------------------------------------------
 set place_density 0.60
 set signal_layers {Metal2 TopMetal1}
+
+# --- Clock --------------------------------------------------------
+# The trunk runs this far inside the core's west edge, with a buffer
+# at least every trunk_step from the root to the core's middle.
+set trunk_offset  20.0
+set trunk_step   300.0
+set trunk_buffer  sg13g2_buf_16
+
+# The kit's fanout limit of 8 binds the tree, so leaf clusters hold
+# at most 8 sinks.
+set clock_root_buffer      sg13g2_buf_16
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter 60.0
+
+# Skew bound of the tree builder, leaving room for the SRAM lead
+# within the 0.6 ns over both levels.
+set clock_max_skew 0.3
+
+# SRAM clock pins lead the registers by 0.2 to 0.4 ns.
+set macro_lead_min 0.2
+set macro_lead_max 0.4
+
+# Hold into the SRAMs needs this margin at the fast corner.
+set hold_margin 0.1
+
+# --- Routing ------------------------------------------------------
+set antenna_diode sg13g2_antennanp
