@@ -230,10 +230,19 @@ module atr_corr #(
             issue_bank_a[lane] = bank_of(read_a[lane]);
             issue_bank_b[lane] = bank_of(read_b[lane]);
             if (read_active[lane] && bank_read_kind) begin
-                read_enable[issue_bank_a[lane]] = 1'b1;
-                read_enable[issue_bank_b[lane]] = 1'b1;
-                read_address[9*issue_bank_a[lane] +: 9] = read_a[lane][10:2];
-                read_address[9*issue_bank_b[lane] +: 9] = read_b[lane][10:2];
+                // Each bank is decoded with a constant slice: two writes
+                // through variable slices of one vector in one process
+                // are read differently by some tools.
+                for (int bank = 0; bank < 4; bank++) begin
+                    if (issue_bank_a[lane] == bank) begin
+                        read_enable[bank] = 1'b1;
+                        read_address[9*bank +: 9] = read_a[lane][10:2];
+                    end
+                    if (issue_bank_b[lane] == bank) begin
+                        read_enable[bank] = 1'b1;
+                        read_address[9*bank +: 9] = read_b[lane][10:2];
+                    end
+                end
             end
         end
     end
@@ -585,12 +594,19 @@ module atr_corr #(
             write_bank_a[lane] = bank_of(write_a[lane]);
             write_bank_b[lane] = bank_of(write_b[lane]);
             if (out_valid[lane] && bank_write_kind) begin
-                write_enable[write_bank_a[lane]] = 1'b1;
-                write_enable[write_bank_b[lane]] = 1'b1;
-                write_address[9*write_bank_a[lane] +: 9] = write_a[lane][10:2];
-                write_address[9*write_bank_b[lane] +: 9] = write_b[lane][10:2];
-                write_data[32*write_bank_a[lane] +: 32] = out_a[lane];
-                write_data[32*write_bank_b[lane] +: 32] = out_b[lane];
+                // Constant slices per bank, as on the read side.
+                for (int bank = 0; bank < 4; bank++) begin
+                    if (write_bank_a[lane] == bank) begin
+                        write_enable[bank] = 1'b1;
+                        write_address[9*bank +: 9] = write_a[lane][10:2];
+                        write_data[32*bank +: 32] = out_a[lane];
+                    end
+                    if (write_bank_b[lane] == bank) begin
+                        write_enable[bank] = 1'b1;
+                        write_address[9*bank +: 9] = write_b[lane][10:2];
+                        write_data[32*bank +: 32] = out_b[lane];
+                    end
+                end
                 // Only bits 14 and 13 of the OR mask can change the next shift.
                 mask[1] = mask[1] | (out_a[lane][30] ^ out_a[lane][31]) | (out_a[lane][14] ^ out_a[lane][15])
                           | (out_b[lane][30] ^ out_b[lane][31]) | (out_b[lane][14] ^ out_b[lane][15]);
