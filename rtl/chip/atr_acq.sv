@@ -442,17 +442,27 @@ module atr_acq (
                 peak_mag        <= entry_mag;
                 peak_exp        <= entry_exp;
             end else if (take) begin
-                finger_count                     <= finger_count + 3'd1;
-                burst_lag[11*finger_count +: 11] <= entry_lag;
+                finger_count <= finger_count + 3'd1;
                 if (entry_lag < burst_lag_min) begin
                     burst_lag_min <= entry_lag;
                 end
                 if (entry_lag > burst_lag_max) begin
                     burst_lag_max <= entry_lag;
                 end
-                if (entry_adjacent != 4'd0) begin
-                    burst_partner[3*finger_count +: 3]          <= {1'b1, entry_adjacent_finger};
-                    burst_partner[3*entry_adjacent_finger +: 3] <= {1'b1, 2'(finger_count)};
+
+                // Fingers are written through constant slices, since two
+                // variable slices of one vector in one process are read
+                // differently by some tools.
+                for (int f = 0; f < 4; f++) begin
+                    if (finger_count == 3'(f)) begin
+                        burst_lag[11*f +: 11] <= entry_lag;
+                    end
+                    if (entry_adjacent != 4'd0 && finger_count == 3'(f)) begin
+                        burst_partner[3*f +: 3] <= {1'b1, entry_adjacent_finger};
+                    end
+                    if (entry_adjacent != 4'd0 && entry_adjacent_finger == 2'(f)) begin
+                        burst_partner[3*f +: 3] <= {1'b1, 2'(finger_count)};
+                    end
                 end
             end
         end
