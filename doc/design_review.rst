@@ -81,9 +81,12 @@ verification chapter).
      - LANES = 1 is allowed by the sizing rule but gives a pass of about
        441,000 cycles, which fails the pass goal of 225,000.
      - high
-     - The pass limit follows the lanes (225,000 at two, 450,000 at one). The
-       first synthesis selected two lanes, so the goal stands as written.
-     - run record of the first synthesis
+     - The pass limit follows the lanes (225,000 at two, 450,000 at one, with
+       at most four passes per hydrophone and window). The first synthesis
+       selected one lane, so the locked goal of 225,000 is restated as
+       450,000 and stands as an open item of the sign-off.
+     - run record of the first synthesis, test=workload (FIGURE
+       pass_cycles)
    * - R7
      - The planned atr_corr box of 1,390 x 420 um starts at 63% utilization
        for 18,000 cells and ends above 80% after scan, tree and repair.
@@ -170,3 +173,11 @@ verification chapter).
      - Shadow settings are loaded at a window close only after the host has
        written COMMIT, which clears with the load.
      - test=settings
+   * - S6
+     - A burst at lag 800 has a sidelobe at lag 799 from its half-sample
+       response. Lag 800 was not computed, so the sidelobe was accepted as a
+       burst and the tag was decoded twice, once in each of two windows.
+     - medium
+     - Lag 800 is computed and kept in the peak list. Lag 799 is accepted
+       only when it is strictly stronger than lag 800.
+     - test=lags
