@@ -49,7 +49,7 @@ pps            east   sg13g2_IOPadIn          in    asynchronous, rising edge co
 scan_en        south  sg13g2_IOPadIn          in    0 in func, 1 in shift
 test_mode      south  sg13g2_IOPadIn          in    0 in func, 1 in shift
 scan_in[3:0]   south  sg13g2_IOPadIn          in    scan data at 25 MHz
-scan_out[3:0]  south  sg13g2_IOPadOut16mA     out   scan data at 25 MHz
+scan_out[3:0]  south  sg13g2_IOPadOut16mA     out   scan data at 25 MHz, 0 while scan_en is 0
 ============== ====== ======================= ===== ==================================================
 
 With test_mode high, adc_cnv is 0, adc_cs_n 2'b11 and adc_rd_n 1, and the

@@ -40,6 +40,7 @@ module atr_chip (
     logic        core_test_mode;
     logic [3:0]  core_scan_in;
     logic [3:0]  core_scan_out;
+    logic [3:0]  corr_scan_out;
 
     logic        core_clk;
     logic        core_rst_n;
@@ -78,6 +79,10 @@ module atr_chip (
         .core_scan_in   (core_scan_in),
         .core_scan_out  (core_scan_out)
     );
+
+    // The chain ends reach their pads only in shift mode, so the 10 pF
+    // scan outputs stay quiet in functional mode.
+    assign core_scan_out = corr_scan_out & {4{core_scan_en}};
 
     atr_clkrst u_clkrst (
         .pad_clk   (pad_clk),
@@ -287,7 +292,7 @@ module atr_chip (
         .scan_en      (core_scan_en),
         .test_mode    (core_test_mode),
         .scan_in      (core_scan_in),
-        .scan_out     (core_scan_out),
+        .scan_out     (corr_scan_out),
         .bank_rd_en   (bank_rd_en),
         .bank_rd_addr (bank_rd_addr),
         .bank_rd_data (bank_rd_data),
