@@ -62,7 +62,8 @@
       "+test=lags",
       "+test=adc_frame",
       "+test=settings",
-      "+test=pps"
+      "+test=pps",
+      "+test=fingers"
     ]
   },
   "spec": "doc/plan.rst",

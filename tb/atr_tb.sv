@@ -680,6 +680,34 @@ module atr_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // fingers: deep peak-list entries decide the fingers
+    // ------------------------------------------------------------------
+    // On hydrophone 0 a second burst five lags after the first peaks at
+    // the next shift, so its lag must be held once, and a weak echo of the
+    // first must be taken as a finger from entry 6. On hydrophone 1 the
+    // neighbour in entry 1 (8,393 at exponent 15) lies just below the
+    // threshold, so that record has one finger.
+    task automatic run_fingers();
+        int ids[$];
+        int start = window_start(3);
+
+        scene.noise = 150.0;
+        void'(scene.add(0, 16'h6E6E, start + 300, 0.0, 0.0, 3000.0, 0.5));
+        void'(scene.add(0, 16'h7E7E, start + 305, 0.0, 1.3, 2700.0, 0.1));
+        void'(scene.add(0, 16'h6E6E, start + 311, 0.0, -0.5, 1050.0, 2.0));
+        void'(scene.add(1, 16'h5D5D, start + 250, 0.0, -0.5, 1800.0, 0.8));
+
+        reset_chip();
+        wait_ready();
+        configure(4260, 16, 3, 1, '{-1 & 16'hFF, 0, 1});
+        fill_window(2400);
+        wait_loop_end(5000);
+        read_records(2, ids);
+        expect_id(ids, 16'h6E6E, 1, "burst with an echo");
+        expect_id(ids, 16'h5D5D, 1, "burst with its neighbour below the threshold");
+    endtask
+
+    // ------------------------------------------------------------------
     // adc_frame: conversion frame at every period, and test_mode
     // ------------------------------------------------------------------
     task automatic run_adc_frame();
@@ -954,6 +982,7 @@ module atr_tb;
             "adc_frame":   run_adc_frame();
             "settings":    run_settings();
             "pps":         run_pps();
+            "fingers":     run_fingers();
             default:       fail($sformatf("unknown run %s", test));
         endcase
         repeat (10) @(negedge clk);
