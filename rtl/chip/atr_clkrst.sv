@@ -27,7 +27,14 @@ module atr_clkrst (
         .q     (synced_rst_n)
     );
 
-    // Scan drives the reset pin straight from the pad.
-    assign rst_n = test_mode ? pad_rst_n : synced_rst_n;
+    // Scan drives the reset pins straight from the pad. The select is
+    // one kit multiplexer, kept as it is, so that synthesis cannot add
+    // a consensus term that passes the raw reset in functional mode.
+    (* keep *) sg13g2_mux2_2 u_rst_mux (
+        .A0 (synced_rst_n),
+        .A1 (pad_rst_n),
+        .S  (test_mode),
+        .X  (rst_n)
+    );
 
 endmodule
