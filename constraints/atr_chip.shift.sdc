@@ -29,23 +29,26 @@ set_input_transition 1.0  [all_inputs]
 # host and the tester see it.
 
 # --- Test ---------------------------------------------------------
-# The tester gets a quarter of the 40 ns shift period on each side.
+# The tester changes its inputs 5 to 10 ns after the rising clock edge
+# at the clk pin and reads scan_out within a quarter of the 40 ns shift
+# period. The 5 ns covers the insertion delay of the core clock, which
+# no tester input is padded for.
 set_input_delay  -clock clk -max 10.0 [get_ports scan_in*]
-set_input_delay  -clock clk -min  0.0 [get_ports scan_in*]
+set_input_delay  -clock clk -min  5.0 [get_ports scan_in*]
 set_output_delay -clock clk -max 10.0 [get_ports scan_out*]
 set_output_delay -clock clk -min  0.0 [get_ports scan_out*]
 
 # With test_mode high rst_n drives the flop resets directly, so the
 # tester times it like a scan input.
 set_input_delay  -clock clk -max 10.0 [get_ports rst_n]
-set_input_delay  -clock clk -min  0.0 [get_ports rst_n]
+set_input_delay  -clock clk -min  5.0 [get_ports rst_n]
 
 # --- ADC bus ------------------------------------------------------
 # The ADC outputs are held inactive, and adc_d reaches only the
-# functional inputs of scan flops, which shift mode holds off. It
-# keeps a delay so that no input is left without one.
-set_input_delay -clock clk -max 2.0 [get_ports adc_d*]
-set_input_delay -clock clk -min 0.0 [get_ports adc_d*]
+# functional inputs of scan flops, which shift mode holds off. The
+# tester holds it with the other inputs.
+set_input_delay -clock clk -max 10.0 [get_ports adc_d*]
+set_input_delay -clock clk -min  5.0 [get_ports adc_d*]
 
 # --- SPI and PPS --------------------------------------------------
 # These inputs are asynchronous to clk and pass two-flop

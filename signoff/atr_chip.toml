@@ -11,6 +11,29 @@ def   = "build/atr_chip/final.def"
 gds   = "build/atr_chip/final.gds"
 
 # ------------------------------------------------------------------
+# Kit views: the cells and the pad library
+# ------------------------------------------------------------------
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# ------------------------------------------------------------------
+# Rule decks
+# ------------------------------------------------------------------
+# The chip holds over 10,000 cells, so its decks run as at a release,
+# without the kit's extra rules. The partition runs them in its own
+# sign-off.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
 # Corners: the pad cells have their own Liberty
 # ------------------------------------------------------------------
 [[corner]]
@@ -76,9 +99,9 @@ reason = "test_mode bypasses the reset synchronizer so that scan controls the re
 # ------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_corr/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after placement"
+reason = "scan flops are swapped after the floorplan and stitched after placement, and each chip segment ends on the partition's scan input"
 
 # ------------------------------------------------------------------
 # Board loads
@@ -108,14 +131,15 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 load_ff   = 10000
 
+# In shift mode the tester changes its inputs 5 to 10 ns after the
+# clock edge and reads scan_out within 10 ns.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*", "rst_n"]
+name      = ["scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff   = 10000
 
 [[timing.port]]
-name     = ["adc_d*"]
+name     = ["scan_in*", "rst_n", "adc_d*"]
 modes    = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [5.0, 10.0]
