@@ -110,7 +110,7 @@ if {![flow_hook clock_tree]} {
 }
 
 reload_constraints_after_tree
-unset_case_analysis [get_ports scan_en]
+set_layout_exceptions
 estimate_parasitics -placement
 
 # --- Macro skew ---------------------------------------------------

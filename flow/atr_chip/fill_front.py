@@ -20,6 +20,10 @@ GATPOLY_BOX = (0.7, 4.5, 4.3, 5.9)
 # the largest fill spacing to Activ, GatPoly, Cont and NWell (1.1 um).
 KEEP_OUT = 1.1
 
+# The seal ring draws Activ and GatPoly up to its inner edge, so the
+# fill stays this far inside it.
+SEAL_KEEP_OUT = 5.0
+
 layout = db.Layout()
 layout.read(input)
 top = layout.top_cell()
@@ -48,7 +52,7 @@ for instance in top.each_inst():
     outlines.insert(instance.bbox())
 outlines.merge()
 
-area = inside - outlines.sized(to_dbu(KEEP_OUT))
+area = inside.sized(-to_dbu(SEAL_KEEP_OUT)) - outlines.sized(to_dbu(KEEP_OUT))
 
 # --- Tiles --------------------------------------------------------
 tile = layout.create_cell("atr_front_fill")

@@ -7,14 +7,15 @@ import klayout.db as db
 
 # The kit's fill bars (5 x 2 um) do not fit between the rails over the
 # filler cells, and the cell columns beside the macros stay just under
-# the 25% local density of Metal1 and Metal2. Squares of 2 um, 0.6 um
+# the 25% local density of Metal1 and Metal2. Squares of 1.6 um, 0.6 um
 # apart, go into what is left, at least 0.72 um from any other metal.
+# The band between the rails is 2.5 um, so larger tiles miss the rows.
 LAYERS = {
     "Metal1": ((8, 0), (8, 2), (8, 22)),
     "Metal2": ((10, 0), (10, 2), (10, 22)),
 }
-SQUARE = 2.0
-PITCH = 2.6
+SQUARE = 1.6
+PITCH = 2.2
 CLEARANCE = 0.42
 EDGE_SEAL = (39, 0)
 

@@ -22,9 +22,8 @@ set block [ord::get_db_block]
 set_dont_touch [get_nets -of_objects [all_inputs]]
 set_dont_touch [get_nets -of_objects [all_outputs]]
 
-# Shift paths are timed at the functional period, so that they are
-# repaired for hold together with the rest.
-unset_case_analysis [get_ports scan_en]
+# Exceptions of the layout's own timing
+set_layout_exceptions
 
 # --- Global placement ---------------------------------------------
 global_placement -timing_driven -density $place_density

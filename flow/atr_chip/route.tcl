@@ -13,7 +13,7 @@ dict for {corner file} $pad_libs { dict lappend extra_libs $corner $file }
 read_kit_libs $corners $macros $extra_libs
 read_db $build_dir/clock.odb
 reload_constraints_after_tree
-unset_case_analysis [get_ports scan_en]
+set_layout_exceptions
 set_kit_rc
 set_dont_use $dont_use
 set_routing_resources {*}$signal_layers
@@ -95,18 +95,27 @@ estimate_parasitics -global_routing
 report_stage
 file rename -force $report_dir/summary.txt $report_dir/global_summary.txt
 
-# --- Fill and detailed routing ------------------------------------
-# Fill cells go in before detailed routing. Decap cells stay out,
+# --- Detailed routing ---------------------------------------------
+set bottom_layer [lindex $signal_layers 0]
+set top_layer    [lindex $signal_layers end]
+detailed_route -output_drc $report_dir/drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# --- Repair on extracted wires ------------------------------------
+# The global router's estimates missed long nets out of the canceller
+# by about 1 ns, so setup and hold are repaired on extracted wires in
+# rounds that route the changed nets again.
+flow_hook routed_repair
+global_connect
+
+# --- Fill ---------------------------------------------------------
+# Fill cells go in after the last new cell. Decap cells stay out,
 # since they break the Metal1 spacing rule beside routed wires.
 filler_placement $kit_fillers
 global_connect
 
-detailed_route -output_drc $report_dir/drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end]
-
 # --- Checks and hand-over -----------------------------------------
-extract_parasitics -ext_model_file $kit_rc_rules
+read_extraction $build_dir/route.spef
 check_constraints
 check_supplies {VDD VSS}
 check_antennas -report_file $report_dir/antenna.rpt

@@ -151,6 +151,25 @@ set scan_twins {
 set scan_band 60.0
 set sync_first_stages {*stage1*}
 
+# The layout is timed in functional mode with scan_en free from
+# placement on, so that shift paths are repaired for hold with the
+# rest. Their setup is left out: scan_en is constant in functional
+# mode, and the shift period is 40 ns. The scan outputs pass their
+# chain ends only while scan_en is high, so they too are timed only in
+# shift mode, by the sign-off run.
+#
+# The layout's timer also checks the ADC strobe as data at its own
+# pin. Its edges fall at counts 12, 16, 28 and 32 of the frame, which
+# the assertions a_rd_n_fall and a_rd_n_rise in atr_adc_if check, so
+# each edge has two cycles to reach the pin.
+proc set_layout_exceptions {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -setup -to [get_ports scan_out*]
+    set_multicycle_path -setup 2 -to [get_ports adc_rd_n]
+    set_multicycle_path -hold  1 -to [get_ports adc_rd_n]
+}
+
 # --- Placement ----------------------------------------------------
 set place_density 0.60
 set signal_layers {Metal2 TopMetal1}
@@ -178,6 +197,10 @@ set macro_lead_max 0.4
 
 # Hold into the SRAMs needs this margin at the fast corner.
 set hold_margin 0.1
+
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# layout's nominal extraction, so routed repair keeps a setup margin.
+set setup_margin 0.15
 
 # --- Routing ------------------------------------------------------
 set antenna_diode sg13g2_antennanp
