@@ -53,7 +53,9 @@ scan_out[3:0]  south  sg13g2_IOPadOut16mA     out   scan data at 25 MHz, 0 while
 ============== ====== ======================= ===== ==================================================
 
 With test_mode high, adc_cnv is 0, adc_cs_n 2'b11 and adc_rd_n 1, and the
-SRAMs are disabled.
+SRAMs are disabled. In shift mode the tester changes scan_in, rst_n and
+adc_d 5 to 10 ns after the rising edge of clk at its pin, and samples
+scan_out 10 ns before the next rising edge.
 
 Supply pads and pad names
 -------------------------
