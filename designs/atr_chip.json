@@ -63,7 +63,8 @@
       "+test=adc_frame",
       "+test=settings",
       "+test=pps",
-      "+test=fingers"
+      "+test=fingers",
+      "+test=ties"
     ]
   },
   "spec": "doc/plan.rst",

@@ -708,6 +708,28 @@ module atr_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // ties: a silent window searched with the threshold at 0
+    // ------------------------------------------------------------------
+    // Every lag of both shifts has magnitude 0, so the list must hold lags
+    // 0 to 7 from shift 0, and each hydrophone gives one record with
+    // fingers 0, 1, 3 and 4. The threshold exponent lies 22 above the
+    // peak exponent.
+    task automatic run_ties();
+        int ids[$];
+
+        scene.noise = 0.0;
+        raw_scale   = 0.0;
+
+        reset_chip();
+        wait_ready();
+        configure(0, 30, 2, 1, '{0, 0});
+        fill_window(2400);
+        wait_loop_end(5000);
+        read_records(2, ids);
+        expect_id(ids, 16'h0000, 2, "silent window");
+    endtask
+
+    // ------------------------------------------------------------------
     // adc_frame: conversion frame at every period, and test_mode
     // ------------------------------------------------------------------
     task automatic run_adc_frame();
@@ -865,7 +887,8 @@ module atr_tb;
     endtask
 
     // Writes to read-only and unused addresses, and a pop of the empty
-    // queue, must change nothing.
+    // queue, must change nothing. The search that follows uses only the
+    // first four Doppler entries.
     task automatic check_reset_values();
         int words[$];
         spi_read_burst(REG_CHIP_ID, 13, words);
@@ -880,6 +903,13 @@ module atr_tb;
         spi_read_burst(7'h7E, 6, words);
         spi_read_burst(7'h0D, 3, words);
         spi_read_burst(REG_REC_POP, 5, words);
+
+        // Every Doppler entry written and read back
+        words = {};
+        for (int entry = 0; entry < 32; entry++)
+            words.push_back((37 * entry + 5) & 16'hFF);
+        spi_write_burst(REG_DOPPLER, words);
+        spi_read_burst(REG_DOPPLER, 32, words);
     endtask
 
     task automatic run_reset();
@@ -983,6 +1013,7 @@ module atr_tb;
             "settings":    run_settings();
             "pps":         run_pps();
             "fingers":     run_fingers();
+            "ties":        run_ties();
             default:       fail($sformatf("unknown run %s", test));
         endcase
         repeat (10) @(negedge clk);
