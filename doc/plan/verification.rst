@@ -145,8 +145,20 @@ pps          PPS edges before the first window and between a burst and its     R
 reset        Resets in a pass, in an ADC read strobe and in an SPI write,      R9, R11
              each followed by a frame that starts in the cycle after the
              release. A write while in reset, the reset values, writes to
-             read-only and unused addresses, and the first two closes after
-             reset, which are not searched.
+             read-only and unused addresses, every Doppler entry written
+             and read back, and the first two closes after reset, which are
+             not searched.
+fingers      On hydrophone 0 a burst at lag 300, a second burst five lags      none
+             later whose best Doppler shift is the next one, and a weak echo
+             of the first at lag 311. The second burst's lag must be held
+             once, at its best shift, and the echo is taken as a finger from
+             entry 6 of the peak list. On hydrophone 1 the neighbour of the
+             peak in entry 1 lies just below the threshold, so the record
+             has one finger.
+ties         A silent window searched at two equal Doppler shifts with         none
+             THRESHOLD 0 and THRESH_EXP 30. Every lag ties at magnitude 0, so
+             the peak list holds lags 0 to 7 of the first shift and each
+             hydrophone gives a record with fingers 0, 1, 3 and 4.
 ============ ================================================================= ========
 
 The figure ``pass_cycles`` counts the cycles from the ``adc_valid`` cycle
@@ -179,42 +191,104 @@ Results
 -------
 
 The results of the runs at the current RTL, in Verilator 5.046
-(``--binary --timing``, 8.333 ns) and in four-state simulation, are given
-in the following table. Times are Verilator wall-clock seconds on one core,
-33 s for all seven runs.
+(``--binary --timing``, 8.333 ns), are given in the following table. Times
+are Verilator wall-clock seconds of each run on a shared machine. The
+sign-off bench check takes 34 s for all nine runs with their build, of
+which 21 s is simulation, against its limit of 40 s.
 
-============ ========= ======= ===================================================
+============ ========= ======= =============================
 Run          Cycles    Time    Result
-============ ========= ======= ===================================================
-workload     1,340,916 11.8 s  fail: arrival time; ``pass_cycles`` 411,596
-late_pass    987,059   8.4 s   fail: arrival time
-lags         462,645   3.8 s   fail: arrival time, lag 800 decoded twice
-adc_frame    15,776    0.1 s   pass
-settings     522,783   3.5 s   fail: arrival time
-pps          238,118   2.0 s   fail: arrival time
-reset        398,862   3.0 s   fail: arrival time
-============ ========= ======= ===================================================
+============ ========= ======= =============================
+workload     1,361,258 7.4 s   pass, ``pass_cycles`` 411,628
+late_pass    987,069   6.3 s   pass
+lags         428,525   2.8 s   pass
+adc_frame    15,784    0.1 s   pass
+settings     522,793   3.5 s   pass
+pps          238,128   2.0 s   pass
+reset        411,374   3.4 s   pass
+fingers      240,487   2.2 s   pass
+ties         213,767   2.2 s   pass
+============ ========= ======= =============================
 
-Every other field of every record (tag ID, hydrophone, Doppler offset,
-arrival seconds, finger lags, peak magnitude and exponent), every register
-read, every ADC strobe and every ``irq`` level agree with the model in
-both simulators. Two differences remain open.
+A clock gate that starts closed keeps the registers behind it from their
+reset while ``rst_n`` is low from time 0. Every run therefore pulses
+``rst_n`` a second time after the reset synchronizer has released, and
+nothing is judged before that second reset.
 
-* Every arrival time in cycles reads 2 more than the model gives from the
-  cycle of the closing sample, at every lag and PPS phase (for example,
-  record 1 of ``pps``: REC4 0x2785 against 0x2783). The PPS registers
-  agree, so the difference lies in the cycle at which the close is
-  time-stamped.
-* A strong burst at lag 800 also correlates at lag 799 with half its
-  peak, because a chip lasts two samples, so it is decoded in its own
-  window and again at lag 0 in the next. The model gives the same two
-  records, so the lag rule itself allows it. The run is listed in
-  ``tb/pending``.
+Mutants and coverage
+--------------------
 
-In two-state simulation the runs pass these checks only when the clock
-gates start open. With a gate that starts closed, the registers behind it
-miss their reset while ``rst_n`` is low from time 0, and the first
-preamble operation after power-up takes the code 0.
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and the runs must catch 26 and 14 of them. The scores and the
+coverage of all runs together are given in the following table.
 
-Not run: gate-level netlists, random start states, mutants and coverage,
-which sign-off runs on this testbench.
+========= ============ ============ ====== ========
+Level     All          Control      Lines  Branches
+========= ============ ============ ====== ========
+atr_corr  27 of 30     14 of 20     99.3 % 98.5 %
+atr_chip  29 of 30     19 of 20     99.4 % 98.5 %
+========= ============ ============ ====== ========
+
+The surviving mutants, and the reasons that no run at the pins can catch
+them, are given in the following table.
+
+=================================================== =====================================================
+Mutant                                              Reason
+=================================================== =====================================================
+``atr_corr.sv``, constant bit of the default        It changes only the write address of a bank that no
+``write_address``                                   lane writes in that cycle, with its enable low.
+``atr_corr_seq.sv``, ``exponent_preamble`` loaded   The register follows the operation's exponent while
+in every state (two mutants)                        the preamble operation runs and ends at its correct
+                                                    value. Only the shift operations read it.
+``atr_corr_peak.sv``, ``peak_shift`` not reset      The list is cleared at the start of every forward
+                                                    operation, before the host side reads any entry.
+``atr_corr_seq.sv``, ``finish_count`` one short     Each operation ends one cycle earlier, after its
+(two mutants)                                       last write and list update. The pass is shorter, and
+                                                    the length of a pass is not specified at the pins.
+``atr_corr.sv``, ``spec_cs`` held high              The spectrum buffer is read in idle cycles, and
+                                                    nothing uses those reads.
+``atr_corr_peak.sv``, valid bit of the insertion    The change applies only in the first cycles after a
+chain (two mutants)                                 clear, while the list is not yet full. The entry it
+                                                    adds has magnitude 0 and lag 0, so later lags push
+                                                    it out, and in ``ties`` it stays behind the four
+                                                    fingers.
+``atr_corr.sv``, ``far_valid`` not reset (chip)     It is a five-stage shift register fed with 0 in
+                                                    reset, and every reset lasts longer than that.
+``atr_rake.sv``, ``carry_q`` updated while idle     ``carry_q`` is read in the cycle after each add and
+(chip)                                              reloaded two cycles later, so the extra updates in
+                                                    between are never read.
+=================================================== =====================================================
+
+Every module reaches 90 % of its own lines. On their own, ``atr_corr_lane``
+and ``atr_host_pps`` stay below 90 % of their branches, with the arms
+listed below. The lines and branches that no run reaches are listed in the
+following table.
+
+=================================================== =====================================================
+Place                                               Reason
+=================================================== =====================================================
+``atr_corr_lane.sv``, saturation of a butterfly     Block floating point keeps every butterfly output
+output                                              inside 16 bits.
+``atr_corr_lane.sv``, turn by +j in the forward     The forward transform turns only by -j, and the
+transform and by -j in the inverse                  inverse only by +j.
+``atr_corr_peak.sv``, exponent steps above 16       The peak exponents of the shifts of one window do
+                                                    not differ by more than 16.
+``atr_acq.sv``, peak exponent 16 or more above      Such a THRESH_EXP puts the limit below every peak
+THRESH_EXP                                          magnitude, so no run uses it.
+``atr_acq.sv``, loop end at 448 staged samples      The model computes a loop at its close and cannot
+                                                    tell when its passes start, so the runs keep fewer
+                                                    than 440 samples staged.
+``atr_acq.sv``, waits for ``correlator_ready`` and  The correlator is ready in the cycle of its
+``time_busy``                                       ``ctl_done``, and the arrival time is ready long
+                                                    before the RAKE and the canceller end.
+``atr_acq.sv``, sample period of a close at         Every searched close is at CAPTURE, because a
+16 kS/s                                             window at 16 kS/s takes six million cycles.
+``atr_fe_fir.sv``, saturation of the                The wide-band test data stays within 10,000 of 0,
+compensation filter                                 so the filter output stays inside 16 bits.
+``atr_host_pps.sv``, ``pps_cycles`` held at its     The counter needs 2^27 cycles without a PPS edge.
+maximum
+``atr_rake_sine.sv``, default of the quarter table  Only the 65 defined indices are ever read.
+=================================================== =====================================================
+
+Not run for this table: gate-level netlists and random start states, which
+sign-off runs on this testbench.
