@@ -258,7 +258,8 @@ Test
 ====
 
 Four scan chains run at 25 MHz. Chain k starts at scan_in[k], passes the
-chip-level segment k and the atr_corr segment k, and ends at scan_out[k].
+atr_corr segment k and then the chip-level segment k, and ends at
+scan_out[k].
 Chain lengths differ by at most 5%, and no chain ends on the first stage
 of a synchronizer. The scan outputs are held low while scan_en is low, so
 their 10 pF pads stay quiet in functional mode. Clock gates are the kit's scan-enabled gate, held open

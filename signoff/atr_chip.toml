@@ -99,9 +99,9 @@ reason = "test_mode bypasses the reset synchronizer so that scan controls the re
 # ------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_corr/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after placement, and each chip segment ends on the partition's scan input"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
 
 # ------------------------------------------------------------------
 # Board loads

@@ -29,8 +29,10 @@ set_layout_exceptions
 global_placement -timing_driven -density $place_density
 
 # --- Scan chains --------------------------------------------------
-# Chip segment k runs from the scan_in[k] pad to atr_corr's
-# scan_in[k], and atr_corr's own segment k ends on scan_out[k].
+# Chain k enters atr_corr's segment k from the scan_in[k] pad, as the
+# RTL connects it, and the chip segment k runs from atr_corr's
+# scan_out[k] to the gate that passes it to the scan_out[k] pad. The
+# partition's pins then keep their RTL nets in functional mode.
 set pads {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isPad] && [regexp {(?:^|[./])u_pad_(\w+)(?:[./]|$)} [$inst getName] -> name]} {
@@ -45,9 +47,19 @@ foreach inst [$block getInsts] {
 set starts {}
 set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lappend starts [[[dict get $pads scan_in_$chain] findITerm p2c] getNet]
-    lappend ends [$partition findITerm "scan_in\[$chain\]"]
+    set net [[$partition findITerm "scan_out\[$chain\]"] getNet]
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $partition && [$iterm isInputSignal]} { lappend gates $iterm }
+    }
+    if {[llength $gates] != 1} {
+        flow_fail "atr_corr scan_out\[$chain\] feeds [llength $gates] inputs, not one output gate"
+        continue
+    }
+    lappend starts $net
+    lappend ends [lindex $gates 0]
 }
+flow_stop_on_failures
 
 set flops  [scan_flops [dict values $scan_twins] {}]
 set chains [scan_order $flops $scan_chains $scan_band]
