@@ -14,7 +14,17 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 010   atr_corr  GDS              +0.300   0      +0.117   0         0     265,962    976248b
 011   atr_corr  sign-off         +0.267   0      +0.131   0         0     265,962    976248b
 030   atr_chip  placement        +0.322   0      -0.702   n/a       n/a   608,662    005b161
+031   atr_chip  clock tree       +0.323   0      +0.100   n/a       n/a   n/a        a4848d8
+032   atr_chip  GDS              +0.274   0      +0.100   173       0     n/a        a4848d8
+033   atr_chip  sign-off, part   +0.127   0      +0.037   n/a       n/a   n/a        a4848d8
+012   atr_corr  sign-off         +0.311   0      +0.143   0         0     271,407    46fd3d8
+034   atr_chip  sign-off, part   -0.844   n/a    n/a      n/a       n/a   n/a        4766811
+035   atr_chip  sign-off         +0.272   0      +0.093   0         0     737,430    6742936
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
-976248b.
+976248b. Runs 031 to 033 used the flow files of a4848d8. The overflow of
+run 032 counts gcell edges over the adjusted capacity at global routing;
+detailed routing closed with no violation. From run 012 on, the area of
+a sign-off run is the cell area that sign-off reports. Run 034 was
+stopped in its DRC step.
