@@ -273,7 +273,7 @@ $(addsuffix -picture,$(LEVELS)): %-picture:
 # ------------------------------------------------------------------
 # A whole run writes to build/signoff/LEVEL, where the chip's check of
 # its hardened blocks looks for it. The partition goes first.
-.PHONY: bench mutants early signoff $(addprefix signoff-,$(LEVELS))
+.PHONY: bench mutants coverage early signoff $(addprefix signoff-,$(LEVELS))
 # Every level and every own check runs even when one fails, so that one
 # call lists all the misses; the call fails if any of them failed.
 signoff:
@@ -289,16 +289,20 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 signoff-atr_chip: $(corr_abstract)
 
 bench:
-	$(SIGNOFF) run signoff/atr_corr.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/atr_chip.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/atr_corr.toml --only lock,design,bench --out $(BUILD)/ci/bench_atr_corr
+	$(SIGNOFF) run signoff/atr_chip.toml --only lock,design,bench --out $(BUILD)/ci/bench_atr_chip
 
 mutants:
-	$(SIGNOFF) run signoff/atr_corr.toml --only mutants
-	$(SIGNOFF) run signoff/atr_chip.toml --only mutants
+	$(SIGNOFF) run signoff/atr_corr.toml --only mutants --out $(BUILD)/ci/mutants_atr_corr
+	$(SIGNOFF) run signoff/atr_chip.toml --only mutants --out $(BUILD)/ci/mutants_atr_chip
+
+coverage:
+	$(SIGNOFF) run signoff/atr_corr.toml --only coverage --out $(BUILD)/ci/coverage_atr_corr
+	$(SIGNOFF) run signoff/atr_chip.toml --only coverage --out $(BUILD)/ci/coverage_atr_chip
 
 early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
-	$(SIGNOFF) run signoff/atr_corr.toml --early $(BUILD)/atr_corr/place.def
-	$(SIGNOFF) run signoff/atr_chip.toml --early $(BUILD)/atr_chip/synth.v
+	$(SIGNOFF) run signoff/atr_corr.toml --early $(BUILD)/atr_corr/place.def --out $(BUILD)/ci/early_atr_corr
+	$(SIGNOFF) run signoff/atr_chip.toml --early $(BUILD)/atr_chip/synth.v --out $(BUILD)/ci/early_atr_chip
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -307,6 +311,7 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 ci:
 	$(MAKE) bench
 	$(MAKE) mutants
+	$(MAKE) coverage
 	$(MAKE) atr_corr-place
 	$(MAKE) equiv-atr_corr
 	$(MAKE) early
