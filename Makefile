@@ -179,7 +179,8 @@ export FINISH_FROM ?= route
 
 $(eval $(call layout_stage,atr_corr,eco,route.odb,$(ECO_SCRIPT)))
 $(eval $(call layout_stage,atr_corr,finish,$(FINISH_FROM).odb,,final))
-$(eval $(call layout_stage,atr_chip,finish,route.odb,$(BUILD)/atr_corr/final.gds,final))
+$(eval $(call layout_stage,atr_chip,eco,route.odb))
+$(eval $(call layout_stage,atr_chip,finish,eco.odb,$(BUILD)/atr_corr/final.gds,final))
 
 # ------------------------------------------------------------------
 # GDS

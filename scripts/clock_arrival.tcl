@@ -55,6 +55,9 @@ if {$register_count == 0 || [llength $macros] != 12} {
 # Insertion delay and skew
 # ------------------------------------------------------------------
 set ranked [lsort -real -stride 2 -index 1 $sinks]
+set out [open $report_dir/arrivals.txt w]
+foreach {pin time} $ranked { puts $out [format "%-60s %.3f" $pin $time] }
+close $out
 lassign [lrange $ranked 0 1] first_pin first_time
 lassign [lrange $ranked end-1 end] last_pin last_time
 item [expr {$last_time <= $insertion_max}] insertion_delay \

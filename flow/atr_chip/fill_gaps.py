@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# fill_gaps.py      Small Metal1 and Metal2 fill between cells
+# fill_gaps.py      Small metal fill between cells, Metal1 to Metal3
 # ------------------------------------------------------------------
 # klayout -zz -r fill_gaps.py -rd input=IN.gds -rd output=OUT.gds
 
@@ -10,9 +10,12 @@ import klayout.db as db
 # the 25% local density of Metal1 and Metal2. Squares of 1.6 um, 0.6 um
 # apart, go into what is left, at least 0.72 um from any other metal.
 # The band between the rails is 2.5 um, so larger tiles miss the rows.
+# Metal3 gets the same squares, since the kit's fill left it at 22% in
+# 800 um windows in the south-east of the core (run 036).
 LAYERS = {
     "Metal1": ((8, 0), (8, 2), (8, 22)),
     "Metal2": ((10, 0), (10, 2), (10, 22)),
+    "Metal3": ((30, 0), (30, 2), (30, 22)),
 }
 SQUARE = 1.6
 PITCH = 2.2

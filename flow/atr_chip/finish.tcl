@@ -11,7 +11,7 @@ set_thread_count 4
 set extra_libs [hard_block_views lib]
 dict for {corner file} $pad_libs { dict lappend extra_libs $corner $file }
 read_kit_libs $corners $macros $extra_libs
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -59,7 +59,7 @@ klayout_step $gds_dir/merged.gds $build_dir/logs/gds_merge.log -zz -r flow/atr_c
 # The seal ring takes the whole die, and the kit's metal fill runs
 # inside it. Its Activ and GatPoly step does not end on a die of this
 # size, so those two layers get the tile fill of fill_front.py, and
-# fill_gaps.py adds small Metal1 and Metal2 squares where the kit's
+# fill_gaps.py adds small Metal1 to Metal3 squares where the kit's
 # bars do not fit.
 set scripts $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 klayout_step $gds_dir/sealed.gds $build_dir/logs/sealring.log -n sg13g2 -zz -r $scripts/sealring.py \
