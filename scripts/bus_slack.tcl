@@ -76,7 +76,10 @@ set net_text [string range $def_text [lindex $start 1] [lindex $end 0]]
 unset def_text
 
 set net_wires {}
-foreach record [lrange [split [string map {"\n- " "\x01"} $net_text] "\x01"] 1 end] {
+# Each net's record starts with a dash at the head of a line, which
+# the writer may indent.
+regsub -all {\n[ \t]*- } $net_text "\x01" net_text
+foreach record [lrange [split $net_text "\x01"] 1 end] {
     set name [string map {\\ {}} [lindex [split [string trim $record]] 0]]
     set lengths {}
     foreach piece [regexp -all -inline {(?:ROUTED|FIXED|NEW)\s+\S+[^N+;]*} $record] {
