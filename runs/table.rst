@@ -20,6 +20,8 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 012   atr_corr  sign-off         +0.311   0      +0.143   0         0     271,407    46fd3d8
 034   atr_chip  sign-off, part   -0.844   n/a    n/a      n/a       n/a   n/a        4766811
 035   atr_chip  sign-off         +0.272   0      +0.093   0         0     737,430    6742936
+036   atr_chip  sign-off         +0.336   0      +0.094   0         1     734,193    24acce6
+037   atr_chip  sign-off         +0.336   0      +0.094   0         0     734,201    f26f56c
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
