@@ -292,3 +292,14 @@ maximum
 
 Not run for this table: gate-level netlists and random start states, which
 sign-off runs on this testbench.
+
+Open cases
+----------
+
+Review case S2 has no run, because the design does not yet handle it: a
+tag at lag 300 and a tag 20 dB stronger at lag 900 of the same window.
+Only lags 0 to 799 are accepted, so the stronger tag is neither
+demodulated nor cancelled in that window, and it covers bits 6 to 15 of
+the weaker tag, which is then decoded with a wrong ID. A run of this case
+would fail on the present design. It is added once the fix of the review
+table is built.
