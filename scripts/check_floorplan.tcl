@@ -205,10 +205,41 @@ item [expr {![llength $misses]}] pin_sides \
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
-# A chain is traced from scan_in[k] through the SCD pins, across
-# buffers and pads, to the scan_out[k] port or to the partition pin
-# that carries it on to the next segment.
+# A chain is traced through the SCD pins, across buffers and pads, to
+# the scan_out[k] port or to the partition pin that carries it on to
+# the next segment. At a level with a partition, the level's own
+# segment k starts at the partition's scan_out[k] and ends at the gate
+# that passes it to the scan_out[k] pad.
 proc is_scan_flop {inst} { expr {[$inst findITerm SCD] ne "NULL"} }
+
+# The gates in front of the scan_out ports, found from each port back
+# through pads and one-input cells.
+set output_gates {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    for {set step 0} {$step < 8} {incr step} {
+        set driver ""
+        # On the port's own net the pad drives through its inout pin.
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ($step == 0 && [[$inst getMaster] isPad])} { set driver $inst }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} break
+        set inputs {}
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne $net} { lappend inputs $term }
+        }
+        if {[[$driver getMaster] isPad] || [llength $inputs] == 1} {
+            if {[llength $inputs] != 1} break
+            set net [[lindex $inputs 0] getNet]
+            if {$net eq "NULL"} break
+            continue
+        }
+        dict set output_gates [$driver getName] 1
+        break
+    }
+}
 
 # The next flop of a chain behind a net, or its end: the scan_out port
 # or a scan_in pin of the partition. Buffers, inverters and pads are
@@ -241,11 +272,24 @@ proc next_hop {net} {
                     continue
                 }
                 set master [$inst getMaster]
+                if {[$master isPad]} {
+                    foreach term [$inst getITerms] {
+                        set pad_net [$term getNet]
+                        if {$pad_net eq "NULL" || $pad_net eq $net} continue
+                        foreach bterm [$pad_net getBTerms] {
+                            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                                return [list end $bterm]
+                            }
+                        }
+                    }
+                }
                 set output [$inst getFirstOutput]
                 if {[is_scan_flop $inst] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
                 set inputs 0
                 foreach term [$inst getITerms] { if {[$term isInputSignal]} { incr inputs } }
-                if {[$master isPad] || $inputs == 1} { lappend next [$output getNet] }
+                if {[$master isPad] || $inputs == 1 || [dict exists $::output_gates [$inst getName]]} {
+                    lappend next [$output getNet]
+                }
             }
         }
         set pending $next
@@ -258,9 +302,14 @@ set chain_notes {}
 set chain_ok 1
 for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     set start [$block findBTerm scan_in\[$chain\]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [$inst findITerm scan_out\[$chain\]] ne "NULL"} {
+            set start [$inst findITerm scan_out\[$chain\]]
+        }
+    }
     if {$start eq "NULL" || [$start getNet] eq "NULL"} {
         set chain_ok 0
-        lappend chain_notes "chain $chain has no scan_in"
+        lappend chain_notes "chain $chain has no start"
         continue
     }
     set net [$start getNet]
@@ -277,7 +326,8 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     lappend lengths $length
     if {$kind ne "end"} {
         set chain_ok 0
-        lappend chain_notes "chain $chain does not reach its end"
+        set after [expr {$last eq "" ? "its start" : [$last getName]}]
+        lappend chain_notes "chain $chain does not reach its end: $kind after $after"
     }
     if {$last ne ""} {
         foreach pattern $scan_first_stages {
