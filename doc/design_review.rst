@@ -102,7 +102,9 @@ verification chapter).
      - medium
      - Skew is directed: each macro clock pin arrives 0.2 to 0.4 ns before the
        registers that capture its outputs.
-     - routed timing of the bank bus in the bus plan, clock skew script
+     - routed timing of the bank bus in the bus plan, clock arrival
+       script (run 037: bank read stage +0.395 ns; the lead is met at 4 of
+       12 macros and is listed as open)
    * - R9
      - The first window after reset searches old or random SRAM content,
        which gives false records, and X from the SRAM models reaches the
