@@ -131,42 +131,42 @@ repeaters and the length of its chip-level wires on each layer.
 
 The worst routed stage slack of each bus is given in the following
 table, from run 037 (commit ``f26f56c``, the chip's final DEF
-``7c104079``). Layers are those of the chip-level wires of the bus's
-worst paths, longest first.
+``7c104079``; the script as of the closing commit of this version). The
+layers are those of the chip-level nets on the worst paths to the 64
+worst endpoints of each stage, longest first.
 
-========== ================= =================================== =========
-Bus        Worst stage slack  Layers used                         Run
-========== ================= =================================== =========
-bank       +0.395 ns          Metal2, Metal3, Metal4, Metal5      037
-spectrum   +0.908 ns          Metal2, Metal3, Metal4, Metal5, TM1 037
-preamble   +0.987 ns          Metal2, Metal3, Metal4, Metal5, TM1 037
-residual   +0.371 ns          not measured                        037
-========== ================= =================================== =========
+========== ================= ======================================== =========
+Bus        Worst stage slack  Layers used                              Run
+========== ================= ======================================== =========
+bank       +0.395 ns          Metal2, Metal3, Metal4, Metal5           037
+spectrum   +0.908 ns          Metal2, Metal3, Metal4, Metal5, TM1      037
+preamble   +0.987 ns          Metal2, Metal3, Metal4, Metal5, TM1      037
+residual   +0.371 ns          Metal2, Metal3, Metal4, Metal5, TM1      037
+========== ================= ======================================== =========
 
 The stage slacks per bus are given in the following table, with the
-repeaters that the flow's repair placed on the worst paths.
+repeaters that the flow's repair placed on those paths.
 
 ========== ======================== ========= =========
 Bus        Stage                    Slack     Repeaters
 ========== ======================== ========= =========
-bank       read address and write   +3.853 ns 3
+bank       read address and write   +3.853 ns 2
 bank       read data to atr_corr    +0.395 ns 0
 spectrum   atr_corr to station      +4.719 ns 16
-spectrum   station to macros        +4.471 ns 431
-spectrum   macros to capture        +0.908 ns 128
+spectrum   station to macros        +4.471 ns 245
+spectrum   macros to capture        +0.908 ns 64
 spectrum   capture to atr_corr      +2.972 ns 87
-preamble   atr_corr to station      +4.077 ns 74
-preamble   station to macro         +6.444 ns 254
+preamble   atr_corr to station      +4.077 ns 64
+preamble   station to macro         +6.444 ns 223
 preamble   macro to capture         +0.987 ns 64
-preamble   capture to atr_corr      +4.324 ns 69
-residual   request from atr_corr    +1.304 ns --
-residual   control to macros        +5.324 ns --
-residual   macros to capture        +0.371 ns --
-residual   capture to atr_corr      +1.298 ns --
+preamble   capture to atr_corr      +4.324 ns 73
+residual   request from atr_corr    +1.304 ns 5
+residual   control to macros        +5.324 ns 207
+residual   macros to capture        +0.371 ns 66
+residual   capture to atr_corr      +1.298 ns 121
 ========== ======================== ========= =========
 
-The script found no routed chip-level wire on the nets of the four
-residual stages, so their layers and repeaters are not measured (--), and
-the script fails on them. Their slack is measured. Slack that rests on
-the SRAMs' timing views alone is an estimate, because the macros have
-no extracted internal timing.
+The bank read data reaches atr_corr with no repeater, because the banks
+sit beside the partition's pins. Slack that rests on the SRAMs' timing
+views alone is an estimate, because the macros have no extracted
+internal timing.

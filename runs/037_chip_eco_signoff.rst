@@ -65,9 +65,16 @@ clock arrival          FAIL        insertion 2.953 ns, skew 0.575 ns; macro
 current density        PASS        worst 19.3% of the LEF limit; 84,521 pin
                                    links not judged
 IR share               PASS        0.40% chip and 0.16% partition on VDD
-bus slack              FAIL        every stage met; no wires found on the
-                                   residual bus's nets
+bus slack              FAIL, then   every stage met; wires were found on
+                       PASS        every bus once each stage took its 64
+                                   worst endpoints (see below)
 =====================  ==========  ===========================================
+
+The bus check first found no wires on the residual bus: after some
+thousands of path points in one session the layout tool's timer stopped
+answering for them, which 200 endpoints a stage reached by the last bus.
+With 64 endpoints a stage, on the same layout, every bus has its wires
+and the check passes; the figures of the bus plan come from that run.
 
 The clock check fails only on the directed lead of the SRAM clocks
 (review case R8): eight macros lead some of their capture registers by

@@ -110,7 +110,10 @@ set out [open $report_dir/bus_stages.txt w]
 puts $out [format "%-9s %-24s %9s %9s  %s" bus stage slack_ns repeaters layers_um]
 set worst {}
 foreach {bus stage from to} $stages {
-    set paths [stage_paths $from $to 200]
+    # The worst path to each of the stage's 64 worst endpoints. In one
+    # session the timer's path points stop answering after some
+    # thousands, which 200 endpoints a stage reached by the residual bus.
+    set paths [stage_paths $from $to 64]
     if {![llength $paths]} {
         item 0 "$bus/$stage" "no path found"
         continue
