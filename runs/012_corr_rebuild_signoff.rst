@@ -2,9 +2,9 @@
 .. 012_corr_rebuild_signoff.rst      Partition rebuilt and signed off again
 .. ------------------------------------------------------------------
 
-===================================================
+=====================================================
 Run 012: atr_corr rebuilt from the RTL and signed off
-===================================================
+=====================================================
 
 .. image:: images/012_corr_final.png
    :width: 600

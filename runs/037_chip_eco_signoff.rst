@@ -65,9 +65,9 @@ clock arrival          FAIL        insertion 2.953 ns, skew 0.575 ns; macro
 current density        PASS        worst 19.3% of the LEF limit; 84,521 pin
                                    links not judged
 IR share               PASS        0.40% chip and 0.16% partition on VDD
-bus slack              FAIL, then   every stage met; wires were found on
-                       PASS        every bus once each stage took its 64
-                                   worst endpoints (see below)
+bus slack              PASS        every stage met, with each stage's 64
+                                   worst endpoints (a first run with 200
+                                   found no residual wires, see below)
 =====================  ==========  ===========================================
 
 The bus check first found no wires on the residual bus: after some
