@@ -57,18 +57,18 @@ registers and in the canceller's product register:
 
 The figures before and after this run are given in the following table.
 
-================================  ==============  ==============
+================================  ===============  ==============
 Figure                            Placeholder box  Real abstract
-================================  ==============  ==============
-core side                         2,449.44 um     2,358.72 um
-die side                          3,175.20 um     3,084.48 um
-starting utilization              51.9 %          51.3 %
-placed utilization                53.5 %          53.0 %
-WNS, slow corner                  -0.21 ns        +0.322 ns
-TNS, slow corner                  --              0.000 ns
-hold before the tree              -0.699 ns       -0.702 ns
-scan chains (chip + atr_corr)     --              4 x 2,328
-================================  ==============  ==============
+================================  ===============  ==============
+core side                         2,449.44 um      2,358.72 um
+die side                          3,175.20 um      3,084.48 um
+starting utilization              51.9 %           51.3 %
+placed utilization                53.5 %           53.0 %
+WNS, slow corner                  -0.21 ns         +0.322 ns
+TNS, slow corner                  --               0.000 ns
+hold before the tree              -0.699 ns        -0.702 ns
+scan chains (chip + atr_corr)     --               4 x 2,328
+================================  ===============  ==============
 
 The limit for this stage was a WNS no worse than -0.42 ns. The hold
 misses before the tree lie on the SRAM data inputs and are left to the

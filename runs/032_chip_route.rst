@@ -2,9 +2,9 @@
 .. 032_chip_route.rst      Chip routing, SRAM row short and strobe budget
 .. ------------------------------------------------------------------
 
-==================================================
+====================================================
 Run 032: chip routing, SRAM row short, strobe budget
-==================================================
+====================================================
 
 1 Run
 =====
