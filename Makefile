@@ -12,6 +12,7 @@ SIGNOFF      ?= signoff
 
 include tools/tools.mk
 include scripts/checks.mk
+-include scripts/views.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
@@ -318,3 +319,17 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) checks-bad
+
+# ------------------------------------------------------------------
+# DRC with the kit's extra rules
+# ------------------------------------------------------------------
+# The chip's sign-off leaves the extra rules out, as at a release of
+# its size. This target runs them alone on the final GDS, from a copy
+# of the configuration that turns them on, into a folder of its own.
+.PHONY: drc-extra
+drc-extra: $(BUILD)/atr_chip/final.gds $(corr_abstract)
+	@mkdir -p $(BUILD)/drc_extra
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = .*/patience = 16/' \
+	    signoff/atr_chip.toml > $(BUILD)/drc_extra/atr_chip_extra.toml
+	grep -q '^extra_rules = true' $(BUILD)/drc_extra/atr_chip_extra.toml
+	$(SIGNOFF) run $(BUILD)/drc_extra/atr_chip_extra.toml --only drc --out $(BUILD)/drc_extra/atr_chip

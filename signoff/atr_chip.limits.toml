@@ -49,6 +49,13 @@ against = "pin"
 name = ["adc_cs_n*", "adc_cnv", "adc_rd_n"]
 load_ff = 10000
 
+# One butterfly lane: a pass of 32 Doppler shifts may take 450,000
+# cycles, and four passes a hydrophone fit the 30 ms of a window step.
 [[goal]]
 figure = "bench_pass_cycles"
-max = 225000
+max = 450000
+
+# Square core at 52% starting utilization inside the 58-pad ring.
+[[goal]]
+figure = "die_area_um2"
+max = 9520000
