@@ -63,17 +63,26 @@ proc stage_paths {from to count} {
 # Wires of the chip level
 # ------------------------------------------------------------------
 # Lengths per layer come from the chip's routed DEF. Nets inside
-# atr_corr are not in it and are routed on Metal2 to Metal5.
+# atr_corr are not in it and are routed on Metal2 to Metal5. A bad case
+# on netlists that were never routed gives CHECK_CHIP_DEF=none and is
+# judged on its slacks alone.
 set chip_def $check_out/atr_chip/final.def
 if {[info exists ::env(CHECK_CHIP_DEF)]} { set chip_def $::env(CHECK_CHIP_DEF) }
-set file [open [flat_input $chip_def]]
-set def_text [read $file]
-close $file
-if {![regexp -indices {\nNETS \d+ ;} $def_text start] || ![regexp -indices {\nEND NETS} $def_text end]} {
-    error "no NETS section in $chip_def"
+set units 1000.0
+set net_text {}
+if {$chip_def eq "none"} {
+    puts "NOTE  no routed chip given, so no wires are measured"
+} else {
+    set file [open [flat_input $chip_def]]
+    set def_text [read $file]
+    close $file
+    if {![regexp -indices {\nNETS \d+ ;} $def_text start] || ![regexp -indices {\nEND NETS} $def_text end]} {
+        error "no NETS section in $chip_def"
+    }
+    regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> units
+    set net_text [string range $def_text [lindex $start 1] [lindex $end 0]]
+    unset def_text
 }
-set net_text [string range $def_text [lindex $start 1] [lindex $end 0]]
-unset def_text
 
 set net_wires {}
 # Each net's record starts with a dash at the head of a line, which
@@ -104,8 +113,6 @@ foreach record [lrange [split $net_text "\x01"] 1 end] {
 # ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
-set units 1000.0
-regexp {UNITS DISTANCE MICRONS (\d+)} $net_text -> units
 set out [open $report_dir/bus_stages.txt w]
 puts $out [format "%-9s %-24s %9s %9s  %s" bus stage slack_ns repeaters layers_um]
 set worst {}
@@ -146,11 +153,11 @@ foreach {bus stage from to} $stages {
     }
     set layer_words {}
     foreach layer [lsort [dict keys $layers]] {
-        lappend layer_words [format "%s %.0f" $layer [expr {[dict get $layers $layer] / $units}]]
+        lappend layer_words [format "%s %.0f" $layer [expr {[dict get $layers $layer] / double($units)}]]
     }
 
     item [expr {$slack >= 0}] "$bus/$stage" [format "%.3f ns, %s to %s" $slack $start $end]
-    if {![dict size $layers]} {
+    if {$chip_def ne "none" && ![dict size $layers]} {
         item 0 "$bus/$stage" "no routed wire of its nets in $chip_def"
     }
     puts $out [format "%-9s %-24s %9.3f %9d  %s" $bus $stage $slack [dict size $repeaters] [join $layer_words ", "]]

@@ -4,9 +4,10 @@
 # Every check reads the sign-off output of both levels (CHECK_OUT) and
 # writes its reports to build/checks/NAME. A check that cannot run
 # fails, as does its bad case if it passes.
-CHECK_OUT    ?= $(BUILD)/signoff
-CHECK_DIR    := $(BUILD)/checks
-CHECK_CASES  := tests/cases
+CHECK_OUT      ?= $(BUILD)/signoff
+CHECK_CHIP_DEF ?= $(BUILD)/atr_chip/final.def
+CHECK_DIR      := $(BUILD)/checks
+CHECK_CASES    := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
           check-current-density check-ir-share check-bus-slack
@@ -20,15 +21,17 @@ checks:
 # ------------------------------------------------------------------
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)/flat_timing
-	CHECK_OUT=$(CHECK_OUT) $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/session.log)
+	CHECK_OUT=$(CHECK_OUT) CHECK_REPORTS=$(CHECK_DIR)/flat_timing \
+	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/session.log)
 
 check-clock-arrival:
 	@mkdir -p $(CHECK_DIR)/clock_arrival
-	CHECK_OUT=$(CHECK_OUT) $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/clock_arrival/session.log)
+	CHECK_OUT=$(CHECK_OUT) CHECK_REPORTS=$(CHECK_DIR)/clock_arrival \
+	    $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/clock_arrival/session.log)
 
 check-bus-slack:
 	@mkdir -p $(CHECK_DIR)/bus_slack
-	CHECK_OUT=$(CHECK_OUT) CHECK_CHIP_DEF=$(BUILD)/atr_chip/final.def \
+	CHECK_OUT=$(CHECK_OUT) CHECK_REPORTS=$(CHECK_DIR)/bus_slack CHECK_CHIP_DEF=$(CHECK_CHIP_DEF) \
 	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bus_slack/session.log)
 
 # ------------------------------------------------------------------
@@ -55,7 +58,7 @@ check-known-outputs:
 # Power grid
 # ------------------------------------------------------------------
 check-current-density:
-	python3 scripts/current_density.py $(CHECK_OUT)/atr_chip $(BUILD)/atr_chip/final.def
+	python3 scripts/current_density.py $(CHECK_OUT)/atr_chip $(CHECK_CHIP_DEF)
 
 check-ir-share:
 	python3 scripts/ir_share.py $(CHECK_OUT)
@@ -63,26 +66,60 @@ check-ir-share:
 # ------------------------------------------------------------------
 # Bad cases
 # ------------------------------------------------------------------
-# Each check must fail on its own bad input in tests/cases.
+# Each check must fail on its own bad input in tests/cases, and the
+# log must hold the line of the item that the input breaks (an
+# extended regular expression). A failure on anything else fails the
+# case, so a check that merely cannot run is not taken for one that
+# judges.
+# $(call expect_failure,COMMAND,NAME,LINE)
 define expect_failure
 	@if $(1) > $(CHECK_DIR)/bad/$(2).log 2>&1; then \
 	    echo "FAIL  $(2) passed its bad case"; cat $(CHECK_DIR)/bad/$(2).log; exit 1; \
+	elif grep -E '$(3)' $(CHECK_DIR)/bad/$(2).log; then \
+	    echo "PASS  $(2) failed its bad case on the expected item"; \
 	else \
 	    { grep -E '^(FAIL|Error|[A-Z ]+ FAIL)' $(CHECK_DIR)/bad/$(2).log || true; } | head -6; \
-	    echo "PASS  $(2) failed its bad case"; \
+	    echo "FAIL  $(2) failed its bad case, but without the line: $(3)"; exit 1; \
 	fi
 endef
+
+# The timing checks also run on the netlists that CI builds before any
+# routing, without parasitics. These have no clock tree and no repair
+# at the chip level, so they miss flat timing as they are. Insertion
+# delay, skew and lead miss there as well, so the clock check is held
+# to one late register inside atr_corr, where the insertion delay is
+# otherwise zero, and the bus check to one stage given too little time.
+UNROUTED_NETLISTS ?= $(BUILD)/atr_chip/synth.v $(BUILD)/atr_corr/place.v
+unrouted = FLAT_NETLISTS="$(UNROUTED_NETLISTS)" FLAT_PARASITICS=none
+
+# Expected lines
+missing_netlist     := missing input $(CHECK_CASES)/signoff_reports_only/atr_chip/layout/final\.v
+unrouted_setup      := ^FAIL +setup/func/slow +worst slack -[0-9]+\.[0-9]+ ns
+late_register       := ^FAIL +partition_insertion +[0-9]+\.[0-9]+ ns inside atr_corr
+short_stage         := ^FAIL +residual/capture to atr_corr +-[0-9]+\.[0-9]+ ns
+broken_chain        := ^FAIL +chain [0-9]+ +pattern of [0-9]+ bits not found
+unknown_output      := ^FAIL +rtl/unknown_outputs +[1-9][0-9]* times
+over_current        := ^FAIL +VDD +Metal1 .* limit +[0-9.]+ mA
+over_drop           := ^FAIL +total/VDD +[0-9.]+ %
 
 checks-bad:
 	@mkdir -p $(CHECK_DIR)/bad
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing \
-	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_session.log),flat_timing)
-	$(call expect_failure,python3 scripts/scan_shift.py judge $(CHECK_CASES)/scan_shift_broken.log,scan_shift)
-	$(call expect_failure,python3 scripts/known_outputs.py judge rtl $(CHECK_CASES)/known_outputs_unknown.log,known_outputs)
+	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_session.log),flat_timing,$(missing_netlist))
+	$(call expect_failure,$(unrouted) CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing_unrouted \
+	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_unrouted_session.log),flat_timing_unrouted,$(unrouted_setup))
+	$(call expect_failure,python3 scripts/scan_shift.py judge $(CHECK_CASES)/scan_shift_broken.log,scan_shift,$(broken_chain))
+	$(call expect_failure,python3 scripts/known_outputs.py judge rtl $(CHECK_CASES)/known_outputs_unknown.log,known_outputs,$(unknown_output))
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/clock_arrival \
-	    $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/bad/clock_session.log),clock_arrival)
+	    $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/bad/clock_session.log),clock_arrival,$(missing_netlist))
+	$(call expect_failure,$(unrouted) FLAT_EXTRA_SDC=$(CHECK_CASES)/clock_arrival_late_register.sdc \
+	    CHECK_REPORTS=$(CHECK_DIR)/bad/clock_arrival_late_register \
+	    $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/bad/clock_late_session.log),clock_arrival_late_register,$(late_register))
 	$(call expect_failure,python3 scripts/current_density.py $(CHECK_CASES)/current_density_over \
-	    $(CHECK_CASES)/current_density_over/grid.def,current_density)
-	$(call expect_failure,python3 scripts/ir_share.py $(CHECK_CASES)/signoff_reports_only,ir_share)
+	    $(CHECK_CASES)/current_density_over/grid.def,current_density,$(over_current))
+	$(call expect_failure,python3 scripts/ir_share.py $(CHECK_CASES)/signoff_reports_only,ir_share,$(over_drop))
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/bus_slack \
-	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bad/bus_session.log),bus_slack)
+	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bad/bus_session.log),bus_slack,$(missing_netlist))
+	$(call expect_failure,$(unrouted) FLAT_EXTRA_SDC=$(CHECK_CASES)/bus_slack_short_stage.sdc CHECK_CHIP_DEF=none \
+	    CHECK_REPORTS=$(CHECK_DIR)/bad/bus_slack_short_stage \
+	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bad/bus_short_session.log),bus_slack_short_stage,$(short_stage))

@@ -67,7 +67,17 @@ item [expr {$skew <= $skew_max}] skew \
     [format "%.3f ns over %d pins (%.3f at %s), limit %.1f" $skew [dict size $sinks] \
         $first_time $first_pin $skew_max]
 
-set partition_root [arrival [get_pins u_corr/clk]]
+# The partition's clock root is the earliest arrival at a pin inside it
+# on its clk port. The timer leaves the hierarchical pin itself without
+# an arrival when the port drives registers directly, as before the
+# clock tree is built.
+set port_loads {}
+foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_corr/clk]] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    if {[string match u_corr/* [get_full_name $pin]]} { lappend port_loads [arrival $pin] }
+}
+if {![llength $port_loads]} { error "no load of u_corr/clk inside the partition" }
+set partition_root [tcl::mathfunc::min {*}$port_loads]
 set partition_latest 0.0
 dict for {pin time} $sinks {
     if {[string match u_corr/* $pin]} {

@@ -25,6 +25,16 @@ proc flat_input {path} {
     return $path
 }
 
+# A bad case can also name its own netlists (chip first), leave the
+# parasitics out with FLAT_PARASITICS=none, and add constraint files
+# that are read after the mode's own.
+set flat_netlists [list $check_out/atr_chip/layout/final.v $check_out/atr_corr/layout/final.v]
+if {[info exists ::env(FLAT_NETLISTS)]} { set flat_netlists $::env(FLAT_NETLISTS) }
+set flat_parasitics spef
+if {[info exists ::env(FLAT_PARASITICS)]} { set flat_parasitics $::env(FLAT_PARASITICS) }
+set flat_extra_sdc {}
+if {[info exists ::env(FLAT_EXTRA_SDC)]} { set flat_extra_sdc $::env(FLAT_EXTRA_SDC) }
+
 # ------------------------------------------------------------------
 # Loading
 # ------------------------------------------------------------------
@@ -37,15 +47,22 @@ proc load_flat_design {corner} {
 
     read_kit_libs [list $corner] $::flat_macros
     read_liberty [flat_input $io_lib]
-    read_verilog [flat_input $out/atr_chip/layout/final.v]
-    read_verilog [flat_input $out/atr_corr/layout/final.v]
+    lassign $::flat_netlists chip_netlist corr_netlist
+    read_verilog [flat_input $chip_netlist]
+    read_verilog [flat_input $corr_netlist]
     link_design atr_chip
 
     check_flat_link
 
-    set spef [dict get $entry spef]
-    read_spef [flat_input $out/atr_chip/parasitics/$spef.spef]
-    read_spef -path u_corr [flat_input $out/atr_corr/parasitics/$spef.spef]
+    switch -- $::flat_parasitics {
+        spef {
+            set spef [dict get $entry spef]
+            read_spef [flat_input $out/atr_chip/parasitics/$spef.spef]
+            read_spef -path u_corr [flat_input $out/atr_corr/parasitics/$spef.spef]
+        }
+        none { puts "NOTE  no parasitics read, so wires add no delay" }
+        default { error "unknown parasitics source $::flat_parasitics" }
+    }
 }
 
 # A cell without a Liberty view links as an empty box, and its paths
@@ -88,4 +105,6 @@ proc read_flat_constraints {mode} {
         set_multicycle_path -setup 2 -to [get_ports adc_rd_n]
         set_multicycle_path -hold  1 -to [get_ports adc_rd_n]
     }
+
+    foreach file $::flat_extra_sdc { read_sdc [flat_input $file] }
 }

@@ -41,7 +41,7 @@ foreach mode $modes {
         set log $report_dir/$mode.$corner.log
         set ::env(FLAT_SCENE) $mode:$corner
         set status [catch {
-            exec [info nameofexecutable] -exit -no_splash -threads 4 [info script] > $log 2>@1
+            exec [info nameofexecutable] -exit -no_splash -threads [thread_count] [info script] > $log 2>@1
         } message]
         set file [open $log]
         set text [read $file]
