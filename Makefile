@@ -164,12 +164,13 @@ $(1)-$(2): $(BUILD)/$(1)/$(or $(5),$(2)).odb
 endef
 
 # The chip places the partition as a hard macro from its abstract.
+# Its clock and ECO stages share the procedures of sram_clock.tcl.
 corr_abstract = $(BUILD)/atr_corr/abstract/atr_corr.lef \
                 $(foreach corner,slow typ fast,$(BUILD)/atr_corr/abstract/atr_corr_$(corner).lib)
 
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),floorplan,synth.v,$(if $(filter atr_chip,$(level)),$(corr_abstract)))))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),place,floorplan.odb)))
-$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),clock,place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),clock,place.odb,$(if $(filter atr_chip,$(level)),flow/atr_chip/sram_clock.tcl))))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,clock.odb)))
 
 # An ECO edits the routed partition with the commands in ECO_SCRIPT,
@@ -180,7 +181,15 @@ export FINISH_FROM ?= route
 
 $(eval $(call layout_stage,atr_corr,eco,route.odb,$(ECO_SCRIPT)))
 $(eval $(call layout_stage,atr_corr,finish,$(FINISH_FROM).odb,,final))
-$(eval $(call layout_stage,atr_chip,eco,route.odb))
+# The chip's clock trim reads the sign-off command's extraction of the
+# routed layout, at the corners that sign-off times.
+chip_route_extraction = $(BUILD)/atr_chip/extraction/parasitics
+chip_route_spefs = $(chip_route_extraction)/slow_1p08V_125C.spef $(chip_route_extraction)/fast_1p32V_m40C.spef
+
+$(chip_route_spefs) &: $(BUILD)/atr_chip/route.odb
+	$(SIGNOFF) run signoff/atr_chip.toml -D layout=route --only parasitics --out $(BUILD)/atr_chip/extraction
+
+$(eval $(call layout_stage,atr_chip,eco,route.odb,flow/atr_chip/sram_clock.tcl $(chip_route_spefs)))
 $(eval $(call layout_stage,atr_chip,finish,eco.odb,$(BUILD)/atr_corr/final.gds,final))
 
 # ------------------------------------------------------------------
@@ -215,13 +224,24 @@ $(addsuffix -gds,$(LEVELS)): %-gds: $(BUILD)/%/final.gds
 # netlist and nominal parasitics of a routed stage go beside them.
 ABSTRACT_FROM ?= final
 
-$(BUILD)/atr_corr/abstract/inputs.sum: $(BUILD)/atr_corr/$(ABSTRACT_FROM).odb FORCE
-	$(call stamp,$@,$< $(flow_library) flow/atr_corr/setup.tcl flow/atr_corr/abstract.tcl constraints/atr_corr.func.sdc,$(ABSTRACT_FROM))
+# The final views take each corner's parasitics from the sign-off
+# command's own extraction of the final layout, since the layout tool
+# extracts one nominal model only. Views of an earlier stage use the
+# layout tool's estimate.
+corr_extraction = $(BUILD)/atr_corr/extraction/parasitics
+corr_extraction_spefs = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(corr_extraction)/$(corner).spef)
+
+$(corr_extraction_spefs) &: $(BUILD)/atr_corr/final.gds
+	$(SIGNOFF) run signoff/atr_corr.toml --only parasitics --out $(BUILD)/atr_corr/extraction
+
+$(BUILD)/atr_corr/abstract/inputs.sum: $(BUILD)/atr_corr/$(ABSTRACT_FROM).odb \
+        $(if $(filter final,$(ABSTRACT_FROM)),$(corr_extraction_spefs)) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(flow_library) flow/atr_corr/setup.tcl flow/atr_corr/abstract.tcl constraints/atr_corr.func.sdc,$(ABSTRACT_FROM))
 
 $(corr_abstract) &: $(BUILD)/atr_corr/abstract/inputs.sum
 	@mkdir -p $(BUILD)/atr_corr/logs
 	for corner in slow typ fast; do \
-	    export ABSTRACT_FROM=$(ABSTRACT_FROM) ABSTRACT_CORNER=$$corner; \
+	    export ABSTRACT_FROM=$(ABSTRACT_FROM) ABSTRACT_CORNER=$$corner ABSTRACT_PARASITICS=$(corr_extraction); \
 	    $(call layout_command,flow/atr_corr/abstract.tcl,$(BUILD)/atr_corr/logs/abstract_$$corner.log); \
 	done
 	if [ -f $(BUILD)/atr_corr/$(ABSTRACT_FROM).spef ]; then \

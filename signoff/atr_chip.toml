@@ -5,10 +5,15 @@ include = "signoff/atr_chip.limits.toml"
 design  = "designs/atr_chip.json"
 patience = 6
 
+# The layout stage is final but for the routed extraction that the
+# clock trim reads (-D layout=route, parasitics alone).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/atr_chip/synth.v"
-def   = "build/atr_chip/final.def"
-gds   = "build/atr_chip/final.gds"
+def   = "build/atr_chip/$layout.def"
+gds   = "build/atr_chip/$layout.gds"
 
 # ------------------------------------------------------------------
 # Kit views: the cells and the pad library

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 source flow/atr_chip/setup.tcl
+source flow/atr_chip/sram_clock.tcl
 
 stage_begin clock
 set_thread_count 4
@@ -30,18 +31,6 @@ proc new_clock_net {name} {
 proc place_near {name master x y} {
     place_inst -name $name -cell $master -location [list $x $y]
     return [[ord::get_db_block] findInst $name]
-}
-
-# Latest arrival of the clock at a list of pins, in ns, min, mean and max.
-proc clock_arrivals {pins} {
-    set values {}
-    foreach pin $pins {
-        set arrival [expr {1e9 * [sta::Pin_arrival $pin rise max]}]
-        if {abs($arrival) < 100.0} { lappend values $arrival }
-    }
-    if {![llength $values]} { error "no clock arrival at $pins" }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]
 }
 
 # --- Clock root ---------------------------------------------------
@@ -87,9 +76,17 @@ for {set level 1} {$level <= $levels} {incr level} {
 }
 set tap_net $driver_net
 
+# The SRAM clock pins join the tree, which is then built as without
+# them, and each SRAM is taken off it afterwards and hung at the
+# arrival that its capture registers ask for. Left off the tree, they
+# changed its shape and put its latest registers 0.15 ns later.
+set sram_pins {}
 foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $tap_net
+    if {[[[$iterm getInst] getMaster] getName] in $macros} {
+        lappend sram_pins $iterm
+    }
 }
 foreach name [lrange $trunk_nets 0 end-1] {
     assign_ndr -ndr clock_trunk -net $name
@@ -113,21 +110,15 @@ reload_constraints_after_tree
 set_layout_exceptions
 estimate_parasitics -placement
 
-# --- Macro skew ---------------------------------------------------
+# --- Partition and SRAM clocks ------------------------------------
+# The partition's registers sit behind its own tree, whose latency
+# its slow timing view gives as the clock tree path of its clk pin.
 # Each SRAM clock pin must arrive 0.2 to 0.4 ns before the registers
-# that capture its outputs. The tree balances atr_corr's own insertion
-# delay against the chip's registers, so every SRAM, banks included,
-# is held to the mean arrival at the chip's registers. A pin that
-# arrives too late moves up the tree to the net that feeds its leaf
-# buffer, which is removed once it drives nothing.
-set register_pins {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"] {
-    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-    if {$master ni $macros && $master ne "atr_corr"} { lappend register_pins $pin }
-}
-lassign [clock_arrivals $register_pins] tree_min register_mean tree_max
-puts [format "tree: registers %.3f to %.3f ns, mean %.3f ns" $tree_min $tree_max $register_mean]
-
+# that capture its outputs, at the chip or inside the partition. The
+# partition's clk pin and every SRAM get a buffer of their own, hung on
+# the tree net that brings the pin closest to its target arrival. The
+# buffer stands at that net's driver, so that its long wire loads the
+# new buffer and not the tree.
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -136,66 +127,319 @@ proc sink_count {net} {
     return $count
 }
 
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $macros} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
-            lappend sram_pins $iterm
-        }
+proc iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Two rows outside the macro edge nearest to the pin.
+proc beside_pin {iterm} {
+    lassign [iterm_xy $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set gaps [list [expr {$y - [um [$box yMin]]}] south [expr {[um [$box yMax]] - $y}] north \
+                   [expr {$x - [um [$box xMin]]}] west  [expr {[um [$box xMax]] - $x}] east]
+    set side [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+    set step [expr {2 * $::kit_row_height}]
+    switch $side {
+        south { list $x [expr {[um [$box yMin]] - $step}] }
+        north { list $x [expr {[um [$box yMax]] + $step}] }
+        west  { list [expr {[um [$box xMin]] - $step}] $y }
+        east  { list [expr {[um [$box xMax]] + $step}] $y }
     }
 }
 
-foreach iterm $sram_pins {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    for {set move 0} {$move < 4} {incr move} {
-        set lead [expr {$register_mean - [lindex [clock_arrivals [get_pins $name]] 1]}]
-        if {$lead >= $macro_lead_min} break
-        set leaf_net [$iterm getNet]
-        set leaf [[$leaf_net getFirstOutput] getInst]
-        if {[$leaf isDoNotTouch] || [[$leaf getMaster] getName] ni $clock_buffers} break
-        set parent_net [[$leaf findITerm A] getNet]
-        if {[sink_count $parent_net] >= 8 && [sink_count $leaf_net] > 1} break
-        disconnect_pin [$leaf_net getName] $name
-        connect_pin [$parent_net getName] $name
-        if {[sink_count $leaf_net] == 0} {
-            set leaf_name [$leaf getName]
-            disconnect_pin [$parent_net getName] $leaf_name/A
-            delete_instance $leaf_name
-            delete_net [$leaf_net getName]
-        }
-        estimate_parasitics -placement
-    }
-    puts [format "SRAM clock %-40s lead %.3f ns after %d moves" $name $lead $move]
+proc latest_arrival {names} {
+    tcl::mathfunc::max {*}[lmap name $names { arrival $name }]
 }
+
+# A net is free-running when only buffers lie between it and the
+# trunk. Nets behind a clock gate are never taken.
+proc free_running {net} {
+    while {1} {
+        if {[$net getName] in $::trunk_nets} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] ni $::clock_buffers} { return 0 }
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+}
+
+# Tree nets that can take one more sink, with the arrival at their
+# driver's output.
+proc tree_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+        if {[string match *_clock_hang [$net getName]] || [$net getName] in $::hang_used} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [sink_count $net] >= 8} continue
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] ni $::clock_drivers || ![free_running $net]} continue
+        lappend nets [list $net [arrival [$cell getName]/[[$driver getMTerm] getName]] [iterm_xy $driver]]
+    }
+    return $nets
+}
+
+# Hangs a group of clock pins on a buffer of its own, whose input goes
+# to the tree net that brings the pins closest to the target. The
+# nearest candidates by estimate are tried, each timed on placement
+# parasitics.
+proc hang_clock_pins {group iterms target {fixed 0}} {
+    set names [lmap iterm $iterms { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    lassign [beside_pin [lindex $iterms 0]] x y
+    set buffer [[ord::get_db_block] findInst ${group}_clock_buffer]
+    if {$buffer eq "NULL"} {
+        set buffer [place_near ${group}_clock_buffer $::macro_clock_buffer $x $y]
+        set net [new_clock_net ${group}_clock_hang]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm X] connect $net
+    } else {
+        set ::hang_used [lsearch -all -inline -not -exact $::hang_used [[[$buffer findITerm A] getNet] getName]]
+        set ::tree_nets [tree_nets]
+    }
+
+    set ranked {}
+    foreach candidate $::tree_nets {
+        lassign $candidate tree_net start xy
+        set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+        if {$distance > $::hang_distance_max} continue
+        set estimate [expr {$start + $::hang_delay_estimate + $::hang_wire_estimate * $distance}]
+        lappend ranked [list $tree_net [expr {abs($estimate - $target)}] $xy]
+    }
+    if {![llength $ranked]} { error "no tree net within reach of $group" }
+    set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$::hang_trials - 1}]]
+
+    set input [$buffer findITerm A]
+    proc try_hang {tree_net xy master} {
+        upvar buffer buffer input input names names fixed fixed
+        if {!$fixed} {
+            $buffer setLocation [ord::microns_to_dbu [lindex $xy 0]] [ord::microns_to_dbu [lindex $xy 1]]
+        }
+        if {[[$buffer getMaster] getName] ne $master} {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+        }
+        $input disconnect
+        $input connect $tree_net
+        estimate_parasitics -placement
+        latest_arrival $names
+    }
+
+    # The nearest candidates first, then the best few with other
+    # buffer sizes and with the buffer halfway to the pins.
+    set tried {}
+    foreach candidate $ranked {
+        lassign $candidate tree_net - xy
+        set value [try_hang $tree_net $xy $::macro_clock_buffer]
+        lappend tried [list $tree_net $xy $::macro_clock_buffer $value [expr {abs($value - $target)}]]
+    }
+    foreach trial [lrange [lsort -real -index 4 $tried] 0 [expr {$::hang_refine - 1}]] {
+        lassign $trial tree_net xy
+        set halfway [list [expr {([lindex $xy 0] + $x) / 2}] [expr {([lindex $xy 1] + $y) / 2}]]
+        set places [expr {$fixed ? [list $xy] : [list $xy $halfway]}]
+        foreach place $places {
+            foreach master $::hang_buffers {
+                set value [try_hang $tree_net $place $master]
+                lappend tried [list $tree_net $place $master $value [expr {abs($value - $target)}]]
+            }
+        }
+    }
+    lassign [lindex [lsort -real -index 4 $tried] 0] tree_net xy master
+    set reached [try_hang $tree_net $xy $master]
+    lappend ::hang_used [$tree_net getName]
+    set ::tree_nets [tree_nets]
+    puts [format "%s hung on %s by %s" $group [$tree_net getName] $master]
+    return $reached
+}
+
+# Routing delayed the SRAM pins by up to 0.07 ns against the registers
+# (run 037), so each SRAM aims this much ahead of the middle of its
+# window. The partition's clk pin is delayed when its registers would
+# arrive more than partition_shift_min ahead of the chip's mean.
+set macro_lead_margin   0.03
+set partition_shift_min 0.04
+
+# Skew over both levels, of which routing added about 0.08 ns to the
+# tree's estimate (run 037).
+set clock_skew_limit   0.6
+set routed_skew_margin 0.08
+set lead_trim          0.02
+
+set clock_drivers [concat $clock_buffers $trunk_buffer $clock_root_buffer]
+set macro_clock_buffer sg13g2_buf_8
+set hang_distance_max  900.0
+set hang_delay_estimate 0.10
+set hang_wire_estimate  0.0002
+set hang_trials 12
+set hang_used {}
+set hang_refine 4
+set hang_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+set register_pins [chip_register_clocks]
+set register_times [lmap name $register_pins { arrival $name }]
+set register_mean [mean $register_times]
+puts [format "tree: chip registers %.3f to %.3f ns, mean %.3f ns" \
+    [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] $register_mean]
+
+# The partition's registers are centred on the chip's, so that the
+# SRAMs that they capture from lead them without widening the skew.
+lassign [partition_window] corr_low corr_high path_low path_high
+puts [format "partition: clk %.3f ns, tree path %.3f to %.3f ns, registers %.3f to %.3f ns" \
+    [arrival u_corr/clk] $path_low $path_high $corr_low $corr_high]
+set corr_shift [expr {$register_mean - ($corr_low + $corr_high) / 2}]
+set tree_nets [tree_nets]
+if {$corr_shift > $partition_shift_min} {
+    set target [expr {[arrival u_corr/clk] + $corr_shift}]
+    set reached [hang_clock_pins partition [list [[$block findInst u_corr] findITerm clk]] $target]
+    lassign [partition_window] corr_low corr_high
+    puts [format "partition: clk moved to %.3f ns for %.3f, registers %.3f to %.3f ns" \
+        $reached $target $corr_low $corr_high]
+}
+
+# Where an SRAM's capture registers spread wider than its lead window
+# allows, the leaf buffers of the earliest are delayed by a buffer in
+# front of each, sized to bring them closest to the window.
+proc narrow_captures {macro} {
+    set width [expr {$::macro_lead_max - $::macro_lead_min - 2 * $::lead_trim}]
+    lassign [capture_window $macro] low high
+    if {$high - $low <= $width} return
+    set floor [expr {$high - $width}]
+    set leaves {}
+    foreach {name time} [capture_clocks $macro] {
+        if {[string match u_corr/* $name] || $time >= $floor} continue
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $name
+    }
+    set block [ord::get_db_block]
+    dict for {leaf pins} $leaves {
+        set cell [$block findInst $leaf]
+        if {[[$cell getMaster] getName] ni $::clock_buffers} {
+            puts "captures of $macro: $leaf is no tree buffer, left as it is"
+            continue
+        }
+        set input [$cell findITerm A]
+        set upstream [$input getNet]
+        set box [$cell getBBox]
+        set delay [place_near ${leaf}_delay $::kit_buffer [um [$box xMin]] [um [$box yMin]]]
+        set net [new_clock_net ${leaf}_delayed]
+        $input disconnect
+        $input connect $net
+        [$delay findITerm X] connect $net
+        [$delay findITerm A] connect $upstream
+        set best {}
+        foreach master $::hang_buffers {
+            $delay swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set early [tcl::mathfunc::min {*}[lmap pin $pins { arrival $pin }]]
+            set miss [expr {abs($early - $floor - $::lead_trim)}]
+            if {![llength $best] || $miss < [lindex $best 1]} { set best [list $master $miss $early] }
+        }
+        $delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        estimate_parasitics -placement
+        puts [format "captures of %s: leaf %s delayed by %s to %.3f ns" $macro $leaf [lindex $best 0] [lindex $best 2]]
+    }
+}
+
+# Each SRAM aims at the middle of its window, less a margin, because
+# routing has delayed the SRAM pins against the registers. It arrives
+# no earlier than the skew limit allows after the latest register,
+# less the skew that routing adds to the tree.
+proc steer_sram {macro iterms {fixed 0}} {
+    narrow_captures $macro
+    lassign [capture_window $macro] capture_low capture_high
+    set earliest [expr {$capture_high - $::macro_lead_max}]
+    set latest   [expr {$capture_low - $::macro_lead_min}]
+    set target [expr {max($earliest, ($earliest + $latest) / 2 - $::macro_lead_margin)}]
+    set skew_bound [expr {[tcl::mathfunc::max {*}[lmap name $::register_pins { arrival $name }]] \
+        - $::clock_skew_limit + $::routed_skew_margin}]
+    if {$skew_bound > $target} {
+        set target [expr {min($skew_bound, $latest - $::macro_lead_margin)}]
+        puts [format "SRAM clock %-24s held to %.3f ns by the skew limit" $macro $target]
+    }
+    set group [string map {. _} [string map {.u_mem ""} $macro]]
+    set reached [hang_clock_pins $group $iterms $target $fixed]
+    puts [format "SRAM clock %-24s captures %.3f to %.3f ns, target %.3f, reached %.3f, lead %.3f to %.3f ns" \
+        $macro $capture_low $capture_high $target $reached \
+        [expr {$capture_low - $reached}] [expr {$capture_high - $reached}]]
+}
+
+# An SRAM is steered again when legalizing or repair has taken its
+# lead within lead_trim of a bound. Its buffer then keeps its legal
+# place, and only its input net and size change.
+proc steer_outliers {} {
+    set count 0
+    dict for {macro iterms} $::sram_groups {
+        lassign [capture_window $macro] capture_low capture_high
+        set clock [arrival $macro/A_CLK]
+        if {$capture_low - $clock < $::macro_lead_min + $::lead_trim
+            || $capture_high - $clock > $::macro_lead_max - $::lead_trim} {
+            steer_sram $macro $iterms 1
+            incr count
+        }
+    }
+    return $count
+}
+
+set sram_groups {}
+foreach iterm $sram_pins {
+    dict lappend sram_groups [[$iterm getInst] getName] $iterm
+}
+dict for {macro iterms} $sram_groups {
+    steer_sram $macro $iterms
+}
+
+# Tree buffers that drove only SRAMs are removed.
+set removed 0
+set emptied 1
+while {$emptied} {
+    set emptied 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_buffers || [$inst isDoNotTouch]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [sink_count $output] > 0} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        set emptied 1
+    }
+}
+puts "tree buffers left without sinks and removed: $removed"
+estimate_parasitics -placement
+set tree_nets [tree_nets]
+detailed_placement
+estimate_parasitics -placement
+puts "SRAM clocks steered again after legalizing: [steer_outliers]"
+detailed_placement
 
 # --- Repair -------------------------------------------------------
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+estimate_parasitics -placement
+
+# Repair moves capture registers' inputs and legalizing moves the
+# SRAM buffers, so the SRAMs are checked once more and hold repaired
+# again where one was steered.
+for {set round 0} {$round < 3 && [steer_outliers]} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    estimate_parasitics -placement
+}
 check_placement
 
 # --- Reports ------------------------------------------------------
 estimate_parasitics -placement
 check_constraints
 
-set sram_names [lmap iterm $sram_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-lassign [clock_arrivals $register_pins] register_min register_mean register_max
-lassign [clock_arrivals $sram_names] sram_min sram_mean sram_max
-set out [open $report_dir/clock_arrivals.txt w]
-puts $out [format "%-22s %8.3f %8.3f %8.3f" "registers (ns)" $register_min $register_mean $register_max]
-puts $out [format "%-22s %8.3f %8.3f %8.3f" "SRAM clock pins (ns)"  $sram_min $sram_mean $sram_max]
-puts $out [format "%-22s %8.3f" "SRAM lead (ns)" [expr {$register_mean - $sram_mean}]]
-puts $out [format "%-22s %8.3f" "atr_corr clk pin (ns)" [lindex [clock_arrivals [get_pins u_corr/clk]] 1]]
-puts $out [format "%-22s %8d" "trunk buffers" $levels]
-puts $out ""
-foreach pin $sram_names {
-    set lead [expr {$register_mean - [lindex [clock_arrivals $pin] 1]}]
-    set mark [expr {$lead < $macro_lead_min || $lead > $macro_lead_max ? "outside" : ""}]
-    puts $out [format "%-40s %8.3f %s" [get_full_name $pin] $lead $mark]
-}
-close $out
+set register_times [lmap name $register_pins { arrival $name }]
+write_sram_leads $report_dir/clock_arrivals.txt [dict keys $sram_groups]
 puts [read [set file [open $report_dir/clock_arrivals.txt]]][close $file]
 
 report_clock_skew > $report_dir/clock_skew.rpt

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
-# eco.tcl      Clock delay at one bank on the routed chip
+# eco.tcl      SRAM clock trim on the routed chip
 # ------------------------------------------------------------------
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 source flow/atr_chip/setup.tcl
+source flow/atr_chip/sram_clock.tcl
 
 stage_begin eco
 set_thread_count 4
@@ -17,58 +18,289 @@ set_layout_exceptions
 set_kit_rc
 set_dont_use $dont_use
 set_routing_resources {*}$signal_layers
+set extraction $build_dir/extraction/parasitics
+read_spef -corner slow $extraction/slow_1p08V_125C.spef
+read_spef -corner fast $extraction/fast_1p32V_m40C.spef
 set block [ord::get_db_block]
 
-# --- Edit ---------------------------------------------------------
-# The read clock of bank 3 arrives 0.633 ns before the latest register
-# of both levels (run 036), over the skew limit of 0.6 ns, and 0.28 to
-# 0.31 ns ahead of the registers that capture its data. One buffer in
-# front of its pin takes it about 0.06 ns later, inside both.
-set clock_pin u_bank3.u_mem/A_CLK
-set macro [$block findInst u_bank3.u_mem]
-set pin_box [[$macro findITerm A_CLK] getBBox]
-set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+# --- Trim ---------------------------------------------------------
+# The clock stage steers on placement parasitics, and routing moves
+# the arrivals by up to 0.27 ns (run 038). Here the routed wires are
+# extracted as sign-off extracts them, and only cell sizes change, so
+# that every figure below is exact for the wires as they stand. The
+# changed cells' nets are routed again afterwards.
+#
+# The latest branches come first: the buffers nearest to the latest
+# register are made larger, one size at a time, while that moves the
+# latest register of the chip earlier. The partition's clock buffer
+# then centres its registers on the chip's, and last each SRAM's own
+# clock buffer takes the size that brings it inside its lead window
+# and the skew limit.
+set lead_trim    0.03
+set skew_limit   0.6
+set skew_margin  0.03
+set tail_span    0.15
+set trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# The buffer stands two rows outside the macro edge that holds the pin.
-set macro_box [$macro getBBox]
-if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-    set buffer_y [expr {[ord::dbu_to_microns [$macro_box yMin]] - 2 * $kit_row_height}]
-} else {
-    set buffer_y [expr {[ord::dbu_to_microns [$macro_box yMax]] + $kit_row_height}]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macros} { lappend srams [$inst getName] }
+}
+write_sram_leads $report_dir/leads_before.txt $srams
+set register_pins [chip_register_clocks]
+
+proc latest_chip_register {} {
+    set best {}
+    foreach name $::register_pins {
+        set time [arrival $name]
+        if {![llength $best] || $time > [lindex $best 1]} { set best [list $name $time] }
+    }
+    return $best
 }
 
-remove_fillers
-set standing {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend standing $inst
-        $inst setPlacementStatus LOCKED
+proc latest_register {} {
+    lassign [partition_window] corr_low corr_high
+    expr {max($corr_high, [lindex [latest_chip_register] 1])}
+}
+
+proc swap_to {inst master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Clock buffers of the tree above a register, nearest first, up to a
+# clock gate or the trunk.
+proc path_buffers {pin} {
+    set cells {}
+    set net [get_nets -of_objects [get_pins $pin]]
+    while {1} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} break
+        if {[[$inst getMaster] getName] ni $::clock_buffers} break
+        lappend cells $inst
+        set net [[$inst findITerm A] getNet]
+        set net [get_nets [$net getName]]
+    }
+    return $cells
+}
+
+set changed {}
+set register_times [lmap name $register_pins { arrival $name }]
+set tail_target [expr {[mean $register_times] + $tail_span}]
+for {set step 0} {$step < 40} {incr step} {
+    lassign [latest_chip_register] pin time
+    if {$time <= $tail_target} break
+    set improved 0
+    foreach inst [lrange [path_buffers $pin] 0 2] {
+        set master [[$inst getMaster] getName]
+        set larger [lindex $clock_buffers [expr {[lsearch $clock_buffers $master] + 1}]]
+        if {$larger eq ""} continue
+        swap_to $inst $larger
+        set now [lindex [latest_chip_register] 1]
+        if {$now < $time - 0.005} {
+            puts [format "trim: tail %.3f ns at %s, %s to %s gives %.3f ns" $time $pin [$inst getName] $larger $now]
+            if {$inst ni $changed} { lappend changed $inst }
+            set improved 1
+            break
+        }
+        swap_to $inst $master
+    }
+    if {!$improved} break
+}
+lassign [latest_chip_register] pin time
+puts [format "trim: latest chip register %.3f ns at %s, aim %.3f ns" $time $pin $tail_target]
+
+# The banks' outputs are captured inside the partition, so the
+# partition's clock buffer and the four bank buffers are sized
+# together: the partition takes the size under which most banks find a
+# size inside their window, and of those the one that centres its
+# registers on the chip's mean.
+proc window_of {macro} {
+    lassign [capture_window $macro] capture_low capture_high
+    set latest   [expr {$capture_low - $::macro_lead_min - $::lead_trim}]
+    set earliest [expr {max($capture_high - $::macro_lead_max, [latest_register] - $::skew_limit + $::skew_margin) + $::lead_trim}]
+    list $earliest $latest
+}
+
+proc best_size {macro buffer} {
+    lassign [window_of $macro] earliest latest
+    set target [expr {($earliest + $latest) / 2}]
+    set best {}
+    foreach master $::trim_buffers {
+        swap_to $buffer $master
+        set value [arrival $macro/A_CLK]
+        set outside [expr {max(0.0, $earliest - $value, $value - $latest)}]
+        set points [expr {10.0 * $outside + abs($value - $target)}]
+        if {![llength $best] || $points < [lindex $best 2]} { set best [list $master $value $points $outside] }
+    }
+    return $best
+}
+
+# Where no size fits, a second buffer goes in series beside the first,
+# so that the two together give finer steps. Its short net between the
+# two buffers carries no extracted wire.
+proc series_fit {macro buffer} {
+    set group [string range [$buffer getName] 0 end-[string length _clock_buffer]]
+    set output [[$buffer findITerm X] getNet]
+    set box [$buffer getBBox]
+    set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] ${group}_clock_delay]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    set between [odb::dbNet_create [ord::get_db_block] ${group}_clock_between]
+    $between setSigType CLOCK
+    [$buffer findITerm X] disconnect
+    [$buffer findITerm X] connect $between
+    [$delay findITerm A] connect $between
+    [$delay findITerm X] connect $output
+
+    lassign [window_of $macro] earliest latest
+    set target [expr {($earliest + $latest) / 2}]
+    set best {}
+    foreach first $::trim_buffers {
+        swap_to $buffer $first
+        foreach second $::trim_buffers {
+            swap_to $delay $second
+            set value [arrival $macro/A_CLK]
+            set outside [expr {max(0.0, $earliest - $value, $value - $latest)}]
+            set points [expr {10.0 * $outside + abs($value - $target)}]
+            if {![llength $best] || $points < [lindex $best 3]} {
+                set best [list $first $second $value $points $outside]
+            }
+        }
+    }
+    lassign $best first second value points outside
+    swap_to $buffer $first
+    swap_to $delay $second
+    lappend ::changed $delay
+    return [list $first $second $value $outside]
+}
+
+set banks [lsearch -all -inline $srams u_bank*]
+set partition_buffer [$block findInst partition_clock_buffer]
+if {$partition_buffer ne "NULL"} {
+    set register_mean [mean [lmap name $register_pins { arrival $name }]]
+    set original [[$partition_buffer getMaster] getName]
+    set bank_sizes {}
+    foreach bank $banks {
+        set buffer [$block findInst [string map {.u_mem ""} $bank]_clock_buffer]
+        dict set bank_sizes $bank [[$buffer getMaster] getName]
+    }
+    set choice {}
+    foreach master $trim_buffers {
+        swap_to $partition_buffer $master
+        lassign [partition_window] low high
+        set placed 0
+        foreach bank $banks {
+            set buffer [$block findInst [string map {.u_mem ""} $bank]_clock_buffer]
+            if {[lindex [best_size $bank $buffer] 3] == 0.0} { incr placed }
+            swap_to $buffer [dict get $bank_sizes $bank]
+        }
+        set miss [expr {abs(($low + $high) / 2 - $register_mean)}]
+        puts [format "trim: partition buffer %s gives %.3f to %.3f ns, %d banks placed" $master $low $high $placed]
+        if {![llength $choice] || $placed > [lindex $choice 1]
+            || ($placed == [lindex $choice 1] && $miss < [lindex $choice 2])} {
+            set choice [list $master $placed $miss]
+        }
+    }
+    swap_to $partition_buffer [lindex $choice 0]
+    if {[lindex $choice 0] ne $original} { lappend changed $partition_buffer }
+    foreach bank $banks {
+        set buffer [$block findInst [string map {.u_mem ""} $bank]_clock_buffer]
+        set clock [arrival $bank/A_CLK]
+        lassign [best_size $bank $buffer] master value - outside
+        swap_to $buffer $master
+        if {$outside > 0.0} {
+            lassign [series_fit $bank $buffer] master second value outside
+            set master "$master and $second"
+        }
+        puts [format "trim: %-24s %.3f ns, %s to %s gives %.3f ns" $bank $clock \
+            [dict get $bank_sizes $bank] $master $value]
+        if {$master ne [dict get $bank_sizes $bank] && $buffer ni $changed} { lappend changed $buffer }
     }
 }
 
-global_route -start_incremental
-set old_net [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
-insert_buffer -load_pins [get_pins $clock_pin] -buffer_cell sg13g2_buf_1 \
-    -buffer_name bank3_read_clock_delay -net_name bank3_read_clock \
-    -location [list $pin_x $buffer_y]
-detailed_placement
-foreach inst $standing { $inst setPlacementStatus PLACED }
-
-# The clock net that lost the pin and the new one are routed again,
-# with every other wire left in place.
-foreach net [list $old_net {*}[get_full_name [get_nets -of_objects [get_pins $clock_pin]]]] {
-    set db_net [$block findNet $net]
-    if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+# Each size is scored by how far it lies outside the trimmed window,
+# then by its distance from the window's middle.
+proc score {value earliest latest target} {
+    set outside [expr {max(0.0, $earliest + $::lead_trim - $value, $value - $latest + $::lead_trim)}]
+    expr {10.0 * $outside + abs($value - $target)}
 }
-global_route -end_incremental
-filler_placement $kit_fillers
-global_connect
-detailed_route -output_drc $report_dir/drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end]
+
+foreach macro [lsort $srams] {
+    if {$macro in $banks} continue
+    lassign [capture_window $macro] capture_low capture_high
+    set clock [arrival $macro/A_CLK]
+    set latest   [expr {$capture_low - $macro_lead_min}]
+    set earliest [expr {$capture_high - $macro_lead_max}]
+    set skew_bound [expr {[latest_register] - $skew_limit + $skew_margin}]
+    if {$skew_bound < $latest - $lead_trim} {
+        set earliest [expr {max($earliest, $skew_bound)}]
+    } elseif {$skew_bound > $earliest} {
+        puts [format "trim: %-24s skew bound %.3f ns lies beyond the lead window, lead kept" $macro $skew_bound]
+    }
+    if {$clock >= $earliest + $lead_trim && $clock <= $latest - $lead_trim} continue
+
+    set group [string map {. _} [string map {.u_mem ""} $macro]]
+    set buffer [$block findInst ${group}_clock_buffer]
+    if {$buffer eq "NULL"} {
+        puts "trim: $macro has no clock buffer of its own, left at $clock ns"
+        continue
+    }
+    set target [expr {($earliest + $latest) / 2}]
+    set original [[$buffer getMaster] getName]
+    set best [list $original $clock [score $clock $earliest $latest $target]]
+    foreach master $trim_buffers {
+        swap_to $buffer $master
+        set value [arrival $macro/A_CLK]
+        set points [score $value $earliest $latest $target]
+        if {$points < [lindex $best 2]} { set best [list $master $value $points] }
+    }
+    swap_to $buffer [lindex $best 0]
+    set chosen [lindex $best 0]
+    set value [lindex $best 1]
+    if {$value < $earliest + $lead_trim || $value > $latest - $lead_trim} {
+        lassign [series_fit $macro $buffer] first second value
+        set chosen "$first and $second"
+    }
+    puts [format "trim: %-24s %.3f ns, window %.3f to %.3f, %s to %s gives %.3f ns" \
+        $macro $clock $earliest $latest $original $chosen $value]
+    if {$chosen ne $original} { lappend changed $buffer }
+}
+puts "trim: [llength $changed] clock buffers resized"
+
+# The leads that the new sizes give on the old wires.
+write_sram_leads $report_dir/leads_trimmed.txt $srams
+
+# --- Routing of the changed nets ----------------------------------
+if {[llength $changed]} {
+    remove_fillers
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+            lappend standing $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $standing { $inst setPlacementStatus PLACED }
+    foreach buffer $changed {
+        foreach pin {A X} {
+            set net [[$buffer findITerm $pin] getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    filler_placement $kit_fillers
+    global_connect
+    detailed_route -output_drc $report_dir/drc.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end]
+}
 
 # --- Checks and hand-over -----------------------------------------
 read_extraction $build_dir/eco.spef
+puts [read [set file [open $report_dir/leads_trimmed.txt]]][close $file]
 check_constraints
 check_supplies {VDD VSS}
 check_antennas -report_file $report_dir/antenna.rpt

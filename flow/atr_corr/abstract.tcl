@@ -28,6 +28,9 @@ set file [open $view_sdc w]
 puts $file [join $kept \n]
 close $file
 
+# A final view takes its corner's parasitics from the sign-off
+# command's extraction, because the nominal extraction made the slow
+# view 0.17 ns optimistic for setup and the fast one 35 ps for hold.
 if {$source_stage in {place floorplan}} {
     read_constraints [list $view_sdc]
     set_kit_rc
@@ -37,7 +40,12 @@ if {$source_stage in {place floorplan}} {
     read_constraints [list $view_sdc]
     set_propagated_clock [all_clocks]
     set_kit_rc
-    if {[file exists $build_dir/$source_stage.spef]} {
+    if {$source_stage eq "final"} {
+        set names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+        set spef $::env(ABSTRACT_PARASITICS)/[dict get $names $corner].spef
+        if {![file exists $spef]} { error "no extraction of the $corner corner: $spef" }
+        read_spef $spef
+    } elseif {[file exists $build_dir/$source_stage.spef]} {
         read_spef $build_dir/$source_stage.spef
     } else {
         estimate_parasitics -placement
