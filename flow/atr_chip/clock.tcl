@@ -229,13 +229,22 @@ proc hang_clock_pins {group iterms target {fixed 0}} {
         latest_arrival $names
     }
 
+    # A long wire from the tree net is estimated worst, and routing made
+    # such SRAM pins up to 0.29 ns later than estimated (run 038), so
+    # each candidate's miss counts its distance as well.
+    proc miss {value xy} {
+        upvar x x y y target target
+        set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+        expr {abs($value - $target) + $::hang_distance_weight * $distance}
+    }
+
     # The nearest candidates first, then the best few with other
     # buffer sizes and with the buffer halfway to the pins.
     set tried {}
     foreach candidate $ranked {
         lassign $candidate tree_net - xy
         set value [try_hang $tree_net $xy $::macro_clock_buffer]
-        lappend tried [list $tree_net $xy $::macro_clock_buffer $value [expr {abs($value - $target)}]]
+        lappend tried [list $tree_net $xy $::macro_clock_buffer $value [miss $value $xy]]
     }
     foreach trial [lrange [lsort -real -index 4 $tried] 0 [expr {$::hang_refine - 1}]] {
         lassign $trial tree_net xy
@@ -244,7 +253,7 @@ proc hang_clock_pins {group iterms target {fixed 0}} {
         foreach place $places {
             foreach master $::hang_buffers {
                 set value [try_hang $tree_net $place $master]
-                lappend tried [list $tree_net $place $master $value [expr {abs($value - $target)}]]
+                lappend tried [list $tree_net $place $master $value [miss $value $xy]]
             }
         }
     }
@@ -272,6 +281,7 @@ set lead_trim          0.02
 set clock_drivers [concat $clock_buffers $trunk_buffer $clock_root_buffer]
 set macro_clock_buffer sg13g2_buf_8
 set hang_distance_max  900.0
+set hang_distance_weight 0.0001
 set hang_delay_estimate 0.10
 set hang_wire_estimate  0.0002
 set hang_trials 12

@@ -109,6 +109,7 @@ for {set step 0} {$step < 40} {incr step} {
 }
 lassign [latest_chip_register] pin time
 puts [format "trim: latest chip register %.3f ns at %s, aim %.3f ns" $time $pin $tail_target]
+set tail_limit $time
 
 # The banks' outputs are captured inside the partition, so the
 # partition's clock buffer and the four bank buffers are sized
@@ -140,6 +141,10 @@ proc best_size {macro buffer} {
 # so that the two together give finer steps. Its short net between the
 # two buffers carries no extracted wire.
 proc series_fit {macro buffer} {
+    lassign [window_of $macro] earliest latest
+    set single [arrival $macro/A_CLK]
+    set single_outside [expr {max(0.0, $earliest - $single, $single - $latest)}]
+    set original [[$buffer getMaster] getName]
     set group [string range [$buffer getName] 0 end-[string length _clock_buffer]]
     set output [[$buffer findITerm X] getNet]
     set box [$buffer getBBox]
@@ -153,7 +158,6 @@ proc series_fit {macro buffer} {
     [$delay findITerm A] connect $between
     [$delay findITerm X] connect $output
 
-    lassign [window_of $macro] earliest latest
     set target [expr {($earliest + $latest) / 2}]
     set best {}
     foreach first $::trim_buffers {
@@ -169,6 +173,16 @@ proc series_fit {macro buffer} {
         }
     }
     lassign $best first second value points outside
+    if {$outside >= $single_outside} {
+        [$delay findITerm X] disconnect
+        [$delay findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $between
+        [$buffer findITerm X] connect $output
+        swap_to $buffer $original
+        return [list $original {} [arrival $macro/A_CLK] $single_outside]
+    }
     swap_to $buffer $first
     swap_to $delay $second
     lappend ::changed $delay
@@ -211,7 +225,7 @@ if {$partition_buffer ne "NULL"} {
         swap_to $buffer $master
         if {$outside > 0.0} {
             lassign [series_fit $bank $buffer] master second value outside
-            set master "$master and $second"
+            if {$second ne ""} { set master "$master and $second" }
         }
         puts [format "trim: %-24s %.3f ns, %s to %s gives %.3f ns" $bank $clock \
             [dict get $bank_sizes $bank] $master $value]
@@ -260,11 +274,43 @@ foreach macro [lsort $srams] {
     set value [lindex $best 1]
     if {$value < $earliest + $lead_trim || $value > $latest - $lead_trim} {
         lassign [series_fit $macro $buffer] first second value
-        set chosen "$first and $second"
+        set chosen [expr {$second eq "" ? $first : "$first and $second"}]
     }
     puts [format "trim: %-24s %.3f ns, window %.3f to %.3f, %s to %s gives %.3f ns" \
         $macro $clock $earliest $latest $original $chosen $value]
     if {$chosen ne $original} { lappend changed $buffer }
+
+    # An SRAM that still arrives too late for its earliest captures
+    # gets the size of the leaf buffer above those registers that makes
+    # them latest, while its latest capture stays inside the window and
+    # no register passes the latest one of the chip.
+    for {set step 0} {$step < 8 && [arrival $macro/A_CLK] > [lindex [window_of $macro] 1]} {incr step} {
+        set value [arrival $macro/A_CLK]
+        set slowed 0
+        foreach {pin time} [capture_clocks $macro] {
+            if {[string match u_corr/* $pin] || $time >= $value + $macro_lead_min + $lead_trim} continue
+            set leaf [lindex [path_buffers $pin] 0]
+            if {$leaf eq ""} continue
+            set master [[$leaf getMaster] getName]
+            set before [lindex [capture_window $macro] 0]
+            set best [list $master $before]
+            foreach size $trim_buffers {
+                swap_to $leaf $size
+                lassign [capture_window $macro] low high
+                if {$high - $value > $macro_lead_max - $lead_trim} continue
+                if {[lindex [latest_chip_register] 1] > $tail_limit} continue
+                if {$low > [lindex $best 1] + 0.002} { set best [list $size $low] }
+            }
+            swap_to $leaf [lindex $best 0]
+            if {[lindex $best 0] eq $master} continue
+            puts [format "trim: %-24s capture leaf %s %s to %s, earliest capture %.3f to %.3f ns" \
+                $macro [$leaf getName] $master [lindex $best 0] $before [lindex $best 1]]
+            if {$leaf ni $changed} { lappend changed $leaf }
+            set slowed 1
+            break
+        }
+        if {!$slowed} break
+    }
 }
 puts "trim: [llength $changed] clock buffers resized"
 
