@@ -95,7 +95,7 @@ Address      Name           Access       Reset
 0x04         CONV_PERIOD    RW           00FA
 0x05         THRESHOLD      RW shadowed  0100
 0x06         SHIFTS         RW shadowed  0020
-0x07         PASSES         RW shadowed  0008
+0x07         PASSES         RW shadowed  0004
 0x08         COMMIT         RW           0000
 0x09         THRESH_EXP     RW shadowed  0000
 0x0A         PPS_SECONDS    RO           0000
