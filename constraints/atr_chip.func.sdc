@@ -70,14 +70,6 @@ set_multicycle_path -hold  -start 11 -from [get_clocks clk] -to $adc_controls
 set_output_delay -clock clk -max 0.0 [get_ports adc_rd_n]
 set_output_delay -clock clk -min 0.0 [get_ports adc_rd_n]
 
-# A timer that also checks the strobe as data at its own pin sees the
-# path from its frame register. The strobe's edges fall at counts 12,
-# 16, 28 and 32 of the frame, as the assertions a_rd_n_fall and
-# a_rd_n_rise in atr_adc_if check, so each edge has two cycles to reach
-# the pin.
-set_multicycle_path -setup 2 -to [get_ports adc_rd_n]
-set_multicycle_path -hold  1 -to [get_ports adc_rd_n]
-
 # --- SPI, PPS and reset -------------------------------------------
 # These inputs are asynchronous to clk and pass two-flop
 # synchronizers. Each SPI and PPS input is held to a short wire into

@@ -97,6 +97,14 @@ proc read_flat_constraints {mode} {
     read_sdc [flat_input constraints/atr_chip.$mode.sdc]
     set_propagated_clock [all_clocks]
 
+    # This timer also checks the ADC strobe as data at its own pin,
+    # which the sign-off timer does not. Its edges fall at counts 12,
+    # 16, 28 and 32 of the frame (assertions a_rd_n_fall and a_rd_n_rise
+    # in atr_adc_if), so each edge has two cycles, as in the layout.
+    if {$mode eq "func"} {
+        set_multicycle_path -setup 2 -to [get_ports adc_rd_n]
+        set_multicycle_path -hold  1 -to [get_ports adc_rd_n]
+    }
 
     foreach file $::flat_extra_sdc { read_sdc [flat_input $file] }
 }

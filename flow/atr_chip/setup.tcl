@@ -157,10 +157,17 @@ set sync_first_stages {*stage1*}
 # mode, and the shift period is 40 ns. The scan outputs pass their
 # chain ends only while scan_en is high, so they too are timed only in
 # shift mode, by the sign-off run.
+#
+# The layout's timer also checks the ADC strobe as data at its own
+# pin. Its edges fall at counts 12, 16, 28 and 32 of the frame, which
+# the assertions a_rd_n_fall and a_rd_n_rise in atr_adc_if check, so
+# each edge has two cycles to reach the pin.
 proc set_layout_exceptions {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
     set_false_path -setup -to [get_ports scan_out*]
+    set_multicycle_path -setup 2 -to [get_ports adc_rd_n]
+    set_multicycle_path -hold  1 -to [get_ports adc_rd_n]
 }
 
 # --- Placement ----------------------------------------------------
