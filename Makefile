@@ -12,7 +12,8 @@ SIGNOFF      ?= signoff
 
 include tools/tools.mk
 include scripts/checks.mk
--include scripts/views.mk
+include scripts/views.mk
+include scripts/fill.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
