@@ -146,6 +146,9 @@ proc series_fit {macro buffer} {
     set single_outside [expr {max(0.0, $earliest - $single, $single - $latest)}]
     set original [[$buffer getMaster] getName]
     set group [string range [$buffer getName] 0 end-[string length _clock_buffer]]
+    if {[[ord::get_db_block] findInst ${group}_clock_delay] ne "NULL"} {
+        return [list $original {} $single $single_outside]
+    }
     set output [[$buffer findITerm X] getNet]
     set box [$buffer getBBox]
     set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] ${group}_clock_delay]
@@ -189,7 +192,47 @@ proc series_fit {macro buffer} {
     return [list $first $second $value $outside]
 }
 
+# An SRAM that arrives too late even behind the largest buffer has its
+# buffer's input lifted to the net above the tree buffer that feeds it.
+# The buffer stands beside that tree buffer, whose input pin lies on
+# the net above, so the new wire is a short one.
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc lift_if_late {macro buffer} {
+    set original [[$buffer getMaster] getName]
+    for {set lifts 0} {$lifts < 2} {incr lifts} {
+        lassign [window_of $macro] earliest latest
+        swap_to $buffer [lindex $::trim_buffers end]
+        set fastest [arrival $macro/A_CLK]
+        swap_to $buffer $original
+        if {$fastest <= $latest} break
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] ni $::clock_buffers || [$driver isDoNotTouch]} break
+        set above [[$driver findITerm A] getNet]
+        if {$above eq "NULL" || [$above isDoNotTouch] || [sink_count $above] >= 8} break
+        $input disconnect
+        $input connect $above
+        lappend ::rewired $net $above
+        if {$buffer ni $::changed} { lappend ::changed $buffer }
+        puts [format "trim: %-24s fastest %.3f ns after %.3f, input lifted from %s to %s" \
+            $macro $fastest $latest [$net getName] [$above getName]]
+    }
+}
+
+set rewired {}
 set banks [lsearch -all -inline $srams u_bank*]
+foreach bank $banks {
+    set buffer [$block findInst [string map {.u_mem ""} $bank]_clock_buffer]
+    if {$buffer ne "NULL"} { lift_if_late $bank $buffer }
+}
 set partition_buffer [$block findInst partition_clock_buffer]
 if {$partition_buffer ne "NULL"} {
     set register_mean [mean [lmap name $register_pins { arrival $name }]]
@@ -240,8 +283,10 @@ proc score {value earliest latest target} {
     expr {10.0 * $outside + abs($value - $target)}
 }
 
-foreach macro [lsort $srams] {
-    if {$macro in $banks} continue
+# One SRAM sized into its window, with its input lifted first where
+# LIFT is set.
+proc size_sram {macro lift} {
+    global block changed lead_trim skew_limit skew_margin trim_buffers macro_lead_min macro_lead_max tail_limit
     lassign [capture_window $macro] capture_low capture_high
     set clock [arrival $macro/A_CLK]
     set latest   [expr {$capture_low - $macro_lead_min}]
@@ -252,14 +297,16 @@ foreach macro [lsort $srams] {
     } elseif {$skew_bound > $earliest} {
         puts [format "trim: %-24s skew bound %.3f ns lies beyond the lead window, lead kept" $macro $skew_bound]
     }
-    if {$clock >= $earliest + $lead_trim && $clock <= $latest - $lead_trim} continue
+    if {$clock >= $earliest + $lead_trim && $clock <= $latest - $lead_trim} return
 
     set group [string map {. _} [string map {.u_mem ""} $macro]]
     set buffer [$block findInst ${group}_clock_buffer]
     if {$buffer eq "NULL"} {
         puts "trim: $macro has no clock buffer of its own, left at $clock ns"
-        continue
+        return
     }
+    if {$lift} { lift_if_late $macro $buffer }
+    set clock [arrival $macro/A_CLK]
     set target [expr {($earliest + $latest) / 2}]
     set original [[$buffer getMaster] getName]
     set best [list $original $clock [score $clock $earliest $latest $target]]
@@ -312,10 +359,42 @@ foreach macro [lsort $srams] {
         if {!$slowed} break
     }
 }
+
+foreach macro [lsort $srams] {
+    if {$macro ni $banks} { size_sram $macro 1 }
+}
+
+# Lifts and sizes load the tree nets that other SRAMs and captures
+# hang on, so every SRAM is sized once more.
+foreach macro [lsort $srams] {
+    size_sram $macro 0
+}
 puts "trim: [llength $changed] clock buffers resized"
 
 # The leads that the new sizes give on the old wires.
 write_sram_leads $report_dir/leads_trimmed.txt $srams
+
+# The trims move clock arrivals after the routed repair, so hold is
+# repaired once more on the same parasitics. These are sign-off's, so
+# the margin is smaller than the flow's own. New buffers are placed and
+# routed with the resized cells.
+set eco_hold_margin 0.04
+set before_repair {}
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] [[$inst getMaster] getName] }
+repair_timing -hold -hold_margin $eco_hold_margin
+set hold_buffers 0
+set hold_resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_repair $name]} {
+        lappend changed $inst
+        incr hold_buffers
+    } elseif {[dict get $before_repair $name] ne [[$inst getMaster] getName] && $inst ni $changed} {
+        lappend changed $inst
+        incr hold_resized
+    }
+}
+puts "trim: $hold_buffers hold buffers added, $hold_resized cells resized by hold repair"
 
 # --- Routing of the changed nets ----------------------------------
 if {[llength $changed]} {
@@ -330,11 +409,15 @@ if {[llength $changed]} {
     global_route -start_incremental
     detailed_placement
     foreach inst $standing { $inst setPlacementStatus PLACED }
-    foreach buffer $changed {
-        foreach pin {A X} {
-            set net [[$buffer findITerm $pin] getNet]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set nets $rewired
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
         }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
     filler_placement $kit_fillers
