@@ -130,18 +130,18 @@ functional mode. It reports the worst setup slack of every stage, its
 repeaters and the length of its chip-level wires on each layer.
 
 The worst routed stage slack of each bus is given in the following
-table, from run 037 (commit ``f26f56c``, the chip's final DEF
-``7c104079``; the script as of the closing commit of this version). The
+table, from run 038 (commit ``364d2c5``; the script as of the
+closing commit of this version). The
 layers are those of the chip-level nets on the worst paths to the 64
 worst endpoints of each stage, longest first.
 
 ========== ================= ======================================== =========
 Bus        Worst stage slack  Layers used                              Run
 ========== ================= ======================================== =========
-bank       +0.395 ns          Metal2, Metal3, Metal4, Metal5           037
-spectrum   +0.908 ns          Metal2, Metal3, Metal4, Metal5, TM1      037
-preamble   +0.987 ns          Metal2, Metal3, Metal4, Metal5, TM1      037
-residual   +0.371 ns          Metal2, Metal3, Metal4, Metal5, TM1      037
+bank       +0.342 ns          Metal2, Metal3, Metal4, Metal5           038
+spectrum   +0.294 ns          Metal2, Metal3, Metal4, Metal5, TM1      038
+preamble   +1.034 ns          Metal2, Metal3, Metal4, Metal5, TM1      038
+residual   +0.388 ns          Metal2, Metal3, Metal4, Metal5, TM1      038
 ========== ================= ======================================== =========
 
 The stage slacks per bus are given in the following table, with the
@@ -150,20 +150,20 @@ repeaters that the flow's repair placed on those paths.
 ========== ======================== ========= =========
 Bus        Stage                    Slack     Repeaters
 ========== ======================== ========= =========
-bank       read address and write   +3.853 ns 2
-bank       read data to atr_corr    +0.395 ns 0
-spectrum   atr_corr to station      +4.719 ns 16
-spectrum   station to macros        +4.471 ns 245
-spectrum   macros to capture        +0.908 ns 64
-spectrum   capture to atr_corr      +2.972 ns 87
-preamble   atr_corr to station      +4.077 ns 64
-preamble   station to macro         +6.444 ns 223
-preamble   macro to capture         +0.987 ns 64
-preamble   capture to atr_corr      +4.324 ns 73
-residual   request from atr_corr    +1.304 ns 5
-residual   control to macros        +5.324 ns 207
-residual   macros to capture        +0.371 ns 66
-residual   capture to atr_corr      +1.298 ns 121
+bank       read address and write   +4.320 ns 0
+bank       read data to atr_corr    +0.342 ns 0
+spectrum   atr_corr to station      +4.672 ns 21
+spectrum   station to macros        +4.746 ns 254
+spectrum   macros to capture        +0.294 ns 64
+spectrum   capture to atr_corr      +3.013 ns 81
+preamble   atr_corr to station      +4.060 ns 64
+preamble   station to macro         +5.500 ns 195
+preamble   macro to capture         +1.034 ns 64
+preamble   capture to atr_corr      +4.632 ns 65
+residual   request from atr_corr    +1.162 ns 9
+residual   control to macros        +5.930 ns 183
+residual   macros to capture        +0.388 ns 65
+residual   capture to atr_corr      +2.401 ns 88
 ========== ======================== ========= =========
 
 The bank read data reaches atr_corr with no repeater, because the banks

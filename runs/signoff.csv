@@ -1,19 +1,19 @@
 name,figure,value
 atr_chip,bench_pass_cycles,411628
-atr_chip,cell_area_um2,734201
+atr_chip,cell_area_um2,736732
 atr_chip,core_area_um2,5.56356e+06
 atr_chip,die_area_um2,9.51402e+06
 atr_chip,excepted_endpoints,114
 atr_chip,exceptions,16
-atr_chip,hold_slack_ns,0.09405
+atr_chip,hold_slack_ns,0.097619
 atr_chip,max_delays_ns,10.333
 atr_chip,multicycles,33
 atr_chip,period_ns,8.333
-atr_chip,power_mw,58.2043
-atr_chip,setup_slack_ns,0.336057
-atr_chip,synth_cells,22126
+atr_chip,power_mw,58.2919
+atr_chip,setup_slack_ns,0.294373
+atr_chip,synth_cells,22140
 atr_chip,timed_endpoints,44493
-atr_chip,wire_length_um,3.22536e+06
+atr_chip,wire_length_um,3.27079e+06
 atr_corr,bench_pass_cycles,411628
 atr_corr,cell_area_um2,271407
 atr_corr,core_area_um2,436294

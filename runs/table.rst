@@ -22,6 +22,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 035   atr_chip  sign-off         +0.272   0      +0.093   0         0     737,430    6742936
 036   atr_chip  sign-off         +0.336   0      +0.094   0         1     734,193    24acce6
 037   atr_chip  sign-off         +0.336   0      +0.094   0         0     734,201    f26f56c
+038   atr_chip  sign-off         +0.294   0      +0.098   0         0     736,732    364d2c5
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
