@@ -24,7 +24,8 @@ if {[info exists pad_libs] && [dict exists $pad_libs slow]} {
 if {[info exists hard_blocks]} {
     dict for {name block} $hard_blocks {
         set view [dict get $block lib slow]
-        if {[file exists $view]} { read_liberty $view }
+        if {![file exists $view]} { error "no slow timing view of $name: $view" }
+        read_liberty $view
     }
 }
 read_lef $kit_tech_lef
