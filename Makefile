@@ -101,7 +101,7 @@ LANES ?=
 lanes_parameter = $(if $(LANES),LANES=$(LANES))
 
 $(BUILD)/synth/%/inputs.sum: $(BUILD)/synth/%/sources.tcl FORCE
-	$(call stamp,$@,$< $(call rtl_files,$*) tools/synth.tcl flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc,$(lanes_parameter))
+	$(call stamp,$@,$< $(filter %.lib,$^) $(call rtl_files,$*) tools/synth.tcl flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc,$(lanes_parameter))
 
 $(BUILD)/%/synth.v: $(BUILD)/synth/%/inputs.sum
 	@mkdir -p $(@D)
@@ -168,6 +168,10 @@ endef
 # Its clock and ECO stages share the procedures of sram_clock.tcl.
 corr_abstract = $(BUILD)/atr_corr/abstract/atr_corr.lef \
                 $(foreach corner,slow typ fast,$(BUILD)/atr_corr/abstract/atr_corr_$(corner).lib)
+
+# The chip's synthesis times the paths through the partition with its
+# slow view, so it waits for the partition's abstract.
+$(BUILD)/synth/atr_chip/inputs.sum: $(corr_abstract)
 
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),floorplan,synth.v,$(if $(filter atr_chip,$(level)),$(corr_abstract)))))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),place,floorplan.odb)))
