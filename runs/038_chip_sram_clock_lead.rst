@@ -181,4 +181,54 @@ The spectrum bus's macro-to-capture stage lost 0.61 ns against run 037,
 because the spectrum SRAMs' clocks now lead their capture registers by
 the planned amount instead of arriving with them.
 
-@@EXTRA@@
+6 Extra DRC rules and metal fill
+================================
+
+``make drc-extra`` ran the kit's extra rules alone on the final GDS, in
+build/drc_extra, in 47.5 minutes of wall time (2,844 s in the check).
+It passed with no marker. The 744 markers where the kit's bond pad
+meets its I/O cell (Pad.fR on Metal2 to TopMetal2) lie inside those
+black boxes, and the sign-off command notes and does not count them.
+The 611 minimum-area markers that an earlier extra-rules run reported
+inside atr_corr (run 034) did not appear.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2844 s
+   note: not counted: 744 markers inside black boxes, where a bond pad meets its I/O cell
+
+``make fill-timing`` extracted both levels' final DEF with every metal
+fill shape of the GDS added as grounded metal, with the extraction rules
+and via resistances of sign-off's own extraction, and timed each mode
+and corner in a session of its own. The fill lies in the chip's top
+cell; the partition's own GDS holds none. The results are given in the
+following table (ns).
+
+==========  =====  ======  =========  ============  ==========
+Level       Mode   Check   Sign-off   With fill     Hand bound
+==========  =====  ======  =========  ============  ==========
+atr_chip    func   setup   +0.294     +0.159        -0.456
+atr_chip    shift  setup   +0.337     +0.336        +0.330
+atr_chip    func   hold    +0.098     +0.091        +0.079
+atr_corr    func   setup   +0.311     +0.305        +0.297
+atr_corr    func   hold    +0.143     +0.143        +0.146
+both, flat  func   setup   +0.294     +0.161        not run
+both, flat  func   hold    +0.098     +0.091        not run
+==========  =====  ======  =========  ============  ==========
+
+The kit's fill floats, which adds less than grounded metal, so the
+extracted figures bound the loss under that model from above. The
+chip's worst functional path after fill is led by clock trunk nets,
+each of which gains 10 to 38 fF. The hand bound counts the fill's
+plate and side capacitance from the kit's layer stack on top of the
+full extracted figure and subtracts nothing that the fill shields, so
+it gives no proof either way. Activ and poly fill and via landing pads
+are in neither model.
+
+7 Not checked
+=============
+
+The partition is a black box to the chip's DRC and LVS, which rest on
+its own run. The gated branches of u_host set the latest register in
+every attempt; a tree builder that balances gated branches more finely
+was not tried.
