@@ -346,6 +346,16 @@ ci:
 	$(MAKE) checks-bad
 
 # ------------------------------------------------------------------
+# Formal proofs of surviving mutants
+# ------------------------------------------------------------------
+# Each surviving mutant that a run at the pins cannot see is proved
+# equal to the RTL at its module's outputs, about 6 minutes on one
+# thread. Outside CI.
+.PHONY: prove-mutants
+prove-mutants:
+	python3 tb/formal/prove_mutants.py
+
+# ------------------------------------------------------------------
 # DRC with the kit's extra rules
 # ------------------------------------------------------------------
 # The chip's sign-off leaves the extra rules out, as at a release of

@@ -220,7 +220,9 @@ Mutants and coverage
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, and the runs must catch 26 and 14 of them. The scores and the
-coverage of all runs together are given in the following table.
+coverage of all runs together are given in the following table. The scores
+come from the sign-off mutant check of both levels on the tree that added
+the equivalence proofs below, with the nine runs unchanged.
 
 ========= ============ ============ ====== ========
 Level     All          Control      Lines  Branches
@@ -229,34 +231,84 @@ atr_corr  27 of 30     14 of 20     99.3 % 98.5 %
 atr_chip  29 of 30     19 of 20     99.4 % 98.5 %
 ========= ============ ============ ====== ========
 
-The surviving mutants, and the reasons that no run at the pins can catch
-them, are given in the following table.
+Eleven mutants survive, nine of the partition's draw and two of the chip's.
+Eight of them change nothing at the pins. They are listed in the following
+table with the way this was shown. The proofs and the rules M1 to M3 are
+described under Equivalence proofs. The cases of 106 and 103 rest on these
+rules, which are argued from the RTL and checked in simulation but not
+proved.
+
+=================================================== =====================================================
+Mutant                                              How it was shown
+=================================================== =====================================================
+13, ``atr_corr.sv``: bit 5 of bank 2's default      Proof ``corr_13``: every partition output is equal,
+``write_address`` set                               and bank 2's write address is equal in every cycle
+                                                    with ``bank_wr_en[2]`` high. The two-port macro
+                                                    takes ``B_ADDR`` only with ``B_MEN`` high, which
+                                                    its wrapper drives from ``wr_en``.
+15, ``atr_corr_seq.sv``: ``exponent_preamble``      Proof ``seq_15``: every output of
+loaded from ``exponent_op`` in IDLE and FINISH      ``atr_corr_seq`` is equal.
+97, ``atr_corr_seq.sv``: ``exponent_preamble``      Proof ``seq_97``: every output of ``atr_corr_seq``
+loaded in every state                               but ``exponent_current``, and every output of
+                                                    ``atr_corr_peak``, is equal. Only ``u_peak`` reads
+                                                    ``exponent_current``.
+34, ``atr_corr_peak.sv``: ``peak_shift`` of entry   Proof ``peak_34``: every output of
+0 not reset                                         ``atr_corr_peak`` is equal, and ``pk_shift`` is
+                                                    equal whenever the entry shown lies below
+                                                    ``pk_count``. The acquisition sequencer judges no
+                                                    entry at or above ``pk_count``.
+106, ``atr_corr_peak.sv``: valid bit of entry 1     Proof ``peak_106``: every output of
+taken from the insertion branch in every cycle      ``atr_corr_peak`` is equal under rule M1.
+103, ``atr_corr.sv``: ``spec_cs`` held high         Proof ``corr_103``: with equal inputs only
+                                                    ``spec_cs`` differs at the partition's ports. Proof
+                                                    ``lane_103``: a lane output that leaves with
+                                                    ``out_valid`` depends only on inputs that entered
+                                                    valid. By rules M2 and M3 such inputs carry words of
+                                                    the partition's own spectrum reads, and every user
+                                                    of a lane output is gated by ``out_valid``, or is
+                                                    write data that only a write enable lets into a
+                                                    macro. The added reads change no macro content and
+                                                    no returned word, because each read returns through
+                                                    the station three cycles after its address leaves
+                                                    the partition.
+4 (chip), ``atr_corr.sv``: ``far_valid[2]`` not     Proof ``corr_4``: every partition output is equal
+reset                                               when every reset spans a clock edge. The reset
+                                                    synchronizer holds the internal reset over at
+                                                    least two.
+90 (chip), ``atr_rake.sv``: ``carry_q`` updated in  Proof ``rake_90``: every output of ``atr_rake`` is
+every cycle                                         equal.
+=================================================== =====================================================
+
+The three other survivors do change what the pins show, and no run catches
+them, for the reasons given in the following table.
 
 =================================================== =====================================================
 Mutant                                              Reason
 =================================================== =====================================================
-``atr_corr.sv``, constant bit of the default        It changes only the write address of a bank that no
-``write_address``                                   lane writes in that cycle, with its enable low.
-``atr_corr_seq.sv``, ``exponent_preamble`` loaded   The register follows the operation's exponent while
-in every state (two mutants)                        the preamble operation runs and ends at its correct
-                                                    value. Only the shift operations read it.
-``atr_corr_peak.sv``, ``peak_shift`` not reset      The list is cleared at the start of every forward
-                                                    operation, before the host side reads any entry.
-``atr_corr_seq.sv``, ``finish_count`` one short     Each operation ends one cycle earlier, after its
-(two mutants)                                       last write and list update. The pass is shorter, and
-                                                    the length of a pass is not specified at the pins.
-``atr_corr.sv``, ``spec_cs`` held high              The spectrum buffer is read in idle cycles, and
-                                                    nothing uses those reads.
-``atr_corr_peak.sv``, valid bit of the insertion    The change applies only in the first cycles after a
-chain (two mutants)                                 clear, while the list is not yet full. The entry it
-                                                    adds has magnitude 0 and lag 0, so later lags push
-                                                    it out, and in ``ties`` it stays behind the four
-                                                    fingers.
-``atr_corr.sv``, ``far_valid`` not reset (chip)     It is a five-stage shift register fed with 0 in
-                                                    reset, and every reset lasts longer than that.
-``atr_rake.sv``, ``carry_q`` updated while idle     ``carry_q`` is read in the cycle after each add and
-(chip)                                              reloaded two cycles later, so the extra updates in
-                                                    between are never read.
+94 and 100, ``atr_corr_seq.sv``: ``finish_count``   Every correlator operation ends one cycle early
+one short                                           with the same results, so ``irq`` rises 33 cycles
+                                                    earlier in ``workload``. The specification fixes
+                                                    the length of each correlator operation (11,359
+                                                    cycles for a forward operation with a window
+                                                    latency of 3, 12,161 + D for a shift), but not the
+                                                    cycles that the acquisition sequencer spends
+                                                    between operations, in the peak scan, the RAKE, the
+                                                    canceller and the record. No run can therefore
+                                                    predict a pass to the cycle. With the sequencer's
+                                                    gap between operations specified, the difference in
+                                                    pass cycles between two windows that differ only in
+                                                    SHIFTS would be exact, since the model knows D.
+104, ``atr_corr_peak.sv``: valid bit of entry 6     While the list fills, the mutant adds entries of
+set whenever entry 5 is not valid                   magnitude 0 and lag 0 at entries 6 and 7. They stay
+                                                    only when a search offers fewer than eight lags of
+                                                    nonzero magnitude, and a record changes only if
+                                                    THRESHOLD is 0 and finger selection reaches entry 6
+                                                    or 7. In a silent window (``ties``) the selection
+                                                    ends at entry 4. The model was searched for a
+                                                    window with one to seven nonzero lags: a single
+                                                    sample of amplitude 4 to 8 at seven positions, or
+                                                    of 1 to 4 at one, gave either none or 713 to 799,
+                                                    so no run was found. Equivalence was not shown.
 =================================================== =====================================================
 
 Every module reaches 90 % of its own lines. On their own, ``atr_corr_lane``
@@ -292,6 +344,69 @@ maximum
 
 Not run for this table: gate-level netlists and random start states, which
 sign-off runs on this testbench.
+
+Equivalence proofs
+------------------
+
+The proofs are in tb/formal and run outside CI with
+``python3 tb/formal/prove_mutants.py``, which writes to build/formal. Each
+proof reads the original RTL and a renamed copy with the mutant's edit, as
+the sign-off mutant list describes it, ties both to the same inputs, and
+proves by k-induction (SymbiYosys with Yices) that their outputs agree as
+stated above. All proofs share these conditions:
+
+* ``rst_n`` is low in the first cycle and free afterwards. Both copies start
+  from one state, except a register that the mutant leaves without reset,
+  which starts free.
+* Every register of the original is asserted equal to its copy, except those
+  that the mutant changes, which get invariants of their own.
+* The RTL's own assertions are left out.
+* A multiplier's output register is cut in both copies and taken equal where
+  its operand registers, asserted equal a cycle earlier, make it so. The
+  RAKE's finger sums sit behind clock gates. They are cut and taken equal,
+  and every sum that is clocked is asserted to take equal values.
+* Each harness must also fail on a control, an edit next to the mutant that
+  changes what the harness compares. Every control fails.
+
+The proofs are given in the following table, with the induction depth,
+the time of the proof on one thread and the control that fails. All of them
+ran on the tree that gave the scores above, in about six minutes in all.
+
+========== ====== ============================ ===== ====== ==============================================
+Proof      Mutant Units compared               Depth Time   Control
+========== ====== ============================ ===== ====== ==============================================
+seq_15     15     ``atr_corr_seq``             3     1 s    first exponent of an operation 2 instead of 1
+seq_97     97     ``atr_corr_seq``,            3     8 s    list cleared at every start but a shift's
+                  ``atr_corr_peak``
+peak_34    34     ``atr_corr_peak``            8     8 s    ``pk_shift`` always from entry 0
+peak_106   106    ``atr_corr_peak``            8     8 s    mutant 104
+rake_90    90     ``atr_rake``                 4     5 s    Q add keeps the carry of the first product
+corr_13    13     ``atr_corr``                 3     53 s   bit 23 of ``bank_wr_addr`` always set
+corr_4     4      ``atr_corr``                 6     97 s   unreset stage holds its value during reset
+corr_103   103    ``atr_corr``                 3     70 s   ``spec_we`` held high
+lane_103   103    ``atr_corr_lane`` with its   3     5 s    every output mixed with the item before
+                  partner register
+========== ====== ============================ ===== ====== ==============================================
+
+Rules M1 to M3 follow from the RTL as stated in the following table, and
+were not proved formally. They were checked in all nine runs by
+tb/formal/corr_checks.sv, bound into ``atr_corr`` for that purpose only and
+compiled with the testbench. No run broke a rule. A variant with the
+spectrum read one cycle off failed at once.
+
+==== ================================================ ================================================
+Rule Statement                                        Reason, and cases in the nine runs
+==== ================================================ ================================================
+M1   A peak list that holds one entry takes a new     A peak stage issues its 801 lags in one run,
+     lag in the same cycle, with no alignment and     since the alignment holds issue only before the
+     no clear.                                        stage's first read, and each lag reaches the list
+                                                      after a fixed latency. 53 lists of one entry.
+M2   A lane input of a product stage carries the      ``far_valid`` and ``spec_cs`` both follow
+     spectrum word read four cycles before.           ``product_issue``, and no spectrum write falls in
+                                                      a product stage. 342,016 product inputs.
+M3   The second half of a product pair enters the     Product reads are never held, and their count
+     lane in the cycle after its first half.          starts even in each stage. 342,016 product inputs.
+==== ================================================ ================================================
 
 Open cases
 ----------

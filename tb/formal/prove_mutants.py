@@ -1,0 +1,346 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# prove_mutants.py      Formal proofs of surviving mutants
+# ------------------------------------------------------------------
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+
+CORR = ["rtl/corr/atr_corr_twiddle.sv", "rtl/corr/atr_corr_position.sv", "rtl/corr/atr_corr_lane.sv",
+        "rtl/corr/atr_corr_peak.sv", "rtl/corr/atr_corr_seq.sv", "rtl/corr/atr_corr.sv"]
+
+# ------------------------------------------------------------------
+# Mutants and controls
+# ------------------------------------------------------------------
+# A mutant is a list of (old, new) edits of one RTL file, each old text
+# found exactly once, applied to a renamed copy. Each harness must also
+# fail on its control, a nearby edit that does change what it compares.
+
+SEQ = "rtl/corr/atr_corr_seq.sv"
+PEAK = "rtl/corr/atr_corr_peak.sv"
+RAKE = "rtl/chip/atr_rake.sv"
+TOP = "rtl/corr/atr_corr.sv"
+CLOCK_GATE = "rtl/lib/atr_clock_gate.sv"
+LANE = "rtl/corr/atr_corr_lane.sv"
+
+START_EXPONENT = [(SEQ, "                        exponent_op <= 5'd1;", "                        exponent_op <= 5'd2;")]
+
+# Chain valid bits of mutants 104 (entry 6) and 106 (entry 1), added
+# at the end of the insertion chain
+CHAIN_END = ("        end\n    end\n\n    always_ff @(posedge clk or negedge rst_n) begin\n"
+             "        if (!rst_n) begin\n            for (int i = 0; i < 8; i++) begin\n"
+             "                peak_valid[i] <= 1'b0;")
+CHAIN_END_104 = CHAIN_END.replace("        end\n    end\n\n", "        end\n"
+                                  "        if (insert_valid[0] && beaten[0][6] && !kept[0][6]) begin\n"
+                                  "            chain_valid[1][6] = beaten[0][5] ? 1'b1 : chain_valid[0][5];\n"
+                                  "        end\n    end\n\n", 1)
+CHAIN_END_106 = CHAIN_END.replace("        end\n    end\n\n", "        end\n"
+                                  "        chain_valid[1][1] = beaten[0][0] ? chain_valid[0][0] : 1'b1;\n"
+                                  "    end\n\n", 1)
+
+# The Q accumulator's add, with its carry taken in every cycle (90)
+CARRY_Q = ("        end else if (add_q) begin\n"
+           "            {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);\n"
+           "            high_q           <= resolved_q + 16'($signed(operand_high_q));\n"
+           "        end\n")
+CARRY_Q_EVERY_CYCLE = ("        end else begin\n"
+                       "            carry_q <= 1'((14'(low_q) + 14'(operand_low_q) + 14'(subtract_q)) >> 13);\n"
+                       "            if (add_q) begin\n"
+                       "                {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);\n"
+                       "                high_q           <= resolved_q + 16'($signed(operand_high_q));\n"
+                       "            end\n"
+                       "        end\n")
+
+# The write side of one lane, where mutant 13 sets bit 5 of bank 2's
+# default address
+WRITE_SIDE = "            if (out_valid[lane] && bank_write_kind) begin\n"
+
+# far_valid[2] without its reset (chip mutant 4): a plain register
+# takes its place in the chain
+FAR_VALID = ("    always_ff @(posedge clk or negedge rst_n) begin\n"
+             "        if (!rst_n) begin\n"
+             "            for (int step = 0; step < 5; step++) begin\n"
+             "                far_valid[step] <= 1'b0;\n"
+             "            end\n"
+             "        end else begin\n"
+             "            far_valid[0] <= product_issue;\n"
+             "            for (int step = 1; step < 5; step++) begin\n"
+             "                far_valid[step] <= far_valid[step - 1];\n"
+             "            end\n"
+             "        end\n"
+             "    end\n")
+FAR_VALID_UNRESET = ("    logic far_unreset;\n"
+                     "\n"
+                     "    always_ff @(posedge clk) begin\n"
+                     "        far_unreset <= far_valid[1];\n"
+                     "    end\n"
+                     "\n" + FAR_VALID.replace("far_valid[step] <= far_valid[step - 1];",
+                                              "far_valid[step] <= (step == 3) ? far_unreset : far_valid[step - 1];"))
+
+PROOFS = {
+    # 15: exponent_preamble takes the FINISH arm in every state but RUN
+    "seq_15": dict(
+        harness="seq_miter.sv", top="seq_miter", files=[SEQ],
+        mutant=[(SEQ, "            ctl_done <= 1'b0;\n            case (state)",
+                 "            ctl_done <= 1'b0;\n"
+                 "            if (state != STATE_RUN && finish_count == 2'd0 && op == OP_PREAMBLE) begin\n"
+                 "                exponent_preamble <= exponent_op;\n"
+                 "            end\n"
+                 "            case (state)")],
+        control=START_EXPONENT,
+        state=[("gold", "gate", "atr_corr_seq", [])],
+        depth=3),
+
+    # 97: exponent_preamble takes the FINISH arm in every state
+    "seq_97": dict(
+        harness="seq_peak_miter.sv", top="seq_peak_miter", files=[SEQ, PEAK],
+        mutant=[(SEQ, "            ctl_done <= 1'b0;\n            case (state)",
+                 "            ctl_done <= 1'b0;\n"
+                 "            if (finish_count == 2'd0 && op == OP_PREAMBLE) begin\n"
+                 "                exponent_preamble <= exponent_op;\n"
+                 "            end\n"
+                 "            case (state)")],
+        control=[(SEQ, "clear_peaks <= (start_op == OP_FORWARD);", "clear_peaks <= (start_op != OP_SHIFT);")],
+        state=[("gold_seq", "gate_seq", "atr_corr_seq", ["exponent_preamble"]),
+               ("gold_peak", "gate_peak", "atr_corr_peak", [])],
+        depth=3),
+
+    # 34: peak_shift of entry 0 keeps its value through a reset
+    "peak_34": dict(
+        harness="peak_shift_miter.sv", top="peak_shift_miter", files=[PEAK],
+        mutant=[(PEAK, "                peak_shift[i] <= 5'd0;\n            end\n        end else if (clear) begin",
+                 "                if (i != 0) begin\n"
+                 "                    peak_shift[i] <= 5'd0;\n"
+                 "                end\n"
+                 "            end\n"
+                 "        end else if (clear) begin")],
+        control=[(PEAK, "            pk_shift <= peak_shift[select];", "            pk_shift <= peak_shift[0];")],
+        state=[("gold", "gate", "atr_corr_peak", ["peak_shift", "pk_shift"])],
+        depth=8),
+
+    # 106: valid bit of entry 1 takes the inner branch in every cycle,
+    # with mutant 104 as the control
+    "peak_106": dict(
+        harness="peak_chain_miter.sv", top="peak_chain_miter", files=[PEAK],
+        mutant=[(PEAK, CHAIN_END, CHAIN_END_106)],
+        control=[(PEAK, CHAIN_END, CHAIN_END_104)],
+        state=[("gold", "gate", "atr_corr_peak", [])],
+        depth=8),
+
+    # chip 90: carry_q of the Q sum updated in every cycle
+    "rake_90": dict(
+        harness="rake_miter.sv", top="rake_miter", files=[RAKE, "rtl/chip/atr_rake_sine.sv", CLOCK_GATE],
+        models=["clock_gate_cell.sv"],
+        mutant=[(RAKE, CARRY_Q, CARRY_Q_EVERY_CYCLE)],
+        control=[(RAKE, "            {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);",
+                  "            low_q <= 13'(14'(low_q) + 14'(operand_low_q) + 14'(subtract_q));")],
+        state=[("gold", "gate", "atr_rake", ["carry_q", "high_q", "rotated_q"])],
+        cut=["g_finger?*.stored_*", "product"],
+        depth=4,
+        control_depth=16),
+
+    # 13: bank 2's default write address has bit 5 set
+    "corr_13": dict(
+        harness="corr_miter.sv", top="corr_miter", files=CORR,
+        mutant=[(TOP, WRITE_SIDE, WRITE_SIDE + "                write_address[23] = 1'b1;\n")],
+        control=[(TOP, "            bank_wr_addr <= write_address;",
+                  "            bank_wr_addr <= write_address | 36'h000800000;")],
+        state=[("gold", "gate", "atr_corr", ["bank_wr_addr"])],
+        cut=["g_lane?0?.u_lane.product_*"],
+        depth=3,
+        control_depth=14),
+
+    # chip 4: far_valid[2] never reset. The control keeps the stage's
+    # value while rst_n is low.
+    "corr_4": dict(
+        harness="corr_miter.sv", top="corr_miter", files=CORR,
+        mutant=[(TOP, FAR_VALID, FAR_VALID_UNRESET)],
+        control=[(TOP, FAR_VALID, FAR_VALID_UNRESET.replace("        far_unreset <= far_valid[1];",
+                                                            "        if (rst_n) begin\n"
+                                                            "            far_unreset <= far_valid[1];\n"
+                                                            "        end"))],
+        state=[("gold", "gate", "atr_corr", ["far_valid", "far_unreset"])],
+        cut=["g_lane?0?.u_lane.product_*"],
+        depth=6,
+        control_depth=12),
+
+    # 103: spec_cs held high. Only spec_cs may differ at the ports; the
+    # control holds spec_we high instead.
+    "corr_103": dict(
+        harness="corr_miter.sv", top="corr_miter", files=CORR,
+        mutant=[(TOP, "            spec_cs <= 1'b0;", "            spec_cs_q <= 1'b0;"),
+                (TOP, "            spec_cs <= product_issue || spectrum_write;",
+                 "            spec_cs_q <= product_issue || spectrum_write;"),
+                (TOP, "    logic [31:0] conj_held;\n",
+                 "    logic [31:0] conj_held;\n    logic        spec_cs_q;\n\n    assign spec_cs = 1'b1;\n")],
+        control=[(TOP, "            spec_we <= spectrum_write;", "            spec_we <= 1'b1;")],
+        defines=["SPEC_CS_FREE"],
+        state=[("gold", "gate", "atr_corr", ["spec_cs", "spec_cs_q"])],
+        cut=["g_lane?0?.u_lane.product_*"],
+        depth=3),
+
+    # Lane lemma for 103: an output that leaves with out_valid depends
+    # only on valid inputs. The control mixes the item of the cycle
+    # before into every output, whatever that cycle held.
+    "lane_103": dict(
+        harness="lane_miter.sv", top="lane_miter", files=[LANE],
+        mutant=[(LANE, "module atr_corr_lane #(", "module atr_corr_lane #(")],
+        control=[(LANE, "        s6_a_re <= sum_a_re[33:15];",
+                  "        s6_a_re <= sum_a_re[33:15] ^ 19'(partner_in[65:47]);")],
+        state=[("gold", "gate", "atr_corr_lane",
+                ["s3_p_re", "s3_p_im", "s3_q_re", "s3_q_im", "s3_q_sum", "s3_wx", "s3_w_difference", "s3_w_sum",
+                 "product_common", "product_re", "product_im", "s4_p_re", "s4_p_im", "s5_p_re", "s5_p_im",
+                 "s5_u", "s5_v", "s6_a_re", "s6_a_im", "s6_b_re", "s6_b_im", "partner_out",
+                 "first_re", "first_im", "second_re", "second_im"])],
+        cut=["product_*"],
+        depth=3,
+        control_depth=8),
+}
+
+
+# ------------------------------------------------------------------
+# Work folder
+# ------------------------------------------------------------------
+def strip_assertions(text):
+    # The RTL's own concurrent assertions are left out: the harness
+    # carries the properties, and some of them use SVA that the reader
+    # does not take.
+    return "\n".join(line for line in text.split("\n") if not re.match(r"\s*assert property", line))
+
+
+def mutate(text, module, edits):
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit(f"edit of {module} matches {text.count(old)} times: {old!r}")
+        text = text.replace(old, new)
+    return re.sub(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+
+
+def module_of(path):
+    return re.search(r"^module (\w+)", (ROOT / path).read_text(), re.M).group(1)
+
+
+def prepare(proof, edits, work):
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    sources = []
+    for path in proof["files"]:
+        copy = work / Path(path).name
+        copy.write_text(strip_assertions((ROOT / path).read_text()))
+        sources.append(copy.name)
+    by_file = {}
+    for path, old, new in edits:
+        by_file.setdefault(path, []).append((old, new))
+    for path, file_edits in by_file.items():
+        module = module_of(path)
+        copy = work / (Path(path).stem + "_mutant.sv")
+        copy.write_text(mutate(strip_assertions((ROOT / path).read_text()), module, file_edits))
+        sources.append(copy.name)
+    for model in proof.get("models", []) + [proof["harness"]]:
+        shutil.copy(HERE / model, work / model)
+        sources.append(model)
+    (work / "state.svh").write_text(state_assertions(proof, work))
+    return sources
+
+
+# ------------------------------------------------------------------
+# State correspondence
+# ------------------------------------------------------------------
+# Every register of the original unit is asserted equal to its copy
+# in the mutant, except those named, and assumed equal in the first
+# cycle, so that both start from one state. The assertions also
+# strengthen the induction.
+def registers(module, files, work):
+    script = (f"read_slang --top {module} -j 1 {' '.join(files)}; prep -top {module}; flatten; "
+              f"write_json {module}.json")
+    subprocess.run(["yosys", "-m", "slang", "-q", "-p", script], cwd=work, check=True)
+    design = json.loads((work / f"{module}.json").read_text())["modules"][module]
+    driven = set()
+    for cell in design["cells"].values():
+        if "dff" in cell["type"]:
+            driven.update(cell["connections"]["Q"])
+    names = [cell["parameters"]["MEMID"].lstrip("\\") for cell in design["cells"].values()
+             if cell["type"] == "$mem_v2" and not cell["parameters"]["MEMID"].startswith("$")]
+    for name, net in design["netnames"].items():
+        if not net.get("hide_name") and net["bits"] and all(bit in driven for bit in net["bits"]):
+            names.append(name)
+    return sorted(names)
+
+
+def state_assertions(proof, work):
+    lines = ["// state correspondence, written by prove_mutants.py", "always @* begin"]
+    for gold, gate, module, skipped in proof["state"]:
+        files = [Path(path).name for path in proof["files"]] + proof.get("models", [])
+        for name in registers(module, files, work):
+            if name.split(".")[-1] in skipped:
+                continue
+            reference = ".".join(part if re.fullmatch(r"[\w\[\]]+", part) else f"\\{part} " for part in name.split("."))
+            lines.append(f"    if (started) assert ({gold}.{reference} == {gate}.{reference});")
+            lines.append(f"    else assume ({gold}.{reference} == {gate}.{reference});")
+    lines.append("end")
+    return "\n".join(lines) + "\n"
+
+
+# ------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------
+def run(proof, kind, work, depth):
+    edits = proof[kind]
+    sources = prepare(proof, edits, work)
+    engine = proof.get("engine", "smtbmc yices")
+    defines = " ".join(f"-D {macro}" for macro in proof.get(f"{kind}_defines", proof.get("defines", [])))
+    config = [
+        "[options]", "mode prove", f"depth {depth}",
+        "",
+        "[engines]", engine, "",
+        "[script]",
+        f"read_slang --top {proof['top']} -j 1 {defines} {' '.join(sources)}",
+        # Case tables become logic again: as ROMs their contents would be
+        # free state in the induction step.
+        f"hierarchy -top {proof['top']}",
+        "proc",
+        "memory_map -rom-only",
+        "opt_clean",
+    ] + (["flatten"] if proof.get("cut") else []) + [
+        f"cutpoint w:{copy}.{wire}" for wire in proof.get("cut", []) for copy in ("gold", "gate")] + [
+        "",
+        "[files]",
+    ] + sources + ["state.svh"]
+    (work / "proof.sby").write_text("\n".join(config) + "\n")
+    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, capture_output=True, text=True)
+    (work / "sby.log").write_text(result.stdout + result.stderr)
+    status = re.search(r"DONE \((\w+)", result.stdout)
+    return status.group(1) if status else "ERROR"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--out", default=str(ROOT / "build/formal"))
+    arguments = parser.parse_args()
+    failed = 0
+    for name in arguments.names or PROOFS:
+        proof = PROOFS[name]
+        for kind, expected in (("mutant", "PASS"), ("control", "FAIL")):
+            depth = proof.get(f"{kind}_depth", proof["depth"])
+            start = time.monotonic()
+            status = run(proof, kind, Path(arguments.out) / name / kind, depth)
+            seconds = time.monotonic() - start
+            verdict = "ok" if status == expected else "WRONG"
+            if status != expected:
+                failed += 1
+            print(f"{name:12} {kind:8} {status:7} expected {expected:5} {verdict:5} {seconds:6.0f} s", flush=True)
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
