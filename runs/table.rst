@@ -23,6 +23,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 036   atr_chip  sign-off         +0.336   0      +0.094   0         1     734,193    24acce6
 037   atr_chip  sign-off         +0.336   0      +0.094   0         0     734,201    f26f56c
 038   atr_chip  sign-off         +0.294   0      +0.098   0         0     736,732    364d2c5
+039   both      release          +0.294   0      +0.098   0         0     736,732    a86d559
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -31,3 +32,7 @@ run 032 counts gcell edges over the adjusted capacity at global routing;
 detailed routing closed with no violation. From run 012 on, the area of
 a sign-off run is the cell area that sign-off reports. Run 034 was
 stopped in its DRC step.
+
+Run 039 is the release run from a clean checkout; its chip layout is
+identical to run 038's, and its figures are the chip's (the partition's
+are those of run 012).
