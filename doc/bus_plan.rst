@@ -130,8 +130,9 @@ functional mode. It reports the worst setup slack of every stage, its
 repeaters and the length of its chip-level wires on each layer.
 
 The worst routed stage slack of each bus is given in the following
-table, from run 038 (commit ``364d2c5``; the script as of the
-closing commit of this version). The
+table, from run 038 (commit ``364d2c5``), whose layout the release run
+039 of release 1.0 (commit ``a86d559``) reproduced identically, with
+the same stage slacks. The
 layers are those of the chip-level nets on the worst paths to the 64
 worst endpoints of each stage, longest first.
 
