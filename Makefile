@@ -31,6 +31,7 @@ help:
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
 	@echo "make signoff                every level from its sources to GDS, and its sign-off"
+	@echo "make views-check-bad        the views check must fail on a copy with one SPEF net dropped"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 FORCE:

@@ -59,7 +59,7 @@ views_session = export $(views_env) $(3); $(call layout_command,flow/views/$(1),
 # ------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------
-.PHONY: views views-check
+.PHONY: views views-check views-check-bad
 views: $(views_layouts)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/logs
@@ -157,3 +157,47 @@ views-check:
 	    done; \
 	done; \
 	if [ $$status = 0 ]; then echo "VIEWS CHECK PASS"; else echo "VIEWS CHECK FAIL"; fi; exit $$status
+
+# ------------------------------------------------------------------
+# Bad case of the read-back
+# ------------------------------------------------------------------
+# The check must fail on a copy of the views in VIEWS_BAD_DIR whose
+# slow SPEF of the partition lacks one wired net, its manifest
+# rehashed, and on that item only: each read-back of that SPEF fails
+# on the one unannotated driver of the dropped net, and no session of
+# another file fails. Any other outcome fails the case. The views in
+# VIEWS_DIR are read and left as they are.
+VIEWS_BAD_DIR  ?= $(BUILD)/views_bad
+VIEWS_BAD_WORK ?= $(VIEWS_BAD_DIR)_work
+
+views_bad_level  := atr_corr
+views_bad_corner := slow
+views_bad_item   := ^FAIL +spef/unannotated +1 wired nets unannotated
+
+views-check-bad:
+	@if [ "$(abspath $(VIEWS_BAD_DIR))" = "$(abspath $(VIEWS_DIR))" ] \
+	    || [ "$(abspath $(VIEWS_BAD_WORK))" = "$(abspath $(VIEWS_WORK))" ]; then \
+	    echo "FAIL  the bad case must not be written over the views in $(VIEWS_DIR)"; exit 1; fi
+	@test -f $(VIEWS_DIR)/MANIFEST || { echo "FAIL  no MANIFEST in $(VIEWS_DIR), run make views"; exit 1; }
+	@test -f $(VIEWS_WORK)/$(views_bad_level).unrouted \
+	    || { echo "FAIL  no $(views_bad_level).unrouted in $(VIEWS_WORK), run make views"; exit 1; }
+	rm -rf $(VIEWS_BAD_DIR) $(VIEWS_BAD_WORK)
+	@mkdir -p $(VIEWS_BAD_DIR) $(VIEWS_BAD_WORK)
+	cp $(VIEWS_DIR)/* $(VIEWS_BAD_DIR)/
+	cp $(VIEWS_WORK)/*.unrouted $(VIEWS_BAD_WORK)/
+	python3 flow/views/drop_spef_net.py $(VIEWS_BAD_DIR) $(views_bad_level) $(views_bad_corner) \
+	    $(VIEWS_BAD_WORK)/$(views_bad_level).unrouted > $(VIEWS_BAD_WORK)/dropped_driver
+	@driver=$$(cat $(VIEWS_BAD_WORK)/dropped_driver); log=$(VIEWS_BAD_WORK)/check.log; \
+	echo "net of $$driver dropped from $(VIEWS_BAD_DIR)/$(views_bad_level)_$(views_bad_corner).spef"; \
+	if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_BAD_DIR) VIEWS_WORK=$(VIEWS_BAD_WORK) > $$log 2>&1; then \
+	    echo "FAIL  views_check passed its bad case"; cat $$log; exit 1; fi; \
+	for line in '$(views_bad_item): '"$$driver"'$$' \
+	        $(foreach mode,$(view_modes),'^VIEWS $(views_bad_level) $(views_bad_corner) $(mode) FAIL \(1\)$$'); do \
+	    grep -E "$$line" $$log || { { grep -E '^(FAIL|Error|[A-Z ]+ FAIL)' $$log || true; } | head -6; \
+	        echo "FAIL  views_check failed its bad case, but without the line: $$line"; exit 1; }; \
+	done; \
+	others=$$(grep -E '^((VIEWS|MODEL) .* FAIL|FAIL  netlist slacks)' $$log \
+	    | grep -vE '^(VIEWS CHECK|(VIEWS|MODEL) $(views_bad_level) $(views_bad_corner)) ' || true); \
+	if [ -n "$$others" ]; then \
+	    echo "$$others"; echo "FAIL  views_check failed its bad case beyond $(views_bad_level) at $(views_bad_corner)"; exit 1; fi; \
+	echo "PASS  views_check failed its bad case on the expected item"
