@@ -22,12 +22,13 @@ if {![info exists halo]} { set halo [expr {min($halo_x, $halo_y)}] }
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
-# Starting utilization is a ceiling for the partition and a value
-# within one point for the chip, whose core is also square.
+# Starting utilization is a ceiling for both levels. The chip's core
+# is also square, and its side is fixed, so its share must not fall
+# far below the ceiling either.
 set targets {
     atr_corr {utilization_max 0.55 utilization_min 0.0  square 0
               signal_bottom Metal2 signal_top Metal5 supply_top TopMetal1 chains 4}
-    atr_chip {utilization_max 0.53 utilization_min 0.51 square 1
+    atr_chip {utilization_max 0.52 utilization_min 0.50 square 1
               signal_bottom Metal1 signal_top TopMetal1 supply_top TopMetal2 chains 4}
 }
 set target [dict get $targets $level]

@@ -58,8 +58,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set needed    [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_side [expr {ceil($needed / $core_step) * $core_step}]
+set core_side [expr {$core_steps * $core_step}]
+set start     [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
+puts [format "starting utilization %.2f%%, at most %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+if {$start > $utilization} {
+    puts [format "WARNING the cells need %.0f um2 more than the core's share" \
+        [expr {$cell_area + $macro_area - $utilization * $core_side * $core_side}]]
+}
 
 set pad_depth [um [[$db findMaster sg13g2_IOPadIn] getHeight]]
 set margin    [expr {$sealring_space + $bondpad_size + $pad_depth + $core_to_pads}]
@@ -388,6 +393,6 @@ close $out
 puts [read [set file [open $report_dir/floorplan.txt]]][close $file]
 
 record_property core_side_um $core_side
-record_property start_utilization [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
+record_property start_utilization $start
 
 stage_end

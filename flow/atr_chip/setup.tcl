@@ -35,8 +35,13 @@ set pad_libs [dict create \
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # --- Die and core -------------------------------------------------
-# Cells and macros fill this share of the square core at the start.
+# Cells and macros may fill this share of the square core at the start.
 set utilization 0.52
+
+# The core keeps the side that release 1.0 took from the share above,
+# 78 steps of 30.24 um, so the die, the pad ring and the macro rows
+# stay where they are. The starting utilization is then a result.
+set core_steps 78
 
 # The core side and its distance from the die edge are whole numbers
 # of 30.24 um steps (8 rows of 3.78 um, 63 sites of 0.48 um), so the
