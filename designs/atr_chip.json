@@ -60,6 +60,7 @@
       "+test=reset",
       "+test=late_pass",
       "+test=lags",
+      "+test=lookahead",
       "+test=adc_frame",
       "+test=settings",
       "+test=pps",

@@ -148,10 +148,10 @@ verification chapter).
        data bits it overlaps is decoded with a wrong ID, and the weak tag is
        never searched again.
      - medium
-     - Open. The fix (demodulate and subtract the part inside the window
-       without a record, then add it back after the last pass) changes the
-       canceller and the staging of the window.
-     - listed as open in the README
+     - Open in release 1.0. The fix (demodulate and subtract the part inside
+       the window without a record, then add it back after the last pass)
+       changes the correlator's peak search, the pass loop and the canceller.
+     - test=lookahead, which fails on release 1.0
    * - S3
      - Nothing kept another tag's peak out of the RAKE fingers. A second tag
        3 dB weaker at another lag with the same Doppler became a finger of the

@@ -474,11 +474,17 @@ module atr_tb;
         end while (model.loop_active && polls < 2000);
     endtask
 
-    // Reads every queued record, each checked field by field
+    // Reads every queued record, each checked field by field. The
+    // hydrophone and finger 0 of each record are kept beside its ID.
+    int record_hydro[$];
+    int record_lag[$];
+
     task automatic read_records(int expected, output int ids[$]);
         int status;
         int words[$];
         ids = {};
+        record_hydro = {};
+        record_lag   = {};
         read_status(status);
         if (((status >> 8) & 31) != expected)
             fail($sformatf("%0d records queued, expected %0d", (status >> 8) & 31, expected));
@@ -488,6 +494,8 @@ module atr_tb;
                            words[0], words[1] >> 15, sign8(words[1]), words[2], (words[3] << 16) | words[4],
                            words[5], words[6], words[7], words[8], words[9], words[10]));
             ids.push_back(words[0]);
+            record_hydro.push_back(words[1] >> 15);
+            record_lag.push_back(words[5]);
             spi_write(REG_REC_POP, 0);
         end
     endtask
@@ -677,6 +685,112 @@ module atr_tb;
         expect_id(all_ids, 16'h5115, 1, "burst over decimated samples");
         if (count_id(ids, 16'h8008) != 1)
             fail("burst at lag 800 not decoded in the next window");
+    endtask
+
+    // ------------------------------------------------------------------
+    // lookahead: strong burst after lag 799 over a weaker tag
+    // ------------------------------------------------------------------
+    // The burst at lag 900 is 20 dB above the tag at lag 300 and lies over
+    // its data bits 6 to 15. The tag must be recorded with the ID it sent
+    // in this window, and the burst once, at lag 100 of the next. Both are
+    // judged against the IDs sent, because a model that leaves the burst
+    // in the window predicts the same wrong ID.
+    //
+    // The capture setting adds an image of each burst at its full
+    // strength, and no canceller removes it. At 20 dB the image's
+    // sidelobes reach the tag's peak, so the Doppler offset, the phases
+    // and the IDs are chosen where the tag still leads the peak list and
+    // its bits hold once the burst alone is taken out, its image left.
+    localparam int WEAK_ID   = 16'hFB75;
+    localparam int STRONG_ID = 16'hEFC6;
+
+    // ID sent by the tag that starts within one sample of a lag
+    function automatic int sent_id(int hydro, int lag, int close_index);
+        foreach (scene.tags[k]) begin
+            int distance = scene.tags[k].start - window_start(close_index) - lag;
+            if (scene.tags[k].hydro == hydro && distance >= -1 && distance <= 1)
+                return scene.tags[k].id;
+        end
+        return -1;
+    endfunction
+
+    // Records of the last read whose lag is that of the tag that sent id
+    function automatic int records_at(int ids[$], int close_index, int id);
+        int found = 0;
+        foreach (ids[k])
+            if (sent_id(record_hydro[k], record_lag[k], close_index) == id)
+                found++;
+        return found;
+    endfunction
+
+    task automatic check_sent(int ids[$], int close_index);
+        foreach (ids[k]) begin
+            int sent = sent_id(record_hydro[k], record_lag[k], close_index);
+            if (sent < 0)
+                fail($sformatf("window %0d: record %04h at lag %0d of hydrophone %0d, where no tag starts",
+                               close_index, ids[k], record_lag[k], record_hydro[k]));
+            else
+                note($sformatf("window %0d: record at lag %0d of hydrophone %0d has id %04h, the tag sent %04h",
+                               close_index, record_lag[k], record_hydro[k], ids[k], sent));
+        end
+    endtask
+
+    task automatic run_lookahead();
+        int first_ids[$];
+        int next_ids[$];
+        int start = window_start(3);
+
+        scene.noise = 150.0;
+        raw_scale   = 0.2;
+        void'(scene.add(0, WEAK_ID, start + 300, 0.0, -70.0, 1200.0, 0.5));
+        void'(scene.add(0, STRONG_ID, start + 900, 0.0, -70.0, 12000.0, 0.0));
+
+        // The image turns a quarter turn per sample from the start of the
+        // capture setting. Each tag is turned back 45 degrees for every
+        // sample accepted before that start (modulo 4), so the window
+        // differs only by a common rotation wherever the capture starts.
+        fork
+            begin
+                int mixer_offset;
+                wait_accepted(100);
+                mixer_offset = int'(model.accepted) + model.output_cycle.size() - model.front_end[0].n;
+                foreach (scene.tags[k])
+                    scene.tags[k].phase -= atr_signal_pkg::PI / 4.0 * (mixer_offset % 4);
+            end
+        join_none
+
+        // THRESHOLD (1,225 at exponent 18) lies below the tag's peak of
+        // about 1,300 and above the sidelobes of the burst and its image
+        // near lag 717, which reach 1,202 once the tag is cancelled.
+        reset_chip();
+        wait_ready();
+        configure(9800, 15, 1, 2, '{-70 & 16'hFF});
+        fill_window(2400);
+        wait_loop_end(5000);
+        read_records(model.queue.size(), first_ids);
+        check_sent(first_ids, 3);
+        foreach (first_ids[k])
+            if (sent_id(record_hydro[k], record_lag[k], 3) == WEAK_ID && first_ids[k] != WEAK_ID)
+                fail($sformatf("tag at lag 300 under the burst at lag 900 recorded as %04h, sent %04h",
+                               first_ids[k], WEAK_ID));
+        if (records_at(first_ids, 3, WEAK_ID) != 1)
+            fail($sformatf("tag at lag 300 under the burst at lag 900 gave %0d records, expected 1",
+                           records_at(first_ids, 3, WEAK_ID)));
+        if (records_at(first_ids, 3, STRONG_ID) != 0 || count_id(first_ids, STRONG_ID) != 0)
+            fail("burst at lag 900 recorded in its own window");
+
+        // Once the burst is cancelled in the next window, its image
+        // leaves sidelobes at up to 1.7 times the tag's peak, so THRESHOLD
+        // is raised to 3,750 at exponent 18, between them and the burst.
+        spi_write(REG_THRESHOLD, 30000);
+        spi_write(REG_COMMIT, 1);
+        fill_window(3200);
+        wait_loop_end(5000);
+        read_records(model.queue.size(), next_ids);
+        check_sent(next_ids, 4);
+        if (records_at(next_ids, 4, STRONG_ID) != 1 || count_id(next_ids, STRONG_ID) != 1)
+            fail($sformatf("burst at lag 100 of the next window gave %0d records, %0d with id %04h, expected 1",
+                           records_at(next_ids, 4, STRONG_ID), count_id(next_ids, STRONG_ID), STRONG_ID));
     endtask
 
     // ------------------------------------------------------------------
@@ -1009,6 +1123,7 @@ module atr_tb;
             "reset":       run_reset();
             "late_pass":   run_late_pass();
             "lags":        run_lags();
+            "lookahead":   run_lookahead();
             "adc_frame":   run_adc_frame();
             "settings":    run_settings();
             "pps":         run_pps();

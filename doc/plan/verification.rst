@@ -45,13 +45,16 @@ then known exactly, so the model takes each write at edge ``e + 2`` of the
 model state at edge ``e + 3`` of the preceding rising edge.
 
 The signal generator works at the window's sample rate. With CAPTURE set a
-front end writes the mixed ADC sample, so the generator puts twice the real
-part of the wanted baseband value, turned forward by the mixer phase, on
-the bus. The window then holds the burst and an image 512 bins away, which
-the Doppler search does not reach. Samples that arrive while a loop runs
-are decimated from wide-band random data and carry no burst. Every tag
-uses the same data code, so no two tags of one window start a multiple of
-62 samples apart.
+front end writes the mixed ADC sample, so the generator puts twice the
+real part of the wanted baseband value, turned forward by the mixer phase,
+on the bus. The window then holds the burst and an image 512 bins away,
+which the Doppler search does not reach. The image is as strong as the
+burst and no canceller removes it. Its sidelobes lie about 15 dB below the
+burst's peak, so a run that puts a burst 20 dB above a tag chooses the
+Doppler offset, phases and IDs with the image in mind. Samples that arrive
+while a loop runs are decimated from wide-band random data and carry no
+burst. Every tag uses the same data code, so no two tags of one window
+start a multiple of 62 samples apart.
 
 Each run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
 count of errors. ``+test=NAME`` selects the run, ``+seed=N`` the random
@@ -130,6 +133,13 @@ lags         Bursts at lags 0 and 799 of hydrophone 0 and at lag 800 of        R
              a sample off the grid gives one record from two partner
              fingers. A burst of the second window lies over decimated
              samples.
+lookahead    A tag at lag 300 of hydrophone 0 and a burst 20 dB stronger at    S2
+             lag 900 of the same window, both at Doppler -70, with SHIFTS 1
+             and PASSES 2. The tag must be recorded with the ID it sent, and
+             the burst once, in the next window at lag 100. Both IDs are
+             judged against those sent. THRESHOLD is raised for the next
+             window above the sidelobes of the burst's image. The run fails
+             on the present design (Open cases).
 adc_frame    CONV_PERIOD is written as 40, 39, 0, 255, 100, 41, 77 and 250 at  R4, R11
              varying frame phases, with CAPTURE toggled. ``test_mode`` is
              raised in a read strobe.
@@ -193,21 +203,22 @@ Results
 The results of the runs at the current RTL, in Verilator 5.046
 (``--binary --timing``, 8.333 ns), are given in the following table. Times
 are Verilator wall-clock seconds of each run on a shared machine. The
-sign-off bench check takes 34 s for all nine runs with their build, of
-which 21 s is simulation, against its limit of 40 s.
+sign-off bench check takes 39 s for all ten runs with their build, of
+which 22.1 s is simulation, against its limit of 40 s.
 
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
 ============ ========= ======= =============================
-workload     1,361,258 7.4 s   pass, ``pass_cycles`` 411,628
-late_pass    987,069   6.3 s   pass
-lags         428,525   2.8 s   pass
+workload     1,361,258 6.8 s   pass, ``pass_cycles`` 411,628
+late_pass    987,069   5.2 s   pass
+lags         428,525   2.0 s   pass
+lookahead    321,179   1.5 s   fail (Open cases)
 adc_frame    15,784    0.1 s   pass
-settings     522,793   3.5 s   pass
-pps          238,128   2.0 s   pass
-reset        411,374   3.4 s   pass
-fingers      240,487   2.2 s   pass
-ties         213,767   2.2 s   pass
+settings     522,793   2.2 s   pass
+pps          238,128   1.1 s   pass
+reset        411,374   2.3 s   pass
+fingers      240,487   1.0 s   pass
+ties         213,767   0.9 s   pass
 ============ ========= ======= =============================
 
 A clock gate that starts closed keeps the registers behind it from their
@@ -411,10 +422,17 @@ M3   The second half of a product pair enters the     Product reads are never he
 Open cases
 ----------
 
-Review case S2 has no run, because the design does not yet handle it: a
-tag at lag 300 and a tag 20 dB stronger at lag 900 of the same window.
-Only lags 0 to 799 are accepted, so the stronger tag is neither
-demodulated nor cancelled in that window, and it covers bits 6 to 15 of
-the weaker tag, which is then decoded with a wrong ID. A run of this case
-would fail on the present design. It is added once the fix of the review
-table is built.
+One run fails on the present design, because release 1.0 does not handle
+review case S2. The following table gives the run and what it shows.
+
+============ =====================================================================
+Run          Reason
+============ =====================================================================
+lookahead    Only lags 0 to 799 are accepted, so the burst at lag 900 is neither
+             demodulated nor cancelled in its window. The tag at lag 300 is
+             decoded under it and recorded as FB0D where it sent FB75, with data
+             bits 9 to 12 wrong. In the next window the burst gives one record,
+             EFC6 at lag 100, as sent. The model follows the present design and
+             predicts the same wrong ID, which is why the run judges the IDs
+             against those sent.
+============ =====================================================================
