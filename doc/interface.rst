@@ -101,6 +101,7 @@ Address      Name           Access       Reset
 0x0A         PPS_SECONDS    RO           0000
 0x0B         PPS_LEN_HI     RO           0000
 0x0C         PPS_LEN_LO     RO           0000
+0x0D         LOOKAHEAD      RO           0000
 0x10..0x17   PRE_CODE       RW shadowed  957F 4BB9 6F63 126D 3E87 1675 1479 0106
 0x18, 0x19   DATA_CODE      RW shadowed  259F 0DD4
 0x20..0x3F   DOPPLER[k]     RW shadowed  (k - 16) in bits 7:0

@@ -25,6 +25,13 @@ and subtracted from the window, and the next pass searches the residual.
 Each decoded tag becomes a record that the host reads over SPI, with its
 arrival time against an external PPS.
 
+Only bursts that start at lags 0 to 799 are decoded, so that each burst lies
+wholly in the window where it is recorded. A stronger burst that starts later
+in the window (lags 800 to 1,794) is found by the same search, cancelled where
+it lies over the data bits of a weaker tag that is still to be decoded, and
+added back before the next window, where it is decoded whole. This
+look-ahead cancellation is new in release 1.1.
+
 A tag burst is a 127-chip preamble followed by 16 DBPSK bits of 31 chips
 each, at 8 kchip/s. At two samples a chip a burst spans
 254 + 16 x 62 = 1,246 samples.
@@ -109,7 +116,8 @@ atr_resbuf     chip       residual macros, staging store, window freeze, window 
 atr_corr       partition  forward transform, preamble spectrum, Doppler products, inverse
                           transforms, peak search
 atr_rake       chip       four fingers, despreading, derotation, differential detection
-atr_cancel     chip       regeneration with per-segment gains, subtraction in the window
+atr_cancel     chip       regeneration with per-segment gains, subtraction in the window,
+                          look-ahead store and add-back
 atr_acq        chip       window timer, pass loop, threshold decision, record assembly
 atr_host       chip       SPI slave, registers with shadow copies, Doppler table, record
                           queue, IRQ, PPS time base

@@ -47,9 +47,10 @@ Port               Dir    Width  Content
 ``ctl_busy``       out    1      an operation is running
 ``ctl_done``       out    1      one-cycle pulse at the end of an operation
 ``ctl_exp``        out    6      block exponent of the last operation
-``pk_sel``         in     3      peak list entry shown on the ``pk_`` outputs
-``pk_count``       out    4      number of entries, 0 to 8
-``pk_lag``         out    11     lag of the entry, 0 to 799
+``pk_list``        in     1      list shown, 0 accepted, 1 look-ahead
+``pk_sel``         in     3      entry of that list shown on the ``pk_`` outputs
+``pk_count``       out    4      number of entries of that list, 0 to 8 or 0 to 4
+``pk_lag``         out    11     lag of the entry, 0 to 799 or 800 to 1,794
 ``pk_shift``       out    5      ``ctl_shift`` of the operation that gave the entry
 ``pk_mag``         out    16     magnitude of the entry
 ``pk_exp``         out    6      exponent of every entry
@@ -100,9 +101,9 @@ window's oldest sample.
 5 Peak outputs
 --------------
 
-``pk_sel`` is registered, and the ``pk_`` outputs follow a change of it two
-cycles later. Entry 0 is the strongest. The outputs show the list as it stands,
-and the list is final whenever ``ctl_busy`` is low.
+``pk_list`` and ``pk_sel`` are registered, and the ``pk_`` outputs follow a
+change of either two cycles later. Entry 0 is the strongest. The outputs show
+the list as it stands, and both lists are final whenever ``ctl_busy`` is low.
 
 6 Concurrent requests
 ---------------------
@@ -116,16 +117,16 @@ Case                                                Outcome
 ``ctl_start`` in the cycle after an accepted pulse  ignored, although ``ctl_busy`` is still low
 ``ctl_start`` in the cycle of ``ctl_done``          accepted
 ``ctl_start`` with ``ctl_op`` = 3                   ignored, no ``ctl_busy`` and no ``ctl_done``
-``pk_sel`` changed during a shift operation         the outputs may show the list while it is
+``pk_list`` or ``pk_sel`` changed while busy        the outputs may show the list while it is
                                                     aligned or merged in inverse stage 10 and the
                                                     update after it; they are final at ``ctl_done``
-forward operation started                           the list is emptied when the operation is
+forward operation started                           both lists are emptied when the operation is
                                                     accepted, and ``pk_count`` is 0 at ``ctl_done``
-preamble operation                                  the peak list and the spectrum buffer are kept
+preamble operation                                  the peak lists and the spectrum buffer are kept
 read and write of one bank address in one cycle     never issued; an assertion in the RTL checks it
 reset during an operation                           the operation ends without ``ctl_done``; while
                                                     ``rst_n`` is low every enable is low, and after it
-                                                    the list is empty and ``E_S``, ``E_P`` and
+                                                    both lists are empty and ``E_S``, ``E_P`` and
                                                     ``ctl_exp`` are 0
 ==================================================  ==============================================
 

@@ -6,16 +6,18 @@ Correlator
 
 The correlator partition ``atr_corr`` computes the cross-correlation of the
 2,048-sample window with the 127-chip preamble at a set of Doppler shifts and
-keeps the eight strongest lags. It performs three operations, each started by
-``ctl_start``:
+keeps the strongest lags in two lists: the accepted list of lags 0 to 799,
+whose bursts lie wholly in the window, and the look-ahead list of lags 800 to
+1,794, whose preambles lie in the window but whose data bits run past it. It
+performs three operations, each started by ``ctl_start``:
 
 * forward (``ctl_op`` = 0): a 2,048-point transform of the window into the
-  spectrum buffer. It also empties the peak list.
+  spectrum buffer. It also empties both peak lists.
 * preamble (``ctl_op`` = 1): a 2,048-point transform of the preamble code into
   the conjugate preamble spectrum in ``u_pre0``.
 * shift (``ctl_op`` = 2): the product of the spectrum, offset by ``d`` bins,
   with the conjugate preamble spectrum, an inverse transform of the product and
-  an update of the peak list.
+  an update of both peak lists.
 
 All three are radix-2 transforms with block-floating-point scaling. They are
 computed in place in the four banks ``u_bank0`` to ``u_bank3`` by ``LANES``
@@ -221,13 +223,32 @@ time, which takes its input in natural order:
        (y[i], y[i + h]) = DIT(y[i], y[i + h], sigma_t, conj(W(e)))
 
 After stage 10, lag ``L`` of the correlation is ``c[L] = y[bitrev_11(L)]``.
-Only lags 0 to 800 are used. Lags 0 to 799 are the accepted lags, and lag 800
-serves only the candidate rule of section 9. For these lags
-``bitrev_11(L) = 2 * bitrev_10(L)``, so only output ``A`` of the butterflies of
-stage 10 is computed, and only for those 801 lags. The operation exponent is
-``E_cur = E_S + E_P + E_inv``, where ``E_inv`` is the block exponent of this
-transform (``sigma_0`` to ``sigma_10``). ``E_cur`` appears on ``ctl_exp`` and
-is at most 63.
+Lags 0 to 1,795 are used. For ``L`` below 1,024,
+``bitrev_11(L) = 2 * bitrev_10(L)`` and
+``bitrev_11(L + 1024) = 2 * bitrev_10(L) + 1``, so the butterfly of stage 10
+that reads ``y[2 * bitrev_10(L)]`` and ``y[2 * bitrev_10(L) + 1]`` gives lag
+``L`` as output ``A`` and lag ``L + 1024`` as output ``B``. Stage 10 computes
+the butterflies of ``L`` = 0 to 1,023, once each, and uses the outputs listed
+in the following table.
+
+=================  ================  ===============================================
+Butterfly ``L``    Output            Use
+=================  ================  ===============================================
+0 to 799           ``A``, lag L      accepted lags
+800 to 1,023       ``A``, lag L      look-ahead lags, lag 800 also serves the rule
+                                     at lag 799
+0 to 770           ``B``, L + 1024   look-ahead lags 1,024 to 1,794
+771                ``B``, 1,795      only the rule at lag 1,794 (section 9)
+=================  ================  ===============================================
+
+Up to lag 1,794 the 254 samples of the preamble lie wholly in the window.
+Higher lags correlate with wrapped samples and are never used. The extra lags
+cost 223 butterflies per shift operation, those of ``L`` = 801 to 1,023,
+because output ``B`` of the first 772 butterflies comes with output ``A``.
+
+The operation exponent is ``E_cur = E_S + E_P + E_inv``, where ``E_inv`` is the
+block exponent of this transform (``sigma_0`` to ``sigma_10``). ``E_cur``
+appears on ``ctl_exp`` and is at most 63.
 
 Up to rounding, ``c[L] * 2^E_cur`` equals 2^-4 times the correlation of the
 window, shifted by ``-d`` bins, with the preamble of section 7:
@@ -240,8 +261,8 @@ where ``xp`` is the real preamble signal of section 7 and indices wrap modulo
 2,048. A tag with a carrier offset of ``d`` bins therefore peaks at the shift
 ``d``.
 
-9 Peak list
------------
+9 Peak lists
+------------
 
 The magnitude of a lag is
 
@@ -250,22 +271,39 @@ The magnitude of a lag is
    u   = |cr[L]|          v = |ci[L]|          (|-32768| = 32768)
    mag = max(u, v) + floor(min(u, v) / 2)       0 .. 49152
 
-The peak list holds up to eight entries of (``mag``, ``lag``, ``shift``), with
-one exponent ``E_list`` for all of them, so the value of an entry is
-``mag * 2^E_list``. Entries are sorted from the strongest: entry X comes before
+The partition keeps two lists of entries (``mag``, ``lag``, ``shift``). The
+accepted list holds up to eight entries at lags 0 to 799 and the look-ahead
+list up to four entries at lags 800 to 1,794. Both share one exponent
+``E_list``, so the value of an entry of either list is ``mag * 2^E_list``. The
+entries of each list are sorted from the strongest: entry X comes before
 entry Y when ``X.mag > Y.mag``, or when the magnitudes are equal and
-``X.lag < Y.lag``. No lag appears twice.
+``X.lag < Y.lag``. No lag appears twice in a list, and the two lists never
+hold the same lag.
 
-The candidates of a shift operation are lags 0 to 798, and lag 799 only when
-its ``mag`` is strictly greater than the ``mag`` of lag 800 of the same
-operation. Both magnitudes are taken as defined above, before the alignment of
-step 1 below. Lag 800 is never a candidate. A burst that starts at lag 800 is
-decoded in the next window, where it lies at lag 0, but at two samples a chip
-its correlation at lag 799 is half of its peak. The rule leaves a burst at lag
-800, or at 799.5 where both lags are equal, to the next window, and keeps a
-burst at lag 799 in its own window.
+The accepted list alone decides whether a tag is found, so a look-ahead burst
+never takes an accepted entry's place. Four look-ahead entries serve a burst
+of up to four fingers. The list is kept that short because every entry costs
+about 33 flops in the partition, and a longer list cannot give a look-ahead
+burst more fingers than the four of the RAKE.
 
-Each shift operation updates the list in three steps:
+The candidates of a shift operation for the accepted list are lags 0 to 798,
+and lag 799 only when its ``mag`` is strictly greater than the ``mag`` of lag
+800 of the same operation. Both magnitudes are taken as defined above, before
+the alignment of step 1 below. Lag 800 is never a candidate of the accepted
+list. A burst that starts at lag 800 is decoded in the next window, where it
+lies at lag 0, but at two samples a chip its correlation at lag 799 is half of
+its peak. The rule leaves a burst at lag 800, or at 799.5 where both lags are
+equal, to the next window, and keeps a burst at lag 799 in its own window.
+
+The candidates for the look-ahead list are lags 800 to 1,793, and lag 1,794
+only when its ``mag`` is strictly greater than the ``mag`` of lag 1,795 of the
+same operation (output ``B`` of the butterfly of ``L`` = 771). Lag 1,795 is
+never a candidate. The rule keeps the half-amplitude sidelobe of a burst at
+lag 1,795, whose preamble runs past the window, out of the list, in the same
+way as the rule at lag 799.
+
+Each shift operation updates both lists in three steps, each list with its
+own candidates:
 
 1. The exponents are aligned. ``E_new = max(E_list, E_cur)``. Every entry's
    ``mag`` is shifted right by ``E_new - E_list`` bits, and every candidate's
@@ -277,19 +315,22 @@ Each shift operation updates the list in three steps:
    a lag without an entry is a representative with ``shift`` = ``ctl_shift``.
 3. The eight representatives first in the sort order form the new list.
 
-Truncation in step 1 depends on the order of the shift operations, which is
-why the exponents are aligned once per operation and not per entry. The
-result of steps 2 and 3 does not depend on the order in which the candidates
-are examined. After any shift operation the list holds eight entries, because
-every operation offers at least 799 candidates.
+Steps 2 and 3 take the four representatives first in the sort order for the
+look-ahead list. Truncation in step 1 depends on the order of the shift
+operations, which is why the exponents are aligned once per operation and not
+per entry. The result of steps 2 and 3 does not depend on the order in which
+the candidates are examined. After any shift operation the accepted list holds
+eight entries and the look-ahead list four, because every operation offers at
+least 799 and 994 candidates.
 
-The outputs show entry ``pk_sel`` (0 is the strongest) as listed in the
-following table.
+The outputs show entry ``pk_sel`` (0 is the strongest) of the list that
+``pk_list`` selects (0 the accepted list, 1 the look-ahead list) as listed in
+the following table.
 
 ============  ==================================================
 Output        Content
 ============  ==================================================
-``pk_count``  number of entries, 0 to 8
+``pk_count``  number of entries of the list, 0 to 8 or 0 to 4
 ``pk_lag``    ``lag`` of entry ``pk_sel``, 0 when
               ``pk_sel >= pk_count``
 ``pk_shift``  ``shift`` of that entry, 0 when absent
@@ -297,7 +338,8 @@ Output        Content
 ``pk_exp``    ``E_list``, the same for every entry
 ============  ==================================================
 
-After reset and after a forward operation, ``pk_count`` and ``pk_exp`` are 0.
+After reset and after a forward operation, ``pk_count`` of both lists and
+``pk_exp`` are 0. With ``pk_list`` = 1, ``pk_sel`` 4 to 7 shows no entry.
 
 10 Bank mapping
 ---------------
@@ -336,7 +378,10 @@ its reads nor in its writes.
 Lane 1 takes the butterfly whose twiddle exponent is that of lane 0 plus 512,
 so one table lookup serves both lanes (section 3). In forward stage ``s`` this
 is position ``i + h/2``, in inverse stage ``t`` position ``i + 2h``, and in
-inverse stage 10 lag ``L + 512``, used only while ``L + 512 <= 800``.
+inverse stage 10 the butterfly of ``L + 512``. Each list then takes up to
+two candidates a cycle, one from each lane in lane order, and the rules at
+lags 799 and 1,794 hold back the candidate of lane 1 for one cycle. With
+``LANES`` = 1 each list takes at most one candidate a cycle.
 
 Every position is read once and written once in a stage, and a butterfly
 writes the positions it has read. A read and a write in the same cycle
@@ -400,11 +445,15 @@ shift operation                       6,240 + D         6,300
 With ``LANES`` = 1, lane 0 takes the two butterflies of each cycle above in
 two successive cycles, lane 0's butterfly first. Stages 1 to 9 then take
 1,032 cycles each, the product stage reads each spectrum and preamble word
-twice and takes 2,058 cycles, and inverse stage 10 takes 810 + ``D`` cycles for
-its 801 lags. A forward operation takes 11,356 + ``lambda`` cycles and a shift
-operation 12,161 + ``D``, so a pass with 32 shifts stays near 401,000 cycles
-plus the RAKE and the canceller, within the one-lane limit of 450,000. The
-results are the same at both values of ``LANES``.
+twice and takes 2,058 cycles, and inverse stage 10 takes 1,033 + ``D`` cycles
+for its 1,024 butterflies. A forward operation takes 11,356 + ``lambda``
+cycles and a shift operation 12,384 + ``D``. The look-ahead lags add 223
+cycles to each shift operation (release 1.0 computed 801 butterflies in 810 +
+``D`` cycles), or 7,136 cycles to a pass with 32 shifts, which then stays near
+408,000 cycles plus the RAKE and the canceller, within the one-lane limit of
+450,000. With ``LANES`` = 2, stage 10 took 512 cycles in release 1.0 already,
+and its cycles are unchanged. The results are the same at both values of
+``LANES``.
 
 12 Control
 ----------

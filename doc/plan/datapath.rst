@@ -148,13 +148,19 @@ to PASSES passes. A pass consists of these steps:
 #. Forward transform of the hydrophone's window (``ctl_op`` 0).
 #. SHIFTS shift operations (``ctl_op`` 2). Operation ``i`` (0 to SHIFTS - 1)
    uses ``ctl_shift = i`` and ``ctl_doppler = DOPPLER[i]``.
-#. Threshold decision and finger selection (section 4). When no peak passes
-   the threshold, the hydrophone's loop ends.
-#. RAKE and canceller, interleaved segment by segment (sections 5 and 6).
-#. Record (section 7).
+#. Threshold decision and finger selection (section 4). When no accepted peak
+   passes the threshold, the hydrophone's loop ends.
+#. For an accepted burst, the RAKE and the canceller, interleaved segment by
+   segment (sections 5 and 6), and the record (section 7).
+#. For a look-ahead burst, the RAKE's sweeps, the store, and the canceller's
+   subtraction with the stored gains (sections 5.5 and 6.4). No record is
+   pushed.
 
-The loop ends when hydrophone 1 has ended or at the staging limit of section
-2.3. The window then thaws and the move of section 2.4 starts. Each correlator
+A pass on a look-ahead burst counts against PASSES. When a hydrophone's loop
+ends, however it ends, and the look-ahead store holds a burst, the add-back of
+section 6.5 runs before hydrophone 1's loop or the move. The loop ends when
+hydrophone 1 has ended or at the staging limit of section 2.3. The window then
+thaws and the move of section 2.4 starts. Each correlator
 operation is started with a one-cycle ``ctl_start`` while ``ctl_busy`` is low,
 and the next step waits for its ``ctl_done``.
 
@@ -166,16 +172,34 @@ therefore constant during a loop.
 4 Threshold decision and finger selection
 -----------------------------------------
 
-The peak list is sorted from the strongest entry, its entries share one
-exponent, and its lags are unique and at most 799 (correlator chapter, section
-9). The value of an entry is ``pk_mag * 2^pk_exp``, and the threshold is
+The correlator keeps two peak lists, each sorted from the strongest entry:
+the accepted list of up to eight entries at lags 0 to 799 and the look-ahead
+list of up to four entries at lags 800 to 1,794 (correlator chapter, section
+9). Their entries share one exponent and the lags of each list are unique.
+The value of an entry is ``pk_mag * 2^pk_exp``, and the threshold is
 ``THRESHOLD * 2^THRESH_EXP``. Values are compared exactly as integers.
 
-Finger 0 is entry 0 when ``pk_count`` is at least 1 and its value reaches the
-threshold. Otherwise no tag is found, and the hydrophone's loop ends. Its lag is
-``L0`` and its shift ``s0``. The entries 1 to ``pk_count - 1`` are then
-considered once each, in list order. An entry becomes the next finger when all
-of these hold:
+The accepted list alone decides whether a tag is found. ``A`` is entry 0 of
+the accepted list. When that list is empty or the value of ``A`` is below the
+threshold, no tag is found and the hydrophone's loop ends. Otherwise ``B`` is
+entry 0 of the look-ahead list, and the pass is a look-ahead pass, with ``B``
+as finger 0, when all of these hold:
+
+* the look-ahead list holds an entry and the value of ``B`` reaches the
+  threshold,
+* ``B`` is stronger than ``A`` (``pk_mag`` of ``B`` greater than that of ``A``),
+* ``B`` lies over ``A``, that is its lag is below ``L_A + 1246``,
+* the look-ahead store is empty (section 6.4),
+* fewer than PASSES - 1 passes of this hydrophone have run, so that the pass
+  is not its last under PASSES.
+
+Otherwise the pass is an accepted pass, with ``A`` as finger 0, as in release
+1.0. A look-ahead burst that lies over no accepted tag, or that would take the
+last pass, leaves the pass to the accepted tag, because cancelling it there
+cannot help a later pass of the window. Finger 0 has the lag ``L0`` and the
+shift ``s0``. The remaining fingers come from finger 0's own list: the entries
+1 to ``pk_count - 1`` of that list are considered once each, in list order. An
+entry becomes the next finger when all of these hold:
 
 * its value reaches the threshold,
 * its shift is ``s0`` and its lag lies within 16 samples of ``L0``,
@@ -293,6 +317,34 @@ otherwise, ``n`` is the bit length of ``max(mag(y_I(0,3)), mag(y_Q(0,3)))``
 
 The tag ID holds bit 0 in bit 15 and bit 15 in bit 0.
 
+5.5 Look-ahead bursts
+~~~~~~~~~~~~~~~~~~~~~
+
+A look-ahead burst starts at lag 800 or later, so its last segments lie
+beyond window position 2,047. Finger ``f`` sums only the burst samples with
+``L_f + m <= 2047``, and ``y(f,s)`` is the sum over those (0 when none is
+left). Segment ``s`` lies in the window when ``L_min + start_s <= 2047``, and
+``S`` (4 to 20) is the number of such segments. The RAKE sweeps segments 0 to
+``S - 1`` and reads positions ``E + start_s`` to the lesser of
+``L_max + start_(s+1) - 1`` and 2,047. A segment cut by position 2,047 is
+therefore despread from its chips inside the window. Bits 0 to ``S - 5`` are
+decided as in section 5.4, the cut segment's bit from its partial sums. The
+bits beyond are not decided and are stored as 0.
+
+For the store, the RAKE also forms the imaginary part of the products of
+section 5.4 and adds up the turn of the burst from one segment to the next,
+with the data symbol removed:
+
+.. code-block:: text
+
+   N(b)  = sum over f < F of  r_I(f) * z_Q(f) - r_Q(f) * z_I(f)
+   T(b)  = N(b) when bit b is 0, -N(b) when it is 1
+   P_I   = sum over the decided bits of  |M(b)| >>> 8
+   P_Q   = sum over the decided bits of  T(b) >>> 8
+
+``P_I`` and ``P_Q`` start at 0 in each look-ahead pass and fit 25 bits. They
+stay 0 when no bit is decided, which happens only for ``L_min`` = 1,794.
+
 
 6 Canceller
 -----------
@@ -360,9 +412,138 @@ covers ``L_min + 1246`` to ``L_max + 1245`` with the gains of segment 19. Whole
 words are read and written, and a sample outside the sweep's range is written
 back unchanged.
 
-Lags are at most 799, so a finger ends at position 2,044 at the latest. The
-rule that a finger is cut at window position 2,047 therefore holds without a
-check, and the canceller never writes outside the frozen window.
+The lags of an accepted burst are at most 799, so its fingers end at position
+2,044 at the latest. The rule that a finger is cut at window position 2,047
+therefore holds without a check for an accepted burst. For a look-ahead burst
+it holds by a check: every sweep ends at position 2,047, the sweeps stop after
+segment ``S - 1``, and the last sweep runs only when ``L_min + 1246`` is at
+most 2,047. The canceller never writes outside the frozen window.
+
+6.4 Look-ahead store
+~~~~~~~~~~~~~~~~~~~~
+
+One look-ahead store serves both hydrophones, because the bursts of
+hydrophone 0 are added back after its own last pass, before hydrophone 1 is
+searched. It holds one burst in the form of one gain per finger, one turn per
+segment for the whole burst, and the decided bits. The same stored form drives
+the subtraction and the add-back, so the add-back restores exactly what the
+subtraction removed. The fields are given in the following table.
+
+==========  ==========  ================================================
+Field       Bits        Content
+==========  ==========  ================================================
+full        1           the store holds a burst
+count       3           ``F``, 1 to 4
+lag         4 x 11      ``L_f`` of fingers 0 to 3
+doppler     8           ``d``, the Doppler offset of finger 0's shift
+gain        4 x 2 x 18  ``G_f``, complex, of fingers 0 to 3
+turn        10          ``alpha``, signed
+bits        16          decided bits 0 to 15, 0 where not decided
+==========  ==========  ================================================
+
+The store therefore holds 226 bits. A per-segment gain for each finger, as an
+accepted burst uses, would take 20 x 4 x 2 x 18 = 2,880 bits, about 3,100
+cells, which the cell area left at 52% starting utilization cannot take.
+
+The gain of finger ``f`` is the mean of the segment gains of section 6.1 over
+the preamble, partner rule included:
+
+.. code-block:: text
+
+   G_f = (g(f,0) + g(f,1) + g(f,2) + g(f,3) + 2) >>> 2          fits 18 bits
+
+The turn ``alpha`` is the phase step from one segment to the next, in units of
+``2 pi / 16384``. It is the angle of ``P`` (section 5.5), found by ten steps of
+the vectoring mode of CORDIC:
+
+.. code-block:: text
+
+   when P_I = 0:  alpha = 0
+   otherwise:
+     shift P_I and P_Q right together (>>> 1) until
+       P_I < 2^15 and -2^15 <= P_Q < 2^15
+     x = P_I,  y = P_Q,  z = 0
+     for i = 2 .. 11, each step from the values before it:
+       y >= 0:  x = x + (y >>> i),  y = y - (x >>> i),  z = z + a_i
+       y < 0:   x = x - (y >>> i),  y = y + (x >>> i),  z = z - a_i
+     alpha = min(511, max(-512, z))
+
+   a_2 .. a_11 = 639, 324, 163, 81, 41, 20, 10, 5, 3, 1
+                                            round(16384 atan(2^-i) / 2 pi)
+
+A tag half a bin off the Doppler grid turns by 0.095 rad (248 units) per
+segment, so the steps start at the third CORDIC angle, which covers 0.49 rad,
+and a turn beyond 511 units (one bin off the grid) is clipped. The fine unit
+keeps the error of the turn near one unit, which adds up to 0.01 rad over the
+20 segments.
+
+6.5 Subtraction and add-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a look-ahead pass the canceller takes no part in the RAKE's sweeps except
+to form ``g(f,s)`` of segments 0 to 3 for the gains. After the RAKE's last
+sweep and the turn, the store is filled, and the canceller sweeps segments 0
+to ``S - 1`` and the last sweep of section 6.3, limited as in section 6.3, with
+the stored gains in place of ``g(f,s)``:
+
+.. code-block:: text
+
+   t_s     = ((alpha * (2s - 3) + 64) >>> 7) mod 256
+   h_I     = (G_I * C[t_s] - G_Q * S[t_s] + 128) >>> 8
+   h_Q     = (G_Q * C[t_s] + G_I * S[t_s] + 128) >>> 8
+   g*(f,s) = sat_18(a_s * h)
+
+``C`` and ``S`` are the tables of section 5.2. ``a_s`` is +1 for segments 0
+to 3, and for a data segment ``a_s = -a_(s-1)`` when bit ``s - 4`` is 1 and
+``a_s = a_(s-1)`` when it is 0. The gain is turned to the middle of the
+preamble, where ``G_f`` is measured. Regeneration, rotation and the sweeps
+follow sections 6.2 and 6.3 with ``g*`` for ``g``, and only positions up to
+2,047 take part. The subtraction is ``x(p) <- sat_16(x(p) - r(p))``.
+
+When a hydrophone's loop ends with the store full, whether at a threshold
+miss, at PASSES or at the staging limit, the stored burst is regenerated in
+the same way and added back, ``x(p) <- sat_16(x(p) + r(p))``, and the store is
+emptied. The add-back runs before hydrophone 1's loop or the move. Positions
+below 800 hold no part of a look-ahead burst, and the move overwrites the
+oldest of them.
+
+Every position is restored exactly, unless a subtraction or an add-back
+saturated there. A subtraction with the stored gains can saturate only where
+the burst and the sample are both near full scale, and an accepted burst's
+subtraction between the two can saturate as in release 1.0. At such a position
+the add-back adds ``r(p)`` with saturation like anywhere else, so the sample
+keeps the part that saturation cut, and the next window sees that much of the
+burst missing or in excess. Nothing more is done there, because the front end
+itself clips at such amplitudes. Positions at which a subtraction or an
+add-back with the stored gains saturated are counted in the LOOKAHEAD register
+(I/O chapter).
+
+6.6 Cancellation depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stored form follows a tag that is off the Doppler grid by its turn, so
+its depth stays close to that of the per-segment gains of an accepted burst.
+Both keep the error of a straight phase ramp inside each segment, which limits
+them at half a bin off the grid. The depth is the burst's energy over what is
+left at its positions after the subtraction, for one finger without noise.
+The figures in the following table come from ``scripts/cancel_depth.py``,
+which follows the integer rules of sections 5 and 6 for 50 bursts of random
+code, bits and phase at lag 800 and amplitude 8,000 each (seed 1). Every
+burst gave the same depth to 0.1 dB.
+
+=================  ==================  ================  =============
+Offset from grid   Per-segment gains   Stored form       Mean turn
+=================  ==================  ================  =============
+0                  42.9 dB             42.9 dB           -0.9
+0.25 bin           36.1 dB             35.0 dB           123.0
+0.5 bin            30.9 dB             30.4 dB           247.0
+=================  ==================  ================  =============
+
+At half a bin off the grid the stored form leaves the burst 30.4 dB down,
+against 30.9 dB for the per-segment gains. A burst 20 dB above a weaker tag is
+then left about 10 dB below it, where the weaker tag's bits are decided as if
+it were alone. One gain per finger without the turn would remove only about
+6 dB of such a burst (design review, finding R5).
 
 
 7 Records
@@ -371,7 +552,10 @@ check, and the canceller never writes outside the frozen window.
 7.1 Fields
 ~~~~~~~~~~
 
-Every pass that finds a tag pushes one record with ``rec_push``. The fields,
+Every accepted pass pushes one record with ``rec_push``, and a look-ahead pass
+pushes none. A look-ahead burst at lag 800 to 1,599 is recorded in the next
+window, where it lies at lag 0 to 799, and one at lag 1,600 to 1,794 in the
+window after that, so each burst is recorded once. The fields,
 from the most significant bit of ``rec_data``, are given in the following
 table.
 
@@ -419,26 +603,38 @@ within the window, the arrival is not exact.
 --------------
 
 The RAKE and the canceller each have one multiplier and take four cycles per
-window position, because a position needs four products. A RAKE sweep reads ``L_max - E`` plus 64 or 62
-positions and a canceller sweep about as many, so a burst takes about
-``2 x 21 x 4 x (64 + L_max - E)`` cycles plus a few hundred for the gains and
-the detection. The correlator runs with one butterfly lane. The cycles of a
-pass are given in the following table.
+window position, because a position needs four products. A RAKE sweep reads
+``L_max - E`` plus 64 or 62 positions and a canceller sweep about as many, so
+a burst takes about ``2 x 21 x 4 x (64 + L_max - E)`` cycles plus a few hundred
+for the gains and the detection. A look-ahead burst takes no more, because its
+sweeps stop at position 2,047. The stored gains take four products per finger
+and segment, at most 336 cycles for a burst, and the turn at most 20 cycles.
+The correlator runs with one butterfly lane. The cycles of a pass are given in
+the following table.
 
 =============================================  ==========================
 Step                                           Cycles
 =============================================  ==========================
-forward transform and 32 shift operations      about 401,000
-peak scan and finger selection                 33
+forward transform and 32 shift operations      about 408,000
+peak scan of both lists and finger selection   33
 RAKE and canceller, one finger                 10,650
 RAKE and canceller, three fingers over 9 lags  11,500
 RAKE and canceller, four fingers over 32 lags  about 17,000
+look-ahead store and stored gains              at most 360
 record                                         at most 40
-total, four fingers                            about 418,000
+total, four fingers                            about 426,000
+add-back, one finger                           about 5,700
+add-back, four fingers over 32 lags            about 9,000
 =============================================  ==========================
 
 The RAKE and canceller figures for one to three fingers were measured in the
-unit testbench, and the four-finger figure follows from the sweep length. The
-pass limit at one lane is 450,000 cycles. The sequencer then runs at most four
-passes per hydrophone in a window (PASSES at most 4), so the worst window takes
-eight passes, at most 3.6 million cycles, or 30 ms of the 50 ms window step.
+unit testbench of release 1.0, and the four-finger figure follows from the
+sweep length. The look-ahead lags add 223 cycles to each shift operation
+(correlator chapter, section 11), 7,136 to a pass of 32 shifts. The add-back
+is one canceller pass without the RAKE. The pass limit at one lane is 450,000
+cycles. The sequencer then runs at most four passes per hydrophone in a window
+(PASSES at most 4), and the store holds at most one burst, added back once
+per hydrophone. The worst window therefore takes eight passes and two
+add-backs, about 3.43 million cycles, or 28.6 ms of the 50 ms window step. At
+16 kS/s a pass adds at most 57 staged samples and an add-back 2, so the last
+pass starts with at most 401 staged samples, below the staging limit of 448.

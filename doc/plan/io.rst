@@ -246,6 +246,9 @@ Address      Name             Access       Reset    Content
 0x0A         PPS_SECONDS      RO           0000     bits 15:0, PPS edges since reset, modulo 2^16
 0x0B         PPS_LEN_HI       RO           0000     bits 10:0, pps_last_len[26:16]
 0x0C         PPS_LEN_LO       RO           0000     bits 15:0, pps_last_len[15:0]
+0x0D         LOOKAHEAD        RO           0000     bits 15:8 look-ahead bursts cancelled, modulo
+                                                    256, bits 7:0 positions that saturated with
+                                                    the stored gains, held at 255
 0x10 to 0x17 PRE_CODE         RW shadowed  see text preamble chip i in bit (i mod 16) of
                                                     0x10 + i/16, bit 15 of 0x17 unused
 0x18, 0x19   DATA_CODE        RW shadowed  259F,    data chip i in bit (i mod 16) of 0x18 + i/16,
@@ -256,8 +259,14 @@ Address      Name             Access       Reset    Content
 ============ ================ ============ ======== ===================================================
 
 RUN and the active settings are passed to the acquisition sequencer, and
-CAPTURE to the front ends. IRQ_EN enables irq. STATUS bits 0 and 1 come from the acquisition sequencer, whose
-chapter defines them. They are 0 after reset.
+CAPTURE to the front ends. IRQ_EN enables irq. STATUS bits 0 and 1 come from
+the acquisition sequencer, whose chapter defines them. They are 0 after reset.
+
+LOOKAHEAD counts from reset. Its upper byte counts look-ahead passes, each of
+which cancels one burst, and its lower byte the window positions at which a
+subtraction or an add-back with the stored gains saturated (datapath chapter,
+section 6.5). A position that saturates in both counts twice. The lower byte
+stops at 255, and neither byte is cleared by a read.
 
 A bit 1 of a chip means +1. The default codes are m-sequences of a
 Fibonacci shift register whose first chips are all 1. The preamble code
