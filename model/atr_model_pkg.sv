@@ -12,6 +12,7 @@ package atr_model_pkg;
     localparam int WINDOW      = 2048;
     localparam int HOP         = 800;
     localparam int MAX_LAG     = 799;
+    localparam int AHEAD_LAG   = 1794;
     localparam int BURST       = 1246;
     localparam int PRE_CHIPS   = 127;
     localparam int DATA_CHIPS  = 31;
@@ -21,6 +22,13 @@ package atr_model_pkg;
     localparam int QUEUE_SIZE  = 16;
     localparam int NO_FINGER   = 11'h7FF;
     localparam int CHIP_ID     = 16'hDA71;
+
+    // Peak lists: accepted lags 0 to 799, look-ahead lags 800 to 1,794
+    localparam int LIST_ACCEPTED = 0;
+    localparam int LIST_AHEAD    = 1;
+    localparam int LIST_FIRST[2] = '{0, MAX_LAG + 1};
+    localparam int LIST_LAST[2]  = '{MAX_LAG, AHEAD_LAG};
+    localparam int LIST_SIZE[2]  = '{PEAKS, 4};
 
     // Front end delay from adc_valid to fe_valid, in cycles
     localparam int DECIMATED_DELAY = 180;
@@ -40,6 +48,7 @@ package atr_model_pkg;
     localparam int REG_PPS_SECONDS = 'h0A;
     localparam int REG_PPS_LEN_HI  = 'h0B;
     localparam int REG_PPS_LEN_LO  = 'h0C;
+    localparam int REG_LOOKAHEAD   = 'h0D;
     localparam int REG_PRE_CODE    = 'h10;
     localparam int REG_DATA_CODE   = 'h18;
     localparam int REG_DOPPLER     = 'h20;
@@ -65,6 +74,17 @@ package atr_model_pkg;
         int mag;
         int exponent;
     } record_t;
+
+    // One burst of the look-ahead store, its bits in tag-ID order
+    typedef struct {
+        bit full;
+        int count;
+        int lag[4];
+        int doppler;
+        int gain[4][2];
+        int turn;
+        int bits;
+    } lookahead_store_t;
 
     // ------------------------------------------------------------------
     // Integer functions
@@ -239,10 +259,11 @@ package atr_model_pkg;
         int    preamble_exp;
         int    current_exp;
 
-        int    peak_count;
-        int    peak_mag[PEAKS];
-        int    peak_lag[PEAKS];
-        int    peak_shift[PEAKS];
+        // Both lists, indexed by LIST_ACCEPTED and LIST_AHEAD
+        int    peak_count[2];
+        int    peak_mag[2][PEAKS];
+        int    peak_lag[2][PEAKS];
+        int    peak_shift[2][PEAKS];
         int    peak_exp;
 
         function new();
@@ -251,7 +272,7 @@ package atr_model_pkg;
                 value = $floor(32768.0 * $cos(3.14159265358979323846 * k / 1024.0) + 0.5);
                 quarter[k] = (value > 32767.0) ? 32767 : int'(value);
             end
-            peak_count = 0;
+            peak_count = '{0, 0};
             peak_exp   = 0;
         endfunction
 
@@ -350,7 +371,7 @@ package atr_model_pkg;
             end
         endfunction
 
-        // Forward operation: window to spectrum, empties the peak list
+        // Forward operation: window to spectrum, empties both peak lists
         function void forward(cplx_t window[WINDOW]);
             for (int i = 0; i < WINDOW; i++)
                 work[i] = window[i];
@@ -359,7 +380,7 @@ package atr_model_pkg;
             for (int i = 0; i < WINDOW; i++)
                 spectrum[bit_reverse(i, 11)] = work[i];
             current_exp = spectrum_exp;
-            peak_count  = 0;
+            peak_count  = '{0, 0};
             peak_exp    = 0;
         endfunction
 
@@ -398,7 +419,7 @@ package atr_model_pkg;
 
         function void shift(int doppler, int shift_index);
             int    sigma;
-            int    candidate[MAX_LAG + 2];
+            int    candidate[AHEAD_LAG + 2];
 
             for (int k = 0; k < 1024; k++) begin
                 cplx_t top;
@@ -441,7 +462,7 @@ package atr_model_pkg;
             end
             current_exp = spectrum_exp + preamble_exp + inverse_exp;
 
-            for (int lag = 0; lag <= MAX_LAG + 1; lag++) begin
+            for (int lag = 0; lag <= AHEAD_LAG + 1; lag++) begin
                 cplx_t c = work[bit_reverse(lag, 11)];
                 int    u = (c.re < 0) ? -c.re : c.re;
                 int    v = (c.im < 0) ? -c.im : c.im;
@@ -450,13 +471,9 @@ package atr_model_pkg;
             update_peaks(candidate, shift_index);
         endfunction
 
-        // Lag 800 only decides whether lag 799 is offered, so that a
-        // burst at lag 800 is left whole to the next window.
-        function void update_peaks(int candidate[MAX_LAG + 2], int shift_index);
+        // Both lists take one exponent, aligned once per operation.
+        function void update_peaks(int candidate[AHEAD_LAG + 2], int shift_index);
             int new_exp;
-            int rep_mag[MAX_LAG + 1];
-            int rep_shift[MAX_LAG + 1];
-            bit rep_valid[MAX_LAG + 1];
             int list_shift;
             int candidate_shift;
 
@@ -464,42 +481,58 @@ package atr_model_pkg;
             list_shift      = new_exp - peak_exp;
             candidate_shift = new_exp - current_exp;
             peak_exp        = new_exp;
+            update_list(LIST_ACCEPTED, candidate, list_shift, candidate_shift, shift_index);
+            update_list(LIST_AHEAD, candidate, list_shift, candidate_shift, shift_index);
+        endfunction
 
-            for (int lag = 0; lag <= MAX_LAG; lag++) begin
+        // The lag after a list's last lag only decides whether the last lag
+        // is offered. This keeps out the half-amplitude sidelobe of a burst
+        // that starts one lag after the list's range.
+        function void update_list(int list, int candidate[AHEAD_LAG + 2], int list_shift, int candidate_shift,
+                                  int shift_index);
+            int first = LIST_FIRST[list];
+            int last  = LIST_LAST[list];
+            int size  = LIST_SIZE[list];
+            int rep_mag[AHEAD_LAG + 1];
+            int rep_shift[AHEAD_LAG + 1];
+            bit rep_valid[AHEAD_LAG + 1];
+
+            for (int lag = first; lag <= last; lag++) begin
                 rep_mag[lag]   = (candidate_shift >= 16) ? 0 : (candidate[lag] >> candidate_shift);
                 rep_shift[lag] = shift_index;
                 rep_valid[lag] = 1'b1;
             end
-            rep_valid[MAX_LAG] = candidate[MAX_LAG] > candidate[MAX_LAG + 1];
-            for (int e = 0; e < peak_count; e++) begin
-                int held = (list_shift >= 16) ? 0 : (peak_mag[e] >> list_shift);
-                if (!rep_valid[peak_lag[e]] || !(rep_mag[peak_lag[e]] > held)) begin
-                    rep_mag[peak_lag[e]]   = held;
-                    rep_shift[peak_lag[e]] = peak_shift[e];
-                    rep_valid[peak_lag[e]] = 1'b1;
+            rep_valid[last] = candidate[last] > candidate[last + 1];
+            for (int e = 0; e < peak_count[list]; e++) begin
+                int lag  = peak_lag[list][e];
+                int held = (list_shift >= 16) ? 0 : (peak_mag[list][e] >> list_shift);
+                if (!rep_valid[lag] || !(rep_mag[lag] > held)) begin
+                    rep_mag[lag]   = held;
+                    rep_shift[lag] = peak_shift[list][e];
+                    rep_valid[lag] = 1'b1;
                 end
             end
 
-            // Eight strongest, lower lag first on equal magnitudes
-            peak_count = 0;
-            for (int lag = 0; lag <= MAX_LAG; lag++) begin
-                int position = peak_count;
+            // Strongest first, lower lag first on equal magnitudes
+            peak_count[list] = 0;
+            for (int lag = first; lag <= last; lag++) begin
+                int position = peak_count[list];
                 if (!rep_valid[lag])
                     continue;
-                while (position > 0 && rep_mag[lag] > peak_mag[position - 1])
+                while (position > 0 && rep_mag[lag] > peak_mag[list][position - 1])
                     position--;
-                if (position < PEAKS) begin
-                    int last = (peak_count < PEAKS) ? peak_count : PEAKS - 1;
-                    for (int e = last; e > position; e--) begin
-                        peak_mag[e]   = peak_mag[e - 1];
-                        peak_lag[e]   = peak_lag[e - 1];
-                        peak_shift[e] = peak_shift[e - 1];
+                if (position < size) begin
+                    int tail = (peak_count[list] < size) ? peak_count[list] : size - 1;
+                    for (int e = tail; e > position; e--) begin
+                        peak_mag[list][e]   = peak_mag[list][e - 1];
+                        peak_lag[list][e]   = peak_lag[list][e - 1];
+                        peak_shift[list][e] = peak_shift[list][e - 1];
                     end
-                    peak_mag[position]   = rep_mag[lag];
-                    peak_lag[position]   = lag;
-                    peak_shift[position] = rep_shift[lag];
-                    if (peak_count < PEAKS)
-                        peak_count++;
+                    peak_mag[list][position]   = rep_mag[lag];
+                    peak_lag[list][position]   = lag;
+                    peak_shift[list][position] = rep_shift[lag];
+                    if (peak_count[list] < size)
+                        peak_count[list]++;
                 end
             end
         endfunction
@@ -529,6 +562,9 @@ package atr_model_pkg;
             return -ROTATION_QUARTER[index - 128];
         return -ROTATION_QUARTER[256 - index];
     endfunction
+
+    // round(16384 atan(2^-i) / 2 pi) for i = 2 to 11
+    localparam int CORDIC_ANGLE[10] = '{639, 324, 163, 81, 41, 20, 10, 5, 3, 1};
 
     function automatic int rotation_index(int doppler, int position);
         int phase = ((doppler * position) % 2048 + 2048) % 2048;
@@ -657,9 +693,16 @@ package atr_model_pkg;
         bit     pps_previous;
         longint pps_take;
 
+        // Look-ahead store and its counts since reset
+        lookahead_store_t store;
+        int     lookahead_passes;
+        int     add_backs;
+        int     saturated_positions;
+
         // What the checks may not pin down while a loop runs
         int     queue_before_loop;
         bit     overflow_before_loop;
+        int     lookahead_before_loop;
         bit     ready;
         longint ready_cycle;
         bit     ready_pending;
@@ -729,8 +772,13 @@ package atr_model_pkg;
             ready            = 1'b0;
             ready_pending    = 1'b1;
             reset_cycle      = -1;
-            queue_before_loop    = 0;
-            overflow_before_loop = 1'b0;
+            queue_before_loop     = 0;
+            overflow_before_loop  = 1'b0;
+            lookahead_before_loop = 0;
+            store.full            = 1'b0;
+            lookahead_passes      = 0;
+            add_backs             = 0;
+            saturated_positions   = 0;
         endfunction
 
         // ------------------------------------------------------------------
@@ -977,7 +1025,11 @@ package atr_model_pkg;
                 value = pps_last_len >> 16;
             else if (address == REG_PPS_LEN_LO)
                 value = pps_last_len & 16'hFFFF;
-            else if (address >= REG_PRE_CODE && address < REG_PRE_CODE + 8) begin
+            else if (address == REG_LOOKAHEAD) begin
+                value = lookahead_register();
+                if (loop_active)
+                    mask = steady_bits(lookahead_before_loop, value);
+            end else if (address >= REG_PRE_CODE && address < REG_PRE_CODE + 8) begin
                 for (int b = 0; b < 16; b++) begin
                     int chip = 16 * (address - REG_PRE_CODE) + b;
                     if (chip < 127)
@@ -997,6 +1049,31 @@ package atr_model_pkg;
                 else if (queue.size() > 0)
                     value = record_word(queue[0], address - REG_REC);
             end
+        endfunction
+
+        // Look-ahead passes modulo 256, and saturated positions held at 255
+        function int lookahead_register();
+            int held = (saturated_positions > 255) ? 255 : saturated_positions;
+            return ((lookahead_passes & 8'hFF) << 8) | held;
+        endfunction
+
+        // The chip counts at times of its own within a loop. Each byte only
+        // counts up, so the bits above the highest one that differs between
+        // the counts before and after the loop hold in every cycle of it.
+        static function int steady_bits(int start_count, int end_count);
+            int mask = 0;
+            for (int index = 0; index < 2; index++) begin
+                int difference = ((start_count ^ end_count) >> (8 * index)) & 8'hFF;
+                mask |= ((8'hFF << bit_length(difference)) & 8'hFF) << (8 * index);
+            end
+            return mask;
+        endfunction
+
+        // Counts since reset for the checks of a run
+        function void lookahead_counts(output int passes, output int add_back_count, output int saturated);
+            passes         = lookahead_passes;
+            add_back_count = add_backs;
+            saturated      = saturated_positions;
         endfunction
 
         static function int record_word(record_t record, int index);
@@ -1065,12 +1142,13 @@ package atr_model_pkg;
             end
 
             searched_windows++;
-            window_base          = write_pointer;
-            queue_before_loop    = queue.size();
-            overflow_before_loop = overflow;
-            loop_active          = 1'b1;
-            loop_close_cycle     = cycle;
-            staged               = 0;
+            window_base           = write_pointer;
+            queue_before_loop     = queue.size();
+            overflow_before_loop  = overflow;
+            lookahead_before_loop = lookahead_register();
+            loop_active           = 1'b1;
+            loop_close_cycle      = cycle;
+            staged                = 0;
             if (code_changed) begin
                 correlator.load_preamble(active.pre_code);
                 ready         = 1'b0;
@@ -1107,8 +1185,13 @@ package atr_model_pkg;
                     correlator.forward(window);
                     for (int index = 0; index < active.active_shifts(); index++)
                         correlator.shift(sign8(active.doppler[index]), index);
-                    if (!find_burst(hydro, record))
+                    if (!tag_found())
                         break;
+                    if (lookahead_chosen(pass)) begin
+                        lookahead_pass(hydro, pass);
+                        continue;
+                    end
+                    accepted_pass(hydro, record);
                     arrival(record, seconds, cycles, length, sample_period);
                     if (verbose)
                         $display("MODEL hydrophone %0d pass %0d: id %04h lag %0d doppler %0d fingers %0d %0d %0d %0d mag %0d exp %0d",
@@ -1120,6 +1203,10 @@ package atr_model_pkg;
                     else
                         overflow = 1'b1;
                 end
+
+                // Add-back before the next hydrophone or the move
+                if (store.full)
+                    add_back(hydro);
             end
         endfunction
 
@@ -1138,7 +1225,7 @@ package atr_model_pkg;
         endfunction
 
         // ------------------------------------------------------------------
-        // Threshold, fingers, RAKE and canceller
+        // Threshold and fingers
         // ------------------------------------------------------------------
         function bit passes_threshold(int mag, int exponent);
             logic [127:0] value;
@@ -1148,31 +1235,46 @@ package atr_model_pkg;
             return value >= limit;
         endfunction
 
-        function bit find_burst(int hydro, output record_t record);
-            int  finger_lag[4];
-            int  partner[4];
-            int  fingers;
-            int  lag0;
-            int  shift0;
-            int  doppler;
+        // The accepted list alone decides whether a tag is found.
+        function bit tag_found();
+            return correlator.peak_count[LIST_ACCEPTED] > 0
+                   && passes_threshold(correlator.peak_mag[LIST_ACCEPTED][0], correlator.peak_exp);
+        endfunction
 
-            if (correlator.peak_count == 0 ||
-                !passes_threshold(correlator.peak_mag[0], correlator.peak_exp))
+        // A look-ahead burst takes finger 0 only when it is stronger than the
+        // accepted tag, lies over it, finds the store empty and leaves at
+        // least one pass of this hydrophone after its own.
+        function bit lookahead_chosen(int pass);
+            int ahead_mag;
+            int ahead_lag;
+            if (correlator.peak_count[LIST_AHEAD] == 0 || store.full || pass >= active.active_passes() - 1)
                 return 0;
-            lag0       = correlator.peak_lag[0];
-            shift0     = correlator.peak_shift[0];
+            ahead_mag = correlator.peak_mag[LIST_AHEAD][0];
+            ahead_lag = correlator.peak_lag[LIST_AHEAD][0];
+            return passes_threshold(ahead_mag, correlator.peak_exp)
+                   && ahead_mag > correlator.peak_mag[LIST_ACCEPTED][0]
+                   && ahead_lag < correlator.peak_lag[LIST_ACCEPTED][0] + BURST;
+        endfunction
+
+        // Finger 0 is entry 0 of the list, the others come from the same list.
+        function void select_fingers(int list, output int finger_lag[4], output int partner[4], output int fingers,
+                                     output int shift0);
+            int lag0;
+
+            lag0       = correlator.peak_lag[list][0];
+            shift0     = correlator.peak_shift[list][0];
             finger_lag = '{lag0, NO_FINGER, NO_FINGER, NO_FINGER};
             partner    = '{-1, -1, -1, -1};
             fingers    = 1;
 
-            for (int e = 1; e < correlator.peak_count && fingers < 4; e++) begin
-                int lag = correlator.peak_lag[e];
+            for (int e = 1; e < correlator.peak_count[list] && fingers < 4; e++) begin
+                int lag = correlator.peak_lag[list][e];
                 int distance = (lag > lag0) ? lag - lag0 : lag0 - lag;
                 int neighbours = 0;
                 int neighbour = -1;
-                if (!passes_threshold(correlator.peak_mag[e], correlator.peak_exp))
+                if (!passes_threshold(correlator.peak_mag[list][e], correlator.peak_exp))
                     continue;
-                if (correlator.peak_shift[e] != shift0 || distance > 16)
+                if (correlator.peak_shift[list][e] != shift0 || distance > 16)
                     continue;
                 for (int f = 0; f < fingers; f++) begin
                     if (finger_lag[f] == lag + 1 || finger_lag[f] == lag - 1) begin
@@ -1190,39 +1292,9 @@ package atr_model_pkg;
                     fingers++;
                 end
             end
-
-            doppler = sign8(active.doppler[shift0]);
-            record.tag_id = rake_and_cancel(hydro, finger_lag, partner, fingers, doppler);
-            record.hydro    = hydro;
-            record.doppler  = doppler & 8'hFF;
-            record.finger   = finger_lag;
-            record.mag      = correlator.peak_mag[0];
-            record.exponent = correlator.peak_exp;
-            return 1;
         endfunction
 
-        function int rake_and_cancel(int hydro, int finger_lag[4], int partner[4], int fingers, int doppler);
-            cplx_t  x[WINDOW];
-            cplx_t  v[WINDOW];
-            longint despread[4][SEGMENTS][2];
-            longint gain[4][SEGMENTS][2];
-            int     lag_min;
-            int     lag_max;
-            int     shift_bits;
-            int     tag_id;
-
-            for (int p = 0; p < WINDOW; p++) begin
-                int t;
-                int c;
-                int s;
-                x[p] = residual[hydro][(window_base + p) % WINDOW];
-                t = rotation_index(doppler, p);
-                s = rotation_sine(t);
-                c = rotation_sine((t + 64) % 256);
-                v[p].re = int'((longint'(x[p].re) * c + longint'(x[p].im) * s + 128) >>> 8);
-                v[p].im = int'((longint'(x[p].im) * c - longint'(x[p].re) * s + 128) >>> 8);
-            end
-
+        static function void finger_span(int finger_lag[4], int fingers, output int lag_min, output int lag_max);
             lag_min = finger_lag[0];
             lag_max = finger_lag[0];
             for (int f = 1; f < fingers; f++) begin
@@ -1231,68 +1303,280 @@ package atr_model_pkg;
                 if (finger_lag[f] > lag_max)
                     lag_max = finger_lag[f];
             end
+        endfunction
 
-            // Despreading
-            for (int f = 0; f < fingers; f++) begin
+        // ------------------------------------------------------------------
+        // Accepted pass
+        // ------------------------------------------------------------------
+        function void accepted_pass(int hydro, output record_t record);
+            int     finger_lag[4];
+            int     partner[4];
+            int     fingers;
+            int     shift0;
+            int     doppler;
+            longint despread[4][SEGMENTS][2];
+            longint gain[4][SEGMENTS][2];
+            longint turn_i;
+            longint turn_q;
+
+            select_fingers(LIST_ACCEPTED, finger_lag, partner, fingers, shift0);
+            doppler = sign8(active.doppler[shift0]);
+            despread_burst(hydro, finger_lag, fingers, doppler, despread);
+            record.tag_id = detect_bits(despread, fingers, DATA_BITS, turn_i, turn_q);
+
+            for (int f = 0; f < fingers; f++)
+                for (int s = 0; s < SEGMENTS; s++)
+                    for (int part = 0; part < 2; part++)
+                        gain[f][s][part] = segment_gain(despread, partner, f, s, part);
+            void'(regenerate(hydro, finger_lag, fingers, doppler, gain, -1));
+
+            record.hydro    = hydro;
+            record.doppler  = doppler & 8'hFF;
+            record.finger   = finger_lag;
+            record.mag      = correlator.peak_mag[LIST_ACCEPTED][0];
+            record.exponent = correlator.peak_exp;
+        endfunction
+
+        // ------------------------------------------------------------------
+        // Look-ahead pass, store and add-back
+        // ------------------------------------------------------------------
+        function void lookahead_pass(int hydro, int pass);
+            int     finger_lag[4];
+            int     partner[4];
+            int     fingers;
+            int     shift0;
+            int     lag_min;
+            int     lag_max;
+            int     segments;
+            int     saturated;
+            longint despread[4][SEGMENTS][2];
+            longint turn_i;
+            longint turn_q;
+
+            select_fingers(LIST_AHEAD, finger_lag, partner, fingers, shift0);
+            store.doppler = sign8(active.doppler[shift0]);
+            despread_burst(hydro, finger_lag, fingers, store.doppler, despread);
+            finger_span(finger_lag, fingers, lag_min, lag_max);
+
+            // Segments that start inside the window, the last of them cut
+            segments = 0;
+            while (segments < SEGMENTS && lag_min + segment_start(segments) <= WINDOW - 1)
+                segments++;
+            store.bits = detect_bits(despread, fingers, segments - 4, turn_i, turn_q);
+
+            store.full  = 1'b1;
+            store.count = fingers;
+            store.lag   = finger_lag;
+            store.turn  = cordic_turn(turn_i, turn_q);
+            for (int f = 0; f < 4; f++) begin
+                for (int part = 0; part < 2; part++) begin
+                    longint sum = 0;
+                    if (f < fingers)
+                        for (int s = 0; s < 4; s++)
+                            sum += segment_gain(despread, partner, f, s, part);
+                    store.gain[f][part] = int'((sum + 2) >>> 2);
+                end
+            end
+
+            saturated = apply_store(hydro, -1);
+            lookahead_passes++;
+            if (verbose)
+                $display("MODEL hydrophone %0d pass %0d: look-ahead lag %0d doppler %0d fingers %0d %0d %0d %0d segments %0d bits %04h turn %0d gain %0d %0d saturated %0d",
+                         hydro, pass, finger_lag[0], store.doppler, finger_lag[0], finger_lag[1], finger_lag[2],
+                         finger_lag[3], segments, store.bits, store.turn, store.gain[0][0], store.gain[0][1],
+                         saturated);
+        endfunction
+
+        function void add_back(int hydro);
+            int saturated;
+            saturated  = apply_store(hydro, 1);
+            store.full = 1'b0;
+            add_backs++;
+            if (verbose)
+                $display("MODEL hydrophone %0d: add-back at lag %0d, saturated %0d", hydro, store.lag[0], saturated);
+        endfunction
+
+        // The stored gain of each finger, turned to the segment and given
+        // the decided symbol, regenerates the burst for the subtraction
+        // (direction -1) and the add-back (+1).
+        function int apply_store(int hydro, int direction);
+            longint gain[4][SEGMENTS][2];
+            int     saturated;
+
+            for (int f = 0; f < store.count; f++) begin
+                int symbol = 1;
+                for (int s = 0; s < SEGMENTS; s++) begin
+                    int     t;
+                    int     c;
+                    int     sine;
+                    longint turned[2];
+                    if (s >= 4 && store.bits[15 - (s - 4)])
+                        symbol = -symbol;
+                    t    = ((store.turn * (2 * s - 3) + 64) >>> 7) & 8'hFF;
+                    sine = rotation_sine(t);
+                    c    = rotation_sine((t + 64) % 256);
+                    turned[0] = (longint'(store.gain[f][0]) * c - longint'(store.gain[f][1]) * sine + 128) >>> 8;
+                    turned[1] = (longint'(store.gain[f][1]) * c + longint'(store.gain[f][0]) * sine + 128) >>> 8;
+                    gain[f][s][0] = saturate(symbol * turned[0], 18);
+                    gain[f][s][1] = saturate(symbol * turned[1], 18);
+                end
+            end
+            saturated = regenerate(hydro, store.lag, store.count, store.doppler, gain, direction);
+            saturated_positions += saturated;
+            return saturated;
+        endfunction
+
+        // Angle of (turn_i, turn_q) in units of 2 pi / 16384, by ten
+        // vectoring steps from the third CORDIC angle on
+        static function int cordic_turn(longint turn_i, longint turn_q);
+            longint x;
+            longint y;
+            longint z;
+
+            if (turn_i == 0)
+                return 0;
+            while (!(turn_i < 32768 && turn_q >= -32768 && turn_q < 32768)) begin
+                turn_i = turn_i >>> 1;
+                turn_q = turn_q >>> 1;
+            end
+            x = turn_i;
+            y = turn_q;
+            z = 0;
+            for (int i = 2; i <= 11; i++) begin
+                longint x_next;
+                longint y_next;
+                if (y >= 0) begin
+                    x_next = x + (y >>> i);
+                    y_next = y - (x >>> i);
+                    z      = z + CORDIC_ANGLE[i - 2];
+                end else begin
+                    x_next = x - (y >>> i);
+                    y_next = y + (x >>> i);
+                    z      = z - CORDIC_ANGLE[i - 2];
+                end
+                x = x_next;
+                y = y_next;
+            end
+            return int'((z > 511) ? 511 : (z < -512) ? -512 : z);
+        endfunction
+
+        // ------------------------------------------------------------------
+        // RAKE and canceller
+        // ------------------------------------------------------------------
+        // Despread values of every finger and segment. A finger sums only
+        // the samples up to window position 2,047, which cuts only a
+        // look-ahead burst.
+        function void despread_burst(int hydro, int finger_lag[4], int fingers, int doppler,
+                                     output longint despread[4][SEGMENTS][2]);
+            cplx_t v[WINDOW];
+
+            for (int p = 0; p < WINDOW; p++) begin
+                cplx_t x;
+                int    t;
+                int    c;
+                int    s;
+                x = residual[hydro][(window_base + p) % WINDOW];
+                t = rotation_index(doppler, p);
+                s = rotation_sine(t);
+                c = rotation_sine((t + 64) % 256);
+                v[p].re = int'((longint'(x.re) * c + longint'(x.im) * s + 128) >>> 8);
+                v[p].im = int'((longint'(x.im) * c - longint'(x.re) * s + 128) >>> 8);
+            end
+
+            for (int f = 0; f < 4; f++) begin
                 for (int s = 0; s < SEGMENTS; s++) begin
                     despread[f][s][0] = 0;
                     despread[f][s][1] = 0;
+                    if (f >= fingers)
+                        continue;
                     for (int m = segment_start(s); m < segment_start(s + 1); m++) begin
-                        int chip = burst_chip(m, active.pre_code, active.data_code);
+                        int chip;
+                        if (finger_lag[f] + m > WINDOW - 1)
+                            break;
+                        chip = burst_chip(m, active.pre_code, active.data_code);
                         despread[f][s][0] += chip * v[finger_lag[f] + m].re;
                         despread[f][s][1] += chip * v[finger_lag[f] + m].im;
                     end
                 end
             end
+        endfunction
 
-            // Differential detection
+        // Differential detection of the first decided bits, in tag-ID order.
+        // turn_i and turn_q add up the turn from segment to segment with
+        // the data symbol removed.
+        function int detect_bits(longint despread[4][SEGMENTS][2], int fingers, int decided, output longint turn_i,
+                                 output longint turn_q);
+            int bits;
+            int shift_bits;
+
             begin
                 longint reference = magnitude_code(despread[0][3][0]);
                 longint other     = magnitude_code(despread[0][3][1]);
                 int     n         = bit_length((reference > other) ? reference : other);
                 shift_bits = (n > 9) ? n - 9 : 0;
             end
-            tag_id = 0;
-            for (int b = 0; b < DATA_BITS; b++) begin
+            bits   = 0;
+            turn_i = 0;
+            turn_q = 0;
+            for (int b = 0; b < decided; b++) begin
                 longint metric = 0;
+                longint quadrature = 0;
                 int     s = b + 4;
                 for (int f = 0; f < fingers; f++) begin
+                    longint r[2];
+                    longint z[2];
                     for (int part = 0; part < 2; part++) begin
-                        longint r = saturate(despread[f][s - 1][part] >>> shift_bits, 10);
-                        longint z = saturate(despread[f][s][part] >>> shift_bits, 16);
-                        metric += r * z;
+                        r[part] = saturate(despread[f][s - 1][part] >>> shift_bits, 10);
+                        z[part] = saturate(despread[f][s][part] >>> shift_bits, 16);
                     end
+                    metric += r[0] * z[0] + r[1] * z[1];
+                    quadrature += r[0] * z[1] - r[1] * z[0];
                 end
                 if (metric < 0)
-                    tag_id |= 1 << (15 - b);
+                    bits |= 1 << (15 - b);
+                turn_i += ((metric < 0) ? -metric : metric) >>> 8;
+                turn_q += ((metric < 0) ? -quadrature : quadrature) >>> 8;
             end
+            return bits;
+        endfunction
 
-            // Segment gains
-            for (int f = 0; f < fingers; f++) begin
-                for (int s = 0; s < SEGMENTS; s++) begin
-                    int chips = (s < 3) ? 32 : 31;
-                    int k;
-                    if (partner[f] < 0)
-                        k = (chips == 32) ? 1024 : 1057;
-                    else
-                        k = (chips == 32) ? 683 : 705;
-                    for (int part = 0; part < 2; part++) begin
-                        longint w = despread[f][s][part];
-                        if (partner[f] >= 0)
-                            w = 2 * despread[f][s][part] - despread[partner[f]][s][part];
-                        gain[f][s][part] = ((w >>> 6) * k + 512) >>> 10;
-                    end
-                end
+        // Gain of one finger and segment, joint for two partners
+        static function longint segment_gain(longint despread[4][SEGMENTS][2], int partner[4], int f, int s, int part);
+            int     chips = (s < 3) ? 32 : 31;
+            int     k;
+            longint w;
+            if (partner[f] < 0) begin
+                k = (chips == 32) ? 1024 : 1057;
+                w = despread[f][s][part];
+            end else begin
+                k = (chips == 32) ? 683 : 705;
+                w = 2 * despread[f][s][part] - despread[partner[f]][s][part];
             end
+            return ((w >>> 6) * k + 512) >>> 10;
+        endfunction
 
-            // Regeneration and subtraction
-            for (int p = lag_min; p <= lag_max + BURST - 1; p++) begin
+        // Regenerated burst, turned back by the rotation and taken from
+        // (direction -1) or added to (+1) the window up to position 2,047.
+        // Returns the positions that saturated.
+        function int regenerate(int hydro, int finger_lag[4], int fingers, int doppler,
+                                longint gain[4][SEGMENTS][2], int direction);
+            int lag_min;
+            int lag_max;
+            int last;
+            int saturated;
+
+            finger_span(finger_lag, fingers, lag_min, lag_max);
+            last      = (lag_max + BURST - 1 < WINDOW) ? lag_max + BURST - 1 : WINDOW - 1;
+            saturated = 0;
+            for (int p = lag_min; p <= last; p++) begin
                 longint regen[2];
                 int     t;
                 int     c;
                 int     s;
                 longint r_re;
                 longint r_im;
+                longint sum_re;
+                longint sum_im;
                 int     position;
                 regen = '{0, 0};
                 for (int f = 0; f < fingers; f++) begin
@@ -1309,10 +1593,14 @@ package atr_model_pkg;
                 r_re = (regen[0] * c - regen[1] * s + 128) >>> 8;
                 r_im = (regen[1] * c + regen[0] * s + 128) >>> 8;
                 position = (window_base + p) % WINDOW;
-                residual[hydro][position].re = sat16(longint'(x[p].re) - r_re);
-                residual[hydro][position].im = sat16(longint'(x[p].im) - r_im);
+                sum_re   = longint'(residual[hydro][position].re) + direction * r_re;
+                sum_im   = longint'(residual[hydro][position].im) + direction * r_im;
+                residual[hydro][position].re = sat16(sum_re);
+                residual[hydro][position].im = sat16(sum_im);
+                if (sat16(sum_re) != sum_re || sat16(sum_im) != sum_im)
+                    saturated++;
             end
-            return tag_id;
+            return saturated;
         endfunction
 
         static function longint magnitude_code(longint value);
