@@ -74,7 +74,7 @@ set_output_delay {*}$outside -min 0.0 $stream_outputs
 # ------------------------------------------------------------------
 # Control and peak list
 # ------------------------------------------------------------------
-set control_inputs  [get_ports {ctl_start ctl_op* ctl_doppler* ctl_shift* ctl_code* pk_sel*}]
+set control_inputs  [get_ports {ctl_start ctl_op* ctl_doppler* ctl_shift* ctl_code* pk_list pk_sel*}]
 set control_outputs [get_ports {ctl_busy ctl_done ctl_exp* pk_count* pk_lag* pk_shift* pk_mag* pk_exp*}]
 set_input_delay  {*}$outside -max 5.0 $control_inputs
 set_input_delay  {*}$outside -min 0.2 $control_inputs

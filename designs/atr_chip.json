@@ -16,6 +16,7 @@
     "rtl/corr/atr_corr.sv",
     "rtl/chip/atr_acq.sv",
     "rtl/chip/atr_adc_if.sv",
+    "rtl/chip/atr_cancel_store.sv",
     "rtl/chip/atr_cancel.sv",
     "rtl/chip/atr_clkrst.sv",
     "rtl/chip/atr_fe.sv",

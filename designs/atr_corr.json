@@ -33,6 +33,7 @@
       "rtl/lib/atr_sync2.sv",
       "rtl/chip/atr_acq.sv",
       "rtl/chip/atr_adc_if.sv",
+      "rtl/chip/atr_cancel_store.sv",
       "rtl/chip/atr_cancel.sv",
       "rtl/chip/atr_clkrst.sv",
       "rtl/chip/atr_fe.sv",

@@ -24,10 +24,15 @@ Port                                   Unit               Dir  Content
 ``ctl_doppler``, ``ctl_shift``         acq                out  offset and table index of a shift operation
 ``ctl_code``                           acq                out  preamble code, equal to ``cfg_pre_code``
 ``ctl_busy``, ``ctl_done``             acq                in   correlator state
+``pk_list``                            acq                out  peak list shown, from a register, 1 in the
+                                                               second to fourth cycles of the scan and for a
+                                                               look-ahead burst
 ``pk_sel``                             acq                out  peak list entry, from a register, held four
                                                                cycles an entry
-``pk_count``, ``pk_lag``               acq                in   peak list, two cycles after ``pk_sel``
-``pk_shift``, ``pk_mag``, ``pk_exp``   acq                in   peak list, two cycles after ``pk_sel``
+``pk_count``, ``pk_lag``               acq                in   peak list, two cycles after ``pk_list`` or
+                                                               ``pk_sel``
+``pk_shift``, ``pk_mag``, ``pk_exp``   acq                in   peak list, two cycles after ``pk_list`` or
+                                                               ``pk_sel``
 ``cfg_run``, ``cfg_capture``           acq                in   CTRL bits
 ``cfg_conv_period``                    acq                in   CONV_PERIOD, values below 40 act as 40
 ``cfg_threshold``, ``cfg_thresh_exp``  acq                in   detection threshold
@@ -61,20 +66,37 @@ Signal                                From    Width    Content
 ``acq_freeze``                        acq     1        window frozen, rises at a searched close
 ``acq_hydro``                         acq     1        hydrophone searched
 ``burst_start``                       acq     1        one-cycle start of a burst
+``burst_ahead``                       acq     1        1 for a look-ahead burst, valid from ``burst_start``
+                                                       to the end of the pass
+``addback_start``                     acq     1        one-cycle start of the add-back, decoded from the
+                                                       sequencer state
 ``burst_doppler``                     acq     8        Doppler offset ``d``
 ``burst_count``                       acq     3        fingers, 1 to 4
-``burst_lag``                         acq     44       lag of finger f in bits 11f+10:11f, 7FF when absent
+``burst_lag``                         acq     44       lag of finger f in bits 11f+10:11f, 7FF when absent,
+                                                       800 to 1,794 in a look-ahead pass
 ``burst_lag_min``, ``burst_lag_max``  acq     11 each  smallest and largest finger lag
 ``burst_partner``                     acq     12       finger f: bit 3f+2 paired, bits 3f+1:3f partner
 ``rake_rd``, ``rake_word``            rake    1, 10    read of a window word
 ``cancel_rd``, ``cancel_wr``          cancel  1, 1     read or write of a window word
 ``cancel_word``, ``cancel_wdata``     cancel  10, 64   window word and write data
 ``rb_rdata``                          resbuf  64       data of the last word read
-``rake_seg_valid``, ``rake_seg``      rake    1, 5     segment swept (0 to 19) or last sweep (20)
+``rake_seg_valid``, ``rake_seg``      rake    1, 5     segment swept (0 to 19) or last sweep (20), in a
+                                                       look-ahead pass segments 0 to S - 1 only
 ``rake_y``                            rake    184      despread values, finger f in bits 46f+45:46f,
                                                        I above Q, 23 bits each
 ``cancel_seg_done``                   cancel  1        one-cycle end of the canceller's sweep
-``burst_done``, ``rake_tag_id``       rake    1, 16    one-cycle end of a burst, and its tag ID
+``burst_done``, ``rake_tag_id``       rake    1, 16    one-cycle end of an accepted burst, and its tag ID
+                                                       (in a look-ahead pass the decided bits, 0 where not
+                                                       decided)
+``rake_turn_valid``                   rake    1        one-cycle end of a look-ahead pass's RAKE sweeps
+``rake_turn_i``, ``rake_turn_q``      rake    25 each  ``P_I`` and ``P_Q`` (signed), held until the next
+                                                       ``burst_start``
+``ahead_done``                        cancel  1        one-cycle end of the subtraction with the stored
+                                                       gains
+``addback_done``                      cancel  1        one-cycle end of the add-back
+``store_full``                        cancel  1        the look-ahead store holds a burst
+``lookahead_saturated``               cancel  2        window positions written in this cycle whose result
+                                                       saturated with the stored gains, 0 to 2
 ====================================  ======  =======  ===================================================
 
 3 Timing
@@ -96,10 +118,28 @@ sample that ends a searched window  ``win_close`` and ``acq_freeze`` in cycle 1
 ``win_close``                       settings read from cycle 4 on, so the host must present its
                                     loaded settings and ``cfg_code_changed`` within two cycles
 ``pk_sel`` changed                  entry registered at the end of cycle 2, judged in cycle 4
+first cycle of the scan             accepted entry 0 registered at the end of cycle 2, look-ahead
+                                    entry 0 on the ``pk_`` outputs in cycle 3, where the finger 0
+                                    decision is registered
 ``burst_start``                     ``rake_seg_valid`` for segment 0 after its sweep
 ``rake_seg_valid``                  ``cancel_seg_done`` after the gains and the sweep
 ``cancel_seg_done``, segment 20     ``burst_done`` in cycle 1
+look-ahead ``rake_seg_valid``       ``cancel_seg_done`` in cycle 11 for segments 0 to 3, after the
+                                    gains, and in cycle 1 from segment 4 on, without a write
+``cancel_seg_done``, last segment   ``rake_turn_valid`` in cycle 1 of a look-ahead pass, or one
+                                    cycle later for each segment from S to 19, whose bits enter
+                                    as 0
+``rake_turn_valid``                 ``ahead_done`` after the turn and the sweeps with the stored
+                                    gains, 4,811 cycles for one finger at lag 1,000
+``addback_start``, store full       ``addback_done`` after the sweeps with the stored gains, 4,769
+                                    cycles for one finger at lag 1,000
+``ahead_done``, ``addback_done``    ``store_full`` is 1 from the cycle of ``ahead_done`` and 0 from
+                                    the cycle of ``addback_done``
+``addback_start``                   the sequencer waits for ``addback_done``, then starts
+                                    hydrophone 1's loop or thaws the window
 ==================================  ==============================================================
+
+The scan lasts 33 cycles, as in release 1.0.
 
 ``rb_rdata`` holds its word until the next read returns, so the RAKE and the
 canceller use it over the eight cycles of a word without a copy.
@@ -132,13 +172,27 @@ record while the queue is full    the host drops it and sets OVERFLOW. The burst
                                   cancelled and the loop goes on.
 RAKE and canceller on ``rake_y``  the canceller reads it after ``rake_seg_valid``, and the RAKE
                                   clears it only after ``cancel_seg_done``
+``burst_ahead`` outside a pass    it also drives ``pk_list`` and is 1 in the second to fourth
+                                  cycles of every scan. The RAKE and the canceller read it only
+                                  from ``burst_start`` to the end of the pass.
+add-back and hydrophone           ``acq_hydro`` keeps the hydrophone of the loop that ended from
+                                  ``addback_start`` to ``addback_done``, so the residual port serves
+                                  the add-back for that hydrophone
+look-ahead pass, store full       never issued, because the sequencer starts one only while
+                                  ``store_full`` is 0
+``addback_start``, store empty    ignored, as is an ``addback_start`` while a burst runs
+accepted pass, store full         the store is kept, and the add-back restores the stored burst
+                                  over what the accepted pass left
+saturation with the stored gains  the position is written saturated and counted on
+                                  ``lookahead_saturated``, and the add-back does not restore it
 ================================  ===================================================================
 
 5 Reset
 -------
 
 Reset returns every sequencer to idle, drops ``acq_freeze``, empties the
-staging store and starts the 512-cycle clear of the residual macros. No sample
+staging store and the look-ahead store, clears ``rake_turn_i`` and
+``rake_turn_q`` and starts the 512-cycle clear of the residual macros. No sample
 is accepted during reset or the clear, so no port accepts a transfer while the
 logic behind it is not ready. A sample in the first cycle after the clear is
 accepted at position 0. After reset ``acq_busy`` and ``acq_pre_ready`` are 0,

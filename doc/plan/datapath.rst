@@ -433,15 +433,19 @@ subtraction removed. The fields are given in the following table.
 Field       Bits        Content
 ==========  ==========  ================================================
 full        1           the store holds a burst
-count       3           ``F``, 1 to 4
-lag         4 x 11      ``L_f`` of fingers 0 to 3
+base        10          ``E / 2``
+odd         1           ``L_min`` is odd
+spread      6           ``L_max - E``
+offset      4 x 6       ``L_f - E`` of fingers 0 to 3
 doppler     8           ``d``, the Doppler offset of finger 0's shift
 gain        4 x 2 x 18  ``G_f``, complex, of fingers 0 to 3
 turn        10          ``alpha``, signed
 bits        16          decided bits 0 to 15, 0 where not decided
 ==========  ==========  ================================================
 
-The store therefore holds 226 bits. A per-segment gain for each finger, as an
+The store therefore holds 220 bits. A finger that the burst lacks has
+``G_f`` = 0, so the finger count need not be kept: an absent finger
+regenerates nothing. A per-segment gain for each finger, as an
 accepted burst uses, would take 20 x 4 x 2 x 18 = 2,880 bits, about 3,100
 cells, which the cell area left at 52% starting utilization cannot take.
 
@@ -607,8 +611,8 @@ window position, because a position needs four products. A RAKE sweep reads
 ``L_max - E`` plus 64 or 62 positions and a canceller sweep about as many, so
 a burst takes about ``2 x 21 x 4 x (64 + L_max - E)`` cycles plus a few hundred
 for the gains and the detection. A look-ahead burst takes no more, because its
-sweeps stop at position 2,047. The stored gains take four products per finger
-and segment, at most 336 cycles for a burst, and the turn at most 20 cycles.
+sweeps stop at position 2,047. The stored gains take 22 cycles a segment, at
+most 440 for a burst, and the turn 43 cycles.
 The correlator runs with one butterfly lane. The cycles of a pass are given in
 the following table.
 
@@ -620,7 +624,7 @@ peak scan of both lists and finger selection   33
 RAKE and canceller, one finger                 10,650
 RAKE and canceller, three fingers over 9 lags  11,500
 RAKE and canceller, four fingers over 32 lags  about 17,000
-look-ahead store and stored gains              at most 360
+look-ahead store, turn and stored gains        at most 490
 record                                         at most 40
 total, four fingers                            about 426,000
 add-back, one finger                           about 5,700

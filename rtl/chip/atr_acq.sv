@@ -20,6 +20,7 @@ module atr_acq (
     input  logic         ctl_busy,
     input  logic         ctl_done,
 
+    output logic         pk_list,
     output logic [2:0]   pk_sel,
     input  logic [3:0]   pk_count,
     input  logic [10:0]  pk_lag,
@@ -50,6 +51,7 @@ module atr_acq (
     output logic         acq_pre_ready,
 
     output logic         burst_start,
+    output logic         burst_ahead,
     output logic [7:0]   burst_doppler,
     output logic [2:0]   burst_count,
     output logic [43:0]  burst_lag,
@@ -57,7 +59,11 @@ module atr_acq (
     output logic [10:0]  burst_lag_max,
     output logic [11:0]  burst_partner,
     input  logic         burst_done,
-    input  logic [15:0]  rake_tag_id
+    input  logic [15:0]  rake_tag_id,
+    input  logic         ahead_done,
+    input  logic         store_full,
+    output logic         addback_start,
+    input  logic         addback_done
 );
 
     typedef enum logic [3:0] {
@@ -74,6 +80,8 @@ module atr_acq (
         BURST_WAIT,
         RECORD,
         NEXT_HYDRO,
+        ADDBACK,
+        ADDBACK_WAIT,
         FINISH
     } state_t;
 
@@ -153,10 +161,15 @@ module atr_acq (
     logic [5:0]  scan_step;
     logic        scan_end;
     logic [2:0]  finger_count;
+    logic [4:0]  burst_shift;
     logic        time_busy;
     logic        correlator_ready;
+    logic        last_pass;
+    logic        staging_full;
 
     assign correlator_ready = !ctl_busy && !ctl_start;
+    assign last_pass        = (pass_count + 4'd1 >= cfg_passes);
+    assign staging_full     = (rb_staged >= 10'd448);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -222,8 +235,8 @@ module atr_acq (
                 end
 
                 PASS: begin
-                    if (rb_staged >= 10'd448) begin
-                        state <= FINISH;
+                    if (staging_full) begin
+                        state <= store_full ? ADDBACK : FINISH;
                     end else if (correlator_ready) begin
                         ctl_start <= 1'b1;
                         ctl_op    <= 2'd0;
@@ -269,7 +282,10 @@ module atr_acq (
                 end
 
                 BURST_WAIT: begin
-                    if (burst_done) begin
+                    if (burst_ahead && ahead_done) begin
+                        pass_count <= pass_count + 4'd1;
+                        state      <= last_pass ? NEXT_HYDRO : PASS;
+                    end else if (!burst_ahead && burst_done) begin
                         state <= RECORD;
                     end
                 end
@@ -278,17 +294,33 @@ module atr_acq (
                     if (!time_busy) begin
                         rec_push   <= 1'b1;
                         pass_count <= pass_count + 4'd1;
-                        state      <= (pass_count + 4'd1 >= cfg_passes) ? NEXT_HYDRO : PASS;
+                        state      <= last_pass ? NEXT_HYDRO : PASS;
                     end
                 end
 
                 NEXT_HYDRO: begin
-                    if (!acq_hydro) begin
+                    if (store_full) begin
+                        state <= ADDBACK;
+                    end else if (!acq_hydro) begin
                         acq_hydro  <= 1'b1;
                         pass_count <= 4'd0;
                         state      <= PASS;
                     end else begin
                         state <= FINISH;
+                    end
+                end
+
+                // acq_hydro is held until addback_done, because the
+                // residual port serves the add-back for the selected
+                // hydrophone.
+                ADDBACK: begin
+                    state <= ADDBACK_WAIT;
+                end
+
+                // At a staging limit PASS ends hydrophone 1's loop at once
+                ADDBACK_WAIT: begin
+                    if (addback_done) begin
+                        state <= NEXT_HYDRO;
                     end
                 end
 
@@ -301,6 +333,7 @@ module atr_acq (
     end
 
     assign acq_busy      = acq_freeze;
+    assign addback_start = (state == ADDBACK);
     assign ctl_shift     = shift_index;
     assign ctl_doppler   = cfg_doppler;
     assign ctl_code      = cfg_pre_code;
@@ -315,7 +348,13 @@ module atr_acq (
     // the third, where it is registered. Its threshold result and lag
     // tests are registered in the fourth, and it is judged in the cycle
     // after.
-    logic [4:0]  burst_shift;
+    //
+    // The look-ahead list is selected in the second cycle of accepted
+    // entry 0 (A), so look-ahead entry 0 (B) shows in the fourth, beside
+    // the registered A. A taken B replaces A in the entry registers there,
+    // and the later entries come from its list. B's presence and
+    // threshold follow from a magnitude above A's, because both lists
+    // share one exponent and an absent entry shows 0.
     logic [15:0] peak_mag;
     logic [5:0]  peak_exp;
     logic [10:0] entry_lag;
@@ -338,7 +377,10 @@ module atr_acq (
     logic [1:0]  adjacent_finger;
     logic        candidate;
     logic        take;
+    logic        entry_reaches;
+    logic        ahead_found;
 
+    assign pk_list     = burst_ahead;
     assign pk_sel      = scan_step[4:2];
     assign scan_end    = (state == SCAN) && (scan_step == 6'd32);
     assign judge       = (state == SCAN) && (scan_step[1:0] == 2'd0) && (scan_step != 6'd0) && entry_valid;
@@ -378,6 +420,28 @@ module atr_acq (
         return {16'd0, mag} >= scaled;
     endfunction
 
+    assign entry_reaches = at_threshold(entry_mag, entry_exp, cfg_threshold, cfg_thresh_exp);
+
+    // A's lag is at most 799, so A.lag + 1246 fits 11 bits
+    assign ahead_found   = (state == SCAN) && (scan_step == 6'd3) && entry_valid && entry_reaches
+                           && (pk_mag > entry_mag) && (pk_lag < entry_lag + 11'd1246)
+                           && !store_full && !last_pass;
+
+    // burst_ahead also drives pk_list, so it is high in the second to
+    // fourth cycles of every scan. The RAKE and the canceller read it
+    // only from burst_start on.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_ahead <= 1'b0;
+        end else if (state == SCAN && scan_step == 6'd0) begin
+            burst_ahead <= 1'b1;
+        end else if (state == SCAN && scan_step == 6'd3) begin
+            burst_ahead <= ahead_found;
+        end else if (ahead_done) begin
+            burst_ahead <= 1'b0;
+        end
+    end
+
     // entry registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -386,7 +450,7 @@ module atr_acq (
             entry_mag   <= 16'd0;
             entry_exp   <= 6'd0;
             entry_valid <= 1'b0;
-        end else if (state == SCAN && scan_step[1:0] == 2'd2) begin
+        end else if ((state == SCAN && scan_step[1:0] == 2'd2) || ahead_found) begin
             entry_lag   <= pk_lag;
             entry_shift <= pk_shift;
             entry_mag   <= pk_mag;
@@ -405,7 +469,7 @@ module atr_acq (
             entry_adjacent        <= 4'd0;
             entry_adjacent_finger <= 2'd0;
         end else if (scan_step[1:0] == 2'd3) begin
-            entry_passes          <= at_threshold(entry_mag, entry_exp, cfg_threshold, cfg_thresh_exp);
+            entry_passes          <= entry_reaches;
             entry_near            <= ($signed(distance) >= -12'sd16) && ($signed(distance) <= 12'sd16);
             entry_same_shift      <= (entry_shift == burst_shift);
             entry_adjacent        <= adjacent;

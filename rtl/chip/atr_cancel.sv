@@ -1,11 +1,12 @@
 // ------------------------------------------------------------------
-// atr_cancel.sv      Burst regeneration and subtraction
+// atr_cancel.sv      Burst regeneration, subtraction and add-back
 // ------------------------------------------------------------------
 module atr_cancel (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
 
+    input  logic         burst_ahead,
     input  logic [7:0]   burst_doppler,
     input  logic [2:0]   burst_count,
     input  logic [43:0]  burst_lag,
@@ -20,6 +21,17 @@ module atr_cancel (
     input  logic [183:0] rake_y,
     output logic         cancel_seg_done,
 
+    input  logic         rake_turn_valid,
+    input  logic [24:0]  rake_turn_i,
+    input  logic [24:0]  rake_turn_q,
+    input  logic [15:0]  rake_tag_id,
+
+    input  logic         addback_start,
+    output logic         ahead_done,
+    output logic         addback_done,
+    output logic         store_full,
+    output logic [1:0]   lookahead_saturated,
+
     output logic         cancel_rd,
     output logic         cancel_wr,
     output logic [9:0]   cancel_word,
@@ -27,11 +39,14 @@ module atr_cancel (
     input  logic [63:0]  rb_rdata
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         GAIN,
         PHASE,
-        SWEEP
+        SWEEP,
+        NORMAL,
+        TURN,
+        REGAIN
     } state_t;
 
     state_t      state;
@@ -41,6 +56,7 @@ module atr_cancel (
     logic        last_sweep;
     logic [10:0] even_min;
     logic [10:0] sweep_start;
+    logic [11:0] next_start;
     logic [6:0]  range_end;
     logic [5:0]  last_word;
     logic [6:0]  position;
@@ -48,11 +64,29 @@ module atr_cancel (
     logic [3:0]  step;
     logic        sweep_end;
     logic        sweeping;
+    logic        replay;
+    logic        adding;
+    logic        a_now;
+    logic        a_prev;
+    logic        finish;
+    logic        replay_from_store;
+    logic        regain_run;
+    logic [7:0]  doppler;
+    logic        turn_zero;
 
-    logic [6:0]  finger_offset [4];
+    logic [5:0]  finger_lag [4];
     logic [3:0]  finger_present;
     logic [5:0]  lag_spread;
     logic        odd_min;
+
+    logic [19:0] gain_tail;
+    logic [15:0] stored_bits;
+    logic [9:0]  stored_base;
+    logic        stored_odd;
+    logic [5:0]  stored_spread;
+    logic [23:0] stored_lags;
+    logic [7:0]  stored_doppler;
+    logic [9:0]  stored_turn;
 
     assign even_min   = {burst_lag_min[10:1], 1'b0};
     assign seg_short  = (segment >= 5'd3);
@@ -60,23 +94,39 @@ module atr_cancel (
     assign last_sweep = (segment == 5'd20);
     assign range_end  = last_sweep ? 7'(lag_spread) : 7'(odd_min) + (seg_short ? 7'd62 : 7'd64);
     assign sweeping   = (state == SWEEP);
+    assign next_start = {1'b0, sweep_start} + (seg_short ? 12'd62 : 12'd64);
+    assign regain_run = (state == REGAIN) && (step == 4'd3);
+    assign doppler    = replay ? stored_doppler : burst_doppler;
+
+    // The add-back takes its geometry from the store, because the
+    // burst bus then belongs to no burst.
+    assign replay_from_store = (state == IDLE) && !rake_seg_valid && !rake_turn_valid && addback_start
+                               && store_full;
 
     // burst geometry, fixed from the first segment on
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int f = 0; f < 4; f++) begin
-                finger_offset[f] <= 7'd0;
+                finger_lag[f] <= 6'd0;
             end
             finger_present <= 4'd0;
             lag_spread     <= 6'd0;
             odd_min        <= 1'b0;
         end else if (rake_seg_valid && rake_seg == 5'd0) begin
             for (int f = 0; f < 4; f++) begin
-                finger_offset[f] <= 7'(even_min - burst_lag[11*f +: 11]);
+                finger_lag[f] <= 6'(burst_lag[11*f +: 11] - even_min);
             end
             finger_present <= (4'b0001 << burst_count) - 4'd1;
             lag_spread     <= 6'(burst_lag_max - even_min);
             odd_min        <= burst_lag_min[0];
+        end else if (replay_from_store) begin
+            // lags of absent fingers are left over, and their gains are 0
+            for (int f = 0; f < 4; f++) begin
+                finger_lag[f] <= stored_lags[6*f +: 6];
+            end
+            finger_present <= 4'b1111;
+            lag_spread     <= stored_spread;
+            odd_min        <= stored_odd;
         end
     end
 
@@ -89,6 +139,11 @@ module atr_cancel (
     // Segment sequence
     // ==============================================================
 
+    // A sweep series with the stored gains ends after the last segment that
+    // starts inside the window, or after the last sweep when that does.
+    assign finish = sweeping && sweep_end && replay
+                    && (last_sweep || next_start[11] || (segment == 5'd19 && lag_spread == 6'(odd_min)));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state           <= IDLE;
@@ -98,8 +153,16 @@ module atr_cancel (
             tick            <= 2'd0;
             step            <= 4'd0;
             cancel_seg_done <= 1'b0;
+            replay          <= 1'b0;
+            adding          <= 1'b0;
+            a_now           <= 1'b0;
+            a_prev          <= 1'b0;
+            ahead_done      <= 1'b0;
+            addback_done    <= 1'b0;
         end else begin
             cancel_seg_done <= 1'b0;
+            ahead_done      <= 1'b0;
+            addback_done    <= 1'b0;
             case (state)
                 IDLE: begin
                     if (rake_seg_valid) begin
@@ -110,20 +173,84 @@ module atr_cancel (
                         end else begin
                             sweep_start <= sweep_start + (prev_short_of(rake_seg) ? 11'd62 : 11'd64);
                         end
-                        if (rake_seg != 5'd20) begin
+                        if (burst_ahead) begin
+                            if (rake_seg <= 5'd3) begin
+                                state <= GAIN;
+                            end else begin
+                                cancel_seg_done <= 1'b1;
+                            end
+                        end else if (rake_seg != 5'd20) begin
                             state <= GAIN;
                         end else if (lag_spread != 6'(odd_min)) begin
                             state <= PHASE;
                         end else begin
                             cancel_seg_done <= 1'b1;
                         end
+                    end else if (rake_turn_valid) begin
+                        step  <= 4'd0;
+                        state <= NORMAL;
+                    end else if (addback_start && store_full) begin
+                        adding      <= 1'b1;
+                        replay      <= 1'b1;
+                        segment     <= 5'd0;
+                        sweep_start <= {stored_base, 1'b0};
+                        step        <= 4'd0;
+                        state       <= REGAIN;
                     end
                 end
 
                 GAIN: begin
                     step <= step + 4'd1;
                     if (step == 4'd9) begin
-                        state <= PHASE;
+                        if (burst_ahead) begin
+                            cancel_seg_done <= 1'b1;
+                            state           <= IDLE;
+                        end else begin
+                            state <= PHASE;
+                        end
+                    end
+                end
+
+                NORMAL: begin
+                    step <= step + 4'd1;
+                    if (step == 4'd9) begin
+                        step  <= 4'd0;
+                        tick  <= 2'd0;
+                        state <= TURN;
+                    end
+                end
+
+                TURN: begin
+                    if (step == 4'd11) begin
+                        replay      <= 1'b1;
+                        segment     <= 5'd0;
+                        sweep_start <= {stored_base, 1'b0};
+                        step        <= 4'd0;
+                        state       <= REGAIN;
+                    end else if (tick == 2'd2) begin
+                        tick <= 2'd0;
+                        step <= (turn_zero && step == 4'd0) ? 4'd11 : step + 4'd1;
+                    end else if (step == 4'd10 && tick == 2'd1) begin
+                        tick <= 2'd0;
+                        step <= 4'd11;
+                    end else begin
+                        tick <= tick + 2'd1;
+                    end
+                end
+
+                REGAIN: begin
+                    if (step != 4'd3) begin
+                        step     <= step + 4'd1;
+                        position <= 7'd0;
+                        tick     <= 2'd0;
+                    end else begin
+                        tick <= tick + 2'd1;
+                        if (tick == 2'd3) begin
+                            position <= position + 7'd1;
+                        end
+                        if (position == 7'd4 && tick == 2'd2) begin
+                            state <= PHASE;
+                        end
                     end
                 end
 
@@ -138,7 +265,28 @@ module atr_cancel (
                     if (tick == 2'd3) begin
                         position <= position + 7'd1;
                     end
-                    if (sweep_end) begin
+                    if (finish) begin
+                        replay       <= 1'b0;
+                        adding       <= 1'b0;
+                        a_now        <= 1'b0;
+                        a_prev       <= 1'b0;
+                        ahead_done   <= !adding;
+                        addback_done <= adding;
+                        state        <= IDLE;
+                    end else if (sweep_end && replay) begin
+                        segment     <= segment + 5'd1;
+                        sweep_start <= next_start[10:0];
+                        step        <= 4'd0;
+                        a_prev      <= a_now;
+                        if (segment == 5'd19) begin
+                            state <= PHASE;
+                        end else begin
+                            state <= REGAIN;
+                            if (segment >= 5'd3) begin
+                                a_now <= a_now ^ stored_bits[4'(5'd18 - segment)];
+                            end
+                        end
+                    end else if (sweep_end) begin
                         cancel_seg_done <= 1'b1;
                         state           <= IDLE;
                     end
@@ -166,9 +314,10 @@ module atr_cancel (
     logic signed [22:0] own;
     logic signed [22:0] other;
     logic signed [24:0] weight;
-    logic signed [18:0] operand;
+    logic signed [19:0] operand;
     logic               operand_paired;
     logic signed [11:0] gain_constant;
+    logic               take_tail;
 
     assign gain_index  = step[2:0];
     assign gain_finger = gain_index[2:1];
@@ -187,15 +336,83 @@ module atr_cancel (
         endcase
     end
 
+    // The operand takes the ring's tail for the preamble means, and for
+    // the stored gains its I part before ticks 1 and 2 and its Q part
+    // before ticks 3 and 0.
+    assign take_tail = (state == NORMAL && step <= 4'd7)
+                       || (regain_run && position <= 7'd3 && !tick[0]);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand        <= 19'sd0;
+            operand        <= 20'sd0;
             operand_paired <= 1'b0;
         end else if (state == GAIN && !step[3]) begin
-            operand        <= 19'(weight >>> 6);
+            operand        <= 20'(weight >>> 6);
             operand_paired <= paired;
+        end else if (take_tail && state == NORMAL) begin
+            operand <= $signed(gain_tail);
+        end else if (take_tail) begin
+            operand <= 20'($signed(gain_tail[17:0]));
         end
     end
+
+    // ==============================================================
+    // Turn
+    // ==============================================================
+
+    // Vectoring CORDIC on the multiplier, with x and y held in the
+    // regeneration sums. A shift right by s is the product with 2^(10 - s)
+    // read from bit 10 on. P is loaded as (P >>> k) the same way, from
+    // bits 19:0 of P or, for k of 5 and more, from bits 24:5. Step 10
+    // takes CORDIC step i = 11, which only turns z, because x and y are
+    // not read after it.
+    logic [9:0]          turn_top;
+    logic [3:0]          turn_k;
+    logic [3:0]          turn_shift;
+    logic                turn_high;
+    logic [24:0]         turn_source;
+    logic signed [19:0]  turn_operand;
+    logic                turn_up;
+    logic signed [11:0]  turn_angle;
+    logic signed [11:0]  turn_step;
+    logic signed [19:0]  partial_i;
+    logic signed [19:0]  partial_q;
+
+    assign turn_top  = rake_turn_i[24:15] | (rake_turn_q[24:15] ^ {10{rake_turn_q[24]}});
+    assign turn_zero = (rake_turn_i == 25'd0);
+
+    always_comb begin
+        turn_k = 4'd0;
+        for (int b = 0; b < 10; b++) begin
+            if (turn_top[b]) begin
+                turn_k = 4'(b + 1);
+            end
+        end
+    end
+
+    assign turn_high    = (turn_k >= 4'd5);
+    assign turn_source  = (tick == 2'd0) ? rake_turn_i : rake_turn_q;
+    assign turn_operand = turn_high ? $signed(turn_source[24:5]) : $signed(turn_source[19:0]);
+    assign turn_shift   = (step == 4'd0) ? 4'd10 - (turn_high ? turn_k - 4'd5 : turn_k) : 4'd9 - step;
+    assign turn_up      = !partial_q[19];
+
+    // round(16384 atan(2^-i) / 2 pi) with i = step + 1
+    always_comb begin
+        case (step)
+            4'd1:    turn_angle = 12'sd639;
+            4'd2:    turn_angle = 12'sd324;
+            4'd3:    turn_angle = 12'sd163;
+            4'd4:    turn_angle = 12'sd81;
+            4'd5:    turn_angle = 12'sd41;
+            4'd6:    turn_angle = 12'sd20;
+            4'd7:    turn_angle = 12'sd10;
+            4'd8:    turn_angle = 12'sd5;
+            4'd9:    turn_angle = 12'sd3;
+            default: turn_angle = 12'sd1;
+        endcase
+    end
+
+    assign turn_step = turn_up ? turn_angle : -turn_angle;
 
     // ==============================================================
     // Multiplier
@@ -207,18 +424,42 @@ module atr_cancel (
     logic signed [19:0] regen_i;
     logic signed [19:0] regen_q;
     logic [9:0]         coefficient;
+    logic signed [6:0]  segment_weight;
+
+    // 2s - 3 turns the stored gain from the middle of the preamble
+    assign segment_weight = $signed({1'b0, segment, 1'b0}) - 7'sd3;
 
     always_comb begin
-        if (state == PHASE) begin
-            mul_a = {9'd0, sweep_start};
-            mul_b = {{4{burst_doppler[7]}}, burst_doppler};
-        end else if (state == GAIN) begin
-            mul_a = 20'(operand);
-            mul_b = gain_constant;
-        end else begin
-            mul_a = tick[1] ? regen_q : regen_i;
-            mul_b = {{2{coefficient[9]}}, coefficient};
-        end
+        case (state)
+            PHASE: begin
+                mul_a = {9'd0, sweep_start};
+                mul_b = {{4{doppler[7]}}, doppler};
+            end
+            GAIN: begin
+                mul_a = operand;
+                mul_b = gain_constant;
+            end
+            NORMAL: begin
+                mul_a = operand;
+                mul_b = 12'sd256;
+            end
+            TURN: begin
+                if (step == 4'd0) begin
+                    mul_a = turn_operand;
+                end else begin
+                    mul_a = (tick == 2'd0) ? regen_q : regen_i;
+                end
+                mul_b = 12'sd1 <<< turn_shift;
+            end
+            REGAIN: begin
+                mul_a = (step == 4'd0) ? 20'(segment_weight) : operand;
+                mul_b = (step == 4'd0) ? {{2{stored_turn[9]}}, stored_turn} : {{2{coefficient[9]}}, coefficient};
+            end
+            default: begin
+                mul_a = tick[1] ? regen_q : regen_i;
+                mul_b = {{2{coefficient[9]}}, coefficient};
+            end
+        endcase
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -236,16 +477,32 @@ module atr_cancel (
     logic signed [17:0] gain [8];
     logic signed [17:0] prev_gain [8];
     logic signed [17:0] rounded;
+    logic signed [17:0] gain_bus;
     logic [2:0]         store_index;
+    logic [2:0]         regain_index;
+    logic               regain_write;
     logic               prev_clk;
+    logic               prev_enable;
+    logic signed [21:0] rotated_i;
+    logic signed [21:0] rotated_q;
 
     // (p + 512) >>> 10 is the upper part plus bit 9
-    assign rounded     = 18'(product[27:10]) + 18'(product[9]);
-    assign store_index = 3'(step - 4'd2);
+    assign rounded      = 18'(product[27:10]) + 18'(product[9]);
+    assign store_index  = 3'(step - 4'd2);
+    assign regain_write = regain_run && position != 7'd0 && (tick == 2'd1 || tick == 2'd2);
+    assign regain_index = {2'(position - 7'd1), tick == 2'd2};
+
+    // A 16-bit window keeps the modulus of the turned gain h below
+    // 94,000 even for a partner pair, so sat_18(a_s * h) is a_s * h. The
+    // sign a_s is therefore applied to the chips instead of the gain.
+    assign gain_bus = (state == GAIN) ? rounded : 18'((tick == 2'd1) ? rotated_i : rotated_q);
+
+    assign prev_enable = rake_seg_valid || (state == REGAIN && step == 4'd0)
+                         || (sweep_end && replay && segment == 5'd19);
 
     atr_clock_gate u_prev_gate (
         .clk       (clk),
-        .enable    (rake_seg_valid),
+        .enable    (prev_enable),
         .scan_en   (scan_en),
         .gated_clk (prev_clk)
     );
@@ -260,13 +517,14 @@ module atr_cancel (
 
         atr_clock_gate u_gain_gate (
             .clk       (clk),
-            .enable    (state == GAIN && step >= 4'd2 && store_index == 3'(k)),
+            .enable    ((state == GAIN && step >= 4'd2 && store_index == 3'(k))
+                        || (regain_write && regain_index == 3'(k))),
             .scan_en   (scan_en),
             .gated_clk (gain_clk)
         );
 
         always_ff @(posedge gain_clk) begin
-            stored <= rounded;
+            stored <= gain_bus;
         end
 
         assign gain[k] = stored;
@@ -277,41 +535,118 @@ module atr_cancel (
     // ==============================================================
 
     // Tick 3 of a position takes its table index, which the rotation
-    // uses in the ticks of the position after next.
-    logic [10:0] phase;
-    logic [7:0]  current_index;
-    logic [7:0]  sine_index;
-    logic [9:0]  sine_value;
+    // uses in the ticks of the position after next. The stored gains
+    // take cosine, sine, sine, cosine in ticks 1 to 0, so each finger's
+    // gain is read from the ring as I and then Q.
+    logic signed [11:0] phase;
+    logic [7:0]         current_index;
+    logic [7:0]         sine_index;
+    logic [9:0]         sine_value;
+    logic               cosine_next;
 
-    assign sine_index = current_index + (tick[0] ? 8'd0 : 8'd64);
+    assign cosine_next = (state == REGAIN) ? (tick == 2'd0 || tick == 2'd3) : !tick[0];
+    assign sine_index  = current_index + (cosine_next ? 8'd64 : 8'd0);
 
     atr_rake_sine u_sine (
         .index (sine_index),
         .value (sine_value)
     );
 
+    logic signed [9:0]  turn_clipped;
+
+    assign turn_clipped = (phase > 12'sd511) ? 10'sd511 : (phase < -12'sd512) ? -10'sd512 : 10'(phase);
+
+    // In the turn the phase register holds the angle z.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase         <= 11'd0;
+            phase         <= 12'sd0;
             current_index <= 8'd0;
             coefficient   <= 10'd0;
         end else begin
             if (sweeping && position == 7'd0 && tick == 2'd0) begin
-                phase <= product[10:0];
+                phase <= 12'(product[10:0]);
             end else if (sweeping && tick == 2'd3) begin
-                phase         <= phase + {{3{burst_doppler[7]}}, burst_doppler};
-                current_index <= 8'((12'(phase) + 12'd4) >> 3);
+                phase         <= phase + {{4{doppler[7]}}, doppler};
+                current_index <= 8'((12'(phase[10:0]) + 12'd4) >> 3);
+            end else if (state == REGAIN && step == 4'd1) begin
+                phase <= 12'(product[14:4]);
+            end else if (state == REGAIN && step == 4'd2) begin
+                current_index <= 8'((12'(phase[10:0]) + 12'd4) >> 3);
+            end else if (state == TURN && step == 4'd0 && tick == 2'd0) begin
+                phase <= 12'sd0;
+            end else if (state == TURN && step != 4'd0 && step <= 4'd10 && tick == 2'd1) begin
+                phase <= phase + turn_step;
             end
             coefficient <= sine_value;
         end
     end
 
     // ==============================================================
+    // Look-ahead store
+    // ==============================================================
+
+    // In a look-ahead pass the ring sums the gains of segments 0 to 3,
+    // then the sums pass the multiplier by 256 once, which gives
+    // (sum + 2) >>> 2, and enter the ring again with the decided bits.
+    // A finger that the burst lacks keeps a gain of 0, so the store
+    // needs no finger count and the add-back sweeps all four fingers.
+    logic [19:0] ring_head;
+    logic [19:0] ring_sum;
+    logic [2:0]  normal_index;
+    logic        ring_shift;
+    logic        ring_keep;
+    logic [23:0] lags_in;
+
+    assign normal_index = 3'(step - 4'd2);
+    assign ring_keep    = (state == GAIN && segment != 5'd0) || (state == REGAIN);
+    assign ring_sum     = (ring_keep ? gain_tail : 20'd0)
+                          + ((state == GAIN && finger_present[normal_index[2:1]]) ? 20'(rounded) : 20'd0);
+    assign ring_head    = (state == NORMAL) ? {rake_tag_id[2*(3'd7 - normal_index) +: 2], 18'(rounded)}
+                                            : ring_sum;
+    assign ring_shift   = (state == GAIN && burst_ahead && step >= 4'd2)
+                          || (state == NORMAL)
+                          || (regain_run && position <= 7'd3 && !tick[0]);
+
+    always_comb begin
+        for (int f = 0; f < 4; f++) begin
+            lags_in[6*f +: 6] = finger_lag[f];
+        end
+    end
+
+    atr_cancel_store u_store (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .gain_shift (ring_shift),
+        .gain_head  (ring_head),
+        .gain_tail  (gain_tail),
+        .bits       (stored_bits),
+        .burst_load (state == IDLE && rake_turn_valid),
+        .base_in    (burst_lag_min[10:1]),
+        .odd_in     (odd_min),
+        .spread_in  (lag_spread),
+        .lags_in    (lags_in),
+        .doppler_in (burst_doppler),
+        .base       (stored_base),
+        .odd        (stored_odd),
+        .spread     (stored_spread),
+        .lags       (stored_lags),
+        .doppler    (stored_doppler),
+        .turn_load  (state == TURN && step == 4'd11),
+        .turn_in    (turn_clipped),
+        .turn       (stored_turn),
+        .fill       (finish && !adding),
+        .empty      (finish && adding),
+        .full       (store_full)
+    );
+
+    // ==============================================================
     // Finger chips
     // ==============================================================
 
     // Tick f decides finger f of the current position, and its term is
-    // summed in the cycle after.
+    // summed in the cycle after. A stored burst carries its data symbol
+    // a_s in the chip sign.
     logic [31:0]       code_now;
     logic [31:0]       code_prev;
     logic              in_range;
@@ -321,6 +656,7 @@ module atr_cancel (
     logic              use_prev;
     logic              chip_sign;
     logic [1:0]        term_finger;
+    logic              turn_sign;
 
     assign code_now  = segment_code(segment, cfg_pre_code, cfg_data_code);
     assign code_prev = segment_code(segment - 5'd1, cfg_pre_code, cfg_data_code);
@@ -337,19 +673,26 @@ module atr_cancel (
     endfunction
 
     assign in_range    = (position >= 7'(odd_min)) && (position < range_end);
-    assign chip_index  = 6'(($signed({1'b0, position}) + $signed({finger_offset[tick][6], finger_offset[tick]})) >>> 1);
+    assign chip_index  = 6'(($signed({1'b0, position}) - $signed({2'b00, finger_lag[tick]})) >>> 1);
     assign prev_chip   = chip_index[4:0] - 5'(prev_short);
     assign term_finger = tick - 2'd1;
+
+    // x takes +d (y >>> s) in tick 1 and y takes -d (x >>> s) in tick 2
+    assign turn_sign = (step == 4'd0) || (turn_up ^ (tick == 2'd1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             use_now   <= 1'b0;
             use_prev  <= 1'b0;
             chip_sign <= 1'b0;
+        end else if (state == TURN) begin
+            use_now   <= 1'b1;
+            use_prev  <= 1'b0;
+            chip_sign <= turn_sign;
         end else begin
             use_now   <= sweeping && in_range && finger_present[tick] && !last_sweep && !chip_index[5];
             use_prev  <= sweeping && in_range && finger_present[tick] && (segment != 5'd0) && chip_index[5];
-            chip_sign <= chip_index[5] ? code_prev[prev_chip] : code_now[chip_index[4:0]];
+            chip_sign <= chip_index[5] ? code_prev[prev_chip] ^ a_prev : code_now[chip_index[4:0]] ^ a_now;
         end
     end
 
@@ -357,45 +700,73 @@ module atr_cancel (
     // Regeneration
     // ==============================================================
 
-    logic signed [17:0] pick_i;
-    logic signed [17:0] pick_q;
+    logic signed [19:0] pick_i;
+    logic signed [19:0] pick_q;
     logic signed [19:0] term_i;
     logic signed [19:0] term_q;
-    logic signed [19:0] partial_i;
-    logic signed [19:0] partial_q;
+    logic signed [19:0] sum_i;
+    logic signed [19:0] sum_q;
+    logic               turn_x;
+    logic               turn_y;
 
-    assign pick_i = use_now ? gain[{term_finger, 1'b0}] : prev_gain[{term_finger, 1'b0}];
-    assign pick_q = use_now ? gain[{term_finger, 1'b1}] : prev_gain[{term_finger, 1'b1}];
+    always_comb begin
+        if (state == TURN) begin
+            pick_i = product[29:10];
+            pick_q = product[29:10];
+        end else begin
+            pick_i = 20'(use_now ? gain[{term_finger, 1'b0}] : prev_gain[{term_finger, 1'b0}]);
+            pick_q = 20'(use_now ? gain[{term_finger, 1'b1}] : prev_gain[{term_finger, 1'b1}]);
+        end
+    end
 
     always_comb begin
         if (!(use_now || use_prev)) begin
             term_i = 20'sd0;
             term_q = 20'sd0;
         end else if (chip_sign) begin
-            term_i = 20'(pick_i);
-            term_q = 20'(pick_q);
+            term_i = pick_i;
+            term_q = pick_q;
         end else begin
-            term_i = -20'(pick_i);
-            term_q = -20'(pick_q);
+            term_i = -pick_i;
+            term_q = -pick_q;
         end
     end
 
-    // ticks 1 to 3 sum fingers 0 to 2, and tick 0 adds finger 3
+    assign sum_i  = partial_i + term_i;
+    assign sum_q  = partial_q + term_q;
+    assign turn_x = (state == TURN) && (step <= 4'd9) && (tick == 2'd1);
+    assign turn_y = (state == TURN) && (step <= 4'd9) && (tick == 2'd2);
+
+    // Ticks 1 to 3 sum fingers 0 to 2, and tick 0 adds finger 3. In the
+    // turn, x and y are written to both copies.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_i <= 20'sd0;
             partial_q <= 20'sd0;
             regen_i   <= 20'sd0;
             regen_q   <= 20'sd0;
+        end else if (state == TURN) begin
+            if (step == 4'd0 && tick == 2'd0) begin
+                partial_i <= 20'sd0;
+                partial_q <= 20'sd0;
+            end
+            if (turn_x) begin
+                partial_i <= sum_i;
+                regen_i   <= sum_i;
+            end
+            if (turn_y) begin
+                partial_q <= sum_q;
+                regen_q   <= sum_q;
+            end
         end else if (tick == 2'd1) begin
             partial_i <= term_i;
             partial_q <= term_q;
         end else if (tick == 2'd0) begin
-            regen_i <= partial_i + term_i;
-            regen_q <= partial_q + term_q;
+            regen_i <= sum_i;
+            regen_q <= sum_q;
         end else begin
-            partial_i <= partial_i + term_i;
-            partial_q <= partial_q + term_q;
+            partial_i <= sum_i;
+            partial_q <= sum_q;
         end
     end
 
@@ -406,7 +777,10 @@ module atr_cancel (
     // The products of a position arrive in ticks 2, 3, 0 and 1 of the
     // position after next. Each pair is summed as a 13-bit low part and
     // a high part whose carry is added one step later, to avoid a
-    // 31-bit carry chain.
+    // 31-bit carry chain. The add-back forms -r exactly, as
+    // (-p1 + p2 + 127) >>> 8 and (-p3 - p4 + 127) >>> 8, by inverting
+    // the other products. The stored gains pair the products of ticks
+    // 2 and 0 and of ticks 3 and 1.
     logic [12:0]        low_i;
     logic [12:0]        low_q;
     logic               carry_i;
@@ -419,9 +793,23 @@ module atr_cancel (
     logic signed [21:0] even_q;
     logic signed [21:0] odd_i;
     logic signed [21:0] odd_q;
-    logic [12:0]        inverted_low;
+    logic               first_i;
+    logic               second_i;
+    logic               first_q;
+    logic               second_q;
+    logic               flip;
+    logic               invert;
+    logic               carry_in;
+    logic [31:0]        addend;
 
-    assign inverted_low = ~product[12:0];
+    assign first_i    = (tick == 2'd2);
+    assign second_i   = (state == REGAIN) ? (tick == 2'd0) : (tick == 2'd3);
+    assign first_q    = (state == REGAIN) ? (tick == 2'd3) : (tick == 2'd0);
+    assign second_q   = (tick == 2'd1);
+    assign flip       = adding && sweeping;
+    assign invert     = second_i ? !flip : flip;
+    assign carry_in   = second_i ? !flip : (second_q && flip);
+    assign addend     = product ^ {32{invert}};
     assign resolved_i = high_i + 20'(carry_i);
     assign resolved_q = high_q + 20'(carry_q);
 
@@ -434,26 +822,25 @@ module atr_cancel (
             carry_q <= 1'b0;
             high_q  <= 20'sd0;
         end else begin
-            case (tick)
-                2'd2: begin
-                    {carry_i, low_i} <= 14'(product[12:0]) + 14'd128;
-                    high_i           <= 20'($signed(product[31:13]));
-                end
-                2'd3: begin
-                    {carry_i, low_i} <= 14'(low_i) + 14'(inverted_low) + 14'd1;
-                    high_i           <= resolved_i + 20'($signed(~product[31:13]));
-                end
-                2'd0: begin
-                    {carry_q, low_q} <= 14'(product[12:0]) + 14'd128;
-                    high_q           <= 20'($signed(product[31:13]));
-                end
-                default: begin
-                    {carry_q, low_q} <= 14'(low_q) + 14'(product[12:0]);
-                    high_q           <= resolved_q + 20'($signed(product[31:13]));
-                end
-            endcase
+            if (first_i) begin
+                {carry_i, low_i} <= 14'(addend[12:0]) + 14'd128;
+                high_i           <= 20'($signed(addend[31:13]));
+            end else if (second_i) begin
+                {carry_i, low_i} <= 14'(low_i) + 14'(addend[12:0]) + 14'(carry_in);
+                high_i           <= resolved_i + 20'($signed(addend[31:13]));
+            end
+            if (first_q) begin
+                {carry_q, low_q} <= 14'(addend[12:0]) + 14'd128;
+                high_q           <= 20'($signed(addend[31:13]));
+            end else if (second_q) begin
+                {carry_q, low_q} <= 14'(low_q) + 14'(addend[12:0]) + 14'(carry_in);
+                high_q           <= resolved_q + 20'($signed(addend[31:13]));
+            end
         end
     end
+
+    assign rotated_i = {resolved_i[16:0], low_i[12:8]};
+    assign rotated_q = {resolved_q[16:0], low_q[12:8]};
 
     // tick 0 closes the I part and tick 2 the Q part
     always_ff @(posedge clk or negedge rst_n) begin
@@ -464,15 +851,15 @@ module atr_cancel (
             odd_q  <= 22'sd0;
         end else if (sweeping && tick == 2'd0) begin
             if (position[0]) begin
-                odd_i <= {resolved_i[16:0], low_i[12:8]};
+                odd_i <= rotated_i;
             end else begin
-                even_i <= {resolved_i[16:0], low_i[12:8]};
+                even_i <= rotated_i;
             end
         end else if (sweeping && tick == 2'd2) begin
             if (position[0]) begin
-                odd_q <= {resolved_q[16:0], low_q[12:8]};
+                odd_q <= rotated_q;
             end else begin
-                even_q <= {resolved_q[16:0], low_q[12:8]};
+                even_q <= rotated_q;
             end
         end
     end
@@ -481,24 +868,52 @@ module atr_cancel (
     // Subtraction
     // ==============================================================
 
-    function automatic logic [15:0] subtract(input logic [15:0] sample, input logic signed [21:0] regen);
+    // bit 16 is set where the result saturated
+    function automatic logic [16:0] subtract(input logic [15:0] sample, input logic signed [21:0] regen);
         logic signed [22:0] difference;
         difference = 23'($signed(sample)) - 23'(regen);
         if (difference > 23'sd32767) begin
-            return 16'h7FFF;
+            return {1'b1, 16'h7FFF};
         end else if (difference < -23'sd32768) begin
-            return 16'h8000;
+            return {1'b1, 16'h8000};
         end
-        return difference[15:0];
+        return {1'b0, difference[15:0]};
     endfunction
 
-    assign cancel_wdata = {subtract(rb_rdata[63:48], odd_i),  subtract(rb_rdata[47:32], odd_q),
-                           subtract(rb_rdata[31:16], even_i), subtract(rb_rdata[15:0], even_q)};
+    logic [16:0] result_odd_i;
+    logic [16:0] result_odd_q;
+    logic [16:0] result_even_i;
+    logic [16:0] result_even_q;
+    logic        saturated_odd;
+    logic        saturated_even;
+    logic        word_beyond;
 
-    assign cancel_rd   = sweeping && (tick == 2'd0) && !position[0] && (position >= 7'd2)
-                         && (position[6:1] <= last_word + 6'd1);
-    assign cancel_wr   = sweeping && (tick == 2'd3) && position[0] && (position >= 7'd3)
-                         && (position[6:1] <= last_word + 6'd1);
-    assign cancel_word = sweep_start[10:1] + 10'(position[6:1]) - 10'd1;
+    assign result_odd_i  = subtract(rb_rdata[63:48], odd_i);
+    assign result_odd_q  = subtract(rb_rdata[47:32], odd_q);
+    assign result_even_i = subtract(rb_rdata[31:16], even_i);
+    assign result_even_q = subtract(rb_rdata[15:0], even_q);
+
+    assign cancel_wdata = {result_odd_i[15:0], result_odd_q[15:0], result_even_i[15:0], result_even_q[15:0]};
+
+    assign saturated_odd       = result_odd_i[16] || result_odd_q[16];
+    assign saturated_even      = result_even_i[16] || result_even_q[16];
+
+    // Registered here, because the count crosses the core to the host.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookahead_saturated <= 2'd0;
+        end else begin
+            lookahead_saturated <= (cancel_wr && replay) ? 2'(saturated_odd) + 2'(saturated_even) : 2'd0;
+        end
+    end
+
+    // A stored burst's sweeps stop at window position 2,047. An accepted
+    // burst never reaches it.
+    assign {word_beyond, cancel_word} = {1'b0, sweep_start[10:1]} + 11'(position[6:1]) - 11'd1;
+
+    assign cancel_rd = sweeping && (tick == 2'd0) && !position[0] && (position >= 7'd2)
+                       && (position[6:1] <= last_word + 6'd1) && !word_beyond;
+    assign cancel_wr = sweeping && (tick == 2'd3) && position[0] && (position >= 7'd3)
+                       && (position[6:1] <= last_word + 6'd1) && !word_beyond;
 
 endmodule

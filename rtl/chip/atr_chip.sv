@@ -116,37 +116,41 @@ module atr_chip (
     logic [133:0] rec_data;
     logic         acq_busy;
     logic         acq_pre_ready;
+    logic         ahead_done;
+    logic [1:0]   lookahead_saturated;
 
     atr_host u_host (
-        .clk              (core_clk),
-        .rst_n            (core_rst_n),
-        .scan_en          (core_scan_en),
-        .spi_sck          (core_spi_sck),
-        .spi_cs_n         (core_spi_cs_n),
-        .spi_mosi         (core_spi_mosi),
-        .spi_miso         (core_spi_miso),
-        .pps              (core_pps),
-        .irq              (core_irq),
-        .cfg_run          (cfg_run),
-        .cfg_capture      (cfg_capture),
-        .cfg_conv_period  (cfg_conv_period),
-        .cfg_threshold    (cfg_threshold),
-        .cfg_thresh_exp   (cfg_thresh_exp),
-        .cfg_shifts       (cfg_shifts),
-        .cfg_passes       (cfg_passes),
-        .cfg_pre_code     (cfg_pre_code),
-        .cfg_data_code    (cfg_data_code),
-        .cfg_code_changed (cfg_code_changed),
-        .acq_dop_index    (acq_dop_index),
-        .cfg_doppler      (cfg_doppler),
-        .pps_seconds      (pps_seconds),
-        .pps_cycles       (pps_cycles),
-        .pps_last_len     (pps_last_len),
-        .win_close        (win_close),
-        .rec_push         (rec_push),
-        .rec_data         (rec_data),
-        .acq_busy         (acq_busy),
-        .acq_pre_ready    (acq_pre_ready)
+        .clk                 (core_clk),
+        .rst_n               (core_rst_n),
+        .scan_en             (core_scan_en),
+        .spi_sck             (core_spi_sck),
+        .spi_cs_n            (core_spi_cs_n),
+        .spi_mosi            (core_spi_mosi),
+        .spi_miso            (core_spi_miso),
+        .pps                 (core_pps),
+        .irq                 (core_irq),
+        .cfg_run             (cfg_run),
+        .cfg_capture         (cfg_capture),
+        .cfg_conv_period     (cfg_conv_period),
+        .cfg_threshold       (cfg_threshold),
+        .cfg_thresh_exp      (cfg_thresh_exp),
+        .cfg_shifts          (cfg_shifts),
+        .cfg_passes          (cfg_passes),
+        .cfg_pre_code        (cfg_pre_code),
+        .cfg_data_code       (cfg_data_code),
+        .cfg_code_changed    (cfg_code_changed),
+        .acq_dop_index       (acq_dop_index),
+        .cfg_doppler         (cfg_doppler),
+        .pps_seconds         (pps_seconds),
+        .pps_cycles          (pps_cycles),
+        .pps_last_len        (pps_last_len),
+        .win_close           (win_close),
+        .rec_push            (rec_push),
+        .rec_data            (rec_data),
+        .acq_busy            (acq_busy),
+        .acq_pre_ready       (acq_pre_ready),
+        .ahead_done          (ahead_done),
+        .lookahead_saturated (lookahead_saturated)
     );
 
     // ==============================================================
@@ -279,6 +283,7 @@ module atr_chip (
     logic [126:0] ctl_code;
     logic         ctl_busy;
     logic         ctl_done;
+    logic         pk_list;
     logic [2:0]   pk_sel;
     logic [3:0]   pk_count;
     logic [10:0]  pk_lag;
@@ -324,6 +329,7 @@ module atr_chip (
         /* verilator lint_off PINCONNECTEMPTY */
         .ctl_exp      (),
         /* verilator lint_on PINCONNECTEMPTY */
+        .pk_list      (pk_list),
         .pk_sel       (pk_sel),
         .pk_count     (pk_count),
         .pk_lag       (pk_lag),
@@ -497,6 +503,7 @@ module atr_chip (
     // ==============================================================
 
     logic         burst_start;
+    logic         burst_ahead;
     logic [7:0]   burst_doppler;
     logic [2:0]   burst_count;
     logic [43:0]  burst_lag;
@@ -509,12 +516,19 @@ module atr_chip (
     logic [4:0]   rake_seg;
     logic [183:0] rake_y;
     logic         cancel_seg_done;
+    logic         rake_turn_valid;
+    logic [24:0]  rake_turn_i;
+    logic [24:0]  rake_turn_q;
+    logic         store_full;
+    logic         addback_start;
+    logic         addback_done;
 
     atr_rake u_rake (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
         .scan_en         (core_scan_en),
         .burst_start     (burst_start),
+        .burst_ahead     (burst_ahead),
         .burst_doppler   (burst_doppler),
         .burst_count     (burst_count),
         .burst_lag       (burst_lag),
@@ -530,30 +544,43 @@ module atr_chip (
         .rake_y          (rake_y),
         .cancel_seg_done (cancel_seg_done),
         .burst_done      (burst_done),
-        .rake_tag_id     (rake_tag_id)
+        .rake_tag_id     (rake_tag_id),
+        .rake_turn_valid (rake_turn_valid),
+        .rake_turn_i     (rake_turn_i),
+        .rake_turn_q     (rake_turn_q)
     );
 
     atr_cancel u_cancel (
-        .clk             (core_clk),
-        .rst_n           (core_rst_n),
-        .scan_en         (core_scan_en),
-        .burst_doppler   (burst_doppler),
-        .burst_count     (burst_count),
-        .burst_lag       (burst_lag),
-        .burst_lag_min   (burst_lag_min),
-        .burst_lag_max   (burst_lag_max),
-        .burst_partner   (burst_partner),
-        .cfg_pre_code    (cfg_pre_code),
-        .cfg_data_code   (cfg_data_code),
-        .rake_seg_valid  (rake_seg_valid),
-        .rake_seg        (rake_seg),
-        .rake_y          (rake_y),
-        .cancel_seg_done (cancel_seg_done),
-        .cancel_rd       (cancel_rd),
-        .cancel_wr       (cancel_wr),
-        .cancel_word     (cancel_word),
-        .cancel_wdata    (cancel_wdata),
-        .rb_rdata        (rb_rdata)
+        .clk                 (core_clk),
+        .rst_n               (core_rst_n),
+        .scan_en             (core_scan_en),
+        .burst_ahead         (burst_ahead),
+        .burst_doppler       (burst_doppler),
+        .burst_count         (burst_count),
+        .burst_lag           (burst_lag),
+        .burst_lag_min       (burst_lag_min),
+        .burst_lag_max       (burst_lag_max),
+        .burst_partner       (burst_partner),
+        .cfg_pre_code        (cfg_pre_code),
+        .cfg_data_code       (cfg_data_code),
+        .rake_seg_valid      (rake_seg_valid),
+        .rake_seg            (rake_seg),
+        .rake_y              (rake_y),
+        .cancel_seg_done     (cancel_seg_done),
+        .cancel_rd           (cancel_rd),
+        .cancel_wr           (cancel_wr),
+        .cancel_word         (cancel_word),
+        .cancel_wdata        (cancel_wdata),
+        .rb_rdata            (rb_rdata),
+        .rake_turn_valid     (rake_turn_valid),
+        .rake_turn_i         (rake_turn_i),
+        .rake_turn_q         (rake_turn_q),
+        .rake_tag_id         (rake_tag_id),
+        .ahead_done          (ahead_done),
+        .store_full          (store_full),
+        .addback_start       (addback_start),
+        .addback_done        (addback_done),
+        .lookahead_saturated (lookahead_saturated)
     );
 
     atr_acq u_acq (
@@ -572,6 +599,7 @@ module atr_chip (
         .ctl_code         (ctl_code),
         .ctl_busy         (ctl_busy),
         .ctl_done         (ctl_done),
+        .pk_list          (pk_list),
         .pk_sel           (pk_sel),
         .pk_count         (pk_count),
         .pk_lag           (pk_lag),
@@ -598,6 +626,7 @@ module atr_chip (
         .acq_busy         (acq_busy),
         .acq_pre_ready    (acq_pre_ready),
         .burst_start      (burst_start),
+        .burst_ahead      (burst_ahead),
         .burst_doppler    (burst_doppler),
         .burst_count      (burst_count),
         .burst_lag        (burst_lag),
@@ -605,7 +634,11 @@ module atr_chip (
         .burst_lag_max    (burst_lag_max),
         .burst_partner    (burst_partner),
         .burst_done       (burst_done),
-        .rake_tag_id      (rake_tag_id)
+        .rake_tag_id      (rake_tag_id),
+        .ahead_done       (ahead_done),
+        .store_full       (store_full),
+        .addback_start    (addback_start),
+        .addback_done     (addback_done)
     );
 
 endmodule

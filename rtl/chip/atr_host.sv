@@ -34,7 +34,9 @@ module atr_host (
     input  logic         rec_push,
     input  logic [133:0] rec_data,
     input  logic         acq_busy,
-    input  logic         acq_pre_ready
+    input  logic         acq_pre_ready,
+    input  logic         ahead_done,
+    input  logic [1:0]   lookahead_saturated
 );
 
     localparam logic [15:0]  CHIP_ID          = 16'hDA71;
@@ -58,6 +60,7 @@ module atr_host (
     localparam logic [6:0] ADDR_PPS_SECONDS = 7'h0A;
     localparam logic [6:0] ADDR_PPS_LEN_HI  = 7'h0B;
     localparam logic [6:0] ADDR_PPS_LEN_LO  = 7'h0C;
+    localparam logic [6:0] ADDR_LOOKAHEAD   = 7'h0D;
     localparam logic [6:0] ADDR_REC_POP     = 7'h4B;
 
     logic [6:0]  reg_addr;
@@ -344,6 +347,28 @@ module atr_host (
     end
 
     // ==============================================================
+    // Look-ahead counts
+    // ==============================================================
+
+    logic [7:0] ahead_count;
+    logic [7:0] saturated_count;
+    logic [8:0] saturated_sum;
+
+    assign saturated_sum = {1'b0, saturated_count} + {7'd0, lookahead_saturated};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ahead_count     <= 8'd0;
+            saturated_count <= 8'd0;
+        end else begin
+            if (ahead_done) begin
+                ahead_count <= ahead_count + 8'd1;
+            end
+            saturated_count <= saturated_sum[8] ? 8'hFF : saturated_sum[7:0];
+        end
+    end
+
+    // ==============================================================
     // Read data
     // ==============================================================
 
@@ -401,6 +426,7 @@ module atr_host (
                     ADDR_PPS_SECONDS[3:0]: reg_rdata = pps_seconds;
                     ADDR_PPS_LEN_HI[3:0]:  reg_rdata = {5'd0, pps_last_len[26:16]};
                     ADDR_PPS_LEN_LO[3:0]:  reg_rdata = pps_last_len[15:0];
+                    ADDR_LOOKAHEAD[3:0]:   reg_rdata = {ahead_count, saturated_count};
                     default:               reg_rdata = 16'd0;
                 endcase
             end

@@ -7,6 +7,7 @@ module atr_rake (
     input  logic         scan_en,
 
     input  logic         burst_start,
+    input  logic         burst_ahead,
     input  logic [7:0]   burst_doppler,
     input  logic [2:0]   burst_count,
     input  logic [43:0]  burst_lag,
@@ -27,7 +28,11 @@ module atr_rake (
     input  logic         cancel_seg_done,
 
     output logic         burst_done,
-    output logic [15:0]  rake_tag_id
+    output logic [15:0]  rake_tag_id,
+
+    output logic         rake_turn_valid,
+    output logic [24:0]  rake_turn_i,
+    output logic [24:0]  rake_turn_q
 );
 
     typedef enum logic [2:0] {
@@ -36,7 +41,8 @@ module atr_rake (
         SWEEP,
         SCALE,
         DETECT,
-        WAIT
+        WAIT,
+        FLUSH
     } state_t;
 
     state_t      state;
@@ -51,13 +57,18 @@ module atr_rake (
     logic [1:0]  tick;
     logic        sweep_end;
     logic [3:0]  step;
+    logic [1:0]  pass;
     logic        cancel_seen;
+    logic        ahead_bit;
+    logic [15:0] tag;
+    logic        beyond;
+    logic [11:0] next_start;
 
     // ==============================================================
     // Burst geometry
     // ==============================================================
 
-    logic [6:0]  finger_offset [4];
+    logic [5:0]  finger_lag [4];
     logic [3:0]  finger_present;
 
     assign even_min      = {burst_lag_min[10:1], 1'b0};
@@ -65,17 +76,21 @@ module atr_rake (
     assign last_word     = 6'((7'(lag_spread) + (seg_short ? 7'd61 : 7'd63)) >> 1);
     assign last_position = {last_word, 1'b1};
     assign sweep_end     = (state == SWEEP) && (position == last_position + 7'd3) && (tick == 2'd3);
+    assign next_start    = {1'b0, sweep_start} + (seg_short ? 12'd62 : 12'd64);
+
+    // a look-ahead bit takes three detection passes
+    assign ahead_bit     = burst_ahead && (segment > 5'd3);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int f = 0; f < 4; f++) begin
-                finger_offset[f] <= 7'd0;
+                finger_lag[f] <= 6'd0;
             end
             finger_present <= 4'd0;
             lag_spread     <= 6'd0;
         end else if (burst_start) begin
             for (int f = 0; f < 4; f++) begin
-                finger_offset[f] <= 7'(even_min - burst_lag[11*f +: 11]);
+                finger_lag[f] <= 6'(burst_lag[11*f +: 11] - even_min);
             end
             finger_present <= (4'b0001 << burst_count) - 4'd1;
             lag_spread     <= 6'(burst_lag_max - even_min);
@@ -88,18 +103,21 @@ module atr_rake (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= IDLE;
-            segment        <= 5'd0;
-            sweep_start    <= 11'd0;
-            position       <= 7'd0;
-            tick           <= 2'd0;
-            step           <= 4'd0;
-            cancel_seen    <= 1'b0;
-            rake_seg_valid <= 1'b0;
-            burst_done     <= 1'b0;
+            state           <= IDLE;
+            segment         <= 5'd0;
+            sweep_start     <= 11'd0;
+            position        <= 7'd0;
+            tick            <= 2'd0;
+            step            <= 4'd0;
+            cancel_seen     <= 1'b0;
+            rake_seg_valid  <= 1'b0;
+            burst_done      <= 1'b0;
+            pass            <= 2'd0;
+            rake_turn_valid <= 1'b0;
         end else begin
-            rake_seg_valid <= 1'b0;
-            burst_done     <= 1'b0;
+            rake_seg_valid  <= 1'b0;
+            burst_done      <= 1'b0;
+            rake_turn_valid <= 1'b0;
             if (cancel_seg_done) begin
                 cancel_seen <= 1'b1;
             end
@@ -145,14 +163,36 @@ module atr_rake (
                 DETECT: begin
                     step <= step + 4'd1;
                     if (step == 4'd10) begin
-                        state <= WAIT;
+                        if (pass == 2'd0 && ahead_bit) begin
+                            step <= 4'd0;
+                            pass <= 2'd1;
+                        end else if (pass == 2'd1) begin
+                            step <= 4'd0;
+                            pass <= 2'd2;
+                        end else begin
+                            pass  <= 2'd0;
+                            state <= WAIT;
+                        end
+                    end
+                end
+
+                FLUSH: begin
+                    segment <= segment + 5'd1;
+                    if (segment == 5'd18) begin
+                        rake_turn_valid <= 1'b1;
+                        state           <= IDLE;
                     end
                 end
 
                 default: begin
                     if (cancel_seen || cancel_seg_done) begin
                         cancel_seen <= 1'b0;
-                        if (segment == 5'd20) begin
+                        if (burst_ahead && segment == 5'd19) begin
+                            rake_turn_valid <= 1'b1;
+                            state           <= IDLE;
+                        end else if (burst_ahead && next_start[11]) begin
+                            state <= FLUSH;
+                        end else if (segment == 5'd20) begin
                             burst_done <= 1'b1;
                             state      <= IDLE;
                         end else if (segment == 5'd19) begin
@@ -160,7 +200,7 @@ module atr_rake (
                             rake_seg_valid <= 1'b1;
                         end else begin
                             segment     <= segment + 5'd1;
-                            sweep_start <= sweep_start + (seg_short ? 11'd62 : 11'd64);
+                            sweep_start <= next_start[10:0];
                             state       <= PHASE;
                         end
                     end
@@ -169,9 +209,14 @@ module atr_rake (
         end
     end
 
-    assign rake_seg  = segment;
-    assign rake_rd   = (state == SWEEP) && (tick == 2'd0) && !position[0] && (position[6:1] <= last_word);
-    assign rake_word = sweep_start[10:1] + 10'(position[6:1]);
+    // Words past window position 2,047 are neither read nor summed, so
+    // a look-ahead segment cut by the window end is despread from the
+    // chips inside it. An accepted burst never gets there.
+    assign {beyond, rake_word} = {1'b0, sweep_start[10:1]} + 11'(position[6:1]);
+
+    assign rake_seg = segment;
+    assign rake_rd  = (state == SWEEP) && (tick == 2'd0) && !position[0] && (position[6:1] <= last_word)
+                      && !beyond;
 
     // ==============================================================
     // Sample and rotation coefficient
@@ -189,7 +234,7 @@ module atr_rake (
     logic [9:0]  coefficient;
 
     assign sweeping   = (state == SWEEP);
-    assign load       = sweeping && (tick == 2'd3) && (position <= last_position);
+    assign load       = sweeping && (tick == 2'd3) && (position <= last_position) && !beyond;
     assign sine_index = current_index + ((tick == 2'd1 || tick == 2'd3) ? 8'd64 : 8'd0);
 
     atr_rake_sine u_sine (
@@ -222,6 +267,10 @@ module atr_rake (
     logic signed [25:0] product;
     logic signed [15:0] scaled;
     logic signed [9:0]  reference [8];
+    logic [2:0]         reference_index;
+
+    // pass 1 pairs each component with the other component's reference
+    assign reference_index = 3'(step - 4'd1) ^ {2'b00, pass == 2'd1};
 
     always_comb begin
         if (state == PHASE) begin
@@ -229,7 +278,7 @@ module atr_rake (
             mul_b = {{2{burst_doppler[7]}}, burst_doppler};
         end else if (state == DETECT) begin
             mul_a = scaled;
-            mul_b = reference[3'(step - 4'd1)];
+            mul_b = reference[reference_index];
         end else begin
             mul_a = (tick == 2'd0 || tick == 2'd3) ? sample[31:16] : sample[15:0];
             mul_b = coefficient;
@@ -268,9 +317,9 @@ module atr_rake (
     logic               carry_i;
     logic               carry_q;
     logic signed [15:0] high_i;
-    logic signed [15:0] high_q;
+    logic signed [19:0] high_q;
     logic signed [15:0] resolved_i;
-    logic signed [15:0] resolved_q;
+    logic signed [19:0] resolved_q;
     logic               first_i;
     logic               add_i;
     logic               first_q;
@@ -278,14 +327,37 @@ module atr_rake (
     logic               subtract_q;
     logic [12:0]        operand_low_q;
     logic [12:0]        operand_high_q;
+    logic               detect_i;
+    logic               detect_q;
+    logic [12:0]        base_low_q;
+    logic signed [19:0] base_high_q;
+    logic [24:0]        turn_first;
+    logic [24:0]        turn_second;
 
-    assign first_i    = (sweeping && tick == 2'd1) || (state == DETECT && step == 4'd2);
-    assign add_i      = (sweeping && tick == 2'd2) || (state == DETECT && step >= 4'd3 && step <= 4'd9);
-    assign first_q    = sweeping && tick == 2'd3;
-    assign add_q      = sweeping && tick == 2'd0;
-    assign subtract_q = add_q;
+    assign detect_i   = (state == DETECT) && (pass == 2'd0);
+    assign detect_q   = (state == DETECT) && (pass != 2'd0);
+    assign first_i    = (sweeping && tick == 2'd1) || (detect_i && step == 4'd2);
+    assign add_i      = (sweeping && tick == 2'd2) || (detect_i && step >= 4'd3 && step <= 4'd9);
+    assign first_q    = (sweeping && tick == 2'd3) || (detect_q && step == 4'd2);
+    assign add_q      = (sweeping && tick == 2'd0) || (detect_q && step >= 4'd3 && step <= 4'd9);
     assign resolved_i = high_i + 16'(carry_i);
-    assign resolved_q = high_q + 16'(carry_q);
+    assign resolved_q = high_q + 20'(carry_q);
+
+    // Passes 1 and 2 sum T(b) and |M(b)|, the sign of each product taken
+    // from the decided bit, onto 256 times the running turn sum, so the
+    // sum's upper bits are the new P_Q or P_I exactly.
+    always_comb begin
+        if (sweeping) begin
+            subtract_q = add_q;
+        end else if (pass == 2'd1) begin
+            subtract_q = tag[0] ^ !step[0];
+        end else begin
+            subtract_q = tag[0];
+        end
+    end
+
+    assign base_low_q  = sweeping ? 13'd128 : {turn_first[4:0], 8'd0};
+    assign base_high_q = sweeping ? 20'sd0 : $signed(turn_first[24:5]);
 
     assign operand_low_q  = subtract_q ? ~product[12:0] : product[12:0];
     assign operand_high_q = subtract_q ? ~product[25:13] : product[25:13];
@@ -308,13 +380,13 @@ module atr_rake (
         if (!rst_n) begin
             low_q   <= 13'd0;
             carry_q <= 1'b0;
-            high_q  <= 16'sd0;
+            high_q  <= 20'sd0;
         end else if (first_q) begin
-            {carry_q, low_q} <= 14'(product[12:0]) + 14'd128;
-            high_q           <= 16'($signed(product[25:13]));
+            {carry_q, low_q} <= 14'(base_low_q) + 14'(operand_low_q) + 14'(subtract_q);
+            high_q           <= base_high_q + 20'($signed(operand_high_q));
         end else if (add_q) begin
             {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);
-            high_q           <= resolved_q + 16'($signed(operand_high_q));
+            high_q           <= resolved_q + 20'($signed(operand_high_q));
         end
     end
 
@@ -365,7 +437,7 @@ module atr_rake (
         endcase
     end
 
-    assign relative = $signed({1'b0, loaded_position}) + $signed({finger_offset[tick][6], finger_offset[tick]});
+    assign relative = $signed({1'b0, loaded_position}) - $signed({2'b00, finger_lag[tick]});
     assign q_finger = tick - 2'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -464,7 +536,11 @@ module atr_rake (
     logic [2:0]         scale_index;
     logic signed [22:0] scale_source;
     logic signed [22:0] shifted;
-    logic [15:0]        tag;
+    logic               replace;
+
+    // A look-ahead bit keeps its references through passes 0 and 1,
+    // which both need the previous segment's, and replaces them in pass 2.
+    assign replace = ahead_bit ? (pass == 2'd2) : (pass == 2'd0);
 
     assign scale_magnitude = (sum_i[0] ^ {23{sum_i[0][22]}}) | (sum_q[0] ^ {23{sum_q[0][22]}});
     assign scale_index     = step[2:0];
@@ -519,7 +595,7 @@ module atr_rake (
             for (int k = 0; k < 8; k++) begin
                 reference[k] <= 10'sd0;
             end
-        end else if (state == DETECT && step != 4'd0 && step <= 4'd8) begin
+        end else if (state == DETECT && step != 4'd0 && step <= 4'd8 && replace) begin
             reference[3'(step - 4'd1)] <= saturate10(scaled);
         end
     end
@@ -527,11 +603,50 @@ module atr_rake (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag <= 16'd0;
-        end else if (state == DETECT && step == 4'd10 && segment != 5'd3) begin
+        end else if (state == DETECT && step == 4'd10 && pass == 2'd0 && segment != 5'd3) begin
             tag <= {tag[14:0], resolved_i[15]};
+        end else if (state == FLUSH) begin
+            tag <= {tag[14:0], 1'b0};
         end
     end
 
     assign rake_tag_id = tag;
+
+    // ==============================================================
+    // Turn sums
+    // ==============================================================
+
+    // Pass 1 leaves the new P_Q and pass 2 the new P_I in the Q sum. Each
+    // result enters the second register and pushes its content into the
+    // first, which is therefore always the sum that the next pass adds to.
+    logic turn_enable;
+    logic turn_clear;
+    logic turn_clk;
+
+    assign turn_clear  = (state == IDLE) && burst_start;
+    assign turn_enable = turn_clear || (detect_q && step == 4'd10);
+
+    atr_clock_gate u_turn_gate (
+        .clk       (clk),
+        .enable    (turn_enable),
+        .scan_en   (scan_en),
+        .gated_clk (turn_clk)
+    );
+
+    always_ff @(posedge turn_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn_first  <= 25'd0;
+            turn_second <= 25'd0;
+        end else if (turn_clear) begin
+            turn_first  <= 25'd0;
+            turn_second <= 25'd0;
+        end else begin
+            turn_first  <= turn_second;
+            turn_second <= {resolved_q, low_q[12:8]};
+        end
+    end
+
+    assign rake_turn_i = turn_second;
+    assign rake_turn_q = turn_first;
 
 endmodule

@@ -44,6 +44,7 @@ module atr_corr #(
     output logic         ctl_busy,
     output logic         ctl_done,
     output logic [5:0]   ctl_exp,
+    input  logic         pk_list,
     input  logic [2:0]   pk_sel,
     output logic [3:0]   pk_count,
     output logic [10:0]  pk_lag,
@@ -94,6 +95,7 @@ module atr_corr #(
     logic [7:0]   doppler_q;
     logic [4:0]   shift_q;
     logic [126:0] code_q;
+    logic         list_q;
     logic [2:0]   select_q;
 
     always_ff @(posedge clk) begin
@@ -111,6 +113,7 @@ module atr_corr #(
             op_q        <= 2'd0;
             doppler_q   <= 8'd0;
             shift_q     <= 5'd0;
+            list_q      <= 1'b0;
             select_q    <= 3'd0;
         end else begin
             res_valid_q <= res_valid;
@@ -118,6 +121,7 @@ module atr_corr #(
             op_q        <= ctl_op;
             doppler_q   <= ctl_doppler;
             shift_q     <= ctl_shift;
+            list_q      <= pk_list;
             select_q    <= pk_sel;
         end
     end
@@ -198,21 +202,18 @@ module atr_corr #(
     assign read_lane  = (LANES == 1) && paired_kind && read_count[0];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-        logic position_valid;
-
         atr_corr_position u_position (
             .kind       (kind),
             .stage      (stage),
             .index      (read_index),
             .lane       ((lane == 1) || read_lane),
-            .valid      (position_valid),
             .position_a (read_a[lane]),
             .position_b (read_b[lane]),
             .exponent   (read_exponent[lane]),
             .bin        (read_bin[lane])
         );
 
-        assign read_active[lane] = issue && position_valid && ((lane == 0) || two_lane_kind);
+        assign read_active[lane] = issue && ((lane == 0) || two_lane_kind);
     end
 
     // ----------------------------------------------------------------
@@ -563,14 +564,12 @@ module atr_corr #(
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_write
         logic [9:0] unused_exponent;
-        logic       unused_valid;
 
         atr_corr_position u_position (
             .kind       (kind),
             .stage      (stage),
             .index      (write_index),
             .lane       ((lane == 1) || write_lane),
-            .valid      (unused_valid),
             .position_a (write_a[lane]),
             .position_b (write_b[lane]),
             .exponent   (unused_exponent),
@@ -694,12 +693,14 @@ module atr_corr #(
     // ----------------------------------------------------------------
     logic [LANES-1:0]    candidate_valid;
     logic [32*LANES-1:0] candidate_value;
+    logic [32*LANES-1:0] candidate_upper;
     logic [10*LANES-1:0] candidate_lag;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             candidate_valid[lane] = out_valid[lane] && (kind == KIND_PEAK);
             candidate_value[32*lane +: 32] = out_a[lane];
+            candidate_upper[32*lane +: 32] = out_b[lane];
             candidate_lag[10*lane +: 10] = write_bin[lane];
         end
     end
@@ -715,8 +716,10 @@ module atr_corr #(
         .shift_index      (shift_index),
         .candidate_valid  (candidate_valid),
         .candidate_value  (candidate_value),
+        .candidate_upper  (candidate_upper),
         .candidate_lag    (candidate_lag),
         .aligning         (aligning),
+        .list             (list_q),
         .select           (select_q),
         .pk_count         (pk_count),
         .pk_lag           (pk_lag),

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// atr_corr_peak.sv      Peak search and peak list
+// atr_corr_peak.sv      Peak search, accepted and look-ahead lists
 // ------------------------------------------------------------------
 module atr_corr_peak #(
     parameter int LANES = 2
@@ -12,8 +12,10 @@ module atr_corr_peak #(
     input  logic [4:0]           shift_index,
     input  logic [LANES-1:0]     candidate_valid,
     input  logic [32*LANES-1:0]  candidate_value,
+    input  logic [32*LANES-1:0]  candidate_upper,
     input  logic [10*LANES-1:0]  candidate_lag,
     output logic                 aligning,
+    input  logic                 list,
     input  logic [2:0]           select,
     output logic [3:0]           pk_count,
     output logic [10:0]          pk_lag,
@@ -27,6 +29,13 @@ module atr_corr_peak #(
     logic [9:0]  peak_lag [8];
     logic [4:0]  peak_shift [8];
 
+    // The look-ahead list keeps lag - 800, so that 10 bits cover lags 800
+    // to 1,794.
+    logic        ahead_valid [4];
+    logic [15:0] ahead_magnitude [4];
+    logic [9:0]  ahead_lag [4];
+    logic [4:0]  ahead_shift [4];
+
     // ----------------------------------------------------------------
     // Exponent alignment
     // ----------------------------------------------------------------
@@ -39,8 +48,8 @@ module atr_corr_peak #(
     assign raise = exponent_current - exponent_list;
     assign lower = exponent_list - exponent_current;
 
-    // The list is shifted one bit a cycle, and the sequencer holds the
-    // stage until that is done. An empty list needs no shift.
+    // Both lists are shifted one bit a cycle, and the sequencer holds the
+    // stage until that is done. Empty lists need no shift.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             exponent_list <= 6'd0;
@@ -54,7 +63,7 @@ module atr_corr_peak #(
             if (exponent_current > exponent_list) begin
                 exponent_list <= exponent_current;
                 candidate_shift <= 5'd0;
-                if (!peak_valid[0]) begin
+                if (!peak_valid[0] && !ahead_valid[0]) begin
                     align_count <= 5'd0;
                 end else if (raise > 6'd16) begin
                     align_count <= 5'd16;
@@ -73,60 +82,118 @@ module atr_corr_peak #(
     assign aligning = stage_start || (align_count != 5'd0);
 
     // ----------------------------------------------------------------
-    // Candidates: value, then aligned magnitude
+    // Candidates: magnitude, then aligned magnitude
     // ----------------------------------------------------------------
     localparam int LAST = LANES - 1;
 
-    logic [LANES-1:0] value_valid;
-    logic [31:0]      value [LANES];
-    logic [9:0]       value_lag [LANES];
-    logic [LANES-1:0] held_back;
-    logic             decide_799;
-    logic [15:0]      magnitude_799;
-    logic [15:0]      magnitude_800;
+    logic [9:0]       lag [LANES];
+    logic [15:0]      magnitude_lower [LANES];
+    logic [15:0]      magnitude_upper [LANES];
+    logic [15:0]      magnitude_ahead [LANES];
+    logic [15:0]      accepted_raw [LANES];
+    logic [15:0]      ahead_raw [LANES];
+    logic [LANES-1:0] accepted;
+    logic [LANES-1:0] ahead;
+    logic [15:0]      magnitude_held;
+    logic             held_wins;
+    logic             at_800;
+    logic             at_771;
     logic [LANES-1:0] insert_valid;
     logic [15:0]      insert_magnitude [LANES];
     logic [9:0]       insert_lag [LANES];
+    logic [LANES-1:0] ahead_insert_valid;
+    logic [15:0]      ahead_insert_magnitude [LANES];
+    logic [9:0]       ahead_insert_lag [LANES];
 
-    // Lags 799 and 800 reach only the last lane, and nothing follows lag
-    // 800 there. Both are held back, and lag 799 takes the free slot after
-    // lag 800 so that the comparison runs between registers.
+    // Output A of butterfly L gives lag L and output B lag L + 1024. The
+    // accepted list takes A below 800, the look-ahead list B below 771
+    // and A from 800 on.
     always_comb begin
-        held_back = '0;
-        held_back[LAST] = (value_lag[LAST] >= 10'd799);
+        for (int lane = 0; lane < LANES; lane++) begin
+            lag[lane] = candidate_lag[10*lane +: 10];
+            magnitude_lower[lane] = magnitude(candidate_value[32*lane +: 32]);
+            magnitude_upper[lane] = magnitude(candidate_upper[32*lane +: 32]);
+            magnitude_ahead[lane] = (lag[lane] >= 10'd800) ? magnitude_lower[lane] : magnitude_upper[lane];
+            accepted[lane] = candidate_valid[lane] && (lag[lane] < 10'd800);
+            ahead[lane] = candidate_valid[lane] && ((lag[lane] < 10'd771) || (lag[lane] >= 10'd800));
+        end
+        accepted[LAST] = candidate_valid[LAST] && (lag[LAST] < 10'd799);
+        ahead[LAST] = candidate_valid[LAST] && ((lag[LAST] < 10'd770) || (lag[LAST] >= 10'd800));
+    end
+
+    // Lags 799 and 800, and 1,794 and 1,795 (butterflies 770 and 771),
+    // reach only the last lane. The first of each pair is held back in
+    // one register for both lists and takes the slot of the second, which
+    // its own list never takes, so that the comparison runs between a
+    // register and the candidate of the same cycle. magnitude_ahead holds
+    // the partner of both rules, output A at 800 and output B at 771.
+    assign at_800    = candidate_valid[LAST] && (lag[LAST] == 10'd800);
+    assign at_771    = candidate_valid[LAST] && (lag[LAST] == 10'd771);
+    assign held_wins = magnitude_held > magnitude_ahead[LAST];
+
+    always_ff @(posedge clk) begin
+        if (candidate_valid[LAST] && (lag[LAST] == 10'd799)) begin
+            magnitude_held <= magnitude_lower[LAST];
+        end
+        if (candidate_valid[LAST] && (lag[LAST] == 10'd770)) begin
+            magnitude_held <= magnitude_upper[LAST];
+        end
+    end
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            accepted_raw[lane] = magnitude_lower[lane];
+            ahead_raw[lane] = magnitude_ahead[lane];
+        end
+        if (at_800) begin
+            accepted_raw[LAST] = magnitude_held;
+        end
+        if (at_771) begin
+            ahead_raw[LAST] = magnitude_held;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            value_valid <= '0;
-            decide_799 <= 1'b0;
             insert_valid <= '0;
+            ahead_insert_valid <= '0;
         end else begin
-            value_valid <= candidate_valid;
-            decide_799 <= value_valid[LAST] && (value_lag[LAST] == 10'd800);
-            insert_valid <= value_valid & ~held_back;
-            if (decide_799) begin
-                insert_valid[LAST] <= (magnitude_799 > magnitude_800);
+            insert_valid <= accepted;
+            ahead_insert_valid <= ahead;
+            if (at_800) begin
+                insert_valid[LAST] <= held_wins;
+            end
+            if (at_771) begin
+                ahead_insert_valid[LAST] <= held_wins;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
-            value[lane] <= candidate_value[32*lane +: 32];
-            value_lag[lane] <= candidate_lag[10*lane +: 10];
-            insert_magnitude[lane] <= magnitude(value[lane]) >> candidate_shift;
-            insert_lag[lane] <= value_lag[lane];
+            insert_magnitude[lane] <= accepted_raw[lane] >> candidate_shift;
+            ahead_insert_magnitude[lane] <= ahead_raw[lane] >> candidate_shift;
+            insert_lag[lane] <= lag[lane];
         end
-        if (value_valid[LAST] && (value_lag[LAST] == 10'd799)) begin
-            magnitude_799 <= magnitude(value[LAST]);
-        end
-        if (value_valid[LAST] && (value_lag[LAST] == 10'd800)) begin
-            magnitude_800 <= magnitude(value[LAST]);
-        end
-        if (decide_799) begin
-            insert_magnitude[LAST] <= magnitude_799 >> candidate_shift;
+        if (at_800) begin
             insert_lag[LAST] <= 10'd799;
+        end
+    end
+
+    // lag - 800 is L - 800 for output A and L + 224 for output B, the
+    // same value modulo 1,024. The two held slots are told apart by
+    // insert_lag alone: it holds 799 only in the slot of lag 800, when
+    // this list takes lag 800, and in the slot of lag 799, when it takes
+    // nothing. In the slot of butterfly 771 this list takes lag 1,794.
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            ahead_insert_lag[lane] = insert_lag[lane] + 10'd224;
+        end
+        if (insert_lag[LAST] == 10'd799) begin
+            ahead_insert_lag[LAST] = 10'd0;
+        end
+        if (insert_lag[LAST] == 10'd771) begin
+            ahead_insert_lag[LAST] = 10'd994;
         end
     end
 
@@ -142,7 +209,21 @@ module atr_corr_peak #(
         end
     endfunction
 
-    assert property (@(posedge clk) disable iff (!rst_n) decide_799 |-> !value_valid[LAST]);
+    logic [10:0] ahead_candidate_lag [LANES];
+    logic        ahead_outside;
+
+    always_comb begin
+        ahead_outside = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            ahead_candidate_lag[lane] = (lag[lane] >= 10'd800) ? {1'b0, lag[lane]} : {1'b1, lag[lane]};
+            ahead_outside = ahead_outside || (ahead[lane] && ((ahead_candidate_lag[lane] < 11'd800)
+                                                              || (ahead_candidate_lag[lane] > 11'd1794)));
+        end
+    end
+
+    // Every candidate that the mask admits to the look-ahead list lies at
+    // lags 800 to 1,794. Lag 1,794 itself enters through the rule.
+    assert property (@(posedge clk) disable iff (!rst_n) !ahead_outside);
 
     // ----------------------------------------------------------------
     // Insertion, one candidate after the other
@@ -228,16 +309,112 @@ module atr_corr_peak #(
     end
 
     // ----------------------------------------------------------------
+    // Look-ahead insertion
+    // ----------------------------------------------------------------
+    logic        ahead_chain_valid [LANES+1][4];
+    logic [15:0] ahead_chain_magnitude [LANES+1][4];
+    logic [9:0]  ahead_chain_lag [LANES+1][4];
+    logic [4:0]  ahead_chain_shift [LANES+1][4];
+    logic [3:0]  ahead_beaten [LANES];
+    logic [3:0]  ahead_kept [LANES];
+    logic [3:0]  ahead_same_lag [LANES];
+    logic        ahead_behind_same;
+
+    // The order and the rule for one lag are those of the accepted list.
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            ahead_chain_valid[0][i] = ahead_valid[i];
+            ahead_chain_magnitude[0][i] = ahead_magnitude[i];
+            ahead_chain_lag[0][i] = ahead_lag[i];
+            ahead_chain_shift[0][i] = ahead_shift[i];
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            ahead_behind_same = 1'b0;
+            for (int i = 0; i < 4; i++) begin
+                ahead_beaten[lane][i] = !ahead_chain_valid[lane][i]
+                                        || ({ahead_insert_magnitude[lane], ~ahead_insert_lag[lane]}
+                                            > {ahead_chain_magnitude[lane][i], ~ahead_chain_lag[lane][i]});
+                ahead_same_lag[lane][i] = ahead_chain_valid[lane][i]
+                                          && (ahead_chain_lag[lane][i] == ahead_insert_lag[lane]);
+                ahead_kept[lane][i] = ahead_behind_same;
+                ahead_behind_same = ahead_behind_same || ahead_same_lag[lane][i];
+            end
+            for (int i = 0; i < 4; i++) begin
+                ahead_chain_valid[lane + 1][i] = ahead_chain_valid[lane][i];
+                ahead_chain_magnitude[lane + 1][i] = ahead_chain_magnitude[lane][i];
+                ahead_chain_lag[lane + 1][i] = ahead_chain_lag[lane][i];
+                ahead_chain_shift[lane + 1][i] = ahead_chain_shift[lane][i];
+                if (ahead_insert_valid[lane] && ahead_beaten[lane][i] && !ahead_kept[lane][i]) begin
+                    if (i == 0 || !ahead_beaten[lane][(i + 3) % 4]) begin
+                        ahead_chain_valid[lane + 1][i] = 1'b1;
+                        ahead_chain_magnitude[lane + 1][i] = ahead_insert_magnitude[lane];
+                        ahead_chain_lag[lane + 1][i] = ahead_insert_lag[lane];
+                        ahead_chain_shift[lane + 1][i] = shift_index;
+                    end else begin
+                        ahead_chain_valid[lane + 1][i] = ahead_chain_valid[lane][(i + 3) % 4];
+                        ahead_chain_magnitude[lane + 1][i] = ahead_chain_magnitude[lane][(i + 3) % 4];
+                        ahead_chain_lag[lane + 1][i] = ahead_chain_lag[lane][(i + 3) % 4];
+                        ahead_chain_shift[lane + 1][i] = ahead_chain_shift[lane][(i + 3) % 4];
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 4; i++) begin
+                ahead_valid[i] <= 1'b0;
+                ahead_magnitude[i] <= 16'd0;
+                ahead_lag[i] <= 10'd0;
+                ahead_shift[i] <= 5'd0;
+            end
+        end else if (clear) begin
+            for (int i = 0; i < 4; i++) begin
+                ahead_valid[i] <= 1'b0;
+                ahead_magnitude[i] <= 16'd0;
+                ahead_lag[i] <= 10'd0;
+                ahead_shift[i] <= 5'd0;
+            end
+        end else if (align_count != 5'd0) begin
+            for (int i = 0; i < 4; i++) begin
+                ahead_magnitude[i] <= ahead_magnitude[i] >> 1;
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                ahead_valid[i] <= ahead_chain_valid[LANES][i];
+                ahead_magnitude[i] <= ahead_chain_magnitude[LANES][i];
+                ahead_lag[i] <= ahead_chain_lag[LANES][i];
+                ahead_shift[i] <= ahead_chain_shift[LANES][i];
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------
     // Output registers
     // ----------------------------------------------------------------
-    logic [3:0] count;
+    logic [3:0]  count;
+    logic [3:0]  ahead_count;
+    logic        ahead_shown;
+    logic [10:0] ahead_shown_lag;
 
     always_comb begin
         count = 4'd0;
         for (int i = 0; i < 8; i++) begin
             count = count + {3'd0, peak_valid[i]};
         end
+        // valid entries form a prefix
+        ahead_count = 4'd0;
+        for (int i = 0; i < 4; i++) begin
+            if (ahead_valid[i]) begin
+                ahead_count = 4'(i + 1);
+            end
+        end
     end
+
+    // Entries 4 to 7 of the look-ahead list do not exist.
+    assign ahead_shown     = !select[2] && ahead_valid[select[1:0]];
+    assign ahead_shown_lag = ahead_shown ? {1'b0, ahead_lag[select[1:0]]} + 11'd800 : 11'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -246,11 +423,17 @@ module atr_corr_peak #(
             pk_shift <= 5'd0;
             pk_mag <= 16'd0;
             pk_exp <= 6'd0;
-        end else begin
+        end else if (!list) begin
             pk_count <= count;
             pk_lag <= {1'b0, peak_lag[select]};
             pk_shift <= peak_shift[select];
             pk_mag <= peak_magnitude[select];
+            pk_exp <= exponent_list;
+        end else begin
+            pk_count <= ahead_count;
+            pk_lag <= ahead_shown_lag;
+            pk_shift <= select[2] ? 5'd0 : ahead_shift[select[1:0]];
+            pk_mag <= select[2] ? 16'd0 : ahead_magnitude[select[1:0]];
             pk_exp <= exponent_list;
         end
     end

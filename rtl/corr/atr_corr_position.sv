@@ -6,7 +6,6 @@ module atr_corr_position (
     input  logic [3:0]  stage,
     input  logic [9:0]  index,
     input  logic        lane,
-    output logic        valid,
     output logic [10:0] position_a,
     output logic [10:0] position_b,
     output logic [9:0]  exponent,
@@ -101,7 +100,6 @@ module atr_corr_position (
     end
 
     always_comb begin
-        valid = 1'b1;
         bin = bin_last;
         case (kind)
             KIND_WINDOW, KIND_CODE, KIND_PROD : begin
@@ -123,7 +121,6 @@ module atr_corr_position (
                 position_a = {bitrev10(bin_last), 1'b0};
                 position_b = {bitrev10(bin_last), 1'b1};
                 exponent   = (kind == KIND_PEAK) ? lag : 10'd0;
-                valid      = (kind != KIND_PEAK) || (lag <= 10'd800);
             end
         endcase
     end

@@ -48,7 +48,7 @@ module atr_corr_seq #(
 
     localparam logic [11:0] PAIR_ISSUES = (LANES > 1) ? 12'd512 : 12'd1024;
     localparam logic [11:0] PROD_ISSUES = (LANES > 1) ? 12'd1024 : 12'd2048;
-    localparam logic [11:0] PEAK_ISSUES = (LANES > 1) ? 12'd512 : 12'd801;
+    localparam logic [11:0] PEAK_ISSUES = (LANES > 1) ? 12'd512 : 12'd1024;
 
     logic [1:0] state;
     logic [11:0] read_counter;

@@ -14,6 +14,7 @@ module corr_miter (
     input logic [7:0]   ctl_doppler,
     input logic [4:0]   ctl_shift,
     input logic [126:0] ctl_code,
+    input logic         pk_list,
     input logic [2:0]   pk_sel
 );
 
@@ -45,7 +46,7 @@ module corr_miter (
         .LANES (1)
     ) gold (
         .clk, .rst_n, .bank_rd_data, .spec_rdata, .pre_rdata, .res_valid, .res_data,
-        .ctl_start, .ctl_op, .ctl_doppler, .ctl_shift, .ctl_code, .pk_sel,
+        .ctl_start, .ctl_op, .ctl_doppler, .ctl_shift, .ctl_code, .pk_list, .pk_sel,
         .scan_en      (1'b0),
         .test_mode    (1'b0),
         .scan_in      (4'd0),
@@ -79,7 +80,7 @@ module corr_miter (
         .LANES (1)
     ) gate (
         .clk, .rst_n, .bank_rd_data, .spec_rdata, .pre_rdata, .res_valid, .res_data,
-        .ctl_start, .ctl_op, .ctl_doppler, .ctl_shift, .ctl_code, .pk_sel,
+        .ctl_start, .ctl_op, .ctl_doppler, .ctl_shift, .ctl_code, .pk_list, .pk_sel,
         .scan_en      (1'b0),
         .test_mode    (1'b0),
         .scan_in      (4'd0),

@@ -10,7 +10,9 @@ module peak_shift_miter (
     input logic [4:0]  shift_index,
     input logic        candidate_valid,
     input logic [31:0] candidate_value,
+    input logic [31:0] candidate_upper,
     input logic [9:0]  candidate_lag,
+    input logic        list,
     input logic [2:0]  select
 );
 
@@ -25,7 +27,7 @@ module peak_shift_miter (
         .LANES (1)
     ) gold (
         .clk, .rst_n, .clear, .stage_start, .exponent_current, .shift_index,
-        .candidate_valid, .candidate_value, .candidate_lag, .select,
+        .candidate_valid, .candidate_value, .candidate_upper, .candidate_lag, .list, .select,
         .aligning (aligning[0]),
         .pk_count (pk_count[0]),
         .pk_lag   (pk_lag[0]),
@@ -38,7 +40,7 @@ module peak_shift_miter (
         .LANES (1)
     ) gate (
         .clk, .rst_n, .clear, .stage_start, .exponent_current, .shift_index,
-        .candidate_valid, .candidate_value, .candidate_lag, .select,
+        .candidate_valid, .candidate_value, .candidate_upper, .candidate_lag, .list, .select,
         .aligning (aligning[1]),
         .pk_count (pk_count[1]),
         .pk_lag   (pk_lag[1]),

@@ -12,7 +12,9 @@ module seq_peak_miter (
     input logic [1:0]  write_mask,
     input logic        candidate_valid,
     input logic [31:0] candidate_value,
+    input logic [31:0] candidate_upper,
     input logic [9:0]  candidate_lag,
+    input logic        list,
     input logic [2:0]  select
 );
 
@@ -64,7 +66,7 @@ module seq_peak_miter (
     atr_corr_peak #(
         .LANES (1)
     ) gold_peak (
-        .clk, .rst_n, .candidate_valid, .candidate_value, .candidate_lag, .select,
+        .clk, .rst_n, .candidate_valid, .candidate_value, .candidate_upper, .candidate_lag, .list, .select,
         .clear            (clear_peaks[0]),
         .stage_start      (peak_stage_start[0]),
         .exponent_current (exponent_current[0]),
@@ -101,7 +103,7 @@ module seq_peak_miter (
     atr_corr_peak #(
         .LANES (1)
     ) gate_peak (
-        .clk, .rst_n, .candidate_valid, .candidate_value, .candidate_lag, .select,
+        .clk, .rst_n, .candidate_valid, .candidate_value, .candidate_upper, .candidate_lag, .list, .select,
         .clear            (clear_peaks[1]),
         .stage_start      (peak_stage_start[1]),
         .exponent_current (exponent_current[1]),
