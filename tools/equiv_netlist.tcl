@@ -1,6 +1,9 @@
 # ------------------------------------------------------------------
 # equiv_netlist.tcl      Layout netlist without scan outputs
 # ------------------------------------------------------------------
+# Cells without logic (core and pad fillers, pad corners, supply
+# pads, bond pads) are left out of the netlist, as they are of the
+# reference.
 source flow/lib/kit.tcl
 read_liberty [kit_cell_lib slow]
 read_db $::env(EQUIV_DB)
@@ -8,9 +11,35 @@ read_db $::env(EQUIV_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match "scan_out*" [$bterm getName]]} {
+        # At the chip the port is a pad's, and the pad cell goes with
+        # it, as in the reference. This session writes no database, so
+        # the pad net's dont_touch is lifted.
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match "PAD*" [[$inst getMaster] getType]]} {
+                    $inst setDoNotTouch 0
+                    odb::dbInst_destroy $inst
+                }
+            }
+        }
         $bterm disconnect
         odb::dbBTerm_destroy $bterm
     }
 }
 
-write_verilog $::env(EQUIV_OUT)
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    set signals [lmap mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set mterm
+    }]
+    if {[llength $signals] == 0 || [string match "COVER*" [$master getType]]} {
+        lappend physical [$master getName]
+    }
+}
+puts "left out of the netlist: [lsort $physical]"
+
+write_verilog -remove_cells $physical $::env(EQUIV_OUT)

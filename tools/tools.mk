@@ -60,22 +60,81 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 # $(call equiv,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR)
 define equiv
 	rm -rf build/$(1)/equiv
-	mkdir -p build/$(1)/equiv/in
-	cp -r $(4) build/$(1)/equiv/in/stages
-	$(GATESYN) ref --top $(1) --lib $(SLOW_LIB) --remove-port scan_out \
-	    -o build/$(1)/equiv/in/ref.v -f $(3) \
-	    > build/$(1)/equiv/ref.log 2>&1 || { tail -20 build/$(1)/equiv/ref.log; exit 1; }
-	EQUIV_DB=$(2) EQUIV_OUT=build/$(1)/equiv/in/net.v \
-	    $(LAYPNR) -exit -no_splash -log build/$(1)/equiv/netlist.log tools/equiv_netlist.tcl > /dev/null 2>&1 \
-	    || { tail -20 build/$(1)/equiv/netlist.log; exit 1; }
-	sed -e 's|@TOP@|$(1)|g' -e 's|@LIB@|$(SLOW_LIB)|g' -e 's|@THREADS@|$(THREADS)|g' \
-	    tools/equiv_job.yaml > build/$(1)/equiv/job.yaml
-	cd $$(realpath build/$(1)/equiv) && status=0 && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	$(call equiv_inputs,$(1),$(2),$(3),$(4),build/$(1)/equiv)
+	$(call equiv_check,build/$(1)/equiv)
+endef
+
+# The inputs and job of one check in DIR. A level's macros are read
+# from their slow views (equiv_libs_LEVEL), copied into DIR/in, and
+# its pad cells from Verilog models that both designs and the stages
+# read (equiv_models_LEVEL): the checker takes a library's pad cell
+# for a box and holds constants at the top ports only, so scan_en
+# would stop at its pad. The supply pads, which have no signal pin,
+# leave the copies of the stages as they leave both designs. A level
+# with a job file of its own (equiv_job_LEVEL.yaml) runs it.
+#
+# $(call equiv_inputs,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR,DIR)
+define equiv_inputs
+	mkdir -p $(5)/in
+	cp -r $(4) $(5)/in/stages
+	$(if $(equiv_libs_$(1)),cp $(equiv_libs_$(1)) $(5)/in/)
+	$(if $(equiv_models_$(1)),cp $(equiv_models_$(1)) $(5)/in/)
+	$(if $(equiv_models_$(1)),for stage in $(5)/in/stages/*.v; do \
+	    sed -i -E '/^\s*($(equiv_supply_pads))\s.*\(\);\s*$$/d' $$stage; \
+	    cat $(equiv_models_$(1)) >> $$stage; \
+	done)
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIB) $(equiv_libs_$(1)),--lib $(lib)) --remove-port scan_out \
+	    -o $(5)/in/ref.v -f $(3) $(equiv_models_$(1)) \
+	    > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	EQUIV_DB=$(2) EQUIV_OUT=$(5)/in/net.v \
+	    $(LAYPNR) -exit -no_splash -log $(5)/netlist.log tools/equiv_netlist.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(5)/netlist.log; exit 1; }
+	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIB) $(addprefix in/,$(notdir $(equiv_libs_$(1)))),'$(lib)'))|g" \
+	    -e 's|@THREADS@|$(THREADS)|g' \
+	    $(or $(wildcard tools/equiv_job_$(1).yaml),tools/equiv_job.yaml) > $(5)/job.yaml
+endef
+
+# $(call equiv_check,DIR) runs the job in DIR; its status is the checker's.
+define equiv_check
+	cd $$(realpath $(1)) && status=0 && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 	    grep -E 'Verdict|Found difference|suspect' equiv.log | head -12; \
 	    echo "equivalence exit $$status"; exit $$status
 endef
 
+# A bad case: the same job on a copy of the netlist in which one gate
+# before REGISTER is swapped for its dual must not pass. It must end
+# in a difference (1), or in no answer (2) whose diagnosis names the
+# changed gate; any other end fails the case, as a job that cannot run
+# judges nothing.
+#
+# $(call equiv_bad,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR,REGISTER)
+define equiv_bad
+	rm -rf build/$(1)/equiv/bad
+	$(call equiv_inputs,$(1),$(2),$(3),$(4),build/$(1)/equiv/bad)
+	mv build/$(1)/equiv/bad/in/net.v build/$(1)/equiv/bad/net_good.v
+	python3 scripts/netlist_mutate.py build/$(1)/equiv/bad/net_good.v build/$(1)/equiv/bad/in/net.v '$(5)' \
+	    | tee build/$(1)/equiv/bad/mutation.txt
+	gate=$$(awk '{print $$2; exit}' build/$(1)/equiv/bad/mutation.txt); \
+	cd $$(realpath build/$(1)/equiv/bad) && status=0 && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	    grep -E 'Verdict|Found difference|suspect' equiv.log | head -12; \
+	    echo "equivalence exit $$status on the changed netlist"; \
+	    if [ $$status = 1 ] || { [ $$status = 2 ] && grep -qF "suspect: $$gate " equiv.log; }; then \
+	        echo "PASS  the changed gate $$gate failed the check as it must"; \
+	    else \
+	        echo "FAIL  the netlist with $$gate changed ended in status $$status"; exit 1; \
+	    fi
+endef
+
+comma := ,
 SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# The chip: the SRAM macros and the partition are boxes, compared at
+# their pins by their slow views; the pads are logic by their models.
+equiv_libs_atr_chip = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                      $(BUILD)/atr_corr/abstract/atr_corr_slow.lib
+equiv_models_atr_chip = tools/equiv_pads.v
+equiv_supply_pads     = sg13g2_IOPadVdd|sg13g2_IOPadVss|sg13g2_IOPadIOVdd|sg13g2_IOPadIOVss
 
 # ------------------------------------------------------------------
 # Presence
