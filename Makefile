@@ -26,6 +26,7 @@ help:
 	@echo "make LEVEL-picture          PNG of a layout stage (STAGE, IMAGE)"
 	@echo "make synth-lanes            atr_corr cell counts at LANES = 1 and 2"
 	@echo "make equiv-atr_corr         placed netlist against the RTL"
+	@echo "make equiv-atr_chip         final chip netlist against the RTL (-bad: a changed gate must fail)"
 	@echo "make early                  sign-off of constraints before routing"
 	@echo "make check-floorplan        floorplan and scan targets"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
@@ -263,9 +264,20 @@ atr_corr-abstract: $(corr_abstract)
 # ------------------------------------------------------------------
 # The netlist of the partition's placement, scan held off, against
 # its RTL.
-.PHONY: equiv-atr_corr
+.PHONY: equiv-atr_corr equiv-atr_chip equiv-atr_chip-bad
 equiv-atr_corr: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_corr/synth.v
 	$(call equiv,atr_corr,$(BUILD)/atr_corr/place.odb,$(BUILD)/synth/atr_corr/sources.f,$(BUILD)/synth/atr_corr/stages)
+
+# The chip's final netlist (after the ECO, scan stitched), scan held
+# off, against its RTL, with the partition and the SRAMs compared at
+# their pins.
+equiv-atr_chip: $(BUILD)/atr_chip/final.odb $(BUILD)/atr_chip/synth.v
+	$(call equiv,atr_chip,$(BUILD)/atr_chip/final.odb,$(BUILD)/synth/atr_chip/sources.f,$(BUILD)/synth/atr_chip/stages)
+
+# The same job on a copy of that netlist with one gate swapped before
+# a product register of the canceller must fail.
+equiv-atr_chip-bad: $(BUILD)/atr_chip/final.odb $(BUILD)/atr_chip/synth.v
+	$(call equiv_bad,atr_chip,$(BUILD)/atr_chip/final.odb,$(BUILD)/synth/atr_chip/sources.f,$(BUILD)/synth/atr_chip/stages,u_cancel.product[10])
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets
