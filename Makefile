@@ -320,6 +320,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-atr_corr || status=1; \
 	$(MAKE) signoff-atr_chip || status=1; \
+	$(MAKE) equiv-atr_chip || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
