@@ -595,15 +595,20 @@ module atr_tb;
             sent.push_back(id1);
         end
 
-        // Second window: eight more records fill the queue.
+        // Second window: eight more records fill the queue. Its tags lie at
+        // lags 890 to 1,530 of the first window, over the tags there, and
+        // would take look-ahead passes from them. They are therefore sent
+        // 8 bins off the first window's shift, where a preamble turns once
+        // over its 254 samples and does not correlate.
         for (int k = 0; k < 4; k++) begin
-            void'(scene.add(0, 16'h1111 * (k + 5), window_start(4) + 90 + 200 * k, 0.0, 2.0, h0_amplitude[k], 0.3 * k));
-            void'(scene.add(1, 16'h2468 + 16'h1013 * (k + 4), window_start(4) + 190 + 180 * k, 0.0, 2.0,
+            void'(scene.add(0, 16'h1111 * (k + 5), window_start(4) + 90 + 200 * k, 0.0, 10.0, h0_amplitude[k], 0.3 * k));
+            void'(scene.add(1, 16'h2468 + 16'h1013 * (k + 4), window_start(4) + 190 + 180 * k, 0.0, 10.0,
                             h1_amplitude[k], 0.9 * k));
         end
 
         // Third window: the first burst fills the queue again after one
-        // pop, the others are dropped and set OVERFLOW.
+        // pop, the others are dropped and set OVERFLOW. The bursts lie at
+        // lags 1,500 to 1,540 of the second window, 8 bins off its shift.
         void'(scene.add(0, 16'hC001, window_start(5) + 700, 0.0, 2.0, 3000.0, 0.4));
         void'(scene.add(0, 16'hC002, window_start(5) + 740, 0.0, 2.0, 2400.0, 1.4));
         void'(scene.add(1, 16'hC003, window_start(5) + 720, 0.0, 2.0, 2800.0, 2.4));
@@ -619,6 +624,9 @@ module atr_tb;
         else
             fail("first loop did not run four passes on each hydrophone");
 
+        // Second window at the offset of its tags
+        spi_write_burst(REG_DOPPLER, '{10});
+        spi_write(REG_COMMIT, 1);
         fill_window(3200);
         wait_loop_end(5000);
         read_status(status);
@@ -628,6 +636,10 @@ module atr_tb;
         spi_read_burst(REG_REC, 11, words);
         spi_write(REG_REC_POP, 0);
         all_ids.push_back(words[0]);
+
+        // Third window back at the first window's shift
+        spi_write_burst(REG_DOPPLER, '{2});
+        spi_write(REG_COMMIT, 1);
         fill_window(4000);
         wait_loop_end(5000);
 

@@ -121,13 +121,17 @@ workload     A window filled at CAPTURE, then 16 kS/s. SHIFTS is written as    R
              40 (acts as 32). Two overlapping tags on hydrophone 0, the
              stronger 5.5 bins off the grid, give one record each. Prints
              ``FIGURE pass_cycles``.
-late_pass    Three windows of eight passes at one Doppler shift, with a        R1, S3,
+late_pass    Three windows of eight passes at one Doppler shift each, with a   R1, S3,
              sample every 1,200 cycles during the first loop. The tag at lag   S4
              100 of hydrophone 1 is decoded after the passes of hydrophone
              0, and tags more than 16 lags apart each get their own pass.
-             The queue fills to 16, one record is popped, and of the next
-             three bursts one is queued and two are dropped with OVERFLOW,
-             which FLAGS then clears.
+             The second window is searched at Doppler 10 and the others at
+             2. The tags of each next window lie at lags 890 to 1,540 of the
+             window before and 8 bins off its shift, where their preambles
+             turn once over 254 samples and do not correlate, so no
+             look-ahead pass is taken. The queue fills to 16, one record is
+             popped, and of the next three bursts one is queued and two are
+             dropped with OVERFLOW, which FLAGS then clears.
 lags         Bursts at lags 0 and 799 of hydrophone 0 and at lag 800 of        R2, S1
              hydrophone 1, the last decoded in the next window. A burst half
              a sample off the grid gives one record from two partner
