@@ -62,6 +62,8 @@
       "+test=late_pass",
       "+test=lags",
       "+test=lookahead",
+      "+test=ahead_lists",
+      "+test=ahead_loop",
       "+test=adc_frame",
       "+test=settings",
       "+test=pps",

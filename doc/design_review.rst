@@ -184,3 +184,75 @@ verification chapter).
      - Lag 800 is computed and kept in the peak list. Lag 799 is accepted
        only when it is strictly stronger than lag 800.
      - test=lags
+
+Release 1.1 change
+==================
+
+The look-ahead cancellation of release 1.1 (review case S2) was reviewed
+once in the plan, before design work, by a reader who had the
+requirements, the plan and the release 1.0 specification and who looked
+for all three kinds of failure: ordinary operation, limits and mode
+changes, and the budgets. The following table gives each failing case, its
+fix in the specification and the run that covers it. S2 above is closed by
+``test=lookahead``, which failed on release 1.0 and passes on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 30 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - One list of eight shared by both kinds of lag. A tag at lag 100 and a
+       burst with paths at lags 1,700, 1,708 and 1,716, each stronger than the
+       tag, give nine look-ahead entries, so the list holds no accepted entry,
+       the loop ends after one pass and the tag is lost.
+     - high
+     - Two lists. The accepted list is the release 1.0 list and alone decides
+       the loop's end. Look-ahead entries have their own list of four.
+     - test=ahead_lists (window 3)
+   * - L2
+     - Look-ahead passes spent where they cannot help. With PASSES 4, tags at
+       lags 0, 150, 300 and 450 and a stronger burst at lag 1,750 that lies
+       over none of them: the first pass cancels the burst and the fourth tag
+       is lost. With PASSES 1 a window with one tag gives no record.
+     - high
+     - The look-ahead head is finger 0 only when it lies over the strongest
+       accepted entry at or above the threshold, the store is empty and the
+       pass is not the hydrophone's last.
+     - test=ahead_loop (windows 5 and 6)
+   * - L3
+     - The segment cut by window position 2,047 left in the window. A tag at
+       lag 780 under a burst 20 dB stronger at lag 1,000 keeps the burst's bit
+       12 at full strength over 14 chips of its own bit 15.
+     - high
+     - The cut segment is decided from its chips inside the window and
+       subtracted over them, and the store keeps what the add-back needs.
+     - test=ahead_loop (window 3)
+   * - L4
+     - A store of per-segment gains (about 2,900 bits a burst, one per
+       hydrophone) exceeds the cell area left at 52% starting utilization.
+     - high
+     - One store for both hydrophones, in a compact form that drives both the
+       subtraction and the add-back: one gain per finger, one turn per
+       segment and the decided bits.
+     - synthesis and floorplan figures of the release 1.1 runs (runs 040 to 042)
+   * - L5
+     - A burst at lag 1,795, 30 dB above a weak tag, has its half-amplitude
+       sidelobe at lag 1,794, which takes the store, removes about 1.2 dB of
+       the burst and leaves it over the weak tag.
+     - medium
+     - Lag 1,794 is a candidate only when it is strictly stronger than lag
+       1,795 of the same operation.
+     - test=ahead_lists (windows 6 to 8)
+   * - L6
+     - Without the release 1.0 rule at lags 799 and 800, the sidelobe at lag
+       799 of a burst at lag 800 is decoded and recorded when the look-ahead
+       head is not taken, and the burst is recorded again in the next window.
+     - medium
+     - The accepted list keeps the rule at lags 799 and 800, and accepted
+       bursts take fingers only from the accepted list.
+     - test=ahead_lists (windows 4 and 5)

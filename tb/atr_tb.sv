@@ -747,6 +747,23 @@ module atr_tb;
         end
     endtask
 
+    // The image turns a quarter turn per sample from the start of the
+    // capture setting. Each tag is turned back 45 degrees for every
+    // sample accepted before that start (modulo 4), so the window
+    // differs only by a common rotation wherever the capture starts. Every
+    // tag of the run must be in the scene before the first capture.
+    task automatic turn_back_tags();
+        fork
+            begin
+                int mixer_offset;
+                wait_accepted(100);
+                mixer_offset = int'(model.accepted) + model.output_cycle.size() - model.front_end[0].n;
+                foreach (scene.tags[k])
+                    scene.tags[k].phase -= atr_signal_pkg::PI / 4.0 * (mixer_offset % 4);
+            end
+        join_none
+    endtask
+
     task automatic run_lookahead();
         int first_ids[$];
         int next_ids[$];
@@ -757,19 +774,7 @@ module atr_tb;
         void'(scene.add(0, WEAK_ID, start + 300, 0.0, -70.0, 1200.0, 0.5));
         void'(scene.add(0, STRONG_ID, start + 900, 0.0, -70.0, 12000.0, 0.0));
 
-        // The image turns a quarter turn per sample from the start of the
-        // capture setting. Each tag is turned back 45 degrees for every
-        // sample accepted before that start (modulo 4), so the window
-        // differs only by a common rotation wherever the capture starts.
-        fork
-            begin
-                int mixer_offset;
-                wait_accepted(100);
-                mixer_offset = int'(model.accepted) + model.output_cycle.size() - model.front_end[0].n;
-                foreach (scene.tags[k])
-                    scene.tags[k].phase -= atr_signal_pkg::PI / 4.0 * (mixer_offset % 4);
-            end
-        join_none
+        turn_back_tags();
 
         // THRESHOLD (1,225 at exponent 18) lies below the tag's peak of
         // about 1,300 and above the sidelobes of the burst and its image
@@ -803,6 +808,262 @@ module atr_tb;
         if (records_at(next_ids, 4, STRONG_ID) != 1 || count_id(next_ids, STRONG_ID) != 1)
             fail($sformatf("burst at lag 100 of the next window gave %0d records, %0d with id %04h, expected 1",
                            records_at(next_ids, 4, STRONG_ID), count_id(next_ids, STRONG_ID), STRONG_ID));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Look-ahead runs: common steps
+    // ------------------------------------------------------------------
+    // Every tag of these runs sits at Doppler -70, searched with one
+    // shift. A burst at lag L of a window lies at L - 800 in the next one,
+    // and at L + 800 in the one before, so each window's bursts are placed
+    // where they take no look-ahead pass in the window before.
+    task automatic next_window(int threshold, int passes);
+        spi_write(REG_THRESHOLD, threshold);
+        spi_write(REG_PASSES, passes);
+        spi_write(REG_COMMIT, 1);
+    endtask
+
+    // Reads the records of a window. Each expected record, given by its
+    // hydrophone and the lag of finger 0, must come exactly once and carry
+    // the ID its tag sent, and no other record may come.
+    task automatic expect_records(int close_index, string name, int hydros[$], int lags[$]);
+        int ids[$];
+        read_records(model.queue.size(), ids);
+        check_sent(ids, close_index);
+        foreach (hydros[e]) begin
+            int found = 0;
+            int sent  = sent_id(hydros[e], lags[e], close_index);
+            foreach (ids[k]) begin
+                if (record_hydro[k] != hydros[e] || record_lag[k] != lags[e])
+                    continue;
+                found++;
+                if (ids[k] != sent)
+                    fail($sformatf("%s: record at lag %0d of hydrophone %0d has id %04h, the tag sent %04h",
+                                   name, lags[e], hydros[e], ids[k], sent));
+            end
+            if (found != 1)
+                fail($sformatf("%s: %0d records at lag %0d of hydrophone %0d, expected 1", name, found, lags[e],
+                               hydros[e]));
+        end
+        if (ids.size() != hydros.size())
+            fail($sformatf("%s: window %0d gave %0d records, expected %0d", name, close_index, ids.size(),
+                           hydros.size()));
+    endtask
+
+    // LOOKAHEAD is read over SPI, so the model judges both bytes. The
+    // upper byte must also equal the look-ahead passes that the run was
+    // designed to cause so far.
+    task automatic expect_lookahead(string name, int passes, output int saturated);
+        int value;
+        spi_read(REG_LOOKAHEAD, value);
+        note($sformatf("%s: LOOKAHEAD %04h", name, value));
+        saturated = value & 8'hFF;
+        if ((value >> 8) != passes)
+            fail($sformatf("%s: LOOKAHEAD %04h counts %0d look-ahead passes, expected %0d", name, value, value >> 8,
+                           passes));
+    endtask
+
+    function automatic void case_line(string name, int close_index, string text);
+        note($sformatf("case %s, window %0d: %s", name, close_index, text));
+    endfunction
+
+    // ------------------------------------------------------------------
+    // ahead_lists: the two peak lists and their boundary rules
+    // ------------------------------------------------------------------
+    // No burst is more than four times the tag it lies over, so the
+    // sidelobes of the capture image stay below each window's threshold.
+    // Windows and hydrophones:
+    //
+    //   window  hydrophone 0                    hydrophone 1
+    //   3       L1: tag 100, burst 1,700+       -
+    //   4       burst at 900                    L6: tag 300, bursts 1,200, 800
+    //   5       L1 burst at 100                 L6 bursts at 0 and 400
+    //   6       L5: tag 760, burst 1,794        L5: tag 550, burst 1,795
+    //   7       burst at 994                    burst at 995
+    //   8       L5 burst at 194                 L5 burst at 195
+    task automatic run_ahead_lists();
+        int saturated;
+        int none[$];
+
+        scene.noise = 150.0;
+        raw_scale   = 0.2;
+
+        // L1: three paths 8 lags apart give nine look-ahead candidates
+        // above the tag, peaks and neighbours.
+        void'(scene.add(0, 16'h1A1A, window_start(3) + 100, 0.0, -70.0, 1500.0, 0.5));
+        void'(scene.add(0, 16'h7C3D, window_start(3) + 1700, 0.0, -70.0, 4000.0, 0.0));
+        void'(scene.add(0, 16'h7C3D, window_start(3) + 1708, 0.0, -70.0, 4000.0, 1.9));
+        void'(scene.add(0, 16'h7C3D, window_start(3) + 1716, 0.0, -70.0, 4000.0, 4.1));
+
+        // L6: the burst at 1,200 fills the store over the tag at 300, and
+        // the burst at 800 is no stronger than the tag, whose bits it
+        // covers without being cancelled.
+        void'(scene.add(1, 16'h3E61, window_start(4) + 300, 0.0, -70.0, 3000.0, 1.0));
+        void'(scene.add(1, 16'h5A0F, window_start(4) + 1200, 0.0, -70.0, 4500.0, 2.0));
+        void'(scene.add(1, 16'h6D92, window_start(4) + 800, 0.0, -70.0, 3000.0, 0.3));
+
+        // L5: left alone, the burst at 1,794 flips bit 14 of the tag at
+        // 760. The sidelobe at 1,794 of the burst at 1,795 is about twice
+        // the tag at 550, which it overlaps by one sample.
+        void'(scene.add(0, 16'h4B2D, window_start(6) + 760, 0.0, -70.0, 1500.0, 0.7));
+        void'(scene.add(0, 16'h9C47, window_start(6) + 1794, 0.0, -70.0, 6000.0, 2.2));
+        void'(scene.add(1, 16'h2E93, window_start(6) + 550, 0.0, -70.0, 1500.0, 1.3));
+        void'(scene.add(1, 16'hC5B8, window_start(6) + 1795, 0.0, -70.0, 4500.0, 0.4));
+        turn_back_tags();
+
+        reset_chip();
+        wait_ready();
+        configure(4000, 15, 1, 1, '{-70 & 16'hFF});
+
+        // Window 3
+        case_line("L1", 3, "tag 1A1A at lag 100 of hydrophone 0, burst 7C3D at lags 1,700, 1,708 and 1,716");
+        fill_window(2400);
+        wait_loop_end(5000);
+        expect_records(3, "L1", '{0}, '{100});
+        expect_lookahead("L1", 0, saturated);
+
+        // Window 4. THRESHOLD lies above the sidelobes of the burst 7C3D,
+        // now at lag 900 of hydrophone 0, and below the sidelobe at lag
+        // 799 of the burst at 800.
+        next_window(9000, 3);
+        case_line("L6", 4, "tag 3E61 at lag 300 of hydrophone 1, 5A0F at 1,200 fills the store, 6D92 at 800");
+        fill_window(3200);
+        wait_loop_end(5000);
+        expect_records(4, "L6", '{1}, '{300});
+        foreach (record_lag[k])
+            if (record_lag[k] == MAX_LAG)
+                fail("L6: the sidelobe at lag 799 of the burst at lag 800 was recorded");
+        expect_lookahead("L6", 1, saturated);
+
+        // Window 5
+        next_window(15000, 2);
+        case_line("L1 burst", 5, "burst 7C3D at lag 100 of hydrophone 0, and the L6 bursts at 0 and 400 of hydrophone 1");
+        fill_window(4000);
+        wait_loop_end(5000);
+        expect_records(5, "L1 burst and L6", '{0, 1, 1}, '{100, 0, 400});
+        expect_lookahead("L1 burst", 1, saturated);
+
+        // Window 6
+        next_window(9000, 2);
+        case_line("L5", 6, "tag 4B2D at 760 and burst 9C47 at 1,794 of hydrophone 0, tag 2E93 at 550 and burst C5B8 at 1,795 of hydrophone 1");
+        fill_window(4800);
+        wait_loop_end(5000);
+        expect_records(6, "L5", '{0, 1}, '{760, 550});
+        expect_lookahead("L5, only lag 1,794 of hydrophone 0 takes the store", 2, saturated);
+
+        // Window 7: both bursts lie at 994 and 995, past every accepted lag.
+        next_window(9000, 1);
+        case_line("L5", 7, "bursts 9C47 at lag 994 and C5B8 at 995, no record");
+        fill_window(5600);
+        wait_loop_end(5000);
+        expect_records(7, "L5, next window", none, none);
+
+        // Window 8
+        case_line("L5", 8, "bursts 9C47 at lag 194 of hydrophone 0 and C5B8 at 195 of hydrophone 1");
+        fill_window(6400);
+        wait_loop_end(5000);
+        expect_records(8, "L5, two windows later", '{0, 1}, '{194, 195});
+        expect_lookahead("ahead_lists", 2, saturated);
+        if (saturated != 0)
+            fail($sformatf("ahead_lists: %0d saturated positions, expected none", saturated));
+    endtask
+
+    // ------------------------------------------------------------------
+    // ahead_loop: when a look-ahead pass is taken, and the add-back
+    // ------------------------------------------------------------------
+    // The burst 20 dB above the L3 tag goes first, so that the whole of it
+    // lies in the first capture fill, whose image the tag phases are
+    // turned for. A cancelled burst leaves its image in the buffer, so
+    // THRESHOLD is raised in window 4, and each later window keeps weak
+    // tags off the lags where an earlier burst's image still lies.
+    //
+    //   window  hydrophone 0                    hydrophone 1
+    //   3       L3: tag 780, burst 1,000        -
+    //   4       L3 burst at 200                 add-back: tag 400, burst 1,100
+    //   5       L2: tag 700, burst 1,100        add-back burst at 300
+    //   6       L2 burst at 300                 L2: tags 0 to 450, burst 1,750
+    //   7       saturation: tag 750, burst 1,100 L2 burst at 950
+    task automatic run_ahead_loop();
+        int saturated;
+
+        scene.noise = 150.0;
+        raw_scale   = 0.2;
+
+        // L3: the phases are chosen where the tag keeps its ID beside the
+        // image once the burst is cancelled, and loses bit 15 when the
+        // burst's bit 12, cut at position 2,047, is left in the window.
+        void'(scene.add(0, 16'hFB75, window_start(3) + 780, 0.0, -70.0, 1200.0, 6.0));
+        void'(scene.add(0, 16'hEFC6, window_start(3) + 1000, 0.0, -70.0, 12000.0, 4.0));
+
+        // Add-back at a threshold miss: the third pass finds nothing.
+        void'(scene.add(1, 16'h7A15, window_start(4) + 400, 0.0, -70.0, 4500.0, 0.8));
+        void'(scene.add(1, 16'hC82B, window_start(4) + 1100, 0.0, -70.0, 5500.0, 2.5));
+
+        // L2 at PASSES 1: the burst is stronger and lies over the tag.
+        void'(scene.add(0, 16'h3CC3, window_start(5) + 700, 0.0, -70.0, 4500.0, 1.7));
+        void'(scene.add(0, 16'hB39A, window_start(5) + 1100, 0.0, -70.0, 6500.0, 0.5));
+
+        // L2 at PASSES 4: the burst is stronger than every tag and starts
+        // after the last of them ends.
+        void'(scene.add(1, 16'h1E1E, window_start(6) + 0, 0.0, -70.0, 4000.0, 0.2));
+        void'(scene.add(1, 16'h2D2D, window_start(6) + 150, 0.0, -70.0, 3600.0, 1.4));
+        void'(scene.add(1, 16'h4B4B, window_start(6) + 300, 0.0, -70.0, 3200.0, 2.6));
+        void'(scene.add(1, 16'h5A5A, window_start(6) + 450, 0.0, -70.0, 2800.0, 3.8));
+        void'(scene.add(1, 16'hA5C3, window_start(6) + 1750, 0.0, -70.0, 5000.0, 0.9));
+
+        // Saturation: a third tag at Doppler -20, 50 bins from the search,
+        // takes the samples under the burst near full scale unseen.
+        void'(scene.add(0, 16'h6B5E, window_start(7) + 750, 0.0, -70.0, 8000.0, 0.3));
+        void'(scene.add(0, 16'hD2A7, window_start(7) + 1100, 0.0, -70.0, 14000.0, 1.1));
+        void'(scene.add(0, 16'h0F0F, window_start(7) + 1360, 0.0, -20.0, 16000.0, 0.0));
+        turn_back_tags();
+
+        // THRESHOLD (9,100 at exponent 15) lies between the tag's peak and
+        // the sidelobes of the burst and its image in the first pass.
+        reset_chip();
+        wait_ready();
+        configure(9100, 15, 1, 2, '{-70 & 16'hFF});
+
+        // Window 3
+        case_line("L3", 3, "tag FB75 at lag 780 of hydrophone 0 under burst EFC6, 20 dB stronger, at 1,000");
+        fill_window(2400);
+        wait_loop_end(5000);
+        expect_records(3, "L3", '{0}, '{780});
+        expect_lookahead("L3", 1, saturated);
+
+        // Window 4
+        next_window(30000, 3);
+        case_line("add-back at a miss", 4, "tag 7A15 at lag 400 of hydrophone 1, burst C82B at 1,100, L3 burst at 200 of hydrophone 0");
+        fill_window(3200);
+        wait_loop_end(5000);
+        expect_records(4, "add-back at a miss", '{0, 1}, '{200, 400});
+        expect_lookahead("add-back at a miss", 2, saturated);
+
+        // Window 5
+        next_window(30000, 1);
+        case_line("L2, PASSES 1", 5, "tag 3CC3 at lag 700 of hydrophone 0, burst B39A at 1,100; burst C82B at 300 of hydrophone 1");
+        fill_window(4000);
+        wait_loop_end(5000);
+        expect_records(5, "L2 at PASSES 1 and the add-back", '{0, 1}, '{700, 300});
+        expect_lookahead("L2, PASSES 1", 2, saturated);
+
+        // Window 6
+        next_window(12000, 4);
+        case_line("L2, PASSES 4", 6, "tags at lags 0, 150, 300 and 450 of hydrophone 1, burst A5C3 at 1,750");
+        fill_window(4800);
+        wait_loop_end(5000);
+        expect_records(6, "L2 at PASSES 4", '{0, 1, 1, 1, 1}, '{300, 0, 150, 300, 450});
+        expect_lookahead("L2, PASSES 4", 2, saturated);
+
+        // Window 7
+        next_window(20000, 2);
+        case_line("saturation", 7, "tag 6B5E at lag 750 of hydrophone 0, burst D2A7 at 1,100 over tag 0F0F at -20 bins");
+        fill_window(5600);
+        wait_loop_end(5000);
+        expect_records(7, "saturation", '{0}, '{750});
+        expect_lookahead("ahead_loop", 3, saturated);
+        if (saturated == 0)
+            fail("saturation: LOOKAHEAD counts no saturated position");
     endtask
 
     // ------------------------------------------------------------------
@@ -1136,6 +1397,8 @@ module atr_tb;
             "late_pass":   run_late_pass();
             "lags":        run_lags();
             "lookahead":   run_lookahead();
+            "ahead_lists": run_ahead_lists();
+            "ahead_loop":  run_ahead_loop();
             "adc_frame":   run_adc_frame();
             "settings":    run_settings();
             "pps":         run_pps();

@@ -51,9 +51,13 @@ on the bus. The window then holds the burst and an image 512 bins away,
 which the Doppler search does not reach. The image is as strong as the
 burst and no canceller removes it. Its sidelobes lie about 15 dB below the
 burst's peak, so a run that puts a burst 20 dB above a tag chooses the
-Doppler offset, phases and IDs with the image in mind. Samples that arrive
-while a loop runs are decimated from wide-band random data and carry no
-burst. Every tag uses the same data code, so no two tags of one window
+Doppler offset, phases and IDs with the image in mind. A cancelled burst
+leaves its image in the buffer until the window has moved past it, so weak
+tags of the next window keep off those lags. A tag at lag L also lies at
+lag L + 800 of the window before, where it can take a look-ahead pass, so
+each run places the next window's tags where they take none. Samples that
+arrive while a loop runs are decimated from wide-band random data and carry
+no burst. Every tag uses the same data code, so no two tags of one window
 start a multiple of 62 samples apart.
 
 Each run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
@@ -73,18 +77,21 @@ specification bit for bit. It contains these parts:
 * the residual buffer, write pointer, clear, window timer and searched
   closes,
 * the correlator's forward, preamble and shift operations with block
-  floating point, and the peak list,
+  floating point, and both peak lists,
 * threshold, finger selection, RAKE, differential detection, canceller
   with segment gains, and records with arrival times,
+* look-ahead passes with the cut at position 2,047, the store, the turn,
+  the stored gains, the subtraction and the add-back,
 * the register file with shadow and active copies, COMMIT, the record
-  queue, OVERFLOW, ``irq`` and the PPS time base.
+  queue, OVERFLOW, ``irq``, LOOKAHEAD and the PPS time base.
 
 The loop of a searched close is computed at that close. This gives the
 same result as the chip, because the loop reads only the frozen window and
 the active settings, and the samples staged meanwhile are written to their
 positions after the canceller's writes. The cycles of a pass are not
 specified, so while a loop runs the checks accept for STATUS bits 0 and 8
-to 13, FLAGS and ``irq`` either their values before the loop or after it.
+to 13, FLAGS, LOOKAHEAD and ``irq`` either their values before the loop or
+after it.
 The loop is taken as ended when a read of STATUS shows bit 0 clear, and
 from then on every bit is exact.
 
@@ -142,8 +149,32 @@ lookahead    A tag at lag 300 of hydrophone 0 and a burst 20 dB stronger at    S
              and PASSES 2. The tag must be recorded with the ID it sent, and
              the burst once, in the next window at lag 100. Both IDs are
              judged against those sent. THRESHOLD is raised for the next
-             window above the sidelobes of the burst's image. The run fails
-             on the present design (Open cases).
+             window above the sidelobes of the burst's image. The run failed
+             on release 1.0.
+ahead_lists  Six windows at Doppler -70 with SHIFTS 1, one case each, and      L1, L5,
+             LOOKAHEAD read after each. L1: a tag at lag 100 of hydrophone 0   L6, S2
+             and a burst with paths at lags 1,700, 1,708 and 1,716, whose
+             peaks and neighbours give nine look-ahead candidates above the
+             tag. The tag gives one record, and the burst one record two
+             windows later at lag 100. L6: on hydrophone 1 a burst at lag
+             1,200 fills the store over a tag at lag 300, and a burst at lag
+             800 is recorded once, at lag 0 of the next window, never at
+             799. L5: a burst at lag 1,794 over a tag at lag 760 of
+             hydrophone 0 takes the store, and the sidelobe at lag 1,794 of a
+             burst at lag 1,795 over a tag at lag 550 of hydrophone 1 takes
+             none. Both tags keep their IDs, and each burst gives one record
+             two windows later. Two look-ahead passes in all.
+ahead_loop   Five windows, one case each. L3: a tag at lag 780 of              L2, L3,
+             hydrophone 0 under a burst 20 dB stronger at lag 1,000 keeps its  S2
+             ID. Add-back: on hydrophone 1 a look-ahead pass, a tag and a
+             threshold miss end the loop, and the burst is recorded once in
+             the next window. L2: at PASSES 1 a tag under a stronger burst
+             gives its record, and at PASSES 4 tags at lags 0, 150, 300 and
+             450 and a stronger burst at lag 1,750, which lies over none of
+             them, give four records. Saturation: a burst at lag 1,100
+             subtracts over samples that a tag 50 bins off the search takes
+             near full scale, and LOOKAHEAD counts the saturated positions.
+             Three look-ahead passes in all.
 adc_frame    CONV_PERIOD is written as 40, 39, 0, 255, 100, 41, 77 and 250 at  R4, R11
              varying frame phases, with CAPTURE toggled. ``test_mode`` is
              raised in a read strobe.
@@ -182,6 +213,33 @@ window. It therefore holds one full pass of 32 shifts, the RAKE, the
 canceller and the record, plus 19 cycles of front end and close. The run
 fails when it exceeds 450,000, the pass limit at one butterfly lane.
 
+Each case of ``ahead_lists`` and ``ahead_loop`` was also run against a copy
+of the model that lacks the rule or step under test, with the records and
+LOOKAHEAD taken from that copy, and against release 1.0 (RTL and model).
+The following table gives the check that then fails.
+
+============================ ============================================ ===============================
+Case                         Copy of the model without                    Failing check
+============================ ============================================ ===============================
+L1                           the second list (one list of eight)          no record of the tag at lag 100
+L6                           the rule at lags 799 and 800                 a second record, at lag 799
+L5, hydrophone 1             the rule at lags 1,794 and 1,795             three look-ahead passes, not two
+L5, hydrophone 0             lag 1,794 as a candidate                     REC9 and REC10 of the tag
+L2, PASSES 4                 the condition that the burst lies over A     no record of the tag at lag 450
+L2, PASSES 1                 the condition that the pass is not the last  no record of the tag
+L3                           the subtraction of the cut segment           FB74 recorded, FB75 sent
+add-back at a miss           the add-back after a threshold miss          no record of the burst
+saturation                   the count of saturated positions             LOOKAHEAD bits 7:0 zero
+============================ ============================================ ===============================
+
+Without lag 1,794 the store takes the burst's neighbour at lag 1,793, which
+still clears the tag at lag 760, so only the model's record fields show it.
+The burst's bit 12 overlaps 14 chips of the L3 tag's bit 15, but with the
+shared data code at an offset of 17 chips those chips sum to 2, so the
+phases were chosen where that decides the bit. Release 1.0 fails L3 (EBBD),
+L5 (4B29 and a record at lag 37) and every LOOKAHEAD check, and passes the
+other record checks.
+
 Readings of the specification
 -----------------------------
 
@@ -204,25 +262,29 @@ would give a different result.
 Results
 -------
 
-The results of the runs at the current RTL, in Verilator 5.046
+The results of the runs at the release 1.1 RTL, in Verilator 5.046
 (``--binary --timing``, 8.333 ns), are given in the following table. Times
-are Verilator wall-clock seconds of each run on a shared machine. The
-sign-off bench check takes 39 s for all ten runs with their build, of
-which 22.1 s is simulation, against its limit of 40 s.
+are Verilator wall-clock seconds of each run, one at a time, on a shared
+and heavily loaded machine, 27.8 s in all. Two sign-off bench checks of
+all twelve runs, four at a time on that machine, took 73 s and 82 s with
+their build, of which 28.7 s and 33.2 s was simulation, against the limit
+of 40 s.
 
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
 ============ ========= ======= =============================
-workload     1,361,258 6.8 s   pass, ``pass_cycles`` 411,628
-late_pass    987,069   5.2 s   pass
-lags         428,525   2.0 s   pass
-lookahead    321,179   1.5 s   fail (Open cases)
+workload     1,368,394 5.6 s   pass, ``pass_cycles`` 418,764
+late_pass    929,733   3.9 s   pass
+lags         470,665   1.9 s   pass
+lookahead    336,969   1.4 s   pass
+ahead_lists  861,071   3.7 s   pass
+ahead_loop   901,557   4.2 s   pass
 adc_frame    15,784    0.1 s   pass
-settings     522,793   2.2 s   pass
-pps          238,128   1.1 s   pass
-reset        411,374   2.3 s   pass
-fingers      240,487   1.0 s   pass
-ties         213,767   0.9 s   pass
+settings     528,053   2.2 s   pass
+pps          238,128   1.0 s   pass
+reset        411,374   1.8 s   pass
+fingers      240,487   1.1 s   pass
+ties         213,767   1.0 s   pass
 ============ ========= ======= =============================
 
 A clock gate that starts closed keeps the registers behind it from their
@@ -426,17 +488,14 @@ M3   The second half of a product pair enters the     Product reads are never he
 Open cases
 ----------
 
-One run fails on the present design, because release 1.0 does not handle
-review case S2. The following table gives the run and what it shows.
+Every run passes on the release 1.1 RTL. The run ``lookahead`` failed on
+release 1.0, which recorded the tag at lag 300 as FB0D where it sent FB75.
 
-============ =====================================================================
-Run          Reason
-============ =====================================================================
-lookahead    Only lags 0 to 799 are accepted, so the burst at lag 900 is neither
-             demodulated nor cancelled in its window. The tag at lag 300 is
-             decoded under it and recorded as FB0D where it sent FB75, with data
-             bits 9 to 12 wrong. In the next window the burst gives one record,
-             EFC6 at lag 100, as sent. The model follows the present design and
-             predicts the same wrong ID, which is why the run judges the IDs
-             against those sent.
-============ =====================================================================
+One case of the add-back is not run: a loop that ends at the staging limit
+with the store full. The model computes a loop at its close and cannot
+tell when a pass starts, so it cannot follow a loop cut at 448 staged
+samples, and the runs keep fewer than 440 staged (coverage table above).
+Such a run would make samples arrive every 40 cycles from the close, so
+that 448 are staged before a first look-ahead pass ends, and slow them
+before 512. The model would then have to be told that the loop ends after
+that pass.
