@@ -686,6 +686,12 @@ package atr_model_pkg;
         longint close_sample_cycle;
         int     window_base;
 
+        // Pass of the next and of the running loop, counted over both
+        // hydrophones, in place of which the loop ends at the staging limit
+        // (-1 for none)
+        int     staging_limit_next;
+        int     staging_limit_pass;
+
         // Time base
         int     pps_seconds;
         int     pps_cycles;
@@ -779,6 +785,8 @@ package atr_model_pkg;
             lookahead_passes      = 0;
             add_backs             = 0;
             saturated_positions   = 0;
+            staging_limit_next    = -1;
+            staging_limit_pass    = -1;
         endfunction
 
         // ------------------------------------------------------------------
@@ -907,8 +915,12 @@ package atr_model_pkg;
             end
             if (loop_active)
                 staged++;
-            if (staged >= 440)
+            if (staging_limit_pass >= 0) begin
+                if (staged > 512)
+                    fail("sample discarded at the staging limit, which the model does not follow");
+            end else if (staged >= 440) begin
                 fail("staging store near its limit, the pass starts are not predictable");
+            end
             residual_write(sample);
             accepted++;
             if (window_timer == HOP - 1) begin
@@ -1113,7 +1125,17 @@ package atr_model_pkg;
                 residual[0][position] = pending_samples.pop_front();
                 residual[1][position] = pending_samples.pop_front();
             end
+            if (staging_limit_pass >= 0 && staged < 448)
+                fail($sformatf("loop was to end at the staging limit, but only %0d samples were staged", staged));
+            staging_limit_pass = -1;
             staged = 0;
+        endfunction
+
+        // A pass has no specified length, so the model cannot tell when 448
+        // samples are staged. A run that stages them well inside a known
+        // pass of the next loop names that pass here.
+        function void end_next_loop_at_staging_limit(int loop_pass);
+            staging_limit_next = loop_pass;
         endfunction
 
         // ------------------------------------------------------------------
@@ -1149,6 +1171,8 @@ package atr_model_pkg;
             loop_active           = 1'b1;
             loop_close_cycle      = cycle;
             staged                = 0;
+            staging_limit_pass    = staging_limit_next;
+            staging_limit_next    = -1;
             if (code_changed) begin
                 correlator.load_preamble(active.pre_code);
                 ready         = 1'b0;
@@ -1176,10 +1200,20 @@ package atr_model_pkg;
         endfunction
 
         function void run_loop(int seconds, int cycles, int length, int sample_period);
-            for (int hydro = 0; hydro < 2; hydro++) begin
+            int loop_passes = 0;
+            bit limit_reached = 1'b0;
+
+            for (int hydro = 0; hydro < 2 && !limit_reached; hydro++) begin
                 for (int pass = 0; pass < active.active_passes(); pass++) begin
                     cplx_t   window[WINDOW];
                     record_t record;
+                    if (loop_passes == staging_limit_pass) begin
+                        limit_reached = 1'b1;
+                        if (verbose)
+                            $display("MODEL hydrophone %0d pass %0d: loop ends at the staging limit", hydro, pass);
+                        break;
+                    end
+                    loop_passes++;
                     for (int n = 0; n < WINDOW; n++)
                         window[n] = residual[hydro][(window_base + n) % WINDOW];
                     correlator.forward(window);
@@ -1208,6 +1242,9 @@ package atr_model_pkg;
                 if (store.full)
                     add_back(hydro);
             end
+            if (staging_limit_pass >= 0 && !limit_reached)
+                fail($sformatf("loop ended after %0d passes, before the staging limit set for pass %0d", loop_passes,
+                               staging_limit_pass));
         endfunction
 
         function void arrival(ref record_t record, input int seconds, input int cycles, input int length,

@@ -983,8 +983,14 @@ module atr_tb;
     //   5       L2: tag 700, burst 1,100        add-back burst at 300
     //   6       L2 burst at 300                 L2: tags 0 to 450, burst 1,750
     //   7       saturation: tag 750, burst 1,100 L2 burst at 950
+    //   8 to 10 not searched
+    //   11      staging limit: tags 100, 950,   tag 500
+    //           burst 1,100
+    //   12      staging limit burst at 300      -
+    //           over tag at 150
     task automatic run_ahead_loop();
         int saturated;
+        int none[$];
 
         scene.noise = 150.0;
         raw_scale   = 0.2;
@@ -1016,6 +1022,16 @@ module atr_tb;
         void'(scene.add(0, 16'h6B5E, window_start(7) + 750, 0.0, -70.0, 8000.0, 0.3));
         void'(scene.add(0, 16'hD2A7, window_start(7) + 1100, 0.0, -70.0, 14000.0, 1.1));
         void'(scene.add(0, 16'h0F0F, window_start(7) + 1360, 0.0, -20.0, 16000.0, 0.0));
+
+        // Staging limit: the burst at 1,100 takes the first pass over the
+        // tag at 100, and the loop ends before the tag's pass, so neither
+        // that tag nor the one on hydrophone 1 is recorded. The tag at 950
+        // lies under the burst in the next window. It and the burst end
+        // among the samples staged at the capture setting.
+        void'(scene.add(0, 16'h2B6C, window_start(11) + 100, 0.0, -70.0, 2500.0, 0.6));
+        void'(scene.add(0, 16'h94E1, window_start(11) + 950, 0.0, -70.0, 3000.0, 1.9));
+        void'(scene.add(0, 16'hE35A, window_start(11) + 1100, 0.0, -70.0, 5500.0, 3.1));
+        void'(scene.add(1, 16'h4C71, window_start(11) + 500, 0.0, -70.0, 3000.0, 2.3));
         turn_back_tags();
 
         // THRESHOLD (9,100 at exponent 15) lies between the tag's peak and
@@ -1061,9 +1077,37 @@ module atr_tb;
         fill_window(5600);
         wait_loop_end(5000);
         expect_records(7, "saturation", '{0}, '{750});
-        expect_lookahead("ahead_loop", 3, saturated);
+        expect_lookahead("saturation", 3, saturated);
         if (saturated == 0)
             fail("saturation: LOOKAHEAD counts no saturated position");
+
+        // Windows 8 to 10 still hold the saturation case's bursts and are
+        // not searched.
+        spi_write(REG_CONV_PERIOD, 40);
+        spi_write(REG_CTRL, CTRL_CAPTURE | CTRL_IRQ_EN);
+        wait_accepted(8100);
+
+        // Window 11. A sample arrives every 40 cycles from the close, so 448
+        // are staged after 17,920 cycles, in the shift operation of the
+        // first pass, which ends after about 33,000. The samples then slow
+        // to 16 kS/s, and no more than 466 are staged, far from 512.
+        next_window(15000, 2);
+        case_line("staging limit", 11, "tag 2B6C at lag 100 of hydrophone 0 under burst E35A at 1,100, tag 4C71 at 500 of hydrophone 1");
+        model.end_next_loop_at_staging_limit(1);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_CAPTURE | CTRL_IRQ_EN);
+        wait_accepted(8800 + 456);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_EN);
+        spi_write(REG_CONV_PERIOD, 250);
+        wait_loop_end(5000);
+        expect_records(11, "staging limit", none, none);
+        expect_lookahead("staging limit", 4, saturated);
+
+        // Window 12
+        case_line("staging limit", 12, "burst E35A at lag 300 of hydrophone 0 over tag 94E1 at 150");
+        fill_window(9600);
+        wait_loop_end(5000);
+        expect_records(12, "staging limit, next window", '{0, 0}, '{300, 150});
+        expect_lookahead("ahead_loop", 4, saturated);
     endtask
 
     // ------------------------------------------------------------------

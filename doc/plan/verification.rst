@@ -95,6 +95,15 @@ after it.
 The loop is taken as ended when a read of STATUS shows bit 0 clear, and
 from then on every bit is exact.
 
+For the same reason the model cannot tell in which pass the staged count
+reaches 448, and it reports an error once 440 samples are staged. A run
+that makes a loop end at the staging limit names the pass to the model
+before the close, counting the passes of both hydrophones from 0. The
+model then ends the loop in place of that pass, after the add-back of a
+full store. In that loop it reports an error instead when fewer than 448
+samples are staged by the loop's end, when a sample arrives with 512
+staged, or when the loop ends before that pass.
+
 Checks
 ------
 
@@ -164,7 +173,7 @@ ahead_lists  Six windows at Doppler -70 with SHIFTS 1, one case each, and      L
              burst at lag 1,795 over a tag at lag 550 of hydrophone 1 takes
              none. Both tags keep their IDs, and each burst gives one record
              two windows later. Two look-ahead passes in all.
-ahead_loop   Five windows, one case each. L3: a tag at lag 780 of              L2, L3,
+ahead_loop   Six cases in seven searched windows. L3: a tag at lag 780 of      L2, L3,
              hydrophone 0 under a burst 20 dB stronger at lag 1,000 keeps its  S2
              ID. Add-back: on hydrophone 1 a look-ahead pass, a tag and a
              threshold miss end the loop, and the burst is recorded once in
@@ -174,7 +183,16 @@ ahead_loop   Five windows, one case each. L3: a tag at lag 780 of              L
              them, give four records. Saturation: a burst at lag 1,100
              subtracts over samples that a tag 50 bins off the search takes
              near full scale, and LOOKAHEAD counts the saturated positions.
-             Three look-ahead passes in all.
+             Staging limit: closes 8 to 10, whose windows still hold the
+             saturation case, are not searched. From close 11 a sample
+             still arrives every 40 cycles until 456 are staged, so the
+             count reaches 448 in the first pass of hydrophone 0, a
+             look-ahead pass on a burst at lag 1,100 over a tag at lag 100.
+             The loop ends for both hydrophones, the burst is added back,
+             and neither that tag nor one on hydrophone 1 gives a record.
+             In the next window the burst, now at lag 300, and a tag at lag
+             150 under it give one record each. Four look-ahead passes in
+             all.
 adc_frame    CONV_PERIOD is written as 40, 39, 0, 255, 100, 41, 77 and 250 at  R4, R11
              varying frame phases, with CAPTURE toggled. ``test_mode`` is
              raised in a read strobe.
@@ -230,15 +248,18 @@ L2, PASSES 1                 the condition that the pass is not the last  no rec
 L3                           the subtraction of the cut segment           FB74 recorded, FB75 sent
 add-back at a miss           the add-back after a threshold miss          no record of the burst
 saturation                   the count of saturated positions             LOOKAHEAD bits 7:0 zero
+staging limit                the add-back at the staging limit            no record of the burst
 ============================ ============================================ ===============================
 
 Without lag 1,794 the store takes the burst's neighbour at lag 1,793, which
 still clears the tag at lag 760, so only the model's record fields show it.
 The burst's bit 12 overlaps 14 chips of the L3 tag's bit 15, but with the
 shared data code at an offset of 17 chips those chips sum to 2, so the
-phases were chosen where that decides the bit. Release 1.0 fails L3 (EBBD),
-L5 (4B29 and a record at lag 37) and every LOOKAHEAD check, and passes the
-other record checks.
+phases were chosen where that decides the bit. The staging-limit case also
+fails that check on a copy of the RTL whose sequencer ends the loop at the
+limit without the add-back. Release 1.0 fails L3 (EBBD), L5 (4B29 and a
+record at lag 37), the staging limit (a record of the tag at lag 100) and
+every LOOKAHEAD check, and passes the other record checks.
 
 Readings of the specification
 -----------------------------
@@ -263,28 +284,28 @@ Results
 -------
 
 The results of the runs at the release 1.1 RTL, in Verilator 5.046
-(``--binary --timing``, 8.333 ns), are given in the following table. Times
-are Verilator wall-clock seconds of each run, one at a time, on a shared
-and heavily loaded machine, 27.8 s in all. Two sign-off bench checks of
-all twelve runs, four at a time on that machine, took 73 s and 82 s with
-their build, of which 28.7 s and 33.2 s was simulation, against the limit
-of 40 s.
+(``--timing``, 8.333 ns, built as the sign-off bench check builds it), are
+given in the following table. Times are Verilator wall-clock seconds of
+each run, one at a time, on a shared and heavily loaded machine, 30.0 s in
+all. Two sign-off bench checks of all twelve runs, four at a time on that
+machine, took 82 s and 84 s with their build, of which 30.7 s and 35.1 s
+was simulation, against the limit of 40 s.
 
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
 ============ ========= ======= =============================
-workload     1,368,394 5.6 s   pass, ``pass_cycles`` 418,764
-late_pass    929,733   3.9 s   pass
-lags         470,665   1.9 s   pass
-lookahead    336,969   1.4 s   pass
-ahead_lists  861,071   3.7 s   pass
-ahead_loop   901,557   4.2 s   pass
+workload     1,368,394 5.8 s   pass, ``pass_cycles`` 418,764
+late_pass    929,733   4.3 s   pass
+lags         470,665   2.2 s   pass
+lookahead    336,969   1.6 s   pass
+ahead_lists  861,071   4.0 s   pass
+ahead_loop   1,185,599 4.9 s   pass
 adc_frame    15,784    0.1 s   pass
 settings     528,053   2.2 s   pass
-pps          238,128   1.0 s   pass
+pps          238,128   1.1 s   pass
 reset        411,374   1.8 s   pass
-fingers      240,487   1.1 s   pass
-ties         213,767   1.0 s   pass
+fingers      240,487   1.0 s   pass
+ties         213,767   0.9 s   pass
 ============ ========= ======= =============================
 
 A clock gate that starts closed keeps the registers behind it from their
@@ -404,9 +425,6 @@ transform and by -j in the inverse                  inverse only by +j.
                                                     not differ by more than 16.
 ``atr_acq.sv``, peak exponent 16 or more above      Such a THRESH_EXP puts the limit below every peak
 THRESH_EXP                                          magnitude, so no run uses it.
-``atr_acq.sv``, loop end at 448 staged samples      The model computes a loop at its close and cannot
-                                                    tell when its passes start, so the runs keep fewer
-                                                    than 440 samples staged.
 ``atr_acq.sv``, waits for ``correlator_ready`` and  The correlator is ready in the cycle of its
 ``time_busy``                                       ``ctl_done``, and the arrival time is ready long
                                                     before the RAKE and the canceller end.
@@ -490,12 +508,3 @@ Open cases
 
 Every run passes on the release 1.1 RTL. The run ``lookahead`` failed on
 release 1.0, which recorded the tag at lag 300 as FB0D where it sent FB75.
-
-One case of the add-back is not run: a loop that ends at the staging limit
-with the store full. The model computes a loop at its close and cannot
-tell when a pass starts, so it cannot follow a loop cut at 448 staged
-samples, and the runs keep fewer than 440 staged (coverage table above).
-Such a run would make samples arrive every 40 cycles from the close, so
-that 448 are staged before a first look-ahead pass ends, and slow them
-before 512. The model would then have to be told that the loop ends after
-that pass.
