@@ -55,7 +55,9 @@ Port                                   Unit               Dir  Content
 
 The buses between the four units are listed in the following table. A window
 word index ``w`` (0 to 1,023) addresses window positions ``2w`` and
-``2w + 1``.
+``2w + 1``. The sequencer holds every ``burst_`` signal from ``burst_start`` to
+the end of the pass, and the RAKE and the canceller read them over the whole
+pass.
 
 ====================================  ======  =======  ===================================================
 Signal                                From    Width    Content
@@ -89,8 +91,11 @@ Signal                                From    Width    Content
                                                        (in a look-ahead pass the decided bits, 0 where not
                                                        decided)
 ``rake_turn_valid``                   rake    1        one-cycle end of a look-ahead pass's RAKE sweeps
-``rake_turn_i``, ``rake_turn_q``      rake    25 each  ``P_I`` and ``P_Q`` (signed), held until the next
-                                                       ``burst_start``
+``rake_turn_add``                     rake    2        one-cycle term of a decided bit: bit 0 adds
+                                                       ``rake_turn_term`` to ``P_Q``, bit 1 subtracts it
+                                                       from ``P_I``
+``rake_turn_term``                    rake    20       ``T(b) >>> 8`` with bit 0, ``-(|M(b)| >>> 8)``
+                                                       with bit 1 (signed)
 ``ahead_done``                        cancel  1        one-cycle end of the subtraction with the stored
                                                        gains
 ``addback_done``                      cancel  1        one-cycle end of the add-back
@@ -126,6 +131,8 @@ first cycle of the scan             accepted entry 0 registered at the end of cy
 ``cancel_seg_done``, segment 20     ``burst_done`` in cycle 1
 look-ahead ``rake_seg_valid``       ``cancel_seg_done`` in cycle 11 for segments 0 to 3, after the
                                     gains, and in cycle 1 from segment 4 on, without a write
+look-ahead data segment             ``rake_turn_add`` bit 0 in cycle 21 and bit 1 in cycle 32 after
+                                    its ``rake_seg_valid``. The terms of segment 4 start ``P`` from 0.
 ``cancel_seg_done``, last segment   ``rake_turn_valid`` in cycle 1 of a look-ahead pass, or one
                                     cycle later for each segment from S to 19, whose bits enter
                                     as 0
@@ -191,9 +198,9 @@ saturation with the stored gains  the position is written saturated and counted 
 -------
 
 Reset returns every sequencer to idle, drops ``acq_freeze``, empties the
-staging store and the look-ahead store, clears ``rake_turn_i`` and
-``rake_turn_q`` and starts the 512-cycle clear of the residual macros. No sample
-is accepted during reset or the clear, so no port accepts a transfer while the
-logic behind it is not ready. A sample in the first cycle after the clear is
-accepted at position 0. After reset ``acq_busy`` and ``acq_pre_ready`` are 0,
-and the preamble operation starts as soon as the correlator is idle.
+staging store and the look-ahead store, holds ``rake_turn_add`` at 0 and starts
+the 512-cycle clear of the residual macros. No sample is accepted during reset
+or the clear, so no port accepts a transfer while the logic behind it is not
+ready. A sample in the first cycle after the clear is accepted at position 0.
+After reset ``acq_busy`` and ``acq_pre_ready`` are 0, and the preamble
+operation starts as soon as the correlator is idle.

@@ -22,8 +22,8 @@ module atr_cancel (
     output logic         cancel_seg_done,
 
     input  logic         rake_turn_valid,
-    input  logic [24:0]  rake_turn_i,
-    input  logic [24:0]  rake_turn_q,
+    input  logic [1:0]   rake_turn_add,
+    input  logic [19:0]  rake_turn_term,
     input  logic [15:0]  rake_tag_id,
 
     input  logic         addback_start,
@@ -52,7 +52,6 @@ module atr_cancel (
     state_t      state;
     logic [4:0]  segment;
     logic        seg_short;
-    logic        prev_short;
     logic        last_sweep;
     logic [10:0] even_min;
     logic [10:0] sweep_start;
@@ -69,12 +68,13 @@ module atr_cancel (
     logic        a_now;
     logic        a_prev;
     logic        finish;
-    logic        replay_from_store;
     logic        regain_run;
     logic [7:0]  doppler;
     logic        turn_zero;
 
-    logic [5:0]  finger_lag [4];
+    logic [5:0]  bus_lag [4];
+    logic [5:0]  bus_spread;
+    logic [5:0]  finger_lag;
     logic [3:0]  finger_present;
     logic [5:0]  lag_spread;
     logic        odd_min;
@@ -90,7 +90,6 @@ module atr_cancel (
 
     assign even_min   = {burst_lag_min[10:1], 1'b0};
     assign seg_short  = (segment >= 5'd3);
-    assign prev_short = (segment >= 5'd4);
     assign last_sweep = (segment == 5'd20);
     assign range_end  = last_sweep ? 7'(lag_spread) : 7'(odd_min) + (seg_short ? 7'd62 : 7'd64);
     assign sweeping   = (state == SWEEP);
@@ -98,37 +97,19 @@ module atr_cancel (
     assign regain_run = (state == REGAIN) && (step == 4'd3);
     assign doppler    = replay ? stored_doppler : burst_doppler;
 
-    // The add-back takes its geometry from the store, because the
-    // burst bus then belongs to no burst.
-    assign replay_from_store = (state == IDLE) && !rake_seg_valid && !rake_turn_valid && addback_start
-                               && store_full;
-
-    // burst geometry, fixed from the first segment on
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int f = 0; f < 4; f++) begin
-                finger_lag[f] <= 6'd0;
-            end
-            finger_present <= 4'd0;
-            lag_spread     <= 6'd0;
-            odd_min        <= 1'b0;
-        end else if (rake_seg_valid && rake_seg == 5'd0) begin
-            for (int f = 0; f < 4; f++) begin
-                finger_lag[f] <= 6'(burst_lag[11*f +: 11] - even_min);
-            end
-            finger_present <= (4'b0001 << burst_count) - 4'd1;
-            lag_spread     <= 6'(burst_lag_max - even_min);
-            odd_min        <= burst_lag_min[0];
-        end else if (replay_from_store) begin
-            // lags of absent fingers are left over, and their gains are 0
-            for (int f = 0; f < 4; f++) begin
-                finger_lag[f] <= stored_lags[6*f +: 6];
-            end
-            finger_present <= 4'b1111;
-            lag_spread     <= stored_spread;
-            odd_min        <= stored_odd;
-        end
+    // The burst bus holds for the whole pass. The sweeps with the stored
+    // gains take their geometry from the store instead, because the bus
+    // belongs to no burst in the add-back. The lags of absent fingers
+    // are left over there, and their gains are 0.
+    for (genvar f = 0; f < 4; f++) begin : g_lag
+        assign bus_lag[f] = 6'(burst_lag[11*f +: 11] - even_min);
     end
+
+    assign finger_lag     = replay ? stored_lags[6*tick +: 6] : bus_lag[tick];
+    assign finger_present = replay ? 4'b1111 : (4'b0001 << burst_count) - 4'd1;
+    assign bus_spread     = 6'(burst_lag_max - even_min);
+    assign lag_spread     = replay ? stored_spread : bus_spread;
+    assign odd_min        = replay ? stored_odd : burst_lag_min[0];
 
     // Word w is read in tick 0 of position 2w + 2 and written back in
     // tick 3 of position 2w + 3, once both of its samples are rotated.
@@ -318,6 +299,7 @@ module atr_cancel (
     logic               operand_paired;
     logic signed [11:0] gain_constant;
     logic               take_tail;
+    logic               operand_clk;
 
     assign gain_index  = step[2:0];
     assign gain_finger = gain_index[2:1];
@@ -342,17 +324,30 @@ module atr_cancel (
     assign take_tail = (state == NORMAL && step <= 4'd7)
                        || (regain_run && position <= 7'd3 && !tick[0]);
 
+    atr_clock_gate u_operand_gate (
+        .clk       (clk),
+        .enable    ((state == GAIN && !step[3]) || take_tail),
+        .scan_en   (scan_en),
+        .gated_clk (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand <= 20'sd0;
+        end else if (state == GAIN) begin
+            operand <= 20'(weight >>> 6);
+        end else if (state == NORMAL) begin
+            operand <= $signed(gain_tail);
+        end else begin
+            operand <= 20'($signed(gain_tail[17:0]));
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand        <= 20'sd0;
             operand_paired <= 1'b0;
         end else if (state == GAIN && !step[3]) begin
-            operand        <= 20'(weight >>> 6);
             operand_paired <= paired;
-        end else if (take_tail && state == NORMAL) begin
-            operand <= $signed(gain_tail);
-        end else if (take_tail) begin
-            operand <= 20'($signed(gain_tail[17:0]));
         end
     end
 
@@ -365,7 +360,10 @@ module atr_cancel (
     // read from bit 10 on. P is loaded as (P >>> k) the same way, from
     // bits 19:0 of P or, for k of 5 and more, from bits 24:5. Step 10
     // takes CORDIC step i = 11, which only turns z, because x and y are
-    // not read after it.
+    // not read after it. P_I and P_Q rest in the rotation sums, and a
+    // burst without a decided bit (segment 3 last) has P = 0.
+    logic [24:0]         turn_p_i;
+    logic [24:0]         turn_p_q;
     logic [9:0]          turn_top;
     logic [3:0]          turn_k;
     logic [3:0]          turn_shift;
@@ -378,8 +376,8 @@ module atr_cancel (
     logic signed [19:0]  partial_i;
     logic signed [19:0]  partial_q;
 
-    assign turn_top  = rake_turn_i[24:15] | (rake_turn_q[24:15] ^ {10{rake_turn_q[24]}});
-    assign turn_zero = (rake_turn_i == 25'd0);
+    assign turn_top  = turn_p_i[24:15] | (turn_p_q[24:15] ^ {10{turn_p_q[24]}});
+    assign turn_zero = (turn_p_i == 25'd0) || (segment == 5'd3);
 
     always_comb begin
         turn_k = 4'd0;
@@ -391,7 +389,7 @@ module atr_cancel (
     end
 
     assign turn_high    = (turn_k >= 4'd5);
-    assign turn_source  = (tick == 2'd0) ? rake_turn_i : rake_turn_q;
+    assign turn_source  = (tick == 2'd0) ? turn_p_i : turn_p_q;
     assign turn_operand = turn_high ? $signed(turn_source[24:5]) : $signed(turn_source[19:0]);
     assign turn_shift   = (step == 4'd0) ? 4'd10 - (turn_high ? turn_k - 4'd5 : turn_k) : 4'd9 - step;
     assign turn_up      = !partial_q[19];
@@ -420,7 +418,7 @@ module atr_cancel (
 
     logic signed [19:0] mul_a;
     logic signed [11:0] mul_b;
-    logic signed [31:0] product;
+    logic signed [27:0] product;
     logic signed [19:0] regen_i;
     logic signed [19:0] regen_q;
     logic [9:0]         coefficient;
@@ -462,11 +460,13 @@ module atr_cancel (
         endcase
     end
 
+    // Every product that is used stays below 2^27 in magnitude, the
+    // largest being a regenerated sample (below 371,000) times 256.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product <= 32'sd0;
+            product <= 28'sd0;
         end else begin
-            product <= mul_a * mul_b;
+            product <= 28'(mul_a * mul_b);
         end
     end
 
@@ -474,78 +474,93 @@ module atr_cancel (
     // Gain registers
     // ==============================================================
 
-    logic signed [17:0] gain [8];
-    logic signed [17:0] prev_gain [8];
+    // Two banks hold the gains of the segment and of the one before, and
+    // swap where a new segment starts. Each bank keeps I and Q in rings
+    // of four, written at the head in finger order and turned once a
+    // cycle in a sweep, so the head holds finger tick - 1. Every fill
+    // writes all four entries of a ring before a sweep reads it.
+    logic signed [17:0] head_i [2];
+    logic signed [17:0] head_q [2];
+    logic               bank_now;
     logic signed [17:0] rounded;
     logic signed [17:0] gain_bus;
-    logic [2:0]         store_index;
-    logic [2:0]         regain_index;
     logic               regain_write;
-    logic               prev_clk;
-    logic               prev_enable;
+    logic               write_i;
+    logic               write_q;
+    logic               bank_swap;
     logic signed [21:0] rotated_i;
     logic signed [21:0] rotated_q;
 
     // (p + 512) >>> 10 is the upper part plus bit 9
     assign rounded      = 18'(product[27:10]) + 18'(product[9]);
-    assign store_index  = 3'(step - 4'd2);
     assign regain_write = regain_run && position != 7'd0 && (tick == 2'd1 || tick == 2'd2);
-    assign regain_index = {2'(position - 7'd1), tick == 2'd2};
+    assign write_i      = (state == GAIN && step >= 4'd2 && !step[0]) || (regain_write && tick == 2'd1);
+    assign write_q      = (state == GAIN && step >= 4'd2 && step[0]) || (regain_write && tick == 2'd2);
 
     // A 16-bit window keeps the modulus of the turned gain h below
     // 94,000 even for a partner pair, so sat_18(a_s * h) is a_s * h. The
     // sign a_s is therefore applied to the chips instead of the gain.
     assign gain_bus = (state == GAIN) ? rounded : 18'((tick == 2'd1) ? rotated_i : rotated_q);
 
-    assign prev_enable = rake_seg_valid || (state == REGAIN && step == 4'd0)
-                         || (sweep_end && replay && segment == 5'd19);
+    assign bank_swap = rake_seg_valid || (state == REGAIN && step == 4'd0)
+                       || (sweep_end && replay && segment == 5'd19);
 
-    atr_clock_gate u_prev_gate (
-        .clk       (clk),
-        .enable    (prev_enable),
-        .scan_en   (scan_en),
-        .gated_clk (prev_clk)
-    );
-
-    always_ff @(posedge prev_clk) begin
-        prev_gain <= gain;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_now <= 1'b0;
+        end else if (bank_swap) begin
+            bank_now <= !bank_now;
+        end
     end
 
-    for (genvar k = 0; k < 8; k++) begin : g_gain
-        logic               gain_clk;
-        logic signed [17:0] stored;
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        for (genvar c = 0; c < 2; c++) begin : g_part
+            logic               part_clk;
+            logic               write;
+            logic signed [17:0] entry [4];
 
-        atr_clock_gate u_gain_gate (
-            .clk       (clk),
-            .enable    ((state == GAIN && step >= 4'd2 && store_index == 3'(k))
-                        || (regain_write && regain_index == 3'(k))),
-            .scan_en   (scan_en),
-            .gated_clk (gain_clk)
-        );
+            assign write = ((c == 0) ? write_i : write_q) && (bank_now == 1'(b));
 
-        always_ff @(posedge gain_clk) begin
-            stored <= gain_bus;
+            atr_clock_gate u_part_gate (
+                .clk       (clk),
+                .enable    (sweeping || write),
+                .scan_en   (scan_en),
+                .gated_clk (part_clk)
+            );
+
+            always_ff @(posedge part_clk) begin
+                entry[0] <= sweeping ? entry[3] : gain_bus;
+                entry[1] <= entry[0];
+                entry[2] <= entry[1];
+                entry[3] <= entry[2];
+            end
+
+            if (c == 0) begin : g_head_i
+                assign head_i[b] = entry[0];
+            end else begin : g_head_q
+                assign head_q[b] = entry[0];
+            end
         end
-
-        assign gain[k] = stored;
     end
 
     // ==============================================================
     // Rotation coefficient
     // ==============================================================
 
-    // Tick 3 of a position takes its table index, which the rotation
-    // uses in the ticks of the position after next. The stored gains
-    // take cosine, sine, sine, cosine in ticks 1 to 0, so each finger's
-    // gain is read from the ring as I and then Q.
+    // The phase steps in tick 3 from position 1 on, so in each position
+    // it holds the phase of the one before, which the rotation uses in
+    // the ticks of the position after next. The stored gains take
+    // cosine, sine, sine, cosine in ticks 1 to 0, so each finger's gain
+    // is read from the ring as I and then Q.
     logic signed [11:0] phase;
-    logic [7:0]         current_index;
+    logic [7:0]         table_index;
     logic [7:0]         sine_index;
     logic [9:0]         sine_value;
     logic               cosine_next;
 
     assign cosine_next = (state == REGAIN) ? (tick == 2'd0 || tick == 2'd3) : !tick[0];
-    assign sine_index  = current_index + (cosine_next ? 8'd64 : 8'd0);
+    assign table_index = 8'((12'(phase[10:0]) + 12'd4) >> 3);
+    assign sine_index  = table_index + (cosine_next ? 8'd64 : 8'd0);
 
     atr_rake_sine u_sine (
         .index (sine_index),
@@ -559,19 +574,15 @@ module atr_cancel (
     // In the turn the phase register holds the angle z.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase         <= 12'sd0;
-            current_index <= 8'd0;
-            coefficient   <= 10'd0;
+            phase       <= 12'sd0;
+            coefficient <= 10'd0;
         end else begin
             if (sweeping && position == 7'd0 && tick == 2'd0) begin
                 phase <= 12'(product[10:0]);
-            end else if (sweeping && tick == 2'd3) begin
-                phase         <= phase + {{4{doppler[7]}}, doppler};
-                current_index <= 8'((12'(phase[10:0]) + 12'd4) >> 3);
+            end else if (sweeping && position != 7'd0 && tick == 2'd3) begin
+                phase <= phase + {{4{doppler[7]}}, doppler};
             end else if (state == REGAIN && step == 4'd1) begin
                 phase <= 12'(product[14:4]);
-            end else if (state == REGAIN && step == 4'd2) begin
-                current_index <= 8'((12'(phase[10:0]) + 12'd4) >> 3);
             end else if (state == TURN && step == 4'd0 && tick == 2'd0) begin
                 phase <= 12'sd0;
             end else if (state == TURN && step != 4'd0 && step <= 4'd10 && tick == 2'd1) begin
@@ -609,7 +620,7 @@ module atr_cancel (
 
     always_comb begin
         for (int f = 0; f < 4; f++) begin
-            lags_in[6*f +: 6] = finger_lag[f];
+            lags_in[6*f +: 6] = bus_lag[f];
         end
     end
 
@@ -623,8 +634,8 @@ module atr_cancel (
         .bits       (stored_bits),
         .burst_load (state == IDLE && rake_turn_valid),
         .base_in    (burst_lag_min[10:1]),
-        .odd_in     (odd_min),
-        .spread_in  (lag_spread),
+        .odd_in     (burst_lag_min[0]),
+        .spread_in  (bus_spread),
         .lags_in    (lags_in),
         .doppler_in (burst_doppler),
         .base       (stored_base),
@@ -646,36 +657,27 @@ module atr_cancel (
 
     // Tick f decides finger f of the current position, and its term is
     // summed in the cycle after. A stored burst carries its data symbol
-    // a_s in the chip sign.
-    logic [31:0]       code_now;
-    logic [31:0]       code_prev;
+    // a_s in the chip sign. A negative chip index lies in the previous
+    // segment, which has 31 chips from segment 4 on, so the preamble
+    // chip is 32 s + index, less one in segment 4, and the data chip is
+    // the index modulo 31.
     logic              in_range;
     logic signed [5:0] chip_index;
-    logic [4:0]        prev_chip;
+    logic [6:0]        preamble_chip;
+    logic [4:0]        data_chip;
+    logic              in_preamble;
+    logic              code_chip;
     logic              use_now;
     logic              use_prev;
     logic              chip_sign;
-    logic [1:0]        term_finger;
     logic              turn_sign;
 
-    assign code_now  = segment_code(segment, cfg_pre_code, cfg_data_code);
-    assign code_prev = segment_code(segment - 5'd1, cfg_pre_code, cfg_data_code);
-
-    function automatic logic [31:0] segment_code(input logic [4:0] seg, input logic [126:0] preamble,
-                                                 input logic [30:0] data);
-        case (seg)
-            5'd0:    return preamble[31:0];
-            5'd1:    return preamble[63:32];
-            5'd2:    return preamble[95:64];
-            5'd3:    return {1'b0, preamble[126:96]};
-            default: return {1'b0, data};
-        endcase
-    endfunction
-
     assign in_range    = (position >= 7'(odd_min)) && (position < range_end);
-    assign chip_index  = 6'(($signed({1'b0, position}) - $signed({2'b00, finger_lag[tick]})) >>> 1);
-    assign prev_chip   = chip_index[4:0] - 5'(prev_short);
-    assign term_finger = tick - 2'd1;
+    assign chip_index  = 6'(($signed({1'b0, position}) - $signed({2'b00, finger_lag})) >>> 1);
+    assign preamble_chip = {segment[1:0], 5'd0} + 7'(chip_index) - 7'(segment == 5'd4);
+    assign data_chip     = chip_index[4:0] - 5'(chip_index[5]);
+    assign in_preamble   = (segment <= 5'd3) || (segment == 5'd4 && chip_index[5]);
+    assign code_chip     = in_preamble ? cfg_pre_code[preamble_chip] : cfg_data_code[data_chip];
 
     // x takes +d (y >>> s) in tick 1 and y takes -d (x >>> s) in tick 2
     assign turn_sign = (step == 4'd0) || (turn_up ^ (tick == 2'd1));
@@ -692,7 +694,7 @@ module atr_cancel (
         end else begin
             use_now   <= sweeping && in_range && finger_present[tick] && !last_sweep && !chip_index[5];
             use_prev  <= sweeping && in_range && finger_present[tick] && (segment != 5'd0) && chip_index[5];
-            chip_sign <= chip_index[5] ? code_prev[prev_chip] ^ a_prev : code_now[chip_index[4:0]] ^ a_now;
+            chip_sign <= code_chip ^ (chip_index[5] ? a_prev : a_now);
         end
     end
 
@@ -708,14 +710,19 @@ module atr_cancel (
     logic signed [19:0] sum_q;
     logic               turn_x;
     logic               turn_y;
+    logic               turn_clear;
+    logic               partial_i_clk;
+    logic               partial_q_clk;
+    logic               regen_i_clk;
+    logic               regen_q_clk;
 
     always_comb begin
         if (state == TURN) begin
-            pick_i = product[29:10];
-            pick_q = product[29:10];
+            pick_i = 20'($signed(product[27:10]));
+            pick_q = 20'($signed(product[27:10]));
         end else begin
-            pick_i = 20'(use_now ? gain[{term_finger, 1'b0}] : prev_gain[{term_finger, 1'b0}]);
-            pick_q = 20'(use_now ? gain[{term_finger, 1'b1}] : prev_gain[{term_finger, 1'b1}]);
+            pick_i = 20'(head_i[use_now ~^ bank_now]);
+            pick_q = 20'(head_q[use_now ~^ bank_now]);
         end
     end
 
@@ -739,34 +746,73 @@ module atr_cancel (
 
     // Ticks 1 to 3 sum fingers 0 to 2, and tick 0 adds finger 3. In the
     // turn, x and y are written to both copies.
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign turn_clear = (state == TURN) && (step == 4'd0) && (tick == 2'd0);
+
+    atr_clock_gate u_partial_i_gate (
+        .clk       (clk),
+        .enable    ((sweeping && tick != 2'd0) || turn_clear || turn_x),
+        .scan_en   (scan_en),
+        .gated_clk (partial_i_clk)
+    );
+
+    atr_clock_gate u_partial_q_gate (
+        .clk       (clk),
+        .enable    ((sweeping && tick != 2'd0) || turn_clear || turn_y),
+        .scan_en   (scan_en),
+        .gated_clk (partial_q_clk)
+    );
+
+    atr_clock_gate u_regen_i_gate (
+        .clk       (clk),
+        .enable    ((sweeping && tick == 2'd0) || turn_x),
+        .scan_en   (scan_en),
+        .gated_clk (regen_i_clk)
+    );
+
+    atr_clock_gate u_regen_q_gate (
+        .clk       (clk),
+        .enable    ((sweeping && tick == 2'd0) || turn_y),
+        .scan_en   (scan_en),
+        .gated_clk (regen_q_clk)
+    );
+
+    always_ff @(posedge partial_i_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_i <= 20'sd0;
-            partial_q <= 20'sd0;
-            regen_i   <= 20'sd0;
-            regen_q   <= 20'sd0;
-        end else if (state == TURN) begin
-            if (step == 4'd0 && tick == 2'd0) begin
-                partial_i <= 20'sd0;
-                partial_q <= 20'sd0;
-            end
-            if (turn_x) begin
-                partial_i <= sum_i;
-                regen_i   <= sum_i;
-            end
-            if (turn_y) begin
-                partial_q <= sum_q;
-                regen_q   <= sum_q;
-            end
-        end else if (tick == 2'd1) begin
+        end else if (turn_clear) begin
+            partial_i <= 20'sd0;
+        end else if (sweeping && tick == 2'd1) begin
             partial_i <= term_i;
-            partial_q <= term_q;
-        end else if (tick == 2'd0) begin
-            regen_i <= sum_i;
-            regen_q <= sum_q;
         end else begin
             partial_i <= sum_i;
+        end
+    end
+
+    always_ff @(posedge partial_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_q <= 20'sd0;
+        end else if (turn_clear) begin
+            partial_q <= 20'sd0;
+        end else if (sweeping && tick == 2'd1) begin
+            partial_q <= term_q;
+        end else begin
             partial_q <= sum_q;
+        end
+    end
+
+    always_ff @(posedge regen_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            regen_i <= 20'sd0;
+        end else begin
+            regen_i <= sum_i;
+        end
+    end
+
+    always_ff @(posedge regen_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            regen_q <= 20'sd0;
+        end else begin
+            regen_q <= sum_q;
         end
     end
 
@@ -780,19 +826,17 @@ module atr_cancel (
     // 31-bit carry chain. The add-back forms -r exactly, as
     // (-p1 + p2 + 127) >>> 8 and (-p3 - p4 + 127) >>> 8, by inverting
     // the other products. The stored gains pair the products of ticks
-    // 2 and 0 and of ticks 3 and 1.
+    // 2 and 0 and of ticks 3 and 1. In a look-ahead pass the sums take
+    // the RAKE's terms instead, P_Q added and P_I subtracted, from the
+    // first decided bit (segment 4) on.
     logic [12:0]        low_i;
     logic [12:0]        low_q;
     logic               carry_i;
     logic               carry_q;
-    logic signed [19:0] high_i;
-    logic signed [19:0] high_q;
-    logic signed [19:0] resolved_i;
-    logic signed [19:0] resolved_q;
-    logic signed [21:0] even_i;
-    logic signed [21:0] even_q;
-    logic signed [21:0] odd_i;
-    logic signed [21:0] odd_q;
+    logic signed [16:0] high_i;
+    logic signed [16:0] high_q;
+    logic signed [16:0] resolved_i;
+    logic signed [16:0] resolved_q;
     logic               first_i;
     logic               second_i;
     logic               first_q;
@@ -801,109 +845,162 @@ module atr_cancel (
     logic               invert;
     logic               carry_in;
     logic [31:0]        addend;
+    logic               rotating;
+    logic               turn_add_i;
+    logic               turn_add_q;
+    logic               turn_first;
+    logic [13:0]        first_constant;
+    logic               sum_i_clk;
+    logic               sum_q_clk;
 
-    assign first_i    = (tick == 2'd2);
-    assign second_i   = (state == REGAIN) ? (tick == 2'd0) : (tick == 2'd3);
-    assign first_q    = (state == REGAIN) ? (tick == 2'd3) : (tick == 2'd0);
-    assign second_q   = (tick == 2'd1);
-    assign flip       = adding && sweeping;
-    assign invert     = second_i ? !flip : flip;
-    assign carry_in   = second_i ? !flip : (second_q && flip);
-    assign addend     = product ^ {32{invert}};
-    assign resolved_i = high_i + 20'(carry_i);
-    assign resolved_q = high_q + 20'(carry_q);
+    assign rotating       = sweeping || (state == REGAIN);
+    assign turn_add_i     = rake_turn_add[1];
+    assign turn_add_q     = rake_turn_add[0];
+    assign turn_first     = (segment == 5'd4);
+    assign first_i        = (tick == 2'd2) || (turn_add_i && turn_first);
+    assign second_i       = ((state == REGAIN) ? (tick == 2'd0) : (tick == 2'd3)) || (turn_add_i && !turn_first);
+    assign first_q        = (rotating && ((state == REGAIN) ? (tick == 2'd3) : (tick == 2'd0)))
+                            || (turn_add_q && turn_first);
+    assign second_q       = (tick == 2'd1) || (turn_add_q && !turn_first);
+    assign flip           = adding && sweeping;
+    assign invert         = (second_i || turn_add_i) ? !flip : flip;
+    assign carry_in       = second_i ? !flip : (second_q && flip);
+    assign addend         = (turn_add_i || turn_add_q) ? {{12{rake_turn_term[19]}}, rake_turn_term} ^ {32{invert}}
+                                               : 32'(product) ^ {32{invert}};
+    assign first_constant = turn_add_i ? 14'd1 : turn_add_q ? 14'd0 : 14'd128;
+    assign resolved_i = high_i + 17'(carry_i);
+    assign resolved_q = high_q + 17'(carry_q);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    atr_clock_gate u_sum_i_gate (
+        .clk       (clk),
+        .enable    (first_i || second_i),
+        .scan_en   (scan_en),
+        .gated_clk (sum_i_clk)
+    );
+
+    atr_clock_gate u_sum_q_gate (
+        .clk       (clk),
+        .enable    (first_q || second_q),
+        .scan_en   (scan_en),
+        .gated_clk (sum_q_clk)
+    );
+
+    always_ff @(posedge sum_i_clk or negedge rst_n) begin
         if (!rst_n) begin
             low_i   <= 13'd0;
             carry_i <= 1'b0;
-            high_i  <= 20'sd0;
+            high_i  <= 17'sd0;
+        end else if (first_i) begin
+            {carry_i, low_i} <= 14'(addend[12:0]) + first_constant;
+            high_i           <= 17'($signed(addend[31:13]));
+        end else begin
+            {carry_i, low_i} <= 14'(low_i) + 14'(addend[12:0]) + 14'(carry_in);
+            high_i           <= resolved_i + 17'($signed(addend[31:13]));
+        end
+    end
+
+    always_ff @(posedge sum_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
             low_q   <= 13'd0;
             carry_q <= 1'b0;
-            high_q  <= 20'sd0;
+            high_q  <= 17'sd0;
+        end else if (first_q) begin
+            {carry_q, low_q} <= 14'(addend[12:0]) + first_constant;
+            high_q           <= 17'($signed(addend[31:13]));
         end else begin
-            if (first_i) begin
-                {carry_i, low_i} <= 14'(addend[12:0]) + 14'd128;
-                high_i           <= 20'($signed(addend[31:13]));
-            end else if (second_i) begin
-                {carry_i, low_i} <= 14'(low_i) + 14'(addend[12:0]) + 14'(carry_in);
-                high_i           <= resolved_i + 20'($signed(addend[31:13]));
-            end
-            if (first_q) begin
-                {carry_q, low_q} <= 14'(addend[12:0]) + 14'd128;
-                high_q           <= 20'($signed(addend[31:13]));
-            end else if (second_q) begin
-                {carry_q, low_q} <= 14'(low_q) + 14'(addend[12:0]) + 14'(carry_in);
-                high_q           <= resolved_q + 20'($signed(addend[31:13]));
-            end
+            {carry_q, low_q} <= 14'(low_q) + 14'(addend[12:0]) + 14'(carry_in);
+            high_q           <= resolved_q + 17'($signed(addend[31:13]));
         end
     end
 
     assign rotated_i = {resolved_i[16:0], low_i[12:8]};
     assign rotated_q = {resolved_q[16:0], low_q[12:8]};
-
-    // tick 0 closes the I part and tick 2 the Q part
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            even_i <= 22'sd0;
-            even_q <= 22'sd0;
-            odd_i  <= 22'sd0;
-            odd_q  <= 22'sd0;
-        end else if (sweeping && tick == 2'd0) begin
-            if (position[0]) begin
-                odd_i <= rotated_i;
-            end else begin
-                even_i <= rotated_i;
-            end
-        end else if (sweeping && tick == 2'd2) begin
-            if (position[0]) begin
-                odd_q <= rotated_q;
-            end else begin
-                even_q <= rotated_q;
-            end
-        end
-    end
+    assign turn_p_i  = {resolved_i[11:0], low_i};
+    assign turn_p_q  = {resolved_q[11:0], low_q};
 
     // ==============================================================
     // Subtraction
     // ==============================================================
 
+    // A regenerated sample beyond 17 bits saturates every result, so it
+    // is clipped to 18 bits without changing a result or its count.
+    function automatic logic signed [17:0] clip(input logic signed [21:0] value);
+        if (value > 22'sd131071) begin
+            return 18'sh1FFFF;
+        end else if (value < -22'sd131072) begin
+            return 18'sh20000;
+        end
+        return 18'(value);
+    endfunction
+
     // bit 16 is set where the result saturated
-    function automatic logic [16:0] subtract(input logic [15:0] sample, input logic signed [21:0] regen);
-        logic signed [22:0] difference;
-        difference = 23'($signed(sample)) - 23'(regen);
-        if (difference > 23'sd32767) begin
+    function automatic logic [16:0] subtract(input logic [15:0] sample, input logic signed [17:0] regen);
+        logic signed [18:0] difference;
+        difference = 19'($signed(sample)) - 19'(regen);
+        if (difference > 19'sd32767) begin
             return {1'b1, 16'h7FFF};
-        end else if (difference < -23'sd32768) begin
+        end else if (difference < -19'sd32768) begin
             return {1'b1, 16'h8000};
         end
         return {1'b0, difference[15:0]};
     endfunction
 
-    logic [16:0] result_odd_i;
-    logic [16:0] result_odd_q;
-    logic [16:0] result_even_i;
-    logic [16:0] result_even_q;
-    logic        saturated_odd;
-    logic        saturated_even;
-    logic        word_beyond;
+    // The even sample of a word is subtracted in tick 3 of its position,
+    // where the word has arrived, and the odd one in tick 3 of the next,
+    // where the word is written. The I part is held from tick 0, and the
+    // Q part is still in its sum in tick 3.
+    logic signed [17:0] held_i;
+    logic [32:0]        even_result;
+    logic [31:0]        sample_pair;
+    logic [16:0]        result_i;
+    logic [16:0]        result_q;
+    logic               held_clk;
+    logic               even_clk;
+    logic               word_beyond;
 
-    assign result_odd_i  = subtract(rb_rdata[63:48], odd_i);
-    assign result_odd_q  = subtract(rb_rdata[47:32], odd_q);
-    assign result_even_i = subtract(rb_rdata[31:16], even_i);
-    assign result_even_q = subtract(rb_rdata[15:0], even_q);
+    atr_clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (sweeping && tick == 2'd0),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
 
-    assign cancel_wdata = {result_odd_i[15:0], result_odd_q[15:0], result_even_i[15:0], result_even_q[15:0]};
+    atr_clock_gate u_even_gate (
+        .clk       (clk),
+        .enable    (sweeping && tick == 2'd3 && !position[0]),
+        .scan_en   (scan_en),
+        .gated_clk (even_clk)
+    );
 
-    assign saturated_odd       = result_odd_i[16] || result_odd_q[16];
-    assign saturated_even      = result_even_i[16] || result_even_q[16];
+    assign sample_pair = position[0] ? rb_rdata[63:32] : rb_rdata[31:0];
+    assign result_i    = subtract(sample_pair[31:16], held_i);
+    assign result_q    = subtract(sample_pair[15:0], clip(rotated_q));
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_i <= 18'sd0;
+        end else begin
+            held_i <= clip(rotated_i);
+        end
+    end
+
+    always_ff @(posedge even_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            even_result <= 33'd0;
+        end else begin
+            even_result <= {result_i[16] || result_q[16], result_i[15:0], result_q[15:0]};
+        end
+    end
+
+    assign cancel_wdata = {result_i[15:0], result_q[15:0], even_result[31:0]};
 
     // Registered here, because the count crosses the core to the host.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lookahead_saturated <= 2'd0;
         end else begin
-            lookahead_saturated <= (cancel_wr && replay) ? 2'(saturated_odd) + 2'(saturated_even) : 2'd0;
+            lookahead_saturated <= (cancel_wr && replay) ? 2'(result_i[16] || result_q[16]) + 2'(even_result[32])
+                                                         : 2'd0;
         end
     end
 

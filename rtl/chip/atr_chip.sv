@@ -517,8 +517,8 @@ module atr_chip (
     logic [183:0] rake_y;
     logic         cancel_seg_done;
     logic         rake_turn_valid;
-    logic [24:0]  rake_turn_i;
-    logic [24:0]  rake_turn_q;
+    logic [1:0]   rake_turn_add;
+    logic [19:0]  rake_turn_term;
     logic         store_full;
     logic         addback_start;
     logic         addback_done;
@@ -546,8 +546,8 @@ module atr_chip (
         .burst_done      (burst_done),
         .rake_tag_id     (rake_tag_id),
         .rake_turn_valid (rake_turn_valid),
-        .rake_turn_i     (rake_turn_i),
-        .rake_turn_q     (rake_turn_q)
+        .rake_turn_add   (rake_turn_add),
+        .rake_turn_term  (rake_turn_term)
     );
 
     atr_cancel u_cancel (
@@ -573,8 +573,8 @@ module atr_chip (
         .cancel_wdata        (cancel_wdata),
         .rb_rdata            (rb_rdata),
         .rake_turn_valid     (rake_turn_valid),
-        .rake_turn_i         (rake_turn_i),
-        .rake_turn_q         (rake_turn_q),
+        .rake_turn_add       (rake_turn_add),
+        .rake_turn_term      (rake_turn_term),
         .rake_tag_id         (rake_tag_id),
         .ahead_done          (ahead_done),
         .store_full          (store_full),

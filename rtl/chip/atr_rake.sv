@@ -10,8 +10,8 @@ module atr_rake (
     input  logic         burst_ahead,
     input  logic [7:0]   burst_doppler,
     input  logic [2:0]   burst_count,
-    input  logic [43:0]  burst_lag,
     // verilator lint_off UNUSEDSIGNAL
+    input  logic [43:0]  burst_lag,
     input  logic [10:0]  burst_lag_min,
     // verilator lint_on UNUSEDSIGNAL
     input  logic [10:0]  burst_lag_max,
@@ -31,8 +31,8 @@ module atr_rake (
     output logic [15:0]  rake_tag_id,
 
     output logic         rake_turn_valid,
-    output logic [24:0]  rake_turn_i,
-    output logic [24:0]  rake_turn_q
+    output logic [1:0]   rake_turn_add,
+    output logic [19:0]  rake_turn_term
 );
 
     typedef enum logic [2:0] {
@@ -68,34 +68,23 @@ module atr_rake (
     // Burst geometry
     // ==============================================================
 
-    logic [5:0]  finger_lag [4];
+    logic [5:0]  finger_lag;
     logic [3:0]  finger_present;
 
-    assign even_min      = {burst_lag_min[10:1], 1'b0};
-    assign seg_short     = (segment >= 5'd3);
-    assign last_word     = 6'((7'(lag_spread) + (seg_short ? 7'd61 : 7'd63)) >> 1);
-    assign last_position = {last_word, 1'b1};
-    assign sweep_end     = (state == SWEEP) && (position == last_position + 7'd3) && (tick == 2'd3);
-    assign next_start    = {1'b0, sweep_start} + (seg_short ? 12'd62 : 12'd64);
+    // The burst bus holds from burst_start to the end of the pass. The
+    // finger lags lie less than 64 above E, so six bits give an offset.
+    assign even_min       = {burst_lag_min[10:1], 1'b0};
+    assign lag_spread     = 6'(burst_lag_max - even_min);
+    assign finger_lag     = 6'(burst_lag[11*tick +: 6] - even_min[5:0]);
+    assign finger_present = (4'b0001 << burst_count) - 4'd1;
+    assign seg_short      = (segment >= 5'd3);
+    assign last_word      = 6'((7'(lag_spread) + (seg_short ? 7'd61 : 7'd63)) >> 1);
+    assign last_position  = {last_word, 1'b1};
+    assign sweep_end      = (state == SWEEP) && (position == last_position + 7'd3) && (tick == 2'd3);
+    assign next_start     = {1'b0, sweep_start} + (seg_short ? 12'd62 : 12'd64);
 
     // a look-ahead bit takes three detection passes
-    assign ahead_bit     = burst_ahead && (segment > 5'd3);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int f = 0; f < 4; f++) begin
-                finger_lag[f] <= 6'd0;
-            end
-            finger_present <= 4'd0;
-            lag_spread     <= 6'd0;
-        end else if (burst_start) begin
-            for (int f = 0; f < 4; f++) begin
-                finger_lag[f] <= 6'(burst_lag[11*f +: 11] - even_min);
-            end
-            finger_present <= (4'b0001 << burst_count) - 4'd1;
-            lag_spread     <= 6'(burst_lag_max - even_min);
-        end
-    end
+    assign ahead_bit      = burst_ahead && (segment > 5'd3);
 
     // ==============================================================
     // Segment sequence
@@ -222,38 +211,53 @@ module atr_rake (
     // Sample and rotation coefficient
     // ==============================================================
 
-    // A position takes four cycles. Its sample is loaded in tick 3 and
-    // meets the cosine, sine, cosine and sine in the four ticks after.
+    // A position takes four cycles. Its sample arrives in tick 3 and
+    // meets the cosine, sine, cosine and sine in the four ticks after,
+    // straight from the read data. The next word arrives in the last of
+    // these ticks for an odd sample, so its I part is held from tick 2.
     logic        load;
     logic        sweeping;
     logic [31:0] sample;
+    logic [15:0] held_i;
+    logic        held_clk;
     logic [10:0] phase;
-    logic [7:0]  current_index;
+    logic        phase_clk;
+    logic [7:0]  table_index;
     logic [7:0]  sine_index;
     logic [9:0]  sine_value;
     logic [9:0]  coefficient;
 
-    assign sweeping   = (state == SWEEP);
-    assign load       = sweeping && (tick == 2'd3) && (position <= last_position) && !beyond;
-    assign sine_index = current_index + ((tick == 2'd1 || tick == 2'd3) ? 8'd64 : 8'd0);
+    assign sweeping    = (state == SWEEP);
+    assign load        = sweeping && (tick == 2'd3) && (position <= last_position) && !beyond;
+    assign table_index = 8'((12'(phase) + 12'd4) >> 3);
+    assign sine_index  = table_index + ((tick == 2'd1 || tick == 2'd3) ? 8'd64 : 8'd0);
 
     atr_rake_sine u_sine (
         .index (sine_index),
         .value (sine_value)
     );
 
+    atr_clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (sweeping && tick == 2'd2),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_i <= 16'd0;
+        end else begin
+            held_i <= rb_rdata[63:48];
+        end
+    end
+
+    assign sample = position[0] ? rb_rdata[31:0] : {(tick == 2'd3) ? held_i : rb_rdata[63:48], rb_rdata[47:32]};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample        <= 32'd0;
-            current_index <= 8'd0;
-            coefficient   <= 10'd0;
+            coefficient <= 10'd0;
         end else begin
-            if (load) begin
-                sample <= position[0] ? rb_rdata[63:32] : rb_rdata[31:0];
-            end
-            if (sweeping && tick == 2'd2) begin
-                current_index <= 8'((12'(phase) + 12'd4) >> 3);
-            end
             coefficient <= sine_value;
         end
     end
@@ -293,13 +297,22 @@ module atr_rake (
         end
     end
 
-    // rotation phase in units of 2 pi / 2048, from the window position
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Rotation phase in units of 2 pi / 2048, from the window position.
+    // It steps in tick 2 from position 1 on, so it holds the phase of
+    // the sample that the products take from tick 3 on.
+    atr_clock_gate u_phase_gate (
+        .clk       (clk),
+        .enable    (sweeping && ((position == 7'd0) ? (tick == 2'd0) : (tick == 2'd2))),
+        .scan_en   (scan_en),
+        .gated_clk (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= 11'd0;
-        end else if (sweeping && position == 7'd0 && tick == 2'd0) begin
+        end else if (position == 7'd0) begin
             phase <= product[10:0];
-        end else if (sweeping && tick == 2'd2) begin
+        end else begin
             phase <= phase + {{3{burst_doppler[7]}}, burst_doppler};
         end
     end
@@ -311,15 +324,15 @@ module atr_rake (
     // Products are summed as a 13-bit low part and a high part whose
     // carry is added one step later, to avoid a 29-bit carry chain. The
     // I part sums the rotation and the detection metric, the Q part the
-    // rotation only.
+    // rotation and the turn terms.
     logic [12:0]        low_i;
     logic [12:0]        low_q;
     logic               carry_i;
     logic               carry_q;
     logic signed [15:0] high_i;
-    logic signed [19:0] high_q;
+    logic signed [15:0] high_q;
     logic signed [15:0] resolved_i;
-    logic signed [19:0] resolved_q;
+    logic signed [15:0] resolved_q;
     logic               first_i;
     logic               add_i;
     logic               first_q;
@@ -329,10 +342,9 @@ module atr_rake (
     logic [12:0]        operand_high_q;
     logic               detect_i;
     logic               detect_q;
-    logic [12:0]        base_low_q;
-    logic signed [19:0] base_high_q;
-    logic [24:0]        turn_first;
-    logic [24:0]        turn_second;
+    logic [12:0]        base_q;
+    logic               sum_i_clk;
+    logic               sum_q_clk;
 
     assign detect_i   = (state == DETECT) && (pass == 2'd0);
     assign detect_q   = (state == DETECT) && (pass != 2'd0);
@@ -341,28 +353,42 @@ module atr_rake (
     assign first_q    = (sweeping && tick == 2'd3) || (detect_q && step == 4'd2);
     assign add_q      = (sweeping && tick == 2'd0) || (detect_q && step >= 4'd3 && step <= 4'd9);
     assign resolved_i = high_i + 16'(carry_i);
-    assign resolved_q = high_q + 20'(carry_q);
+    assign resolved_q = high_q + 16'(carry_q);
 
-    // Passes 1 and 2 sum T(b) and |M(b)|, the sign of each product taken
-    // from the decided bit, onto 256 times the running turn sum, so the
-    // sum's upper bits are the new P_Q or P_I exactly.
+    // Pass 1 sums T(b) and pass 2 sums -|M(b)|, the sign of each product
+    // taken from the decided bit. Pass 2 starts from 255, so that its
+    // sum shifted right by 8 is -(|M(b)| >>> 8) exactly and fits the
+    // 20 bits of rake_turn_term.
     always_comb begin
         if (sweeping) begin
             subtract_q = add_q;
         end else if (pass == 2'd1) begin
             subtract_q = tag[0] ^ !step[0];
         end else begin
-            subtract_q = tag[0];
+            subtract_q = !tag[0];
         end
     end
 
-    assign base_low_q  = sweeping ? 13'd128 : {turn_first[4:0], 8'd0};
-    assign base_high_q = sweeping ? 20'sd0 : $signed(turn_first[24:5]);
+    assign base_q = sweeping ? 13'd128 : (pass == 2'd2) ? 13'd255 : 13'd0;
 
     assign operand_low_q  = subtract_q ? ~product[12:0] : product[12:0];
     assign operand_high_q = subtract_q ? ~product[25:13] : product[25:13];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    atr_clock_gate u_sum_i_gate (
+        .clk       (clk),
+        .enable    (first_i || add_i),
+        .scan_en   (scan_en),
+        .gated_clk (sum_i_clk)
+    );
+
+    atr_clock_gate u_sum_q_gate (
+        .clk       (clk),
+        .enable    (first_q || add_q),
+        .scan_en   (scan_en),
+        .gated_clk (sum_q_clk)
+    );
+
+    always_ff @(posedge sum_i_clk or negedge rst_n) begin
         if (!rst_n) begin
             low_i   <= 13'd0;
             carry_i <= 1'b0;
@@ -370,23 +396,23 @@ module atr_rake (
         end else if (first_i) begin
             {carry_i, low_i} <= 14'(product[12:0]) + (sweeping ? 14'd128 : 14'd0);
             high_i           <= 16'($signed(product[25:13]));
-        end else if (add_i) begin
+        end else begin
             {carry_i, low_i} <= 14'(low_i) + 14'(product[12:0]);
             high_i           <= resolved_i + 16'($signed(product[25:13]));
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sum_q_clk or negedge rst_n) begin
         if (!rst_n) begin
             low_q   <= 13'd0;
             carry_q <= 1'b0;
-            high_q  <= 20'sd0;
+            high_q  <= 16'sd0;
         end else if (first_q) begin
-            {carry_q, low_q} <= 14'(base_low_q) + 14'(operand_low_q) + 14'(subtract_q);
-            high_q           <= base_high_q + 20'($signed(operand_high_q));
-        end else if (add_q) begin
+            {carry_q, low_q} <= 14'(base_q) + 14'(operand_low_q) + 14'(subtract_q);
+            high_q           <= 16'($signed(operand_high_q));
+        end else begin
             {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);
-            high_q           <= resolved_q + 20'($signed(operand_high_q));
+            high_q           <= resolved_q + 16'($signed(operand_high_q));
         end
     end
 
@@ -396,18 +422,36 @@ module atr_rake (
 
     logic signed [16:0] rotated_i;
     logic signed [16:0] rotated_q;
+    logic               rotated_i_clk;
+    logic               rotated_q_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    atr_clock_gate u_rotated_i_gate (
+        .clk       (clk),
+        .enable    (sweeping && tick == 2'd3),
+        .scan_en   (scan_en),
+        .gated_clk (rotated_i_clk)
+    );
+
+    atr_clock_gate u_rotated_q_gate (
+        .clk       (clk),
+        .enable    (sweeping && tick == 2'd1),
+        .scan_en   (scan_en),
+        .gated_clk (rotated_q_clk)
+    );
+
+    always_ff @(posedge rotated_i_clk or negedge rst_n) begin
         if (!rst_n) begin
             rotated_i <= 17'sd0;
+        end else begin
+            rotated_i <= {resolved_i[11:0], low_i[12:8]};
+        end
+    end
+
+    always_ff @(posedge rotated_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rotated_q <= 17'sd0;
-        end else if (sweeping) begin
-            if (tick == 2'd3) begin
-                rotated_i <= {resolved_i[11:0], low_i[12:8]};
-            end
-            if (tick == 2'd1) begin
-                rotated_q <= {resolved_q[11:0], low_q[12:8]};
-            end
+        end else begin
+            rotated_q <= {resolved_q[11:0], low_q[12:8]};
         end
     end
 
@@ -415,10 +459,10 @@ module atr_rake (
     // Finger chips
     // ==============================================================
 
-    // Tick f decides finger f of the position loaded last. The I sum of
-    // that finger follows four cycles later and the Q sum two after that.
+    // Tick f decides finger f of the position loaded last, one below
+    // the current one. The I sum of that finger follows four cycles
+    // later and the Q sum two after that.
     logic [31:0] seg_code;
-    logic [6:0]  loaded_position;
     logic        loaded;
     logic [3:0]  active_i;
     logic [3:0]  sign_i;
@@ -437,21 +481,19 @@ module atr_rake (
         endcase
     end
 
-    assign relative = $signed({1'b0, loaded_position}) - $signed({2'b00, finger_lag[tick]});
+    assign relative = $signed({1'b0, position}) + $signed(~{2'b00, finger_lag});
     assign q_finger = tick - 2'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            loaded_position <= 7'd0;
-            loaded          <= 1'b0;
-            active_i        <= 4'd0;
-            sign_i          <= 4'd0;
-            active_q        <= 4'd0;
-            sign_q          <= 4'd0;
+            loaded   <= 1'b0;
+            active_i <= 4'd0;
+            sign_i   <= 4'd0;
+            active_q <= 4'd0;
+            sign_q   <= 4'd0;
         end else if (sweeping) begin
             if (tick == 2'd3) begin
-                loaded_position <= position;
-                loaded          <= load;
+                loaded <= load;
             end
             active_i[tick] <= loaded && finger_present[tick]
                               && !relative[7] && (relative < (seg_short ? 8'sd62 : 8'sd64));
@@ -582,71 +624,77 @@ module atr_rake (
     // Steps 0 to 7 scale component k (finger k / 2, Q when k is odd),
     // steps 1 to 8 multiply it by its reference and replace the
     // reference, steps 2 to 9 sum the products and step 10 decides.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic scaled_clk;
+    logic tag_clk;
+    logic tag_enable;
+
+    atr_clock_gate u_scaled_gate (
+        .clk       (clk),
+        .enable    (state == DETECT && !step[3]),
+        .scan_en   (scan_en),
+        .gated_clk (scaled_clk)
+    );
+
+    always_ff @(posedge scaled_clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled <= 16'sd0;
-        end else if (state == DETECT && !step[3]) begin
+        end else begin
             scaled <= saturate16(shifted);
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int k = 0; k < 8; k++) begin
-                reference[k] <= 10'sd0;
+    for (genvar k = 0; k < 8; k++) begin : g_reference
+        logic              reference_clk;
+        logic signed [9:0] kept;
+
+        atr_clock_gate u_reference_gate (
+            .clk       (clk),
+            .enable    (state == DETECT && step == 4'(k + 1) && replace),
+            .scan_en   (scan_en),
+            .gated_clk (reference_clk)
+        );
+
+        always_ff @(posedge reference_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                kept <= 10'sd0;
+            end else begin
+                kept <= saturate10(scaled);
             end
-        end else if (state == DETECT && step != 4'd0 && step <= 4'd8 && replace) begin
-            reference[3'(step - 4'd1)] <= saturate10(scaled);
         end
+
+        assign reference[k] = kept;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a flushed segment enters as bit 0
+    assign tag_enable = (state == DETECT && step == 4'd10 && pass == 2'd0 && segment != 5'd3) || (state == FLUSH);
+
+    atr_clock_gate u_tag_gate (
+        .clk       (clk),
+        .enable    (tag_enable),
+        .scan_en   (scan_en),
+        .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag <= 16'd0;
-        end else if (state == DETECT && step == 4'd10 && pass == 2'd0 && segment != 5'd3) begin
-            tag <= {tag[14:0], resolved_i[15]};
-        end else if (state == FLUSH) begin
-            tag <= {tag[14:0], 1'b0};
+        end else begin
+            tag <= {tag[14:0], state == DETECT && resolved_i[15]};
         end
     end
 
     assign rake_tag_id = tag;
 
     // ==============================================================
-    // Turn sums
+    // Turn terms
     // ==============================================================
 
-    // Pass 1 leaves the new P_Q and pass 2 the new P_I in the Q sum. Each
-    // result enters the second register and pushes its content into the
-    // first, which is therefore always the sum that the next pass adds to.
-    logic turn_enable;
-    logic turn_clear;
-    logic turn_clk;
+    // The canceller sums P_Q from the terms of pass 1 and P_I from those
+    // of pass 2, bit by bit.
+    logic turn_ready;
 
-    assign turn_clear  = (state == IDLE) && burst_start;
-    assign turn_enable = turn_clear || (detect_q && step == 4'd10);
-
-    atr_clock_gate u_turn_gate (
-        .clk       (clk),
-        .enable    (turn_enable),
-        .scan_en   (scan_en),
-        .gated_clk (turn_clk)
-    );
-
-    always_ff @(posedge turn_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            turn_first  <= 25'd0;
-            turn_second <= 25'd0;
-        end else if (turn_clear) begin
-            turn_first  <= 25'd0;
-            turn_second <= 25'd0;
-        end else begin
-            turn_first  <= turn_second;
-            turn_second <= {resolved_q, low_q[12:8]};
-        end
-    end
-
-    assign rake_turn_i = turn_second;
-    assign rake_turn_q = turn_first;
+    assign turn_ready     = detect_q && (step == 4'd10);
+    assign rake_turn_add  = {turn_ready && pass == 2'd2, turn_ready && pass == 2'd1};
+    assign rake_turn_term = {resolved_q[14:0], low_q[12:8]};
 
 endmodule
