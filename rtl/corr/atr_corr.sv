@@ -265,7 +265,6 @@ module atr_corr #(
     logic [1:0]       near_bank_b [3][LANES];
     logic [LANES-1:0] near_rotate [3];
     logic [8:0]       near_table [2];
-    logic [9:0]       near_code [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -286,12 +285,10 @@ module atr_corr #(
             near_rotate[0][lane] <= read_exponent[lane][9];
         end
         near_table[0] <= read_exponent[0][8:0];
-        near_code[0] <= read_bin[0];
         near_bank_a[1] <= near_bank_a[0];
         near_bank_b[1] <= near_bank_b[0];
         near_rotate[1] <= near_rotate[0];
         near_table[1] <= near_table[0];
-        near_code[1] <= near_code[0];
         near_bank_a[2] <= near_bank_a[1];
         near_bank_b[2] <= near_bank_b[1];
         near_rotate[2] <= near_rotate[1];
@@ -352,10 +349,13 @@ module atr_corr #(
         end
     end
 
+    // One lane takes the halves of a bin in turn, so the half is folded
+    // into the swap and the preamble operand here. far_second serves
+    // lane 1 alone.
     always_ff @(posedge clk) begin
-        far_swap[0] <= spectrum_bin[10];
+        far_swap[0] <= spectrum_bin[10] ^ product_half;
         far_half[0] <= product_half;
-        far_first[0] <= preamble_first;
+        far_first[0] <= product_half ? preamble_second : preamble_first;
         far_second[0] <= preamble_second;
         for (int step = 1; step < 5; step++) begin
             far_swap[step] <= far_swap[step - 1];
@@ -406,17 +406,25 @@ module atr_corr #(
     end
 
     logic [127:0] code_padded;
+    logic [9:0]   code_bin;
     logic         code_present;
     logic         code_negative;
 
+    // Lane 0 reads the code bin through its twiddle exponent, which
+    // equals the bin in the code stage and in the idle and finish cycles
+    // before it.
     assign code_padded = {1'b0, code_q};
+    assign code_bin    = {near_rotate[1][0], near_table[1]};
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (kind == KIND_CODE) |-> $past(read_bin[0] == read_exponent[0], 3));
 
     always_ff @(posedge clk) begin
         twiddle_cosine <= table_mirror ? table_sine : table_cosine;
         twiddle_sine <= table_mirror ? table_cosine : table_sine;
         twiddle_rotate <= window_next[9];
-        code_present <= (near_code[1] < 10'd254);
-        code_negative <= !code_padded[near_code[1][7:1]];
+        code_present <= (code_bin < 10'd254);
+        code_negative <= !code_padded[code_bin[7:1]];
     end
 
     // ----------------------------------------------------------------
@@ -491,10 +499,9 @@ module atr_corr #(
                     if (LANES == 1) begin
                         lane_valid[lane] = far_valid[4];
                         lane_emit[lane] = far_half[4];
-                        lane_b[lane] = (far_swap[4] ^ far_half[4]) ? spectrum_high : spectrum_low;
+                        lane_b[lane] = far_swap[4] ? spectrum_high : spectrum_low;
                         lane_conj[lane] = far_half[4];
-                        {lane_wx[lane], lane_wy[lane]} = preamble_operand(far_half[4] ? far_second[4] : far_first[4],
-                                                                          preamble_low, preamble_high);
+                        {lane_wx[lane], lane_wy[lane]} = preamble_operand(far_first[4], preamble_low, preamble_high);
                     end else begin
                         lane_valid[lane] = far_valid[4];
                         lane_emit[lane] = (lane == 0);

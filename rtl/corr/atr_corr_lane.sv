@@ -27,6 +27,7 @@ module atr_corr_lane #(
     localparam logic [1:0] MODE_DIF  = 2'd0;
     localparam logic [1:0] MODE_DIT  = 2'd1;
     localparam logic [1:0] MODE_PROD = 2'd2;
+    localparam logic [1:0] MODE_PART = 2'd3;
 
     localparam logic [1:0] ROTATE_NONE  = 2'd0;
     localparam logic [1:0] ROTATE_MINUS = 2'd1;
@@ -86,26 +87,30 @@ module atr_corr_lane #(
     end
 
     // Three real products form the complex product:
-    //   re = x*(qr + qi) - qi*(x + y),  im = x*(qr + qi) + qr*(y - x)
-    // with y negated for the conjugate multiplier.
+    //   re = x*(qr + qi) - qi*(x + y),  im = x*(qr + qi) - qr*(x - y)
+    // with y negated for the conjugate multiplier. Both sums of the
+    // twiddle then fit in 17 bits.
     logic signed [16:0] q_sum;
-    logic signed [17:0] w_difference;
-    logic signed [17:0] w_sum;
+    logic signed [16:0] w_plus;
+    logic signed [16:0] w_minus;
+    logic signed [16:0] w_sum;
+    logic signed [16:0] w_difference;
 
-    assign q_sum = 17'(q_re) + 17'(q_im);
+    assign q_sum        = 17'(q_re) + 17'(q_im);
+    assign w_plus       = 17'($signed(in_wx)) + 17'($signed(in_wy));
+    assign w_minus      = 17'($signed(in_wx)) - 17'($signed(in_wy));
+    assign w_sum        = in_conj ? w_minus : w_plus;
+    assign w_difference = in_conj ? w_plus : w_minus;
 
-    always_comb begin
-        if (in_conj) begin
-            w_difference = -18'($signed(in_wy)) - 18'($signed(in_wx));
-            w_sum = 18'($signed(in_wx)) - 18'($signed(in_wy));
-        end else begin
-            w_difference = 18'($signed(in_wy)) - 18'($signed(in_wx));
-            w_sum = 18'($signed(in_wx)) + 18'($signed(in_wy));
-        end
-    end
+    // The mode carries in_emit from here on: MODE_PART is a product that
+    // is only passed to the partner lane.
+    logic [1:0]         mode;
+
+    assign mode = (in_mode == MODE_PROD && !in_emit) ? MODE_PART : in_mode;
+
+    assert property (@(posedge clk) disable iff (!rst_n) !in_emit |-> in_mode == MODE_PROD);
 
     logic               s3_valid;
-    logic               s3_emit;
     logic [1:0]         s3_mode;
     logic [1:0]         s3_rotate;
     logic signed [15:0] s3_p_re;
@@ -114,8 +119,8 @@ module atr_corr_lane #(
     logic signed [15:0] s3_q_im;
     logic signed [16:0] s3_q_sum;
     logic signed [15:0] s3_wx;
-    logic signed [17:0] s3_w_difference;
-    logic signed [17:0] s3_w_sum;
+    logic signed [16:0] s3_w_difference;
+    logic signed [16:0] s3_w_sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,8 +131,7 @@ module atr_corr_lane #(
     end
 
     always_ff @(posedge clk) begin
-        s3_emit         <= in_emit;
-        s3_mode         <= in_mode;
+        s3_mode         <= mode;
         s3_rotate       <= in_rotate;
         s3_p_re         <= p_re;
         s3_p_im         <= p_im;
@@ -143,7 +147,6 @@ module atr_corr_lane #(
     // Cycle 3: three products
     // ----------------------------------------------------------------
     logic               s4_valid;
-    logic               s4_emit;
     logic [1:0]         s4_mode;
     logic [1:0]         s4_rotate;
     logic signed [15:0] s4_p_re;
@@ -161,7 +164,6 @@ module atr_corr_lane #(
     end
 
     always_ff @(posedge clk) begin
-        s4_emit        <= s3_emit;
         s4_mode        <= s3_mode;
         s4_rotate      <= s3_rotate;
         s4_p_re        <= s3_p_re;
@@ -180,10 +182,9 @@ module atr_corr_lane #(
     // Both sums fit in 33 bits, as the four-product form shows, so the
     // products are kept to that width.
     assign sum_u = product_common - product_re;
-    assign sum_v = product_common + product_im;
+    assign sum_v = product_common - product_im;
 
     logic               s5_valid;
-    logic               s5_emit;
     logic [1:0]         s5_mode;
     logic [1:0]         s5_rotate;
     logic signed [15:0] s5_p_re;
@@ -200,7 +201,6 @@ module atr_corr_lane #(
     end
 
     always_ff @(posedge clk) begin
-        s5_emit   <= s4_emit;
         s5_mode   <= s4_mode;
         s5_rotate <= s4_rotate;
         s5_p_re   <= s4_p_re;
@@ -212,7 +212,7 @@ module atr_corr_lane #(
     assign partner_out = {s5_u, s5_v};
 
     // ----------------------------------------------------------------
-    // Cycle 5: add and subtract with the rounding offset
+    // Cycle 5: add and subtract with the rounding offset, saturate
     // ----------------------------------------------------------------
     logic signed [32:0] own_re;
     logic signed [32:0] own_im;
@@ -222,8 +222,6 @@ module atr_corr_lane #(
     logic signed [32:0] first_im;
     logic signed [32:0] second_re;
     logic signed [32:0] second_im;
-    logic signed [33:0] pass_re;
-    logic signed [33:0] pass_im;
 
     // Multiplication by -j or +j swaps the parts and moves a sign into
     // the adder below.
@@ -237,63 +235,72 @@ module atr_corr_lane #(
     assign second_re = PARTNER_FIRST ? s5_u : $signed(partner_in[65:33]);
     assign second_im = PARTNER_FIRST ? s5_v : $signed(partner_in[32:0]);
 
-    assign pass_re = {{3{s5_p_re[15]}}, s5_p_re, 15'd16384};
-    assign pass_im = {{3{s5_p_im[15]}}, s5_p_im, 15'd16384};
-
-    // The rounding drops bits 14:0 of every sum.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [33:0] sum_a_re;
-    logic signed [33:0] sum_a_im;
-    logic signed [33:0] sum_b_re;
-    logic signed [33:0] sum_b_im;
-    /* verilator lint_on UNUSEDSIGNAL */
-
+    // Every mode is one butterfly, a = HALF + X + Y and b = HALF + X - Y:
+    //   product stage   X = first         Y = second
+    //   DIT             X = p * 2^15      Y = +-own
+    //   DIF             X = 0             Y = -+own, and output A passes p
     // A lane without COMBINE only feeds its partner in the product stage.
+    logic               combined;
+    logic               pass_only;
+    logic signed [32:0] term_re;
+    logic signed [32:0] term_im;
+    logic               negate_re;
+    logic               negate_im;
+    logic [33:0]        base_re;
+    logic [33:0]        base_im;
+
+    assign combined  = COMBINE && (s5_mode == MODE_PROD || s5_mode == MODE_PART);
+    assign pass_only = (s5_mode == MODE_DIF);
+    assign term_re   = combined ? second_re : own_re;
+    assign term_im   = combined ? second_im : own_im;
+    assign negate_re = !combined && (own_re_negative ^ pass_only);
+    assign negate_im = !combined && (own_im_negative ^ pass_only);
+
     always_comb begin
-        if (s5_mode == MODE_DIF) begin
-            sum_a_re = pass_re;
-            sum_a_im = pass_im;
-            sum_b_re = own_re_negative ? HALF - 34'(own_re) : HALF + 34'(own_re);
-            sum_b_im = own_im_negative ? HALF - 34'(own_im) : HALF + 34'(own_im);
-        end else if (COMBINE && s5_mode == MODE_PROD) begin
-            sum_a_re = HALF + 34'(first_re) + 34'(second_re);
-            sum_a_im = HALF + 34'(first_im) + 34'(second_im);
-            sum_b_re = HALF + 34'(first_re) - 34'(second_re);
-            sum_b_im = HALF + 34'(first_im) - 34'(second_im);
+        if (combined) begin
+            base_re = 34'(first_re);
+            base_im = 34'(first_im);
+        end else if (pass_only) begin
+            base_re = 34'd0;
+            base_im = 34'd0;
         end else begin
-            sum_a_re = own_re_negative ? pass_re - 34'(own_re) : pass_re + 34'(own_re);
-            sum_a_im = own_im_negative ? pass_im - 34'(own_im) : pass_im + 34'(own_im);
-            sum_b_re = own_re_negative ? pass_re + 34'(own_re) : pass_re - 34'(own_re);
-            sum_b_im = own_im_negative ? pass_im + 34'(own_im) : pass_im - 34'(own_im);
+            base_re = {{3{s5_p_re[15]}}, s5_p_re, 15'd0};
+            base_im = {{3{s5_p_im[15]}}, s5_p_im, 15'd0};
         end
     end
 
-    logic               s6_valid;
-    logic signed [18:0] s6_a_re;
-    logic signed [18:0] s6_a_im;
-    logic signed [18:0] s6_b_re;
-    logic signed [18:0] s6_b_im;
+    // The rounding drops bits 14:0 of every sum.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] sum_a_re;
+    logic [33:0] sum_a_im;
+    logic [33:0] sum_b_re;
+    logic [33:0] sum_b_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign sum_a_re = HALF + base_re + (34'(term_re) ^ {34{negate_re}}) + 34'(negate_re);
+    assign sum_a_im = HALF + base_im + (34'(term_im) ^ {34{negate_im}}) + 34'(negate_im);
+    assign sum_b_re = HALF + base_re + (34'(term_re) ^ {34{!negate_re}}) + 34'(!negate_re);
+    assign sum_b_im = HALF + base_im + (34'(term_im) ^ {34{!negate_im}}) + 34'(!negate_im);
+
+    logic        s6_valid;
+    logic [31:0] s6_a;
+    logic [31:0] s6_b;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s6_valid <= 1'b0;
         end else begin
-            s6_valid <= s5_valid && s5_emit;
+            s6_valid <= s5_valid && (s5_mode != MODE_PART);
         end
     end
 
     always_ff @(posedge clk) begin
-        s6_a_re <= sum_a_re[33:15];
-        s6_a_im <= sum_a_im[33:15];
-        s6_b_re <= sum_b_re[33:15];
-        s6_b_im <= sum_b_im[33:15];
+        s6_a <= pass_only ? {s5_p_re, s5_p_im} : {saturate(sum_a_re[33:15]), saturate(sum_a_im[33:15])};
+        s6_b <= {saturate(sum_b_re[33:15]), saturate(sum_b_im[33:15])};
     end
 
-    // ----------------------------------------------------------------
-    // Cycle 6: saturation
-    // ----------------------------------------------------------------
     assign out_valid = s6_valid;
-    assign out_a     = {saturate(s6_a_re), saturate(s6_a_im)};
-    assign out_b     = {saturate(s6_b_re), saturate(s6_b_im)};
+    assign out_a     = s6_a;
+    assign out_b     = s6_b;
 
 endmodule

@@ -24,14 +24,16 @@ module atr_corr_peak #(
     output logic [5:0]           pk_exp
 );
 
-    logic        peak_valid [8];
+    // Valid entries form a prefix of each list, so a count stands for
+    // their valid bits.
+    logic [3:0]  peak_count;
     logic [15:0] peak_magnitude [8];
     logic [9:0]  peak_lag [8];
     logic [4:0]  peak_shift [8];
 
     // The look-ahead list keeps lag - 800, so that 10 bits cover lags 800
     // to 1,794.
-    logic        ahead_valid [4];
+    logic [2:0]  ahead_count;
     logic [15:0] ahead_magnitude [4];
     logic [9:0]  ahead_lag [4];
     logic [4:0]  ahead_shift [4];
@@ -39,40 +41,62 @@ module atr_corr_peak #(
     // ----------------------------------------------------------------
     // Exponent alignment
     // ----------------------------------------------------------------
+    logic       cleared;
+    logic       started;
+    logic       higher;
+    logic [5:0] raise;
+    logic [5:0] lower;
     logic [5:0] exponent_list;
     logic [4:0] candidate_shift;
     logic [4:0] align_count;
-    logic [5:0] raise;
-    logic [5:0] lower;
 
-    assign raise = exponent_current - exponent_list;
-    assign lower = exponent_list - exponent_current;
+    // pk_exp holds the list exponent of the cycle before. Only a clear or
+    // a stage start changes the exponent, and never two cycles in a row,
+    // so pk_exp is the exponent whenever it is compared.
+    assign higher = exponent_current > pk_exp;
+    assign raise  = exponent_current - pk_exp;
+    assign lower  = pk_exp - exponent_current;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cleared <= 1'b0;
+            started <= 1'b0;
+        end else begin
+            cleared <= clear;
+            started <= stage_start && !clear;
+        end
+    end
+
+    always_comb begin
+        if (cleared) begin
+            exponent_list = 6'd0;
+        end else if (started && higher) begin
+            exponent_list = exponent_current;
+        end else begin
+            exponent_list = pk_exp;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (clear || stage_start) |=> !(clear || stage_start));
+
+    // The candidates of a stage follow its alignment, and the exponents
+    // stay until the next operation.
+    assign candidate_shift = higher ? 5'd0 : ((lower > 6'd16) ? 5'd16 : lower[4:0]);
 
     // Both lists are shifted one bit a cycle, and the sequencer holds the
     // stage until that is done. Empty lists need no shift.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            exponent_list <= 6'd0;
-            candidate_shift <= 5'd0;
             align_count <= 5'd0;
         end else if (clear) begin
-            exponent_list <= 6'd0;
-            candidate_shift <= 5'd0;
             align_count <= 5'd0;
         end else if (stage_start) begin
-            if (exponent_current > exponent_list) begin
-                exponent_list <= exponent_current;
-                candidate_shift <= 5'd0;
-                if (!peak_valid[0] && !ahead_valid[0]) begin
-                    align_count <= 5'd0;
-                end else if (raise > 6'd16) begin
-                    align_count <= 5'd16;
-                end else begin
-                    align_count <= raise[4:0];
-                end
-            end else begin
-                candidate_shift <= (lower > 6'd16) ? 5'd16 : lower[4:0];
+            if (!higher || (peak_count == 4'd0 && ahead_count == 3'd0)) begin
                 align_count <= 5'd0;
+            end else if (raise > 6'd16) begin
+                align_count <= 5'd16;
+            end else begin
+                align_count <= raise[4:0];
             end
         end else if (align_count != 5'd0) begin
             align_count <= align_count - 5'd1;
@@ -242,7 +266,7 @@ module atr_corr_peak #(
     // entries behind that lag stay put.
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            chain_valid[0][i] = peak_valid[i];
+            chain_valid[0][i] = (peak_count > 4'(i));
             chain_magnitude[0][i] = peak_magnitude[i];
             chain_lag[0][i] = peak_lag[i];
             chain_shift[0][i] = peak_shift[i];
@@ -279,17 +303,28 @@ module atr_corr_peak #(
         end
     end
 
+    logic [3:0] chain_count;
+
+    always_comb begin
+        chain_count = 4'd0;
+        for (int i = 0; i < 8; i++) begin
+            if (chain_valid[LANES][i]) begin
+                chain_count = 4'(i + 1);
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            peak_count <= 4'd0;
             for (int i = 0; i < 8; i++) begin
-                peak_valid[i] <= 1'b0;
                 peak_magnitude[i] <= 16'd0;
                 peak_lag[i] <= 10'd0;
                 peak_shift[i] <= 5'd0;
             end
         end else if (clear) begin
+            peak_count <= 4'd0;
             for (int i = 0; i < 8; i++) begin
-                peak_valid[i] <= 1'b0;
                 peak_magnitude[i] <= 16'd0;
                 peak_lag[i] <= 10'd0;
                 peak_shift[i] <= 5'd0;
@@ -299,8 +334,8 @@ module atr_corr_peak #(
                 peak_magnitude[i] <= peak_magnitude[i] >> 1;
             end
         end else begin
+            peak_count <= chain_count;
             for (int i = 0; i < 8; i++) begin
-                peak_valid[i] <= chain_valid[LANES][i];
                 peak_magnitude[i] <= chain_magnitude[LANES][i];
                 peak_lag[i] <= chain_lag[LANES][i];
                 peak_shift[i] <= chain_shift[LANES][i];
@@ -323,7 +358,7 @@ module atr_corr_peak #(
     // The order and the rule for one lag are those of the accepted list.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            ahead_chain_valid[0][i] = ahead_valid[i];
+            ahead_chain_valid[0][i] = (ahead_count > 3'(i));
             ahead_chain_magnitude[0][i] = ahead_magnitude[i];
             ahead_chain_lag[0][i] = ahead_lag[i];
             ahead_chain_shift[0][i] = ahead_shift[i];
@@ -361,17 +396,28 @@ module atr_corr_peak #(
         end
     end
 
+    logic [2:0] ahead_chain_count;
+
+    always_comb begin
+        ahead_chain_count = 3'd0;
+        for (int i = 0; i < 4; i++) begin
+            if (ahead_chain_valid[LANES][i]) begin
+                ahead_chain_count = 3'(i + 1);
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            ahead_count <= 3'd0;
             for (int i = 0; i < 4; i++) begin
-                ahead_valid[i] <= 1'b0;
                 ahead_magnitude[i] <= 16'd0;
                 ahead_lag[i] <= 10'd0;
                 ahead_shift[i] <= 5'd0;
             end
         end else if (clear) begin
+            ahead_count <= 3'd0;
             for (int i = 0; i < 4; i++) begin
-                ahead_valid[i] <= 1'b0;
                 ahead_magnitude[i] <= 16'd0;
                 ahead_lag[i] <= 10'd0;
                 ahead_shift[i] <= 5'd0;
@@ -381,8 +427,8 @@ module atr_corr_peak #(
                 ahead_magnitude[i] <= ahead_magnitude[i] >> 1;
             end
         end else begin
+            ahead_count <= ahead_chain_count;
             for (int i = 0; i < 4; i++) begin
-                ahead_valid[i] <= ahead_chain_valid[LANES][i];
                 ahead_magnitude[i] <= ahead_chain_magnitude[LANES][i];
                 ahead_lag[i] <= ahead_chain_lag[LANES][i];
                 ahead_shift[i] <= ahead_chain_shift[LANES][i];
@@ -393,27 +439,11 @@ module atr_corr_peak #(
     // ----------------------------------------------------------------
     // Output registers
     // ----------------------------------------------------------------
-    logic [3:0]  count;
-    logic [3:0]  ahead_count;
     logic        ahead_shown;
     logic [10:0] ahead_shown_lag;
 
-    always_comb begin
-        count = 4'd0;
-        for (int i = 0; i < 8; i++) begin
-            count = count + {3'd0, peak_valid[i]};
-        end
-        // valid entries form a prefix
-        ahead_count = 4'd0;
-        for (int i = 0; i < 4; i++) begin
-            if (ahead_valid[i]) begin
-                ahead_count = 4'(i + 1);
-            end
-        end
-    end
-
     // Entries 4 to 7 of the look-ahead list do not exist.
-    assign ahead_shown     = !select[2] && ahead_valid[select[1:0]];
+    assign ahead_shown     = !select[2] && (ahead_count > {1'b0, select[1:0]});
     assign ahead_shown_lag = ahead_shown ? {1'b0, ahead_lag[select[1:0]]} + 11'd800 : 11'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -424,13 +454,13 @@ module atr_corr_peak #(
             pk_mag <= 16'd0;
             pk_exp <= 6'd0;
         end else if (!list) begin
-            pk_count <= count;
+            pk_count <= peak_count;
             pk_lag <= {1'b0, peak_lag[select]};
             pk_shift <= peak_shift[select];
             pk_mag <= peak_magnitude[select];
             pk_exp <= exponent_list;
         end else begin
-            pk_count <= ahead_count;
+            pk_count <= {1'b0, ahead_count};
             pk_lag <= ahead_shown_lag;
             pk_shift <= select[2] ? 5'd0 : ahead_shift[select[1:0]];
             pk_mag <= select[2] ? 16'd0 : ahead_magnitude[select[1:0]];
