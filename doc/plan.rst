@@ -220,7 +220,11 @@ Figures from synthesis
 ----------------------
 
 The measured sizes are recorded in the run records (runs/) and the
-README, with the commit that produced them.
+README, with the commit that produced them. Release 1.1 keeps the core
+side that release 1.0 took from its first synthesis, 2,358.72 um (78
+steps of 30.24 um), so the die, the pad ring and the macro rows stay
+where they are. Its starting utilization is then a result, which must
+stay at 52% or below.
 
 Clock and power
 ===============
