@@ -399,6 +399,7 @@ puts "trim: $hold_buffers hold buffers added, $hold_resized cells resized by hol
 # --- Routing of the changed nets ----------------------------------
 if {[llength $changed]} {
     remove_fillers
+
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
@@ -426,6 +427,73 @@ if {[llength $changed]} {
         -bottom_routing_layer [lindex $signal_layers 0] \
         -top_routing_layer [lindex $signal_layers end]
 }
+
+# --- Antennas of the routed nets ----------------------------------
+# A hold buffer or a resized cell can hang a long new wire on a gate,
+# and the routed nets then break the antenna rule (seen at release
+# 1.1). Each gate that check_antennas names gets a diode beside it,
+# and its net is routed again, in at most two rounds.
+proc antenna_pins {report} {
+    set file [open $report]
+    set pins {}
+    set net ""
+    set pin ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && [list $net $pin] ni $pins} {
+            lappend pins [list $net $pin]
+        }
+    }
+    close $file
+    return $pins
+}
+
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+for {set round 0} {$round < 2} {incr round} {
+    check_antennas -report_file $report_dir/antenna_round$round.rpt
+    set pins [antenna_pins $report_dir/antenna_round$round.rpt]
+    if {![llength $pins]} break
+    remove_fillers
+    set added {}
+    set nets {}
+    foreach entry $pins {
+        lassign $entry net_name pin_name
+        set net [$block findNet $net_name]
+        set iterm [$block findITerm $pin_name]
+        if {$net eq "NULL" || $iterm eq "NULL"} { flow_fail "antenna report names $net_name $pin_name, not found" }
+        set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+        incr diodes
+        lassign [[$iterm getInst] getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend added $diode
+        lappend nets $net
+    }
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            lappend standing $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $standing { $inst setPlacementStatus PLACED }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    filler_placement $kit_fillers
+    global_connect
+    detailed_route -output_drc $report_dir/drc_antenna$round.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end]
+    puts "trim: round $round, [llength $added] diodes on [llength [lsort -unique $nets]] nets"
+}
+flow_stop_on_failures
 
 # --- Checks and hand-over -----------------------------------------
 read_extraction $build_dir/eco.spef
