@@ -62,6 +62,9 @@
       "+test=reset",
       "+test=late_pass",
       "+test=lags",
+      "+test=lookahead",
+      "+test=ahead_lists",
+      "+test=ahead_loop",
       "+test=adc_frame",
       "+test=settings",
       "+test=pps",

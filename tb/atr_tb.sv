@@ -814,9 +814,10 @@ module atr_tb;
     // Look-ahead runs: common steps
     // ------------------------------------------------------------------
     // Every tag of these runs sits at Doppler -70, searched with one
-    // shift. A burst at lag L of a window lies at L - 800 in the next one,
-    // and at L + 800 in the one before, so each window's bursts are placed
-    // where they take no look-ahead pass in the window before.
+    // shift except in the multipath case. A burst at lag L of a window lies
+    // at L - 800 in the next one, and at L + 800 in the one before, so each
+    // window's bursts are placed where they take no look-ahead pass in the
+    // window before.
     task automatic next_window(int threshold, int passes);
         spi_write(REG_THRESHOLD, threshold);
         spi_write(REG_PASSES, passes);
@@ -881,6 +882,8 @@ module atr_tb;
     //   6       L5: tag 760, burst 1,794        L5: tag 550, burst 1,795
     //   7       burst at 994                    burst at 995
     //   8       L5 burst at 194                 L5 burst at 195
+    //   9       multipath: tag 700, burst 880+  -
+    //   10      multipath burst at 80           -
     task automatic run_ahead_lists();
         int saturated;
         int none[$];
@@ -909,6 +912,14 @@ module atr_tb;
         void'(scene.add(0, 16'h9C47, window_start(6) + 1794, 0.0, -70.0, 6000.0, 2.2));
         void'(scene.add(1, 16'h2E93, window_start(6) + 550, 0.0, -70.0, 1500.0, 1.3));
         void'(scene.add(1, 16'hC5B8, window_start(6) + 1795, 0.0, -70.0, 4500.0, 0.4));
+
+        // Multipath: three paths of one burst over the tag at 700, the
+        // last half a sample off the grid, so that the look-ahead pass
+        // takes all four entries of its list as fingers.
+        void'(scene.add(0, 16'h6A1D, window_start(9) + 700, 0.0, -70.0, 2000.0, 0.4));
+        void'(scene.add(0, 16'hB4E2, window_start(9) + 880, 0.0, -70.0, 4250.0, 2.5));
+        void'(scene.add(0, 16'hB4E2, window_start(9) + 885, 0.0, -70.0, 3230.0, 3.9));
+        void'(scene.add(0, 16'hB4E2, window_start(9) + 890, 0.5, -70.0, 3825.0, 6.0));
         turn_back_tags();
 
         reset_chip();
@@ -963,7 +974,30 @@ module atr_tb;
         fill_window(6400);
         wait_loop_end(5000);
         expect_records(8, "L5, two windows later", '{0, 1}, '{194, 195});
-        expect_lookahead("ahead_lists", 2, saturated);
+        expect_lookahead("L5, two windows later", 2, saturated);
+
+        // Window 9, searched at -72, -70 and -68. The burst's amplitude puts
+        // the exponent of the -70 operation one above the other two, so the
+        // lists are aligned with all entries held, and the -68 operation
+        // then offers every lag of the burst again, below its entry.
+        spi_write(REG_SHIFTS, 3);
+        spi_write_burst(REG_DOPPLER, '{-72 & 16'hFF, -70 & 16'hFF, -68 & 16'hFF});
+        next_window(12000, 2);
+        case_line("multipath", 9, "tag 6A1D at lag 700 of hydrophone 0 under burst B4E2 at 880, 885 and 890.5");
+        fill_window(7200);
+        wait_loop_end(5000);
+        expect_records(9, "multipath", '{0}, '{700});
+        expect_lookahead("multipath", 3, saturated);
+
+        // Window 10
+        spi_write(REG_SHIFTS, 1);
+        spi_write_burst(REG_DOPPLER, '{-70 & 16'hFF});
+        next_window(12000, 1);
+        case_line("multipath", 10, "burst B4E2 at lag 80 of hydrophone 0");
+        fill_window(8000);
+        wait_loop_end(5000);
+        expect_records(10, "multipath, next window", '{0}, '{80});
+        expect_lookahead("ahead_lists", 3, saturated);
         if (saturated != 0)
             fail($sformatf("ahead_lists: %0d saturated positions, expected none", saturated));
     endtask

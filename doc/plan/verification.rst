@@ -160,19 +160,27 @@ lookahead    A tag at lag 300 of hydrophone 0 and a burst 20 dB stronger at    S
              judged against those sent. THRESHOLD is raised for the next
              window above the sidelobes of the burst's image. The run failed
              on release 1.0.
-ahead_lists  Six windows at Doppler -70 with SHIFTS 1, one case each, and      L1, L5,
-             LOOKAHEAD read after each. L1: a tag at lag 100 of hydrophone 0   L6, S2
-             and a burst with paths at lags 1,700, 1,708 and 1,716, whose
-             peaks and neighbours give nine look-ahead candidates above the
-             tag. The tag gives one record, and the burst one record two
-             windows later at lag 100. L6: on hydrophone 1 a burst at lag
-             1,200 fills the store over a tag at lag 300, and a burst at lag
-             800 is recorded once, at lag 0 of the next window, never at
-             799. L5: a burst at lag 1,794 over a tag at lag 760 of
+ahead_lists  Eight windows, one case each, and LOOKAHEAD read after each. The  L1, L5,
+             first six are searched at Doppler -70 with SHIFTS 1. L1: a tag at L6, S2
+             lag 100 of hydrophone 0 and a burst with paths at lags 1,700,
+             1,708 and 1,716, whose peaks and neighbours give nine look-ahead
+             candidates above the tag. The tag gives one record, and the burst
+             one record two windows later at lag 100. L6: on hydrophone 1 a
+             burst at lag 1,200 fills the store over a tag at lag 300, and a
+             burst at lag 800 is recorded once, at lag 0 of the next window,
+             never at 799. L5: a burst at lag 1,794 over a tag at lag 760 of
              hydrophone 0 takes the store, and the sidelobe at lag 1,794 of a
              burst at lag 1,795 over a tag at lag 550 of hydrophone 1 takes
              none. Both tags keep their IDs, and each burst gives one record
-             two windows later. Two look-ahead passes in all.
+             two windows later. Multipath: a burst with paths at lags 880, 885
+             and 890.5 lies over a tag at lag 700 of hydrophone 0, all at
+             Doppler -70, and the window is searched at -72, -70 and -68 with
+             PASSES 2. The -70 operation raises the exponent with both lists
+             full, and the -68 operation offers every lag of the burst again,
+             below its entry. The look-ahead pass takes all four entries of
+             its list as fingers, the tag keeps its ID, and the burst gives
+             one record at lag 80 of the next window. Three look-ahead passes
+             in all.
 ahead_loop   Six cases in seven searched windows. L3: a tag at lag 780 of      L2, L3,
              hydrophone 0 under a burst 20 dB stronger at lag 1,000 keeps its  S2
              ID. Add-back: on hydrophone 1 a look-ahead pass, a tag and a
@@ -261,6 +269,25 @@ limit without the add-back. Release 1.0 fails L3 (EBBD), L5 (4B29 and a
 record at lag 37), the staging limit (a record of the tag at lag 100) and
 every LOOKAHEAD check, and passes the other record checks.
 
+The multipath case answers no review finding. It was written for mutants of
+the look-ahead list in ``atr_corr_peak.sv`` that no other run catches, and
+was run against each of them. The following table gives the check that each
+one fails in window 9.
+
+====== ================================================= ===============================
+Mutant Change                                            Failing check
+====== ================================================= ===============================
+101    entry 3 takes no candidate once entry 2 is valid  REC1 and REC9 of the tag
+104    entries 1 to 3 take a candidate only when entry 0 6A1D sent, 629D recorded
+       holds its lag
+106    every entry keeps shift 0                         6A1D sent, 699C recorded
+109    entry 2 keeps shift 0                             6A1D sent, 6A9D recorded
+24     bit 11 of the magnitude of entry 3 read as 0      REC1 and REC9 of the tag
+====== ================================================= ===============================
+
+Without its fourth finger the burst is cancelled less well, and the tag's
+record shows Doppler -70 where the model gives -68.
+
 Readings of the specification
 -----------------------------
 
@@ -286,26 +313,25 @@ Results
 The results of the runs at the release 1.1 RTL, in Verilator 5.046
 (``--timing``, 8.333 ns, built as the sign-off bench check builds it), are
 given in the following table. Times are Verilator wall-clock seconds of
-each run, one at a time, on a shared and heavily loaded machine, 30.0 s in
-all. Two sign-off bench checks of all twelve runs, four at a time on that
-machine, took 82 s and 84 s with their build, of which 30.7 s and 35.1 s
-was simulation, against the limit of 40 s.
+each run, one at a time, on a shared and heavily loaded machine, 33.4 s in
+all. A sign-off bench check of all twelve runs, four at a time on that
+machine, spent 35.7 s in simulation, against the limit of 40 s.
 
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
 ============ ========= ======= =============================
-workload     1,368,394 5.8 s   pass, ``pass_cycles`` 418,764
-late_pass    929,733   4.3 s   pass
+workload     1,368,394 6.5 s   pass, ``pass_cycles`` 418,764
+late_pass    929,733   4.4 s   pass
 lags         470,665   2.2 s   pass
 lookahead    336,969   1.6 s   pass
-ahead_lists  861,071   4.0 s   pass
-ahead_loop   1,185,599 4.9 s   pass
+ahead_lists  1,173,753 5.5 s   pass
+ahead_loop   1,185,599 5.5 s   pass
 adc_frame    15,784    0.1 s   pass
-settings     528,053   2.2 s   pass
-pps          238,128   1.1 s   pass
-reset        411,374   1.8 s   pass
-fingers      240,487   1.0 s   pass
-ties         213,767   0.9 s   pass
+settings     528,053   2.5 s   pass
+pps          238,128   1.2 s   pass
+reset        411,374   1.9 s   pass
+fingers      240,487   1.2 s   pass
+ties         213,767   1.0 s   pass
 ============ ========= ======= =============================
 
 A clock gate that starts closed keeps the registers behind it from their
@@ -318,50 +344,60 @@ Mutants and coverage
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, and the runs must catch 26 and 14 of them. The scores and the
-coverage of all runs together are given in the following table. The scores
-come from the sign-off mutant check of both levels on the tree that added
-the equivalence proofs below, with the nine runs unchanged.
+coverage of all runs together are given in the following table, from the
+sign-off checks of the release 1.1 RTL: the partition's mutants with all
+twelve runs in its bench and the multipath case of ``ahead_lists``, the
+chip's mutants at ``c54c619``, and coverage from the sign-off runs of the
+partition at ``c54c619`` and of the chip at ``fd98dd5``. The release run
+repeats them (README, targets table).
 
 ========= ============ ============ ====== ========
 Level     All          Control      Lines  Branches
 ========= ============ ============ ====== ========
-atr_corr  27 of 30     14 of 20     99.3 % 98.5 %
-atr_chip  29 of 30     19 of 20     99.4 % 98.5 %
+atr_corr  27 of 30     16 of 20     99.4 % 99.2 %
+atr_chip  28 of 30     19 of 20     99.6 % 98.8 %
 ========= ============ ============ ====== ========
 
-Eleven mutants survive, nine of the partition's draw and two of the chip's.
-Eight of them change nothing at the pins. They are listed in the following
-table with the way this was shown. The proofs and the rules M1 to M3 are
-described under Equivalence proofs. The cases of 106 and 103 rest on these
-rules, which are argued from the RTL and checked in simulation but not
-proved.
+Before the multipath case the partition caught 26 and 12, below the 14 of
+its control draw, because no run offered a look-ahead lag twice or took
+more than two fingers from the look-ahead list. Release 1.0 caught 27 and
+14 in the partition and 29 and 19 in the chip, from other draws.
+
+Survivors equal at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors of release 1.1 that change nothing at the pins are listed in
+the following table with the way this was shown. The proofs and the rules
+M1 and M2 are described under Equivalence proofs. The case of 105 rests on
+these rules, which are argued from the RTL and checked in simulation but
+not proved. Chip mutant 96 was argued from the RTL alone.
 
 =================================================== =====================================================
 Mutant                                              How it was shown
 =================================================== =====================================================
-13, ``atr_corr.sv``: bit 5 of bank 2's default      Proof ``corr_13``: every partition output is equal,
+11, ``atr_corr_peak.sv``: ``ahead_shown`` held      Proof ``peak_11``: every output of
+high                                                ``atr_corr_peak`` is equal, and ``pk_lag`` is equal
+                                                    whenever the entry shown lies below ``pk_count``.
+                                                    The acquisition sequencer judges no entry at or
+                                                    above ``pk_count``. Its look-ahead test reads entry
+                                                    0 of an empty list too, but needs ``pk_mag`` above
+                                                    0 there, and the proof also shows that such an
+                                                    entry has ``pk_mag`` 0.
+16, ``atr_corr.sv``: bit 5 of bank 2's default      Proof ``corr_16``: every partition output is equal,
 ``write_address`` set                               and bank 2's write address is equal in every cycle
                                                     with ``bank_wr_en[2]`` high. The two-port macro
                                                     takes ``B_ADDR`` only with ``B_MEN`` high, which
                                                     its wrapper drives from ``wr_en``.
-15, ``atr_corr_seq.sv``: ``exponent_preamble``      Proof ``seq_15``: every output of
-loaded from ``exponent_op`` in IDLE and FINISH      ``atr_corr_seq`` is equal.
-97, ``atr_corr_seq.sv``: ``exponent_preamble``      Proof ``seq_97``: every output of ``atr_corr_seq``
+96, ``atr_corr_seq.sv``: ``exponent_preamble``      Proof ``seq_96``: every output of ``atr_corr_seq``
 loaded in every state                               but ``exponent_current``, and every output of
                                                     ``atr_corr_peak``, is equal. Only ``u_peak`` reads
-                                                    ``exponent_current``.
-34, ``atr_corr_peak.sv``: ``peak_shift`` of entry   Proof ``peak_34``: every output of
-0 not reset                                         ``atr_corr_peak`` is equal, and ``pk_shift`` is
-                                                    equal whenever the entry shown lies below
-                                                    ``pk_count``. The acquisition sequencer judges no
-                                                    entry at or above ``pk_count``.
-106, ``atr_corr_peak.sv``: valid bit of entry 1     Proof ``peak_106``: every output of
-taken from the insertion branch in every cycle      ``atr_corr_peak`` is equal under rule M1.
-103, ``atr_corr.sv``: ``spec_cs`` held high         Proof ``corr_103``: with equal inputs only
+                                                    ``exponent_current``, and it takes candidates only
+                                                    in the peak stage, as ``atr_corr`` gates them.
+105, ``atr_corr.sv``: ``spec_cs`` held high         Proof ``corr_105``: with equal inputs only
                                                     ``spec_cs`` differs at the partition's ports. Proof
-                                                    ``lane_103``: a lane output that leaves with
+                                                    ``lane_105``: a lane output that leaves with
                                                     ``out_valid`` depends only on inputs that entered
-                                                    valid. By rules M2 and M3 such inputs carry words of
+                                                    valid. By rules M1 and M2 such inputs carry words of
                                                     the partition's own spectrum reads, and every user
                                                     of a lane output is gated by ``out_valid``, or is
                                                     write data that only a write enable lets into a
@@ -369,44 +405,59 @@ taken from the insertion branch in every cycle      ``atr_corr_peak`` is equal u
                                                     no returned word, because each read returns through
                                                     the station three cycles after its address leaves
                                                     the partition.
-4 (chip), ``atr_corr.sv``: ``far_valid[2]`` not     Proof ``corr_4``: every partition output is equal
-reset                                               when every reset spans a clock edge. The reset
-                                                    synchronizer holds the internal reset over at
-                                                    least two.
-90 (chip), ``atr_rake.sv``: ``carry_q`` updated in  Proof ``rake_90``: every output of ``atr_rake`` is
-every cycle                                         equal.
+6 (chip), ``atr_corr.sv``: ``far_valid`` not reset  Proof ``corr_6``: every partition output is equal
+                                                    when every reset spans two clock edges and
+                                                    ``ctl_start`` stays low for two cycles after it. In
+                                                    functional mode the reset synchronizer holds the
+                                                    internal reset over two edges at least, and the
+                                                    acquisition sequencer raises ``ctl_start`` at the
+                                                    second edge after the release at the earliest.
+96 (chip), ``atr_cancel.sv``: ``a_now`` updated at  Not proved. The changed ``a_now`` lives only through
+the end of segment 19 as at the end of segments 3   segment 20, the last sweep, which holds ``use_now``
+to 18                                               low, so every chip that is summed takes its sign
+                                                    from ``a_prev``. ``finish`` clears ``a_now`` at the
+                                                    end of that sweep.
 =================================================== =====================================================
 
-The three other survivors do change what the pins show, and no run catches
+Survivors that change the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The other survivors do change what the pins show, and no run catches
 them, for the reasons given in the following table.
 
 =================================================== =====================================================
 Mutant                                              Reason
 =================================================== =====================================================
-94 and 100, ``atr_corr_seq.sv``: ``finish_count``   Every correlator operation ends one cycle early
-one short                                           with the same results, so ``irq`` rises 33 cycles
-                                                    earlier in ``workload``. The specification fixes
-                                                    the length of each correlator operation (11,359
-                                                    cycles for a forward operation with a window
-                                                    latency of 3, 12,161 + D for a shift), but not the
-                                                    cycles that the acquisition sequencer spends
-                                                    between operations, in the peak scan, the RAKE, the
-                                                    canceller and the record. No run can therefore
-                                                    predict a pass to the cycle. With the sequencer's
-                                                    gap between operations specified, the difference in
-                                                    pass cycles between two windows that differ only in
-                                                    SHIFTS would be exact, since the model knows D.
-104, ``atr_corr_peak.sv``: valid bit of entry 6     While the list fills, the mutant adds entries of
-set whenever entry 5 is not valid                   magnitude 0 and lag 0 at entries 6 and 7. They stay
-                                                    only when a search offers fewer than eight lags of
-                                                    nonzero magnitude, and a record changes only if
-                                                    THRESHOLD is 0 and finger selection reaches entry 6
-                                                    or 7. In a silent window (``ties``) the selection
-                                                    ends at entry 4. The model was searched for a
-                                                    window with one to seven nonzero lags: a single
-                                                    sample of amplitude 4 to 8 at seven positions, or
-                                                    of 1 to 4 at one, gave either none or 713 to 799,
-                                                    so no run was found. Equivalence was not shown.
+94 and 99, ``atr_corr_seq.sv``: ``finish_count``    Every correlator operation ends one cycle early
+steps from 2 to 0                                   with the same results, so a pass of ``workload``
+                                                    takes 418,731 cycles instead of 418,764. The
+                                                    specification fixes the length of each correlator
+                                                    operation (11,359 cycles for a forward operation
+                                                    with a window latency of 3, 12,384 + D for a
+                                                    shift), but not the cycles that the acquisition
+                                                    sequencer spends between operations, in the peak
+                                                    scan, the RAKE, the canceller and the record. No
+                                                    run can therefore predict a pass to the cycle.
+0, ``atr_corr_peak.sv``: bit 8 of a look-ahead      The flipped bit moves a candidate only against
+candidate's magnitude inverted in its comparison    entry 2 and only within 256 of it. In the
+with entry 2                                        multipath case of ``ahead_lists`` the bins lie two
+                                                    apart and no candidate comes that close; with
+                                                    neighbouring bins the case was fragile (the best
+                                                    shift flipped with a 3% change of a path), so no
+                                                    robust run was found.
+27 (chip), ``atr_clkrst.sv``: pad clock inverted    Every core register switches at the falling edge of
+at pin A of the clock root                          ``clk``. A bounded check of ``atr_clkrst`` and
+                                                    ``atr_adc_if`` against the mutant, with ``rst_n``
+                                                    released at a rising ``clk`` edge, finds
+                                                    ``adc_cnv`` first to differ. It rises at the third
+                                                    falling edge after the release, half a period
+                                                    before the RTL raises it at the third rising edge.
+                                                    The testbench releases ``rst_n`` and judges the
+                                                    pins at falling ``clk`` edges, where the mutant's
+                                                    registers switch in the same time step, so it sees
+                                                    the values from before the edge, which are the
+                                                    RTL's. A run that judges the ADC pins a quarter
+                                                    period before each rising edge would catch it.
 =================================================== =====================================================
 
 Every module reaches 90 % of its own lines. On their own, ``atr_corr_lane``
@@ -443,12 +494,12 @@ sign-off runs on this testbench.
 Equivalence proofs
 ------------------
 
-The proofs are in tb/formal and run outside CI with
-``python3 tb/formal/prove_mutants.py``, which writes to build/formal. Each
-proof reads the original RTL and a renamed copy with the mutant's edit, as
-the sign-off mutant list describes it, ties both to the same inputs, and
-proves by k-induction (SymbiYosys with Yices) that their outputs agree as
-stated above. All proofs share these conditions:
+The proofs are in tb/formal and run outside CI with ``make
+prove-mutants``, which writes to build/formal. Each proof reads the
+original RTL and a renamed copy with the mutant's edit, as the sign-off
+mutant list describes it, ties both to the same inputs, and proves by
+k-induction (SymbiYosys with Yices, one process) that their outputs agree
+as stated above. All proofs share these conditions:
 
 * ``rst_n`` is low in the first cycle and free afterwards. Both copies start
   from one state, except a register that the mutant leaves without reset,
@@ -457,50 +508,50 @@ stated above. All proofs share these conditions:
   that the mutant changes, which get invariants of their own.
 * The RTL's own assertions are left out.
 * A multiplier's output register is cut in both copies and taken equal where
-  its operand registers, asserted equal a cycle earlier, make it so. The
-  RAKE's finger sums sit behind clock gates. They are cut and taken equal,
-  and every sum that is clocked is asserted to take equal values.
+  its operand registers, asserted equal a cycle earlier, make it so.
 * Each harness must also fail on a control, an edit next to the mutant that
   changes what the harness compares. Every control fails.
 
+Proof ``corr_6`` adds the rules of the chip around the partition: every
+reset holds for two cycles at least, and ``ctl_start`` is low in the first
+two cycles after it. Its control is caught by the harness's invariant on
+``far_valid``, in the cycle after the reset, and not at a port. A check
+of the same harness with the control of ``corr_16`` fails at a bank write
+address 10 cycles after the reset, so the two rules leave the product
+stages reachable.
+
 The proofs are given in the following table, with the induction depth,
 the time of the proof on one thread and the control that fails. All of them
-ran on the tree that gave the scores above, in about six minutes in all.
+ran on the release 1.1 RTL, in 454 s in all with their controls.
 
-========== ====== ============================ ===== ====== ==============================================
-Proof      Mutant Units compared               Depth Time   Control
-========== ====== ============================ ===== ====== ==============================================
-seq_15     15     ``atr_corr_seq``             3     1 s    first exponent of an operation 2 instead of 1
-seq_97     97     ``atr_corr_seq``,            3     8 s    list cleared at every start but a shift's
-                  ``atr_corr_peak``
-peak_34    34     ``atr_corr_peak``            8     8 s    ``pk_shift`` always from entry 0
-peak_106   106    ``atr_corr_peak``            8     8 s    mutant 104
-rake_90    90     ``atr_rake``                 4     5 s    Q add keeps the carry of the first product
-corr_13    13     ``atr_corr``                 3     53 s   bit 23 of ``bank_wr_addr`` always set
-corr_4     4      ``atr_corr``                 6     97 s   unreset stage holds its value during reset
-corr_103   103    ``atr_corr``                 3     70 s   ``spec_we`` held high
-lane_103   103    ``atr_corr_lane`` with its   3     5 s    every output mixed with the item before
-                  partner register
-========== ====== ============================ ===== ====== ==============================================
+========== ======== ============================ ===== ====== ==============================================
+Proof      Mutant   Units compared               Depth Time   Control
+========== ======== ============================ ===== ====== ==============================================
+seq_96     96       ``atr_corr_seq``,            3     8 s    list cleared at every start but a shift's
+                    ``atr_corr_peak``
+peak_11    11       ``atr_corr_peak``            3     9 s    lag of the last valid look-ahead entry read as 0
+corr_16    16       ``atr_corr``                 3     80 s   bit 23 of ``bank_wr_addr`` always set
+corr_6     6 (chip) ``atr_corr``                 6     169 s  ``far_valid`` held while ``rst_n`` is low
+corr_105   105      ``atr_corr``                 3     88 s   ``spec_we`` held high
+lane_105   105      ``atr_corr_lane`` with its   3     5 s    every output B mixed with the item before
+                    partner register
+========== ======== ============================ ===== ====== ==============================================
 
-Rules M1 to M3 follow from the RTL as stated in the following table, and
-were not proved formally. They were checked in all nine runs by
+Rules M1 and M2 follow from the RTL as stated in the following table, and
+were not proved formally. They were checked in all twelve runs by
 tb/formal/corr_checks.sv, bound into ``atr_corr`` for that purpose only and
-compiled with the testbench. No run broke a rule. A variant with the
-spectrum read one cycle off failed at once.
+compiled with the testbench. No run broke a rule. Variants that expect the
+spectrum read three cycles before, or the first half of a pair after a
+second half, failed in ``fingers``.
 
 ==== ================================================ ================================================
-Rule Statement                                        Reason, and cases in the nine runs
+Rule Statement                                        Reason, and cases in the twelve runs
 ==== ================================================ ================================================
-M1   A peak list that holds one entry takes a new     A peak stage issues its 801 lags in one run,
-     lag in the same cycle, with no alignment and     since the alignment holds issue only before the
-     no clear.                                        stage's first read, and each lag reaches the list
-                                                      after a fixed latency. 53 lists of one entry.
-M2   A lane input of a product stage carries the      ``far_valid`` and ``spec_cs`` both follow
+M1   A lane input of a product stage carries the      ``far_valid`` and ``spec_cs`` both follow
      spectrum word read four cycles before.           ``product_issue``, and no spectrum write falls in
-                                                      a product stage. 342,016 product inputs.
-M3   The second half of a product pair enters the     Product reads are never held, and their count
-     lane in the cycle after its first half.          starts even in each stage. 342,016 product inputs.
+                                                      a product stage. 436,224 product inputs.
+M2   The second half of a product pair enters the     Product reads are never held, and their count
+     lane in the cycle after its first half.          starts even in each stage. 218,112 pairs.
 ==== ================================================ ================================================
 
 Open cases
@@ -508,3 +559,23 @@ Open cases
 
 Every run passes on the release 1.1 RTL. The run ``lookahead`` failed on
 release 1.0, which recorded the tag at lag 300 as FB0D where it sent FB75.
+
+The following weaknesses were found and stay open.
+
+* The peak lists keep their order when the alignment of step 1 makes two
+  magnitudes equal, and a later candidate that then ties can leave one lag
+  twice in a list and drop another (correlator chapter, section 9, wants
+  the lower lag first and no lag twice). Release 1.0 has the same
+  behaviour. It was found by a unit bench of the peak search on exact ties
+  and is not reached by any run, whose magnitudes never tie after
+  alignment. A fix needs a sort during the alignment.
+* Chip mutant 27 (the clock inverted at the clock root) survives because
+  the testbench releases ``rst_n`` and judges the pins at falling ``clk``
+  edges (Survivors that change the pins).
+* The case of review finding L3 in ``ahead_loop`` shows the cut segment's
+  effect only at a chosen phase: with the shared data code the burst's
+  cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
+  to 2, and one of 128 phase pairs tried makes the missing subtraction
+  flip the bit.
+* All twelve runs take 30 to 36 s of simulation in the sign-off bench
+  check on a loaded machine, close to its 40 s guideline.
