@@ -363,11 +363,11 @@ ci:
 # Formal proofs of surviving mutants
 # ------------------------------------------------------------------
 # Each surviving mutant that a run at the pins cannot see is proved
-# equal to the RTL at its module's outputs, about 6 minutes on one
+# equal to the RTL at its module's outputs, about 8 minutes on one
 # thread. Outside CI.
 .PHONY: prove-mutants
 prove-mutants:
-	python3 tb/formal/prove_mutants.py
+	python3 tb/formal/prove_mutants.py --out $(BUILD)/formal
 
 # ------------------------------------------------------------------
 # DRC with the kit's extra rules

@@ -125,6 +125,47 @@ module corr_miter (
         end
     end
 
+`ifdef FAR_VALID_FREE
+    // The chip's reset synchronizer holds the internal reset over at
+    // least two clock edges, and the acquisition sequencer raises
+    // ctl_start two edges after the release at the earliest.
+    logic [1:0] reset_edges = 2'd0;
+    logic [2:0] release_edges = 3'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_edges <= (reset_edges == 2'd2) ? 2'd2 : reset_edges + 2'd1;
+            release_edges <= 3'd0;
+        end else begin
+            reset_edges <= 2'd0;
+            release_edges <= (release_edges == 3'd7) ? 3'd7 : release_edges + 3'd1;
+        end
+    end
+
+    always @* begin
+        if (rst_n && release_edges == 3'd0) begin
+            assume (reset_edges == 2'd2);
+        end
+        if (release_edges < 3'd2) begin
+            assume (!ctl_start);
+        end
+    end
+
+    // Each edge in or after a reset shifts a 0 into the unreset chain,
+    // and the sequencer issues no product before the chain is clean.
+    always @* begin
+        if (started) begin
+            assert (release_edges > 3'd2 || !gold.start_q);
+            assert (release_edges > 3'd3 || gold.u_seq.state == 2'd0);
+            for (int step = 0; step < 5; step++) begin
+                if (rst_n ? (step < 2 + release_edges) : (step < reset_edges)) begin
+                    assert (gold.far_valid[step] == gate.far_valid[step]);
+                end
+            end
+        end
+    end
+`endif
+
     // Every output, and a bank's write address whenever it writes: the
     // macro takes no address with its write enable low.
     always @* begin

@@ -21,6 +21,7 @@ module lane_miter (
 );
 
     localparam logic [1:0] MODE_PROD = 2'd2;
+    localparam logic [1:0] MODE_PART = 2'd3;
 
     logic        out_valid [2];
     logic [31:0] out_a [2];
@@ -87,12 +88,14 @@ module lane_miter (
         end
     end
 
-    // A product item that emits follows the valid item of its pair in
-    // the cycle before, which is then in the first stage.
+    // A product item that emits follows the first half of its pair in
+    // the cycle before, which is then in the first stage. Only a product
+    // half leaves in_emit low.
     always @* begin
         if (in_valid && in_emit && in_mode == MODE_PROD) begin
-            assume (gold.s3_valid && !gold.s3_emit && gold.s3_mode == MODE_PROD);
+            assume (gold.s3_valid && gold.s3_mode == MODE_PART);
         end
+        assume (in_emit || in_mode == MODE_PROD);
     end
 
     // The products are cut in both copies and taken equal for a valid
@@ -124,14 +127,10 @@ module lane_miter (
             assert (!gold.s4_valid || (gold.s4_p_re == gate.s4_p_re && gold.s4_p_im == gate.s4_p_im));
             assert (!gold.s5_valid || (gold.s5_p_re == gate.s5_p_re && gold.s5_p_im == gate.s5_p_im
                     && gold.s5_u == gate.s5_u && gold.s5_v == gate.s5_v));
-            assert (!gold.s6_valid || (gold.s6_a_re == gate.s6_a_re && gold.s6_a_im == gate.s6_a_im
-                    && gold.s6_b_re == gate.s6_b_re && gold.s6_b_im == gate.s6_b_im));
-            assert (!(gold.s3_valid && gold.s3_emit && gold.s3_mode == MODE_PROD)
-                    || (gold.s4_valid && !gold.s4_emit && gold.s4_mode == MODE_PROD));
-            assert (!(gold.s4_valid && gold.s4_emit && gold.s4_mode == MODE_PROD)
-                    || (gold.s5_valid && !gold.s5_emit && gold.s5_mode == MODE_PROD));
-            assert (!(gold.s5_valid && gold.s5_emit && gold.s5_mode == MODE_PROD)
-                    || partner_held[0] == partner_held[1]);
+            assert (!gold.s6_valid || (gold.s6_a == gate.s6_a && gold.s6_b == gate.s6_b));
+            assert (!(gold.s3_valid && gold.s3_mode == MODE_PROD) || (gold.s4_valid && gold.s4_mode == MODE_PART));
+            assert (!(gold.s4_valid && gold.s4_mode == MODE_PROD) || (gold.s5_valid && gold.s5_mode == MODE_PART));
+            assert (!(gold.s5_valid && gold.s5_mode == MODE_PROD) || partner_held[0] == partner_held[1]);
         end
     end
 

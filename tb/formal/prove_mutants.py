@@ -20,51 +20,21 @@ CORR = ["rtl/corr/atr_corr_twiddle.sv", "rtl/corr/atr_corr_position.sv", "rtl/co
 # ------------------------------------------------------------------
 # Mutants and controls
 # ------------------------------------------------------------------
-# A mutant is a list of (old, new) edits of one RTL file, each old text
-# found exactly once, applied to a renamed copy. Each harness must also
-# fail on its control, a nearby edit that does change what it compares.
+# A mutant is a list of (file, old, new) edits, each old text found
+# exactly once, applied to a renamed copy of its module. Each harness
+# must also fail on its control, a nearby edit that does change what it
+# compares.
 
 SEQ = "rtl/corr/atr_corr_seq.sv"
 PEAK = "rtl/corr/atr_corr_peak.sv"
-RAKE = "rtl/chip/atr_rake.sv"
 TOP = "rtl/corr/atr_corr.sv"
-CLOCK_GATE = "rtl/lib/atr_clock_gate.sv"
 LANE = "rtl/corr/atr_corr_lane.sv"
 
-START_EXPONENT = [(SEQ, "                        exponent_op <= 5'd1;", "                        exponent_op <= 5'd2;")]
-
-# Chain valid bits of mutants 104 (entry 6) and 106 (entry 1), added
-# at the end of the insertion chain
-CHAIN_END = ("        end\n    end\n\n    always_ff @(posedge clk or negedge rst_n) begin\n"
-             "        if (!rst_n) begin\n            for (int i = 0; i < 8; i++) begin\n"
-             "                peak_valid[i] <= 1'b0;")
-CHAIN_END_104 = CHAIN_END.replace("        end\n    end\n\n", "        end\n"
-                                  "        if (insert_valid[0] && beaten[0][6] && !kept[0][6]) begin\n"
-                                  "            chain_valid[1][6] = beaten[0][5] ? 1'b1 : chain_valid[0][5];\n"
-                                  "        end\n    end\n\n", 1)
-CHAIN_END_106 = CHAIN_END.replace("        end\n    end\n\n", "        end\n"
-                                  "        chain_valid[1][1] = beaten[0][0] ? chain_valid[0][0] : 1'b1;\n"
-                                  "    end\n\n", 1)
-
-# The Q accumulator's add, with its carry taken in every cycle (90)
-CARRY_Q = ("        end else if (add_q) begin\n"
-           "            {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);\n"
-           "            high_q           <= resolved_q + 16'($signed(operand_high_q));\n"
-           "        end\n")
-CARRY_Q_EVERY_CYCLE = ("        end else begin\n"
-                       "            carry_q <= 1'((14'(low_q) + 14'(operand_low_q) + 14'(subtract_q)) >> 13);\n"
-                       "            if (add_q) begin\n"
-                       "                {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);\n"
-                       "                high_q           <= resolved_q + 16'($signed(operand_high_q));\n"
-                       "            end\n"
-                       "        end\n")
-
-# The write side of one lane, where mutant 13 sets bit 5 of bank 2's
+# The write side of one lane, where mutant 16 sets bit 5 of bank 2's
 # default address
 WRITE_SIDE = "            if (out_valid[lane] && bank_write_kind) begin\n"
 
-# far_valid[2] without its reset (chip mutant 4): a plain register
-# takes its place in the chain
+# far_valid without its reset (chip mutant 6)
 FAR_VALID = ("    always_ff @(posedge clk or negedge rst_n) begin\n"
              "        if (!rst_n) begin\n"
              "            for (int step = 0; step < 5; step++) begin\n"
@@ -77,30 +47,26 @@ FAR_VALID = ("    always_ff @(posedge clk or negedge rst_n) begin\n"
              "            end\n"
              "        end\n"
              "    end\n")
-FAR_VALID_UNRESET = ("    logic far_unreset;\n"
-                     "\n"
-                     "    always_ff @(posedge clk) begin\n"
-                     "        far_unreset <= far_valid[1];\n"
-                     "    end\n"
-                     "\n" + FAR_VALID.replace("far_valid[step] <= far_valid[step - 1];",
-                                              "far_valid[step] <= (step == 3) ? far_unreset : far_valid[step - 1];"))
+FAR_VALID_UNRESET = ("    always_ff @(posedge clk) begin\n"
+                     "        far_valid[0] <= product_issue;\n"
+                     "        for (int step = 1; step < 5; step++) begin\n"
+                     "            far_valid[step] <= far_valid[step - 1];\n"
+                     "        end\n"
+                     "    end\n")
+FAR_VALID_HELD = ("    always_ff @(posedge clk) begin\n"
+                  "        if (rst_n) begin\n"
+                  "            far_valid[0] <= product_issue;\n"
+                  "            for (int step = 1; step < 5; step++) begin\n"
+                  "                far_valid[step] <= far_valid[step - 1];\n"
+                  "            end\n"
+                  "        end\n"
+                  "    end\n")
+
+AHEAD_SHOWN = "    assign ahead_shown     = !select[2] && (ahead_count > {1'b0, select[1:0]});"
 
 PROOFS = {
-    # 15: exponent_preamble takes the FINISH arm in every state but RUN
-    "seq_15": dict(
-        harness="seq_miter.sv", top="seq_miter", files=[SEQ],
-        mutant=[(SEQ, "            ctl_done <= 1'b0;\n            case (state)",
-                 "            ctl_done <= 1'b0;\n"
-                 "            if (state != STATE_RUN && finish_count == 2'd0 && op == OP_PREAMBLE) begin\n"
-                 "                exponent_preamble <= exponent_op;\n"
-                 "            end\n"
-                 "            case (state)")],
-        control=START_EXPONENT,
-        state=[("gold", "gate", "atr_corr_seq", [])],
-        depth=3),
-
-    # 97: exponent_preamble takes the FINISH arm in every state
-    "seq_97": dict(
+    # 96: exponent_preamble takes the FINISH arm in every state
+    "seq_96": dict(
         harness="seq_peak_miter.sv", top="seq_peak_miter", files=[SEQ, PEAK],
         mutant=[(SEQ, "            ctl_done <= 1'b0;\n            case (state)",
                  "            ctl_done <= 1'b0;\n"
@@ -110,45 +76,22 @@ PROOFS = {
                  "            case (state)")],
         control=[(SEQ, "clear_peaks <= (start_op == OP_FORWARD);", "clear_peaks <= (start_op != OP_SHIFT);")],
         state=[("gold_seq", "gate_seq", "atr_corr_seq", ["exponent_preamble"]),
-               ("gold_peak", "gate_peak", "atr_corr_peak", [])],
+               ("gold_peak", "gate_peak", "atr_corr_peak", ["insert_magnitude", "ahead_insert_magnitude"])],
         depth=3),
 
-    # 34: peak_shift of entry 0 keeps its value through a reset
-    "peak_34": dict(
-        harness="peak_shift_miter.sv", top="peak_shift_miter", files=[PEAK],
-        mutant=[(PEAK, "                peak_shift[i] <= 5'd0;\n            end\n        end else if (clear) begin",
-                 "                if (i != 0) begin\n"
-                 "                    peak_shift[i] <= 5'd0;\n"
-                 "                end\n"
-                 "            end\n"
-                 "        end else if (clear) begin")],
-        control=[(PEAK, "            pk_shift <= peak_shift[select];", "            pk_shift <= peak_shift[0];")],
-        state=[("gold", "gate", "atr_corr_peak", ["peak_shift", "pk_shift"])],
-        depth=8),
+    # 11: every look-ahead entry shown, also at and above the count. The
+    # control hides the last valid entry.
+    "peak_11": dict(
+        harness="peak_shown_miter.sv", top="peak_shown_miter", files=[PEAK],
+        mutant=[(PEAK, AHEAD_SHOWN, "    assign ahead_shown     = 1'b1;")],
+        control=[(PEAK, AHEAD_SHOWN,
+                  "    assign ahead_shown     = !select[2] && (ahead_count > {1'b0, select[1:0]} + 3'd1);")],
+        state=[("gold", "gate", "atr_corr_peak", ["pk_lag"])],
+        depth=3,
+        control_depth=8),
 
-    # 106: valid bit of entry 1 takes the inner branch in every cycle,
-    # with mutant 104 as the control
-    "peak_106": dict(
-        harness="peak_chain_miter.sv", top="peak_chain_miter", files=[PEAK],
-        mutant=[(PEAK, CHAIN_END, CHAIN_END_106)],
-        control=[(PEAK, CHAIN_END, CHAIN_END_104)],
-        state=[("gold", "gate", "atr_corr_peak", [])],
-        depth=8),
-
-    # chip 90: carry_q of the Q sum updated in every cycle
-    "rake_90": dict(
-        harness="rake_miter.sv", top="rake_miter", files=[RAKE, "rtl/chip/atr_rake_sine.sv", CLOCK_GATE],
-        models=["clock_gate_cell.sv"],
-        mutant=[(RAKE, CARRY_Q, CARRY_Q_EVERY_CYCLE)],
-        control=[(RAKE, "            {carry_q, low_q} <= 14'(low_q) + 14'(operand_low_q) + 14'(subtract_q);",
-                  "            low_q <= 13'(14'(low_q) + 14'(operand_low_q) + 14'(subtract_q));")],
-        state=[("gold", "gate", "atr_rake", ["carry_q", "high_q", "rotated_q"])],
-        cut=["g_finger?*.stored_*", "product"],
-        depth=4,
-        control_depth=16),
-
-    # 13: bank 2's default write address has bit 5 set
-    "corr_13": dict(
+    # 16: bank 2's default write address has bit 5 set
+    "corr_16": dict(
         harness="corr_miter.sv", top="corr_miter", files=CORR,
         mutant=[(TOP, WRITE_SIDE, WRITE_SIDE + "                write_address[23] = 1'b1;\n")],
         control=[(TOP, "            bank_wr_addr <= write_address;",
@@ -158,23 +101,21 @@ PROOFS = {
         depth=3,
         control_depth=14),
 
-    # chip 4: far_valid[2] never reset. The control keeps the stage's
-    # value while rst_n is low.
-    "corr_4": dict(
+    # chip 6: far_valid never reset. The control holds the chain while
+    # rst_n is low.
+    "corr_6": dict(
         harness="corr_miter.sv", top="corr_miter", files=CORR,
         mutant=[(TOP, FAR_VALID, FAR_VALID_UNRESET)],
-        control=[(TOP, FAR_VALID, FAR_VALID_UNRESET.replace("        far_unreset <= far_valid[1];",
-                                                            "        if (rst_n) begin\n"
-                                                            "            far_unreset <= far_valid[1];\n"
-                                                            "        end"))],
-        state=[("gold", "gate", "atr_corr", ["far_valid", "far_unreset"])],
+        control=[(TOP, FAR_VALID, FAR_VALID_HELD)],
+        defines=["FAR_VALID_FREE"],
+        state=[("gold", "gate", "atr_corr", ["far_valid"])],
         cut=["g_lane?0?.u_lane.product_*"],
         depth=6,
         control_depth=12),
 
-    # 103: spec_cs held high. Only spec_cs may differ at the ports; the
+    # 105: spec_cs held high. Only spec_cs may differ at the ports; the
     # control holds spec_we high instead.
-    "corr_103": dict(
+    "corr_105": dict(
         harness="corr_miter.sv", top="corr_miter", files=CORR,
         mutant=[(TOP, "            spec_cs <= 1'b0;", "            spec_cs_q <= 1'b0;"),
                 (TOP, "            spec_cs <= product_issue || spectrum_write;",
@@ -187,18 +128,18 @@ PROOFS = {
         cut=["g_lane?0?.u_lane.product_*"],
         depth=3),
 
-    # Lane lemma for 103: an output that leaves with out_valid depends
+    # Lane lemma for 105: an output that leaves with out_valid depends
     # only on valid inputs. The control mixes the item of the cycle
-    # before into every output, whatever that cycle held.
-    "lane_103": dict(
+    # before into every output B, whatever that cycle held.
+    "lane_105": dict(
         harness="lane_miter.sv", top="lane_miter", files=[LANE],
         mutant=[(LANE, "module atr_corr_lane #(", "module atr_corr_lane #(")],
-        control=[(LANE, "        s6_a_re <= sum_a_re[33:15];",
-                  "        s6_a_re <= sum_a_re[33:15] ^ 19'(partner_in[65:47]);")],
+        control=[(LANE, "        s6_b <= {saturate(sum_b_re[33:15]), saturate(sum_b_im[33:15])};",
+                  "        s6_b <= {saturate(sum_b_re[33:15]), saturate(sum_b_im[33:15])} ^ partner_in[31:0];")],
         state=[("gold", "gate", "atr_corr_lane",
                 ["s3_p_re", "s3_p_im", "s3_q_re", "s3_q_im", "s3_q_sum", "s3_wx", "s3_w_difference", "s3_w_sum",
                  "product_common", "product_re", "product_im", "s4_p_re", "s4_p_im", "s5_p_re", "s5_p_im",
-                 "s5_u", "s5_v", "s6_a_re", "s6_a_im", "s6_b_re", "s6_b_im", "partner_out",
+                 "s5_u", "s5_v", "s6_a", "s6_b", "partner_out", "out_a", "out_b",
                  "first_re", "first_im", "second_re", "second_im"])],
         cut=["product_*"],
         depth=3,
@@ -212,8 +153,17 @@ PROOFS = {
 def strip_assertions(text):
     # The RTL's own concurrent assertions are left out: the harness
     # carries the properties, and some of them use SVA that the reader
-    # does not take.
-    return "\n".join(line for line in text.split("\n") if not re.match(r"\s*assert property", line))
+    # does not take. An assertion may span lines and carry a label, so it
+    # is cut up to its semicolon, with its line breaks kept.
+    pattern = re.compile(r"^[ \t]*(\w+[ \t]*:[ \t]*)?assert property\b", re.M)
+    while match := pattern.search(text):
+        depth = 0
+        end = match.end()
+        while depth or text[end] != ";":
+            depth += {"(": 1, ")": -1}.get(text[end], 0)
+            end += 1
+        text = text[:match.start()] + "\n" * text.count("\n", match.start(), end) + text[end + 1:]
+    return text
 
 
 def mutate(text, module, edits):
@@ -316,7 +266,7 @@ def run(proof, kind, work, depth):
         "[files]",
     ] + sources + ["state.svh"]
     (work / "proof.sby").write_text("\n".join(config) + "\n")
-    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, capture_output=True, text=True)
+    result = subprocess.run(["sby", "-j", "1", "-f", "proof.sby"], cwd=work, capture_output=True, text=True)
     (work / "sby.log").write_text(result.stdout + result.stderr)
     status = re.search(r"DONE \((\w+)", result.stdout)
     return status.group(1) if status else "ERROR"

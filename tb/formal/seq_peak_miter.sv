@@ -129,6 +129,13 @@ module seq_peak_miter (
         end
     end
 
+    // The partition offers candidates only in the peak stage kind.
+    always @* begin
+        if (candidate_valid) begin
+            assume (kind[0] == 3'd7);
+        end
+    end
+
     // Everything that leaves the two units but exponent_current, which
     // only the peak list reads.
     always @* begin
@@ -165,6 +172,16 @@ module seq_peak_miter (
                     || gold_seq.exponent_op == gold_seq.exponent_preamble);
             assert (gold_seq.finish_count == 2'd0 || gold_seq.state == 2'd2);
             assert (!gold_seq.peak_stage_start || (gold_seq.op == 2'd2 && gold_seq.state == 2'd1));
+        end
+    end
+
+    // A candidate's aligned magnitude is taken with the exponents of a
+    // shift operation, so it agrees wherever the lists take it.
+    always @* begin
+        if (started) begin
+            assert (!gold_peak.insert_valid[0] || gold_peak.insert_magnitude[0] == gate_peak.insert_magnitude[0]);
+            assert (!gold_peak.ahead_insert_valid[0]
+                    || gold_peak.ahead_insert_magnitude[0] == gate_peak.ahead_insert_magnitude[0]);
         end
     end
 

@@ -1,7 +1,7 @@
 // ------------------------------------------------------------------
-// peak_chain_miter.sv      Peak list against the mutant, contiguous stream
+// peak_shown_miter.sv      Peak lists against the mutant, shown entries
 // ------------------------------------------------------------------
-module peak_chain_miter (
+module peak_shown_miter (
     input logic        clk,
     input logic        rst_n,
     input logic        clear,
@@ -67,32 +67,37 @@ module peak_chain_miter (
         end
     end
 
-    // The partition offers the candidates of a peak stage in one
-    // unbroken run, so a list that holds one entry takes a new lag in
-    // the same cycle.
-    always @* begin
-        if (started && gold.peak_valid[0] && !gold.peak_valid[1]) begin
-            assume (gold.insert_valid && gold.align_count == 5'd0 && !clear
-                    && gold.insert_lag[0] != gold.peak_lag[0]);
-        end
+    // The acquisition sequencer judges an entry only below pk_count, so
+    // pk_lag is compared for an entry that was valid when it was
+    // selected. Its look-ahead test also reads entry 0 of an empty list,
+    // but needs a magnitude above 0 there.
+    logic [2:0] shown = 3'd0;
+    logic       shown_ahead = 1'b0;
+
+    always @(posedge clk) begin
+        shown <= select;
+        shown_ahead <= list;
     end
 
     always @* begin
         if (started) begin
             assert (aligning[0] == aligning[1]);
             assert (pk_count[0] == pk_count[1]);
-            assert (pk_lag[0] == pk_lag[1]);
             assert (pk_shift[0] == pk_shift[1]);
             assert (pk_mag[0] == pk_mag[1]);
             assert (pk_exp[0] == pk_exp[1]);
+            assert ({1'b0, shown} >= pk_count[0] || pk_lag[0] == pk_lag[1]);
+            assert (!shown_ahead || {1'b0, shown} < pk_count[0] || pk_mag[0] == 16'd0);
         end
     end
 
-    // valid entries form a prefix of the list
+    // list lengths, and look-ahead entries past the count are empty
     always @* begin
         if (started) begin
-            for (int i = 0; i < 7; i++) begin
-                assert (!gold.peak_valid[i + 1] || gold.peak_valid[i]);
+            assert (gold.peak_count <= 4'd8);
+            assert (gold.ahead_count <= 3'd4);
+            for (int i = 0; i < 4; i++) begin
+                assert (3'(i) < gold.ahead_count || gold.ahead_magnitude[i] == 16'd0);
             end
         end
     end
