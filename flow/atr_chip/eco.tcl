@@ -204,13 +204,25 @@ proc sink_count {net} {
     return $count
 }
 
+# A lifted pin sits on a net whose extraction lacks it, so its arrival
+# is an estimate. A lift after which the estimate grows is undone, and
+# lifting stops: at release 1.1 a second lift on such an estimate left
+# bank 2 0.5 ns earlier than estimated and the skew at 0.92 ns.
 proc lift_if_late {macro buffer} {
     set original [[$buffer getMaster] getName]
+    set previous ""
     for {set lifts 0} {$lifts < 2} {incr lifts} {
         lassign [window_of $macro] earliest latest
         swap_to $buffer [lindex $::trim_buffers end]
         set fastest [arrival $macro/A_CLK]
         swap_to $buffer $original
+        if {$previous ne "" && $fastest >= $previous} {
+            $input disconnect
+            $input connect $net
+            puts [format "trim: %-24s lift to %s undone, estimate %.3f ns after %.3f" \
+                $macro [$above getName] $fastest $previous]
+            break
+        }
         if {$fastest <= $latest} break
         set input [$buffer findITerm A]
         set net [$input getNet]
@@ -224,6 +236,7 @@ proc lift_if_late {macro buffer} {
         if {$buffer ni $::changed} { lappend ::changed $buffer }
         puts [format "trim: %-24s fastest %.3f ns after %.3f, input lifted from %s to %s" \
             $macro $fastest $latest [$net getName] [$above getName]]
+        set previous $fastest
     }
 }
 
