@@ -24,6 +24,8 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 037   atr_chip  sign-off         +0.336   0      +0.094   0         0     734,201    f26f56c
 038   atr_chip  sign-off         +0.294   0      +0.098   0         0     736,732    364d2c5
 039   both      release          +0.294   0      +0.098   0         0     736,732    a86d559
+040   both      sign-off         +0.315   0      +0.095   0         0     773,148    474cb35
+041   both      floorplan        n/a      n/a    n/a      n/a       n/a   617,380    c54c619
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -36,3 +38,8 @@ stopped in its DRC step.
 Run 039 is the release run from a clean checkout; its chip layout is
 identical to run 038's, and its figures are the chip's (the partition's
 are those of run 012).
+
+Run 040 is the first release 1.1 layout (partition at 78 rows, sign-off
+figures of the chip; its partition gave +0.361 and +0.136 ns). Run 041
+is the area recovery; its area is the chip's floorplan cell area with
+flops at their scan twins.
