@@ -239,7 +239,7 @@ fix in the specification and the run that covers it. S2 above is closed by
      - One store for both hydrophones, in a compact form that drives both the
        subtraction and the add-back: one gain per finger, one turn per
        segment and the decided bits.
-     - synthesis and floorplan figures of the release 1.1 runs (runs 040 to 042)
+     - synthesis and floorplan figures of runs 040 and 041 (starting utilization 52.53%, then 51.72%)
    * - L5
      - A burst at lag 1,795, 30 dB above a weak tag, has its half-amplitude
        sidelobe at lag 1,794, which takes the store, removes about 1.2 dB of
