@@ -130,19 +130,17 @@ functional mode. It reports the worst setup slack of every stage, its
 repeaters and the length of its chip-level wires on each layer.
 
 The worst routed stage slack of each bus is given in the following
-table, from run 038 (commit ``364d2c5``), whose layout the release run
-039 of release 1.0 (commit ``a86d559``) reproduced identically, with
-the same stage slacks. The
-layers are those of the chip-level nets on the worst paths to the 64
-worst endpoints of each stage, longest first.
+table, from run 043 (commit ``c4979cf``), the release run of release
+1.1. The layers are those of the chip-level nets on the worst paths to
+the 64 worst endpoints of each stage, longest first.
 
 ========== ================= ======================================== =========
 Bus        Worst stage slack  Layers used                              Run
 ========== ================= ======================================== =========
-bank       +0.342 ns          Metal2, Metal3, Metal4, Metal5           038
-spectrum   +0.294 ns          Metal2, Metal3, Metal4, Metal5, TM1      038
-preamble   +1.034 ns          Metal2, Metal3, Metal4, Metal5, TM1      038
-residual   +0.388 ns          Metal2, Metal3, Metal4, Metal5, TM1      038
+bank       +0.472 ns          Metal2, Metal3, Metal4                   043
+spectrum   +0.823 ns          Metal2, Metal3, Metal4, Metal5           043
+preamble   +1.028 ns          Metal2, Metal3, Metal4, Metal5           043
+residual   +0.485 ns          Metal2, Metal3, Metal4, Metal5, TM1      043
 ========== ================= ======================================== =========
 
 The stage slacks per bus are given in the following table, with the
@@ -151,23 +149,24 @@ repeaters that the flow's repair placed on those paths.
 ========== ======================== ========= =========
 Bus        Stage                    Slack     Repeaters
 ========== ======================== ========= =========
-bank       read address and write   +4.320 ns 0
-bank       read data to atr_corr    +0.342 ns 0
-spectrum   atr_corr to station      +4.672 ns 21
-spectrum   station to macros        +4.746 ns 254
-spectrum   macros to capture        +0.294 ns 64
-spectrum   capture to atr_corr      +3.013 ns 81
-preamble   atr_corr to station      +4.060 ns 64
-preamble   station to macro         +5.500 ns 195
-preamble   macro to capture         +1.034 ns 64
-preamble   capture to atr_corr      +4.632 ns 65
-residual   request from atr_corr    +1.162 ns 9
-residual   control to macros        +5.930 ns 183
-residual   macros to capture        +0.388 ns 65
-residual   capture to atr_corr      +2.401 ns 88
+bank       read address and write   +4.627 ns 1
+bank       read data to atr_corr    +0.472 ns 66
+spectrum   atr_corr to station      +4.495 ns 30
+spectrum   station to macros        +5.213 ns 227
+spectrum   macros to capture        +0.823 ns 100
+spectrum   capture to atr_corr      +3.003 ns 86
+preamble   atr_corr to station      +3.552 ns 69
+preamble   station to macro         +6.296 ns 175
+preamble   macro to capture         +1.028 ns 64
+preamble   capture to atr_corr      +4.581 ns 64
+residual   request from atr_corr    +1.307 ns 3
+residual   control to macros        +5.406 ns 154
+residual   macros to capture        +0.485 ns 81
+residual   capture to atr_corr      +1.556 ns 73
 ========== ======================== ========= =========
 
-The bank read data reaches atr_corr with no repeater, because the banks
-sit beside the partition's pins. Slack that rests on the SRAMs' timing
+The bank read data crosses the 40 um channels to atr_corr with the
+repeaters that the flow's repair put on its worst paths; release 1.0's
+layout needed none there. Slack that rests on the SRAMs' timing
 views alone is an estimate, because the macros have no extracted
 internal timing.
