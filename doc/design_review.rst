@@ -103,9 +103,9 @@ verification chapter).
      - Skew is directed: each macro clock pin arrives 0.2 to 0.4 ns before the
        registers that capture its outputs.
      - routed timing of the bank bus in the bus plan, clock arrival
-       script (run 038: bank read stage +0.342 ns; the lead is met at 10
-       of 12 macros, banks 0 and 3 short at 0.182 and 0.046 ns after three
-       attempts, and is listed as open)
+       script (release 1.1, run 043: bank read stage +0.472 ns, the lead
+       met at all 12 macros; release 1.0, run 038, left banks 0 and 3
+       short at 0.182 and 0.046 ns)
    * - R9
      - The first window after reset searches old or random SRAM content,
        which gives false records, and X from the SRAM models reaches the
