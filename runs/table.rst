@@ -26,6 +26,8 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 039   both      release          +0.294   0      +0.098   0         0     736,732    a86d559
 040   both      sign-off         +0.315   0      +0.095   0         0     773,148    474cb35
 041   both      floorplan        n/a      n/a    n/a      n/a       n/a   617,380    c54c619
+042   both      sign-off         +0.276   0      +0.096   0         0     753,530    fd98dd5
+043   both      release          +0.276   0      +0.094   0         0     752,680    c4979cf
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -43,3 +45,8 @@ Run 040 is the first release 1.1 layout (partition at 78 rows, sign-off
 figures of the chip; its partition gave +0.361 and +0.136 ns). Run 041
 is the area recovery; its area is the chip's floorplan cell area with
 flops at their scan twins.
+
+Run 042's figures are the chip's sign-off at fd98dd5 (the partition's at
+c54c619: +0.245 and +0.139 ns). Run 043 is the release run of release
+1.1 from a clean checkout; its figures are the chip's (the partition's:
++0.245 and +0.139 ns, 276,660 um2).
