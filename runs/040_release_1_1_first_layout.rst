@@ -64,20 +64,20 @@ release 1.0 figures failed. The project's checks all passed, and the
 clock lead of every SRAM was met, including banks 0 and 3, which release
 1.0 left short.
 
-==================================  ============  ============
-Figure                              Release 1.0   Run 040
-==================================  ============  ============
-atr_corr setup, hold (ns)           +0.311/+0.143 +0.361/+0.136
-atr_chip setup, hold (ns)           +0.294/+0.098 +0.315/+0.095
-chip placed utilization             n/a           58.7%
-clock insertion, skew (ns)          2.984/0.537   2.872/0.503
-partition insertion (ns)            1.006         0.934
-SRAMs with the clock lead met       10 of 12      12 of 12
-bus slack bank/spectrum (ns)        0.342/0.294   0.464/0.904
-bus slack preamble/residual (ns)    1.034/0.388   0.952/0.341
-power (mW)                          58.3          59.1
-pass cycles (workload)              411,628       418,760
-==================================  ============  ============
+==================================  ==============  ==============
+Figure                              Release 1.0     Run 040
+==================================  ==============  ==============
+atr_corr setup, hold (ns)           +0.311/+0.143   +0.361/+0.136
+atr_chip setup, hold (ns)           +0.294/+0.098   +0.315/+0.095
+chip placed utilization             n/a             58.7%
+clock insertion, skew (ns)          2.984/0.537     2.872/0.503
+partition insertion (ns)            1.006           0.934
+SRAMs with the clock lead met       10 of 12        12 of 12
+bus slack bank/spectrum (ns)        0.342/0.294     0.464/0.904
+bus slack preamble/residual (ns)    1.034/0.388     0.952/0.341
+power (mW)                          58.3            59.1
+pass cycles (workload)              411,628         418,760
+==================================  ==============  ==============
 
 4 Outcome
 =========

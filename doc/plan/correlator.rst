@@ -406,7 +406,8 @@ Cycle  Step                                                Place
        the multiplier operands
 3      three real products (16 x 17 and 16 x 18 bits)      lane
 4      complex sum of the products                         lane
-5      add and subtract with the rounding offset, saturate lane
+5      add and subtract with the rounding offset, and      lane
+       saturate
 6      OR mask, write crossbar                             lane
 7      write data register                                 port
 8      bank write                                          macro
