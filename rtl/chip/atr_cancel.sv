@@ -666,6 +666,8 @@ module atr_cancel (
     logic [6:0]        preamble_chip;
     logic [4:0]        data_chip;
     logic              in_preamble;
+    logic [127:0]      preamble_code;
+    logic [31:0]       data_code;
     logic              code_chip;
     logic              use_now;
     logic              use_prev;
@@ -677,7 +679,14 @@ module atr_cancel (
     assign preamble_chip = {segment[1:0], 5'd0} + 7'(chip_index) - 7'(segment == 5'd4);
     assign data_chip     = chip_index[4:0] - 5'(chip_index[5]);
     assign in_preamble   = (segment <= 5'd3) || (segment == 5'd4 && chip_index[5]);
-    assign code_chip     = in_preamble ? cfg_pre_code[preamble_chip] : cfg_data_code[data_chip];
+
+    // Each code gets a 0 chip past its end (preamble chip 127, data chip
+    // 31). chip_sign loads code_chip in every cycle outside the turn, and
+    // a read past the end would give x in simulation and any value in
+    // synthesis.
+    assign preamble_code = {1'b0, cfg_pre_code};
+    assign data_code     = {1'b0, cfg_data_code};
+    assign code_chip     = in_preamble ? preamble_code[preamble_chip] : data_code[data_chip];
 
     // x takes +d (y >>> s) in tick 1 and y takes -d (x >>> s) in tick 2
     assign turn_sign = (step == 4'd0) || (turn_up ^ (tick == 2'd1));
