@@ -214,7 +214,21 @@ proc hang_clock_pins {group iterms target {fixed 0}} {
     if {![llength $ranked]} { error "no tree net within reach of $group" }
     set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$::hang_trials - 1}]]
 
+    # Each trial also reads the net's own loads, since every register
+    # below them is delayed with them. In release 1.1 a bank buffer hung
+    # halfway along a level-6 net made 1,800 um of that net's wire and
+    # put the latest registers 0.37 ns late after routing (run 044).
     set input [$buffer findITerm A]
+    $input disconnect
+    estimate_parasitics -placement
+    proc load_pins {tree_net} {
+        set pins {}
+        foreach iterm [$tree_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        return $pins
+    }
     proc try_hang {tree_net xy master} {
         upvar buffer buffer input input names names fixed fixed
         if {!$fixed} {
@@ -224,44 +238,45 @@ proc hang_clock_pins {group iterms target {fixed 0}} {
             $buffer swapMaster [[ord::get_db] findMaster $master]
         }
         $input disconnect
+        estimate_parasitics -placement
+        set loads [load_pins $tree_net]
+        set before [lmap pin $loads { arrival $pin }]
         $input connect $tree_net
         estimate_parasitics -placement
-        latest_arrival $names
+        set damage 0.0
+        foreach pin $loads old $before { set damage [expr {max($damage, [arrival $pin] - $old)}] }
+        list [latest_arrival $names] $damage
     }
 
     # A long wire from the tree net is estimated worst, and routing made
     # such SRAM pins up to 0.29 ns later than estimated (run 038), so
     # each candidate's miss counts its distance as well.
-    proc miss {value xy} {
+    proc miss {value damage xy} {
         upvar x x y y target target
         set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
-        expr {abs($value - $target) + $::hang_distance_weight * $distance}
+        expr {abs($value - $target) + $::hang_distance_weight * $distance + $::hang_damage_weight * $damage}
     }
 
-    # The nearest candidates first, then the best few with other
-    # buffer sizes and with the buffer halfway to the pins.
+    # The nearest candidates first, then the best few with other buffer
+    # sizes. The buffer stays at the tree net's driver.
     set tried {}
     foreach candidate $ranked {
         lassign $candidate tree_net - xy
-        set value [try_hang $tree_net $xy $::macro_clock_buffer]
-        lappend tried [list $tree_net $xy $::macro_clock_buffer $value [miss $value $xy]]
+        lassign [try_hang $tree_net $xy $::macro_clock_buffer] value damage
+        lappend tried [list $tree_net $xy $::macro_clock_buffer $value [miss $value $damage $xy] $damage]
     }
     foreach trial [lrange [lsort -real -index 4 $tried] 0 [expr {$::hang_refine - 1}]] {
         lassign $trial tree_net xy
-        set halfway [list [expr {([lindex $xy 0] + $x) / 2}] [expr {([lindex $xy 1] + $y) / 2}]]
-        set places [expr {$fixed ? [list $xy] : [list $xy $halfway]}]
-        foreach place $places {
-            foreach master $::hang_buffers {
-                set value [try_hang $tree_net $place $master]
-                lappend tried [list $tree_net $place $master $value [miss $value $xy]]
-            }
+        foreach master $::hang_buffers {
+            lassign [try_hang $tree_net $xy $master] value damage
+            lappend tried [list $tree_net $xy $master $value [miss $value $damage $xy] $damage]
         }
     }
-    lassign [lindex [lsort -real -index 4 $tried] 0] tree_net xy master
-    set reached [try_hang $tree_net $xy $master]
+    lassign [lindex [lsort -real -index 4 $tried] 0] tree_net xy master - - damage
+    set reached [lindex [try_hang $tree_net $xy $master] 0]
     lappend ::hang_used [$tree_net getName]
     set ::tree_nets [tree_nets]
-    puts [format "%s hung on %s by %s" $group [$tree_net getName] $master]
+    puts [format "%s hung on %s by %s, its loads %.3f ns later" $group [$tree_net getName] $master $damage]
     return $reached
 }
 
@@ -282,6 +297,7 @@ set clock_drivers [concat $clock_buffers $trunk_buffer $clock_root_buffer]
 set macro_clock_buffer sg13g2_buf_8
 set hang_distance_max  900.0
 set hang_distance_weight 0.0001
+set hang_damage_weight 5.0
 set hang_delay_estimate 0.10
 set hang_wire_estimate  0.0002
 set hang_trials 12

@@ -124,6 +124,10 @@ proc write_sram_leads {file macros} {
     puts $out [format "%-26s %8.3f %8.3f" "partition registers (ns)" $corr_low $corr_high]
     puts $out [format "%-26s %8.3f" "atr_corr clk pin (ns)" [arrival u_corr/clk]]
     puts $out ""
+    set earliest [tcl::mathfunc::min {*}$register_times $corr_low {*}[lmap macro $macros { arrival $macro/A_CLK }]]
+    set latest   [tcl::mathfunc::max {*}$register_times $corr_high]
+    puts $out [format "%-26s %8.3f" "skew, SRAMs included (ns)" [expr {$latest - $earliest}]]
+    puts $out ""
     puts $out [format "%-24s %8s %8s %8s %8s %8s" SRAM clock capture to lead to]
     foreach macro [lsort $macros] {
         lassign [capture_window $macro] capture_low capture_high
