@@ -197,7 +197,17 @@ $(chip_route_spefs) &: $(BUILD)/atr_chip/route.odb
 	$(SIGNOFF) run signoff/atr_chip.toml -D layout=route --only parasitics --out $(BUILD)/atr_chip/extraction
 
 $(eval $(call layout_stage,atr_chip,eco,route.odb,flow/atr_chip/sram_clock.tcl $(chip_route_spefs)))
-$(eval $(call layout_stage,atr_chip,finish,eco.odb,$(BUILD)/atr_corr/final.gds,final))
+
+# The retrim stage sizes the SRAM clock buffers once more on the
+# extraction of the ECO's own layout, whose rerouted nets move them.
+chip_eco_extraction = $(BUILD)/atr_chip/extraction_eco/parasitics
+chip_eco_spefs = $(chip_eco_extraction)/slow_1p08V_125C.spef $(chip_eco_extraction)/fast_1p32V_m40C.spef
+
+$(chip_eco_spefs) &: $(BUILD)/atr_chip/eco.odb
+	$(SIGNOFF) run signoff/atr_chip.toml -D layout=eco --only parasitics --out $(BUILD)/atr_chip/extraction_eco
+
+$(eval $(call layout_stage,atr_chip,retrim,eco.odb,flow/atr_chip/eco.tcl flow/atr_chip/sram_clock.tcl $(chip_eco_spefs)))
+$(eval $(call layout_stage,atr_chip,finish,retrim.odb,$(BUILD)/atr_corr/final.gds,final))
 
 # ------------------------------------------------------------------
 # GDS

@@ -6,7 +6,7 @@ design  = "designs/atr_chip.json"
 patience = 6
 
 # The layout stage is final but for the routed extraction that the
-# clock trim reads (-D layout=route, parasitics alone).
+# clock trims read (-D layout=route and -D layout=eco, parasitics alone).
 [vars]
 layout = "final"
 

@@ -5,20 +5,30 @@ foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 source flow/atr_chip/setup.tcl
 source flow/atr_chip/sram_clock.tcl
 
-stage_begin eco
+# The first pass trims on the extraction of the routed chip. Its
+# rerouted nets then move the SRAM clocks by up to 0.1 ns against its
+# own estimate (run 044), so a second pass (the retrim stage) trims
+# once more on the extraction of the first pass's layout, with sizes
+# only.
+if {![info exists eco_pass]} { set eco_pass 1 }
+set eco_stage [expr {$eco_pass == 1 ? "eco" : "retrim"}]
+set eco_from  [expr {$eco_pass == 1 ? "route" : "eco"}]
+set eco_extraction [expr {$eco_pass == 1 ? "extraction" : "extraction_eco"}]
+
+stage_begin $eco_stage
 set_thread_count 4
 
 # --- Design -------------------------------------------------------
 set extra_libs [hard_block_views lib]
 dict for {corner file} $pad_libs { dict lappend extra_libs $corner $file }
 read_kit_libs $corners $macros $extra_libs
-read_db $build_dir/route.odb
+read_db $build_dir/$eco_from.odb
 reload_constraints_after_tree
 set_layout_exceptions
 set_kit_rc
 set_dont_use $dont_use
 set_routing_resources {*}$signal_layers
-set extraction $build_dir/extraction/parasitics
+set extraction $build_dir/$eco_extraction/parasitics
 read_spef -corner slow $extraction/slow_1p08V_125C.spef
 read_spef -corner fast $extraction/fast_1p32V_m40C.spef
 set block [ord::get_db_block]
@@ -36,10 +46,13 @@ set block [ord::get_db_block]
 # then centres its registers on the chip's, and last each SRAM's own
 # clock buffer takes the size that brings it inside its lead window
 # and the skew limit.
+# The tail is trimmed to 0.1 ns above the mean, because the latest
+# registers of run 044 were the late end of u_pre0's captures, which
+# then spread wider than its lead window.
 set lead_trim    0.03
 set skew_limit   0.6
 set skew_margin  0.03
-set tail_span    0.15
+set tail_span    0.10
 set trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set srams {}
@@ -242,12 +255,14 @@ proc lift_if_late {macro buffer} {
 
 set rewired {}
 set banks [lsearch -all -inline $srams u_bank*]
-foreach bank $banks {
-    set buffer [$block findInst [string map {.u_mem ""} $bank]_clock_buffer]
-    if {$buffer ne "NULL"} { lift_if_late $bank $buffer }
+if {$eco_pass == 1} {
+    foreach bank $banks {
+        set buffer [$block findInst [string map {.u_mem ""} $bank]_clock_buffer]
+        if {$buffer ne "NULL"} { lift_if_late $bank $buffer }
+    }
 }
 set partition_buffer [$block findInst partition_clock_buffer]
-if {$partition_buffer ne "NULL"} {
+if {$partition_buffer ne "NULL" && $eco_pass == 1} {
     set register_mean [mean [lmap name $register_pins { arrival $name }]]
     set original [[$partition_buffer getMaster] getName]
     set bank_sizes {}
@@ -374,7 +389,7 @@ proc size_sram {macro lift} {
 }
 
 foreach macro [lsort $srams] {
-    if {$macro ni $banks} { size_sram $macro 1 }
+    if {$macro ni $banks || $eco_pass > 1} { size_sram $macro [expr {$eco_pass == 1}] }
 }
 
 # Lifts and sizes load the tree nets that other SRAMs and captures
@@ -509,12 +524,12 @@ for {set round 0} {$round < 2} {incr round} {
 flow_stop_on_failures
 
 # --- Checks and hand-over -----------------------------------------
-read_extraction $build_dir/eco.spef
+read_extraction $build_dir/$eco_stage.spef
 puts [read [set file [open $report_dir/leads_trimmed.txt]]][close $file]
 check_constraints
 check_supplies {VDD VSS}
 check_antennas -report_file $report_dir/antenna.rpt
 report_clock_skew > $report_dir/clock_skew.rpt
 report_stage
-write_verilog $build_dir/eco.v
+write_verilog $build_dir/$eco_stage.v
 stage_end

@@ -11,7 +11,7 @@ set_thread_count 4
 set extra_libs [hard_block_views lib]
 dict for {corner file} $pad_libs { dict lappend extra_libs $corner $file }
 read_kit_libs $corners $macros $extra_libs
-read_db $build_dir/eco.odb
+read_db $build_dir/retrim.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
