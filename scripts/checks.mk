@@ -29,6 +29,18 @@ check-clock-arrival:
 	CHECK_OUT=$(CHECK_OUT) CHECK_REPORTS=$(CHECK_DIR)/clock_arrival \
 	    $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/clock_arrival/session.log)
 
+# The clock path of every sink, with the arrival table by unit and tree
+# branch that the clock closure reads. A report, not a check.
+.PHONY: clock-sinks
+clock-sinks:
+	@mkdir -p $(CHECK_DIR)/clock_sinks
+	CHECK_OUT=$(CHECK_OUT) CHECK_REPORTS=$(CHECK_DIR)/clock_sinks \
+	    $(call layout_shown,scripts/clock_sinks.tcl,$(CHECK_DIR)/clock_sinks/session.log)
+	python3 scripts/clock_sinks.py $(CHECK_DIR)/clock_sinks/sinks.txt \
+	    $(CHECK_OUT)/atr_chip/layout/final.def $(CHECK_OUT)/atr_corr/layout/final.def \
+	    > $(CHECK_DIR)/clock_sinks/table.txt
+	head -3 $(CHECK_DIR)/clock_sinks/table.txt
+
 check-bus-slack:
 	@mkdir -p $(CHECK_DIR)/bus_slack
 	CHECK_OUT=$(CHECK_OUT) CHECK_REPORTS=$(CHECK_DIR)/bus_slack CHECK_CHIP_DEF=$(CHECK_CHIP_DEF) \
