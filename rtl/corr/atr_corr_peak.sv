@@ -314,6 +314,60 @@ module atr_corr_peak #(
         end
     end
 
+    // ----------------------------------------------------------------
+    // Lag order of equal magnitudes
+    // ----------------------------------------------------------------
+    logic       sort_phase;
+    logic [6:0] peak_unordered;
+    logic [6:0] peak_swap;
+    logic [9:0] sorted_lag [8];
+    logic [4:0] sorted_shift [8];
+
+    // The alignment can make neighbours equal with the higher lag first,
+    // which the insertion above does not expect. In every cycle without a
+    // candidate, the pairs from even and from odd entries are exchanged in
+    // turn where they tie out of lag order. Eight such rounds sort eight
+    // entries, and the first candidate of a shift operation reaches the
+    // list eight cycles after the alignment ends.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sort_phase <= 1'b0;
+        end else begin
+            sort_phase <= !sort_phase;
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 7; i++) begin
+            peak_unordered[i] = (peak_count > 4'(i + 1))
+                                && (peak_magnitude[i] == peak_magnitude[i + 1])
+                                && (peak_lag[i] > peak_lag[i + 1]);
+            peak_swap[i] = peak_unordered[i] && (i[0] == sort_phase);
+        end
+        for (int i = 0; i < 8; i++) begin
+            sorted_lag[i] = peak_lag[i];
+            sorted_shift[i] = peak_shift[i];
+            if (i < 7 && peak_swap[i % 7]) begin
+                sorted_lag[i] = peak_lag[(i + 1) % 8];
+                sorted_shift[i] = peak_shift[(i + 1) % 8];
+            end
+            if (i > 0 && peak_swap[(i + 6) % 7]) begin
+                sorted_lag[i] = peak_lag[(i + 7) % 8];
+                sorted_shift[i] = peak_shift[(i + 7) % 8];
+            end
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (insert_valid != '0) |-> (peak_unordered == '0));
+
+    // Eight rounds lie between the last shift and the first candidate.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ((insert_valid != '0) || (ahead_insert_valid != '0))
+                     |-> ($past(align_count, 1) != 5'd1) && ($past(align_count, 2) != 5'd1)
+                         && ($past(align_count, 3) != 5'd1) && ($past(align_count, 4) != 5'd1)
+                         && ($past(align_count, 5) != 5'd1) && ($past(align_count, 6) != 5'd1)
+                         && ($past(align_count, 7) != 5'd1) && ($past(align_count, 8) != 5'd1));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             peak_count <= 4'd0;
@@ -333,12 +387,17 @@ module atr_corr_peak #(
             for (int i = 0; i < 8; i++) begin
                 peak_magnitude[i] <= peak_magnitude[i] >> 1;
             end
-        end else begin
+        end else if (insert_valid != '0) begin
             peak_count <= chain_count;
             for (int i = 0; i < 8; i++) begin
                 peak_magnitude[i] <= chain_magnitude[LANES][i];
                 peak_lag[i] <= chain_lag[LANES][i];
                 peak_shift[i] <= chain_shift[LANES][i];
+            end
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                peak_lag[i] <= sorted_lag[i];
+                peak_shift[i] <= sorted_shift[i];
             end
         end
     end
@@ -407,6 +466,35 @@ module atr_corr_peak #(
         end
     end
 
+    logic [2:0] ahead_unordered;
+    logic [2:0] ahead_swap;
+    logic [9:0] ahead_sorted_lag [4];
+    logic [4:0] ahead_sorted_shift [4];
+
+    // Four rounds sort the look-ahead list.
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            ahead_unordered[i] = (ahead_count > 3'(i + 1))
+                                 && (ahead_magnitude[i] == ahead_magnitude[i + 1])
+                                 && (ahead_lag[i] > ahead_lag[i + 1]);
+            ahead_swap[i] = ahead_unordered[i] && (i[0] == sort_phase);
+        end
+        for (int i = 0; i < 4; i++) begin
+            ahead_sorted_lag[i] = ahead_lag[i];
+            ahead_sorted_shift[i] = ahead_shift[i];
+            if (i < 3 && ahead_swap[i % 3]) begin
+                ahead_sorted_lag[i] = ahead_lag[(i + 1) % 4];
+                ahead_sorted_shift[i] = ahead_shift[(i + 1) % 4];
+            end
+            if (i > 0 && ahead_swap[(i + 2) % 3]) begin
+                ahead_sorted_lag[i] = ahead_lag[(i + 3) % 4];
+                ahead_sorted_shift[i] = ahead_shift[(i + 3) % 4];
+            end
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (ahead_insert_valid != '0) |-> (ahead_unordered == '0));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ahead_count <= 3'd0;
@@ -426,12 +514,17 @@ module atr_corr_peak #(
             for (int i = 0; i < 4; i++) begin
                 ahead_magnitude[i] <= ahead_magnitude[i] >> 1;
             end
-        end else begin
+        end else if (ahead_insert_valid != '0) begin
             ahead_count <= ahead_chain_count;
             for (int i = 0; i < 4; i++) begin
                 ahead_magnitude[i] <= ahead_chain_magnitude[LANES][i];
                 ahead_lag[i] <= ahead_chain_lag[LANES][i];
                 ahead_shift[i] <= ahead_chain_shift[LANES][i];
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                ahead_lag[i] <= ahead_sorted_lag[i];
+                ahead_shift[i] <= ahead_sorted_shift[i];
             end
         end
     end
