@@ -56,6 +56,8 @@ module atr_tb;
     // ------------------------------------------------------------------
     // Run settings
     // ------------------------------------------------------------------
+    localparam real PERIOD_NS = 8.333;
+
     real    period_ns;
     string  test;
     int     seed;
@@ -81,7 +83,12 @@ module atr_tb;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
-            period_ns = 8.333;
+            period_ns = PERIOD_NS;
+        if (period_ns < 0.999 * PERIOD_NS || period_ns > 1.001 * PERIOD_NS) begin
+            $display("BENCH FAIL clock period %.3f ns requested, the testbench runs at %.3f ns only", period_ns,
+                     PERIOD_NS);
+            $finish;
+        end
         if (!$value$plusargs("test=%s", test))
             test = "workload";
         if (!$value$plusargs("seed=%d", seed))
@@ -94,9 +101,12 @@ module atr_tb;
             model.verbose = 1'b1;
     end
 
+    // Every delay of the testbench is a constant. Once one is computed at
+    // run time, Verilator evaluates most of the chip's registers in its
+    // active region, and each cycle costs about a fifth more.
     initial begin
         #1;
-        forever #(period_ns / 2.0) clk = ~clk;
+        forever #(PERIOD_NS / 2.0) clk = ~clk;
     end
 
     // ------------------------------------------------------------------
