@@ -21,8 +21,8 @@ The testbench contains the parts listed in the following table.
 ================== =====================================================================
 Part               Function
 ================== =====================================================================
-clock and reset    ``clk`` from ``+period_ns`` (8.333 ns when absent), ``rst_n`` held low
-                   for 8 cycles and released on a falling ``clk`` edge
+clock and reset    ``clk`` at 8.333 ns (a run given another ``+period_ns`` fails), ``rst_n``
+                   held low for 8 cycles and released on a falling ``clk`` edge
 ADC source         two converters on ``adc_d``, selected by ``adc_cs_n``
 SPI master         mode 0 at 10 MHz, one frame at a time, bursts allowed
 PPS source         pulses of 20 cycles at chosen samples
@@ -310,29 +310,52 @@ would give a different result.
 Results
 -------
 
-The results of the runs at the release 1.1 RTL, in Verilator 5.046
-(``--timing``, 8.333 ns, built as the sign-off bench check builds it), are
-given in the following table. Times are Verilator wall-clock seconds of
-each run, one at a time, on a shared and heavily loaded machine, 33.4 s in
-all. A sign-off bench check of all twelve runs, four at a time on that
-machine, spent 35.7 s in simulation, against the limit of 40 s.
+The results of the runs are given in the following table, from the
+sign-off bench check of the chip at commit ``8c9d8ae`` (Verilator 5.046,
+``--timing``, 8.333 ns). Times are the CPU seconds that Verilator reports
+for each run, with four runs at a time on a shared and heavily loaded
+machine. The check adds them up to 73.1 s, and the partition's check of
+the same commit to 70.4 s, against the target of 40 s.
 
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
 ============ ========= ======= =============================
-workload     1,368,394 6.5 s   pass, ``pass_cycles`` 418,764
-late_pass    929,733   4.4 s   pass
-lags         470,665   2.2 s   pass
-lookahead    336,969   1.6 s   pass
-ahead_lists  1,173,753 5.5 s   pass
-ahead_loop   1,185,599 5.5 s   pass
-adc_frame    15,784    0.1 s   pass
-settings     528,053   2.5 s   pass
-pps          238,128   1.2 s   pass
-reset        411,374   1.9 s   pass
-fingers      240,487   1.2 s   pass
-ties         213,767   1.0 s   pass
+workload     1,368,394 13.9 s  pass, ``pass_cycles`` 418,764
+late_pass    929,733   9.8 s   pass
+lags         470,665   4.9 s   pass
+lookahead    336,969   3.5 s   pass
+ahead_lists  1,173,753 11.8 s  pass
+ahead_loop   1,185,599 12.5 s  pass
+adc_frame    15,784    0.2 s   pass
+settings     528,053   5.1 s   pass
+pps          238,128   2.5 s   pass
+reset        411,374   4.2 s   pass
+fingers      240,487   2.6 s   pass
+ties         213,767   2.1 s   pass
 ============ ========= ======= =============================
+
+Nearly all of the time is the chip's own evaluation, about 30,000
+instructions a cycle (callgrind, first 40,000 cycles of run ``ties``). The
+reference model and the pin checks take about 2 % of it. The cycles are
+set by the windows and passes of the cases, and a run cannot simply wait
+less, because every wait also places the samples of the windows after it.
+A shorter wait moves the capture image and the decimated samples of those
+windows. With the first fill started before the wait for the preamble
+spectrum, ``fingers`` lost its echo finger, ``lags`` and ``settings`` took
+look-ahead passes that they were not written for, ``late_pass`` failed and
+``pass_cycles`` moved. Two rules keep the cost of a cycle down:
+
+* Every delay of the testbench is a constant. A delay computed at run
+  time, as the half period taken from ``+period_ns`` was, makes Verilator
+  evaluate about 320 of the chip's register blocks in its active region,
+  and a cycle then takes 22 % more instructions. With the constant half
+  period the checks of the chip and the partition fell from 88.1 s and
+  85.2 s (commit ``dfd48fa``) to 73.1 s and 70.4 s on the same day, with
+  the same cycles and the same output.
+* No check adds a time step of its own to every cycle. One more step in
+  every cycle, even one that only reads pins, costs 32 % more. Pins change
+  only at clock edges in these simulations, so a pin that must be judged
+  before a rising edge is read at the falling edge.
 
 A clock gate that starts closed keeps the registers behind it from their
 reset while ``rst_n`` is low from time 0. Every run therefore pulses
@@ -349,7 +372,9 @@ sign-off checks of the release 1.1 RTL: the partition's mutants with all
 twelve runs in its bench and the multipath case of ``ahead_lists``, the
 chip's mutants at ``c54c619``, and coverage from the sign-off runs of the
 partition at ``c54c619`` and of the chip at ``fd98dd5``. The release run
-repeats them (README, targets table).
+repeats them (README, targets table). The mutant and coverage checks of
+both levels at commit ``8c9d8ae``, with the constant clock half period,
+gave the same scores and coverage.
 
 ========= ============ ============ ====== ========
 Level     All          Control      Lines  Branches
