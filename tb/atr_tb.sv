@@ -224,6 +224,31 @@ module atr_tb;
         end
     end
 
+    // adc_frame judges the ADC pins once more a quarter period before
+    // each rising edge. A core clock inverted on its way from the pad
+    // moves the pins half a period early, which the check in the middle
+    // of the cycle cannot see, because it falls in the same time step.
+    bit quarter_checks = 1'b0;
+
+    always @(negedge clk) begin
+        if (quarter_checks && reset_acted) begin
+            int         count;
+            logic       expected_cnv;
+            logic [1:0] expected_cs_n;
+            logic       expected_rd_n;
+
+            #(period_ns / 4.0);
+            count         = model.frame_count;
+            expected_cnv  = !test_mode && count < 8;
+            expected_cs_n = test_mode ? 2'b11 : (count >= 8 && count < 24) ? 2'b10
+                                              : (count >= 24 && count < 40) ? 2'b01 : 2'b11;
+            expected_rd_n = test_mode || !((count >= 12 && count < 16) || (count >= 28 && count < 32));
+            if (adc_cnv !== expected_cnv || adc_cs_n !== expected_cs_n || adc_rd_n !== expected_rd_n)
+                fail($sformatf("ADC pins cnv %b cs_n %b rd_n %b a quarter period before the rising edge at frame count %0d, expected %b %b %b",
+                               adc_cnv, adc_cs_n, adc_rd_n, count, expected_cnv, expected_cs_n, expected_rd_n));
+        end
+    end
+
 
     // ------------------------------------------------------------------
     // Watchdog
@@ -1211,6 +1236,7 @@ module atr_tb;
         int periods[$] = '{40, 39, 0, 255, 100, 41, 77, 250};
         int value;
 
+        quarter_checks = 1'b1;
         reset_chip();
         repeat (600) @(negedge clk);
         foreach (periods[k]) begin
