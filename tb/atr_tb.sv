@@ -150,8 +150,10 @@ module atr_tb;
             prepare_frame();
     end
 
-    // Values for the two reads of the frame that starts now
+    // Values for the two reads of the frame that starts now. A spike
+    // replaces the scene's value of one hydrophone at one sample index.
     int frame_index = 0;
+    int spike[2][int];
 
     function automatic void prepare_frame();
         bit restart;
@@ -164,6 +166,8 @@ module atr_tb;
                 n = restart ? 0 : model.front_end[hydro].n;
                 j = int'(model.accepted) + model.output_cycle.size();
                 u_adc.next_value[hydro] = scene.capture_value(hydro, j, (3 * n) % 8);
+                if (spike[hydro].exists(j))
+                    u_adc.next_value[hydro] = 16'(spike[hydro][j]);
             end else begin
                 u_adc.next_value[hydro] = 16'(int'(real'(sign16(scene.raw_value(hydro, frame_index))) * raw_scale));
             end
@@ -1208,25 +1212,69 @@ module atr_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // ties: a silent window searched with the threshold at 0
+    // ties: equal magnitudes, before and after the exponent alignment
     // ------------------------------------------------------------------
-    // Every lag of both shifts has magnitude 0, so the list must hold lags
-    // 0 to 7 from shift 0, and each hydrophone gives one record with
+    // Hydrophone 0 is silent. Every lag of every shift has magnitude 0,
+    // so its list must hold lags 0 to 7 from shift 0, and its record has
     // fingers 0, 1, 3 and 4. The threshold exponent lies 22 above the
     // peak exponent.
+    //
+    // Hydrophone 1 holds a single ADC sample at position 19, which gives
+    // lags 0 to 19 nearly equal magnitudes at every shift, and a burst at
+    // lag 1,841, beyond both lists, that only the third shift (Doppler 40)
+    // matches. That shift's exponent lies 3 above the others, so the
+    // aligned list starts with 63 at lags 6, 10, 3 and 14, in that order.
+    // The third shift then offers 63 at lags 0, 1 and 5. Lag 5 ties lags
+    // 3 and 10 and must go between them, which leaves lags 0, 1, 3, 5, 6,
+    // 10, 14 and 2 in the list and fingers 0, 1 and 5 in the record.
+    localparam int TIE_SPIKE   = 19;
+    localparam int TIE_BURST   = 1841;
+    localparam int TIE_DOPPLER = 40;
+
     task automatic run_ties();
         int ids[$];
+        int start = window_start(3);
 
         scene.noise = 0.0;
         raw_scale   = 0.0;
+        spike[1][start + TIE_SPIKE] = 15008;
+        void'(scene.add(1, 16'h7113, start + TIE_BURST, 0.0, real'(TIE_DOPPLER), 11203.0, 2.48));
 
         reset_chip();
         wait_ready();
-        configure(0, 30, 2, 1, '{0, 0});
+        configure(0, 30, 3, 1, '{0, 0, TIE_DOPPLER});
+
+        // The ties hold at one mixer phase only. Capture therefore starts
+        // right after a decimated sample whose count is 2 modulo 8, and
+        // before the next one is due.
+        spi_write(REG_CONV_PERIOD, 40);
+        do begin
+            longint seen = model.accepted;
+            while (model.accepted == seen)
+                @(negedge clk);
+        end while (model.accepted % 8 != 2);
         fill_window(2400);
         wait_loop_end(5000);
+
+        // The window is built for this one list, so the model must still
+        // see it before the chip is judged against the model.
+        foreach (model.queue[k]) begin
+            record_t expected = model.queue[k];
+            if (expected.hydro == 1 && (expected.finger[0] != 0 || expected.finger[1] != 1 || expected.finger[2] != 5
+                                        || expected.finger[3] != NO_FINGER || expected.mag != 63
+                                        || expected.exponent != 18))
+                fail($sformatf("tie case: the model gives fingers %0d %0d %0d %0d, mag %0d, exp %0d, not the list it was built for",
+                               expected.finger[0], expected.finger[1], expected.finger[2], expected.finger[3],
+                               expected.mag, expected.exponent));
+        end
+
         read_records(2, ids);
-        expect_id(ids, 16'h0000, 2, "silent window");
+        foreach (ids[k]) begin
+            if (record_hydro[k] == 0 && ids[k] != 16'h0000)
+                fail($sformatf("silent window: record id %04h, expected 0000", ids[k]));
+            if (record_lag[k] != 0)
+                fail($sformatf("hydrophone %0d: finger 0 at lag %0d, expected 0", record_hydro[k], record_lag[k]));
+        end
     endtask
 
     // ------------------------------------------------------------------
