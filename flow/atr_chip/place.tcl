@@ -103,6 +103,212 @@ close $out
 
 global_placement -timing_driven -incremental -density $place_density
 
+# --- Reset tree ---------------------------------------------------
+# The reset multiplexer drives every register's RESET_B and the
+# partition's rst_n. Left to repair, that net became long chains of
+# small buffers, so it gets a balanced tree here, built from the sinks
+# up with at most reset_fanout loads per buffer. A leaf group is split
+# further while its bounding box is wider and higher together than
+# reset_leaf_span.
+set reset_fanout    8
+set reset_leaf_span 100.0
+
+# A load farther than reset_reach from its driver gets a repeater on
+# the way, and a net wider and higher together than reset_strong_span
+# gets the largest buffer. Longer or weaker driven tree nets were found
+# open to crosstalk, which on a reset net clears registers, and repair
+# leaves the tree as it is built.
+set reset_reach       500.0
+set reset_strong_span 300.0
+
+# Each size drives at most an eighth of its Liberty load limit, in pF.
+set reset_buffers {
+    sg13g2_buf_2   0.075
+    sg13g2_buf_4   0.15
+    sg13g2_buf_8   0.3
+    sg13g2_buf_16  0.6
+}
+
+proc reset_groups {points size span} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $points]
+    if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
+        return [list $points]
+    }
+    set parts [expr {max(2, ($count + $size - 1) / $size)}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    set cut [expr {max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts)))}]
+    concat [reset_groups [lrange $sorted 0 $cut-1] $size $span] \
+           [reset_groups [lrange $sorted $cut end] $size $span]
+}
+
+# A buffer in the row nearest to x y, sized for its loads, which move
+# to its output. Points are {x y iterm capacitance}, and the buffer's
+# input is returned as one.
+proc reset_buffer {name x y loads} {
+    set best {}
+    foreach box $::rows {
+        lassign $box x0 y0 x1 y1
+        set row_x [expr {min(max($x, $x0), $x1 - $::widest)}]
+        set distance [expr {abs($row_x - $x) + abs($y0 - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $row_x $y0]
+        }
+    }
+    lassign $best distance x y
+
+    set load 0.0
+    set xs [list $x]
+    set ys [list $y]
+    foreach point $loads {
+        lassign $point load_x load_y iterm capacitance
+        set load [expr {$load + $capacitance + $::wire_cap * (abs($load_x - $x) + abs($load_y - $y))}]
+        lappend xs $load_x
+        lappend ys $load_y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set master [lindex $::reset_buffers end-1]
+    foreach {size limit} $::reset_buffers {
+        if {$load <= $limit && $span <= $::reset_strong_span} { set master $size; break }
+    }
+
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    foreach point $loads {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend ::reset_tree_cells $name
+    list $x $y [$buffer findITerm A] [dict get $::pin_caps $master/A]
+}
+
+set reset_mux [$block findInst u_clkrst.u_rst_mux]
+set reset_net [[$reset_mux findITerm X] getNet]
+set wire_cap  [expr {[rsz::wire_signal_capacitance [sta::find_corner slow]] * 1e6}]
+set pin_caps  {}
+foreach {master limit} $reset_buffers {
+    dict set pin_caps $master/A [get_property [lindex [get_lib_pins */$master/A] 0] capacitance]
+}
+set widest [ord::dbu_to_microns [[[ord::get_db] findMaster [lindex $reset_buffers end-1]] getWidth]]
+
+# Rows in um
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+}
+
+# Timing-driven placement has already buffered the net. Those buffers
+# are taken out, so that the tree starts from the bare sinks.
+set sinks {}
+set removed {}
+set nets [list $reset_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend removed $inst
+            lappend nets [[$inst findITerm X] getNet]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+}
+foreach iterm $sinks {
+    if {[$iterm getNet] ne $reset_net} {
+        $iterm disconnect
+        $iterm connect $reset_net
+    }
+}
+foreach inst $removed {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "reset tree: [llength $removed] placement buffers removed, [llength $sinks] sinks"
+
+# Sinks
+set points {}
+foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set pin [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_caps $pin]} {
+        dict set pin_caps $pin [get_property [lindex [get_lib_pins */$pin] 0] capacitance]
+    }
+    lappend points [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm [dict get $pin_caps $pin]]
+}
+
+# Levels from the leaves up, to one root beside the multiplexer
+set reset_tree_cells {}
+set drivers {}
+set span  $reset_leaf_span
+set level 0
+while {1} {
+    incr level
+    set groups [reset_groups $points $reset_fanout $span]
+    set span Inf
+    set next {}
+    set index 0
+    foreach group $groups {
+        incr index
+        if {[llength $groups] == 1} {
+            lassign [$reset_mux getLocation] x y
+            set x [ord::dbu_to_microns $x]
+            set y [ord::dbu_to_microns $y]
+        } else {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+        }
+        set input [reset_buffer reset_tree_${level}_$index $x $y $group]
+        lappend drivers [list reset_tree_${level}_$index {*}[lrange $input 0 1] $group]
+        lappend next $input
+    }
+    puts [format "reset tree level %d: %d buffers" $level [llength $groups]]
+    set points $next
+    if {[llength $groups] == 1} break
+}
+[lindex $points 0 2] connect $reset_net
+
+# Repeaters on long branches
+set repeaters 0
+while {[llength $drivers]} {
+    set drivers [lassign $drivers driver]
+    lassign $driver name x y loads
+    foreach point $loads {
+        lassign $point load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance <= $reset_reach} continue
+        set share [expr {$reset_reach / $distance}]
+        incr repeaters
+        set input [reset_buffer reset_repeater_$repeaters \
+            [expr {$x + $share * ($load_x - $x)}] [expr {$y + $share * ($load_y - $y)}] [list $point]]
+        [lindex $input 2] connect [$block findNet $name]
+        lappend drivers [list reset_repeater_$repeaters {*}[lrange $input 0 1] [list $point]]
+    }
+}
+puts "reset tree: $repeaters repeaters"
+
+# The tree is held for the rest of the flow, so that later repairs
+# neither rebuffer nor shrink it. The net into the partition's rst_n is
+# left free, because routing puts a diode on every partition input and
+# the database refuses to connect one to a held net.
+set partition_net [[$partition findITerm rst_n] getNet]
+set_dont_touch [get_nets [lsearch -all -inline -not -exact \
+    [concat [$reset_net getName] $reset_tree_cells] [$partition_net getName]]]
+set_dont_touch [get_cells $reset_tree_cells]
+
 # --- Repair -------------------------------------------------------
 estimate_parasitics -placement
 
@@ -122,5 +328,60 @@ check_placement
 # --- Reports ------------------------------------------------------
 estimate_parasitics -placement
 report_stage
+
+# Reset tree as repaired, walked from the multiplexer
+set depths {}
+set reset_masters {}
+set reset_area 0.0
+set reset_fanout_max 0
+set added 0
+set queue [list [list $reset_net 0]]
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            dict incr reset_masters [$master getName]
+            incr added [expr {![string match reset_* [$inst getName]]}]
+            set reset_area [expr {$reset_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+            lappend queue [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+        } else {
+            dict incr depths $depth
+        }
+    }
+    set reset_fanout_max [expr {max($reset_fanout_max, $loads)}]
+}
+set reset_cells [tcl::mathop::+ {*}[dict values $reset_masters]]
+
+set out [open $report_dir/reset_tree.txt w]
+puts $out [format "%-20s %d" sinks [tcl::mathop::+ {*}[dict values $depths]]]
+puts $out [format "%-20s %d" buffers $reset_cells]
+puts $out [format "%-20s %.0f" buffer_um2 $reset_area]
+puts $out [format "%-20s %d" chain_min [tcl::mathfunc::min {*}[dict keys $depths]]]
+puts $out [format "%-20s %d" chain_max [tcl::mathfunc::max {*}[dict keys $depths]]]
+puts $out [format "%-20s %d" fanout_max $reset_fanout_max]
+puts $out [format "%-20s %d" added_by_repair $added]
+dict for {master count} $reset_masters {
+    puts $out [format "%-20s %d" $master $count]
+}
+foreach corner $corners {
+    foreach {check delay} {recovery max removal min} {
+        set path [find_timing_paths -path_delay $delay -corner $corner -path_group asynchronous \
+            -through [get_pins u_clkrst.u_rst_mux/X]]
+        puts $out [format "%-20s %7.3f  %s" ${check}_$corner [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    foreach {check delay} {setup max hold min} {
+        set path [find_timing_paths -path_delay $delay -corner $corner -to [get_pins u_corr/rst_n]]
+        puts $out [format "%-20s %7.3f  u_corr/rst_n" partition_${check}_$corner [get_property $path slack]]
+    }
+}
+close $out
+puts [read [set file [open $report_dir/reset_tree.txt]]][close $file]
 
 stage_end
