@@ -122,6 +122,11 @@ register reads  every word of every read and write frame equal to the model
 records         all eleven words of every record equal to the model
 =============== ==============================================================================
 
+The pins are judged in the middle of each cycle, at the falling ``clk``
+edge. The run ``adc_frame`` also judges the ADC outputs a quarter period
+before each rising ``clk`` edge, where a core clock inverted on its way
+from the pad would already show the next levels.
+
 Runs
 ----
 
@@ -203,7 +208,8 @@ ahead_loop   Six cases in seven searched windows. L3: a tag at lag 780 of      L
              all.
 adc_frame    CONV_PERIOD is written as 40, 39, 0, 255, 100, 41, 77 and 250 at  R4, R11
              varying frame phases, with CAPTURE toggled. ``test_mode`` is
-             raised in a read strobe.
+             raised in a read strobe. The ADC outputs are also judged a
+             quarter period before each rising edge.
 settings     A Doppler entry, the threshold and half the preamble code are     R10, S5
              rewritten in the first pass without COMMIT, and COMMIT is
              written and withdrawn. The second window still uses the old
@@ -226,11 +232,35 @@ fingers      On hydrophone 0 a burst at lag 300, a second burst five lags      n
              entry 6 of the peak list. On hydrophone 1 the neighbour of the
              peak in entry 1 lies just below the threshold, so the record
              has one finger.
-ties         A silent window searched at two equal Doppler shifts with         none
-             THRESHOLD 0 and THRESH_EXP 30. Every lag ties at magnitude 0, so
-             the peak list holds lags 0 to 7 of the first shift and each
-             hydrophone gives a record with fingers 0, 1, 3 and 4.
+ties         One window searched at Doppler 0, 0 and 40 with THRESHOLD 0 and   none
+             THRESH_EXP 30. Hydrophone 0 is silent. Every lag ties at
+             magnitude 0, so the list holds lags 0 to 7 of the first shift
+             and the record has fingers 0, 1, 3 and 4. Hydrophone 1 holds
+             one ADC sample at position 19, which gives lags 0 to 19 nearly
+             equal magnitudes at every shift, and a burst at lag 1,841, past
+             both lists, that only the third shift matches. Its exponent is
+             3 higher, so the aligned list holds 63 at lags 6, 10, 3 and 14
+             in that order, and lag 5 of the third shift then ties them. The
+             list must hold lags 0, 1, 3, 5, 6, 10, 14 and 2, and the record
+             fingers 0, 1 and 5. The run fails on release 1.1.
 ============ ================================================================= ========
+
+The window of hydrophone 1 in ``ties`` was chosen with the model, which
+gives every magnitude exactly, so the case holds for one window only. That
+window depends on the mixer phase at the start of the capture, so the run
+starts the capture right after a decimated sample whose count is 2 modulo
+8. The run also fails, with its own message, when the model no longer
+gives that record fingers 0, 1 and 5, magnitude 63 and exponent 18. On
+release 1.1 the list keeps lag 5 twice and drops lag 10, and the first
+failing check is the read of REC8 (finger 3), reported as follows.
+
+.. code-block:: text
+
+   ERROR register 48 bit 10: spi_miso 0 three cycles after the falling edge, expected 1
+   ERROR register 48 read 0005, expected 07ff (mask ffff)
+
+With a copy of the RTL that sorts equal entries by lag during the
+alignment, the run passes.
 
 The figure ``pass_cycles`` counts the cycles from the ``adc_valid`` cycle
 of the frame that delivers the window's last sample (count 37, seen at the
@@ -310,12 +340,14 @@ would give a different result.
 Results
 -------
 
-The results of the runs are given in the following table, from the
-sign-off bench check of the chip at commit ``8c9d8ae`` (Verilator 5.046,
-``--timing``, 8.333 ns). Times are the CPU seconds that Verilator reports
-for each run, with four runs at a time on a shared and heavily loaded
-machine. The check adds them up to 73.1 s, and the partition's check of
-the same commit to 70.4 s, against the target of 40 s.
+The results of the runs at the release 1.2 RTL are given in the
+following table (Verilator 5.046, ``--timing``, 8.333 ns). Times are the
+CPU seconds that the sign-off bench check of the chip reports for each
+run at commit ``dcd8882``, with four runs at a time on a shared and
+heavily loaded machine, 84 s in all against the guideline of 40 s. The
+constant clock half period of ``8c9d8ae`` cut the check of the twelve
+runs of release 1.1 from 88.1 to 73.1 s on that machine (17.9% fewer
+instructions), and the tie case of ``ties`` added 36,440 cycles.
 
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
@@ -331,7 +363,7 @@ settings     528,053   5.1 s   pass
 pps          238,128   2.5 s   pass
 reset        411,374   4.2 s   pass
 fingers      240,487   2.6 s   pass
-ties         213,767   2.1 s   pass
+ties         250,207   3.2 s   pass (fails on release 1.1 at REC8 of hydrophone 1)
 ============ ========= ======= =============================
 
 Nearly all of the time is the chip's own evaluation, about 30,000
@@ -366,23 +398,31 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
-each level, and the runs must catch 26 and 14 of them. The scores and the
-coverage of all runs together are given in the following table, from the
-sign-off checks of the release 1.1 RTL: the partition's mutants with all
-twelve runs in its bench and the multipath case of ``ahead_lists``, the
-chip's mutants at ``c54c619``, and coverage from the sign-off runs of the
-partition at ``c54c619`` and of the chip at ``fd98dd5``. The release run
-repeats them (README, targets table). The mutant and coverage checks of
-both levels at commit ``8c9d8ae``, with the constant clock half period,
-gave the same scores and coverage.
+each level, and the runs must catch 26 and 14 of them. The draw follows
+the RTL. The scores and the coverage of all runs together are given in
+the following table. The figures of release 1.1 come from its release
+run. The quarter-period check was added at ``61ae0bd`` on the release 1.1
+RTL, and the sign-off mutant and coverage checks at that commit gave the
+row marked 61ae0bd. The release 1.2 row comes from the release run 045,
+with the tie fix of the peak lists in the RTL and the tie case in
+``ties``.
 
-========= ============ ============ ====== ========
-Level     All          Control      Lines  Branches
-========= ============ ============ ====== ========
-atr_corr  27 of 30     16 of 20     99.4 % 99.2 %
-atr_chip  28 of 30     19 of 20     99.6 % 98.8 %
-========= ============ ============ ====== ========
+========= ======== ============ ============ ====== ========
+Level     RTL      All          Control      Lines  Branches
+========= ======== ============ ============ ====== ========
+atr_corr  1.1      27 of 30     16 of 20     99.4 % 99.2 %
+atr_corr  61ae0bd  27 of 30     16 of 20     99.4 % 99.2 %
+atr_corr  1.2      CORR12A      CORR12C      CORR12L CORR12B
+atr_chip  1.1      28 of 30     19 of 20     99.6 % 98.8 %
+atr_chip  61ae0bd  29 of 30     19 of 20     99.6 % 98.8 %
+atr_chip  1.2      CHIP12A      CHIP12C      CHIP12L CHIP12B
+========= ======== ============ ============ ====== ========
 
+The quarter-period check of ``adc_frame`` catches the chip's mutant 27.
+The chip's control draw holds one survivor (96) and one mutant proved
+equivalent. The partition's survivors are 0, 11 and 16 in its full draw
+and 94, 96, 99 and 105 in its control draw. The mutant checks took 1,183 s
+for the partition and 1,004 s for the chip, with three processes each.
 Before the multipath case the partition caught 26 and 12, below the 14 of
 its control draw, because no run offered a look-ahead lag twice or took
 more than two fingers from the look-ahead list. Release 1.0 caught 27 and
@@ -437,18 +477,30 @@ loaded in every state                               but ``exponent_current``, an
                                                     internal reset over two edges at least, and the
                                                     acquisition sequencer raises ``ctl_start`` at the
                                                     second edge after the release at the earliest.
-96 (chip), ``atr_cancel.sv``: ``a_now`` updated at  Not proved. The changed ``a_now`` lives only through
-the end of segment 19 as at the end of segments 3   segment 20, the last sweep, which holds ``use_now``
-to 18                                               low, so every chip that is summed takes its sign
-                                                    from ``a_prev``. ``finish`` clears ``a_now`` at the
-                                                    end of that sweep.
+96 (chip), ``atr_cancel.sv``: ``a_now`` updated at  Not proved, read from the RTL. ``a_now`` is read
+the end of segment 19 as at the end of segments 3   only by ``chip_sign``, and ``chip_sign`` only
+to 18                                               matters in a cycle with ``use_now`` or
+                                                    ``use_prev`` high. The change takes effect at the
+                                                    end of the segment 19 sweep with the stored gains,
+                                                    where ``a_prev`` takes the old ``a_now`` on the
+                                                    same edge. The only sweep after it is segment 20,
+                                                    the last sweep, in which ``use_now`` is held low
+                                                    and ``use_prev`` selects ``a_prev``. ``finish`` is
+                                                    true at the end of that sweep and clears
+                                                    ``a_now``. A sweep series that finishes at
+                                                    segment 19 clears it without the change. The
+                                                    sign-off mutant check at ``61ae0bd`` confirms
+                                                    that no run catches it. A formal proof was not
+                                                    written, because ``atr_cancel`` clocks its
+                                                    datapath through kit clock gates, which the
+                                                    proofs in tb/formal do not model.
 =================================================== =====================================================
 
 Survivors that change the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The other survivors do change what the pins show, and no run catches
-them, for the reasons given in the following table.
+The other survivors of the partition do change what the pins show, and
+no run catches them, for the reasons given in the following table.
 
 =================================================== =====================================================
 Mutant                                              Reason
@@ -456,34 +508,55 @@ Mutant                                              Reason
 94 and 99, ``atr_corr_seq.sv``: ``finish_count``    Every correlator operation ends one cycle early
 steps from 2 to 0                                   with the same results, so a pass of ``workload``
                                                     takes 418,731 cycles instead of 418,764. The
-                                                    specification fixes the length of each correlator
-                                                    operation (11,359 cycles for a forward operation
-                                                    with a window latency of 3, 12,384 + D for a
-                                                    shift), but not the cycles that the acquisition
-                                                    sequencer spends between operations, in the peak
-                                                    scan, the RAKE, the canceller and the record. No
-                                                    run can therefore predict a pass to the cycle.
+                                                    specification fixes the length of each operation
+                                                    at the partition's ports (11,359 cycles for a
+                                                    forward operation with a window latency of 3,
+                                                    12,384 + D for a shift), but not the cycles that
+                                                    the acquisition sequencer spends between
+                                                    operations, so no run can predict a pass to the
+                                                    cycle at the pins. The sign-off design check
+                                                    rejects a bench that reaches inside the design,
+                                                    by name or by ``bind``, so the chip's bench cannot
+                                                    time the operations at the partition's ports. A
+                                                    checker bound to ``atr_corr`` that did so failed
+                                                    on both mutants in every run, and was taken out
+                                                    for that reason. A bench of the partition of its
+                                                    own could hold the check.
 0, ``atr_corr_peak.sv``: bit 8 of a look-ahead      The flipped bit moves a candidate only against
-candidate's magnitude inverted in its comparison    entry 2 and only within 256 of it. In the
-with entry 2                                        multipath case of ``ahead_lists`` the bins lie two
-                                                    apart and no candidate comes that close; with
-                                                    neighbouring bins the case was fragile (the best
-                                                    shift flipped with a 3% change of a path), so no
-                                                    robust run was found.
-27 (chip), ``atr_clkrst.sv``: pad clock inverted    Every core register switches at the falling edge of
-at pin A of the clock root                          ``clk``. A bounded check of ``atr_clkrst`` and
-                                                    ``atr_adc_if`` against the mutant, with ``rst_n``
-                                                    released at a rising ``clk`` edge, finds
-                                                    ``adc_cnv`` first to differ. It rises at the third
-                                                    falling edge after the release, half a period
-                                                    before the RTL raises it at the third rising edge.
-                                                    The testbench releases ``rst_n`` and judges the
-                                                    pins at falling ``clk`` edges, where the mutant's
-                                                    registers switch in the same time step, so it sees
-                                                    the values from before the edge, which are the
-                                                    RTL's. A run that judges the ADC pins a quarter
-                                                    period before each rising edge would catch it.
+candidate's magnitude inverted in its comparison    entry 2 of the look-ahead list and only within 256
+with entry 2                                        of it. Entries 1 to 3 reach the pins only as the
+                                                    fingers of a look-ahead pass (same shift, within
+                                                    16 lags of entry 0), and the add-back removes that
+                                                    pass's subtraction before the next window, so only
+                                                    a later pass of the same hydrophone can show the
+                                                    change. In the multipath case of ``ahead_lists``
+                                                    the bins lie two apart and no candidate comes that
+                                                    close; with neighbouring bins the case was fragile
+                                                    (the best shift flipped with a 3% change of a
+                                                    path). A single ADC sample gives nearly equal
+                                                    magnitudes over 254 lags, and a model study of
+                                                    such windows changed the look-ahead list of the
+                                                    mutant in 285 of 300 cases. A run built on it
+                                                    needs PASSES 2 and a window of its own, which no
+                                                    run has yet.
 =================================================== =====================================================
+
+The survivor of release 1.1 that the runs now catch is given in the
+following table with the check that fails in the sign-off mutant check.
+
+=================================================== ===========================================================
+Mutant                                              Failing check
+=================================================== ===========================================================
+27 (chip), ``atr_clkrst.sv``: pad clock inverted    ``adc_frame`` at cycle 19, ADC outputs a quarter period
+at pin A of the clock root                          before the rising edge: ``cnv 1 cs_n 11 rd_n 1 ...
+                                                    expected 0 11 1``
+=================================================== ===========================================================
+
+The mutant 27 makes every core register switch at the falling edge of
+``clk``, half a period before the RTL. The check in the middle of the
+cycle shares its time step with that edge and sees the values from before
+it, which are the RTL's, so only the check a quarter period before the
+rising edge shows the difference.
 
 Every module reaches 90 % of its own lines. On their own, ``atr_corr_lane``
 and ``atr_host_pps`` stay below 90 % of their branches, with the arms
@@ -582,25 +655,29 @@ M2   The second half of a product pair enters the     Product reads are never he
 Open cases
 ----------
 
-Every run passes on the release 1.1 RTL. The run ``lookahead`` failed on
+Every run but ``ties`` passes on the release 1.1 RTL. The run ``ties``
+fails on it, because the peak lists keep their order when the alignment of
+step 1 makes two magnitudes equal, and a later candidate that then ties
+leaves one lag twice in the list and drops another (correlator chapter,
+section 9, wants the lower lag first and no lag twice). Release 1.0 has the
+same behaviour. The run stays in the runs as a known failure until the RTL
+sorts equal entries during the alignment. The run ``lookahead`` failed on
 release 1.0, which recorded the tag at lag 300 as FB0D where it sent FB75.
 
 The following weaknesses were found and stay open.
 
-* The peak lists keep their order when the alignment of step 1 makes two
-  magnitudes equal, and a later candidate that then ties can leave one lag
-  twice in a list and drop another (correlator chapter, section 9, wants
-  the lower lag first and no lag twice). Release 1.0 has the same
-  behaviour. It was found by a unit bench of the peak search on exact ties
-  and is not reached by any run, whose magnitudes never tie after
-  alignment. A fix needs a sort during the alignment.
-* Chip mutant 27 (the clock inverted at the clock root) survives because
-  the testbench releases ``rst_n`` and judges the pins at falling ``clk``
-  edges (Survivors that change the pins).
+* Partition mutants 0, 94 and 99 survive (Survivors that change the
+  pins). The lengths of the correlator operations are specified at the
+  partition's ports, which only a bench of the partition could check.
+* Chip mutant 96 is argued from the RTL and not proved.
+* The case of hydrophone 1 in ``ties`` holds for one window only, which
+  was chosen with the model. A change of the model's arithmetic or of the
+  capture start makes the run fail with its own message rather than pass
+  without the tie.
 * The case of review finding L3 in ``ahead_loop`` shows the cut segment's
   effect only at a chosen phase: with the shared data code the burst's
   cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
   to 2, and one of 128 phase pairs tried makes the missing subtraction
   flip the bit.
-* All twelve runs take 30 to 36 s of simulation in the sign-off bench
-  check on a loaded machine, close to its 40 s guideline.
+* All twelve runs take more simulation time than the 40 s guideline of the
+  sign-off bench check (Results).
