@@ -435,7 +435,12 @@ The survivors of release 1.1 that change nothing at the pins are listed in
 the following table with the way this was shown. The proofs and the rules
 M1 and M2 are described under Equivalence proofs. The case of 105 rests on
 these rules, which are argued from the RTL and checked in simulation but
-not proved. Chip mutant 96 was argued from the RTL alone.
+not proved. Chip mutant 96 was argued from the RTL alone. The draw
+follows the RTL, so the partition's numbers moved with the tie fix of
+release 1.2: 11, 16, 96 and 105 below are 12, 18, 99 and 108 of its draw,
+with the same edits, and the finish_count survivors 94 and 99 are 95 and
+102. The proofs match their mutants by the edit, not by the number, and
+were not run again on release 1.2.
 
 =================================================== =====================================================
 Mutant                                              How it was shown
@@ -655,20 +660,27 @@ M2   The second half of a product pair enters the     Product reads are never he
 Open cases
 ----------
 
-Every run but ``ties`` passes on the release 1.1 RTL. The run ``ties``
-fails on it, because the peak lists keep their order when the alignment of
-step 1 makes two magnitudes equal, and a later candidate that then ties
-leaves one lag twice in the list and drops another (correlator chapter,
-section 9, wants the lower lag first and no lag twice). Release 1.0 has the
-same behaviour. The run stays in the runs as a known failure until the RTL
-sorts equal entries during the alignment. The run ``lookahead`` failed on
-release 1.0, which recorded the tag at lag 300 as FB0D where it sent FB75.
+Every run passes on the release 1.2 RTL. The run ``ties`` fails on
+release 1.1 (and 1.0), whose peak lists keep their order when the
+alignment of step 1 makes two magnitudes equal, so that a later candidate
+that ties leaves one lag twice in the list and drops another. Release 1.2
+exchanges tied neighbours into lag order in the eight cycles between the
+alignment and the first candidate (``b3387a1``), with 606 more cells in
+the partition and no added cycle. The run ``lookahead`` failed on release
+1.0, which recorded the tag at lag 300 as FB0D where it sent FB75.
 
 The following weaknesses were found and stay open.
 
-* Partition mutants 0, 94 and 99 survive (Survivors that change the
-  pins). The lengths of the correlator operations are specified at the
-  partition's ports, which only a bench of the partition could check.
+* Partition mutants 0, 95 and 102 of the release 1.2 draw (0, 94 and 99
+  of release 1.1) survive (Survivors that change the pins). The lengths of
+  the correlator operations are specified at the partition's ports, which
+  only a bench of the partition could check, since the sign-off bench
+  check fails a testbench that binds into the design.
+* Partition mutants 11 (the tie test of the accepted list) and 94 and 98
+  (look-ahead exchanges) of the release 1.2 draw lie in the exchange logic.
+  The tie case of ``ties`` reaches a tie in the accepted list only, and no
+  run exchanges look-ahead entries. A unit bench of the peak search outside
+  the testbench caught each of them, but it is not part of the runs.
 * Chip mutant 96 is argued from the RTL and not proved.
 * The case of hydrophone 1 in ``ties`` holds for one window only, which
   was chosen with the model. A change of the model's arithmetic or of the
