@@ -180,7 +180,9 @@ proc reset_buffer {name x y loads} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A net named as its driver left the sign-off extraction without
+    # parasitics for all 1,099 tree nets, so the net takes a suffix.
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     foreach point $loads {
         set iterm [lindex $point 2]
@@ -294,7 +296,7 @@ while {[llength $drivers]} {
         incr repeaters
         set input [reset_buffer reset_repeater_$repeaters \
             [expr {$x + $share * ($load_x - $x)}] [expr {$y + $share * ($load_y - $y)}] [list $point]]
-        [lindex $input 2] connect [$block findNet $name]
+        [lindex $input 2] connect [$block findNet ${name}_out]
         lappend drivers [list reset_repeater_$repeaters {*}[lrange $input 0 1] [list $point]]
     }
 }
@@ -305,8 +307,9 @@ puts "reset tree: $repeaters repeaters"
 # left free, because routing puts a diode on every partition input and
 # the database refuses to connect one to a held net.
 set partition_net [[$partition findITerm rst_n] getNet]
+set reset_tree_nets [lmap cell $reset_tree_cells { format %s_out $cell }]
 set_dont_touch [get_nets [lsearch -all -inline -not -exact \
-    [concat [$reset_net getName] $reset_tree_cells] [$partition_net getName]]]
+    [concat [$reset_net getName] $reset_tree_nets] [$partition_net getName]]]
 set_dont_touch [get_cells $reset_tree_cells]
 
 # --- Repair -------------------------------------------------------
