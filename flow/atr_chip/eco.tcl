@@ -136,6 +136,16 @@ proc window_of {macro} {
     list $earliest $latest
 }
 
+# A weak buffer on a long hang wire broke the SRAM clock pin's slew
+# limit (0.595 ns at the slow corner) in the first release 1.2 build, so
+# a size that leaves the pin slower than sram_slew_max is held last.
+set sram_slew_max 0.5
+
+proc slew_penalty {macro} {
+    set slew [get_property [get_pins $macro/A_CLK] slew_max_rise]
+    expr {$slew > $::sram_slew_max ? 100.0 : 0.0}
+}
+
 proc best_size {macro buffer} {
     lassign [window_of $macro] earliest latest
     set target [expr {($earliest + $latest) / 2}]
@@ -144,7 +154,7 @@ proc best_size {macro buffer} {
         swap_to $buffer $master
         set value [arrival $macro/A_CLK]
         set outside [expr {max(0.0, $earliest - $value, $value - $latest)}]
-        set points [expr {10.0 * $outside + abs($value - $target)}]
+        set points [expr {10.0 * $outside + abs($value - $target) + [slew_penalty $macro]}]
         if {![llength $best] || $points < [lindex $best 2]} { set best [list $master $value $points $outside] }
     }
     return $best
@@ -182,7 +192,7 @@ proc series_fit {macro buffer} {
             swap_to $delay $second
             set value [arrival $macro/A_CLK]
             set outside [expr {max(0.0, $earliest - $value, $value - $latest)}]
-            set points [expr {10.0 * $outside + abs($value - $target)}]
+            set points [expr {10.0 * $outside + abs($value - $target) + [slew_penalty $macro]}]
             if {![llength $best] || $points < [lindex $best 3]} {
                 set best [list $first $second $value $points $outside]
             }
@@ -325,7 +335,7 @@ proc size_sram {macro lift} {
     } elseif {$skew_bound > $earliest} {
         puts [format "trim: %-24s skew bound %.3f ns lies beyond the lead window, lead kept" $macro $skew_bound]
     }
-    if {$clock >= $earliest + $lead_trim && $clock <= $latest - $lead_trim} return
+    if {$clock >= $earliest + $lead_trim && $clock <= $latest - $lead_trim && [slew_penalty $macro] == 0.0} return
 
     set group [string map {. _} [string map {.u_mem ""} $macro]]
     set buffer [$block findInst ${group}_clock_buffer]
@@ -337,11 +347,11 @@ proc size_sram {macro lift} {
     set clock [arrival $macro/A_CLK]
     set target [expr {($earliest + $latest) / 2}]
     set original [[$buffer getMaster] getName]
-    set best [list $original $clock [score $clock $earliest $latest $target]]
+    set best [list $original $clock [expr {[score $clock $earliest $latest $target] + [slew_penalty $macro]}]]
     foreach master $trim_buffers {
         swap_to $buffer $master
         set value [arrival $macro/A_CLK]
-        set points [score $value $earliest $latest $target]
+        set points [expr {[score $value $earliest $latest $target] + [slew_penalty $macro]}]
         if {$points < [lindex $best 2]} { set best [list $master $value $points] }
     }
     swap_to $buffer [lindex $best 0]
