@@ -28,6 +28,8 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 041   both      floorplan        n/a      n/a    n/a      n/a       n/a   617,380    c54c619
 042   both      sign-off         +0.276   0      +0.096   0         0     753,530    fd98dd5
 043   both      release          +0.276   0      +0.094   0         0     752,680    c4979cf
+044   atr_chip  sign-off, part   n/a      n/a    n/a      0         0     n/a        c4979cf
+045   both      release          +0.336   0      +0.103   0         0     762,496    c8516d5
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of

@@ -412,10 +412,10 @@ Level     RTL      All          Control      Lines  Branches
 ========= ======== ============ ============ ====== ========
 atr_corr  1.1      27 of 30     16 of 20     99.4 % 99.2 %
 atr_corr  61ae0bd  27 of 30     16 of 20     99.4 % 99.2 %
-atr_corr  1.2      CORR12A      CORR12C      CORR12L CORR12B
+atr_corr  1.2      26 of 30     14 of 20     98.8 % 98.9 %
 atr_chip  1.1      28 of 30     19 of 20     99.6 % 98.8 %
 atr_chip  61ae0bd  29 of 30     19 of 20     99.6 % 98.8 %
-atr_chip  1.2      CHIP12A      CHIP12C      CHIP12L CHIP12B
+atr_chip  1.2      29 of 30     18 of 20     99.4 % 98.7 %
 ========= ======== ============ ============ ====== ========
 
 The quarter-period check of ``adc_frame`` catches the chip's mutant 27.
