@@ -117,7 +117,7 @@ power, typical                      55.0 mW              54.6 mW
 - ``make drc-extra`` was started on the release GDS and stopped after
   ten minutes, because its 50 minutes did not fit before the session's
   end. The kit's extra rules were last run on release 1.1 (run 043).
-- ``make fill-timing`` and the ``--release`` runs: both were started at 15:47 on the release commit and had not ended when this record was written; ``make fill-timing`` was queued behind the views.
+- ``make fill-timing`` and the ``--release`` runs: both were started at 15:47 on the release commit and had not ended when this record was written, nor had ``make fill-timing``. ``make views`` and ``make views-check`` ended with status 0 at 15:54 and 15:55.
 - ``make signoff`` was not run as one call at the release commit. Its
   parts were: both levels' sign-off (the ``--record`` runs above), the
   chip's equivalence check and the project's checks.
