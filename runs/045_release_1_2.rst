@@ -47,6 +47,16 @@ clone was not run again.
 2 Sign-off
 ==========
 
+The release runs on ``c8516d5`` ended as follows.
+
+.. code-block:: text
+
+   signoff run --release:
+   SIGNOFF PASS atr_corr: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS atr_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+
 Both levels passed their recorded sign-off runs (``--record``), from
 which runs/signoff.csv takes release 1.2's figures.
 
@@ -117,7 +127,11 @@ power, typical                      55.0 mW              54.6 mW
 - ``make drc-extra`` was started on the release GDS and stopped after
   ten minutes, because its 50 minutes did not fit before the session's
   end. The kit's extra rules were last run on release 1.1 (run 043).
-- ``make fill-timing`` and the ``--release`` runs: both were started at 15:47 on the release commit and had not ended when this record was written, nor had ``make fill-timing``. ``make views`` and ``make views-check`` ended with status 0 at 15:54 and 15:55.
+- ``make views`` and ``make views-check`` ended with status 0 at 15:54
+  and 15:55, ``make fill-timing`` at 16:20 (chip setup +0.336 to +0.331
+  ns, hold +0.103 to +0.097 ns with grounded fill), and ``make
+  equiv-atr_chip-bad`` with status 0 at 16:57 (the changed gate named in
+  an answer of status 2).
 - ``make signoff`` was not run as one call at the release commit. Its
   parts were: both levels' sign-off (the ``--record`` runs above), the
   chip's equivalence check and the project's checks.
