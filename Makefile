@@ -392,3 +392,8 @@ drc-extra: $(BUILD)/atr_chip/final.gds $(corr_abstract)
 	    signoff/atr_chip.toml > $(BUILD)/drc_extra/atr_chip_extra.toml
 	grep -q '^extra_rules = true' $(BUILD)/drc_extra/atr_chip_extra.toml
 	$(SIGNOFF) run $(BUILD)/drc_extra/atr_chip_extra.toml --only drc --out $(BUILD)/drc_extra/atr_chip
+
+# ------------------------------------------------------------------
+# Release 1.3 change
+# ------------------------------------------------------------------
+include scripts/eco.mk
