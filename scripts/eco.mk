@@ -51,3 +51,31 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth/inputs.sum
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DIR)/synth.v
+
+# ------------------------------------------------------------------
+# Layout of the change
+# ------------------------------------------------------------------
+# The change starts from release 1.2's final database and writes its
+# own folder, build/atr_chip_eco: change (cells, clock, reset, scan,
+# hold, routing) and finish (views, GDS, seal ring and fill).
+ECO_LAYOUT := $(BUILD)/atr_chip_eco
+
+$(ECO_LAYOUT)/change.sum: $(BUILD)/atr_chip/final.odb $(ECO_DIR)/synth.v FORCE
+	$(call stamp,$@,$(BUILD)/atr_chip/final.odb $(ECO_DIR)/synth.v $(BUILD)/atr_chip/reports/place/scan_lengths.txt \
+	    $(flow_library) flow/atr_chip/setup.tcl flow/atr_chip_eco/change.tcl $(wildcard constraints/atr_chip.*.sdc))
+
+$(ECO_LAYOUT)/change.odb: $(ECO_LAYOUT)/change.sum
+	$(call layout,flow/atr_chip_eco/change.tcl,$(ECO_LAYOUT)/logs/change.log)
+
+$(ECO_LAYOUT)/finish.sum: $(ECO_LAYOUT)/change.odb $(BUILD)/atr_corr/final.gds FORCE
+	$(call stamp,$@,$(ECO_LAYOUT)/change.odb $(BUILD)/atr_corr/final.gds $(flow_library) flow/atr_chip/setup.tcl \
+	    flow/atr_chip_eco/finish.tcl flow/atr_chip/stream.py flow/atr_chip/fill_front.py flow/atr_chip/fill_gaps.py)
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/finish.sum
+	$(call layout,flow/atr_chip_eco/finish.tcl,$(ECO_LAYOUT)/logs/finish.log)
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb ;
+
+.PHONY: atr_chip_eco-change atr_chip_eco-finish atr_chip_eco-gds
+atr_chip_eco-change: $(ECO_LAYOUT)/change.odb
+atr_chip_eco-finish atr_chip_eco-gds: $(ECO_LAYOUT)/final.gds

@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# finish.tcl      Final views, GDS, seal ring and fill of the change
+# ------------------------------------------------------------------
+foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
+source flow/atr_chip/setup.tcl
+
+stage_begin finish
+set build_dir  build/atr_chip_eco
+set report_dir $build_dir/reports/finish
+file mkdir $report_dir
+set_thread_count 4
+
+# --- Design -------------------------------------------------------
+set extra_libs [hard_block_views lib]
+dict for {corner file} $pad_libs { dict lappend extra_libs $corner $file }
+read_kit_libs $corners $macros $extra_libs
+read_db $build_dir/change.odb
+
+set block [ord::get_db_block]
+set die_side [ord::dbu_to_microns [[$block getDieArea] dx]]
+
+write_verilog $build_dir/final.v
+stage_end final
+
+# --- GDS ----------------------------------------------------------
+# As in the release flow: every cell from its own layout, then the
+# seal ring, the tile fill of Activ and GatPoly, the kit's metal fill
+# and the small metal squares where its bars do not fit.
+set gds_dir $build_dir/gds
+file mkdir $gds_dir
+
+set lefs [concat [list $kit_tech_lef $kit_cell_lef] \
+    [lmap macro $macros { kit_macro_lef $macro }] $pad_lefs [hard_block_views lef]]
+set layouts [list $kit_dir/gds/sg13g2_stdcell.gds $kit_dir/gds/sg13g2_io.gds \
+    $kit_dir/gds/bondpad_70x70.gds]
+foreach macro $macros {
+    lappend layouts [lindex [glob $kit_dir/gds/$macro.gds $sram_dir/gds/$macro.gds] 0]
+}
+lappend layouts $partition_gds
+foreach file $layouts {
+    if {![file exists $file]} { error "missing layout $file" }
+}
+
+set klayout_env [list env PDK=ihp-sg13g2 PDK_ROOT=$::env(PDK_ROOT) \
+    KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout]
+
+# A KLayout script that stops early can still end with status 0, so
+# each output is removed first and looked for after.
+proc klayout_step {output log args} {
+    file delete -force $output
+    exec {*}$::klayout_env klayout {*}$args >& $log
+    if {![file exists $output]} { error "no $output, see $log" }
+}
+
+file mkdir $build_dir/logs
+klayout_step $gds_dir/merged.gds $build_dir/logs/gds_merge.log -zz -r flow/atr_chip/stream.py \
+    -rd design=$build_dir/final.def -rd gds=$gds_dir/merged.gds \
+    -rd map=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+    -rd lefs=[join $lefs " "] -rd layouts=[join $layouts " "]
+
+set scripts $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+klayout_step $gds_dir/sealed.gds $build_dir/logs/sealring.log -n sg13g2 -zz -r $scripts/sealring.py \
+    -rd width=$die_side -rd height=$die_side \
+    -rd input=$gds_dir/merged.gds -rd output=$gds_dir/sealed.gds
+
+klayout_step $gds_dir/front_filled.gds $build_dir/logs/fill_front.log -zz -r flow/atr_chip/fill_front.py \
+    -rd input=$gds_dir/sealed.gds -rd output=$gds_dir/front_filled.gds
+
+klayout_step $gds_dir/filled.gds $build_dir/logs/fill_metal.log -n sg13g2 -zz -r $scripts/filler.py \
+    -rd output_file=$gds_dir/filled.gds -rd no_activ $gds_dir/front_filled.gds
+
+klayout_step $gds_dir/gaps_filled.gds $build_dir/logs/fill_gaps.log -zz -r flow/atr_chip/fill_gaps.py \
+    -rd input=$gds_dir/filled.gds -rd output=$gds_dir/gaps_filled.gds
+
+file copy -force $gds_dir/gaps_filled.gds $build_dir/final.gds
