@@ -361,6 +361,7 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 .PHONY: ci
 ci:
 	$(MAKE) bench
+	$(MAKE) check-host-queue
 	$(MAKE) mutants
 	$(MAKE) coverage
 	$(MAKE) atr_corr-place

@@ -10,7 +10,7 @@ CHECK_DIR      := $(BUILD)/checks
 CHECK_CASES    := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
-          check-current-density check-ir-share check-bus-slack
+          check-current-density check-ir-share check-bus-slack check-host-queue
 
 .PHONY: checks checks-bad $(CHECKS)
 checks:
@@ -65,6 +65,29 @@ check-known-outputs:
 	        > $(CHECK_DIR)/known_outputs/$$view/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(CHECK_DIR)/known_outputs/$$view/sim.log; \
 	    python3 scripts/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
 	done; exit $$status
+
+# ------------------------------------------------------------------
+# Host queue of release 1.3
+# ------------------------------------------------------------------
+# The host of the patched copy alone, in a testbench of its own. A drop
+# in the cycle of a pop, of a write or of a read's sample, and the wrap
+# of DROPPED, cannot be aimed at from the pins.
+host_queue_rtl = rtl/lib/atr_clock_gate.sv rtl/lib/atr_sync2.sv rtl/chip/atr_host_spi.sv \
+                 rtl/chip/atr_host_pps.sv rtl/chip/atr_host_queue.sv rtl/chip/atr_host.sv
+host_queue_models = $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(call host_queue_bench,RTL_ROOT,WORK) as one shell command. It fails
+# unless the run prints its PASS line and no FAIL line.
+host_queue_bench = { mkdir -p $(2) \
+    && printf '%s\n' $(host_queue_models) $(addprefix $(1)/,$(host_queue_rtl)) eco/atr_host_tb.sv > $(2)/files.f \
+    && { $(call simulate,$(2)/files.f,atr_host_tb,1,) > $(2)/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(2)/sim.log; }; \
+    grep -E '^(FAIL|HOST QUEUE|SIMULATION EXIT)' $(2)/sim.log || true; \
+    grep -qx 'HOST QUEUE PASS' $(2)/sim.log && ! grep -qE '^(FAIL|SIMULATION EXIT)' $(2)/sim.log; }
+
+# The copy's design file is made by eco.mk, which is read after this
+# file, so the copy is reached through its phony target.
+check-host-queue: eco-sources
+	@$(call host_queue_bench,$(ECO_SRC),$(CHECK_DIR)/host_queue)
 
 # ------------------------------------------------------------------
 # Power grid
