@@ -136,8 +136,9 @@ broken_chain        := ^FAIL +chain [0-9]+ +pattern of [0-9]+ bits not found
 unknown_output      := ^FAIL +rtl/unknown_outputs +[1-9][0-9]* times
 over_current        := ^FAIL +VDD +Metal1 .* limit +[0-9.]+ mA
 over_drop           := ^FAIL +total/VDD +[0-9.]+ %
+host_saturates      := ^FAIL +wrap +register 0e read 00ff, expected 0000
 
-checks-bad:
+checks-bad: check-host-queue-bad
 	@mkdir -p $(CHECK_DIR)/bad
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing \
 	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_session.log),flat_timing,$(missing_netlist))
@@ -158,3 +159,13 @@ checks-bad:
 	$(call expect_failure,$(unrouted) FLAT_EXTRA_SDC=$(CHECK_CASES)/bus_slack_short_stage.sdc CHECK_CHIP_DEF=none \
 	    CHECK_REPORTS=$(CHECK_DIR)/bad/bus_slack_short_stage \
 	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bad/bus_short_session.log),bus_slack_short_stage,$(short_stage))
+
+# The host bench on a further copy of the patched RTL, in which DROPPED
+# stops at 255, must fail at the wrap.
+.PHONY: check-host-queue-bad
+check-host-queue-bad: eco-sources
+	@rm -rf $(CHECK_DIR)/bad/host_queue
+	@mkdir -p $(CHECK_DIR)/bad/host_queue
+	cp -r $(ECO_SRC)/rtl $(CHECK_DIR)/bad/host_queue/
+	patch -d $(CHECK_DIR)/bad/host_queue -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/host_counter_saturates.patch
+	$(call expect_failure,$(call host_queue_bench,$(CHECK_DIR)/bad/host_queue,$(CHECK_DIR)/bad/host_queue/run),host_queue,$(host_saturates))
