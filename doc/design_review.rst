@@ -256,3 +256,91 @@ fix in the specification and the run that covers it. S2 above is closed by
      - The accepted list keeps the rule at lags 799 and 800, and accepted
        bursts take fingers only from the accepted list.
      - test=ahead_lists (windows 4 and 5)
+
+Release 1.3 change
+==================
+
+The dropped-record count and the new CHIP_ID of release 1.3, built as a
+functional ECO on the frozen release 1.2 layout, were reviewed once in the
+plan, before design work, by a reader who had the requirements, the plan
+and the released design (specification, host RTL, layout scripts and
+sign-off configuration), and who looked for all three kinds of failure.
+The following table gives each failing case, its fix in the specification
+and the run or check that covers it. A run named ``test=NAME`` is a run of
+the patched chip testbench, and ``check-host-queue`` is the project check
+that runs the testbench of the patched host alone. The ECO layout has not
+been built yet, so the rows that name its sign-off, its gate-level runs or
+its equivalence are not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 30 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Most clock leaves of the host are gated (the 16 queue entries, the
+       code words, the Doppler table and the active settings). A counter on
+       a leaf below a queue entry's gate gets no edge in a drop cycle,
+       because every entry gate is closed while the queue holds 16 and
+       accepts nothing, so DROPPED stays 0.
+     - high
+     - The new registers hang only on free-running leaf nets of the host's
+       branch, or on one new leaf buffer on a free-running net one level
+       above a leaf. A gated leaf is never used.
+     - test=late_pass at gate level on the ECO netlist (DROPPED 2 after
+       its drops), equivalence of the ECO netlist to the patched RTL
+   * - E2
+     - The new reset pins cannot simply join the reset leaves next to them.
+       The layout holds every reset tree net against changes, and a leaf
+       that already drives 8 loads would exceed the fanout limit of 8. The
+       same limit holds for the scan-enable nets.
+     - medium
+     - The new reset pins join reset leaves whose room under the limit adds
+       up to 8, or one new reset leaf buffer on a tree net with room. The
+       hold is lifted only for the connection and set again. The same rule
+       holds for scan enable, and recovery and removal of the new pins are
+       timed.
+     - the ECO's sign-off electrical and timing checks (fanout, recovery,
+       removal)
+   * - E3
+     - The cycle-level cases cannot be reached from the pins. Nothing at
+       the pins shows the cycle of a drop, the model masks status reads
+       while a loop runs, the chip testbench already has its twelve runs,
+       and a further testbench must have the chip as its top and does not
+       count at a release.
+     - medium
+     - Counts of one to a few are read in the existing run that drops
+       records. A drop with a pop in the same cycle, a read whose sample
+       falls in a drop cycle and the wrap are checked by a testbench of the
+       host's queue and counter, run as a project check in make checks and
+       CI.
+     - test=late_pass (DROPPED 0 with the queue full, 2 after its two
+       drops, 0 after reset), check-host-queue, which fails in checks-bad
+       on a copy whose count stops at 255
+   * - E4
+     - A clear by a write loses drops. A host that reads 3 and then writes
+       to clear leaves at least 190 cycles between the read's sample and
+       the clear, and a drop inside them is never counted. The host only
+       needs to clear because the count saturates.
+     - medium
+     - DROPPED counts modulo 256 from reset with no clear and no
+       saturation, like the upper byte of LOOKAHEAD, and the host takes
+       the difference of two reads. Writes to 0x0E have no effect.
+     - check-host-queue (wrap after 256 drops, writes to 0x0E alone and
+       in a drop cycle), test=late_pass (a write to 0x0E leaves 2),
+       test=reset (a write to 0x0E after reset)
+   * - E5
+     - The project checks read release 1.2's folders and constants. The
+       scan shift simulation and flat timing read the chip's own sign-off
+       output, and the four-state check expects CHIP_ID DA71. An ECO
+       configuration under its own name would be judged on release 1.2's
+       netlist and pass, or fail on the new ID.
+     - medium
+     - Every project check runs on the ECO's sign-off output, netlist and
+       patched RTL, and make signoff runs them for both layouts. The
+       four-state check's CHIP_ID (DA72) is part of the test patch.
+     - make signoff log, with the project checks run on both layouts
