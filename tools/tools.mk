@@ -57,11 +57,12 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 # it runs in the resolved folder with every input one level below.
 # Scan is held off and the scan outputs leave both designs.
 #
-# $(call equiv,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR)
+# $(call equiv,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR[,DIR])
+# DIR defaults to build/LEVEL/equiv.
 define equiv
-	rm -rf build/$(1)/equiv
-	$(call equiv_inputs,$(1),$(2),$(3),$(4),build/$(1)/equiv)
-	$(call equiv_check,build/$(1)/equiv)
+	rm -rf $(or $(5),build/$(1)/equiv)
+	$(call equiv_inputs,$(1),$(2),$(3),$(4),$(or $(5),build/$(1)/equiv))
+	$(call equiv_check,$(or $(5),build/$(1)/equiv))
 endef
 
 # The inputs and job of one check in DIR. A level's macros are read
