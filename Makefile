@@ -32,6 +32,8 @@ help:
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
 	@echo "make signoff                every level from its sources to GDS, and its sign-off"
+	@echo "make atr_chip_eco-finish    release 1.3: the change on release 1.2's final layout"
+	@echo "make signoff-atr_chip_eco   its sign-off (checks-eco, equiv-atr_chip_eco, eco-bad-clock)"
 	@echo "make views-check-bad        the views check must fail on a copy with one SPEF net dropped"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -326,12 +328,16 @@ $(addsuffix -picture,$(LEVELS)): %-picture:
 .PHONY: bench mutants coverage early signoff $(addprefix signoff-,$(LEVELS))
 # Every level and every own check runs even when one fails, so that one
 # call lists all the misses; the call fails if any of them failed.
+# Release 1.2 goes first, then the release 1.3 change on its layout.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-atr_corr || status=1; \
 	$(MAKE) signoff-atr_chip || status=1; \
 	$(MAKE) equiv-atr_chip || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) signoff-atr_chip_eco || status=1; \
+	$(MAKE) equiv-atr_chip_eco || status=1; \
+	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds

@@ -4,10 +4,14 @@
 # Every check reads the sign-off output of both levels (CHECK_OUT) and
 # writes its reports to build/checks/NAME. A check that cannot run
 # fails, as does its bad case if it passes.
-CHECK_OUT      ?= $(BUILD)/signoff
-CHECK_CHIP_DEF ?= $(BUILD)/atr_chip/final.def
-CHECK_DIR      := $(BUILD)/checks
-CHECK_CASES    := tests/cases
+# A change's checks give its own folders, chain lengths and patched
+# scripts through the same variables.
+CHECK_OUT          ?= $(BUILD)/signoff
+CHECK_CHIP_DEF     ?= $(BUILD)/atr_chip/final.def
+CHECK_SCAN_LENGTHS ?= $(BUILD)/atr_chip/reports/place/scan_lengths.txt
+CHECK_SCRIPTS      ?= scripts
+CHECK_DIR          ?= $(BUILD)/checks
+CHECK_CASES        := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
           check-current-density check-ir-share check-bus-slack check-host-queue
@@ -52,18 +56,17 @@ check-bus-slack:
 # The simulator's own exit status is kept in its log, where the
 # verdict script finds it.
 check-scan-shift:
-	python3 scripts/scan_shift.py prepare $(CHECK_DIR)/scan_shift $(CHECK_OUT) \
-	    $(BUILD)/atr_chip/reports/place/scan_lengths.txt
+	python3 scripts/scan_shift.py prepare $(CHECK_DIR)/scan_shift $(CHECK_OUT) $(CHECK_SCAN_LENGTHS)
 	$(call simulate,$(CHECK_DIR)/scan_shift/files.f,scan_shift_tb,1,$$(cat $(CHECK_DIR)/scan_shift/plusargs)) \
 	    > $(CHECK_DIR)/scan_shift/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(CHECK_DIR)/scan_shift/sim.log
 	python3 scripts/scan_shift.py judge $(CHECK_DIR)/scan_shift/sim.log
 
 check-known-outputs:
 	@status=0; for view in rtl netlist; do \
-	    python3 scripts/known_outputs.py prepare $$view $(CHECK_DIR)/known_outputs/$$view || { status=1; continue; }; \
+	    python3 $(CHECK_SCRIPTS)/known_outputs.py prepare $$view $(CHECK_DIR)/known_outputs/$$view || { status=1; continue; }; \
 	    $(call simulate,$(CHECK_DIR)/known_outputs/$$view/files.f,known_outputs_tb,1,) \
 	        > $(CHECK_DIR)/known_outputs/$$view/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(CHECK_DIR)/known_outputs/$$view/sim.log; \
-	    python3 scripts/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
+	    python3 $(CHECK_SCRIPTS)/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
 	done; exit $$status
 
 # ------------------------------------------------------------------

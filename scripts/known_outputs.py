@@ -34,13 +34,15 @@ def fail(message):
 # Inputs
 # ------------------------------------------------------------------
 # The RTL comes from the chip's design description, the netlist run
-# takes both levels' synthesized netlists.
+# takes both levels' synthesized netlists. KNOWN_DESIGN and
+# KNOWN_NETLISTS name others, such as those of a change.
 def prepare(view, work):
     if view == "rtl":
-        design = json.loads(Path("designs/atr_chip.json").read_text())
+        design = json.loads(Path(os.environ.get("KNOWN_DESIGN", "designs/atr_chip.json")).read_text())
         sources = [Path(name) for name in design["files"]]
     elif view == "netlist":
-        sources = [Path("build/atr_chip/synth.v"), Path("build/atr_corr/synth.v")]
+        netlists = os.environ.get("KNOWN_NETLISTS", "build/atr_chip/synth.v build/atr_corr/synth.v")
+        sources = [Path(name) for name in netlists.split()]
     else:
         fail(f"unknown view {view}")
     for path in CELL_MODELS + sources:

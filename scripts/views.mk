@@ -13,13 +13,23 @@ views_env     = VIEWS_FROM=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIE
 # The layouts are brought up to date only where they are built. A
 # folder named in VIEWS_FROM is taken as it stands, and the commit
 # that built it is not known here.
+# VIEWS_LAYOUTS names the targets that build the layouts of another
+# folder, which is then taken as built from this commit too.
+VIEWS_LAYOUTS ?=
 ifeq ($(VIEWS_FROM),$(BUILD))
 views_layouts    := atr_corr-gds atr_chip-gds atr_corr-abstract
+views_copy_commit = $$commit
+else ifneq ($(VIEWS_LAYOUTS),)
+views_layouts    := $(VIEWS_LAYOUTS)
 views_copy_commit = $$commit
 else
 views_layouts    :=
 views_copy_commit = unrecorded
 endif
+
+# The key under which a level's sign-off report names its final DEF
+views_def_key_atr_corr ?= build/atr_corr/final.def
+views_def_key_atr_chip ?= build/atr_chip/final.def
 
 # ------------------------------------------------------------------
 # Parasitics
@@ -38,7 +48,7 @@ define views_spef
 	@report=$(VIEWS_FROM)/signoff/$(1)/report.json; \
 	test -f $$report || { echo "no sign-off report of $(1) in $(VIEWS_FROM)/signoff"; exit 1; }; \
 	named=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
-	    $$report build/$(1)/final.def); \
+	    $$report $(views_def_key_$(1))); \
 	actual=$$(sha256sum < $(VIEWS_FROM)/$(1)/final.def | cut -c1-64); \
 	if [ "$$named" != "$$actual" ]; then \
 	    echo "sign-off's extraction of $(1) is of another layout: run make signoff-$(1)"; exit 1; fi

@@ -5,10 +5,14 @@ foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 source flow/atr_chip/setup.tcl
 
 # The change reads the final database of release 1.2 and writes its
-# own folder, so the release 1.2 stages stay as they are.
+# own folder, so the release 1.2 stages stay as they are. ECO_OUT
+# names another folder, and ECO_BAD_CLOCK = 1 hangs the counter on a
+# queue entry's gated leaf, a bad case that equivalence must fail.
 stage_begin change
 set start_dir  $build_dir
 set build_dir  build/atr_chip_eco
+if {[info exists ::env(ECO_OUT)]} { set build_dir $::env(ECO_OUT) }
+set bad_clock [expr {[info exists ::env(ECO_BAD_CLOCK)] && $::env(ECO_BAD_CLOCK)}]
 set report_dir $build_dir/reports/change
 file mkdir $report_dir
 set_thread_count 4
@@ -360,7 +364,20 @@ proc hang {insts pin nets what} {
     return [lmap name [dict keys $used] { $::block findNet $name }]
 }
 
+if {$bad_clock} {
+    set clock_leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match u_host.u_queue.g_entry* [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        if {[free_running [$clock_pin getNet]]} continue
+        dict set clock_leaves [[$clock_pin getNet] getName] [$clock_pin getNet]
+    }
+    set max_fanout 64
+    puts "change: bad case, [dict size $clock_leaves] gated leaves of the queue entries"
+}
 set clock_nets [hang $counter_regs CLK [dict values $clock_leaves] clock]
+set max_fanout 8
 
 # --- Reset --------------------------------------------------------
 # Reset-tree leaves drive RESET_B pins only.
