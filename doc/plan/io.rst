@@ -230,7 +230,7 @@ hexadecimal. A shadowed register reads back its shadow copy.
 ============ ================ ============ ======== ===================================================
 Address      Name             Access       Reset    Content
 ============ ================ ============ ======== ===================================================
-0x00         CHIP_ID          RO           DA71
+0x00         CHIP_ID          RO           DA72     release 1.3; DA71 in releases 1.0 to 1.2
 0x01         CTRL             RW           0000     bit 0 RUN, bit 1 CAPTURE, bit 2 IRQ_EN
 0x02         STATUS           RO           see text bit 0 window frozen, bit 1 preamble spectrum
                                                     ready, bit 2 COMMIT pending, bits 12:8 record
@@ -249,6 +249,10 @@ Address      Name             Access       Reset    Content
 0x0D         LOOKAHEAD        RO           0000     bits 15:8 look-ahead bursts cancelled, modulo
                                                     256, bits 7:0 positions that saturated with
                                                     the stored gains, held at 255
+0x0E         DROPPED          RO           0000     bits 7:0, records dropped because the queue
+                                                    held 16, counted from reset modulo 256
+                                                    (release 1.3; reads 0000 in releases 1.0
+                                                    to 1.2)
 0x10 to 0x17 PRE_CODE         RW shadowed  see text preamble chip i in bit (i mod 16) of
                                                     0x10 + i/16, bit 15 of 0x17 unused
 0x18, 0x19   DATA_CODE        RW shadowed  259F,    data chip i in bit (i mod 16) of 0x18 + i/16,
@@ -352,6 +356,17 @@ no effect, so the host reads the count in STATUS before it reads a
 record. A push and a pop in one cycle both take effect, and the count
 stays the same unless the push was dropped. Setting OVERFLOW wins over a
 clear by FLAGS in the same cycle.
+
+From release 1.3 DROPPED counts each dropped record in the cycle of the
+drop, that is whenever a push finds the count at 16, with a pop in the
+same cycle or without. The count has no clear and no saturation, like
+the upper byte of LOOKAHEAD. The host takes the difference of two reads,
+which loses no drop as long as it reads at least once every 255 drops.
+A clear by a write was rejected, because a drop between the read and the
+write frame would be lost, so writes to 0x0E have no effect. A read
+returns the count as it stands when the word is fetched, so a drop in
+that cycle shows at the next read. OVERFLOW, FLAGS and irq behave as in
+release 1.2, which drops records in the same way but does not count them.
 
 irq is driven from a register that holds IRQ_EN and (count not 0 or
 OVERFLOW), one cycle after the condition.

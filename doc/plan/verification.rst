@@ -657,6 +657,44 @@ M2   The second half of a product pair enters the     Product reads are never he
      lane in the cycle after its first half.          starts even in each stage. 218,112 pairs.
 ==== ================================================ ================================================
 
+Release 1.3 change
+------------------
+
+Release 1.3 adds DROPPED and changes CHIP_ID as an ECO on the release 1.2
+layout, so its testbench, model and checks are patches applied to a copy
+of the sources (``make eco-sources``). The testbench keeps its twelve
+runs, and the patched runs differ from release 1.2's as given in the
+following table.
+
+================== ==================================================================
+Run or check       Release 1.3 content
+================== ==================================================================
+late_pass          DROPPED reads 0 with the queue full and nothing dropped, 2 after
+                   the two drops, 2 after a write of FFFF to 0x0E, 2 after OVERFLOW
+                   is cleared and the queue read, and 0 after a reset at the end.
+                   The second dropped burst gives no record.
+reset              CHIP_ID reads DA72. The burst read of the reset values runs
+                   through 0x0E, and 0x0E is among the read-only addresses written.
+check-host-queue   a testbench of the patched host alone (eco/atr_host_tb.sv), timed
+                   from the host's internal fetch and write strobes
+known outputs      CHIP_ID DA72 in the four-state run
+================== ==================================================================
+
+The host testbench covers what the pins cannot aim at: a drop with a pop
+in the same cycle (counted, 16 records become 15), a drop in the cycle
+before a read's sample (shown by that read) and in the sample cycle
+itself (shown by the next read), writes of FFFF and 0000 to 0x0E in and
+out of a drop cycle (the count is kept), the wrap from 255 to 0 after
+256 drops with OVERFLOW still set, a FLAGS clear in a drop cycle
+(OVERFLOW stays set), and reset. It runs in about a second. Its bad case
+(``check-host-queue-bad``) is a copy of the patched RTL whose count
+stops at 255, and it fails on ``register 0e read 00ff, expected 0000``.
+
+Run against release 1.2's RTL, the patched ``late_pass`` fails with 15
+errors (such as ``register 0e read 0000, expected 0002``) and ``reset``
+with 33 (``register 00 read da71, expected da72``). Both pass on the
+patched RTL, and the sign-off bench check passes all twelve patched runs.
+
 Open cases
 ----------
 

@@ -463,17 +463,21 @@ set file [open $start_dir/reports/place/scan_lengths.txt]
 set lengths [read $file]
 close $file
 set out [open $build_dir/reports/scan_lengths.txt w]
+set totals {}
 foreach line [split [string trim $lengths] \n] {
-    if {[regexp {^chain\s+(\d+)\s+chip\s+(\d+)\s+partition\s+(\d+)\s+total\s+(\d+)} $line -> index own inner total]} {
-        if {$index == $chain} {
-            incr own 8
-            incr total 8
-        }
-        set line [format "chain %-2d chip %5d  partition %5d  total %5d" $index $own $inner $total]
+    if {![regexp {^chain\s+(\d+)\s+chip\s+(\d+)\s+partition\s+(\d+)\s+total\s+(\d+)} $line -> index own inner total]} continue
+    if {$index == $chain} {
+        incr own 8
+        incr total 8
     }
-    puts $out $line
+    lappend totals $total
+    puts $out [format "chain %d  chip %5d  partition %5d  total %5d" $index $own $inner $total]
 }
+set spread [expr {double([tcl::mathfunc::max {*}$totals] - [tcl::mathfunc::min {*}$totals]) \
+    / [tcl::mathfunc::max {*}$totals]}]
+puts $out [format "spread %.1f %%" [expr {100 * $spread}]]
 close $out
+if {$spread > 0.05} { flow_fail [format "scan chain lengths differ by %.1f %%" [expr {100 * $spread}]] }
 
 # ------------------------------------------------------------------
 # Placement and routing of a set of new cells
@@ -604,10 +608,10 @@ proc route_cells {cells nets} {
         -top_routing_layer [lindex $::signal_layers end]
 }
 
-# The old nets whose pins changed: the tapped signals, the read data,
-# the leaves and the chain link
-set changed_nets [concat $tapped $clock_nets $reset_nets $enable_nets [list $link_net]]
-route_cells $added $changed_nets
+# Every start net whose pins changed (tapped signals, read data,
+# leaves, the chain link) reaches a new cell, so the new cells' nets
+# are all that is routed again.
+route_cells $added {}
 
 # ------------------------------------------------------------------
 # Hold
