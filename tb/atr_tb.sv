@@ -241,7 +241,7 @@ module atr_tb;
             logic [1:0] expected_cs_n;
             logic       expected_rd_n;
 
-            #(period_ns / 4.0);
+            #(PERIOD_NS / 4.0);
             count         = model.frame_count;
             expected_cnv  = !test_mode && count < 8;
             expected_cs_n = test_mode ? 2'b11 : (count >= 8 && count < 24) ? 2'b10
