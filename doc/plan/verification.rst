@@ -343,33 +343,41 @@ Results
 The results of the runs at the release 1.2 RTL are given in the
 following table (Verilator 5.046, ``--timing``, 8.333 ns). Times are the
 CPU seconds that the sign-off bench check of the chip reports for each
-run at commit ``dcd8882``, with four runs at a time on a shared and
-heavily loaded machine, 84 s in all against the guideline of 40 s. The
-constant clock half period of ``8c9d8ae`` cut the check of the twelve
-runs of release 1.1 from 88.1 to 73.1 s on that machine (17.9% fewer
-instructions), and the tie case of ``ties`` added 36,440 cycles.
+run once the quarter-period check waits a constant delay, with four runs
+at a time on a shared machine at a load of 18 to 20, 72 s in all against
+the guideline of 40 s. The same check took 96 s before that change, at a
+load of 1 to 4, and the partition's check 91 s against 58 s after it. Run
+one by one from their command files, with the old and the new build side
+by side, the twelve runs took 67.4 and 49.8 CPU seconds. The tie case of
+``ties`` added 36,440 cycles.
 
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
 ============ ========= ======= =============================
-workload     1,368,394 13.9 s  pass, ``pass_cycles`` 418,764
-late_pass    929,733   9.8 s   pass
-lags         470,665   4.9 s   pass
-lookahead    336,969   3.5 s   pass
-ahead_lists  1,173,753 11.8 s  pass
-ahead_loop   1,185,599 12.5 s  pass
+workload     1,368,394 13.5 s  pass, ``pass_cycles`` 418,764
+late_pass    929,733   9.5 s   pass
+lags         470,665   4.4 s   pass
+lookahead    336,969   3.7 s   pass
+ahead_lists  1,173,753 12.3 s  pass
+ahead_loop   1,185,599 11.7 s  pass
 adc_frame    15,784    0.2 s   pass
-settings     528,053   5.1 s   pass
+settings     528,053   5.4 s   pass
 pps          238,128   2.5 s   pass
 reset        411,374   4.2 s   pass
-fingers      240,487   2.6 s   pass
-ties         250,207   3.2 s   pass (fails on release 1.1 at REC8 of hydrophone 1)
+fingers      240,487   2.5 s   pass
+ties         250,207   2.6 s   pass (fails on release 1.1 at REC8 of hydrophone 1)
 ============ ========= ======= =============================
 
-Nearly all of the time is the chip's own evaluation, about 30,000
+Nearly all of the time is the chip's own evaluation, about 31,000
 instructions a cycle (callgrind, first 40,000 cycles of run ``ties``). The
-reference model and the pin checks take about 2 % of it. The cycles are
-set by the windows and passes of the cases, and a run cannot simply wait
+reference model and the pin checks take about 2 % of it, and a testbench
+that only drives the clock and the reset runs the idle chip at about 80 %
+of the CPU time per cycle of run ``pps``. Of the 7.15 million cycles of
+the twelve runs, the sequencer's loops take 69 % and the capture fills,
+at one sample every 40 cycles, 28 % (a probe of the sequencer's state in a
+separate build). A forward operation takes 11,360 cycles, a shift
+operation about 12,400 and a burst about 11,000. The cycles are thus set
+by the windows and passes of the cases, and a run cannot simply wait
 less, because every wait also places the samples of the windows after it.
 A shorter wait moves the capture image and the decimated samples of those
 windows. With the first fill started before the wait for the preamble
@@ -383,7 +391,11 @@ look-ahead passes that they were not written for, ``late_pass`` failed and
   and a cycle then takes 22 % more instructions. With the constant half
   period the checks of the chip and the partition fell from 88.1 s and
   85.2 s (commit ``dfd48fa``) to 73.1 s and 70.4 s on the same day, with
-  the same cycles and the same output.
+  the same cycles and the same output. The quarter-period check of
+  ``adc_frame`` later waited a quarter of ``+period_ns`` in the same way.
+  With a quarter of ``PERIOD_NS`` the first 40,000 cycles of ``ties`` and
+  ``pps`` take 17.5 % fewer instructions, and every run gives the same
+  output line for line.
 * No check adds a time step of its own to every cycle. One more step in
   every cycle, even one that only reads pins, costs 32 % more. Pins change
   only at clock edges in these simulations, so a pin that must be judged
