@@ -16,13 +16,14 @@ gds   = "build/atr_chip_eco/final.gds"
 # ------------------------------------------------------------------
 # The change adds eight registers, their logic and their clock, reset
 # and scan connections, so the netlist, the logic and the clock tree
-# cannot be kept. Fillers are removed where the new cells stand and
-# new ones close the gaps left over.
+# cannot be kept. Fillers are removed where the new cells stand and new
+# ones close the gaps left over. The frozen check leaves fillers out of
+# placement by itself and fails an except that matches no change
+# (run 046), so the fillers are not listed under except.
 [frozen]
 start  = "build/atr_chip/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers give way where the new cells of the change stand; logic and clock_tree are not kept because the change adds eight registers with their logic and eight clock sinks on free-running leaves"
+reason = "logic and clock_tree are not kept because the change adds eight registers with their logic, and eight clock sinks on free-running leaves of the host; fillers, which give way where the new cells stand, are not counted by the placement item"
 
 # ------------------------------------------------------------------
 # Goals of the change
