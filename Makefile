@@ -364,15 +364,30 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-.PHONY: ci
+# Four streams run side by side, each sign-off run on four cores: the
+# testbench, mutants and coverage of each level (one build of the
+# testbench serves all three), and the layout stream with the checks
+# that need no routed layout. The change of release 1.3 is a level of
+# its own here, on its patched sources.
+CI_CORES ?= 4
+CI_TESTS := lock,design,bench,mutants,coverage
+
+.PHONY: ci ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_eco ci-layout
 ci:
-	$(MAKE) bench
+	$(MAKE) -j4 --output-sync=target ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_eco ci-layout
+
+ci-tests-atr_corr ci-tests-atr_chip:
+	$(SIGNOFF) run signoff/$(@:ci-tests-%=%).toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_$(@:ci-tests-%=%)
+
+ci-tests-atr_chip_eco: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/atr_chip_eco.toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_atr_chip_eco
+
+ci-layout:
 	$(MAKE) check-host-queue
-	$(MAKE) mutants
-	$(MAKE) coverage
 	$(MAKE) atr_corr-place
 	$(MAKE) equiv-atr_corr
 	$(MAKE) early
+	$(MAKE) early-eco
 	$(MAKE) check-floorplan
 	$(MAKE) checks-bad
 

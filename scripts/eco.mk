@@ -165,3 +165,23 @@ views-eco:
 
 views-eco-check:
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
+# ------------------------------------------------------------------
+# Early sign-off of the change
+# ------------------------------------------------------------------
+# Constraints and taps on the patched synthesis, as for the chip
+.PHONY: early-eco
+early-eco: $(ECO_DIR)/synth.v $(corr_abstract)
+	$(SIGNOFF) run signoff/atr_chip_eco.toml --early $(ECO_DIR)/synth.v --out $(BUILD)/ci/early_atr_chip_eco
+
+# ------------------------------------------------------------------
+# Pictures of the change
+# ------------------------------------------------------------------
+# The whole die, and the host's corner with the new cells in red
+.PHONY: atr_chip_eco-picture
+atr_chip_eco-picture: $(ECO_LAYOUT)/final.odb
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(ECO_LAYOUT)/logs/picture.log \
+	    flow/atr_chip_eco/picture.tcl > /dev/null
+	klayout -zz -r flow/atr_chip_eco/picture_change.py -rd def_path=$(ECO_LAYOUT)/final.def \
+	    -rd lef=$(kit_platform)/lef/sg13g2_stdcell.lef -rd png=$(ECO_LAYOUT)/reports/change.png \
+	    -rd area="2380 1000 2475 1135"
