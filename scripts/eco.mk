@@ -123,7 +123,7 @@ ECO_CHECK_OUT := $(ECO_CHECK_DIR)/out
 eco_check_variables = CHECK_OUT=$(ECO_CHECK_OUT) CHECK_DIR=$(ECO_CHECK_DIR) \
     CHECK_CHIP_DEF=$(ECO_LAYOUT)/final.def CHECK_SCAN_LENGTHS=$(ECO_LAYOUT)/reports/scan_lengths.txt \
     CHECK_SCRIPTS=$(ECO_SRC)/scripts KNOWN_DESIGN=$(ECO_DESIGN) \
-    KNOWN_NETLISTS="$(ECO_CHECK_OUT)/atr_chip/layout/final.v $(BUILD)/atr_corr/synth.v"
+    KNOWN_NETLISTS="$(ECO_CHECK_OUT)/atr_chip/layout/final.v $(ECO_CHECK_OUT)/atr_corr/layout/final.v"
 
 .PHONY: signoff-atr_chip_eco checks-eco drc-extra-eco
 signoff-atr_chip_eco: $(ECO_LAYOUT)/final.gds $(ECO_DESIGN) $(corr_abstract)

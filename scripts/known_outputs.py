@@ -43,6 +43,9 @@ def prepare(view, work):
     elif view == "netlist":
         netlists = os.environ.get("KNOWN_NETLISTS", "build/atr_chip/synth.v build/atr_corr/synth.v")
         sources = [Path(name) for name in netlists.split()]
+        # A layout netlist holds the bond pads, which have no model.
+        if any("bondpad_70x70" in path.read_text() for path in sources if path.is_file()):
+            sources.append(Path("scripts/known_outputs_pads.v"))
     else:
         fail(f"unknown view {view}")
     for path in CELL_MODELS + sources:
