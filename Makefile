@@ -331,17 +331,21 @@ $(addsuffix -picture,$(LEVELS)): %-picture:
 # Release 1.2 goes first, then the release 1.3 change on its layout.
 signoff:
 	@status=0; \
-	$(MAKE) signoff-atr_corr || status=1; \
-	$(MAKE) signoff-atr_chip || status=1; \
+	$(MAKE) signoff-atr_corr SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) signoff-atr_chip SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) equiv-atr_chip || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) signoff-atr_chip_eco || status=1; \
+	$(MAKE) signoff-atr_chip_eco SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) equiv-atr_chip_eco || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
+# make signoff applies the release bars (SIGNOFF_FLAGS = --release),
+# under which nothing may be open; a level's own target does not.
+SIGNOFF_FLAGS ?=
+
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 signoff-atr_chip: $(corr_abstract)
 

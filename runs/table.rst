@@ -30,6 +30,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 043   both      release          +0.276   0      +0.094   0         0     752,680    c4979cf
 044   atr_chip  sign-off, part   n/a      n/a    n/a      0         0     n/a        c4979cf
 045   both      release          +0.336   0      +0.103   0         0     762,496    c8516d5
+046   atr_chip  ECO, sign-off    +0.238   0      +0.103   0         0     763,394    2c351f4
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -52,3 +53,8 @@ Run 042's figures are the chip's sign-off at fd98dd5 (the partition's at
 c54c619: +0.245 and +0.139 ns). Run 043 is the release run of release
 1.1 from a clean checkout; its figures are the chip's (the partition's:
 +0.245 and +0.139 ns, 276,660 um2).
+
+Run 046 is the release 1.3 change on the final layout of release 1.2
+(run 045 rebuilt), signed off under its own configuration atr_chip_eco;
+its commit is that of the recorded figures, and its layout scripts are
+those of 8488705.

@@ -127,7 +127,7 @@ eco_check_variables = CHECK_OUT=$(ECO_CHECK_OUT) CHECK_DIR=$(ECO_CHECK_DIR) \
 
 .PHONY: signoff-atr_chip_eco checks-eco drc-extra-eco
 signoff-atr_chip_eco: $(ECO_LAYOUT)/final.gds $(ECO_DESIGN) $(corr_abstract)
-	$(SIGNOFF) run signoff/atr_chip_eco.toml
+	$(SIGNOFF) run signoff/atr_chip_eco.toml $(SIGNOFF_FLAGS)
 
 checks-eco: $(ECO_DESIGN)
 	@mkdir -p $(ECO_CHECK_OUT)
