@@ -2,9 +2,9 @@
 .. 046_eco_dropped_count.rst      Release 1.3 change as an ECO
 .. ------------------------------------------------------------------
 
-===========================================
+============================================
 Run 046: DROPPED and CHIP_ID as a layout ECO
-===========================================
+============================================
 
 .. image:: images/046_change.png
    :width: 330
