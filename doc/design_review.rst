@@ -268,9 +268,11 @@ sign-off configuration), and who looked for all three kinds of failure.
 The following table gives each failing case, its fix in the specification
 and the run or check that covers it. A run named ``test=NAME`` is a run of
 the patched chip testbench, and ``check-host-queue`` is the project check
-that runs the testbench of the patched host alone. The ECO layout has not
-been built yet, so the rows that name its sign-off, its gate-level runs or
-its equivalence are not yet run.
+that runs the testbench of the patched host alone. The rows that name
+the ECO's sign-off, its gate-level runs and its equivalence were run in
+run 046, where each passed, and the gated-clock bad case of E1 ended in
+the checker's status 2 with the eight counter registers named at their
+clock.
 
 .. list-table::
    :header-rows: 1
