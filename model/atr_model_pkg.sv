@@ -266,6 +266,10 @@ package atr_model_pkg;
         int    peak_shift[2][PEAKS];
         int    peak_exp;
 
+        // Neighbours that an alignment made equal with the higher lag
+        // first, which the chip then exchanges, counted since reset
+        int    exchanges[2];
+
         function new();
             for (int k = 0; k <= 512; k++) begin
                 real value;
@@ -274,6 +278,7 @@ package atr_model_pkg;
             end
             peak_count = '{0, 0};
             peak_exp   = 0;
+            exchanges  = '{0, 0};
         endfunction
 
         function cplx_t twiddle(int e);
@@ -503,6 +508,12 @@ package atr_model_pkg;
                 rep_valid[lag] = 1'b1;
             end
             rep_valid[last] = candidate[last] > candidate[last + 1];
+            for (int e = 1; e < peak_count[list]; e++) begin
+                int held_before = (list_shift >= 16) ? 0 : (peak_mag[list][e - 1] >> list_shift);
+                int held        = (list_shift >= 16) ? 0 : (peak_mag[list][e] >> list_shift);
+                if (list_shift > 0 && held == held_before && peak_lag[list][e] < peak_lag[list][e - 1])
+                    exchanges[list]++;
+            end
             for (int e = 0; e < peak_count[list]; e++) begin
                 int lag  = peak_lag[list][e];
                 int held = (list_shift >= 16) ? 0 : (peak_mag[list][e] >> list_shift);

@@ -813,6 +813,16 @@ module atr_tb;
         void'(scene.add(0, WEAK_ID, start + 300, 0.0, -70.0, 1200.0, 0.5));
         void'(scene.add(0, STRONG_ID, start + 900, 0.0, -70.0, 12000.0, 0.0));
 
+        // Hydrophone 1: a tag with paths at 400, 410 and 394, and one at
+        // 430 that is too far for a finger, so that entries 5 and 6 of the
+        // accepted list (410 and 394) are fingers. Their magnitudes differ
+        // by 2, the higher lag first. The amplitude of the path at 394 was
+        // chosen with the model for exactly these entries.
+        void'(scene.add(1, 16'h4C1E, start + 400, 0.0, -70.0, 4500.0, 0.4));
+        void'(scene.add(1, 16'h4C1E, start + 430, 0.0, -70.0, 2100.0, 1.1));
+        void'(scene.add(1, 16'h4C1E, start + 410, 0.0, -70.0, 1400.0, 1.7));
+        void'(scene.add(1, 16'h4C1E, start + 394, 0.0, -70.0, 1016.0, 2.9));
+
         turn_back_tags();
 
         // THRESHOLD (1,225 at exponent 18) lies below the tag's peak of
@@ -823,8 +833,22 @@ module atr_tb;
         configure(9800, 15, 1, 2, '{-70 & 16'hFF});
         fill_window(2400);
         wait_loop_end(5000);
+
+        // The entries hold for this window only, so the model must still
+        // give the record these fingers before the chip is judged.
+        foreach (model.queue[k]) begin
+            record_t expected = model.queue[k];
+            if (expected.hydro == 1 && expected.finger[0] == 400
+                && (expected.finger[1] != 399 || expected.finger[2] != 410 || expected.finger[3] != 394))
+                fail($sformatf("multipath tag of hydrophone 1: the model gives fingers %0d %0d %0d %0d, not the list it was built for",
+                               expected.finger[0], expected.finger[1], expected.finger[2], expected.finger[3]));
+        end
+
         read_records(model.queue.size(), first_ids);
         check_sent(first_ids, 3);
+        if (records_at(first_ids, 3, 16'h4C1E) != 2 || count_id(first_ids, 16'h4C1E) != 2)
+            fail($sformatf("multipath tag of hydrophone 1 gave %0d records at its paths, %0d with id 4c1e, expected 2",
+                           records_at(first_ids, 3, 16'h4C1E), count_id(first_ids, 16'h4C1E)));
         foreach (first_ids[k])
             if (sent_id(record_hydro[k], record_lag[k], 3) == WEAK_ID && first_ids[k] != WEAK_ID)
                 fail($sformatf("tag at lag 300 under the burst at lag 900 recorded as %04h, sent %04h",
@@ -912,6 +936,7 @@ module atr_tb;
     // ------------------------------------------------------------------
     // No burst is more than four times the tag it lies over, so the
     // sidelobes of the capture image stay below each window's threshold.
+    // The one exception lies past both lists and only sets an exponent.
     // Windows and hydrophones:
     //
     //   window  hydrophone 0                    hydrophone 1
@@ -921,10 +946,11 @@ module atr_tb;
     //   6       L5: tag 760, burst 1,794        L5: tag 550, burst 1,795
     //   7       burst at 994                    burst at 995
     //   8       L5 burst at 194                 L5 burst at 195
-    //   9       multipath: tag 700, burst 880+  -
-    //   10      multipath burst at 80           -
+    //   9       multipath: tag 700, burst 880+  exchange: tag 720, burst 1,296+
+    //   10      multipath burst at 80           exchange burst at 500
     task automatic run_ahead_lists();
         int saturated;
+        int exchanges;
         int none[$];
 
         scene.noise = 150.0;
@@ -959,6 +985,21 @@ module atr_tb;
         void'(scene.add(0, 16'hB4E2, window_start(9) + 880, 0.0, -70.0, 4250.0, 2.5));
         void'(scene.add(0, 16'hB4E2, window_start(9) + 885, 0.0, -70.0, 3230.0, 3.9));
         void'(scene.add(0, 16'hB4E2, window_start(9) + 890, 0.5, -70.0, 3825.0, 6.0));
+
+        // Exchange: a burst with paths at 1,300 and 1,306 (Doppler -72) and
+        // 1,296 (-70) lies over a tag at 720 of hydrophone 1. The burst at
+        // 1,827, past both lists, raises the exponent of the -68 operation
+        // by one, which makes the look-ahead entries at 1,306 (shift 0) and
+        // 1,296 (shift 1) equal with the higher lag first, so the chip must
+        // exchange them. The amplitude of the path at 1,306 was chosen with
+        // the model for exactly this tie. The look-ahead pass takes the
+        // fingers 1,300, 1,301 and 1,306 by their shifts, and the tag's
+        // record shows how well the burst was cancelled.
+        void'(scene.add(1, 16'h3A5C, window_start(9) + 720, 0.0, -70.0, 1500.0, 0.3));
+        void'(scene.add(1, 16'h9D61, window_start(9) + 1300, 0.0, -72.0, 2800.0, 1.0));
+        void'(scene.add(1, 16'h9D61, window_start(9) + 1306, 0.0, -72.0, 1321.3, 2.0));
+        void'(scene.add(1, 16'h9D61, window_start(9) + 1296, 0.0, -70.0, 1430.0, 2.0));
+        void'(scene.add(1, 16'h1234, window_start(9) + 1827, 0.0, -66.0, 6250.0, 0.5));
         turn_back_tags();
 
         reset_chip();
@@ -1023,20 +1064,31 @@ module atr_tb;
         spi_write_burst(REG_DOPPLER, '{-72 & 16'hFF, -70 & 16'hFF, -68 & 16'hFF});
         next_window(12000, 2);
         case_line("multipath", 9, "tag 6A1D at lag 700 of hydrophone 0 under burst B4E2 at 880, 885 and 890.5");
+        case_line("exchange", 9, "tag 3A5C at lag 720 of hydrophone 1 under burst 9D61 at 1,296, 1,300 and 1,306");
+        exchanges = model.correlator.exchanges[LIST_AHEAD];
         fill_window(7200);
         wait_loop_end(5000);
-        expect_records(9, "multipath", '{0}, '{700});
-        expect_lookahead("multipath", 3, saturated);
+
+        // The tie holds for this window only, so the model must still see
+        // it before the chip is judged against the model.
+        exchanges = model.correlator.exchanges[LIST_AHEAD] - exchanges;
+        if (exchanges != 1 || model.store.lag[0] != 1300 || model.store.lag[1] != 1301 || model.store.lag[2] != 1306
+            || model.store.lag[3] != NO_FINGER)
+            fail($sformatf("exchange case: the model gives %0d exchanges and look-ahead fingers %0d %0d %0d %0d, not the case it was built for",
+                           exchanges, model.store.lag[0], model.store.lag[1], model.store.lag[2],
+                           model.store.lag[3]));
+        expect_records(9, "multipath and exchange", '{0, 1}, '{700, 720});
+        expect_lookahead("multipath and exchange", 4, saturated);
 
         // Window 10
         spi_write(REG_SHIFTS, 1);
         spi_write_burst(REG_DOPPLER, '{-70 & 16'hFF});
         next_window(12000, 1);
-        case_line("multipath", 10, "burst B4E2 at lag 80 of hydrophone 0");
+        case_line("multipath", 10, "burst B4E2 at lag 80 of hydrophone 0, burst 9D61 at 500 of hydrophone 1");
         fill_window(8000);
         wait_loop_end(5000);
-        expect_records(10, "multipath, next window", '{0}, '{80});
-        expect_lookahead("ahead_lists", 3, saturated);
+        expect_records(10, "multipath and exchange, next window", '{0, 1}, '{80, 500});
+        expect_lookahead("ahead_lists", 4, saturated);
         if (saturated != 0)
             fail($sformatf("ahead_lists: %0d saturated positions, expected none", saturated));
     endtask
