@@ -29,8 +29,9 @@ SEQ = "rtl/corr/atr_corr_seq.sv"
 PEAK = "rtl/corr/atr_corr_peak.sv"
 TOP = "rtl/corr/atr_corr.sv"
 LANE = "rtl/corr/atr_corr_lane.sv"
+CANCEL = ["rtl/chip/atr_rake_sine.sv", "rtl/chip/atr_cancel_store.sv", "rtl/chip/atr_cancel.sv"]
 
-# The write side of one lane, where mutant 16 sets bit 5 of bank 2's
+# The write side of one lane, where mutant 18 sets bit 5 of bank 2's
 # default address
 WRITE_SIDE = "            if (out_valid[lane] && bank_write_kind) begin\n"
 
@@ -64,9 +65,14 @@ FAR_VALID_HELD = ("    always_ff @(posedge clk) begin\n"
 
 AHEAD_SHOWN = "    assign ahead_shown     = !select[2] && (ahead_count > {1'b0, select[1:0]});"
 
+# The end of a sweep with the stored gains, where chip mutant 96 flips
+# a_now after segment 19 as after the segments before it
+SEGMENT_19 = ("                        if (segment == 5'd19) begin\n"
+              "                            state <= PHASE;\n")
+
 PROOFS = {
-    # 96: exponent_preamble takes the FINISH arm in every state
-    "seq_96": dict(
+    # 99: exponent_preamble takes the FINISH arm in every state
+    "seq_99": dict(
         harness="seq_peak_miter.sv", top="seq_peak_miter", files=[SEQ, PEAK],
         mutant=[(SEQ, "            ctl_done <= 1'b0;\n            case (state)",
                  "            ctl_done <= 1'b0;\n"
@@ -79,9 +85,9 @@ PROOFS = {
                ("gold_peak", "gate_peak", "atr_corr_peak", ["insert_magnitude", "ahead_insert_magnitude"])],
         depth=3),
 
-    # 11: every look-ahead entry shown, also at and above the count. The
+    # 12: every look-ahead entry shown, also at and above the count. The
     # control hides the last valid entry.
-    "peak_11": dict(
+    "peak_12": dict(
         harness="peak_shown_miter.sv", top="peak_shown_miter", files=[PEAK],
         mutant=[(PEAK, AHEAD_SHOWN, "    assign ahead_shown     = 1'b1;")],
         control=[(PEAK, AHEAD_SHOWN,
@@ -90,8 +96,8 @@ PROOFS = {
         depth=3,
         control_depth=8),
 
-    # 16: bank 2's default write address has bit 5 set
-    "corr_16": dict(
+    # 18: bank 2's default write address has bit 5 set
+    "corr_18": dict(
         harness="corr_miter.sv", top="corr_miter", files=CORR,
         mutant=[(TOP, WRITE_SIDE, WRITE_SIDE + "                write_address[23] = 1'b1;\n")],
         control=[(TOP, "            bank_wr_addr <= write_address;",
@@ -113,9 +119,9 @@ PROOFS = {
         depth=6,
         control_depth=12),
 
-    # 105: spec_cs held high. Only spec_cs may differ at the ports; the
+    # 108: spec_cs held high. Only spec_cs may differ at the ports; the
     # control holds spec_we high instead.
-    "corr_105": dict(
+    "corr_108": dict(
         harness="corr_miter.sv", top="corr_miter", files=CORR,
         mutant=[(TOP, "            spec_cs <= 1'b0;", "            spec_cs_q <= 1'b0;"),
                 (TOP, "            spec_cs <= product_issue || spectrum_write;",
@@ -128,10 +134,10 @@ PROOFS = {
         cut=["g_lane?0?.u_lane.product_*"],
         depth=3),
 
-    # Lane lemma for 105: an output that leaves with out_valid depends
+    # Lane lemma for 108: an output that leaves with out_valid depends
     # only on valid inputs. The control mixes the item of the cycle
     # before into every output B, whatever that cycle held.
-    "lane_105": dict(
+    "lane_108": dict(
         harness="lane_miter.sv", top="lane_miter", files=[LANE],
         mutant=[(LANE, "module atr_corr_lane #(", "module atr_corr_lane #(")],
         control=[(LANE, "        s6_b <= {saturate(sum_b_re[33:15]), saturate(sum_b_im[33:15])};",
@@ -144,6 +150,19 @@ PROOFS = {
         cut=["product_*"],
         depth=3,
         control_depth=8),
+
+    # chip 96: a_now takes stored bit 15 at the end of segment 19. The
+    # control resets a_now to 1. A control at segment 19 would need a
+    # replay of twenty sweeps, far deeper than the base case reaches.
+    "cancel_96": dict(
+        harness="cancel_miter.sv", top="cancel_miter", files=CANCEL, models=["clock_gate_enable.sv"],
+        ungate=True,
+        mutant=[(CANCEL[2], SEGMENT_19,
+                 SEGMENT_19 + "                            a_now <= a_now ^ stored_bits[4'(5'd18 - segment)];\n")],
+        control=[(CANCEL[2], "            a_now           <= 1'b0;", "            a_now           <= 1'b1;")],
+        state=[("gold", "gate", "atr_cancel", ["a_now", "chip_sign"])],
+        cut=["product"],
+        depth=3),
 }
 
 
@@ -166,6 +185,47 @@ def strip_assertions(text):
     return text
 
 
+# Registers behind a clock gate are clocked by clk and load only while
+# the gate's enable, which clock_gate_enable.sv puts on the gated net,
+# is high. The kit's gate latches the enable while clk is low, so this
+# is the same for enables that change only at rising clk edges, and
+# the proof needs no second clock. The reset branch of each block is
+# kept ahead of the enable.
+def ungate(text):
+    lines = text.split("\n")
+    out = []
+    i = 0
+    while i < len(lines):
+        line = lines[i]
+        reset = re.match(r"^( *)always_ff @\(posedge (\w+) or negedge rst_n\) begin$", line)
+        plain = re.match(r"^( *)always_ff @\(posedge (\w+)\) begin$", line)
+        if reset and reset.group(2) != "clk":
+            indent, gated = reset.group(1), reset.group(2)
+            out.append(f"{indent}always_ff @(posedge clk or negedge rst_n) begin")
+            i += 1
+            while not lines[i].startswith(f"{indent}    end else "):
+                out.append(lines[i])
+                i += 1
+            rest = lines[i][len(f"{indent}    end else "):]
+            out.append(f"{indent}    end else if ({gated}) begin")
+            out.append(f"{indent}    {rest}")
+            i += 1
+            while lines[i] != f"{indent}end":
+                out.append(lines[i])
+                i += 1
+            out.append(f"{indent}    end")
+            out.append(lines[i])
+        elif plain and plain.group(2) != "clk":
+            out.append(f"{plain.group(1)}always_ff @(posedge clk) if ({plain.group(2)}) begin")
+        else:
+            out.append(line)
+        i += 1
+    text = "\n".join(out)
+    if left := re.search(r"@\(posedge (?!clk\b)\w+", text):
+        sys.exit(f"a register stays on a gated clock: {left.group(0)}")
+    return text
+
+
 def mutate(text, module, edits):
     for old, new in edits:
         if text.count(old) != 1:
@@ -183,9 +243,10 @@ def prepare(proof, edits, work):
         shutil.rmtree(work)
     work.mkdir(parents=True)
     sources = []
+    clocks = ungate if proof.get("ungate") else (lambda text: text)
     for path in proof["files"]:
         copy = work / Path(path).name
-        copy.write_text(strip_assertions((ROOT / path).read_text()))
+        copy.write_text(clocks(strip_assertions((ROOT / path).read_text())))
         sources.append(copy.name)
     by_file = {}
     for path, old, new in edits:
@@ -193,7 +254,7 @@ def prepare(proof, edits, work):
     for path, file_edits in by_file.items():
         module = module_of(path)
         copy = work / (Path(path).stem + "_mutant.sv")
-        copy.write_text(mutate(strip_assertions((ROOT / path).read_text()), module, file_edits))
+        copy.write_text(clocks(mutate(strip_assertions((ROOT / path).read_text()), module, file_edits)))
         sources.append(copy.name)
     for model in proof.get("models", []) + [proof["harness"]]:
         shutil.copy(HERE / model, work / model)
