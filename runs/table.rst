@@ -31,6 +31,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 044   atr_chip  sign-off, part   n/a      n/a    n/a      0         0     n/a        c4979cf
 045   both      release          +0.336   0      +0.103   0         0     762,496    c8516d5
 046   atr_chip  ECO, sign-off    +0.238   0      +0.103   0         0     763,394    2c351f4
+047   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        3218be7
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of

@@ -164,28 +164,39 @@ lookahead    A tag at lag 300 of hydrophone 0 and a burst 20 dB stronger at    S
              the burst once, in the next window at lag 100. Both IDs are
              judged against those sent. THRESHOLD is raised for the next
              window above the sidelobes of the burst's image. The run failed
-             on release 1.0.
-ahead_lists  Eight windows, one case each, and LOOKAHEAD read after each. The  L1, L5,
-             first six are searched at Doppler -70 with SHIFTS 1. L1: a tag at L6, S2
-             lag 100 of hydrophone 0 and a burst with paths at lags 1,700,
-             1,708 and 1,716, whose peaks and neighbours give nine look-ahead
-             candidates above the tag. The tag gives one record, and the burst
-             one record two windows later at lag 100. L6: on hydrophone 1 a
-             burst at lag 1,200 fills the store over a tag at lag 300, and a
-             burst at lag 800 is recorded once, at lag 0 of the next window,
-             never at 799. L5: a burst at lag 1,794 over a tag at lag 760 of
-             hydrophone 0 takes the store, and the sidelobe at lag 1,794 of a
-             burst at lag 1,795 over a tag at lag 550 of hydrophone 1 takes
-             none. Both tags keep their IDs, and each burst gives one record
-             two windows later. Multipath: a burst with paths at lags 880, 885
-             and 890.5 lies over a tag at lag 700 of hydrophone 0, all at
-             Doppler -70, and the window is searched at -72, -70 and -68 with
-             PASSES 2. The -70 operation raises the exponent with both lists
-             full, and the -68 operation offers every lag of the burst again,
-             below its entry. The look-ahead pass takes all four entries of
-             its list as fingers, the tag keeps its ID, and the burst gives
-             one record at lag 80 of the next window. Three look-ahead passes
-             in all.
+             on release 1.0. On hydrophone 1 a tag has paths at lags 400,
+             394 and 410 and one at 430, too far for a finger, so that
+             entries 5 and 6 of the accepted list (410 and 394, two apart in
+             magnitude) are fingers 2 and 3 of its record.
+ahead_lists  Eight windows, a case each and two in window 9, and LOOKAHEAD     L1, L5,
+             read after each. The first six are searched at Doppler -70 with   L6, S2
+             SHIFTS 1. L1: a tag at lag 100 of hydrophone 0 and a burst with
+             paths at lags 1,700, 1,708 and 1,716, whose peaks and neighbours
+             give nine look-ahead candidates above the tag. The tag gives one
+             record, and the burst one record two windows later at lag 100.
+             L6: on hydrophone 1 a burst at lag 1,200 fills the store over a
+             tag at lag 300, and a burst at lag 800 is recorded once, at lag 0
+             of the next window, never at 799. L5: a burst at lag 1,794 over a
+             tag at lag 760 of hydrophone 0 takes the store, and the sidelobe
+             at lag 1,794 of a burst at lag 1,795 over a tag at lag 550 of
+             hydrophone 1 takes none. Both tags keep their IDs, and each burst
+             gives one record two windows later. Multipath: a burst with paths
+             at lags 880, 885 and 890.5 lies over a tag at lag 700 of
+             hydrophone 0, all at Doppler -70, and the window is searched at
+             -72, -70 and -68 with PASSES 2. The -70 operation raises the
+             exponent with both lists full, and the -68 operation offers every
+             lag of the burst again, below its entry. The look-ahead pass
+             takes all four entries of its list as fingers, the tag keeps its
+             ID, and the burst gives one record at lag 80 of the next window.
+             Exchange: on hydrophone 1 of the same window a burst with paths
+             at 1,300, 1,306 (both Doppler -72) and 1,296 (-70) lies over a
+             tag at lag 720. A burst at lag 1,827, past both lists, raises the
+             exponent of the -68 operation by one, which makes the look-ahead
+             entries at 1,306 and 1,296 equal with the higher lag first, so
+             they are exchanged. The look-ahead pass takes the fingers 1,300,
+             1,301 and 1,306, the tag keeps its ID, and the burst gives one
+             record at lag 500 of the next window. Four look-ahead passes in
+             all.
 ahead_loop   Six cases in seven searched windows. L3: a tag at lag 780 of      L2, L3,
              hydrophone 0 under a burst 20 dB stronger at lag 1,000 keeps its  S2
              ID. Add-back: on hydrophone 1 a look-ahead pass, a tag and a
@@ -318,6 +329,42 @@ Mutant Change                                            Failing check
 Without its fourth finger the burst is cancelled less well, and the tag's
 record shows Doppler -70 where the model gives -68.
 
+The exchange case of ``ahead_lists`` and the tag of hydrophone 1 in
+``lookahead`` answer no review finding either. Before them no run made the
+peak search exchange two look-ahead entries, and the mutants below survived.
+Both cases hold for one window only, which was chosen with the model, so
+each run first checks that the model still sees its case and fails with its
+own message otherwise. The model counts a tie wherever an alignment leaves
+two neighbours of a list equal with the higher lag first, which the chip
+then exchanges. With the path at lag 1,306 at an amplitude of 1,321.0 in
+place of 1,321.3 the model counts no tie, and ``ahead_lists`` fails with
+"exchange case: the model gives 0 exchanges". With the path at lag 394 at
+1,070 in place of 1,016 its entry moves ahead of lag 410, and ``lookahead``
+fails with "the model gives fingers 400 399 394 410".
+
+The exchange leaves the fingers of the exchange case as they are, because
+the entry at lag 1,296 belongs to another shift than finger 0. A copy of the
+RTL that never exchanges look-ahead entries stops at the assertion of lag
+order in ``atr_corr_peak.sv`` at the first candidate of the -68 operation,
+in window 9. The following table gives the check that each mutant fails in
+the sign-off mutant check of run 047.
+
+====== ================================================= ===============================
+Mutant Change                                            Failing check
+====== ================================================= ===============================
+94     an exchange of look-ahead entries 2 and 3 leaves  ``ahead_lists``, REC9 of the tag
+       entry 3 its own shift                             3A5C, 0CEA read, 0CE8 expected
+98     look-ahead entry 1 takes the shift of entry 2     ``ahead_lists``, REC9 of the tag
+       whenever entries 0 to 2 are not exchanged         3A5C, 0CEB read, 0CE8 expected
+11     bit 1 of accepted entry 5 inverted in its tie     ``lookahead``, REC7 of the tag
+       test with entry 6                                 4C1E, 018A read (lag 394), 019A
+                                                         expected (lag 410)
+====== ================================================= ===============================
+
+Mutant 94 takes finger 1,306 away from the look-ahead pass and mutant 98
+finger 1,301, so the burst is cancelled differently and the magnitude of
+the tag 3A5C in the next pass moves by 2 or 3.
+
 Readings of the specification
 -----------------------------
 
@@ -354,12 +401,12 @@ by side, the twelve runs took 67.4 and 49.8 CPU seconds. The tie case of
 ============ ========= ======= =============================
 Run          Cycles    Time    Result
 ============ ========= ======= =============================
-workload     1,368,394 13.5 s  pass, ``pass_cycles`` 418,764
-late_pass    929,733   9.5 s   pass
-lags         470,665   4.4 s   pass
-lookahead    336,969   3.7 s   pass
-ahead_lists  1,173,753 12.3 s  pass
-ahead_loop   1,185,599 11.7 s  pass
+workload     1,368,394 13.9 s  pass, ``pass_cycles`` 418,764
+late_pass    929,733   9.8 s   pass
+lags         470,665   4.9 s   pass
+lookahead    389,479   4.7 s   pass
+ahead_lists  1,257,981 10.8 s  pass
+ahead_loop   1,185,599 12.5 s  pass
 adc_frame    15,784    0.2 s   pass
 settings     528,053   5.4 s   pass
 pps          238,128   2.5 s   pass
@@ -367,6 +414,13 @@ reset        411,374   4.2 s   pass
 fingers      240,487   2.5 s   pass
 ties         250,207   2.6 s   pass (fails on release 1.1 at REC8 of hydrophone 1)
 ============ ========= ======= =============================
+
+The rows of ``lookahead`` and ``ahead_lists`` come from the partition's
+bench check of run 047, with the tag of hydrophone 1 in ``lookahead`` and
+the exchange case, which add 52,510 and 84,228 cycles (136,738, or 1.9 %
+of the twelve runs). That check took 83 s for all twelve runs on a shared
+machine. The same check before the two cases took 91 s in the same run,
+so the load of the machine moves the time more than the cases do.
 
 Nearly all of the time is the chip's own evaluation, about 31,000
 instructions a cycle (callgrind, first 40,000 cycles of run ``ties``). The
@@ -417,7 +471,9 @@ run. The quarter-period check was added at ``61ae0bd`` on the release 1.1
 RTL, and the sign-off mutant and coverage checks at that commit gave the
 row marked 61ae0bd. The release 1.2 row comes from the release run 045,
 with the tie fix of the peak lists in the RTL and the tie case in
-``ties``.
+``ties``. The rows marked 047 come from run 047 on the same RTL, with the
+exchange case in ``ahead_lists`` and the tag of hydrophone 1 in
+``lookahead``.
 
 ========= ======== ============ ============ ====== ========
 Level     RTL      All          Control      Lines  Branches
@@ -425,16 +481,22 @@ Level     RTL      All          Control      Lines  Branches
 atr_corr  1.1      27 of 30     16 of 20     99.4 % 99.2 %
 atr_corr  61ae0bd  27 of 30     16 of 20     99.4 % 99.2 %
 atr_corr  1.2      26 of 30     14 of 20     98.8 % 98.9 %
+atr_corr  047      27 of 30     16 of 20     99.4 % 99.2 %
 atr_chip  1.1      28 of 30     19 of 20     99.6 % 98.8 %
 atr_chip  61ae0bd  29 of 30     19 of 20     99.6 % 98.8 %
 atr_chip  1.2      29 of 30     18 of 20     99.4 % 98.7 %
+atr_chip  047      29 of 30     18 of 20     99.6 % 98.8 %
 ========= ======== ============ ============ ====== ========
 
 The quarter-period check of ``adc_frame`` catches the chip's mutant 27.
-The chip's control draw holds one survivor (96) and one mutant proved
-equivalent. The partition's survivors are 0, 11 and 16 in its full draw
-and 94, 96, 99 and 105 in its control draw. The mutant checks took 1,183 s
-for the partition and 1,004 s for the chip, with three processes each.
+In run 047 the partition's survivors are 0, 12 and 18 in its full draw and
+95, 99, 102 and 108 in its control draw, and the chip's are 6 in its full
+draw and 96 and 99 in its control draw. The draws are those of run 045.
+Sign-off still counts 12, 18, 99 and 108 of the partition and 6 and 96 of
+the chip, which the proofs below show equal at the pins, because its own
+proof does not decide them. The mutant checks of run 047 took 496 s for the
+partition and 503 s for the chip. Those of release 1.1 took 1,183 s and
+1,004 s, with three processes each.
 Before the multipath case the partition caught 26 and 12, below the 14 of
 its control draw, because no run offered a look-ahead lag twice or took
 more than two fingers from the look-ahead list. Release 1.0 caught 27 and
@@ -443,21 +505,19 @@ more than two fingers from the look-ahead list. Release 1.0 caught 27 and
 Survivors equal at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors of release 1.1 that change nothing at the pins are listed in
+The survivors of release 1.2 that change nothing at the pins are listed in
 the following table with the way this was shown. The proofs and the rules
-M1 and M2 are described under Equivalence proofs. The case of 105 rests on
+M1 and M2 are described under Equivalence proofs. The case of 108 rests on
 these rules, which are argued from the RTL and checked in simulation but
-not proved. Chip mutant 96 was argued from the RTL alone. The draw
-follows the RTL, so the partition's numbers moved with the tie fix of
-release 1.2: 11, 16, 96 and 105 below are 12, 18, 99 and 108 of its draw,
-with the same edits, and the finish_count survivors 94 and 99 are 95 and
-102. The proofs match their mutants by the edit, not by the number, and
-were not run again on release 1.2.
+not proved. The draw follows the RTL, so the partition's numbers moved
+with the tie fix of release 1.2 (12, 18, 99 and 108 were 11, 16, 96 and 105
+in release 1.1, with the same edits), and the proofs carry the numbers of
+release 1.2.
 
 =================================================== =====================================================
 Mutant                                              How it was shown
 =================================================== =====================================================
-11, ``atr_corr_peak.sv``: ``ahead_shown`` held      Proof ``peak_11``: every output of
+12, ``atr_corr_peak.sv``: ``ahead_shown`` held      Proof ``peak_12``: every output of
 high                                                ``atr_corr_peak`` is equal, and ``pk_lag`` is equal
                                                     whenever the entry shown lies below ``pk_count``.
                                                     The acquisition sequencer judges no entry at or
@@ -465,19 +525,19 @@ high                                                ``atr_corr_peak`` is equal, 
                                                     0 of an empty list too, but needs ``pk_mag`` above
                                                     0 there, and the proof also shows that such an
                                                     entry has ``pk_mag`` 0.
-16, ``atr_corr.sv``: bit 5 of bank 2's default      Proof ``corr_16``: every partition output is equal,
+18, ``atr_corr.sv``: bit 5 of bank 2's default      Proof ``corr_18``: every partition output is equal,
 ``write_address`` set                               and bank 2's write address is equal in every cycle
                                                     with ``bank_wr_en[2]`` high. The two-port macro
                                                     takes ``B_ADDR`` only with ``B_MEN`` high, which
                                                     its wrapper drives from ``wr_en``.
-96, ``atr_corr_seq.sv``: ``exponent_preamble``      Proof ``seq_96``: every output of ``atr_corr_seq``
+99, ``atr_corr_seq.sv``: ``exponent_preamble``      Proof ``seq_99``: every output of ``atr_corr_seq``
 loaded in every state                               but ``exponent_current``, and every output of
                                                     ``atr_corr_peak``, is equal. Only ``u_peak`` reads
                                                     ``exponent_current``, and it takes candidates only
                                                     in the peak stage, as ``atr_corr`` gates them.
-105, ``atr_corr.sv``: ``spec_cs`` held high         Proof ``corr_105``: with equal inputs only
+108, ``atr_corr.sv``: ``spec_cs`` held high         Proof ``corr_108``: with equal inputs only
                                                     ``spec_cs`` differs at the partition's ports. Proof
-                                                    ``lane_105``: a lane output that leaves with
+                                                    ``lane_108``: a lane output that leaves with
                                                     ``out_valid`` depends only on inputs that entered
                                                     valid. By rules M1 and M2 such inputs carry words of
                                                     the partition's own spectrum reads, and every user
@@ -494,23 +554,16 @@ loaded in every state                               but ``exponent_current``, an
                                                     internal reset over two edges at least, and the
                                                     acquisition sequencer raises ``ctl_start`` at the
                                                     second edge after the release at the earliest.
-96 (chip), ``atr_cancel.sv``: ``a_now`` updated at  Not proved, read from the RTL. ``a_now`` is read
-the end of segment 19 as at the end of segments 3   only by ``chip_sign``, and ``chip_sign`` only
-to 18                                               matters in a cycle with ``use_now`` or
-                                                    ``use_prev`` high. The change takes effect at the
-                                                    end of the segment 19 sweep with the stored gains,
-                                                    where ``a_prev`` takes the old ``a_now`` on the
-                                                    same edge. The only sweep after it is segment 20,
-                                                    the last sweep, in which ``use_now`` is held low
-                                                    and ``use_prev`` selects ``a_prev``. ``finish`` is
-                                                    true at the end of that sweep and clears
-                                                    ``a_now``. A sweep series that finishes at
-                                                    segment 19 clears it without the change. The
-                                                    sign-off mutant check at ``61ae0bd`` confirms
-                                                    that no run catches it. A formal proof was not
-                                                    written, because ``atr_cancel`` clocks its
-                                                    datapath through kit clock gates, which the
-                                                    proofs in tb/formal do not model.
+96 (chip), ``atr_cancel.sv``: ``a_now`` updated at  Proof ``cancel_96``: every output of
+the end of segment 19 as at the end of segments 3   ``atr_cancel`` is equal. ``a_now`` may differ only
+to 18                                               in the segment 20 sweep with the stored gains, and
+                                                    ``chip_sign`` only in a cycle with ``use_now`` and
+                                                    ``use_prev`` low, where no chip is used. The
+                                                    change takes effect at the end of the segment 19
+                                                    sweep, where ``a_prev`` takes the old ``a_now`` on
+                                                    the same edge. The segment 20 sweep, the last,
+                                                    holds ``use_now`` low and reads ``a_prev``, and
+                                                    ``finish`` at its end clears ``a_now``.
 =================================================== =====================================================
 
 Survivors that change the pins
@@ -522,7 +575,7 @@ no run catches them, for the reasons given in the following table.
 =================================================== =====================================================
 Mutant                                              Reason
 =================================================== =====================================================
-94 and 99, ``atr_corr_seq.sv``: ``finish_count``    Every correlator operation ends one cycle early
+95 and 102, ``atr_corr_seq.sv``: ``finish_count``   Every correlator operation ends one cycle early
 steps from 2 to 0                                   with the same results, so a pass of ``workload``
                                                     takes 418,731 cycles instead of 418,764. The
                                                     specification fixes the length of each operation
@@ -538,7 +591,8 @@ steps from 2 to 0                                   with the same results, so a 
                                                     checker bound to ``atr_corr`` that did so failed
                                                     on both mutants in every run, and was taken out
                                                     for that reason. A bench of the partition of its
-                                                    own could hold the check.
+                                                    own could hold the check. No proof can replace
+                                                    them, because ``ctl_done`` changes.
 0, ``atr_corr_peak.sv``: bit 8 of a look-ahead      The flipped bit moves a candidate only against
 candidate's magnitude inverted in its comparison    entry 2 of the look-ahead list and only within 256
 with entry 2                                        of it. Entries 1 to 3 reach the pins only as the
@@ -555,7 +609,11 @@ with entry 2                                        of it. Entries 1 to 3 reach 
                                                     such windows changed the look-ahead list of the
                                                     mutant in 285 of 300 cases. A run built on it
                                                     needs PASSES 2 and a window of its own, which no
-                                                    run has yet.
+                                                    run has yet. The exchange case does not catch it
+                                                    either (run 047). At most the mutant puts a
+                                                    candidate and entry 2 in the wrong order, and the
+                                                    fingers depend on that order only through the
+                                                    rule for neighbours.
 =================================================== =====================================================
 
 The survivor of release 1.1 that the runs now catch is given in the
@@ -631,25 +689,39 @@ Proof ``corr_6`` adds the rules of the chip around the partition: every
 reset holds for two cycles at least, and ``ctl_start`` is low in the first
 two cycles after it. Its control is caught by the harness's invariant on
 ``far_valid``, in the cycle after the reset, and not at a port. A check
-of the same harness with the control of ``corr_16`` fails at a bank write
+of the same harness with the control of ``corr_18`` fails at a bank write
 address 10 cycles after the reset, so the two rules leave the product
 stages reachable.
 
+Proof ``cancel_96`` compares ``atr_cancel`` with its store and sine table.
+Its registers behind kit clock gates are clocked by ``clk`` in both copies
+and load only while the gate's enable is high, which
+tb/formal/clock_gate_enable.sv puts on the gated net in place of the gate.
+This is exact for the kit's gate, which latches its enable while ``clk`` is
+low, because every enable comes from registers on ``clk``. Its control, ``a_now`` reset to 1, is
+caught by the harness's invariant on ``a_now`` in the first cycle after the
+reset, and not at a port. A control at segment 19 would need a replay of
+twenty sweeps, far deeper than the base case reaches.
+
 The proofs are given in the following table, with the induction depth,
 the time of the proof on one thread and the control that fails. All of them
-ran on the release 1.1 RTL, in 454 s in all with their controls.
+ran on the release 1.2 RTL in run 047, in 1,347 s in all with their
+controls.
 
 ========== ======== ============================ ===== ====== ==============================================
 Proof      Mutant   Units compared               Depth Time   Control
 ========== ======== ============================ ===== ====== ==============================================
-seq_96     96       ``atr_corr_seq``,            3     8 s    list cleared at every start but a shift's
+seq_99     99       ``atr_corr_seq``,            3     22 s   list cleared at every start but a shift's
                     ``atr_corr_peak``
-peak_11    11       ``atr_corr_peak``            3     9 s    lag of the last valid look-ahead entry read as 0
-corr_16    16       ``atr_corr``                 3     80 s   bit 23 of ``bank_wr_addr`` always set
-corr_6     6 (chip) ``atr_corr``                 6     169 s  ``far_valid`` held while ``rst_n`` is low
-corr_105   105      ``atr_corr``                 3     88 s   ``spec_we`` held high
-lane_105   105      ``atr_corr_lane`` with its   3     5 s    every output B mixed with the item before
+peak_12    12       ``atr_corr_peak``            3     26 s   lag of the last valid look-ahead entry read as 0
+corr_18    18       ``atr_corr``                 3     197 s  bit 23 of ``bank_wr_addr`` always set
+corr_6     6 (chip) ``atr_corr``                 6     448 s  ``far_valid`` held while ``rst_n`` is low
+corr_108   108      ``atr_corr``                 3     213 s  ``spec_we`` held high
+lane_108   108      ``atr_corr_lane`` with its   3     8 s    every output B mixed with the item before
                     partner register
+cancel_96  96       ``atr_cancel``,              3     219 s  ``a_now`` reset to 1
+           (chip)   ``atr_cancel_store``,
+                    ``atr_rake_sine``
 ========== ======== ============================ ===== ====== ==============================================
 
 Rules M1 and M2 follow from the RTL as stated in the following table, and
@@ -721,21 +793,21 @@ the partition and no added cycle. The run ``lookahead`` failed on release
 
 The following weaknesses were found and stay open.
 
-* Partition mutants 0, 95 and 102 of the release 1.2 draw (0, 94 and 99
-  of release 1.1) survive (Survivors that change the pins). The lengths of
-  the correlator operations are specified at the partition's ports, which
-  only a bench of the partition could check, since the sign-off bench
-  check fails a testbench that binds into the design.
-* Partition mutants 11 (the tie test of the accepted list) and 94 and 98
-  (look-ahead exchanges) of the release 1.2 draw lie in the exchange logic.
-  The tie case of ``ties`` reaches a tie in the accepted list only, and no
-  run exchanges look-ahead entries. A unit bench of the peak search outside
-  the testbench caught each of them, but it is not part of the runs.
-* Chip mutant 96 is argued from the RTL and not proved.
-* The case of hydrophone 1 in ``ties`` holds for one window only, which
-  was chosen with the model. A change of the model's arithmetic or of the
-  capture start makes the run fail with its own message rather than pass
-  without the tie.
+* Partition mutants 95 and 102 (``finish_count``) and 0 (the comparison of
+  a look-ahead candidate with entry 2) survive (Survivors that change the
+  pins). The lengths of the correlator operations are specified at the
+  partition's ports, which only a bench of the partition could check,
+  since the sign-off bench check fails a testbench that binds into the
+  design.
+* Chip mutant 99 (the arm ``STATE_RUN`` never taken in the logic of
+  ``u_corr.u_seq.ctl_busy``) survives, and was neither studied nor proved.
+* The case of hydrophone 1 in ``ties``, the exchange case of
+  ``ahead_lists`` and the tag of hydrophone 1 in ``lookahead`` each hold
+  for one window only, which was chosen with the model. A change of the
+  model's arithmetic or of the capture start makes the run fail with its
+  own message rather than pass without its case. The exchange case changes
+  no finger of its own window, so only the RTL's assertion of lag order
+  shows a missing exchange.
 * The case of review finding L3 in ``ahead_loop`` shows the cut segment's
   effect only at a chosen phase: with the shared data code the burst's
   cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
