@@ -130,17 +130,18 @@ functional mode. It reports the worst setup slack of every stage, its
 repeaters and the length of its chip-level wires on each layer.
 
 The worst routed stage slack of each bus is given in the following
-table, from run 043 (commit ``c4979cf``), the release run of release
-1.1. The layers are those of the chip-level nets on the worst paths to
-the 64 worst endpoints of each stage, longest first.
+table, from run 046 (commit ``2c351f4``), the layout of release 1.3. Its
+buses are routed as in release 1.2, whose run 045 gave the same slacks.
+The layers are those of the chip-level nets on the worst paths to the 64
+worst endpoints of each stage, longest first.
 
 ========== ================= ======================================== =========
 Bus        Worst stage slack  Layers used                              Run
 ========== ================= ======================================== =========
-bank       +0.472 ns          Metal2, Metal3, Metal4                   043
-spectrum   +0.823 ns          Metal2, Metal3, Metal4, Metal5           043
-preamble   +1.028 ns          Metal2, Metal3, Metal4, Metal5           043
-residual   +0.485 ns          Metal2, Metal3, Metal4, Metal5, TM1      043
+bank       +0.505 ns          Metal2, Metal3, Metal4                   046
+spectrum   +1.011 ns          Metal2, Metal3, Metal4                   046
+preamble   +1.076 ns          Metal2, Metal3, Metal4                   046
+residual   +0.688 ns          Metal2, Metal3, Metal4, Metal5           046
 ========== ================= ======================================== =========
 
 The stage slacks per bus are given in the following table, with the
@@ -149,20 +150,20 @@ repeaters that the flow's repair placed on those paths.
 ========== ======================== ========= =========
 Bus        Stage                    Slack     Repeaters
 ========== ======================== ========= =========
-bank       read address and write   +4.627 ns 1
-bank       read data to atr_corr    +0.472 ns 66
-spectrum   atr_corr to station      +4.495 ns 30
-spectrum   station to macros        +5.213 ns 227
-spectrum   macros to capture        +0.823 ns 100
-spectrum   capture to atr_corr      +3.003 ns 86
-preamble   atr_corr to station      +3.552 ns 69
-preamble   station to macro         +6.296 ns 175
-preamble   macro to capture         +1.028 ns 64
-preamble   capture to atr_corr      +4.581 ns 64
-residual   request from atr_corr    +1.307 ns 3
-residual   control to macros        +5.406 ns 154
-residual   macros to capture        +0.485 ns 81
-residual   capture to atr_corr      +1.556 ns 73
+bank       read address and write   +4.245 ns 2
+bank       read data to atr_corr    +0.505 ns 66
+spectrum   atr_corr to station      +4.673 ns 24
+spectrum   station to macros        +4.713 ns 226
+spectrum   macros to capture        +1.011 ns 64
+spectrum   capture to atr_corr      +2.524 ns 83
+preamble   atr_corr to station      +3.888 ns 64
+preamble   station to macro         +5.219 ns 180
+preamble   macro to capture         +1.076 ns 64
+preamble   capture to atr_corr      +4.836 ns 64
+residual   request from atr_corr    +1.023 ns 6
+residual   control to macros        +5.893 ns 199
+residual   macros to capture        +0.688 ns 68
+residual   capture to atr_corr      +1.723 ns 82
 ========== ======================== ========= =========
 
 The bank read data crosses the 40 um channels to atr_corr with the
