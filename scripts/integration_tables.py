@@ -373,14 +373,14 @@ def sram_power(path):
 # ------------------------------------------------------------------
 # Tables
 # ------------------------------------------------------------------
-def generate(folder, run, partition_run):
+def generate(folder, run, partition_run, chip_key="atr_chip/final.def"):
     chip_def = folder / "atr_chip/final.def"
     if not chip_def.is_file():
         raise Unreadable(f"missing input {chip_def}")
     digest, scale, die, components, pins = read_def(chip_def)
     chip = read_report(folder / "signoff/atr_chip/report.json")
     partition = read_report(folder / "signoff/atr_corr/report.json")
-    signed = [value for key, value in chip["inputs"].items() if key.endswith("atr_chip/final.def")]
+    signed = [value for key, value in chip["inputs"].items() if key.endswith(chip_key)]
     if signed != [digest]:
         raise Unreadable(f"the chip's sign-off report was not made from {chip_def} ({digest[:8]})")
 
@@ -540,9 +540,11 @@ def main():
     parser.add_argument("folder", type=Path, help="build folder or copy of a run (atr_chip/, signoff/, checks/)")
     parser.add_argument("run", help="number of the chip's run, such as 037")
     parser.add_argument("partition_run", help="number of the partition's sign-off run, such as 012")
+    parser.add_argument("--chip-key", default="atr_chip/final.def",
+                        help="the name under which the chip's sign-off report lists its final DEF")
     arguments = parser.parse_args()
     try:
-        text = generate(arguments.folder, arguments.run, arguments.partition_run)
+        text = generate(arguments.folder, arguments.run, arguments.partition_run, arguments.chip_key)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"FAIL  {error}", file=sys.stderr)
         sys.exit(1)
