@@ -135,15 +135,9 @@ final netlist equal to the patched RTL (exit 0, "EQUIVALENT").
 ``make eco-bad-clock`` runs the same script with ECO_BAD_CLOCK=1, which
 hangs the counter on a gated leaf of a queue entry
 (``clknet_leaf_33__01556_``), and checks that netlist for equivalence.
-The checker ended in status 2 and named the eight counter registers at
-their clock:
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour (8):
-     _4842_[0]:clock, _4842_[1]:clock, _4842_[2]:clock, _4842_[3]:clock and 4 more
-   diagnosis: suspect: u_host.dropped_count[0]$_DFFE_PN0P_ (sg13g2_sdfrbpq_1) net at its clock
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+The equivalence checker ended in status 2 (no answer) and named the
+eight counter registers, whose clocks differ from the reference's, as
+the points that differ (its lines are in tools/README.rst).
 
 The make rule accepts status 1, or status 2 with a counter register
 named. A job that names the reset (``rst_n`` = 0 for two cycles), tried
