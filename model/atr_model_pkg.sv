@@ -21,7 +21,7 @@ package atr_model_pkg;
     localparam int PEAKS       = 8;
     localparam int QUEUE_SIZE  = 16;
     localparam int NO_FINGER   = 11'h7FF;
-    localparam int CHIP_ID     = 16'hDA71;
+    localparam int CHIP_ID     = 16'hDA73;
 
     // Peak lists: accepted lags 0 to 799, look-ahead lags 800 to 1,794
     localparam int LIST_ACCEPTED = 0;
@@ -49,6 +49,7 @@ package atr_model_pkg;
     localparam int REG_PPS_LEN_HI  = 'h0B;
     localparam int REG_PPS_LEN_LO  = 'h0C;
     localparam int REG_LOOKAHEAD   = 'h0D;
+    localparam int REG_DROPPED     = 'h0E;
     localparam int REG_PRE_CODE    = 'h10;
     localparam int REG_DATA_CODE   = 'h18;
     localparam int REG_DOPPLER     = 'h20;
@@ -668,6 +669,7 @@ package atr_model_pkg;
         int  commit;
         bit  code_written;
         bit  overflow;
+        int  dropped;
         record_t queue[$];
 
         // Frame
@@ -719,6 +721,7 @@ package atr_model_pkg;
         // What the checks may not pin down while a loop runs
         int     queue_before_loop;
         bit     overflow_before_loop;
+        int     dropped_before_loop;
         int     lookahead_before_loop;
         bit     ready;
         longint ready_cycle;
@@ -757,6 +760,7 @@ package atr_model_pkg;
             commit           = 0;
             code_written     = 1'b0;
             overflow         = 1'b0;
+            dropped          = 0;
             queue.delete();
             frame_count      = 249;
             frame_period     = 250;
@@ -791,6 +795,7 @@ package atr_model_pkg;
             reset_cycle      = -1;
             queue_before_loop     = 0;
             overflow_before_loop  = 1'b0;
+            dropped_before_loop   = 0;
             lookahead_before_loop = 0;
             store.full            = 1'b0;
             lookahead_passes      = 0;
@@ -1052,6 +1057,10 @@ package atr_model_pkg;
                 value = lookahead_register();
                 if (loop_active)
                     mask = steady_bits(lookahead_before_loop, value);
+            end else if (address == REG_DROPPED) begin
+                value = dropped;
+                if (loop_active)
+                    mask = steady_bits(dropped_before_loop, value);
             end else if (address >= REG_PRE_CODE && address < REG_PRE_CODE + 8) begin
                 for (int b = 0; b < 16; b++) begin
                     int chip = 16 * (address - REG_PRE_CODE) + b;
@@ -1178,6 +1187,7 @@ package atr_model_pkg;
             window_base           = write_pointer;
             queue_before_loop     = queue.size();
             overflow_before_loop  = overflow;
+            dropped_before_loop   = dropped;
             lookahead_before_loop = lookahead_register();
             loop_active           = 1'b1;
             loop_close_cycle      = cycle;
@@ -1243,10 +1253,12 @@ package atr_model_pkg;
                                  hydro, pass, record.tag_id, record.finger[0], sign8(record.doppler),
                                  record.finger[0], record.finger[1], record.finger[2], record.finger[3],
                                  record.mag, record.exponent);
-                    if (queue.size() < QUEUE_SIZE)
+                    if (queue.size() < QUEUE_SIZE) begin
                         queue.push_back(record);
-                    else
+                    end else begin
                         overflow = 1'b1;
+                        dropped  = (dropped + 1) & 8'hFF;
+                    end
                 end
 
                 // Add-back before the next hydrophone or the move

@@ -601,6 +601,16 @@ module atr_tb;
         expect_id(ids, 16'h3C96, 1, "weaker overlapping tag");
     endtask
 
+    // DROPPED is read over SPI, so the model judges it. It must also
+    // equal the drops that the run was designed to cause so far.
+    task automatic expect_dropped(string name, int drops);
+        int value;
+        spi_read(REG_DROPPED, value);
+        note($sformatf("%s: DROPPED %04h", name, value));
+        if (value != drops)
+            fail($sformatf("%s: DROPPED %04h, expected %0d drops", name, value, drops));
+    endtask
+
     // ------------------------------------------------------------------
     // late_pass: many passes, late pass of hydrophone 1, full queue
     // ------------------------------------------------------------------
@@ -671,6 +681,7 @@ module atr_tb;
         read_status(status);
         if (((status >> 8) & 31) != 16 || irq !== 1'b1)
             fail($sformatf("queue holds %0d records after two windows, irq %b", (status >> 8) & 31, irq));
+        expect_dropped("full queue", 0);
 
         spi_read_burst(REG_REC, 11, words);
         spi_write(REG_REC_POP, 0);
@@ -685,6 +696,9 @@ module atr_tb;
         read_status(status);
         if (((status >> 8) & 31) != 16 || (status & 16'h2000) == 0)
             fail($sformatf("STATUS %04h after the overflow window", status));
+        expect_dropped("overflow window", 2);
+        spi_write(REG_DROPPED, 16'hFFFF);
+        expect_dropped("write to DROPPED", 2);
         spi_read(REG_FLAGS, flags);
         spi_write(REG_FLAGS, 1);
         spi_read(REG_FLAGS, flags);
@@ -696,6 +710,11 @@ module atr_tb;
             expect_id(all_ids, sent[k], 1, "tag of the first window");
         expect_id(all_ids, 16'hC001, 1, "burst that filled the queue");
         expect_id(all_ids, 16'hC002, 0, "burst dropped by the full queue");
+        expect_id(all_ids, 16'hC003, 0, "burst dropped by the full queue");
+        expect_dropped("OVERFLOW cleared and queue read", 2);
+
+        reset_chip();
+        expect_dropped("reset", 0);
     endtask
 
     // ------------------------------------------------------------------
@@ -1492,12 +1511,13 @@ module atr_tb;
     // first four Doppler entries.
     task automatic check_reset_values();
         int words[$];
-        spi_read_burst(REG_CHIP_ID, 13, words);
+        spi_read_burst(REG_CHIP_ID, 15, words);
         spi_read_burst(REG_PRE_CODE, 10, words);
         spi_read_burst(REG_DOPPLER, 32, words);
         spi_read_burst(REG_REC, 12, words);
         spi_write_burst(REG_CHIP_ID, '{16'h1234, 16'hFFFF, 16'hFFFF});
         spi_write(REG_PPS_SECONDS, 16'hFFFF);
+        spi_write(REG_DROPPED, 16'hFFFF);
         spi_write(7'h0F, 16'hFFFF);
         spi_write(7'h7F, 16'hFFFF);
         spi_write(REG_REC_POP, 0);
