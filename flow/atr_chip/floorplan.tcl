@@ -58,9 +58,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
+# The spare islands come after global placement, and count here.
+set spare_area [spare_planned_area]
+set cell_area  [expr {$cell_area + $spare_area}]
+
 set core_side [expr {$core_steps * $core_step}]
 set start     [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
-puts [format "starting utilization %.2f%%, at most %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+puts [format "starting utilization %.2f%% with %.0f um2 of spare islands, at most %.0f%%" \
+    [expr {100 * $start}] $spare_area [expr {100 * $utilization}]]
 if {$start > $utilization} {
     puts [format "WARNING the cells need %.0f um2 more than the core's share" \
         [expr {$cell_area + $macro_area - $utilization * $core_side * $core_side}]]
@@ -394,5 +399,6 @@ puts [read [set file [open $report_dir/floorplan.txt]]][close $file]
 
 record_property core_side_um $core_side
 record_property start_utilization $start
+record_property spare_area_um2 $spare_area
 
 stage_end

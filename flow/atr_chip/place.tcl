@@ -28,6 +28,92 @@ set_layout_exceptions
 # --- Global placement ---------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# --- Spare islands and revision cells -----------------------------
+# Registers are found by name and the units by their instance names.
+# Spare flops copy the clock, reset and scan enable of the nearest
+# register on the free-running clock and the reset tree, so the trees
+# and the chains built below take them like any other register.
+spare_begin
+set spare_bars [spare_pin_edge_bars $spare_pin_band $halo_x $halo_y]
+set registers [spare_function_registers [dict values $scan_twins]]
+set reset_root [spare_net_root [[[$block findInst u_clkrst.u_rst_mux] findITerm X] getNet]]
+set spare_models {}
+foreach item $registers {
+    set inst [lindex $item 0]
+    if {[spare_ungated $inst] && [spare_net_root [[$inst findITerm RESET_B] getNet]] eq $reset_root} {
+        lappend spare_models $item
+    }
+}
+
+# The revision cells and both full islands stand by the SPI shift
+# register, since a fix that adds a readable register ORs it into the
+# read word there.
+set shift_x 0.0
+set shift_y 0.0
+set shift_count 0
+foreach item $registers {
+    lassign $item inst x y
+    if {![string match $spi_shift_pattern [$inst getName]]} continue
+    set shift_x [expr {$shift_x + $x}]
+    set shift_y [expr {$shift_y + $y}]
+    incr shift_count
+}
+if {!$shift_count} { flow_fail "no register matches $spi_shift_pattern" }
+flow_stop_on_failures
+set shift_x [expr {$shift_x / $shift_count}]
+set shift_y [expr {$shift_y / $shift_count}]
+
+set revision_cells {}
+foreach inst [$block getInsts] {
+    if {[string match $revision_pattern [$inst getName]]} { lappend revision_cells $inst }
+}
+if {[llength $revision_cells] != 16} {
+    flow_fail "[llength $revision_cells] revision cells match $revision_pattern, not 16"
+}
+flow_stop_on_failures
+lassign [spare_place_block [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $revision_cells] \
+    [dict get $spare_block_rows revision] $shift_x $shift_y] x y
+puts [format "revision cells at %.1f %.1f um, shift register at %.1f %.1f um" $x $y $shift_x $shift_y]
+foreach inst $revision_cells {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
+set spare_flops {}
+for {set island 0} {$island < [dict get $spare_islands full]} {incr island} {
+    lappend spare_flops [spare_island full$island full $shift_x $shift_y]
+}
+
+# One reduced island at the register centroid of each unit that has
+# none yet, and the rest where a register is farthest from any spare
+# flop.
+set units {}
+foreach item $registers {
+    lassign $item inst x y
+    if {![regexp {^(u_[a-z0-9]+)\.} [$inst getName] -> unit]} continue
+    dict lappend units $unit [list $x $y]
+}
+set reduced 0
+dict for {unit points} $units {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    if {$unit eq $spi_unit} continue
+    lappend spare_flops [spare_island reduced$reduced reduced $x $y]
+    puts "spare island reduced$reduced serves $unit ([llength $points] registers)"
+    incr reduced
+}
+while {$reduced < [dict get $spare_islands reduced]} {
+    lassign [spare_farthest $registers $spare_flops] distance inst x y
+    lappend spare_flops [spare_island reduced$reduced reduced $x $y]
+    puts [format "spare island reduced%d serves %s, %.0f um from the nearest spare flop" $reduced [$inst getName] $distance]
+    incr reduced
+}
+lassign [spare_farthest $registers $spare_flops] distance inst
+puts [format "farthest register from a spare flop: %s at %.0f um" [$inst getName] $distance]
+spare_hold
+
 # --- Scan chains --------------------------------------------------
 # Chain k enters atr_corr's segment k from the scan_in[k] pad, as the
 # RTL connects it, and the chip segment k runs from atr_corr's

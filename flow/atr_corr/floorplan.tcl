@@ -27,6 +27,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$block dbuAreaToMicrons [expr {[$master getWidth] * [$master getHeight]}]]}]
 }
 
+# The spare islands come after global placement, and count here.
+set spare_area [spare_planned_area]
+set cell_area  [expr {$cell_area + $spare_area}]
+
 set margin_x   [expr {9 * $kit_site_width}]
 set margin_y   $kit_row_height
 set die_width  [expr {floor($box_width / (2 * $kit_site_width)) * 2 * $kit_site_width}]
@@ -34,8 +38,11 @@ set core_width [expr {$die_width - 2 * $margin_x}]
 set rows       [expr {int(ceil($cell_area / $start_utilization / $core_width / $kit_row_height))}]
 set die_height [expr {$rows * $kit_row_height + 2 * $margin_y}]
 
-puts [format "cells %.0f um2 with %d scan flops, box %.2f x %.2f um, %d rows" \
-    $cell_area $flop_count $die_width $die_height $rows]
+puts [format "cells %.0f um2 with %d scan flops and %.0f um2 of spare islands, box %.2f x %.2f um, %d rows" \
+    $cell_area $flop_count $spare_area $die_width $die_height $rows]
+if {$rows > $box_rows_max} {
+    flow_fail "the box needs $rows rows, more than the $box_rows_max that the chip's row C keeps"
+}
 if {$die_height > $box_height_max} {
     flow_fail [format "box height %.1f um exceeds the %.1f um that row C leaves" $die_height $box_height_max]
 }
@@ -145,9 +152,10 @@ pdngen
 check_macros
 check_supplies $supply_nets
 
-set start [utilization]
+set start [expr {[utilization] + $spare_area / [core_area_um2]}]
 record_property start_utilization $start
-puts [format "starting utilization %.1f%%" [expr {100 * $start}]]
+record_property spare_area_um2 $spare_area
+puts [format "starting utilization %.2f%% with %.0f um2 of spare islands" [expr {100 * $start}] $spare_area]
 if {$start > $start_utilization + 1e-6} {
     flow_fail [format "starting utilization %.1f%% is above %.0f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
 }

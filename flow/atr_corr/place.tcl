@@ -16,6 +16,35 @@ set_routing_resources {*}$signal_layers
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------
+# Spare islands
+# ------------------------------------------------------------------
+# Reduced islands stand on the centre row, one in each quarter of the
+# box. Their flops copy the clock, reset and scan enable of the nearest
+# register on the free-running clock and the port's reset, and join
+# the chains below like any other flop.
+spare_begin
+set spare_bars {}
+set registers [spare_function_registers [dict values $scan_flop_map]]
+set spare_models {}
+foreach item $registers {
+    set inst [lindex $item 0]
+    if {[spare_ungated $inst] && [spare_net_root [[$inst findITerm RESET_B] getNet]] eq "NULL"} {
+        lappend spare_models $item
+    }
+}
+
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set centre_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set islands [dict get $spare_islands reduced]
+for {set island 0} {$island < $islands} {incr island} {
+    set x [expr {$core_x0 + ($island + 0.5) * ($core_x1 - $core_x0) / $islands}]
+    spare_island reduced$island reduced $x $centre_y
+}
+spare_hold
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 # Chains are cut from south to north, and chain k starts and ends at

@@ -74,6 +74,15 @@ set scan_exclude       {}
 set scan_first_stages  {*stage1*}
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+# Four reduced islands along the centre row fill most of the 670 um2
+# that the 76 rows leave under 55%. Each island takes two stacked rows.
+set spare_islands      {reduced 4}
+set spare_block_rows   {reduced 2}
+set box_rows_max       76
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 # The partition holds no macros and so needs no keep-out.

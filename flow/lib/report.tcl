@@ -28,6 +28,20 @@ proc placed_area_um2 {} {
     list $cells $macros $count
 }
 
+# Spare cells, named spare_*, as count and area in um2
+proc spare_area_um2 {} {
+    set block [ord::get_db_block]
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set area [expr {$area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
+        incr count
+    }
+    list $count $area
+}
+
 proc utilization {} {
     lassign [placed_area_um2] cells macros
     expr {($cells + $macros) / [core_area_um2]}
@@ -38,6 +52,7 @@ proc report_stage {{paths 20}} {
     set corner [lindex $::corners 0]
     set dir $::report_dir
     lassign [placed_area_um2] cells macros count
+    lassign [spare_area_um2] spare_count spare_area
 
     report_checks -path_delay max -group_path_count $paths -fields {slew cap fanout} \
         -digits 3 > $dir/setup_paths.rpt
@@ -57,8 +72,10 @@ proc report_stage {{paths 20}} {
     puts $out [format "%-14s %.3f"  wns_ns      $wns]
     puts $out [format "%-14s %.3f"  tns_ns      $tns]
     puts $out [format "%-14s %.3f"  hold_ns     $hold]
-    puts $out [format "%-14s %d"    cells       $count]
-    puts $out [format "%-14s %.0f"  cell_um2    $cells]
+    puts $out [format "%-14s %d"    cells       [expr {$count - $spare_count}]]
+    puts $out [format "%-14s %.0f"  cell_um2    [expr {$cells - $spare_area}]]
+    puts $out [format "%-14s %d"    spare_cells $spare_count]
+    puts $out [format "%-14s %.0f"  spare_um2   $spare_area]
     puts $out [format "%-14s %.0f"  macro_um2   $macros]
     puts $out [format "%-14s %.0f"  core_um2    [core_area_um2]]
     puts $out [format "%-14s %.1f"  util_pct    [expr {100.0 * ($cells + $macros) / [core_area_um2]}]]
