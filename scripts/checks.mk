@@ -4,12 +4,11 @@
 # Every check reads the sign-off output of both levels (CHECK_OUT) and
 # writes its reports to build/checks/NAME. A check that cannot run
 # fails, as does its bad case if it passes.
-# A change's checks give its own folders, chain lengths and patched
-# scripts through the same variables.
+# The checks of another layout give its own folders and chain lengths
+# through the same variables.
 CHECK_OUT          ?= $(BUILD)/signoff
 CHECK_CHIP_DEF     ?= $(BUILD)/atr_chip/final.def
 CHECK_SCAN_LENGTHS ?= $(BUILD)/atr_chip/reports/place/scan_lengths.txt
-CHECK_SCRIPTS      ?= scripts
 CHECK_DIR          ?= $(BUILD)/checks
 CHECK_CASES        := tests/cases
 
@@ -63,18 +62,18 @@ check-scan-shift:
 
 check-known-outputs:
 	@status=0; for view in rtl netlist; do \
-	    python3 $(CHECK_SCRIPTS)/known_outputs.py prepare $$view $(CHECK_DIR)/known_outputs/$$view || { status=1; continue; }; \
+	    python3 scripts/known_outputs.py prepare $$view $(CHECK_DIR)/known_outputs/$$view || { status=1; continue; }; \
 	    $(call simulate,$(CHECK_DIR)/known_outputs/$$view/files.f,known_outputs_tb,1,) \
 	        > $(CHECK_DIR)/known_outputs/$$view/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(CHECK_DIR)/known_outputs/$$view/sim.log; \
-	    python3 $(CHECK_SCRIPTS)/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
+	    python3 scripts/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
 	done; exit $$status
 
 # ------------------------------------------------------------------
-# Host queue of release 1.3
+# Host queue
 # ------------------------------------------------------------------
-# The host of the patched copy alone, in a testbench of its own. A drop
-# in the cycle of a pop, of a write or of a read's sample, and the wrap
-# of DROPPED, cannot be aimed at from the pins.
+# The host alone, in a testbench of its own. A drop in the cycle of a
+# pop, of a write or of a read's sample, and the wrap of DROPPED,
+# cannot be aimed at from the pins.
 host_queue_rtl = rtl/lib/atr_clock_gate.sv rtl/lib/atr_sync2.sv rtl/chip/atr_host_spi.sv \
                  rtl/chip/atr_host_pps.sv rtl/chip/atr_host_queue.sv rtl/chip/atr_host.sv
 host_queue_models = $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -82,15 +81,13 @@ host_queue_models = $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_refs)/
 # $(call host_queue_bench,RTL_ROOT,WORK) as one shell command. It fails
 # unless the run prints its PASS line and no FAIL line.
 host_queue_bench = { mkdir -p $(2) \
-    && printf '%s\n' $(host_queue_models) $(addprefix $(1)/,$(host_queue_rtl)) eco/atr_host_tb.sv > $(2)/files.f \
+    && printf '%s\n' $(host_queue_models) $(addprefix $(1)/,$(host_queue_rtl)) tb/atr_host_tb.sv > $(2)/files.f \
     && { $(call simulate,$(2)/files.f,atr_host_tb,1,) > $(2)/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(2)/sim.log; }; \
     grep -E '^(FAIL|HOST QUEUE|SIMULATION EXIT)' $(2)/sim.log || true; \
     grep -qx 'HOST QUEUE PASS' $(2)/sim.log && ! grep -qE '^(FAIL|SIMULATION EXIT)' $(2)/sim.log; }
 
-# The copy's design file is made by eco.mk, which is read after this
-# file, so the copy is reached through its phony target.
-check-host-queue: eco-sources
-	@$(call host_queue_bench,$(ECO_SRC),$(CHECK_DIR)/host_queue)
+check-host-queue:
+	@$(call host_queue_bench,.,$(CHECK_DIR)/host_queue)
 
 # ------------------------------------------------------------------
 # Power grid
@@ -163,12 +160,12 @@ checks-bad: check-host-queue-bad
 	    CHECK_REPORTS=$(CHECK_DIR)/bad/bus_slack_short_stage \
 	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bad/bus_short_session.log),bus_slack_short_stage,$(short_stage))
 
-# The host bench on a further copy of the patched RTL, in which DROPPED
-# stops at 255, must fail at the wrap.
+# The host bench on a copy of the host's RTL, in which DROPPED stops at
+# 255, must fail at the wrap.
 .PHONY: check-host-queue-bad
-check-host-queue-bad: eco-sources
+check-host-queue-bad:
 	@rm -rf $(CHECK_DIR)/bad/host_queue
 	@mkdir -p $(CHECK_DIR)/bad/host_queue
-	cp -r $(ECO_SRC)/rtl $(CHECK_DIR)/bad/host_queue/
+	cp --parents $(host_queue_rtl) $(CHECK_DIR)/bad/host_queue/
 	patch -d $(CHECK_DIR)/bad/host_queue -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/host_counter_saturates.patch
 	$(call expect_failure,$(call host_queue_bench,$(CHECK_DIR)/bad/host_queue,$(CHECK_DIR)/bad/host_queue/run),host_queue,$(host_saturates))
