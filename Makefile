@@ -32,8 +32,6 @@ help:
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
 	@echo "make signoff                every level from its sources to GDS, and its sign-off"
-	@echo "make atr_chip_eco-finish    release 1.3: the change on release 1.2's final layout"
-	@echo "make signoff-atr_chip_eco   its sign-off (checks-eco, equiv-atr_chip_eco, eco-bad-clock)"
 	@echo "make views-check-bad        the views check must fail on a copy with one SPEF net dropped"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -328,16 +326,12 @@ $(addsuffix -picture,$(LEVELS)): %-picture:
 .PHONY: bench mutants coverage early signoff $(addprefix signoff-,$(LEVELS))
 # Every level and every own check runs even when one fails, so that one
 # call lists all the misses; the call fails if any of them failed.
-# Release 1.2 goes first, then the release 1.3 change on its layout.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-atr_corr SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) signoff-atr_chip SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) equiv-atr_chip || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) signoff-atr_chip_eco SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) equiv-atr_chip_eco || status=1; \
-	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
 # make signoff applies the release bars (SIGNOFF_FLAGS = --release),
@@ -368,30 +362,25 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-# Four streams run side by side, each sign-off run on four cores: the
+# Three streams run side by side, each sign-off run on four cores: the
 # testbench, mutants and coverage of each level (one build of the
 # testbench serves all three), and the layout stream with the checks
-# that need no routed layout. The change of release 1.3 is a level of
-# its own here, on its patched sources.
+# that need no routed layout.
 CI_CORES ?= 4
 CI_TESTS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_eco ci-layout
+.PHONY: ci ci-tests-atr_corr ci-tests-atr_chip ci-layout
 ci:
-	$(MAKE) -j4 --output-sync=target ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_eco ci-layout
+	$(MAKE) -j3 --output-sync=target ci-tests-atr_corr ci-tests-atr_chip ci-layout
 
 ci-tests-atr_corr ci-tests-atr_chip:
 	$(SIGNOFF) run signoff/$(@:ci-tests-%=%).toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_$(@:ci-tests-%=%)
-
-ci-tests-atr_chip_eco: $(ECO_DESIGN)
-	$(SIGNOFF) run signoff/atr_chip_eco.toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_atr_chip_eco
 
 ci-layout:
 	$(MAKE) check-host-queue
 	$(MAKE) atr_corr-place
 	$(MAKE) equiv-atr_corr
 	$(MAKE) early
-	$(MAKE) early-eco
 	$(MAKE) check-floorplan
 	$(MAKE) checks-bad
 
@@ -418,8 +407,3 @@ drc-extra: $(BUILD)/atr_chip/final.gds $(corr_abstract)
 	    signoff/atr_chip.toml > $(BUILD)/drc_extra/atr_chip_extra.toml
 	grep -q '^extra_rules = true' $(BUILD)/drc_extra/atr_chip_extra.toml
 	$(SIGNOFF) run $(BUILD)/drc_extra/atr_chip_extra.toml --only drc --out $(BUILD)/drc_extra/atr_chip
-
-# ------------------------------------------------------------------
-# Release 1.3 change
-# ------------------------------------------------------------------
-include scripts/eco.mk
