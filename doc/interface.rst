@@ -82,13 +82,14 @@ Registers
 =========
 
 The host reaches the registers over SPI, as the specification describes
-in its sections on the SPI protocol and the registers. Their addresses,
-access and reset values are summarized in the following table.
+in its sections on the SPI protocol and the registers. The addresses,
+access and reset values of the registers of release 1.4 are summarized
+in the following table.
 
-============ ============== ============ =======================================
+============ ============== ============ =======================================================
 Address      Name           Access       Reset
-============ ============== ============ =======================================
-0x00         CHIP_ID        RO           DA72 (DA71 in releases 1.0 to 1.2)
+============ ============== ============ =======================================================
+0x00         CHIP_ID        RO           DA73 (DA72 in release 1.3, DA71 in releases 1.0 to 1.2)
 0x01         CTRL           RW           0000
 0x02         STATUS         RO           0000
 0x03         FLAGS          RW1C         0000
@@ -102,18 +103,19 @@ Address      Name           Access       Reset
 0x0B         PPS_LEN_HI     RO           0000
 0x0C         PPS_LEN_LO     RO           0000
 0x0D         LOOKAHEAD      RO           0000
-0x0E         DROPPED        RO           0000 (release 1.3)
+0x0E         DROPPED        RO           0000 (from release 1.3)
 0x10..0x17   PRE_CODE       RW shadowed  957F 4BB9 6F63 126D 3E87 1675 1479 0106
 0x18, 0x19   DATA_CODE      RW shadowed  259F 0DD4
 0x20..0x3F   DOPPLER[k]     RW shadowed  (k - 16) in bits 7:0
 0x40..0x4A   REC0..REC10    RO           0000
 0x4B         REC_POP        WO
 others                      RO           0000
-============ ============== ============ =======================================
+============ ============== ============ =======================================================
 
-Release 1.3 differs from release 1.2 at these two addresses alone. In
-release 1.2 CHIP_ID reads DA71 and 0x0E reads 0000, and a dropped record
-is shown only by OVERFLOW.
+Release 1.4 differs from release 1.3 in the value of CHIP_ID alone.
+Release 1.3 differs from release 1.2 at CHIP_ID and DROPPED. In releases
+1.0 to 1.2, 0x0E reads 0000 and a dropped record is shown only by
+OVERFLOW.
 
 Meeting requests
 ================
@@ -134,15 +136,15 @@ act on different state and their order is free.
        head.
    * - record push with 16 records queued
      - The new record is dropped and OVERFLOW set. The queue keeps its
-       records, and the pass loop goes on. From release 1.3 DROPPED counts
+       records, and the pass loop goes on. From release 1.3, DROPPED counts
        the drop in the same cycle, with a pop in that cycle or without.
    * - drop in the cycle in which a read of DROPPED fetches its word
-       (release 1.3)
+       (from release 1.3)
      - The read returns the count before the drop, and the next read
        includes it.
-   * - write to DROPPED, in a drop cycle or not (release 1.3)
+   * - write to DROPPED, in a drop cycle or not (from release 1.3)
      - No effect on the count, which counts the drop of that cycle.
-   * - 256 drops since the last read of DROPPED (release 1.3)
+   * - 256 drops since the last read of DROPPED (from release 1.3)
      - The count wraps from 255 to 0, and the difference of two reads is
        short by 256.
    * - REC_POP with the queue empty, or within 16 cycles of the push into

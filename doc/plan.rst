@@ -58,6 +58,23 @@ transform, so a pass of 32 shifts takes about 418,000 cycles against the
 one-lane limit of 450,000, and the sequencer runs at most four passes a
 hydrophone in each window.
 
+This specification describes release 1.4. Its function is that of
+release 1.3, whose dropped-record count is now part of the RTL, and both
+levels are built again from it. At the pins and registers it differs from
+release 1.3 in the value of CHIP_ID alone. The releases and what each
+changed at the pins and registers are given in the following table.
+
+======= ======== ===========================================================================
+Release CHIP_ID  Change at the pins and registers
+======= ======== ===========================================================================
+1.0     DA71     first release
+1.1     DA71     look-ahead cancellation, with the register LOOKAHEAD at 0x0D
+1.2     DA71     peak list entries that an alignment makes equal are kept in lag order
+                 (correlator chapter, section 9)
+1.3     DA72     the register DROPPED at 0x0E, built as a change on the release 1.2 layout
+1.4     DA73     CHIP_ID alone, with DROPPED in the RTL and both levels laid out again
+======= ======== ===========================================================================
+
 Clocks, resets and modes
 ========================
 

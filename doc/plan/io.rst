@@ -230,7 +230,8 @@ hexadecimal. A shadowed register reads back its shadow copy.
 ============ ================ ============ ======== ===================================================
 Address      Name             Access       Reset    Content
 ============ ================ ============ ======== ===================================================
-0x00         CHIP_ID          RO           DA72     release 1.3; DA71 in releases 1.0 to 1.2
+0x00         CHIP_ID          RO           DA73     release 1.4 (DA72 in release 1.3, DA71 in
+                                                    releases 1.0 to 1.2)
 0x01         CTRL             RW           0000     bit 0 RUN, bit 1 CAPTURE, bit 2 IRQ_EN
 0x02         STATUS           RO           see text bit 0 window frozen, bit 1 preamble spectrum
                                                     ready, bit 2 COMMIT pending, bits 12:8 record
@@ -251,8 +252,8 @@ Address      Name             Access       Reset    Content
                                                     the stored gains, held at 255
 0x0E         DROPPED          RO           0000     bits 7:0, records dropped because the queue
                                                     held 16, counted from reset modulo 256
-                                                    (release 1.3; reads 0000 in releases 1.0
-                                                    to 1.2)
+                                                    (from release 1.3, reads 0000 in releases
+                                                    1.0 to 1.2)
 0x10 to 0x17 PRE_CODE         RW shadowed  see text preamble chip i in bit (i mod 16) of
                                                     0x10 + i/16, bit 15 of 0x17 unused
 0x18, 0x19   DATA_CODE        RW shadowed  259F,    data chip i in bit (i mod 16) of 0x18 + i/16,

@@ -83,7 +83,7 @@ specification bit for bit. It contains these parts:
 * look-ahead passes with the cut at position 2,047, the store, the turn,
   the stored gains, the subtraction and the add-back,
 * the register file with shadow and active copies, COMMIT, the record
-  queue, OVERFLOW, ``irq``, LOOKAHEAD and the PPS time base.
+  queue, OVERFLOW, DROPPED, ``irq``, LOOKAHEAD and the PPS time base.
 
 The loop of a searched close is computed at that close. This gives the
 same result as the chip, because the loop reads only the frozen window and
@@ -741,28 +741,43 @@ M2   The second half of a product pair enters the     Product reads are never he
      lane in the cycle after its first half.          starts even in each stage. 218,112 pairs.
 ==== ================================================ ================================================
 
-Release 1.3 change
-------------------
+Dropped-record count and CHIP_ID
+--------------------------------
 
-Release 1.3 adds DROPPED and changes CHIP_ID as an ECO on the release 1.2
-layout, so its testbench, model and checks are patches applied to a copy
-of the sources (``make eco-sources``). The testbench keeps its twelve
-runs, and the patched runs differ from release 1.2's as given in the
-following table.
+Release 1.4 holds the dropped-record count of release 1.3 in its RTL and
+reads CHIP_ID DA73. The testbench, the model and the four-state check
+hold release 1.3's changes to them, with DA73 in place of DA72. The runs
+and checks that judge DROPPED and CHIP_ID are given in the following
+table.
 
 ================== ==================================================================
-Run or check       Release 1.3 content
+Run or check       Content
 ================== ==================================================================
 late_pass          DROPPED reads 0 with the queue full and nothing dropped, 2 after
                    the two drops, 2 after a write of FFFF to 0x0E, 2 after OVERFLOW
                    is cleared and the queue read, and 0 after a reset at the end.
                    The second dropped burst gives no record.
-reset              CHIP_ID reads DA72. The burst read of the reset values runs
+reset              CHIP_ID reads DA73. The burst read of the reset values runs
                    through 0x0E, and 0x0E is among the read-only addresses written.
-check-host-queue   a testbench of the patched host alone (eco/atr_host_tb.sv), timed
-                   from the host's internal fetch and write strobes
-known outputs      CHIP_ID DA72 in the four-state run
+check-host-queue   a testbench of the host alone (tb/atr_host_tb.sv) on the RTL,
+                   timed from the host's internal fetch and write strobes
+known outputs      CHIP_ID DA73 in the four-state run
 ================== ==================================================================
+
+The reset run was first run against release 1.3's sources, the release
+commit ``e8e1aff`` with its RTL patch applied, where it failed with 21
+errors, all at the six reads of CHIP_ID. Each read gives the two errors
+below and a third at bit 15 of the next word, whose old value is bit 0 of
+CHIP_ID. The frame that starts in the first cycle after each of the
+three resets also reports that CHIP_ID was not read. The run passes on
+the release 1.4 RTL (``04f05a1``), and so does ``late_pass``. These runs
+used the simulator (``make sim-atr_chip PLUSARGS=+test=NAME``), not the
+sign-off bench check.
+
+.. code-block:: text
+
+   ERROR register 00 bit 0: spi_miso 0 three cycles after the falling edge, expected 1
+   ERROR register 00 read da72, expected da73 (mask ffff)
 
 The host testbench covers what the pins cannot aim at: a drop with a pop
 in the same cycle (counted, 16 records become 15), a drop in the cycle
@@ -770,14 +785,19 @@ before a read's sample (shown by that read) and in the sample cycle
 itself (shown by the next read), writes of FFFF and 0000 to 0x0E in and
 out of a drop cycle (the count is kept), the wrap from 255 to 0 after
 256 drops with OVERFLOW still set, a FLAGS clear in a drop cycle
-(OVERFLOW stays set), and reset. It runs in about a second. Its bad case
-(``check-host-queue-bad``) is a copy of the patched RTL whose count
-stops at 255, and it fails on ``register 0e read 00ff, expected 0000``.
+(OVERFLOW stays set), and reset. It reads CHIP_ID DA73 first and runs
+11,146 cycles in under a second. Its bad case (``check-host-queue-bad``)
+is a copy of the host's RTL whose count stops at 255, and it fails on
+``register 0e read 00ff, expected 0000``.
 
-Run against release 1.2's RTL, the patched ``late_pass`` fails with 15
-errors (such as ``register 0e read 0000, expected 0002``) and ``reset``
-with 33 (``register 00 read da71, expected da72``). Both pass on the
-patched RTL, and the sign-off bench check passes all twelve patched runs.
+Release 1.3 built the same count as a change on the release 1.2 layout.
+Its testbench, model and checks were patches applied to a copy of the
+sources, and the host testbench ran on the patched copy, with CHIP_ID
+DA72. Run against release 1.2's RTL, the patched ``late_pass`` failed
+with 15 errors (such as ``register 0e read 0000, expected 0002``) and
+``reset`` with 33 (``register 00 read da71, expected da72``). Both passed
+on the patched RTL, and the sign-off bench check passed all twelve
+patched runs.
 
 Open cases
 ----------
