@@ -268,11 +268,11 @@ sign-off configuration), and who looked for all three kinds of failure.
 The following table gives each failing case, its fix in the specification
 and the run or check that covers it. A run named ``test=NAME`` is a run of
 the patched chip testbench, and ``check-host-queue`` is the project check
-that runs the testbench of the patched host alone. The rows that name
-the ECO's sign-off, its gate-level runs and its equivalence were run in
-run 046, where each passed, and the gated-clock bad case of E1 ended in
-the checker's status 2 with the eight counter registers named at their
-clock.
+that runs the testbench of the host alone, on the patched copy in release
+1.3 and on the RTL from release 1.4. The rows that name the ECO's
+sign-off, its gate-level runs and its equivalence were run in run 046,
+where each passed, and the gated-clock bad case of E1 ended in the
+checker's status 2 with the eight counter registers named at their clock.
 
 .. list-table::
    :header-rows: 1
