@@ -318,6 +318,17 @@ $(addsuffix -picture,$(LEVELS)): %-picture:
 	QT_QPA_PLATFORM=offscreen STAGE=$(STAGE) $(if $(IMAGE),IMAGE=$(IMAGE)) \
 	    openroad -exit -no_splash -log $(BUILD)/$*/logs/picture.log flow/$*/picture.tcl > /dev/null
 
+# Cells of a stage with the spare islands in red and the revision
+# cells in blue, as build/LEVEL/reports/STAGE_spares.png.
+picture_lefs = $(kit_lefs) $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(kit_refs)/sg13g2_sram/lef/$(macro).lef) \
+               $(kit_platform)/lef/sg13g2_io.lef $(BUILD)/atr_corr/abstract/atr_corr.lef
+
+.PHONY: $(addsuffix -spares-picture,$(LEVELS))
+$(addsuffix -spares-picture,$(LEVELS)): %-spares-picture:
+	klayout -zz -r scripts/picture_spares.py -rd def_path=$(BUILD)/$*/$(STAGE).def \
+	    -rd lefs="$(wildcard $(picture_lefs))" -rd png=$(or $(IMAGE),$(BUILD)/$*/reports/$(STAGE)_spares.png) \
+	    -rd pixels=$(if $(filter atr_corr,$*),900,700)
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
