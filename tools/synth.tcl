@@ -55,6 +55,18 @@ read_rtl {*}$options {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff [lindex $sdc_files 0]
 
+# Cells and nets that the level holds against removal and folding. A
+# pattern that finds nothing stops the run.
+if {[info exists synth_dont_touch]} {
+    dict for {kind patterns} $synth_dont_touch {
+        foreach pattern $patterns {
+            set objects [get_$kind $pattern]
+            if {[llength $objects] == 0} { error "synth_dont_touch: no $kind match $pattern" }
+            set_dont_touch $objects
+        }
+    }
+}
+
 # ------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------
