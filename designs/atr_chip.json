@@ -5,6 +5,7 @@
     "rtl/lib/atr_pad_in.sv",
     "rtl/lib/atr_pad_out.sv",
     "rtl/lib/atr_pad_supply.sv",
+    "rtl/lib/atr_revision.sv",
     "rtl/lib/atr_sram_1p512x64.sv",
     "rtl/lib/atr_sram_2p512x32.sv",
     "rtl/lib/atr_sync2.sv",

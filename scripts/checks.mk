@@ -74,7 +74,7 @@ check-known-outputs:
 # The host alone, in a testbench of its own. A drop in the cycle of a
 # pop, of a write or of a read's sample, and the wrap of DROPPED,
 # cannot be aimed at from the pins.
-host_queue_rtl = rtl/lib/atr_clock_gate.sv rtl/lib/atr_sync2.sv rtl/chip/atr_host_spi.sv \
+host_queue_rtl = rtl/lib/atr_clock_gate.sv rtl/lib/atr_revision.sv rtl/lib/atr_sync2.sv rtl/chip/atr_host_spi.sv \
                  rtl/chip/atr_host_pps.sv rtl/chip/atr_host_queue.sv rtl/chip/atr_host.sv
 host_queue_models = $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 

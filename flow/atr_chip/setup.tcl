@@ -222,3 +222,10 @@ set setup_margin 0.15
 
 # --- Routing ------------------------------------------------------
 set antenna_diode sg13g2_antennanp
+
+# --- Revision cells -----------------------------------------------
+# Synthesis keeps all sixteen tie cells of the revision, the eight
+# that nothing reads among them. The wrapper keeps their output nets.
+set synth_dont_touch {
+    cells {u_host.u_revision.g_bit[*].u_high u_host.u_revision.g_bit[*].u_low}
+}

@@ -386,6 +386,15 @@ module atr_host (
 
     logic [15:0] record_word;
     logic [15:0] code_word;
+    logic [7:0]  revision;
+
+    // The low byte of CHIP_ID comes from tie cells, the high byte is
+    // ordinary logic.
+    atr_revision #(
+        .VALUE (CHIP_ID[7:0])
+    ) u_revision (
+        .revision (revision)
+    );
 
     always_comb begin
         case (reg_addr[3:0])
@@ -425,7 +434,7 @@ module atr_host (
         case (reg_addr[6:4])
             3'h0: begin
                 case (reg_addr[3:0])
-                    ADDR_CHIP_ID[3:0]:     reg_rdata = CHIP_ID;
+                    ADDR_CHIP_ID[3:0]:     reg_rdata = {CHIP_ID[15:8], revision};
                     ADDR_CTRL[3:0]:        reg_rdata = {13'd0, irq_enable, cfg_capture, cfg_run};
                     ADDR_STATUS[3:0]:      reg_rdata = {2'd0, overflow, record_count, 5'd0, commit_pending, acq_pre_ready, acq_busy};
                     ADDR_FLAGS[3:0]:       reg_rdata = {15'd0, overflow};
