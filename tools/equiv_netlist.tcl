@@ -6,7 +6,21 @@
 # reference.
 source flow/lib/kit.tcl
 read_liberty [kit_cell_lib slow]
-read_db $::env(EQUIV_DB)
+
+# EQUIV_NETLIST, where set, is a Verilog netlist of the level (such as
+# its synthesis output), linked with the level's own views in place of
+# the layout database.
+if {[info exists ::env(EQUIV_NETLIST)]} {
+    foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
+    source flow/$::env(EQUIV_LEVEL)/setup.tcl
+    set lefs [hard_block_views lef]
+    if {[info exists pad_lefs]} { lappend lefs {*}$pad_lefs }
+    read_kit_lefs $macros $lefs
+    read_verilog $::env(EQUIV_NETLIST)
+    link_design $top
+} else {
+    read_db $::env(EQUIV_DB)
+}
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {

@@ -10,6 +10,7 @@ LAYPNR   ?= laypnr
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 THREADS  ?= 4
+EQUIV_NETLIST ?=
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -73,6 +74,9 @@ endef
 # would stop at its pad. The supply pads, which have no signal pin,
 # leave the copies of the stages as they leave both designs. A level
 # with a job file of its own (equiv_job_LEVEL.yaml) runs it.
+# EQUIV_NETLIST names a Verilog netlist that takes the place of the
+# layout database, such as build/LEVEL/synth.v before any layout; give
+# make -o LAYOUT_DB then, so that the layout is not built.
 #
 # $(call equiv_inputs,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR,DIR)
 define equiv_inputs
@@ -87,7 +91,7 @@ define equiv_inputs
 	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIB) $(equiv_libs_$(1)),--lib $(lib)) --remove-port scan_out \
 	    -o $(5)/in/ref.v -f $(3) $(equiv_models_$(1)) \
 	    > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
-	EQUIV_DB=$(2) EQUIV_OUT=$(5)/in/net.v \
+	EQUIV_DB=$(2) EQUIV_OUT=$(5)/in/net.v $(if $(EQUIV_NETLIST),EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_LEVEL=$(1)) \
 	    $(LAYPNR) -exit -no_splash -log $(5)/netlist.log tools/equiv_netlist.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(5)/netlist.log; exit 1; }
 	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIB) $(addprefix in/,$(notdir $(equiv_libs_$(1)))),'$(lib)'))|g" \
