@@ -18,6 +18,8 @@ set die   [$block getDieArea]
 set die_side [ord::dbu_to_microns [$die dx]]
 
 write_verilog $build_dir/final.v
+set stage_def_lefs [concat [list $kit_tech_lef $kit_cell_lef] [lmap macro $macros { kit_macro_lef $macro }] \
+    $pad_lefs [hard_block_views lef]]
 stage_end final
 
 # --- GDS ----------------------------------------------------------

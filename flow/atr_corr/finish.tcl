@@ -70,4 +70,5 @@ foreach net $supply_nets {
 # Hand-over
 # ------------------------------------------------------------------
 write_verilog $build_dir/final.v
+set stage_def_lefs [list $kit_tech_lef $kit_cell_lef]
 stage_end final

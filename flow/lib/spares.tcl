@@ -170,28 +170,37 @@ proc spare_spot {x y width count} {
     lrange $best 1 end
 }
 
-# Cells side by side over the rows of a spot, each row about equally
-# full, FIRM at the row's orientation.
+# Cells side by side over the rows of a spot, FIRM at the row's
+# orientation. Each cell goes to the emptiest row, widest first, so
+# the rows come out about equally full.
 proc spare_place_block {insts count x y} {
-    set widths [lmap inst $insts { ord::dbu_to_microns [[$inst getMaster] getWidth] }]
-    set total [tcl::mathop::+ {*}$widths]
-    set row_width [expr {ceil($total / $count / $::kit_site_width) * $::kit_site_width}]
-    set width [expr {$row_width + 4 * $::kit_site_width}]
+    set items {}
+    foreach inst $insts {
+        lappend items [list $inst [ord::dbu_to_microns [[$inst getMaster] getWidth]]]
+    }
+    set fills [lrepeat $count 0.0]
+    set members [lrepeat $count {}]
+    foreach item [lsort -real -decreasing -index 1 $items] {
+        set level 0
+        for {set index 1} {$index < $count} {incr index} {
+            if {[lindex $fills $index] < [lindex $fills $level]} { set level $index }
+        }
+        lset fills $level [expr {[lindex $fills $level] + [lindex $item 1]}]
+        lset members $level [concat [lindex $members $level] [list $item]]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$fills] + 4 * $::kit_site_width}]
     lassign [spare_spot $x $y $width $count] left bottom stack
     lappend ::spare_taken [list $left $bottom [expr {$left + $width}] [expr {$bottom + $count * $::kit_row_height}]]
 
-    set level 0
-    set offset 0.0
-    foreach inst $insts cell_width $widths {
-        if {$offset > 0 && $offset + $cell_width > $width + 1e-6} {
-            incr level
-            set offset 0.0
+    foreach row $stack items $members {
+        set offset 0.0
+        foreach item $items {
+            lassign $item inst cell_width
+            $inst setOrient [lindex $row 4]
+            $inst setLocation [ord::microns_to_dbu [expr {$left + $offset}]] [ord::microns_to_dbu [lindex $row 1]]
+            $inst setPlacementStatus FIRM
+            set offset [expr {$offset + $cell_width}]
         }
-        set row [lindex $stack $level]
-        $inst setOrient [lindex $row 4]
-        $inst setLocation [ord::microns_to_dbu [expr {$left + $offset}]] [ord::microns_to_dbu [lindex $row 1]]
-        $inst setPlacementStatus FIRM
-        set offset [expr {$offset + $cell_width}]
     }
     list [expr {$left + $width / 2}] [expr {$bottom + $count * $::kit_row_height / 2}]
 }

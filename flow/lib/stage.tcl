@@ -64,12 +64,17 @@ proc reload_constraints_after_tree {} {
 # Hand-over
 # ------------------------------------------------------------------
 # A stage writes STAGE.odb and STAGE.def, or NAME.odb and NAME.def
-# where it gives a name.
+# where it gives a name. Where stage_def_lefs is set, the DEF must read
+# whole in the open extractor (split_nets.tcl).
 proc stage_end {{name ""}} {
     flow_stop_on_failures
     if {$name eq ""} { set name $::stage }
     set base $::build_dir/$name
     write_def $base.def
+    if {[info exists ::stage_def_lefs]} {
+        join_split_nets $base.def $::stage_def_lefs
+        flow_stop_on_failures
+    }
     write_db $base.odb.part
     file rename -force $base.odb.part $base.odb
     puts "stage $::stage of $::top written as $name"
