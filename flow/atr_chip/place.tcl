@@ -74,7 +74,10 @@ flow_stop_on_failures
 lassign [spare_place_block [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $revision_cells] \
     [dict get $spare_block_rows revision] $shift_x $shift_y] x y
 puts [format "revision cells at %.1f %.1f um, shift register at %.1f %.1f um" $x $y $shift_x $shift_y]
+# The revision cells are held where they stand, so they leave the host
+# unit's column group.
 foreach inst $revision_cells {
+    if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
@@ -86,28 +89,42 @@ for {set island 0} {$island < [dict get $spare_islands full]} {incr island} {
     lappend spare_flops [spare_island full$island full $shift_x $shift_y]
 }
 
-# One reduced island at the register centroid of each unit that has
-# none yet, and the rest where a register is farthest from any spare
-# flop.
+# Reduced islands: one for each unit without a full island, kept in
+# the box of that unit's registers, and the rest free. The centres
+# then move to shorten the longest way from a register to its nearest
+# spare flop, before each island takes the nearest legal spot.
 set units {}
 foreach item $registers {
     lassign $item inst x y
     if {![regexp {^(u_[a-z0-9]+)\.} [$inst getName] -> unit]} continue
     dict lappend units $unit [list $x $y]
 }
-set reduced 0
+set movable {}
+set served {}
 dict for {unit points} $units {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
     if {$unit eq $spi_unit} continue
-    lappend spare_flops [spare_island reduced$reduced reduced $x $y]
-    puts "spare island reduced$reduced serves $unit ([llength $points] registers)"
-    incr reduced
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    lappend movable [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+        [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+              [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]
+    lappend served "$unit ([llength $points] registers)"
 }
-while {$reduced < [dict get $spare_islands reduced]} {
-    lassign [spare_farthest $registers $spare_flops] distance inst x y
+set targets [lmap item $movable { lrange $item 0 1 }]
+while {[llength $movable] < [dict get $spare_islands reduced]} {
+    lassign [spare_farthest $registers [concat $spare_flops $targets]] distance inst x y
+    lappend movable [list $x $y {}]
+    lappend targets [list $x $y]
+    lappend served "no unit"
+}
+set targets [spare_centres $registers $spare_flops $movable $spare_centre_rounds]
+
+set reduced 0
+foreach target $targets unit $served {
+    lassign $target x y
     lappend spare_flops [spare_island reduced$reduced reduced $x $y]
-    puts [format "spare island reduced%d serves %s, %.0f um from the nearest spare flop" $reduced [$inst getName] $distance]
+    puts "spare island reduced$reduced serves $unit"
     incr reduced
 }
 lassign [spare_farthest $registers $spare_flops] distance inst

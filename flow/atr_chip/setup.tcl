@@ -184,6 +184,7 @@ proc set_layout_exceptions {} {
 set spare_islands     {full 2 reduced 10}
 set spare_block_rows  {full 3 reduced 2 revision 2}
 set spare_pin_band    30.0
+set spare_centre_rounds 20
 set spi_unit          u_host
 set spi_shift_pattern {u_host.u_spi.shift_*}
 set revision_pattern  {u_host.u_revision.*}

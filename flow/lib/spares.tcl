@@ -212,12 +212,21 @@ proc spare_is_spare {inst} {
     string match spare_* [$inst getName]
 }
 
-# Function registers as {inst x y}
+# Function registers as {inst x y}. Global placement leaves some
+# members of a region outside it, and detailed placement then moves
+# them in, so such a register counts at the nearest point of its
+# region's box.
 proc spare_function_registers {masters} {
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $masters || [spare_is_spare $inst]} continue
         lassign [inst_center $inst] x y
+        set group [$inst getGroup]
+        if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+            set box [lindex [[$group getRegion] getBoundaries] 0]
+            set x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+            set y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+        }
         lappend registers [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
     return $registers
@@ -390,4 +399,69 @@ proc spare_begin {} {
     set ::spare_taken {}
     set ::spare_held {}
     set ::spare_held_nets {}
+}
+
+# ------------------------------------------------------------------
+# Island centres
+# ------------------------------------------------------------------
+# Centres that shorten the longest way from a register to its nearest
+# spare flop. Each register goes to its nearest centre, and each
+# movable centre then moves to the point of least largest Manhattan
+# distance to its registers, the middle of their spans along x + y and
+# x - y. A centre anchored to a unit stays inside the box of that
+# unit's registers. fixed: {x y} that stay; movable: {x y box}, with
+# box {} where free. Returns the movable centres as {x y}.
+proc spare_centres {registers fixed movable rounds} {
+    set points [lmap item $registers { lrange $item 1 2 }]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set centres [concat $fixed [lmap item $movable { lrange $item 0 1 }]]
+        set spans [lrepeat [llength $centres] {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach centre $centres {
+                set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set sum [expr {$x + $y}]
+            set difference [expr {$x - $y}]
+            set span [lindex $spans $best]
+            if {![llength $span]} {
+                set span [list $sum $sum $difference $difference]
+            } else {
+                lassign $span s0 s1 d0 d1
+                set span [list [expr {min($s0, $sum)}] [expr {max($s1, $sum)}] \
+                    [expr {min($d0, $difference)}] [expr {max($d1, $difference)}]]
+            }
+            lset spans $best $span
+        }
+        set moved {}
+        set index [llength $fixed]
+        foreach item $movable {
+            lassign $item x y box
+            set span [lindex $spans $index]
+            if {[llength $span]} {
+                lassign $span s0 s1 d0 d1
+                set sum [expr {($s0 + $s1) / 2.0}]
+                set difference [expr {($d0 + $d1) / 2.0}]
+                set x [expr {($sum + $difference) / 2}]
+                set y [expr {($sum - $difference) / 2}]
+                if {[llength $box]} {
+                    lassign $box x0 y0 x1 y1
+                    set x [expr {min(max($x, $x0), $x1)}]
+                    set y [expr {min(max($y, $y0), $y1)}]
+                }
+            }
+            lappend moved [list $x $y $box]
+            incr index
+        }
+        set movable $moved
+    }
+    lmap item $movable { lrange $item 0 1 }
 }
