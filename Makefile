@@ -29,6 +29,7 @@ help:
 	@echo "make equiv-atr_chip         final chip netlist against the RTL (-bad: a changed gate must fail)"
 	@echo "make early                  sign-off of constraints before routing"
 	@echo "make check-floorplan        floorplan and scan targets"
+	@echo "make check-spares           spare and revision cells of each placement (SPARE_LEVELS)"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
 	@echo "make signoff                every level from its sources to GDS, and its sign-off"
@@ -390,6 +391,7 @@ ci-tests-atr_corr ci-tests-atr_chip:
 ci-layout:
 	$(MAKE) check-host-queue
 	$(MAKE) atr_corr-place
+	$(MAKE) check-spares SPARE_LEVELS=atr_corr
 	$(MAKE) equiv-atr_corr
 	$(MAKE) early
 	$(MAKE) check-floorplan

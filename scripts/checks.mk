@@ -13,7 +13,7 @@ CHECK_DIR          ?= $(BUILD)/checks
 CHECK_CASES        := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
-          check-current-density check-ir-share check-bus-slack check-host-queue
+          check-current-density check-ir-share check-bus-slack check-host-queue check-spares
 
 .PHONY: checks checks-bad $(CHECKS)
 checks:
@@ -88,6 +88,20 @@ host_queue_bench = { mkdir -p $(2) \
 
 check-host-queue:
 	@$(call host_queue_bench,.,$(CHECK_DIR)/host_queue)
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+# The spare and revision cells of each level's placement. CI places
+# the partition alone and so checks it with SPARE_LEVELS = atr_corr.
+SPARE_LEVELS ?= $(LEVELS)
+
+check-spares: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/place.odb)
+	@mkdir -p $(CHECK_DIR)/spares
+	@status=0; for level in $(SPARE_LEVELS); do \
+	    SPARE_LEVEL=$$level SPARE_REPORT=$(CHECK_DIR)/spares/$$level.txt \
+	        $(call layout_shown,scripts/check_spares.tcl,$(CHECK_DIR)/spares/$$level.log) || status=1; \
+	done; exit $$status
 
 # ------------------------------------------------------------------
 # Power grid
@@ -169,3 +183,4 @@ check-host-queue-bad:
 	cp --parents $(host_queue_rtl) $(CHECK_DIR)/bad/host_queue/
 	patch -d $(CHECK_DIR)/bad/host_queue -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/host_counter_saturates.patch
 	$(call expect_failure,$(call host_queue_bench,$(CHECK_DIR)/bad/host_queue,$(CHECK_DIR)/bad/host_queue/run),host_queue,$(host_saturates))
+
