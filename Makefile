@@ -29,7 +29,7 @@ help:
 	@echo "make equiv-atr_chip         final chip netlist against the RTL (-bad: a changed gate must fail)"
 	@echo "make early                  sign-off of constraints before routing"
 	@echo "make check-floorplan        floorplan and scan targets"
-	@echo "make check-spares           spare and revision cells of each placement (SPARE_LEVELS)"
+	@echo "make check-spares           spare and revision cells (SPARE_LEVELS; -bad: an open input must fail)"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
 	@echo "make signoff                every level from its sources to GDS, and its sign-off"

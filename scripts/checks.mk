@@ -151,8 +151,9 @@ unknown_output      := ^FAIL +rtl/unknown_outputs +[1-9][0-9]* times
 over_current        := ^FAIL +VDD +Metal1 .* limit +[0-9.]+ mA
 over_drop           := ^FAIL +total/VDD +[0-9.]+ %
 host_saturates      := ^FAIL +wrap +register 0e read 00ff, expected 0000
+untied_spare        := ^FAIL +gate_inputs +[0-9]+ spare gates, 1 inputs not on a tie cell: spare_[a-z0-9]+_nand[0-9]+/A
 
-checks-bad: check-host-queue-bad
+checks-bad: check-host-queue-bad check-spares-bad
 	@mkdir -p $(CHECK_DIR)/bad
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing \
 	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_session.log),flat_timing,$(missing_netlist))
@@ -184,3 +185,14 @@ check-host-queue-bad:
 	patch -d $(CHECK_DIR)/bad/host_queue -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/host_counter_saturates.patch
 	$(call expect_failure,$(call host_queue_bench,$(CHECK_DIR)/bad/host_queue,$(CHECK_DIR)/bad/host_queue/run),host_queue,$(host_saturates))
 
+# A copy of the partition's placement with one spare gate input taken
+# off its tie must fail the spare check.
+.PHONY: check-spares-bad
+check-spares-bad: $(BUILD)/atr_corr/place.odb
+	@mkdir -p $(CHECK_DIR)/bad
+	@rm -f $(CHECK_DIR)/bad/spares_untied.odb
+	SPARE_BAD_FROM=$(BUILD)/atr_corr/place.odb SPARE_BAD_TO=$(CHECK_DIR)/bad/spares_untied.odb \
+	    $(call layout_command,tests/cases/spares_untied_input.tcl,$(CHECK_DIR)/bad/spares_untied_copy.log)
+	$(call expect_failure,SPARE_LEVEL=atr_corr SPARE_DB=$(CHECK_DIR)/bad/spares_untied.odb \
+	    SPARE_REPORT=$(CHECK_DIR)/bad/spares_untied.txt \
+	    $(call layout_shown,scripts/check_spares.tcl,$(CHECK_DIR)/bad/spares_session.log),spares,$(untied_spare))
