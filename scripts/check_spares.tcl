@@ -397,24 +397,29 @@ proc tie_master {net} {
 # ------------------------------------------------------------------
 # A used spare is retied from its own island, so every island needs a
 # tie-high and a tie-low with room under the fanout limit.
-line "Ties by island (fanout limit $fanout_limit)"
-line [format "%-10s %-10s %6s %6s" island tie loads room]
+line "Ties by island, with loads and room under the fanout limit of $fanout_limit"
+line [format "%-10s %5s %5s  %s" island high low "tie loads/room"]
 set tieless {}
 set overloaded {}
 foreach island $island_names {
     set room {tiehi 0 tielo 0}
+    set count {tiehi 0 tielo 0}
+    set entries {}
     foreach inst [dict get $islands $island] {
         set kind [lindex [dict get $spares [$inst getName]] 1]
         if {$kind ni {tiehi tielo}} continue
         set loads [loads_of [[$inst getFirstOutput] getNet]]
         set free [expr {$fanout_limit - $loads}]
+        dict incr count $kind
         if {$free > 0} { dict incr room $kind }
         if {$free < 0} { lappend overloaded "[$inst getName] $loads" }
         regexp {_(tie(hi|lo)\d+)$} [$inst getName] -> cell
-        line [format "%-10s %-10s %6d %6d" $island $cell $loads $free]
+        lappend entries "$cell $loads/$free"
     }
-    dict for {kind count} $room {
-        if {!$count} { lappend tieless "$island has no $kind with room" }
+    line [format "%-10s %5d %5d  %s" $island [dict get $count tiehi] [dict get $count tielo] \
+        [join [lsort -dictionary $entries] ", "]]
+    dict for {kind number} $room {
+        if {!$number} { lappend tieless "$island has no $kind with room" }
     }
 }
 line ""
@@ -684,8 +689,8 @@ if {$full_count || [dict get $target full_islands]} {
     if {![llength $shift_flops]} {
         item 0 shift_register "no flop u_host.u_spi.shift_out* or shift_in* found"
     } else {
-        line "Full islands to the SPI shift register ([llength $shift_flops] flops, nearest flop)"
-        line [format "%-10s %10s  %s" island distance nearest]
+        line "Full islands to the SPI shift register ([llength $shift_flops] flops), from the island centre to the nearest flop"
+        line [format "%-10s %10s  %s" island distance flop]
         set far {}
         foreach island $island_names {
             if {![string match full* $island]} continue
