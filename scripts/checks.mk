@@ -190,7 +190,7 @@ check-host-queue-bad:
 .PHONY: check-spares-bad
 check-spares-bad: $(BUILD)/atr_corr/place.odb
 	@mkdir -p $(CHECK_DIR)/bad
-	@rm -f $(CHECK_DIR)/bad/spares_untied.odb
+	@rm -f $(CHECK_DIR)/bad/spares_untied.odb $(CHECK_DIR)/bad/spares_untied.txt
 	SPARE_BAD_FROM=$(BUILD)/atr_corr/place.odb SPARE_BAD_TO=$(CHECK_DIR)/bad/spares_untied.odb \
 	    $(call layout_command,tests/cases/spares_untied_input.tcl,$(CHECK_DIR)/bad/spares_untied_copy.log)
 	$(call expect_failure,SPARE_LEVEL=atr_corr SPARE_DB=$(CHECK_DIR)/bad/spares_untied.odb \

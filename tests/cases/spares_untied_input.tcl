@@ -14,12 +14,18 @@ if {![llength $gates]} { error "no spare NAND2 in $::env(SPARE_BAD_FROM)" }
 set gate [$block findInst [lindex [lsort -dictionary $gates] 0]]
 
 set input [$gate findITerm A]
-if {[$input getNet] eq "NULL"} { error "[$gate getName]/A is open already" }
-puts "[$gate getName]/A taken off [[$input getNet] getName]"
+set net [$input getNet]
+if {$net eq "NULL"} { error "[$gate getName]/A is open already" }
+puts "[$gate getName]/A taken off [$net getName]"
 
-# The hold is lifted for the cut alone, so that only the input fails.
+# The holds on the gate and its tie net are lifted for the cut alone,
+# so that only the input fails.
+set gate_held [$gate isDoNotTouch]
+set net_held [$net isDoNotTouch]
 $gate setDoNotTouch 0
+$net setDoNotTouch 0
 $input disconnect
-$gate setDoNotTouch 1
+$gate setDoNotTouch $gate_held
+$net setDoNotTouch $net_held
 
 write_db $::env(SPARE_BAD_TO)
