@@ -481,7 +481,10 @@ foreach inst $registers {
 # Tied pins and gated clocks are left out.
 line "Roots of the function's [llength $registers] registers"
 dict for {pin found} $roots {
-    line [format "%-8s %s" $pin [join [lsort [dict keys $found]] ", "]]
+    set names [lsort -dictionary [dict keys $found]]
+    set text [join [lrange $names 0 5] ", "]
+    if {[llength $names] > 6} { append text " and [expr {[llength $names] - 6}] more" }
+    line [format "%-8s %s" $pin $text]
 }
 line ""
 
