@@ -603,7 +603,8 @@ foreach inst $spare_flops {
         set iterm [$inst findITerm $pin]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
         lassign [pin_source $inst $pin] root gates
-        line [format "%-24s %-8s %-36s %s" $name $pin [expr {$net eq "NULL" ? "-" : [$net getName]}] $root]
+        set through [expr {[llength $gates] ? " through [join $gates {, }]" : ""}]
+        line [format "%-24s %-8s %-36s %s%s" $name $pin [expr {$net eq "NULL" ? "-" : [$net getName]}] $root $through]
         if {$pin eq "CLK" && [llength $gates]} { lappend faults "clock behind gate [lindex $gates 0]" }
         if {![dict exists $roots $pin $root]} { lappend faults "$pin from $root, which no function register has" }
     }
@@ -662,7 +663,7 @@ if {![llength $flop_points] || ![llength $reaches]} {
             [llength $beyond] [llength $reaches] $reach_target]
         foreach entry [lrange $beyond 0 [expr {$reach_listed - 1}]] {
             lassign $entry name length nearest here
-            line [format "      %-44s %7.0f um at %7.1f %7.1f, nearest %s" [plain $name] $length {*}$here $nearest]
+            line [format "      %-50s %6.0f um at %7.1f %7.1f, nearest %s" [plain $name] $length {*}$here $nearest]
         }
     }
 }
