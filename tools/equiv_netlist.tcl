@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# equiv_netlist.tcl      Layout netlist without scan outputs
+# equiv_netlist.tcl      Checked netlist without scan outputs
 # ------------------------------------------------------------------
 # Cells without logic (core and pad fillers, pad corners, supply
 # pads, bond pads) are left out of the netlist, as they are of the
@@ -7,15 +7,13 @@
 source flow/lib/kit.tcl
 read_liberty [kit_cell_lib slow]
 
-# EQUIV_NETLIST, where set, is a Verilog netlist of the level (such as
-# its synthesis output), linked with the level's own views in place of
-# the layout database.
+# A gate netlist (EQUIV_NETLIST) is linked with the level's own views,
+# as the floorplan links it, in place of a database.
 if {[info exists ::env(EQUIV_NETLIST)]} {
-    foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
+    source flow/lib/stage.tcl
     source flow/$::env(EQUIV_LEVEL)/setup.tcl
-    set lefs [hard_block_views lef]
-    if {[info exists pad_lefs]} { lappend lefs {*}$pad_lefs }
-    read_kit_lefs $macros $lefs
+    if {![info exists pad_lefs]} { set pad_lefs {} }
+    read_kit_lefs $macros [concat $pad_lefs [hard_block_views lef]]
     read_verilog $::env(EQUIV_NETLIST)
     link_design $top
 } else {

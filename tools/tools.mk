@@ -10,7 +10,6 @@ LAYPNR   ?= laypnr
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 THREADS  ?= 4
-EQUIV_NETLIST ?=
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -60,6 +59,14 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 #
 # $(call equiv,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR[,DIR])
 # DIR defaults to build/LEVEL/equiv.
+#
+# EQUIV_NETLIST names a gate netlist of the level (such as its
+# synth.v) that is read in place of LAYOUT_DB when given. A target
+# that wants the database names $(call equiv_design,DB) instead, so
+# that it does not build a layout that is not read.
+EQUIV_NETLIST ?=
+equiv_design = $(or $(EQUIV_NETLIST),$(1))
+
 define equiv
 	rm -rf $(or $(5),build/$(1)/equiv)
 	$(call equiv_inputs,$(1),$(2),$(3),$(4),$(or $(5),build/$(1)/equiv))
@@ -74,10 +81,6 @@ endef
 # would stop at its pad. The supply pads, which have no signal pin,
 # leave the copies of the stages as they leave both designs. A level
 # with a job file of its own (equiv_job_LEVEL.yaml) runs it.
-# EQUIV_NETLIST names a Verilog netlist that takes the place of the
-# layout database, such as build/LEVEL/synth.v before any layout; give
-# make -o LAYOUT_DB then, so that the layout is not built.
-#
 # $(call equiv_inputs,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR,DIR)
 define equiv_inputs
 	mkdir -p $(5)/in
@@ -91,7 +94,7 @@ define equiv_inputs
 	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIB) $(equiv_libs_$(1)),--lib $(lib)) --remove-port scan_out \
 	    -o $(5)/in/ref.v -f $(3) $(equiv_models_$(1)) \
 	    > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
-	EQUIV_DB=$(2) EQUIV_OUT=$(5)/in/net.v $(if $(EQUIV_NETLIST),EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_LEVEL=$(1)) \
+	$(if $(EQUIV_NETLIST),EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_LEVEL=$(1),EQUIV_DB=$(2)) EQUIV_OUT=$(5)/in/net.v \
 	    $(LAYPNR) -exit -no_splash -log $(5)/netlist.log tools/equiv_netlist.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(5)/netlist.log; exit 1; }
 	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIB) $(addprefix in/,$(notdir $(equiv_libs_$(1)))),'$(lib)'))|g" \
