@@ -276,18 +276,19 @@ atr_corr-abstract: $(corr_abstract)
 # The netlist of the partition's placement, scan held off, against
 # its RTL.
 .PHONY: equiv-atr_corr equiv-atr_chip equiv-atr_chip-bad
-equiv-atr_corr: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_corr/synth.v
+equiv-atr_corr: $(call equiv_design,$(BUILD)/atr_corr/place.odb) $(BUILD)/atr_corr/synth.v
 	$(call equiv,atr_corr,$(BUILD)/atr_corr/place.odb,$(BUILD)/synth/atr_corr/sources.f,$(BUILD)/synth/atr_corr/stages)
 
 # The chip's final netlist (after the ECO, scan stitched), scan held
 # off, against its RTL, with the partition and the SRAMs compared at
-# their pins.
-equiv-atr_chip: $(BUILD)/atr_chip/final.odb $(BUILD)/atr_chip/synth.v
+# their pins. EQUIV_NETLIST=$(BUILD)/atr_chip/synth.v checks the
+# synthesized netlist in its place, without a layout.
+equiv-atr_chip: $(call equiv_design,$(BUILD)/atr_chip/final.odb) $(BUILD)/atr_chip/synth.v
 	$(call equiv,atr_chip,$(BUILD)/atr_chip/final.odb,$(BUILD)/synth/atr_chip/sources.f,$(BUILD)/synth/atr_chip/stages)
 
 # The same job on a copy of that netlist with one gate swapped before
 # a product register of the canceller must fail.
-equiv-atr_chip-bad: $(BUILD)/atr_chip/final.odb $(BUILD)/atr_chip/synth.v
+equiv-atr_chip-bad: $(call equiv_design,$(BUILD)/atr_chip/final.odb) $(BUILD)/atr_chip/synth.v
 	$(call equiv_bad,atr_chip,$(BUILD)/atr_chip/final.odb,$(BUILD)/synth/atr_chip/sources.f,$(BUILD)/synth/atr_chip/stages,u_cancel.product[10])
 
 # ------------------------------------------------------------------
