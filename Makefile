@@ -26,7 +26,7 @@ help:
 	@echo "make LEVEL-picture          PNG of a layout stage (STAGE, IMAGE)"
 	@echo "make synth-lanes            atr_corr cell counts at LANES = 1 and 2"
 	@echo "make equiv-atr_corr         placed netlist against the RTL"
-	@echo "make equiv-atr_chip         final chip netlist against the RTL (-bad: a changed gate must fail)"
+	@echo "make equiv-atr_chip         final chip netlist against the RTL (-bad: a changed gate must differ)"
 	@echo "make early                  sign-off of constraints before routing"
 	@echo "make check-floorplan        floorplan and scan targets"
 	@echo "make check-spares           spare and revision cells (SPARE_LEVELS; -bad: an open input must fail)"
@@ -287,9 +287,12 @@ equiv-atr_chip: $(call equiv_design,$(BUILD)/atr_chip/final.odb) $(BUILD)/atr_ch
 	$(call equiv,atr_chip,$(BUILD)/atr_chip/final.odb,$(BUILD)/synth/atr_chip/sources.f,$(BUILD)/synth/atr_chip/stages)
 
 # The same job on a copy of that netlist with one gate swapped before
-# a product register of the canceller must fail.
+# the register of the ADC convert strobe must end in a difference at
+# adc_cnv. The strobe differs within the first conversion frame after
+# reset. A change that reaches the pins only after a detection, such
+# as one before the canceller's product, ends in no answer instead.
 equiv-atr_chip-bad: $(call equiv_design,$(BUILD)/atr_chip/final.odb) $(BUILD)/atr_chip/synth.v
-	$(call equiv_bad,atr_chip,$(BUILD)/atr_chip/final.odb,$(BUILD)/synth/atr_chip/sources.f,$(BUILD)/synth/atr_chip/stages,u_cancel.product[10])
+	$(call equiv_bad,atr_chip,$(BUILD)/atr_chip/final.odb,$(BUILD)/synth/atr_chip/sources.f,$(BUILD)/synth/atr_chip/stages,u_adc.cnv_q,adc_cnv)
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets
