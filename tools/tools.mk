@@ -110,12 +110,13 @@ define equiv_check
 endef
 
 # A bad case: the same job on a copy of the netlist in which one gate
-# before REGISTER is swapped for its dual must not pass. It must end
-# in a difference (1), or in no answer (2) whose diagnosis names the
-# changed gate; any other end fails the case, as a job that cannot run
-# judges nothing.
+# before REGISTER is swapped for its dual. It passes only when the
+# checker ends in a difference (1) at the port OUTPUT and names the
+# changed gate as a suspect. No answer (2) fails the case, as does a
+# difference at another port, because neither shows that this change
+# was found.
 #
-# $(call equiv_bad,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR,REGISTER)
+# $(call equiv_bad,LEVEL,LAYOUT_DB,SOURCE_LIST,STAGES_DIR,REGISTER,OUTPUT)
 define equiv_bad
 	rm -rf build/$(1)/equiv/bad
 	$(call equiv_inputs,$(1),$(2),$(3),$(4),build/$(1)/equiv/bad)
@@ -126,10 +127,11 @@ define equiv_bad
 	cd $$(realpath build/$(1)/equiv/bad) && status=0 && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
 	    grep -E 'Verdict|Found difference|suspect' equiv.log | head -12; \
 	    echo "equivalence exit $$status on the changed netlist"; \
-	    if [ $$status = 1 ] || { [ $$status = 2 ] && grep -qF "suspect: $$gate " equiv.log; }; then \
-	        echo "PASS  the changed gate $$gate failed the check as it must"; \
+	    if [ $$status = 1 ] && grep -qF "Found difference for PO: $(6) " equiv.log \
+	            && grep -qF "suspect: $$gate " equiv.log; then \
+	        echo "PASS  the changed gate $$gate gave a difference at $(6) as it must"; \
 	    else \
-	        echo "FAIL  the netlist with $$gate changed ended in status $$status"; exit 1; \
+	        echo "FAIL  the netlist with $$gate changed ended in status $$status, without a difference at $(6) that names it"; exit 1; \
 	    fi
 endef
 
