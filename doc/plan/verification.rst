@@ -741,6 +741,49 @@ M2   The second half of a product pair enters the     Product reads are never he
      lane in the cycle after its first half.          starts even in each stage. 218,112 pairs.
 ==== ================================================ ================================================
 
+Netlist equivalence
+-------------------
+
+The chip's final netlist is proved equal to its RTL by the equivalence
+checker (``make equiv-atr_chip``), with ``scan_en`` held at 0, the scan
+outputs removed from both designs, and the partition and the SRAMs
+compared at their pins. ``EQUIV_NETLIST=build/atr_chip/synth.v`` runs
+the same check on the synthesized netlist, without a layout. On the RTL
+of ``04f05a1`` both the synthesized netlist and a final netlist built in
+the same checkout were proved, with all 4,377 compare points.
+
+The bad case (``make equiv-atr_chip-bad``) swaps one gate for its dual
+in a copy of the netlist. It passes only when the checker reports a
+difference (status 1) at the port that it names, with the changed gate
+among the suspects. No answer (status 2) fails it. The case and its
+results on both netlists of ``04f05a1`` are given in the following table.
+
+=============  ==========================================  ======  =============  ======
+Netlist        Change                                      Status  Difference at  Result
+=============  ==========================================  ======  =============  ======
+synthesized    NOR2 to NAND2 at the data input of          1       ``adc_cnv``    pass
+               ``u_adc.cnv_q``, expected at ``adc_cnv``
+final          the same                                    1       ``adc_cnv``    pass
+=============  ==========================================  ======  =============  ======
+
+In these runs the checker reported a difference only where it found a
+run from reset that carried it to a port or to a macro pin. Through
+release 1.3 the bad case swapped a gate before ``u_cancel.product[10]``,
+and it ended in status 2 on every netlist tried. The canceller's product
+stays 0 until the canceller takes its first segment from the RAKE after
+a detection, millions of cycles after reset, so no run of the checker
+reached a case in which the netlists differ. A swap before ``u_host.irq``, which differs only with
+records queued or an overflow, also ended in 2, as did the product case
+with the reset named. Swaps before the ADC strobe registers and the SPI
+fetch strobe, which reach a port within 70 cycles after reset, each
+ended in 1. A fault that reaches the pins only after a detection is
+therefore found only as no answer, and a status 2 of the chip's check
+must be taken as a possible fault. The checker's answers and times are
+listed in Implementation tools, section 4.4.
+
+Release 1.3 change
+------------------
+
 Dropped-record count and CHIP_ID
 --------------------------------
 
