@@ -781,9 +781,6 @@ therefore found only as no answer, and a status 2 of the chip's check
 must be taken as a possible fault. The checker's answers and times are
 listed in Implementation tools, section 4.4.
 
-Release 1.3 change
-------------------
-
 Dropped-record count and CHIP_ID
 --------------------------------
 
