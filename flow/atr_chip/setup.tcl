@@ -181,7 +181,7 @@ proc set_layout_exceptions {} {
 # takes three stacked rows, a reduced one and the revision cells two.
 # No island stands within spare_pin_band of a macro edge with pins,
 # where capture and station registers sit.
-set spare_islands     {full 2 reduced 10}
+set spare_islands     {full 2 reduced 16}
 set spare_block_rows  {full 3 reduced 2 revision 2}
 set spare_pin_band    30.0
 set spare_centre_rounds 20
