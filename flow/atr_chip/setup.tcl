@@ -176,18 +176,19 @@ proc set_layout_exceptions {} {
 }
 
 # --- Spare cells --------------------------------------------------
-# Two full islands by the SPI shift register and ten reduced ones, in
-# the share that the release 1.4 cells leave under 52%. A full island
-# takes three stacked rows, a reduced one and the revision cells two.
-# No island stands within spare_pin_band of a macro edge with pins,
-# where capture and station registers sit.
-set spare_islands     {full 2 reduced 16}
-set spare_block_rows  {full 3 reduced 2 revision 2}
-set spare_pin_band    30.0
+# Two full islands by the SPI shift register and sixteen reduced ones
+# fill the share that the release 1.4 cells leave under 52%, less
+# about 2,000 um2 kept for synthesis to vary. A full island takes three
+# stacked rows, a reduced one and the revision cells two. No island
+# stands within spare_pin_band of a macro edge with pins, where capture
+# and station registers sit.
+set spare_islands       {full 2 reduced 16}
+set spare_block_rows    {full 3 reduced 2 revision 2}
+set spare_pin_band      30.0
 set spare_centre_rounds 20
-set spi_unit          u_host
-set spi_shift_pattern {u_host.u_spi.shift_*}
-set revision_pattern  {u_host.u_revision.*}
+set spi_unit            u_host
+set spi_shift_pattern   {u_host.u_spi.shift_*}
+set revision_pattern    {u_host.u_revision.*}
 
 # --- Placement ----------------------------------------------------
 set place_density 0.60
