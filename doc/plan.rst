@@ -243,6 +243,203 @@ steps of 30.24 um), so the die, the pad ring and the macro rows stay
 where they are. Its starting utilization is then a result, which must
 stay at 52% or below.
 
+Spare and revision cells
+------------------------
+
+From release 1.4 both levels carry spare cells, and the chip carries
+revision cells, so that a later fix of a few cells can be made by a
+change of the metal and via layers alone. The spares stand in islands,
+each a compact block of cells on legal row sites, which the place stage
+adds after global placement. The figures in this section are those of
+the place stage of the release 1.4 layout (run 049).
+
+Island contents
+~~~~~~~~~~~~~~~
+
+An island is either full or reduced. The cells of each kind are given in
+the following table. The flop is the function's own register cell, a
+scan flop with reset.
+
+================ ================ ===== =======
+Cell             Master           Full  Reduced
+================ ================ ===== =======
+scan flop        sg13g2_sdfrbpq_1 2     1
+multiplexer      sg13g2_mux2_1    1     1
+XOR2             sg13g2_xor2_1    2     1
+NAND2            sg13g2_nand2_1   2     1
+NOR2             sg13g2_nor2_1    3     1
+AND2             sg13g2_and2_1    1     0
+OR2              sg13g2_or2_1     1     0
+AOI21            sg13g2_a21oi_1   1     1
+OAI21            sg13g2_o21ai_1   1     1
+inverter         sg13g2_inv_1     2     1
+buffer           sg13g2_buf_1     1     0
+tie-high         sg13g2_tiehi     2     1
+tie-low          sg13g2_tielo     4     2
+all cells                         23    11
+area (um2)                        308.4 156.0
+rows                              3     2
+================ ================ ===== =======
+
+The inputs of NAND2, AND2 and AOI21 are tied high, and every other
+input, the flops' data inputs included, is tied low. A tie cell drives at
+most 6 pins, two under the fanout limit of 8, so every island keeps a
+tie-high and a tie-low with room, and a spare can be retied from its own
+island when it is used (a register without reset, for example).
+
+Counts
+~~~~~~
+
+The counts follow from the floorplan of release 1.4 itself, in which the
+spares are counted with the function's cells. Every flop counts at the
+area of its scan twin, and the 16 revision cells (116 um2) count with the
+function. The share of each level is given in the following table.
+
+================================== ============================ ============================
+Item                               atr_chip                     atr_corr
+================================== ============================ ============================
+core                               2,358.72 um square,          76 rows in a box of
+                                   5,563,560 um2                1,589.76 x 294.84 um,
+                                                                454,224 um2
+starting utilization limit         52%                          55%
+macros and the partition's box     2,272,145 um2                none
+cell area under the limit          620,907 um2                  249,823 um2
+function cells                     615,815 um2                  249,152 um2
+left for spares                    5,092 um2                    672 um2
+full islands                       2, 617 um2                   none
+reduced islands                    16, 2,497 um2                4, 624 um2
+left under the limit               1,978 um2                    48 um2
+starting utilization               51.96%                       54.99%
+================================== ============================ ============================
+
+At the chip the two full islands come first, because they serve the
+host's read path (Island sites, below). Reduced islands take the rest of
+the share down to about 2,000 um2, which is kept for the function's area
+to vary from one synthesis to the next without passing 52%. This gives
+16 reduced islands and leaves 1,978 um2. More reduced islands bring
+the farthest registers closer to a spare flop. With 10 reduced islands (2,177 um2 of spares, 51.95%) 617 of the 7,420
+registers lay beyond 400 um of a spare flop, the farthest at 890 um, and
+with 16 there are 84, the farthest at 663 um. The figures of release 1.2
+(51.94%, 3,338 um2 under the limit) had left about 2,300 um2 for the
+chip's spares, and the floorplan of release 1.4 leaves 5,092 um2.
+
+The partition's 76 rows leave 672 um2 under 55%, as in release 1.2
+(54.85%). Four reduced islands take 624 um2 of it and leave 48 um2, so a
+fifth island would need a 77th row. One more row adds 6,009 um2
+(1,589.76 x 3.78 um) of box to the chip, more than the 1,978 um2 that the
+chip has left, so the partition keeps 76 rows and four islands.
+
+Island sites
+~~~~~~~~~~~~
+
+Islands stand in the standard-cell rows. The floorplan cuts the rows
+around every macro's keep-out, so no island lies in one. A band of 30 um
+beyond the keep-out is barred along every macro edge with pins, because
+the capture and station registers stand there: the south edge of an SRAM
+at R0, its north edge at MX, and every edge of atr_corr. The rest of the
+channels, N2 and S2 among them, and the side columns take islands. Each
+island takes the legal spot nearest to its target, as a block of two
+rows (reduced island, revision cells) or three (full island), and its
+cells are fixed there (FIRM).
+
+At the chip the revision cells and then both full islands are placed at
+the mean position of the flops of the SPI shift register
+(u_host.u_spi.shift_in and shift_out). A fix that adds a readable
+register must OR it into the read word there, on a path with about
+0.6 ns of slack, so a full island must stand within 100 um of the shift
+register. In run 049 the full islands stand 26 and 25 um from its
+nearest flop, one on each side of the revision cells.
+
+The reduced islands of the chip start one in the region of each unit
+that has registers, the host excepted (u_acq, u_adc, u_cancel, u_clkrst,
+u_fe0, u_fe1, u_rake and u_resbuf), at the centre of that unit's
+registers. The other eight start at the register farthest from every
+spare flop so far, one after the other. In 20 rounds each register is
+then taken by its nearest island, and each island moves to the point that
+makes the largest distance to its registers least. An island of a unit
+stays inside the box of that unit's registers. Only then does each
+island take its legal spot.
+
+The partition's four reduced islands stand on the centre row of its
+core, one in the middle of each quarter of its width, so they lie about
+395 um apart (at x 200.88, 595.92, 991.44 and 1,386.48 um in run 049).
+The partition holds no macro, so no band is barred there.
+
+Connections
+~~~~~~~~~~~
+
+The connections of the spare cells are given in the following table.
+
+=========== =========== ===============================================================
+Cell        Pin         Connection
+=========== =========== ===============================================================
+spare flop  D           a tie-low of its island
+spare flop  CLK         the clock net of the nearest function register that is clocked
+                        without a clock gate, so that the clock tree takes the flop as
+                        a sink of the free-running clock and balances it
+spare flop  RESET_B     the reset net of that register, a leaf of the reset tree from
+                        u_clkrst.u_rst_mux at the chip, and rst_n in the partition
+spare flop  SCE         the scan enable net of that register
+spare flop  SCD, Q      the scan chain of its region, by the ordinary stitching. Q
+                        drives only the next SCD or the end of the chain.
+spare gate  inputs      ties of its island, high for NAND2, AND2 and AOI21, low for
+                        the others
+spare gate  output      open
+tie         output      at most 6 pins of its own island
+=========== =========== ===============================================================
+
+Spare gates and ties are held against removal and resizing (dont_touch),
+and so are the tie nets, which get no buffers. Spare flops are not held,
+because the clock tree builder refuses a held sink. The spare flops, 20
+at the chip and 4 in the partition, join the chains like any other flop,
+and the chains stay within the 5% balance (lengths in run 050). In
+functional mode no spare reaches an output: a spare flop loads a
+constant 0 and drives only the chain, and every spare gate's output is
+open. Every netlist of both levels therefore stays equivalent to the RTL.
+
+Reach
+~~~~~
+
+The target is that every function register lies within 400 um
+(Manhattan, centre to centre) of a spare flop, at each level, so that a
+fix finds a register near the logic that it changes. Where the share
+under 52% cannot reach it, 52% holds, and the registers beyond reach are
+a weakness of the base, which the spare check lists. In run 049 the
+partition meets the target (333 um at most). At the chip 84 of the
+7,420 registers lie beyond 400 um, the farthest at 663 um. The farthest
+of them stand in the bank channel between u_bank2 and u_bank3 and
+atr_corr, which the barred bands of its two edges cover, so their
+nearest spare flops stand beyond atr_corr or beyond the macro rows south
+of the channel.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The low byte of CHIP_ID is the revision, 73 in release 1.4, and the high
+byte (DA) is ordinary logic. Each revision bit i has two kit tie cells
+in the wrapper atr_revision (instance u_host.u_revision), g_bit[i].u_high
+(sg13g2_tiehi) and g_bit[i].u_low (sg13g2_tielo), which drive the nets
+high and low of g_bit[i]. The bit is read from u_high where the revision
+holds a 1 and from u_low where it holds a 0, and the other cell is left
+open. Synthesis keeps all 16 cells and their nets, and the layout holds
+them (dont_touch) in a block of two rows beside the SPI shift register,
+11 to 27 um from its nearest flop in run 049. A later revision is set by
+moving the connection of each changed bit to the other cell, in metal
+alone (Durance-ATR integration notes, section 8.3).
+
+Reports
+~~~~~~~
+
+Every report counts the spare cells apart from the function's. The
+floorplan prints the area of the spare islands within its starting
+utilization, and the summary of every stage gives the spare cells and
+their area beside the function's cells and area. The spare check
+(Spare and revision cells, in the verification chapter) reports, for each level, the
+islands, the spare cells by kind with their area, the starting
+utilization with them, the distance from the full islands to the SPI
+shift register and the largest distance from a function register to a
+spare flop. The revision cells count with the function.
+
 Clock and power
 ===============
 

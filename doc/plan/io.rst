@@ -263,6 +263,11 @@ Address      Name             Access       Reset    Content
 0x4B         REC_POP          WO                    any write removes the head record
 ============ ================ ============ ======== ===================================================
 
+The low byte of CHIP_ID is the revision (73). Each of its bits is driven
+by a tie cell of its own, so that a later revision can be set by a change
+of metal alone (Spare and revision cells, in the floorplan chapter). The
+high byte (DA) is fixed logic.
+
 RUN and the active settings are passed to the acquisition sequencer, and
 CAPTURE to the front ends. IRQ_EN enables irq. STATUS bits 0 and 1 come from
 the acquisition sequencer, whose chapter defines them. They are 0 after reset.
