@@ -346,3 +346,92 @@ checker's status 2 with the eight counter registers named at their clock.
        patched RTL, and make signoff runs them for both layouts. The
        four-state check's CHIP_ID (DA72) is part of the test patch.
      - make signoff log, with the project checks run on both layouts
+
+Release 1.4 base
+================
+
+The base of release 1.4, with the release 1.3 function in its RTL and
+spare and revision cells at both levels, was reviewed once in the plan,
+before design work, by a reader who had the requirements, the plan and
+the released design (floorplan scripts and reports, the release 1.3
+change and its records, and the cell LEF), and who looked for all three
+kinds of failure. The findings were checked against the release 1.2
+floorplan report (chip 51.94%, partition 54.85% in 76 rows) and the cell
+LEF. The following table gives each failing case, its fix in the
+specification and the run or check that covers it. The spare report is
+the output of ``check-spares``, and its figures here come from the place
+stage of the release 1.4 layout (run 049). The routed layout and the
+sign-off of release 1.4 are those of run 050.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 30 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The first draft's spares do not fit. Sixteen full chip islands
+       (about 4,600 um2), the release 1.3 cells (898 um2) and a partition
+       grown by one row for its ten islands (6,009 um2 of box at the chip)
+       give 52.1% against the 52% limit, with only 3,338 um2 left at
+       release 1.2's 51.94%. The core cannot grow within the die.
+     - high
+     - The partition keeps its 76 rows and takes four reduced islands. The
+       chip takes two full and sixteen reduced islands. The counts are
+       derived from release 1.4's own floorplan with the spares counted,
+       leaving about 2,000 um2 at the chip for the function's area to
+       vary.
+     - the floorplan check (``make check-floorplan``) and the spare
+       report's start_utilization and start_recomputed items (run 049:
+       chip 51.96% with 1,978 um2 left, partition 54.99% with 48 um2 left
+       in 76 rows)
+   * - B2
+     - No island serves the host's read word. A fix that adds a readable
+       register must OR it into the SPI read word, a path with about
+       0.6 ns of slack. From an island 400 um away the added wire and two
+       spare gates cost about 1.0 ns, and a metal-only change can neither
+       resize nor add a cell.
+     - high
+     - Two full islands stand within 100 um of the SPI shift register,
+       beside the revision cells.
+     - the spare report's full_island_reach (run 049: full islands 26 and
+       25 um from the nearest flop of the shift register)
+   * - B3
+     - Barring every bus station's channel from islands bars all of N2,
+       whose stations span the macro rows, so a spectrum capture register
+       at N2's centre lies at least 423 um from any allowed site and the
+       400 um reach fails.
+     - medium
+     - Only a band of 30 um along each macro edge with pins is barred,
+       where the capture and station registers stand. The rest of N2 and
+       S2 takes islands.
+     - the spare report's reach and the island placement rule with its
+       30 um band (run 049: four islands in N2 and four in S2 between the
+       macro columns, and no register of N2 among the eight farthest)
+   * - B4
+     - An island held only the ties that its own inputs need. A register
+       of a later fix without a reset cannot be made from a spare flop on
+       a reset tree leaf unless a tie-high with room stands near it.
+     - medium
+     - A tie cell drives at most 6 pins, so every island has a tie-high
+       and a tie-low with room under the fanout limit of 8.
+     - the spare report's island_ties (run 049: 18 chip islands and 4
+       partition islands, none short of a tie with room)
+   * - B5
+     - Found while the plan was fixed, not by the reader. The reach of
+       400 um cannot be met for every register within the share under
+       52%.
+     - low
+     - 52% holds. The spare report lists the registers beyond 400 um as a
+       weakness of the base.
+     - the spare report's WEAK reach line (run 049: 84 of 7,420 chip
+       registers beyond 400 um, the farthest at 663 um, in the bank
+       channel south of atr_corr)
+
+A further point concerns the metal-only change that the base is made
+for, and is left to that change's own plan. A frozen table whose
+exception names spare cells that keep their cells and places matches no
+change and fails.
