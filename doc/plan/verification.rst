@@ -839,6 +839,70 @@ with 15 errors (such as ``register 0e read 0000, expected 0002``) and
 on the patched RTL, and the sign-off bench check passed all twelve
 patched runs.
 
+Spare and revision cells
+------------------------
+
+The spare check (``make check-spares``) judges the spare and revision
+cells of each level (Spare and revision cells, in the floorplan chapter)
+on its placed database, build/LEVEL/place.odb, and reads the function's
+cell area from the level's floorplan database. It runs in ``make checks``
+on both levels and in CI on the partition, which CI places alone. A
+missing database or a floorplan without a starting utilization fails it.
+Besides its items, the report gives the islands with their centres, the
+spare cells by kind with their area, the ties of each island with their
+loads and room, the roots of the function's clock, reset and scan enable,
+the connections of every spare flop, and the revision read from the
+cells. The items and what fails each are given in the following table.
+
+================= =======================================================================
+Item              Fails when
+================= =======================================================================
+spare_names       a cell named spare_* is outside the island plan or has the wrong master
+islands           the level has no island
+full_islands      the count of full islands is not 2 at the chip or 0 in the partition
+island_contents   an island's cells differ from the list of its kind
+start_utilization the floorplan recorded no starting utilization, or one above 52% at the
+                  chip or 55% in the partition
+start_recomputed  the function's cells from the floorplan database, flops at their scan
+                  twins, with the placed spares and the macros exceed the same limit
+island_ties       an island lacks a tie-high or a tie-low with room under the fanout
+                  limit of 8
+tie_fanout        a spare tie drives more than 8 pins
+gate_inputs       an input of a spare gate is not on a tie cell
+gate_outputs      the output of a spare gate has a load
+gate_dont_touch   a spare gate or tie is not held by dont_touch
+spare_flops       a spare flop is held, its clock passes a clock gate, its CLK, RESET_B
+                  or SCE comes from a root that no function register has, its D is off a
+                  tie-low, its SCD is off a chain, or its Q drives anything but the chain
+reach             there is no spare flop or no register to measure. Beyond 400 um the
+                  item prints WEAK with the count of registers beyond and the eight
+                  farthest, and does not fail.
+shift_register    a level with full islands has no flop of the SPI shift register
+full_island_reach a full island stands more than 100 um from the nearest flop of the SPI
+                  shift register
+revision_cells    the count of revision cells is not 16 at the chip (0 in the partition),
+                  or a bit is driven by both of its cells or by neither
+================= =======================================================================
+
+The bad case (``check-spares-bad``, in ``make checks-bad`` and CI)
+copies the partition's placement with input A of its first spare NAND2
+taken off its tie net, the holds on the gate and the net lifted for that
+cut alone. It passes only when the check fails on the copy with the line
+``FAIL gate_inputs ... 1 inputs not on a tie cell: spare_..._nand0/A``,
+and it was seen to do so on the partition's spare placement
+(``81020a8``).
+
+The results of the check on the place stage of the release 1.4 layout
+(run 049) are given in the following table. The check of the release
+run is that of run 050.
+
+======== ====== ====== =================================================================
+Level    Passed Failed Reach
+======== ====== ====== =================================================================
+atr_chip 14     0      WEAK, 84 of 7,420 registers beyond 400 um, the farthest at 663 um
+atr_corr 13     0      333 um at most
+======== ====== ====== =================================================================
+
 Open cases
 ----------
 
