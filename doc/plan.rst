@@ -316,12 +316,14 @@ At the chip the two full islands come first, because they serve the
 host's read path (Island sites, below). Reduced islands take the rest of
 the share down to about 2,000 um2, which is kept for the function's area
 to vary from one synthesis to the next without passing 52%. This gives
-16 reduced islands and leaves 1,978 um2. More reduced islands bring
-the farthest registers closer to a spare flop. With 10 reduced islands (2,177 um2 of spares, 51.95%) 617 of the 7,420
-registers lay beyond 400 um of a spare flop, the farthest at 890 um, and
-with 16 there are 84, the farthest at 663 um. The figures of release 1.2
-(51.94%, 3,338 um2 under the limit) had left about 2,300 um2 for the
-chip's spares, and the floorplan of release 1.4 leaves 5,092 um2.
+16 reduced islands and leaves 1,978 um2. More reduced islands bring the
+farthest registers closer to a spare flop. With 10 reduced islands
+(2,177 um2 of spares, 51.95%) 617 of the 7,420 registers lay beyond
+400 um of a spare flop, the farthest at 890 um, and with 16 there are
+84, the farthest at 663 um. Release 1.2's floorplan (51.94%, 3,338 um2
+under the limit), less the release 1.3 and revision cells, had promised
+about 2,300 um2 for the chip's spares, and the floorplan of release 1.4
+leaves 5,092 um2.
 
 The partition's 76 rows leave 672 um2 under 55%, as in release 1.2
 (54.85%). Four reduced islands take 624 um2 of it and leave 48 um2, so a
@@ -345,9 +347,8 @@ cells are fixed there (FIRM).
 At the chip the revision cells and then both full islands are placed at
 the mean position of the flops of the SPI shift register
 (u_host.u_spi.shift_in and shift_out). A fix that adds a readable
-register must OR it into the read word there, on a path with about
-0.6 ns of slack, so a full island must stand within 100 um of the shift
-register. In run 049 the full islands stand 26 and 25 um from its
+register must OR it into the read word there, on a path with little
+slack, so a full island must stand within 100 um of the shift register. In run 049 the full islands stand 26 and 25 um from its
 nearest flop, one on each side of the revision cells.
 
 The reduced islands of the chip start one in the region of each unit
@@ -434,9 +435,9 @@ Every report counts the spare cells apart from the function's. The
 floorplan prints the area of the spare islands within its starting
 utilization, and the summary of every stage gives the spare cells and
 their area beside the function's cells and area. The spare check
-(Spare and revision cells, in the verification chapter) reports, for each level, the
-islands, the spare cells by kind with their area, the starting
-utilization with them, the distance from the full islands to the SPI
+(Spare and revision cells, in the verification chapter) reports, for
+each level, the islands, the spare cells by kind with their area, the
+starting utilization with them, the distance from the full islands to the SPI
 shift register and the largest distance from a function register to a
 spare flop. The revision cells count with the function.
 
