@@ -34,6 +34,13 @@ package atr_model_pkg;
     localparam int DECIMATED_DELAY = 180;
     localparam int CAPTURE_DELAY   = 19;
 
+    // STATUS bit 1 after a reset: one cycle from the first active edge to
+    // ctl_start, the preamble operation's 11,357 cycles at one butterfly
+    // lane to ctl_done, and one more to the ready flag
+    localparam int PREAMBLE_START     = 1;
+    localparam int PREAMBLE_OPERATION = 11357;
+    localparam int READY_AFTER_RESET  = PREAMBLE_START + PREAMBLE_OPERATION + 1;
+
     // Register addresses
     localparam int REG_CHIP_ID     = 'h00;
     localparam int REG_CTRL        = 'h01;
@@ -726,6 +733,7 @@ package atr_model_pkg;
         bit     ready;
         longint ready_cycle;
         bit     ready_pending;
+        bit     ready_exact;
 
         // Log
         int     searched_windows;
@@ -792,6 +800,7 @@ package atr_model_pkg;
             pps_take         = -1;
             ready            = 1'b0;
             ready_pending    = 1'b1;
+            ready_exact      = 1'b1;
             reset_cycle      = -1;
             queue_before_loop     = 0;
             overflow_before_loop  = 1'b0;
@@ -828,7 +837,7 @@ package atr_model_pkg;
             cycle = edge_cycle;
             if (reset_cycle < 0) begin
                 reset_cycle = cycle;
-                ready_cycle = cycle + 20000;
+                ready_cycle = cycle + READY_AFTER_RESET;
                 correlator.load_preamble(active.pre_code);
             end
             if (ready_pending && cycle >= ready_cycle && !loop_active) begin
@@ -1024,7 +1033,7 @@ package atr_model_pkg;
             else if (address == REG_STATUS) begin
                 value = (loop_active ? 1 : 0) | (ready ? 2 : 0) | ((commit != 0) ? 4 : 0)
                         | (queue.size() << 8) | (overflow ? 16'h2000 : 0);
-                if (ready_pending)
+                if (ready_pending && !ready_exact)
                     mask &= ~2;
                 if (loop_active) begin
                     mask &= ~(16'h3F01);
@@ -1198,6 +1207,7 @@ package atr_model_pkg;
                 correlator.load_preamble(active.pre_code);
                 ready         = 1'b0;
                 ready_pending = 1'b1;
+                ready_exact   = 1'b0;
                 ready_cycle   = cycle;
             end
             if (verbose)

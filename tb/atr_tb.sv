@@ -332,13 +332,16 @@ module atr_tb;
     // The chip samples a word's register in the third cycle after the
     // rising spi_sck edge before the word, so the expected value is taken
     // from the model in that cycle.
-    int sampled_value;
-    int sampled_mask;
+    int     sampled_value;
+    int     sampled_mask;
+    longint sampled_cycle;
+    longint frame_sample_cycle;
 
     task automatic sample_word(int address);
         repeat (3) @(posedge clk);
         #0.2;
         model.host_read(address, sampled_value, sampled_mask);
+        sampled_cycle = cycle;
     endtask
 
     task automatic drive_frame();
@@ -386,6 +389,8 @@ module atr_tb;
             value = sampled_value;
             mask  = sampled_mask;
             word  = 0;
+            if (word_index == 0)
+                frame_sample_cycle = sampled_cycle;
             for (int bit_index = 15; bit_index >= 0; bit_index--) begin
                 logic expected_bit;
                 expected_bit = value[bit_index];
@@ -470,6 +475,16 @@ module atr_tb;
         spi_read(REG_STATUS, status);
         if (model.loop_active && (status & 1) == 0 && model.cycle > model.loop_close_cycle + 8)
             model.loop_seen_ended();
+    endtask
+
+    // STATUS read whose word the chip samples at edge target. A frame
+    // started at a falling edge samples its first word 95 edges later.
+    task automatic read_status_at(longint target, output int status);
+        while (cycle < target - 95)
+            @(negedge clk);
+        read_status(status);
+        if (frame_sample_cycle != target)
+            fail($sformatf("STATUS sampled at edge %0d, meant for %0d", frame_sample_cycle, target));
     endtask
 
     task automatic wait_ready();
@@ -1541,7 +1556,11 @@ module atr_tb;
         scene.noise = 150.0;
         void'(scene.add(0, 16'hD00D, window_start(3) + 250, 0.0, 1.0, 3000.0, 0.5));
 
+        // The preamble operation after a reset ends at its specified
+        // length. STATUS bit 1 is still clear one edge before it is due,
+        // and set at that edge after a later reset.
         reset_chip();
+        read_status_at(model.ready_cycle - 1, status);
         wait_ready();
         configure(10000, 15, 4, 1, '{-1 & 16'hFF, 0, 1, 2});
         fill_window(2400);
@@ -1580,6 +1599,7 @@ module atr_tb;
         release_and_access();
         spi_read(REG_SHIFTS, value);
         spi_read(REG_THRESHOLD, value);
+        read_status_at(model.ready_cycle, status);
 
         // First windows after reset: the first two closes are not
         // searched, so the burst that only they hold gives no record.
