@@ -278,6 +278,9 @@ package atr_model_pkg;
         // first, which the chip then exchanges, counted since reset
         int    exchanges[2];
 
+        // Magnitudes of the last shift operation as both lists take them
+        int    offered[AHEAD_LAG + 2];
+
         function new();
             for (int k = 0; k <= 512; k++) begin
                 real value;
@@ -494,6 +497,8 @@ package atr_model_pkg;
             list_shift      = new_exp - peak_exp;
             candidate_shift = new_exp - current_exp;
             peak_exp        = new_exp;
+            for (int lag = 0; lag <= AHEAD_LAG + 1; lag++)
+                offered[lag] = (candidate_shift >= 16) ? 0 : (candidate[lag] >> candidate_shift);
             update_list(LIST_ACCEPTED, candidate, list_shift, candidate_shift, shift_index);
             update_list(LIST_AHEAD, candidate, list_shift, candidate_shift, shift_index);
         endfunction
@@ -724,6 +729,7 @@ package atr_model_pkg;
         int     lookahead_passes;
         int     add_backs;
         int     saturated_positions;
+        int     lookahead_offered[AHEAD_LAG + 2];
 
         // What the checks may not pin down while a loop runs
         int     queue_before_loop;
@@ -1424,6 +1430,7 @@ package atr_model_pkg;
             longint turn_q;
 
             select_fingers(LIST_AHEAD, finger_lag, partner, fingers, shift0);
+            lookahead_offered = correlator.offered;
             store.doppler = sign8(active.doppler[shift0]);
             despread_burst(hydro, finger_lag, fingers, store.doppler, despread);
             finger_span(finger_lag, fingers, lag_min, lag_max);

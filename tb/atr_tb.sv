@@ -1277,15 +1277,33 @@ module atr_tb;
     // first must be taken as a finger from entry 6. On hydrophone 1 the
     // neighbour in entry 1 (8,393 at exponent 15) lies just below the
     // threshold, so that record has one finger.
+    //
+    // The next window holds a look-ahead burst of five paths, four lags
+    // apart from lag 900, over a tag at lag 700 of hydrophone 0, all 10
+    // bins away from the shifts of the first window. The paths reach the
+    // look-ahead list in lag order, and lag 912 passes entry 2 (lag 904)
+    // by less than 256 with bit 8 set. The look-ahead pass must take
+    // fingers 916, 908, 912 and 900, and the tag then keeps its ID.
+    localparam int  AHEAD_PATHS            = 5;
+    localparam real AHEAD_AMPLITUDE[5]     = '{1952.4, 2010.5, 1940.6, 1957.2, 2032.9};
+    localparam real AHEAD_PHASE[5]         = '{0.28, 0.58, 0.62, 5.53, 1.13};
+    localparam int  AHEAD_FINGERS[4]       = '{916, 908, 912, 900};
+    localparam int  AHEAD_DOPPLER          = 10;
+
     task automatic run_fingers();
         int ids[$];
         int start = window_start(3);
+        int next  = window_start(4);
 
         scene.noise = 150.0;
         void'(scene.add(0, 16'h6E6E, start + 300, 0.0, 0.0, 3000.0, 0.5));
         void'(scene.add(0, 16'h7E7E, start + 305, 0.0, 1.3, 2700.0, 0.1));
         void'(scene.add(0, 16'h6E6E, start + 311, 0.0, -0.5, 1050.0, 2.0));
         void'(scene.add(1, 16'h5D5D, start + 250, 0.0, -0.5, 1800.0, 0.8));
+        void'(scene.add(0, 16'h2B4D, next + 700, 0.0, real'(AHEAD_DOPPLER), 1200.0, 0.3));
+        for (int path = 0; path < AHEAD_PATHS; path++)
+            void'(scene.add(0, 16'h9C31, next + 900 + 4 * path, 0.0, real'(AHEAD_DOPPLER), AHEAD_AMPLITUDE[path],
+                            AHEAD_PHASE[path]));
 
         reset_chip();
         wait_ready();
@@ -1295,6 +1313,21 @@ module atr_tb;
         read_records(2, ids);
         expect_id(ids, 16'h6E6E, 1, "burst with an echo");
         expect_id(ids, 16'h5D5D, 1, "burst with its neighbour below the threshold");
+
+        // Look-ahead burst of five paths
+        configure(3000, 16, 1, 2, '{AHEAD_DOPPLER});
+        fill_window(3200);
+        wait_loop_end(5000);
+        begin
+            int margin = model.lookahead_offered[912] - model.lookahead_offered[904];
+            if (model.store.lag != AHEAD_FINGERS || margin <= 0 || margin >= 256
+                || model.lookahead_offered[912][8] == 1'b0)
+                fail($sformatf("look-ahead paths: the model gives fingers %0d %0d %0d %0d and magnitudes %0d at lag 904 and %0d at lag 912, not the case they were built for",
+                               model.store.lag[0], model.store.lag[1], model.store.lag[2], model.store.lag[3],
+                               model.lookahead_offered[904], model.lookahead_offered[912]));
+        end
+        read_records(1, ids);
+        expect_id(ids, 16'h2B4D, 1, "tag under a look-ahead burst of five paths");
     endtask
 
     // ------------------------------------------------------------------
