@@ -30,6 +30,7 @@ PEAK = "rtl/corr/atr_corr_peak.sv"
 TOP = "rtl/corr/atr_corr.sv"
 LANE = "rtl/corr/atr_corr_lane.sv"
 CANCEL = ["rtl/chip/atr_rake_sine.sv", "rtl/chip/atr_cancel_store.sv", "rtl/chip/atr_cancel.sv"]
+ACQ = "rtl/chip/atr_acq.sv"
 
 # The write side of one lane, where mutant 18 sets bit 5 of bank 2's
 # default address
@@ -69,6 +70,10 @@ AHEAD_SHOWN = "    assign ahead_shown     = !select[2] && (ahead_count > {1'b0, 
 # a_now after segment 19 as after the segments before it
 SEGMENT_19 = ("                        if (segment == 5'd19) begin\n"
               "                            state <= PHASE;\n")
+
+# The sequencer's RUN arm, where chip mutant 99 gives ctl_busy the value
+# of the FINISH arm
+RUN_ARM = "                STATE_RUN : begin\n"
 
 PROOFS = {
     # 99: exponent_preamble takes the FINISH arm in every state
@@ -163,6 +168,21 @@ PROOFS = {
         state=[("gold", "gate", "atr_cancel", ["a_now", "chip_sign"])],
         cut=["product"],
         depth=3),
+
+    # chip 99: ctl_busy falls in the first RUN cycle, so the pass loop
+    # may see it low during an operation. The control resets ctl_busy
+    # to 1.
+    "busy_99": dict(
+        harness="busy_miter.sv", top="busy_miter", files=[ACQ, SEQ], models=["clock_gate_enable.sv"],
+        ungate=True,
+        mutant=[(SEQ, RUN_ARM, RUN_ARM + "                    if (finish_count == 2'd0) begin\n"
+                                         "                        ctl_busy <= 1'b0;\n"
+                                         "                    end\n")],
+        control=[(SEQ, "            ctl_busy <= 1'b0;\n            ctl_done <= 1'b0;\n",
+                  "            ctl_busy <= 1'b1;\n            ctl_done <= 1'b0;\n")],
+        state=[("gold_acq", "gate_acq", "atr_acq", []), ("gold_seq", "gate_seq", "atr_corr_seq", ["ctl_busy"])],
+        depth=3,
+        control_depth=6),
 }
 
 
