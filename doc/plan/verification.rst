@@ -235,14 +235,22 @@ reset        Resets in a pass, in an ADC read strobe and in an SPI write,      R
              release. A write while in reset, the reset values, writes to
              read-only and unused addresses, every Doppler entry written
              and read back, and the first two closes after reset, which are
-             not searched.
+             not searched. STATUS is sampled one edge before bit 1 is due
+             after the first reset and at that edge after the last, so the
+             preamble operation must take its specified 11,357 cycles.
 fingers      On hydrophone 0 a burst at lag 300, a second burst five lags      none
              later whose best Doppler shift is the next one, and a weak echo
              of the first at lag 311. The second burst's lag must be held
              once, at its best shift, and the echo is taken as a finger from
              entry 6 of the peak list. On hydrophone 1 the neighbour of the
              peak in entry 1 lies just below the threshold, so the record
-             has one finger.
+             has one finger. The next window holds a look-ahead burst of
+             five paths, four lags apart from lag 900, over a tag at lag 700
+             of hydrophone 0, all at Doppler 10 and searched with SHIFTS 1
+             and PASSES 2. Lag 912 reaches the look-ahead list while it holds
+             908, 900 and 904, and passes entry 2 (lag 904) by less than
+             256. The look-ahead pass must take the fingers 916, 908, 912 and
+             900, and the tag keeps its ID.
 ties         One window searched at Doppler 0, 0 and 40 with THRESHOLD 0 and   none
              THRESH_EXP 30. Hydrophone 0 is silent. Every lag ties at
              magnitude 0, so the list holds lags 0 to 7 of the first shift
@@ -272,6 +280,16 @@ failing check is the read of REC8 (finger 3), reported as follows.
 
 With a copy of the RTL that sorts equal entries by lag during the
 alignment, the run passes.
+
+The five-path window of ``fingers`` was also chosen with the model, and
+holds for one window only. Its paths lie 10 bins from the shifts of the
+first window, whose lists and records they leave as they were. The model
+keeps the magnitudes that each look-ahead pass's list was built from, and
+the run fails with its own message unless the model gives the fingers
+916, 908, 912 and 900 and puts lag 912 less than 256 above lag 904 with
+bit 8 set. With the path at lag 912 at 1,930.0 in place of 1,957.2 it
+fails with "the model gives fingers 916 908 900 904 and magnitudes 8587
+at lag 904 and 8571 at lag 912".
 
 The figure ``pass_cycles`` counts the cycles from the ``adc_valid`` cycle
 of the frame that delivers the window's last sample (count 37, seen at the
@@ -379,8 +397,15 @@ would give a different result.
   runs change neither within two frames of a close.
 * A candidate finger lies within 16 samples of ``L0`` when the distance is
   at most 16.
-* STATUS bit 1 is not judged for the first 20,000 cycles after reset,
-  because the preamble operation has no fixed length.
+* After a reset STATUS bit 1 is set 11,359 cycles after the first active
+  edge: one cycle from that edge to ``ctl_start``, the preamble
+  operation's 11,357 cycles at one butterfly lane (correlator chapter,
+  section 11) up to ``ctl_done``, and one cycle to the flag. The
+  specification fixes the operation but not the sequencer's cycles around
+  it. Unlike the other readings, this one is judged on purpose, by the
+  run ``reset``, which samples STATUS at that edge and one edge before
+  it. After a code change at a close, bit 1 is judged only once the loop
+  has ended.
 * No front end output falls within 520 cycles of the first active edge, so
   the end of the clear is not judged.
 
@@ -421,6 +446,16 @@ the exchange case, which add 52,510 and 84,228 cycles (136,738, or 1.9 %
 of the twelve runs). That check took 83 s for all twelve runs on a shared
 machine. The same check before the two cases took 91 s in the same run,
 so the load of the machine moves the time more than the cases do.
+
+On the release 1.4 RTL the twelve runs of ``04f05a1`` take 7,288,376
+cycles. The two STATUS reads at the end of the preamble operation add 720
+cycles to ``reset`` (412,764), and the five-path window adds 137,608 to
+``fingers`` (378,095), 1.9 % of the twelve runs in all. Run alone on a
+shared machine at a load of about 16, ``fingers`` took 1.5 CPU seconds
+against 0.9 to 1.1 s before. The sign-off bench check reported 42.7 s
+(partition) and 43.1 s (chip) for all twelve runs at ``04f05a1``, and
+35.2 s and 33.5 s at ``4856fb7`` at a load of 17 to 20, so the added
+cycles do not show above the spread of that figure.
 
 Nearly all of the time is the chip's own evaluation, about 31,000
 instructions a cycle (callgrind, first 40,000 cycles of run ``ties``). The
@@ -473,7 +508,9 @@ row marked 61ae0bd. The release 1.2 row comes from the release run 045,
 with the tie fix of the peak lists in the RTL and the tie case in
 ``ties``. The rows marked 047 come from run 047 on the same RTL, with the
 exchange case in ``ahead_lists`` and the tag of hydrophone 1 in
-``lookahead``.
+``lookahead``. The rows marked 04f05a1 and 4856fb7 come from run 049 on
+the release 1.4 RTL, before and after the STATUS reads of ``reset`` and
+the five-path window of ``fingers``. Coverage was not run at ``04f05a1``.
 
 ========= ======== ============ ============ ====== ========
 Level     RTL      All          Control      Lines  Branches
@@ -482,10 +519,14 @@ atr_corr  1.1      27 of 30     16 of 20     99.4 % 99.2 %
 atr_corr  61ae0bd  27 of 30     16 of 20     99.4 % 99.2 %
 atr_corr  1.2      26 of 30     14 of 20     98.8 % 98.9 %
 atr_corr  047      27 of 30     16 of 20     99.4 % 99.2 %
+atr_corr  04f05a1  27 of 30     16 of 20     n/a    n/a
+atr_corr  4856fb7  28 of 30     18 of 20     99.4 % 99.2 %
 atr_chip  1.1      28 of 30     19 of 20     99.6 % 98.8 %
 atr_chip  61ae0bd  29 of 30     19 of 20     99.6 % 98.8 %
 atr_chip  1.2      29 of 30     18 of 20     99.4 % 98.7 %
 atr_chip  047      29 of 30     18 of 20     99.6 % 98.8 %
+atr_chip  04f05a1  29 of 30     19 of 20     n/a    n/a
+atr_chip  4856fb7  29 of 30     19 of 20     99.6 % 98.8 %
 ========= ======== ============ ============ ====== ========
 
 The quarter-period check of ``adc_frame`` catches the chip's mutant 27.
@@ -502,17 +543,28 @@ its control draw, because no run offered a look-ahead lag twice or took
 more than two fingers from the look-ahead list. Release 1.0 caught 27 and
 14 in the partition and 29 and 19 in the chip, from other draws.
 
+The partition's RTL and its draw are unchanged in release 1.4. At
+``04f05a1`` its survivors were those of run 047. The chip's mutants 6, 96
+and 99 keep their numbers and edits, but sign-off's own proof now decides
+mutant 99 (``ctl_busy``) within its limit and draws mutant 110 in its
+place, which ``ahead_loop`` catches, so the chip's control draw rises to
+19 of 20. At ``4856fb7`` the partition's survivors are 12 and 18 in its
+full draw and 99 and 108 in its control draw, and the chip's 6 and 96, all
+of them proved equal at the pins below. The mutant checks of run 049 took
+531 s for the partition and 521 s for the chip, with four processes each,
+at a load of 17 to 20.
+
 Survivors equal at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors of release 1.2 that change nothing at the pins are listed in
-the following table with the way this was shown. The proofs and the rules
-M1 and M2 are described under Equivalence proofs. The case of 108 rests on
-these rules, which are argued from the RTL and checked in simulation but
-not proved. The draw follows the RTL, so the partition's numbers moved
-with the tie fix of release 1.2 (12, 18, 99 and 108 were 11, 16, 96 and 105
-in release 1.1, with the same edits), and the proofs carry the numbers of
-release 1.2.
+The survivors of releases 1.2 to 1.4 that change nothing at the pins are
+listed in the following table with the way this was shown. The proofs and
+the rules M1 and M2 are described under Equivalence proofs. The case of
+108 rests on these rules, which are argued from the RTL and checked in
+simulation but not proved. The draw follows the RTL, so the partition's
+numbers moved with the tie fix of release 1.2 (12, 18, 99 and 108 were 11,
+16, 96 and 105 in release 1.1, with the same edits), and the proofs carry
+the numbers of release 1.2.
 
 =================================================== =====================================================
 Mutant                                              How it was shown
@@ -564,60 +616,21 @@ to 18                                               in the segment 20 sweep with
                                                     the same edge. The segment 20 sweep, the last,
                                                     holds ``use_now`` low and reads ``a_prev``, and
                                                     ``finish`` at its end clears ``a_now``.
+99 (chip), ``atr_corr_seq.sv``: the RUN arm never   Proof ``busy_99``: every output of ``atr_acq`` and
+taken for ``ctl_busy``, which then falls in the     of ``atr_corr_seq`` but ``ctl_busy`` is equal.
+first RUN cycle                                     ``ctl_busy`` has no load but ``atr_acq``, which
+                                                    reads it only outside its three waits for
+                                                    ``ctl_done``, and the sequencer is idle whenever
+                                                    the pass loop is outside them. Sign-off's own
+                                                    proof also decides it at release 1.4.
 =================================================== =====================================================
 
-Survivors that change the pins
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors that the runs now catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The other survivors of the partition do change what the pins show, and
-no run catches them, for the reasons given in the following table.
-
-=================================================== =====================================================
-Mutant                                              Reason
-=================================================== =====================================================
-95 and 102, ``atr_corr_seq.sv``: ``finish_count``   Every correlator operation ends one cycle early
-steps from 2 to 0                                   with the same results, so a pass of ``workload``
-                                                    takes 418,731 cycles instead of 418,764. The
-                                                    specification fixes the length of each operation
-                                                    at the partition's ports (11,359 cycles for a
-                                                    forward operation with a window latency of 3,
-                                                    12,384 + D for a shift), but not the cycles that
-                                                    the acquisition sequencer spends between
-                                                    operations, so no run can predict a pass to the
-                                                    cycle at the pins. The sign-off design check
-                                                    rejects a bench that reaches inside the design,
-                                                    by name or by ``bind``, so the chip's bench cannot
-                                                    time the operations at the partition's ports. A
-                                                    checker bound to ``atr_corr`` that did so failed
-                                                    on both mutants in every run, and was taken out
-                                                    for that reason. A bench of the partition of its
-                                                    own could hold the check. No proof can replace
-                                                    them, because ``ctl_done`` changes.
-0, ``atr_corr_peak.sv``: bit 8 of a look-ahead      The flipped bit moves a candidate only against
-candidate's magnitude inverted in its comparison    entry 2 of the look-ahead list and only within 256
-with entry 2                                        of it. Entries 1 to 3 reach the pins only as the
-                                                    fingers of a look-ahead pass (same shift, within
-                                                    16 lags of entry 0), and the add-back removes that
-                                                    pass's subtraction before the next window, so only
-                                                    a later pass of the same hydrophone can show the
-                                                    change. In the multipath case of ``ahead_lists``
-                                                    the bins lie two apart and no candidate comes that
-                                                    close; with neighbouring bins the case was fragile
-                                                    (the best shift flipped with a 3% change of a
-                                                    path). A single ADC sample gives nearly equal
-                                                    magnitudes over 254 lags, and a model study of
-                                                    such windows changed the look-ahead list of the
-                                                    mutant in 285 of 300 cases. A run built on it
-                                                    needs PASSES 2 and a window of its own, which no
-                                                    run has yet. The exchange case does not catch it
-                                                    either (run 047). At most the mutant puts a
-                                                    candidate and entry 2 in the wrong order, and the
-                                                    fingers depend on that order only through the
-                                                    rule for neighbours.
-=================================================== =====================================================
-
-The survivor of release 1.1 that the runs now catch is given in the
-following table with the check that fails in the sign-off mutant check.
+The survivors that change what the pins show are caught by the runs as
+given in the following table, with the check that fails in the sign-off
+mutant check (27 from release 1.1, the others from run 049).
 
 =================================================== ===========================================================
 Mutant                                              Failing check
@@ -625,6 +638,11 @@ Mutant                                              Failing check
 27 (chip), ``atr_clkrst.sv``: pad clock inverted    ``adc_frame`` at cycle 19, ADC outputs a quarter period
 at pin A of the clock root                          before the rising edge: ``cnv 1 cs_n 11 rd_n 1 ...
                                                     expected 0 11 1``
+95 and 102, ``atr_corr_seq.sv``: ``finish_count``   ``reset`` at cycle 11,573, STATUS sampled one edge before
+steps from 2 to 0                                   bit 1 is due: ``register 02 read 0002, expected 0000``
+0, ``atr_corr_peak.sv``: bit 8 of a look-ahead      ``fingers`` at cycle 375,851, the tag under the five paths:
+candidate's magnitude inverted in its comparison    ``register 40 read 2b8d, expected 2b4d``, then REC9 and
+with entry 2                                        REC10
 =================================================== ===========================================================
 
 The mutant 27 makes every core register switch at the falling edge of
@@ -632,6 +650,40 @@ The mutant 27 makes every core register switch at the falling edge of
 cycle shares its time step with that edge and sees the values from before
 it, which are the RTL's, so only the check a quarter period before the
 rising edge shows the difference.
+
+Mutants 95 and 102 end every correlator operation one cycle early with
+the same results, so a pass of ``workload`` takes 418,731 cycles instead
+of 418,764. The specification fixes the length of each operation at the
+partition's ports (11,357 cycles for a preamble operation at one lane),
+but not the cycles that the acquisition sequencer spends around them, so
+at the pins the mutants look like a sequencer that takes one cycle more
+per operation. The sign-off design check rejects a bench that reaches
+inside the design, by name or by ``bind``. The model therefore reads the
+sequencer's cycles around the preamble operation after a reset as the RTL
+has them (Readings of the specification), and ``reset`` samples STATUS at
+the edge where bit 1 is due and one edge before it. With the mutants the
+flag rises one edge early. A copy of the RTL whose finish count starts at
+3, one cycle late, fails the second read (``register 02 read 0000,
+expected 0002`` at cycle 175,219).
+
+Mutant 0 flips bit 8 of a look-ahead candidate's magnitude in its
+comparison with entry 2 alone, so a candidate within 256 of entry 2 can be
+judged against it at odds with the other comparisons. A candidate that
+beats entry 1 but is taken as not beating entry 2 goes into both slot 1
+and slot 3, which drops entry 1. Entries 1 to 3 reach the pins only as the
+fingers of a look-ahead pass, and the add-back removes that pass's
+subtraction before the next window, so only a later pass of the same
+hydrophone shows the change. In the five-path window of ``fingers`` the
+paths reach the list in lag order. Lag 912 (8,690) arrives while the list
+holds 908 (9,457), 900 (8,618) and 904 (8,591), so the mutant leaves 908,
+912, 904 and 912 and then, after lag 916, takes the finger 904 in place of
+900. The burst is cancelled differently, and the tag at lag 700 is decoded
+in the second pass as 2B8D. Of 80 random sets of path amplitudes (within
+3% of 2,000) and phases, run against a copy of the RTL with the mutant's
+edit, 5 failed the run, and this one was chosen because the tag keeps its
+ID on the RTL. No run had put two look-ahead candidates within 256 of each
+other in one operation before, since the multipath bins of ``ahead_lists``
+lie two apart.
 
 Every module reaches 90 % of its own lines. On their own, ``atr_corr_lane``
 and ``atr_host_pps`` stay below 90 % of their branches, with the arms
@@ -703,25 +755,44 @@ caught by the harness's invariant on ``a_now`` in the first cycle after the
 reset, and not at a port. A control at segment 19 would need a replay of
 twenty sweeps, far deeper than the base case reaches.
 
-The proofs are given in the following table, with the induction depth,
-the time of the proof on one thread and the control that fails. All of them
-ran on the release 1.2 RTL in run 047, in 1,347 s in all with their
-controls.
+Proof ``busy_99`` compares ``atr_acq`` and ``atr_corr_seq`` as the chip
+connects them, with the partition's input registers of ``ctl_start``,
+``ctl_op``, ``ctl_doppler`` and ``ctl_shift`` written out in the harness
+as ``atr_corr.sv`` has them (one stage with reset). Every other input of
+both units is free, and ``atr_acq``'s clock gate is handled as in
+``cancel_96``. Its invariants state that outside its three waits the pass
+loop has no start on its way and the sequencer is idle with ``ctl_done``
+low, that the sequencer's ``ctl_busy`` is high exactly while it is not
+idle, and that the mutant's is high only in the RUN state. Its control,
+``ctl_busy`` reset to 1, is caught by that last invariant in the first
+cycle after the reset. Without the invariant the same control fails at
+``ctl_start`` three cycles after the reset, where the original pass loop
+starts its preamble operation and the control's waits for ``ctl_busy``.
+
+The proofs are given in the following table, with the induction depth, the
+time of the proof on one thread and the control that fails. All of them
+but ``busy_99`` ran on the release 1.2 RTL in run 047, in 1,347 s in all
+with their controls. All of them ran on the release 1.4 RTL in run 049
+(``6f92698``), in 889 s in all with their controls, and the times below
+are those of run 049. The units' RTL is the same in both, so the
+difference comes from the machine.
 
 ========== ======== ============================ ===== ====== ==============================================
 Proof      Mutant   Units compared               Depth Time   Control
 ========== ======== ============================ ===== ====== ==============================================
-seq_99     99       ``atr_corr_seq``,            3     22 s   list cleared at every start but a shift's
+seq_99     99       ``atr_corr_seq``,            3     12 s   list cleared at every start but a shift's
                     ``atr_corr_peak``
-peak_12    12       ``atr_corr_peak``            3     26 s   lag of the last valid look-ahead entry read as 0
-corr_18    18       ``atr_corr``                 3     197 s  bit 23 of ``bank_wr_addr`` always set
-corr_6     6 (chip) ``atr_corr``                 6     448 s  ``far_valid`` held while ``rst_n`` is low
-corr_108   108      ``atr_corr``                 3     213 s  ``spec_we`` held high
-lane_108   108      ``atr_corr_lane`` with its   3     8 s    every output B mixed with the item before
+peak_12    12       ``atr_corr_peak``            3     18 s   lag of the last valid look-ahead entry read as 0
+corr_18    18       ``atr_corr``                 3     120 s  bit 23 of ``bank_wr_addr`` always set
+corr_6     6 (chip) ``atr_corr``                 6     285 s  ``far_valid`` held while ``rst_n`` is low
+corr_108   108      ``atr_corr``                 3     141 s  ``spec_we`` held high
+lane_108   108      ``atr_corr_lane`` with its   3     6 s    every output B mixed with the item before
                     partner register
-cancel_96  96       ``atr_cancel``,              3     219 s  ``a_now`` reset to 1
+cancel_96  96       ``atr_cancel``,              3     146 s  ``a_now`` reset to 1
            (chip)   ``atr_cancel_store``,
                     ``atr_rake_sine``
+busy_99    99       ``atr_acq``,                 3     10 s   ``ctl_busy`` reset to 1
+           (chip)   ``atr_corr_seq``
 ========== ======== ============================ ===== ====== ==============================================
 
 Rules M1 and M2 follow from the RTL as stated in the following table, and
@@ -906,8 +977,9 @@ atr_corr 13     0      333 um at most
 Open cases
 ----------
 
-Every run passes on the release 1.2 RTL. The run ``ties`` fails on
-release 1.1 (and 1.0), whose peak lists keep their order when the
+Every run passes on the release 1.2 RTL, and on the release 1.4 RTL of
+``04f05a1`` with the testbench of ``4856fb7`` (run 049). The run ``ties``
+fails on release 1.1 (and 1.0), whose peak lists keep their order when the
 alignment of step 1 makes two magnitudes equal, so that a later candidate
 that ties leaves one lag twice in the list and drops another. Release 1.2
 exchanges tied neighbours into lag order in the eight cycles between the
@@ -917,21 +989,28 @@ the partition and no added cycle. The run ``lookahead`` failed on release
 
 The following weaknesses were found and stay open.
 
-* Partition mutants 95 and 102 (``finish_count``) and 0 (the comparison of
-  a look-ahead candidate with entry 2) survive (Survivors that change the
-  pins). The lengths of the correlator operations are specified at the
-  partition's ports, which only a bench of the partition could check,
-  since the sign-off bench check fails a testbench that binds into the
-  design.
-* Chip mutant 99 (the arm ``STATE_RUN`` never taken in the logic of
-  ``u_corr.u_seq.ctl_busy``) survives, and was neither studied nor proved.
+* The STATUS reads of ``reset`` that catch partition mutants 95 and 102
+  hold the acquisition sequencer to its own cycles around the preamble
+  operation after a reset, which the specification leaves open (Readings
+  of the specification). A sequencer that met the specification with
+  other cycles there would fail them. Only a bench of the partition
+  could time the operations at its ports, and it would not count at a
+  release.
+* Partition mutants 12, 18, 99 and 108 and chip mutants 6 and 96 are
+  proved equal at the pins and caught by no run, so sign-off still counts
+  them as survivors. Chip mutant 99 is proved as well, and sign-off's own
+  proof decides it at release 1.4, but it stayed undecided there through
+  release 1.3.
 * The case of hydrophone 1 in ``ties``, the exchange case of
-  ``ahead_lists`` and the tag of hydrophone 1 in ``lookahead`` each hold
-  for one window only, which was chosen with the model. A change of the
-  model's arithmetic or of the capture start makes the run fail with its
-  own message rather than pass without its case. The exchange case changes
-  no finger of its own window, so only the RTL's assertion of lag order
-  shows a missing exchange.
+  ``ahead_lists``, the tag of hydrophone 1 in ``lookahead`` and the
+  five-path window of ``fingers`` each hold for one window only, which
+  was chosen with the model. A change of the model's arithmetic or of the
+  capture start makes the run fail with its own message rather than pass
+  without its case. The exchange case changes no finger of its own
+  window, so only the RTL's assertion of lag order shows a missing
+  exchange. The five-path window catches partition mutant 0 in one
+  comparison only, at a margin of 99 against the 256 that the mutant
+  moves.
 * The case of review finding L3 in ``ahead_loop`` shows the cut segment's
   effect only at a chosen phase: with the shared data code the burst's
   cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
