@@ -405,7 +405,7 @@ ci-layout:
 # Formal proofs of surviving mutants
 # ------------------------------------------------------------------
 # Each surviving mutant that a run at the pins cannot see is proved
-# equal to the RTL at its module's outputs, about 22 minutes on one
+# equal to the RTL at its module's outputs, 15 to 23 minutes on one
 # thread. Outside CI.
 .PHONY: prove-mutants
 prove-mutants:
