@@ -100,3 +100,16 @@ five-path window holds for one window only, at a margin of 99 in the
 comparison that mutant 0 moves by 256. Coverage was run at ``4856fb7``
 only, where it gave 99.4% of lines and 99.2% of branches (partition) and
 99.6% and 98.8% (chip), as in run 047.
+
+In the four-state simulator (``make sim-atr_chip``) the guard of the
+five-path window fails, because that simulator's ``$urandom`` gives other
+noise from the same seed:
+
+.. code-block:: text
+
+   BENCH FAIL run fingers: 1 errors, the first: look-ahead paths: the model gives
+   fingers 916 908 912 900 and magnitudes 8636 at lag 904 and 8708 at lag 912, ...
+
+The guards of ``lookahead`` and ``ahead_lists`` fail there in the same
+way, at ``04f05a1`` too. The other nine runs pass in it, ``reset`` with
+its STATUS reads among them.

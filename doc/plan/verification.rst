@@ -1011,6 +1011,12 @@ The following weaknesses were found and stay open.
   exchange. The five-path window catches partition mutant 0 in one
   comparison only, at a margin of 99 against the 256 that the mutant
   moves.
+* These windows were chosen with the noise that Verilator's ``$urandom``
+  gives, which the sign-off bench check uses. The four-state simulator
+  (``make sim-atr_chip``) draws other noise from the same seeds, and there
+  the guards of ``lookahead``, ``ahead_lists`` and ``fingers`` fail with
+  their own messages. The first two failed there at ``04f05a1`` already.
+  The other nine runs pass in both simulators.
 * The case of review finding L3 in ``ahead_loop`` shows the cut segment's
   effect only at a chosen phase: with the shared data code the burst's
   cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
