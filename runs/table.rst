@@ -33,7 +33,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 046   atr_chip  ECO, sign-off    +0.238   0      +0.103   0         0     763,394    2c351f4
 047   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        3218be7
 048   all       release          +0.238   0      +0.103   0         0     763,394    e8e1aff
-049   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        6f92698
+052   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        6f92698
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of

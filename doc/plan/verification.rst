@@ -508,7 +508,7 @@ row marked 61ae0bd. The release 1.2 row comes from the release run 045,
 with the tie fix of the peak lists in the RTL and the tie case in
 ``ties``. The rows marked 047 come from run 047 on the same RTL, with the
 exchange case in ``ahead_lists`` and the tag of hydrophone 1 in
-``lookahead``. The rows marked 04f05a1 and 4856fb7 come from run 049 on
+``lookahead``. The rows marked 04f05a1 and 4856fb7 come from run 052 on
 the release 1.4 RTL, before and after the STATUS reads of ``reset`` and
 the five-path window of ``fingers``. Coverage was not run at ``04f05a1``.
 
@@ -550,7 +550,7 @@ mutant 99 (``ctl_busy``) within its limit and draws mutant 110 in its
 place, which ``ahead_loop`` catches, so the chip's control draw rises to
 19 of 20. At ``4856fb7`` the partition's survivors are 12 and 18 in its
 full draw and 99 and 108 in its control draw, and the chip's 6 and 96, all
-of them proved equal at the pins below. The mutant checks of run 049 took
+of them proved equal at the pins below. The mutant checks of run 052 took
 531 s for the partition and 521 s for the chip, with four processes each,
 at a load of 17 to 20.
 
@@ -630,7 +630,7 @@ Survivors that the runs now catch
 
 The survivors that change what the pins show are caught by the runs as
 given in the following table, with the check that fails in the sign-off
-mutant check (27 from release 1.1, the others from run 049).
+mutant check (27 from release 1.1, the others from run 052).
 
 =================================================== ===========================================================
 Mutant                                              Failing check
@@ -772,9 +772,9 @@ starts its preamble operation and the control's waits for ``ctl_busy``.
 The proofs are given in the following table, with the induction depth, the
 time of the proof on one thread and the control that fails. All of them
 but ``busy_99`` ran on the release 1.2 RTL in run 047, in 1,347 s in all
-with their controls. All of them ran on the release 1.4 RTL in run 049
+with their controls. All of them ran on the release 1.4 RTL in run 052
 (``6f92698``), in 889 s in all with their controls, and the times below
-are those of run 049. The units' RTL is the same in both, so the
+are those of run 052. The units' RTL is the same in both, so the
 difference comes from the machine.
 
 ========== ======== ============================ ===== ====== ==============================================
@@ -978,7 +978,7 @@ Open cases
 ----------
 
 Every run passes on the release 1.2 RTL, and on the release 1.4 RTL of
-``04f05a1`` with the testbench of ``4856fb7`` (run 049). The run ``ties``
+``04f05a1`` with the testbench of ``4856fb7`` (run 052). The run ``ties``
 fails on release 1.1 (and 1.0), whose peak lists keep their order when the
 alignment of step 1 makes two magnitudes equal, so that a later candidate
 that ties leaves one lag twice in the list and drops another. Release 1.2

@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. 049_mutant_survivors.rst      Survivors of the release 1.4 mutant checks
+.. 052_mutant_survivors.rst      Survivors of the release 1.4 mutant checks
 .. ------------------------------------------------------------------
 
 =============================================
-Run 049: survivors of the release 1.4 mutants
+Run 052: survivors of the release 1.4 mutants
 =============================================
 
 1 Cause
