@@ -126,7 +126,8 @@ synth-lanes: $(BUILD)/synth/atr_corr/sources.tcl
 # Simulation
 # ------------------------------------------------------------------
 # One run of a level's testbench in the four-state simulator, with
-# PLUSARGS such as +test=workload.
+# PLUSARGS such as +test=workload. The testbench ends with $finish
+# after a failing run too, so the run fails without its PASS line.
 SEED     ?= 1
 PLUSARGS ?=
 
@@ -145,7 +146,9 @@ sim_models = $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 $(addprefix sim-,$(LEVELS)): sim-%: designs/%.json
 	@mkdir -p $(BUILD)/sim/$*
 	@{ printf '%s\n' $(sim_models); python3 -c "$$read_design" $< bench; } > $(BUILD)/sim/$*/bench.f
-	$(call simulate,$(BUILD)/sim/$*/bench.f,$$(python3 -c "$$read_design" $< bench_top),$(SEED),$(PLUSARGS))
+	$(call simulate,$(BUILD)/sim/$*/bench.f,$$(python3 -c "$$read_design" $< bench_top),$(SEED),$(PLUSARGS)) \
+	    | tee $(BUILD)/sim/$*/sim.log
+	@grep -q '^BENCH PASS' $(BUILD)/sim/$*/sim.log || { echo "no BENCH PASS line"; exit 1; }
 
 # ------------------------------------------------------------------
 # Layout stages
