@@ -80,11 +80,25 @@ if {![regexp {Found \d+ unannotated} $annotation] || ![regexp {Found \d+ partial
     item 0 spef/annotation "report not understood: [string range $annotation 0 200]"
 }
 
+# A spare gate's output drives no net, so there is nothing to annotate
+# there, and the timer still lists the pin as a driver.
 set without_wire {}
 set wired {}
+set open_outputs {}
 foreach driver $missing {
     set port [get_ports -quiet $driver]
-    set net [expr {[llength $port] ? [get_nets -quiet -of_objects $port] : [get_nets -quiet -of_objects [get_pins -quiet $driver]]}]
+    set pin [get_pins -quiet $driver]
+    set net {}
+    if {[llength $port]} {
+        set net [get_nets -quiet -of_objects $port]
+    } elseif {[llength $pin] && [catch {get_nets -quiet -of_objects $pin} net]} {
+        set net {}
+    }
+    if {$net eq "NULL"} { set net {} }
+    if {![llength $port] && [llength $pin] && ![llength $net]} {
+        lappend open_outputs $driver
+        continue
+    }
     set name [expr {[llength $net] ? [get_full_name $net] : $driver}]
     if {[dict exists $unrouted [string map {\\ {}} $name]]} {
         dict set without_wire $name 1
@@ -94,6 +108,9 @@ foreach driver $missing {
 }
 item [expr {![llength $wired]}] spef/unannotated \
     "[llength $wired] wired nets unannotated[expr {[llength $wired] ? ": [lrange $wired 0 9]" : ""}]"
+set not_spare [lsearch -all -inline -not -glob $open_outputs spare_*]
+item [expr {![llength $not_spare]}] spef/open_outputs \
+    "[llength $open_outputs] driver pins without a net, [llength $not_spare] of them not on a spare cell[expr {[llength $not_spare] ? ": [lrange $not_spare 0 9]" : ""}]"
 item [expr {![llength $partial]}] spef/partial \
     "[llength $partial] nets annotated in part[expr {[llength $partial] ? ": [lrange $partial 0 9]" : ""}]"
 puts [format "FIGURE %s %s spef_nets %d unannotated_drivers %d on_nets_without_wire %d of_%d" \
