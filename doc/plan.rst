@@ -72,7 +72,8 @@ Release CHIP_ID  Change at the pins and registers
 1.2     DA71     peak list entries that an alignment makes equal are kept in lag order
                  (correlator chapter, section 9)
 1.3     DA72     the register DROPPED at 0x0E, built as a change on the release 1.2 layout
-1.4     DA73     CHIP_ID alone, with DROPPED in the RTL and both levels laid out again
+1.4     DA73     CHIP_ID alone, its low byte from revision cells, with DROPPED in the RTL and
+                 spare cells at both levels (Floorplan, Spare and revision cells)
 ======= ======== ===========================================================================
 
 Clocks, resets and modes
@@ -348,8 +349,9 @@ At the chip the revision cells and then both full islands are placed at
 the mean position of the flops of the SPI shift register
 (u_host.u_spi.shift_in and shift_out). A fix that adds a readable
 register must OR it into the read word there, on a path with little
-slack, so a full island must stand within 100 um of the shift register. In run 049 the full islands stand 26 and 25 um from its
-nearest flop, one on each side of the revision cells.
+slack, so a full island must stand within 100 um of the shift register.
+In run 049 the full islands stand 26 and 25 um from its nearest flop,
+one on each side of the revision cells.
 
 The reduced islands of the chip start one in the region of each unit
 that has registers, the host excepted (u_acq, u_adc, u_cancel, u_clkrst,
