@@ -33,6 +33,8 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 046   atr_chip  ECO, sign-off    +0.238   0      +0.103   0         0     763,394    2c351f4
 047   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        3218be7
 048   all       release          +0.238   0      +0.103   0         0     763,394    e8e1aff
+049   both      GDS              +0.321   0      +0.087   0         0     768,228    b304a88
+050   both      sign-off         +0.335   0      +0.104   0         0     768,228    aba08ad
 052   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        6f92698
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
@@ -61,3 +63,10 @@ Run 046 is the release 1.3 change on the final layout of release 1.2
 (run 045 rebuilt), signed off under its own configuration atr_chip_eco;
 its commit is that of the recorded figures, and its layout scripts are
 those of 8488705.
+
+Run 049 is the first release 1.4 layout, with the spare islands; its
+figures are the chip's last layout stage before finish, and its area the
+chip's standard-cell area at sign-off. Run 050 signs that layout off with
+the figures recorded; the partition gave +0.280 and +0.140 ns. Run 052
+ran the mutant checks and proofs on the release 1.4 RTL with the
+testbench of 4856fb7 and the proofs of 6f92698.
