@@ -35,6 +35,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 048   all       release          +0.238   0      +0.103   0         0     763,394    e8e1aff
 049   both      GDS              +0.321   0      +0.087   0         0     768,228    b304a88
 050   both      sign-off         +0.335   0      +0.104   0         0     768,228    aba08ad
+051   both      release          +0.335   0      +0.104   0         0     768,228    5eb59e1
 052   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        6f92698
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
@@ -67,6 +68,7 @@ those of 8488705.
 Run 049 is the first release 1.4 layout, with the spare islands; its
 figures are the chip's last layout stage before finish, and its area the
 chip's standard-cell area at sign-off. Run 050 signs that layout off with
-the figures recorded; the partition gave +0.280 and +0.140 ns. Run 052
+the figures recorded; the partition gave +0.280 and +0.140 ns. Run 051
+is the release run of release 1.4 from a clean checkout. Run 052
 ran the mutant checks and proofs on the release 1.4 RTL with the
 testbench of 4856fb7 and the proofs of 6f92698.
