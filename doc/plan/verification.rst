@@ -1022,5 +1022,7 @@ The following weaknesses were found and stay open.
   cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
   to 2, and one of 128 phase pairs tried makes the missing subtraction
   flip the bit.
-* All twelve runs take more simulation time than the 40 s guideline of the
-  sign-off bench check (Results).
+* The twelve runs take 29.6 s of simulation for the chip and 30.4 s for
+  the partition with no other run going (release 1.4, run 051), within
+  the 40 s guideline of the sign-off bench check, and up to 51 s beside
+  other runs, when the command notes them as over it.
