@@ -427,3 +427,6 @@ drc-extra: $(BUILD)/atr_chip/final.gds $(corr_abstract)
 	    signoff/atr_chip.toml > $(BUILD)/drc_extra/atr_chip_extra.toml
 	grep -q '^extra_rules = true' $(BUILD)/drc_extra/atr_chip_extra.toml
 	$(SIGNOFF) run $(BUILD)/drc_extra/atr_chip_extra.toml --only drc --out $(BUILD)/drc_extra/atr_chip
+
+# Release 1.5, the change on release 1.4 (after the rules it uses)
+include scripts/eco.mk

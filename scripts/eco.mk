@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------
+# eco.mk      Release 1.5 as a metal-only change on release 1.4
+# ------------------------------------------------------------------
+# The sources of release 1.4 stay as they are, so that make rebuilds
+# the release 1.4 database, which is the start of the change. The
+# change's RTL, testbench, model and the checks that know the release
+# are patches in eco/, applied to a copy under build/eco/src. Its RTL
+# is synthesized in full as the reference of the changed layout; that
+# netlist is never laid out.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES   := rtl tb model scripts designs tests
+ECO_DESIGN  := $(ECO_DIR)/atr_chip.json
+
+eco_tree_files = $(shell find $(ECO_TREES) -type f | sort)
+eco_rtl_files  = $(shell python3 -c "$$read_design" $(ECO_DESIGN) list 2>/dev/null | grep -v '^+')
+
+.PRECIOUS: $(ECO_DIR)/synth/sources.tcl $(ECO_DIR)/synth/inputs.sum
+
+# ------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------
+$(ECO_DIR)/sources.sum: FORCE
+	$(call stamp,$@,$(eco_tree_files) $(ECO_PATCHES) scripts/eco_design.py)
+
+$(ECO_DESIGN): $(ECO_DIR)/sources.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(eco_tree_files) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py designs/atr_chip.json $(ECO_SRC) > $@.part
+	mv $@.part $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DESIGN)
+
+# ------------------------------------------------------------------
+# Testbench of release 1.5
+# ------------------------------------------------------------------
+# make sim-eco runs the patched testbench on the patched RTL (SEED,
+# PLUSARGS as for sim-LEVEL) and fails without a BENCH PASS line.
+.PHONY: sim-eco
+sim-eco: $(ECO_DESIGN)
+	@mkdir -p $(BUILD)/sim/eco
+	@{ printf '%s\n' $(sim_models); python3 -c "$$read_design" $< bench; } > $(BUILD)/sim/eco/bench.f
+	$(call simulate,$(BUILD)/sim/eco/bench.f,$$(python3 -c "$$read_design" $< bench_top),$(SEED),$(PLUSARGS)) \
+	    | tee $(BUILD)/sim/eco/sim.log
+	@grep -q '^BENCH PASS' $(BUILD)/sim/eco/sim.log || { echo "no BENCH PASS line"; exit 1; }
+
+# ------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------
+$(ECO_DIR)/synth/sources.tcl: $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	@python3 -c "$$read_design" $< tcl > $@.new
+	@python3 -c "$$read_design" $< list > $(@D)/sources.f
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/synth/inputs.sum: $(ECO_DIR)/synth/sources.tcl $(corr_abstract) FORCE
+	$(call stamp,$@,$< $(filter %.lib,$^) $(eco_rtl_files) tools/synth.tcl flow/lib/kit.tcl flow/atr_chip/setup.tcl constraints/atr_chip.func.sdc)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth/inputs.sum
+	$(call synth,atr_chip,$(ECO_DIR)/synth,$@,)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/synth.v
