@@ -154,3 +154,17 @@ programs:
 	@for program in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	    command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
 	done
+
+# $(call equiv_hint_pair,DIR,RTL_REGISTER,INSTANCE) names a register
+# pair in the hints of the job in DIR: the synthesis ladder's line of
+# RTL_REGISTER is given INSTANCE as its cell, for a register that the
+# layout takes from a cell of another name (a spare flop). The checker
+# believes nothing in the hints; the pair only guides its search.
+define equiv_hint_pair
+	awk -F'\t' -v OFS='\t' -v reg='$(2)' -v inst="$(3)" \
+	    '$$1 == reg && $$2 == "kept" { $$3 = inst; found = 1 } { print } END { exit !found }' \
+	    $(1)/in/stages/ladder.txt > $(1)/in/stages/ladder.txt.new \
+	    || { echo "no ladder line of $(2) in the hints"; exit 1; }
+	mv $(1)/in/stages/ladder.txt.new $(1)/in/stages/ladder.txt
+	grep -P '^\Q$(2)\E\tkept\t' $(1)/in/stages/ladder.txt
+endef
