@@ -67,3 +67,39 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth/inputs.sum
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DIR)/synth.v
+
+# ------------------------------------------------------------------
+# The metal-only change
+# ------------------------------------------------------------------
+# change: rewire release 1.4's final database (touched-net report,
+# layer list, changed netlist); route: the touched nets alone, on the
+# changed layers; finish: views, GDS and fill of the changed layers.
+METAL        := $(BUILD)/atr_chip_metal
+metal_common := flow/atr_chip/setup.tcl flow/atr_chip_metal/setup.tcl flow/atr_chip_metal/lib.tcl $(flow_library)
+
+$(METAL)/change.sum: $(BUILD)/atr_chip/final.odb FORCE
+	$(call stamp,$@,$(BUILD)/atr_chip/final.odb $(metal_common) flow/atr_chip_metal/change.tcl)
+
+$(METAL)/change.odb: $(METAL)/change.sum
+	$(call layout,flow/atr_chip_metal/change.tcl,$(METAL)/logs/change.log)
+	grep -h '^change: ' $(METAL)/logs/change.log | grep -v ' edit ' || true
+
+.PHONY: atr_chip_metal-change
+atr_chip_metal-change: $(METAL)/change.odb
+
+# ------------------------------------------------------------------
+# Equivalence of the change
+# ------------------------------------------------------------------
+# The change's netlist against the patched RTL. PPS_FALL is a spare
+# flop, named in the hints as the register that synthesis of the
+# patched RTL gives. EQUIV_NETLIST=$(METAL)/change.v runs the job on
+# the changed netlist before any routing.
+METAL_EQUIV := $(METAL)/equiv
+metal_pps_fall = $$(head -1 $(METAL)/reports/change/used_spares.txt)
+
+.PHONY: equiv-atr_chip_metal
+equiv-atr_chip_metal: $(call equiv_design,$(METAL)/final.odb) $(METAL)/change.odb $(ECO_DIR)/synth.v
+	rm -rf $(METAL_EQUIV)
+	$(call equiv_inputs,atr_chip,$(METAL)/final.odb,$(ECO_DIR)/synth/sources.f,$(ECO_DIR)/synth/stages,$(METAL_EQUIV))
+	$(call equiv_hint_pair,$(METAL_EQUIV),u_host.cfg_pps_fall,$(metal_pps_fall))
+	$(call equiv_check,$(METAL_EQUIV))
