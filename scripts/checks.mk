@@ -13,7 +13,8 @@ CHECK_DIR          ?= $(BUILD)/checks
 CHECK_CASES        := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
-          check-current-density check-ir-share check-bus-slack check-host-queue check-spares
+          check-current-density check-ir-share check-bus-slack check-host-queue check-pps-timebase \
+          check-spares
 
 .PHONY: checks checks-bad $(CHECKS)
 checks:

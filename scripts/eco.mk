@@ -103,3 +103,25 @@ equiv-atr_chip_metal: $(call equiv_design,$(METAL)/final.odb) $(METAL)/change.od
 	$(call equiv_inputs,atr_chip,$(METAL)/final.odb,$(ECO_DIR)/synth/sources.f,$(ECO_DIR)/synth/stages,$(METAL_EQUIV))
 	$(call equiv_hint_pair,$(METAL_EQUIV),u_host.cfg_pps_fall,$(metal_pps_fall))
 	$(call equiv_check,$(METAL_EQUIV))
+
+# ------------------------------------------------------------------
+# PPS time base
+# ------------------------------------------------------------------
+# The patched time base alone at full scale: a second of 120,000,000
+# cycles and a low pulse of 12,000,000. The cycle count reaches its
+# ceiling only after 1.118 s without a counted edge, far beyond the
+# pulses of the chip's testbench.
+pps_bench_rtl = rtl/lib/atr_sync2.sv rtl/chip/atr_host_pps.sv
+
+# $(call pps_bench,RTL_ROOT,WORK) as one shell command. It fails
+# unless the run prints its PASS line and no FAIL line.
+pps_bench = { start=$$(date +%s); mkdir -p $(2) \
+    && printf '%s\n' $(addprefix $(1)/,$(pps_bench_rtl)) tb/atr_pps_tb.sv > $(2)/files.f \
+    && { $(call simulate,$(2)/files.f,atr_pps_tb,1,) > $(2)/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(2)/sim.log; }; \
+    grep -E 'FAIL  |^(PPS BENCH|pps bench|SIMULATION EXIT)' $(2)/sim.log || true; \
+    echo "pps bench time: $$(( $$(date +%s) - start )) s"; \
+    grep -qx 'PPS BENCH PASS' $(2)/sim.log && ! grep -qE 'FAIL  |^SIMULATION EXIT' $(2)/sim.log; }
+
+.PHONY: check-pps-timebase
+check-pps-timebase: $(ECO_DESIGN)
+	@$(call pps_bench,$(ECO_SRC),$(CHECK_DIR)/pps_timebase)
