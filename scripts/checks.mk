@@ -154,7 +154,7 @@ over_drop           := ^FAIL +total/VDD +[0-9.]+ %
 host_saturates      := ^FAIL +wrap +register 0e read 00ff, expected 0000
 untied_spare        := ^FAIL +gate_inputs +[0-9]+ spare gates, 1 inputs not on a tie cell: spare_[a-z0-9]+_nand[0-9]+/A
 
-checks-bad: check-host-queue-bad check-spares-bad
+checks-bad: check-host-queue-bad check-pps-timebase-bad check-spares-bad
 	@mkdir -p $(CHECK_DIR)/bad
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing \
 	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_session.log),flat_timing,$(missing_netlist))

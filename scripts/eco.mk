@@ -122,6 +122,17 @@ pps_bench = { start=$$(date +%s); mkdir -p $(2) \
     echo "pps bench time: $$(( $$(date +%s) - start )) s"; \
     grep -qx 'PPS BENCH PASS' $(2)/sim.log && ! grep -qE 'FAIL  |^SIMULATION EXIT' $(2)/sim.log; }
 
-.PHONY: check-pps-timebase
+.PHONY: check-pps-timebase check-pps-timebase-bad
 check-pps-timebase: $(ECO_DESIGN)
 	@$(call pps_bench,$(ECO_SRC),$(CHECK_DIR)/pps_timebase)
+
+# The bench on a copy of the patched time base that keeps the previous
+# level after the select must fail at the first write with pps high.
+pps_write_edge := FAIL +rise_write_high +edge [0-9]+: PPS_SECONDS 2, expected 1
+
+check-pps-timebase-bad: $(ECO_DESIGN)
+	@rm -rf $(CHECK_DIR)/bad/pps_timebase
+	@mkdir -p $(CHECK_DIR)/bad/pps_timebase
+	cd $(ECO_SRC) && cp --parents $(pps_bench_rtl) $(abspath $(CHECK_DIR))/bad/pps_timebase/
+	patch -d $(CHECK_DIR)/bad/pps_timebase -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/pps_select_after_register.patch
+	$(call expect_failure,$(call pps_bench,$(CHECK_DIR)/bad/pps_timebase,$(CHECK_DIR)/bad/pps_timebase/run),pps_timebase,$(pps_write_edge))
