@@ -384,7 +384,8 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 # Three streams run side by side, each sign-off run on four cores: the
 # testbench, mutants and coverage of each level (one build of the
 # testbench serves all three), and the layout stream with the checks
-# that need no routed layout.
+# that need no routed layout. The PPS bench of release 1.5 runs in the
+# layout stream, about 2.5 minutes on one core.
 CI_CORES ?= 4
 CI_TESTS := lock,design,bench,mutants,coverage
 
@@ -397,6 +398,7 @@ ci-tests-atr_corr ci-tests-atr_chip:
 
 ci-layout:
 	$(MAKE) check-host-queue
+	$(MAKE) check-pps-timebase
 	$(MAKE) atr_corr-place
 	$(MAKE) check-spares SPARE_LEVELS=atr_corr
 	$(MAKE) equiv-atr_corr
