@@ -58,11 +58,16 @@ transform, so a pass of 32 shifts takes about 418,000 cycles against the
 one-lane limit of 450,000, and the sequencer runs at most four passes a
 hydrophone in each window.
 
-This specification describes release 1.4. Its function is that of
-release 1.3, whose dropped-record count is now part of the RTL, and both
-levels are built again from it. At the pins and registers it differs from
-release 1.3 in the value of CHIP_ID alone. The releases and what each
-changed at the pins and registers are given in the following table.
+This specification describes release 1.5. At the pins and registers it
+differs from release 1.4 in bit 3 of CTRL (PPS_FALL), which selects the
+counted edge of pps, and in the value of CHIP_ID (Release 1.5: PPS
+polarity, below). Release 1.5 is a metal-only change on the release 1.4
+layout. It is made in the metal and via layers alone with the spare and
+revision cells that release 1.4 placed, and no cell is added, removed,
+moved or resized. Release 1.4 holds the function of release 1.3, whose
+dropped-record count is part of its RTL, and both of its levels were
+built again from it with spare and revision cells. The releases and what
+each changed at the pins and registers are given in the following table.
 
 ======= ======== ===========================================================================
 Release CHIP_ID  Change at the pins and registers
@@ -74,6 +79,8 @@ Release CHIP_ID  Change at the pins and registers
 1.3     DA72     the register DROPPED at 0x0E, built as a change on the release 1.2 layout
 1.4     DA73     CHIP_ID alone, its low byte from revision cells, with DROPPED in the RTL and
                  spare cells at both levels (Floorplan, Spare and revision cells)
+1.5     DA74     CTRL bit 3 PPS_FALL selects the counted edge of pps, built as a metal-only
+                 change on the release 1.4 layout (Release 1.5: PPS polarity)
 ======= ======== ===========================================================================
 
 Clocks, resets and modes
@@ -418,8 +425,8 @@ of the channel.
 Revision cells
 ~~~~~~~~~~~~~~
 
-The low byte of CHIP_ID is the revision, 73 in release 1.4, and the high
-byte (DA) is ordinary logic. Each revision bit i has two kit tie cells
+The low byte of CHIP_ID is the revision, 73 in release 1.4 and 74 in
+release 1.5, and the high byte (DA) is ordinary logic. Each revision bit i has two kit tie cells
 in the wrapper atr_revision (instance u_host.u_revision), g_bit[i].u_high
 (sg13g2_tiehi) and g_bit[i].u_low (sg13g2_tielo), which drive the nets
 high and low of g_bit[i]. The bit is read from u_high where the revision
@@ -496,3 +503,141 @@ by scan_en in shift. The SRAMs are disabled and the ADC outputs held
 inactive while test_mode is high.
 
 .. include:: plan/verification.rst
+
+Release 1.5: PPS polarity
+=========================
+
+Boards of the next buoy revision carry a GNSS receiver whose timing pulse
+is active low. Its output is high for most of each second and low for
+100 ms, and its on-time edge is the falling edge of pps. Release 1.4
+counts only the rising edge, so on such a board every arrival time would
+be late by the pulse width. Release 1.5 makes the counted edge selectable
+by bit 3 of CTRL and reads CHIP_ID DA74. Every other register, bit and
+behaviour is that of release 1.4. The release 1.5 RTL is the release 1.4
+RTL with the change applied as a patch to a copy, so that release 1.4
+can still be rebuilt as it was.
+
+Registers
+---------
+
+The registers that change are given in the following table.
+
+======= ======= ====== ===== ===============================================================
+Address Name    Access Reset Release 1.5
+======= ======= ====== ===== ===============================================================
+0x00    CHIP_ID RO     DA74  revision 74, DA73 in release 1.4
+0x01    CTRL    RW     0000  bit 3 PPS_FALL, 0 counts the rising edge of pps and 1 the
+                             falling edge. It reads back at bit 3, which reads 0 in release
+                             1.4. Bits 2:0 are those of release 1.4.
+======= ======= ====== ===== ===============================================================
+
+Revision 74 is set in metal by the revision cells (Spare and revision
+cells, in the floorplan chapter).
+
+Counted edge
+------------
+
+Let s be the synchronized level of pps that the time base reads in a
+cycle, p its level one cycle earlier and f the value of PPS_FALL in the
+same cycle. The counted edge is
+
+.. code-block:: text
+
+   (s ^ f) & ~(p ^ f)
+
+which is the rising edge (s & ~p) with f at 0 and the falling edge
+(~s & p) with f at 1. It is taken at edge e + 2 as in the PPS time base
+(ADC interface chapter), where e is the first clk edge that samples pps
+at its new level. A counted edge has exactly the effects that a rising
+edge has in release 1.4 on PPS_SECONDS, the cycle count, PPS_LEN and the
+arrival times of the records.
+
+Because s and p pass through the same f in the same cycle, a write that
+changes PPS_FALL never makes an edge by itself, whatever level pps has.
+A write that meets a transition of pps decides only whether that
+transition counts. It counts when PPS_FALL, as it stands in the cycle
+that ends at edge e + 2, selects its direction.
+
+PPS_FALL resets to 0, so after a reset only the rising edge counts and a
+pulse already high at the release is not an edge, as in release 1.4.
+
+Change of polarity
+------------------
+
+The first interval after PPS_FALL changes runs from the last counted
+edge of the old polarity to the first of the new one, so it is not a
+second. With the receiver above (a period of 1 s and a low pulse of
+0.1 s) it depends on the direction of the change and on the level of pps
+at the write, as given in the following table.
+
+========= ======================= ============================================= =======
+PPS_FALL  pps at the write        First interval                                Length
+========= ======================= ============================================= =======
+0 to 1    high                    rising edge to the next falling edge          0.9 s
+0 to 1    low, inside the pulse   rising edge before the pulse to the falling   1.9 s
+                                  edge of the next pulse
+1 to 0    low, inside the pulse   falling edge to the rising edge that ends     0.1 s
+                                  the same pulse
+1 to 0    high                    falling edge to the rising edge of the next   1.1 s
+                                  pulse
+========= ======================= ============================================= =======
+
+The cycle count stops at its ceiling of 2^27 - 1 = 134,217,727 cycles,
+which is 1.118 s at 120 MHz. A write of 1 inside the pulse therefore
+gives an interval of 1.9 s in which the cycle count holds the ceiling for
+the last 0.78 s. PPS_LEN then reads 134,217,727, and every record stamped
+in that time carries the ceiling as its cycle count.
+
+Host sequence
+-------------
+
+The host writes PPS_FALL less than 0.9 s after PPS_SECONDS steps, with
+its own polling delay counted from the step. A change from 0 to 1 then
+lands before the falling edge that follows the rising step, and gives
+0.9 s. A change from 1 to 0 lands inside the pulse or after it, and
+gives 0.1 s or 1.1 s. The first interval always stays below the ceiling.
+The host discards the next step of PPS_SECONDS, which does not mark a
+second, the PPS_LEN read after it and the records stamped in that
+interval. For a receiver whose pulse lasts w, the bound is 1 s - w and
+the first interval lasts at most 1 s + w, which stays below the ceiling
+for a pulse shorter than 118 ms.
+
+Verification
+------------
+
+The pulses of the chip testbench are far shorter than a second, so the
+time base is also checked alone at full scale by ``make
+check-pps-timebase`` (testbench tb/atr_pps_tb.sv), which runs in ``make
+checks`` and CI. It drives the release 1.5 time base with a second of
+120,000,000 cycles and a low pulse of 12,000,000, and drives PPS_FALL
+directly. PPS_SECONDS, the cycle count and PPS_LEN are judged in every
+cycle against the rules of this section and of the PPS time base. Each
+case is also judged at its counted edges, which must be taken exactly
+two clk edges after the edge that first samples the new level, against
+lengths computed from the waveform. The cases are given in the following
+table.
+
+====================== ============================================ ================================
+Case                   Writes of PPS_FALL                           Expected
+====================== ============================================ ================================
+rising edges           none, PPS_FALL at 0                          falls not counted, PPS_LEN
+                                                                    120,000,000
+host sequence, 0 to 1  0.5 s after a rising step, pps high          108,000,000, then 120,000,000
+host sequence, 1 to 0  0.5 s after a falling step, pps high         132,000,000, then 120,000,000
+write in the pulse     1 at 6,000,000 cycles (50 ms) into a pulse   count held at the ceiling,
+                                                                    PPS_LEN 134,217,727 for
+                                                                    228,000,000
+back in the pulse      0 at 6,000,000 cycles into the counted pulse 12,000,000
+writes without edge    each way and back 1,000 cycles later, pps    no step, the count goes on
+                       high and low, at both polarities
+====================== ============================================ ================================
+
+On commit ``57343d5`` the testbench ran 840,002,102 cycles and passed
+its 26 case checks in 144 s on one core. Its bad case
+(``check-pps-timebase-bad``, in ``make checks-bad`` and CI) runs it on a
+copy of the time base that keeps the previous level after the select, so
+that a write alone makes an edge. It must fail with the line
+``FAIL rise_write_high edge N: PPS_SECONDS 2, expected 1``, and it did
+so after 30,003,004 cycles, in 5 s. The testbench does not write
+PPS_FALL in the cycles in which a transition is taken, nor through CTRL,
+and it reads no record. These are left to the chip testbench.

@@ -230,9 +230,10 @@ hexadecimal. A shadowed register reads back its shadow copy.
 ============ ================ ============ ======== ===================================================
 Address      Name             Access       Reset    Content
 ============ ================ ============ ======== ===================================================
-0x00         CHIP_ID          RO           DA73     release 1.4 (DA72 in release 1.3, DA71 in
-                                                    releases 1.0 to 1.2)
-0x01         CTRL             RW           0000     bit 0 RUN, bit 1 CAPTURE, bit 2 IRQ_EN
+0x00         CHIP_ID          RO           DA74     release 1.5 (DA73 in release 1.4, DA72 in
+                                                    release 1.3, DA71 in releases 1.0 to 1.2)
+0x01         CTRL             RW           0000     bit 0 RUN, bit 1 CAPTURE, bit 2 IRQ_EN, bit 3
+                                                    PPS_FALL (from release 1.5)
 0x02         STATUS           RO           see text bit 0 window frozen, bit 1 preamble spectrum
                                                     ready, bit 2 COMMIT pending, bits 12:8 record
                                                     count (0 to 16), bit 13 OVERFLOW
@@ -263,14 +264,16 @@ Address      Name             Access       Reset    Content
 0x4B         REC_POP          WO                    any write removes the head record
 ============ ================ ============ ======== ===================================================
 
-The low byte of CHIP_ID is the revision (73). Each of its bits is driven
+The low byte of CHIP_ID is the revision (74). Each of its bits is driven
 by a tie cell of its own, so that a later revision can be set by a change
 of metal alone (Spare and revision cells, in the floorplan chapter). The
 high byte (DA) is fixed logic.
 
 RUN and the active settings are passed to the acquisition sequencer, and
-CAPTURE to the front ends. IRQ_EN enables irq. STATUS bits 0 and 1 come from
-the acquisition sequencer, whose chapter defines them. They are 0 after reset.
+CAPTURE to the front ends. IRQ_EN enables irq. PPS_FALL selects the
+counted edge of pps (Release 1.5: PPS polarity). STATUS bits 0 and 1 come
+from the acquisition sequencer, whose chapter defines them. They are 0
+after reset.
 
 LOOKAHEAD counts from reset. Its upper byte counts look-ahead passes, each of
 which cancels one burst, and its lower byte the window positions at which a
@@ -380,8 +383,11 @@ OVERFLOW), one cycle after the condition.
 PPS time base
 -------------
 
-pps passes a two-flop synchronizer. Let e be the first clk edge that
-samples pps high after it was sampled low. At edge e + 2 the time base
+pps passes a two-flop synchronizer. The counted edge is the rising edge
+of pps, or the falling edge with PPS_FALL set (Release 1.5: PPS
+polarity). Let e be the first clk edge that samples pps at the level
+after a counted edge, high for the rising edge and low for the falling
+one, after it was sampled at the other level. At edge e + 2 the time base
 takes the PPS edge: the seconds counter pps_seconds (16 bits) increments,
 pps_last_len (27 bits) takes pps_cycles + 1, and pps_cycles returns to 0.
 In every other cycle pps_cycles increments by one and stops at 2^27 - 1.
