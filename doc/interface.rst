@@ -45,7 +45,8 @@ spi_mosi       east   sg13g2_IOPadIn          in    asynchronous, sampled at the
 spi_miso       east   sg13g2_IOPadOut16mA     out   from a register, changes at most four clk cycles
                                                     after the falling edge of spi_sck
 irq            east   sg13g2_IOPadOut16mA     out   from a register, level, active high
-pps            east   sg13g2_IOPadIn          in    asynchronous, rising edge counts
+pps            east   sg13g2_IOPadIn          in    asynchronous, rising edge counts, or from release
+                                                    1.5 the falling edge with PPS_FALL set
 scan_en        south  sg13g2_IOPadIn          in    0 in func, 1 in shift
 test_mode      south  sg13g2_IOPadIn          in    0 in func, 1 in shift
 scan_in[3:0]   south  sg13g2_IOPadIn          in    scan data at 25 MHz
@@ -83,13 +84,14 @@ Registers
 
 The host reaches the registers over SPI, as the specification describes
 in its sections on the SPI protocol and the registers. The addresses,
-access and reset values of the registers of release 1.4 are summarized
+access and reset values of the registers of release 1.5 are summarized
 in the following table.
 
 ============ ============== ============ =======================================================
 Address      Name           Access       Reset
 ============ ============== ============ =======================================================
-0x00         CHIP_ID        RO           DA73 (DA72 in release 1.3, DA71 in releases 1.0 to 1.2)
+0x00         CHIP_ID        RO           DA74 (DA73 in release 1.4, DA72 in release 1.3, DA71 in
+                                         releases 1.0 to 1.2)
 0x01         CTRL           RW           0000
 0x02         STATUS         RO           0000
 0x03         FLAGS          RW1C         0000
@@ -112,7 +114,26 @@ Address      Name           Access       Reset
 others                      RO           0000
 ============ ============== ============ =======================================================
 
-Release 1.4 differs from release 1.3 in the value of CHIP_ID alone.
+The bits of CTRL are given in the following table.
+
+====== ========= ===================================================================
+Bit    Name      Function
+====== ========= ===================================================================
+0      RUN       windows are searched at their close
+1      CAPTURE   capture setting of both front ends
+2      IRQ_EN    enables irq
+3      PPS_FALL  0 counts the rising edge of pps, 1 the falling edge (from release
+                 1.5, read as 0 in earlier releases)
+15:4             read 0
+====== ========= ===================================================================
+
+Release 1.5 differs from release 1.4 in CTRL bit 3 and the value of
+CHIP_ID. It is a metal-only change on the release 1.4 layout, and every
+other register, bit and behaviour is that of release 1.4. The rules of
+PPS_FALL, the ceiling of the cycle count and the host's sequence for a
+change of polarity are given in the Durance-ATR specification, section
+Release 1.5: PPS polarity. Release 1.4 differs from release 1.3 in the
+value of CHIP_ID alone.
 Release 1.3 differs from release 1.2 at CHIP_ID and DROPPED. In releases
 1.0 to 1.2, 0x0E reads 0000 and a dropped record is shown only by
 OVERFLOW.
@@ -180,7 +201,19 @@ act on different state and their order is free.
      - Everything before the reset is lost with the reset. After the
        release the rest of the frame is ignored until spi_cs_n rises.
    * - PPS edge in reset, or pps high at the release
-     - Not counted. The next rising edge after pps has been low is counted.
+     - Not counted. The next rising edge after pps has been low is counted,
+       because PPS_FALL resets to 0.
+   * - PPS_FALL written with pps high or low (from release 1.5)
+     - No edge. The first interval runs from the last counted edge of the
+       old polarity to the first of the new one. With a low pulse of
+       100 ms each second and a change from 0 to 1 written inside the
+       pulse, it lasts 1.9 s, beyond the ceiling of the cycle count
+       (2^27 - 1 cycles, 1.118 s), so PPS_LEN and the arrival times
+       stamped after the count reaches the ceiling read it.
+   * - PPS_FALL written while a pps transition is taken (from release 1.5)
+     - The transition counts when PPS_FALL, as it stands in the cycle in
+       which the time base takes the transition, selects its direction.
+       It makes no second edge.
    * - PPS edge and window close in one cycle
      - The close is time-stamped with the counters of that cycle, before the
        edge is taken.
