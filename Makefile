@@ -14,6 +14,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/fill.mk
+include scripts/digest.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
@@ -30,6 +31,7 @@ help:
 	@echo "make early                  sign-off of constraints before routing"
 	@echo "make check-floorplan        floorplan and scan targets"
 	@echo "make check-spares           spare and revision cells (SPARE_LEVELS; -bad: an open input must fail)"
+	@echo "make check-digest           chip GDS against release 1.4's layer digest (DIGEST_GDS, DIGEST_LAYERS_CHANGED; -bad)"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
 	@echo "make signoff                every level from its sources to GDS, and its sign-off"

@@ -974,6 +974,44 @@ atr_chip 14     0      WEAK, 84 of 7,420 registers beyond 400 um, the farthest a
 atr_corr 13     0      333 um at most
 ======== ====== ====== =================================================================
 
+Layer digest of the chip GDS
+----------------------------
+
+A metal-only change must leave the base layers of release 1.4 as they
+are, and the rebuilt base must be release 1.4 itself. The chip GDS of
+release 1.4 is kept as a per-layer digest (digests/atr_chip_1_4.digest,
+written by scripts/gds_digest.py). For each GDS layer and datatype, it
+holds the count of shapes under the top cell, flattened with every
+placement and array, and a SHA-256 of those shapes sorted. Boxes,
+polygons (clockwise from their lowest point of least x, paths as
+polygons, rectangles as boxes) and texts (string and position) are
+hashed, and the file's bytes, cell names and hierarchy are not. Each
+layer carries the kit's name from its layer properties.
+
+``make check-digest`` compares DIGEST_GDS (the chip's final GDS unless
+given) with the digest. Without DIGEST_LAYERS_CHANGED every layer must
+be equal. A change lists its layers by the kit's name (Metal2 for each
+of its datatypes) or as number/datatype, and every other layer must be
+equal. A listed layer may differ, appear or vanish. The check fails on a
+layer that differs, is missing or is added outside the list, on an
+entry of the list that names no layer, on another top cell or database
+unit, and on a GDS or digest that cannot be read. Its report lists the
+layers that differ.
+
+The bad case (``check-digest-bad``) copies the GDS with the lowest-left
+Metal5 shape of the top cell moved by 0.2 um. It passes only when the
+check fails on the copy with the line ``FAIL 67/0 Metal5.drawing ...
+differs``, once with no list and once with Metal1 to Metal4 and Via1 to
+Via3 listed, and when a copy cut short fails as unreadable. Both
+targets run outside CI and ``make checks``.
+
+On the chip GDS of the release 1.4 build (133 MB, 57 layers, 75 million
+shapes) the check passed on every layer in 57 s on one core, with 3.3
+GB of memory at most, and the bad case failed as it must in 109 s. The
+digests of the partition's GDS and of a test layout that places both
+SRAM macros of the chip in all eight orientations, in arrays and one
+level down were each the same after a complete flattening.
+
 Open cases
 ----------
 
