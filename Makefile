@@ -31,6 +31,7 @@ help:
 	@echo "make early                  sign-off of constraints before routing"
 	@echo "make check-floorplan        floorplan and scan targets"
 	@echo "make check-spares           spare and revision cells (SPARE_LEVELS; -bad: an open input must fail)"
+	@echo "make check-spares-reset-bad a spare flop on the chip's reset pad net must fail"
 	@echo "make check-digest           chip GDS against release 1.4's layer digest (DIGEST_GDS, DIGEST_LAYERS_CHANGED; -bad)"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"

@@ -18,8 +18,8 @@ if {[info exists ::env(SPARE_REPORT)]} { set report_file $::env(SPARE_REPORT) }
 # Targets
 # ------------------------------------------------------------------
 set targets {
-    atr_corr {utilization_max 0.55 full_islands 0 revision_cells 0}
-    atr_chip {utilization_max 0.52 full_islands 2 revision_cells 16}
+    atr_corr {utilization_max 0.55 full_islands 0 revision_cells 0  reset_port rst_n}
+    atr_chip {utilization_max 0.52 full_islands 2 revision_cells 16 reset_port rst_n reset_unit u_clkrst}
 }
 set target [dict get $targets $level]
 
@@ -462,20 +462,22 @@ item [expr {![llength $loose]}] gate_dont_touch \
 # Spare flops
 # ------------------------------------------------------------------
 # A spare flop must reach the roots that the function's own registers
-# reach at its clock, reset and scan enable, and its clock no gate on
-# the way.
+# reach at its clock and scan enable, and its clock no gate on the way.
+# Its reset must come from the level's synchronized reset (below).
 set registers {}
 foreach inst [$block getInsts] {
     if {[is_register $inst] && ![dict exists $spares [$inst getName]]} { lappend registers $inst }
 }
 
 set roots {CLK {} RESET_B {} SCE {}}
+set reset_counts {}
 foreach inst $registers {
     foreach pin {CLK RESET_B SCE} {
         if {[$inst findITerm $pin] eq "NULL"} continue
         lassign [pin_source $inst $pin] root gates
         if {($pin eq "CLK" && [llength $gates]) || [string match {tie *} $root]} continue
         dict set roots $pin $root 1
+        if {$pin eq "RESET_B"} { dict incr reset_counts $root }
     }
 }
 # Tied pins and gated clocks are left out.
@@ -485,6 +487,57 @@ dict for {pin found} $roots {
     set text [join [lrange $names 0 5] ", "]
     if {[llength $names] > 6} { append text " and [expr {[llength $names] - 6}] more" }
     line [format "%-8s %s" $pin $text]
+}
+line ""
+
+# ------------------------------------------------------------------
+# Synchronized reset
+# ------------------------------------------------------------------
+# The partition's synchronized reset is its reset port. At the chip it
+# is the output of the test-mode multiplexer behind the reset
+# synchronizer, found as the cell of the reset unit whose inputs come
+# from the reset port and from a register of the unit. The raw pad
+# reset also resets the synchronizer's own flops, so it is a root of
+# function registers but never a spare flop's.
+set reset_port "port [dict get $target reset_port]"
+set reset_root $reset_port
+set reset_detail "the level's reset port"
+if {[dict exists $target reset_unit]} {
+    set unit [dict get $target reset_unit]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^${unit}\[./\]" [plain [$inst getName]]] || [is_register $inst]} continue
+        if {[$inst getFirstOutput] eq "NULL"} continue
+        set from_port 0
+        set from_register ""
+        foreach iterm [input_terms $inst] {
+            set source [lindex [source_of [$iterm getNet]] 0]
+            if {$source eq $reset_port} { set from_port 1 }
+            if {[regexp {^(.+)/[^/]+$} $source -> driver] && [regexp "^${unit}\[./\]" [plain $driver]]} {
+                set register [$block findInst $driver]
+                if {$register ne "NULL" && [is_register $register]} { set from_register $driver }
+            }
+        }
+        if {$from_port && $from_register ne ""} {
+            set output [$inst getFirstOutput]
+            lappend candidates [list "[$inst getName]/[[$output getMTerm] getName]" $from_register]
+        }
+    }
+    if {[llength $candidates] == 1} {
+        lassign [lindex $candidates 0] reset_root synchronizer
+        set reset_detail "after the synchronizer flop [plain $synchronizer] and test mode"
+    } else {
+        set reset_root ""
+        set reset_detail "[llength $candidates] cells of $unit select between $reset_port and a register of the unit, 1 wanted"
+    }
+}
+set on_root [expr {[dict exists $reset_counts $reset_root] ? [dict get $reset_counts $reset_root] : 0}]
+set reset_total 0
+foreach count [dict values $reset_counts] { incr reset_total $count }
+item [expr {$reset_root ne "" && $on_root > 0}] reset_root \
+    "[expr {$reset_root eq "" ? "none" : $reset_root}], $reset_detail, $on_root of $reset_total reset pins of function registers"
+dict for {root count} $reset_counts {
+    if {$root ne $reset_root} { line [format "      other reset root %s, %d function registers" $root $count] }
 }
 line ""
 
@@ -606,7 +659,11 @@ foreach inst $spare_flops {
         set through [expr {[llength $gates] ? " through [join $gates {, }]" : ""}]
         line [format "%-24s %-8s %-36s %s%s" $name $pin [expr {$net eq "NULL" ? "-" : [$net getName]}] $root $through]
         if {$pin eq "CLK" && [llength $gates]} { lappend faults "clock behind gate [lindex $gates 0]" }
-        if {![dict exists $roots $pin $root]} { lappend faults "$pin from $root, which no function register has" }
+        if {$pin eq "RESET_B"} {
+            if {$root ne $reset_root} { lappend faults "RESET_B from $root, not the synchronized reset" }
+        } elseif {![dict exists $roots $pin $root]} {
+            lappend faults "$pin from $root, which no function register has"
+        }
     }
 
     set d_tie [tie_master [[$inst findITerm D] getNet]]

@@ -153,6 +153,7 @@ over_current        := ^FAIL +VDD +Metal1 .* limit +[0-9.]+ mA
 over_drop           := ^FAIL +total/VDD +[0-9.]+ %
 host_saturates      := ^FAIL +wrap +register 0e read 00ff, expected 0000
 untied_spare        := ^FAIL +gate_inputs +[0-9]+ spare gates, 1 inputs not on a tie cell: spare_[a-z0-9]+_nand[0-9]+/A
+pad_reset_spare     := ^FAIL +spare_flops +[0-9]+ spare flops, 1 faults: spare_[a-z0-9]+_flop[0-9]+ RESET_B from port rst_n, not the synchronized reset
 
 checks-bad: check-host-queue-bad check-pps-timebase-bad check-spares-bad
 	@mkdir -p $(CHECK_DIR)/bad
@@ -197,3 +198,18 @@ check-spares-bad: $(BUILD)/atr_corr/place.odb
 	$(call expect_failure,SPARE_LEVEL=atr_corr SPARE_DB=$(CHECK_DIR)/bad/spares_untied.odb \
 	    SPARE_REPORT=$(CHECK_DIR)/bad/spares_untied.txt \
 	    $(call layout_shown,scripts/check_spares.tcl,$(CHECK_DIR)/bad/spares_session.log),spares,$(untied_spare))
+
+# A copy of the chip's placement with one spare flop's reset pin on the
+# rst_n pad's net, ahead of the synchronizer, must fail the spare check.
+# It needs the chip's placement, so it stays out of checks-bad and CI.
+.PHONY: check-spares-reset-bad
+check-spares-reset-bad: $(BUILD)/atr_chip/place.odb
+	@mkdir -p $(CHECK_DIR)/bad
+	@rm -f $(CHECK_DIR)/bad/spares_reset_pad.odb $(CHECK_DIR)/bad/spares_reset_pad.txt
+	SPARE_BAD_FROM=$(BUILD)/atr_chip/place.odb SPARE_BAD_TO=$(CHECK_DIR)/bad/spares_reset_pad.odb \
+	    $(call layout_command,tests/cases/spares_reset_pad.tcl,$(CHECK_DIR)/bad/spares_reset_pad_copy.log)
+	grep -h 'moved from' $(CHECK_DIR)/bad/spares_reset_pad_copy.log
+	$(call expect_failure,SPARE_LEVEL=atr_chip SPARE_DB=$(CHECK_DIR)/bad/spares_reset_pad.odb \
+	    SPARE_REPORT=$(CHECK_DIR)/bad/spares_reset_pad.txt \
+	    $(call layout_shown,scripts/check_spares.tcl,$(CHECK_DIR)/bad/spares_reset_session.log),spares_reset_pad,$(pad_reset_spare))
+	@rm -f $(CHECK_DIR)/bad/spares_reset_pad.odb

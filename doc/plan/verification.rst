@@ -942,9 +942,14 @@ tie_fanout        a spare tie drives more than 8 pins
 gate_inputs       an input of a spare gate is not on a tie cell
 gate_outputs      the output of a spare gate has a load
 gate_dont_touch   a spare gate or tie is not held by dont_touch
-spare_flops       a spare flop is held, its clock passes a clock gate, its CLK, RESET_B
-                  or SCE comes from a root that no function register has, its D is off a
-                  tie-low, its SCD is off a chain, or its Q drives anything but the chain
+reset_root        the level's synchronized reset is not found or resets no function
+                  register. It is the partition's rst_n port, and at the chip the one cell
+                  of u_clkrst whose inputs come from the rst_n port and from a register of
+                  u_clkrst (the test-mode multiplexer behind the synchronizer).
+spare_flops       a spare flop is held, its clock passes a clock gate, its CLK or SCE
+                  comes from a root that no function register has, its RESET_B from
+                  another root than the synchronized reset, its D is off a tie-low, its
+                  SCD is off a chain, or its Q drives anything but the chain
 reach             there is no spare flop or no register to measure. Beyond 400 um the
                   item prints WEAK with the count of registers beyond and the eight
                   farthest, and does not fail.
@@ -963,6 +968,17 @@ cut alone. It passes only when the check fails on the copy with the line
 and it was seen to do so on the partition's spare placement
 (``81020a8``).
 
+The synchronizer's own flops are reset from the rst_n pad, so the pad
+is a root of function registers at the chip, and a spare flop on the
+raw reset passed the check of release 1.4. A second bad case
+(``check-spares-reset-bad``) copies the chip's placement with the
+RESET_B of its first spare flop moved from its reset tree net to the net
+that the rst_n pad drives. It passes only when the check fails on the
+copy with the line ``FAIL spare_flops ... 1 faults: spare_..._flop0
+RESET_B from port rst_n, not the synchronized reset``. It needs the
+chip's placement, so it runs outside CI. On the release 1.4 placement
+the copy passed the check of release 1.4 and fails the present one.
+
 The results of the check on the place stage of the release 1.4 layout
 (run 049) are given in the following table. The check of the release
 run is that of run 050.
@@ -973,6 +989,11 @@ Level    Passed Failed Reach
 atr_chip 14     0      WEAK, 84 of 7,420 registers beyond 400 um, the farthest at 663 um
 atr_corr 13     0      333 um at most
 ======== ====== ====== =================================================================
+
+With the reset_root item the check gives 15 passed at the chip and 14
+in the partition on the same databases, with 6,738 of the chip's 6,740
+function reset pins on the synchronized reset and the two synchronizer
+flops on the rst_n port.
 
 Layer digest of the chip GDS
 ----------------------------
