@@ -116,7 +116,8 @@ the chip.
 5 Checks
 ========
 
-``make check-spares`` on the placed layouts of both levels:
+``make check-spares`` on the placed layouts of both levels, the chip
+with sixteen reduced islands:
 
 .. code-block:: text
 
@@ -126,7 +127,13 @@ the chip.
    atr_chip: spare check of atr_chip: 14 passed, 0 failed
    PASS  full_island_reach    0 full islands beyond 100 um of the shift register
    PASS  revision_cells       16 cells, 16 wanted, 0 faulty bits
-   PASS  spare_flops          14 spare flops, 0 faults
+   PASS  spare_flops          20 spare flops, 0 faults
+
+The chip's lines are those of the spare report of the release 1.4 build
+of ``5eb59e1`` (run 051), whose place stage is this layout, and release
+1.4's check gives the same lines on a copy of that build. It counts 20
+spare flops, two in each full island and one in each of the sixteen
+reduced ones. The first layout, with ten reduced islands, had 14.
 
 The spare flops join the chains like the function's flops, so the chains
 stay within one flop: 2,376, 2,376, 2,376 and 2,377 flops (spread
