@@ -136,3 +136,70 @@ check-pps-timebase-bad: $(ECO_DESIGN)
 	cd $(ECO_SRC) && cp --parents $(pps_bench_rtl) $(abspath $(CHECK_DIR))/bad/pps_timebase/
 	patch -d $(CHECK_DIR)/bad/pps_timebase -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/pps_select_after_register.patch
 	$(call expect_failure,$(call pps_bench,$(CHECK_DIR)/bad/pps_timebase,$(CHECK_DIR)/bad/pps_timebase/run),pps_timebase,$(pps_write_edge))
+
+# ------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------
+$(METAL)/route.sum: $(METAL)/change.odb FORCE
+	$(call stamp,$@,$(METAL)/change.def $(METAL)/reports/change/touched_nets.txt $(METAL)/reports/change/layers.txt \
+	    $(metal_common) flow/atr_chip_metal/route.tcl scripts/splice_def_nets.py)
+
+$(METAL)/routed.def: $(METAL)/route.sum
+	$(call layout,flow/atr_chip_metal/route.tcl,$(METAL)/logs/route.log)
+	python3 scripts/splice_def_nets.py $(METAL)/change.def $(METAL)/route_scratch.def \
+	    $(METAL)/reports/change/touched_nets.txt $@.part
+	mv $@.part $@
+
+.PHONY: atr_chip_metal-route
+atr_chip_metal-route: $(METAL)/routed.def
+
+# ------------------------------------------------------------------
+# Final views and GDS of the change
+# ------------------------------------------------------------------
+$(METAL)/finish.sum: $(METAL)/routed.def $(BUILD)/atr_corr/final.gds FORCE
+	$(call stamp,$@,$(METAL)/routed.def $(BUILD)/atr_corr/final.gds $(metal_common) flow/atr_chip_metal/finish.tcl \
+	    flow/atr_chip/stream.py flow/atr_chip/fill_front.py flow/atr_chip/fill_gaps.py)
+
+$(METAL)/final.odb: $(METAL)/finish.sum
+	$(call layout,flow/atr_chip_metal/finish.tcl,$(METAL)/logs/finish.log)
+
+$(METAL)/final.gds $(METAL)/final.def: $(METAL)/final.odb ;
+
+.PHONY: atr_chip_metal-finish atr_chip_metal-gds
+atr_chip_metal-finish atr_chip_metal-gds: $(METAL)/final.gds
+
+# ------------------------------------------------------------------
+# Sign-off of the change
+# ------------------------------------------------------------------
+# The project's checks run on the change's own sign-off output,
+# netlist and patched scripts, beside the partition's sign-off, which
+# the change reuses; the digest check holds the change's GDS to
+# release 1.4 on every layer outside its list.
+METAL_CHECK_DIR := $(BUILD)/checks_metal
+METAL_CHECK_OUT := $(METAL_CHECK_DIR)/out
+
+metal_check_variables = CHECK_OUT=$(METAL_CHECK_OUT) CHECK_DIR=$(METAL_CHECK_DIR) \
+    CHECK_CHIP_DEF=$(METAL)/final.def CHECK_SCRIPTS=$(ECO_SRC)/scripts KNOWN_DESIGN=$(ECO_DESIGN) \
+    KNOWN_NETLISTS="$(METAL_CHECK_OUT)/atr_chip/layout/final.v $(METAL_CHECK_OUT)/atr_corr/layout/final.v"
+
+.PHONY: signoff-atr_chip_metal checks-metal check-digest-metal drc-extra-metal
+signoff-atr_chip_metal: $(METAL)/final.gds $(ECO_DESIGN) $(ECO_DIR)/synth.v $(corr_abstract)
+	$(SIGNOFF) run signoff/atr_chip_metal.toml $(SIGNOFF_FLAGS)
+
+checks-metal: $(ECO_DESIGN)
+	@mkdir -p $(METAL_CHECK_OUT)
+	ln -sfn $(abspath $(BUILD)/signoff/atr_chip_metal) $(METAL_CHECK_OUT)/atr_chip
+	ln -sfn $(abspath $(BUILD)/signoff/atr_corr) $(METAL_CHECK_OUT)/atr_corr
+	$(MAKE) --no-print-directory checks $(metal_check_variables)
+
+check-digest-metal: $(METAL)/final.gds
+	$(MAKE) --no-print-directory check-digest DIGEST_GDS=$(METAL)/final.gds \
+	    DIGEST_LAYERS_CHANGED="$$(tr '\n' ' ' < $(METAL)/reports/change/layers.txt)" \
+	    DIGEST_REPORT=$(METAL_CHECK_DIR)/digest/report.txt
+
+drc-extra-metal: $(METAL)/final.gds $(ECO_DESIGN) $(corr_abstract)
+	@mkdir -p $(BUILD)/drc_extra
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = .*/patience = 16/' \
+	    signoff/atr_chip_metal.toml > $(BUILD)/drc_extra/atr_chip_metal_extra.toml
+	grep -q '^extra_rules = true' $(BUILD)/drc_extra/atr_chip_metal_extra.toml
+	$(SIGNOFF) run $(BUILD)/drc_extra/atr_chip_metal_extra.toml --only drc --out $(BUILD)/drc_extra/atr_chip_metal
