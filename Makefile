@@ -35,7 +35,9 @@ help:
 	@echo "make check-digest           chip GDS against release 1.4's layer digest (DIGEST_GDS, DIGEST_LAYERS_CHANGED; -bad)"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
-	@echo "make signoff                every level from its sources to GDS, and its sign-off"
+	@echo "make signoff                every level from its sources to GDS, and its sign-off; then release 1.5's change"
+	@echo "make atr_chip_metal-gds     release 1.5: the metal-only change on release 1.4's final layout"
+	@echo "make signoff-atr_chip_metal its sign-off (equiv-atr_chip_metal, checks-metal, check-digest-metal)"
 	@echo "make views-check-bad        the views check must fail on a copy with one SPEF net dropped"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -354,6 +356,11 @@ signoff:
 	$(MAKE) signoff-atr_chip SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) equiv-atr_chip || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-digest || status=1; \
+	$(MAKE) signoff-atr_chip_metal SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) equiv-atr_chip_metal || status=1; \
+	$(MAKE) checks-metal || status=1; \
+	$(MAKE) check-digest-metal || status=1; \
 	exit $$status
 
 # make signoff applies the release bars (SIGNOFF_FLAGS = --release),

@@ -435,3 +435,79 @@ A further point concerns the metal-only change that the base is made
 for, and is left to that change's own plan. A frozen table whose
 exception names spare cells that keep their cells and places matches no
 change and fails.
+
+Release 1.5 change
+==================
+
+The PPS polarity and revision 74 of release 1.5, made on the release 1.4
+layout by connections alone, were reviewed once in the plan, before
+design work, by a reader who had the requirements, the plan, the
+released design (host and PPS RTL, spare and scan scripts, the records of
+runs 046 to 050, the integration notes) and the sign-off command's help
+on frozen tables and equivalence. The findings were checked against the
+released RTL, the spare script and the PPS time base of the
+specification. The following table gives each failing case, its fix in
+the specification and the run or check that covers it. Figures come
+from run 053.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 30 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - Touched nets can have base wires above Metal4: the spare flop's
+       output and tapped register outputs are also scan links, and a
+       link out of a side column crosses the macro strips on Metal5 or
+       TopMetal1. Rerouted below Metal5, those wires are lost and the
+       frozen layers and the digest check fail, or the net detours.
+     - high
+     - The change stage lists every touched net with the highest layer
+       of its base wires before routing, picks spares and taps whose
+       nets stay below Metal5 where a choice exists, and sets the
+       change's layer list from that report.
+     - the change stage's touched-net report (run 053: 30 nets; the edge
+       net and the revision bit 2 tie-low net had Metal5 wires and no
+       alternative, so Metal5 and Via4 joined the list; TopMetal1 and
+       TopMetal2 held), sign-off's frozen item and ``check-digest-metal``
+       (every layer outside the list equal to release 1.4)
+   * - M2
+     - A PPS_FALL write during the pulse makes a first interval of
+       1.9 s, beyond the cycle count's ceiling of 2^27 - 1 (1.118 s), so
+       PPS_LEN and about 15 windows' arrival times read the clamp. The
+       chip bench's pulses are too short to show it.
+     - high
+     - The specification states the ceiling and the host's sequence
+       (write within 0.9 s after PPS_SECONDS steps, discard that
+       interval); the integration notes give it to host software.
+     - ``check-pps-timebase`` at full scale (a write inside the pulse
+       holds the count at 134,217,727; the sequence gives 108,000,000
+       and 132,000,000 cycles), in CI; the pps run of the patched
+       testbench
+   * - M3
+     - Only the full islands hold two XOR2, and they stand about 500 um
+       from the PPS logic, so an edge select of two XORs runs ``s`` and
+       ``p`` there and back.
+     - medium
+     - The netlist has one edge net (NAND2 of ``s`` and the inverse of
+       ``p``). The nearest reduced island's NAND2, inverter and
+       multiplexer select the falling edge; only PPS_FALL runs far,
+       through the full island's buffer.
+     - the change's equivalence proof (exit 0 on the changed and the
+       final netlist), the used-spare list with each new net's length
+       (run 053: ``eco_pps_fall_far`` 489 um, the island 187 um from the
+       edge gate)
+   * - M4
+     - The equivalence job pairs registers by name, and PPS_FALL is a
+       spare flop of another name; renaming it counts as a cell removed
+       and added.
+     - medium
+     - The pair is named in the job's hints, and the job was run on the
+       scripted copy of the release 1.4 netlist with the change's
+       connections before routing.
+     - ``make equiv-atr_chip_metal`` (exit 0 on ``change.v`` and on the
+       final database, run 053)
