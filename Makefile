@@ -399,12 +399,17 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 CI_CORES ?= 4
 CI_TESTS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-tests-atr_corr ci-tests-atr_chip ci-layout
+.PHONY: ci ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_metal ci-layout
 ci:
-	$(MAKE) -j3 --output-sync=target ci-tests-atr_corr ci-tests-atr_chip ci-layout
+	$(MAKE) -j4 --output-sync=target ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_metal ci-layout
 
 ci-tests-atr_corr ci-tests-atr_chip:
 	$(SIGNOFF) run signoff/$(@:ci-tests-%=%).toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_$(@:ci-tests-%=%)
+
+# Release 1.5's testbench on the patched RTL, from the change's own
+# configuration; its layout is left to make signoff.
+ci-tests-atr_chip_metal: eco-sources
+	$(SIGNOFF) run signoff/atr_chip_metal.toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_atr_chip_metal
 
 ci-layout:
 	$(MAKE) check-host-queue

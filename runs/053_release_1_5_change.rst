@@ -1,0 +1,156 @@
+.. ------------------------------------------------------------------
+.. 053_release_1_5_change.rst      Release 1.5 as a metal-only change
+.. ------------------------------------------------------------------
+
+==============================================================
+Run 053: release 1.5, the metal-only change on release 1.4
+==============================================================
+
+1 Start
+=======
+
+The start is release 1.4's final chip database, rebuilt from the
+release commit ``5eb59e1`` in a clean clone (run 051); its final DEFs
+equal run 050's by md5. ``make check-digest`` holds its GDS to the
+committed per-layer digest of release 1.4 (``digests/atr_chip_1_4.digest``):
+
+.. code-block:: text
+
+   digest check of build/atr_chip/final.gds: 57 layers the same, 0 listed, 0 failed, 57 s
+   DIGEST PASS
+
+2 Change
+========
+
+``make atr_chip_metal-change`` (``flow/atr_chip_metal/change.tcl``)
+finds the logic and the spares by query, with these choices
+(``runs/053/change.txt`` has the whole report and every edit):
+
+.. code-block:: text
+
+   pps: s u_host.u_pps.u_pps_sync.stage2, inverse of s _16466_, inverse of p _00232_, edge (active low) _11945_ from _26919_, 6 loads
+   ctrl write: hold net _10078_ (6 loads), write data bit 3 u_host.u_spi.shift_in\[2\] (top layer Metal4)
+   read bit 3: tap _15318_ from _30292_ (top layer Metal3), select _15201_
+   candidate PPS_FALL spare_full0_flop0: scan link spare_full0_flop0_Q_scan top layer Metal3, 141 um from the CTRL bits
+   candidate PPS_FALL spare_full1_flop1: scan link spare_full1_flop1_Q_scan top layer Metal4, 164 um from the CTRL bits
+   PPS_FALL is spare_full0_flop0 of spare_full0
+   candidate address-1 select net4934: top layer Metal4, 161 um, 6 loads
+   candidate address-1 select net4931: top layer Metal5, 248 um, 6 loads
+   edge select from spare_reduced11, 187 um from the edge gate
+   edits: 32
+   touched nets: 30
+   changed layers: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+The edge select uses the inverse of ``s`` (the inverter before
+``pps_last``) and the flop's own inverse of ``p``: NAND2(~s, p) is the
+falling edge, active low, as the netlist's edge is, so the reduced
+island's inverter, NAND2 and multiplexer suffice and ``s``'s own net,
+which has Metal5 wires, stays untouched. The read tap is the a22oi that
+reads revision bit 3 at addresses 0 and 4; its select was checked to be
+``reg_addr[2:0] == 0``, and the address-1 select was found by evaluating
+the nets after ``reg_addr[3:0]``. Bit 3's read path had +4.829 ns of
+setup slack on the release 1.4 database at the tap (+0.923 ns at the
+shift register's input, whose worst path comes from elsewhere).
+
+Of the 30 touched nets (``runs/053/touched_nets.txt``), two had base
+wires on Metal5 with no alternative: the edge net ``_11945_``, whose six
+loads move to the select, and the tie-low net of revision bit 2, whose
+reader leaves it. Metal5 and Via4 therefore join the layer list;
+TopMetal1 and TopMetal2 do not. Where a choice existed (the four
+full-island flops, the four copies of the address-1 select), the stage
+took one below Metal5.
+
+3 Equivalence before layout
+===========================
+
+``make equiv-atr_chip_metal EQUIV_NETLIST=build/atr_chip_metal/change.v``
+on the scripted netlist, with the pair ``u_host.cfg_pps_fall`` to
+``spare_full0_flop0`` named in the hints:
+
+.. code-block:: text
+
+   u_host.cfg_pps_fall	kept	spare_full0_flop0	Q	same	-
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+   equivalence exit 0
+
+The same job on the final database after routing also ended with exit 0.
+
+4 Routing
+=========
+
+``make atr_chip_metal-route``: a scratch session read the changed DEF
+and held every other net (37,509) as special wires, then routed the 30
+touched nets on Metal1 to Metal5, and ``scripts/splice_def_nets.py``
+put their wires into the changed DEF:
+
+.. code-block:: text
+
+   route: 30 touched nets on Metal1 to Metal5
+   route: 37509 nets held as special wires
+   [INFO DRT-0199]   Number of violations = 0.
+   splice_def_nets: 30 nets from build/atr_chip_metal/route_scratch.def
+
+Global and detailed routing took 0.4 s and 2.9 s. The finish stage's
+antenna check found no violation, and the open extractor split no net.
+New net lengths and layers are in ``runs/053/net_lengths.txt``; the
+longest new net is ``eco_pps_fall_far`` (489 um, the full island's
+buffer to the edge select), then ``eco_pps_edge_n`` (319 um).
+
+Worst slack in ns through the change's nets (func mode, flat timing,
+``runs/053/paths.txt``), release 1.4 then release 1.5:
+
+.. code-block:: text
+
+   slow   net _15318_ (read tap)                 4.829   3.866
+   slow   net _11945_ (edge)                     2.941   2.573
+   slow   net eco_pps_fall_far                   -       2.350
+   slow   pin shift_out[3]/D                     0.923   0.910
+   slow   pin spare_full0_flop0/D                unconstrained   2.506
+   fast   net eco_pps_fall_d (hold)              -       0.277
+   fast   net shift_in[2]                        0.163   0.212
+   fast   pin shift_out[3]/D                     0.259   0.259
+
+5 GDS and digest
+================
+
+``make check-digest-metal`` on the change's GDS, with the layer list of
+the change stage:
+
+.. code-block:: text
+
+   layers that differ: 8/0 Metal1.drawing, 8/22 Metal1.filler, 10/0 Metal2.drawing, 10/22 Metal2.filler, 19/0 Via1.drawing, 29/0 Via2.drawing, 30/0 Metal3.drawing, 30/22 Metal3.filler, 49/0 Via3.drawing, 50/0 Metal4.drawing, 50/22 Metal4.filler, 66/0 Via4.drawing, 67/0 Metal5.drawing, 67/22 Metal5.filler
+   digest check of build/atr_chip_metal/final.gds: 30 layers the same, 27 listed, 0 failed, 60 s
+   DIGEST PASS
+
+6 Sign-off
+==========
+
+``signoff run signoff/atr_chip_metal.toml --record`` on the change
+(excerpt, as far as it had come when this record was written):
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, crossings, placement, antenna
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  grid, parasitics, electrical, slack (48 of 48), corners, constrained, clocks, sdc, exceptions, macros
+   PASS  power, routing, ir, rtl
+   FAIL  bench        13 of 15 items passed
+        fail run/test=reset: ... register 00 bit 2: spi_miso 1 three cycles after the falling edge, expected 0
+        fail run/test=adc_frame: ... register 00 bit 2: spi_miso 1 three cycles after the falling edge, expected 0
+   FAIL  gatesim      20 of 24 items passed (the same two runs, on the synthesized and the final netlist)
+   ERROR coverage, mutants (their runs need the bench to pass)
+
+The frozen table holds base_layers, clock_tree, ports, pins, pin_order,
+outline and the layers TopVia1, TopMetal1, TopVia2 and TopMetal2: the
+sign-off command reads ``layers`` as the layers held unchanged, so it
+names those outside the change's list. Goals cells_added,
+cells_removed, cells_resized and cells_moved 0 and nets_rerouted at most
+100 are set; a first run of the frozen and goals items alone measured
+them without the other figures that the locked goals need.
+
+The function group fails because the design file is the patched RTL
+while the testbench is still release 1.4's: it expects CHIP_ID DA73 and
+reads DA74 (bit 2 now 1) from the RTL and from both netlists. Release
+1.5's testbench patch was not in ``eco/`` when this sign-off ran, so
+release 1.5 is not signed off by this run.
