@@ -126,7 +126,8 @@ the change stage:
 ==========
 
 ``signoff run signoff/atr_chip_metal.toml --record`` on the change
-(excerpt, as far as it had come when this record was written):
+(build folder of this run; the figures went into ``runs/signoff.csv``
+as the rows of ``atr_chip_metal``):
 
 .. code-block:: text
 
@@ -135,11 +136,29 @@ the change stage:
    PASS  frozen       10 of 10 items passed
    PASS  grid, parasitics, electrical, slack (48 of 48), corners, constrained, clocks, sdc, exceptions, macros
    PASS  power, routing, ir, rtl
+   PASS  drc          3 of 3 items passed, 1562 s
+   PASS  lvs          26 of 26 items passed, 1590 s
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed
    FAIL  bench        13 of 15 items passed
         fail run/test=reset: ... register 00 bit 2: spi_miso 1 three cycles after the falling edge, expected 0
         fail run/test=adc_frame: ... register 00 bit 2: spi_miso 1 three cycles after the falling edge, expected 0
    FAIL  gatesim      20 of 24 items passed (the same two runs, on the synthesized and the final netlist)
    ERROR coverage, mutants (their runs need the bench to pass)
+   SIGNOFF FAIL atr_chip_metal (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, faults, record
+
+Figures of the run: cells_added, cells_removed, cells_resized and
+cells_moved 0, nets_rerouted 30 (the touched nets alone), setup slack
++0.335 ns, hold +0.101 ns (release 1.4: +0.335 and +0.104), power
+55.12 mW, static drop 0.386%.
+
+``make checks-metal`` on this output, with the patched check scripts
+(the release-aware ones still release 1.4's): flat timing passes (setup
++0.335 ns, hold +0.101 ns, both modes), the scan shift passes on all
+four chains (2,376 to 2,377 flops, lengths unchanged), and the
+four-state check reads ``da74`` on the RTL and the final netlist and
+fails, as release 1.4's expectation DA73 stands. The spare check ran on
+release 1.4's placement, not on the change.
 
 The frozen table holds base_layers, clock_tree, ports, pins, pin_order,
 outline and the layers TopVia1, TopMetal1, TopVia2 and TopMetal2: the

@@ -14,6 +14,21 @@ atr_chip,setup_slack_ns,0.335404
 atr_chip,synth_cells,22575
 atr_chip,timed_endpoints,45269
 atr_chip,wire_length_um,3.27781e+06
+atr_chip_metal,bench_pass_cycles,418764
+atr_chip_metal,cell_area_um2,768228
+atr_chip_metal,core_area_um2,5.56356e+06
+atr_chip_metal,die_area_um2,9.51402e+06
+atr_chip_metal,excepted_endpoints,114
+atr_chip_metal,exceptions,16
+atr_chip_metal,hold_slack_ns,0.101086
+atr_chip_metal,max_delays_ns,10.333
+atr_chip_metal,multicycles,33
+atr_chip_metal,period_ns,8.333
+atr_chip_metal,power_mw,55.1182
+atr_chip_metal,setup_slack_ns,0.335404
+atr_chip_metal,synth_cells,22533
+atr_chip_metal,timed_endpoints,45271
+atr_chip_metal,wire_length_um,3.27944e+06
 atr_corr,bench_pass_cycles,418764
 atr_corr,cell_area_um2,284367
 atr_corr,core_area_um2,454224
