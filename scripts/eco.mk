@@ -203,3 +203,25 @@ drc-extra-metal: $(METAL)/final.gds $(ECO_DESIGN) $(corr_abstract)
 	    signoff/atr_chip_metal.toml > $(BUILD)/drc_extra/atr_chip_metal_extra.toml
 	grep -q '^extra_rules = true' $(BUILD)/drc_extra/atr_chip_metal_extra.toml
 	$(SIGNOFF) run $(BUILD)/drc_extra/atr_chip_metal_extra.toml --only drc --out $(BUILD)/drc_extra/atr_chip_metal
+
+# ------------------------------------------------------------------
+# Hand-off views of release 1.5
+# ------------------------------------------------------------------
+# The views read a folder laid out as build/ is: the changed chip
+# beside the partition it reuses, and both sign-off outputs.
+METAL_VIEWS_FROM := $(BUILD)/views_metal_from
+METAL_VIEWS      := VIEWS_FROM=$(METAL_VIEWS_FROM) VIEWS_DIR=$(BUILD)/views_metal VIEWS_WORK=$(BUILD)/views_metal_work \
+                    VIEWS_LAYOUTS="atr_chip_metal-gds atr_corr-gds atr_corr-abstract" \
+                    views_def_key_atr_chip=build/atr_chip_metal/final.def
+
+.PHONY: views-metal views-metal-check
+views-metal:
+	@mkdir -p $(METAL_VIEWS_FROM)/signoff
+	ln -sfn $(abspath $(METAL)) $(METAL_VIEWS_FROM)/atr_chip
+	ln -sfn $(abspath $(BUILD)/atr_corr) $(METAL_VIEWS_FROM)/atr_corr
+	ln -sfn $(abspath $(BUILD)/signoff/atr_chip_metal) $(METAL_VIEWS_FROM)/signoff/atr_chip
+	ln -sfn $(abspath $(BUILD)/signoff/atr_corr) $(METAL_VIEWS_FROM)/signoff/atr_corr
+	$(MAKE) --no-print-directory views $(METAL_VIEWS)
+
+views-metal-check:
+	$(MAKE) --no-print-directory views-check $(METAL_VIEWS)
