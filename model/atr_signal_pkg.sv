@@ -11,6 +11,32 @@ package atr_signal_pkg;
     localparam real PI = 3.14159265358979323846;
 
     // ------------------------------------------------------------------
+    // Noise generator
+    // ------------------------------------------------------------------
+    // Each word hashes the seed, a stream and an index, so it depends on
+    // no call order. $urandom is not used, because each simulator draws
+    // its own numbers for a seed, and the cases chosen with the model
+    // under noise must hold in every simulator.
+    localparam int STREAM_NOISE   = 0;
+    localparam int STREAM_RAW     = 4;
+    localparam int STREAM_GARBAGE = 6;
+
+    function automatic int unsigned noise_word(int seed, int stream, int index);
+        longint unsigned state;
+        state = {32'(seed), 32'(index)} ^ (64'(stream) << 56);
+        state = state + 64'h9E37_79B9_7F4A_7C15;
+        state = (state ^ (state >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+        state = (state ^ (state >> 27)) * 64'h94D0_49BB_1331_11EB;
+        state = state ^ (state >> 31);
+        return state[63:32];
+    endfunction
+
+    // Uniform from -1 to 1 in steps of 1/1000
+    function automatic real noise_uniform(int seed, int stream, int index);
+        return real'(noise_word(seed, stream, index) % 2001) / 1000.0 - 1.0;
+    endfunction
+
+    // ------------------------------------------------------------------
     // One burst
     // ------------------------------------------------------------------
     // start is the baseband sample index (accepted samples since reset)
@@ -111,8 +137,8 @@ package atr_signal_pkg;
                 end
             end
             if (noise > 0.0) begin
-                re += noise * (real'($urandom(seed + 4 * j + 2 * hydro) % 2001) / 1000.0 - 1.0);
-                im += noise * (real'($urandom(seed + 4 * j + 2 * hydro + 1) % 2001) / 1000.0 - 1.0);
+                re += noise * noise_uniform(seed, STREAM_NOISE + 2 * hydro, j);
+                im += noise * noise_uniform(seed, STREAM_NOISE + 2 * hydro + 1, j);
             end
         endfunction
 
@@ -137,7 +163,7 @@ package atr_signal_pkg;
         // Wide-band value for decimated periods, which only has to be
         // reproduced by the front end model.
         function logic [15:0] raw_value(int hydro, int frame);
-            return 16'(int'($urandom(seed + 7 * frame + hydro) % 20001) - 10000);
+            return 16'(int'(noise_word(seed, STREAM_RAW + hydro, frame) % 20001) - 10000);
         endfunction
     endclass
 

@@ -64,7 +64,7 @@ module atr_adc_source (
             begin
                 #(DATA_END_NS);
                 if (generation == this_generation)
-                    adc_d = 16'($urandom(garbage_seed + this_generation));
+                    adc_d = 16'(atr_signal_pkg::noise_word(garbage_seed, atr_signal_pkg::STREAM_GARBAGE, this_generation));
                 #(DATA_START_NS - DATA_END_NS);
                 if (generation == this_generation && channel >= 0)
                     adc_d = value;

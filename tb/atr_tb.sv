@@ -855,7 +855,7 @@ module atr_tb;
         void'(scene.add(1, 16'h4C1E, start + 400, 0.0, -70.0, 4500.0, 0.4));
         void'(scene.add(1, 16'h4C1E, start + 430, 0.0, -70.0, 2100.0, 1.1));
         void'(scene.add(1, 16'h4C1E, start + 410, 0.0, -70.0, 1400.0, 1.7));
-        void'(scene.add(1, 16'h4C1E, start + 394, 0.0, -70.0, 1016.0, 2.9));
+        void'(scene.add(1, 16'h4C1E, start + 394, 0.0, -70.0, 994.0, 2.9));
 
         turn_back_tags();
 
@@ -1031,7 +1031,7 @@ module atr_tb;
         // record shows how well the burst was cancelled.
         void'(scene.add(1, 16'h3A5C, window_start(9) + 720, 0.0, -70.0, 1500.0, 0.3));
         void'(scene.add(1, 16'h9D61, window_start(9) + 1300, 0.0, -72.0, 2800.0, 1.0));
-        void'(scene.add(1, 16'h9D61, window_start(9) + 1306, 0.0, -72.0, 1321.3, 2.0));
+        void'(scene.add(1, 16'h9D61, window_start(9) + 1306, 0.0, -72.0, 1342.18, 2.0));
         void'(scene.add(1, 16'h9D61, window_start(9) + 1296, 0.0, -70.0, 1430.0, 2.0));
         void'(scene.add(1, 16'h1234, window_start(9) + 1827, 0.0, -66.0, 6250.0, 0.5));
         turn_back_tags();
@@ -1285,7 +1285,7 @@ module atr_tb;
     // by less than 256 with bit 8 set. The look-ahead pass must take
     // fingers 916, 908, 912 and 900, and the tag then keeps its ID.
     localparam int  AHEAD_PATHS            = 5;
-    localparam real AHEAD_AMPLITUDE[5]     = '{1952.4, 2010.5, 1940.6, 1957.2, 2032.9};
+    localparam real AHEAD_AMPLITUDE[5]     = '{1952.4, 1981.0, 1940.6, 1947.0, 2032.9};
     localparam real AHEAD_PHASE[5]         = '{0.28, 0.58, 0.62, 5.53, 1.13};
     localparam int  AHEAD_FINGERS[4]       = '{916, 908, 912, 900};
     localparam int  AHEAD_DOPPLER          = 10;

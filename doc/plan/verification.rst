@@ -64,6 +64,14 @@ Each run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
 count of errors. ``+test=NAME`` selects the run, ``+seed=N`` the random
 bus data and noise, and ``+verbose`` prints the model's passes.
 
+The noise, the wide-band samples and the bus data come from the signal
+generator's own hash of the seed, a stream number and the sample, frame or
+strobe index, not from the simulator's ``$urandom``, whose numbers for one
+seed differ between simulators. Every simulator therefore sees the same
+stimulus for a seed, and the cases below that were chosen with the model
+under noise hold in each of them. The noise is uniform, from -1 to 1 times
+the scene's level in steps of 1/1000, in each part of the complex value.
+
 Reference model
 ---------------
 
@@ -287,9 +295,9 @@ first window, whose lists and records they leave as they were. The model
 keeps the magnitudes that each look-ahead pass's list was built from, and
 the run fails with its own message unless the model gives the fingers
 916, 908, 912 and 900 and puts lag 912 less than 256 above lag 904 with
-bit 8 set. With the path at lag 912 at 1,930.0 in place of 1,957.2 it
-fails with "the model gives fingers 916 908 900 904 and magnitudes 8587
-at lag 904 and 8571 at lag 912".
+bit 8 set. With the path at lag 912 at 1,930.0 in place of 1,947.0 it
+fails with "the model gives fingers 916 908 900 912 and magnitudes 8552
+at lag 904 and 8588 at lag 912".
 
 The figure ``pass_cycles`` counts the cycles from the ``adc_valid`` cycle
 of the frame that delivers the window's last sample (count 37, seen at the
@@ -354,10 +362,10 @@ Both cases hold for one window only, which was chosen with the model, so
 each run first checks that the model still sees its case and fails with its
 own message otherwise. The model counts a tie wherever an alignment leaves
 two neighbours of a list equal with the higher lag first, which the chip
-then exchanges. With the path at lag 1,306 at an amplitude of 1,321.0 in
-place of 1,321.3 the model counts no tie, and ``ahead_lists`` fails with
+then exchanges. With the path at lag 1,306 at an amplitude of 1,342.2 in
+place of 1,342.18 the model counts no tie, and ``ahead_lists`` fails with
 "exchange case: the model gives 0 exchanges". With the path at lag 394 at
-1,070 in place of 1,016 its entry moves ahead of lag 410, and ``lookahead``
+1,000 in place of 994 its entry moves ahead of lag 410, and ``lookahead``
 fails with "the model gives fingers 400 399 394 410".
 
 The exchange leaves the fingers of the exchange case as they are, because
@@ -1063,19 +1071,20 @@ The following weaknesses were found and stay open.
 * The case of hydrophone 1 in ``ties``, the exchange case of
   ``ahead_lists``, the tag of hydrophone 1 in ``lookahead`` and the
   five-path window of ``fingers`` each hold for one window only, which
-  was chosen with the model. A change of the model's arithmetic or of the
-  capture start makes the run fail with its own message rather than pass
-  without its case. The exchange case changes no finger of its own
+  was chosen with the model. A change of the model's arithmetic, of the
+  capture start or of the noise (another ``+seed``) makes the run fail
+  with its own message rather than pass without its case. The exchange case changes no finger of its own
   window, so only the RTL's assertion of lag order shows a missing
   exchange. The five-path window catches partition mutant 0 in one
-  comparison only, at a margin of 99 against the 256 that the mutant
+  comparison only, at a margin of 106 against the 256 that the mutant
   moves.
-* These windows were chosen with the noise that Verilator's ``$urandom``
-  gives, which the sign-off bench check uses. The four-state simulator
-  (``make sim-atr_chip``) draws other noise from the same seeds, and there
-  the guards of ``lookahead``, ``ahead_lists`` and ``fingers`` fail with
-  their own messages. The first two failed there at ``04f05a1`` already.
-  The other nine runs pass in both simulators.
+* Up to release 1.4 the noise came from the simulator's ``$urandom``, and
+  these windows were chosen with Verilator's numbers, so the guards of
+  ``lookahead``, ``ahead_lists`` and ``fingers`` failed in the four-state
+  simulator (``make sim-atr_chip``). With the generator's own noise they
+  failed in both simulators with the same magnitudes, and one amplitude of
+  the first two cases and two of the five-path window were chosen again
+  with the model. All twelve runs now pass in both simulators.
 * The case of review finding L3 in ``ahead_loop`` shows the cut segment's
   effect only at a chosen phase: with the shared data code the burst's
   cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
