@@ -1041,6 +1041,42 @@ digests of the partition's GDS and of a test layout that places both
 SRAM macros of the chip in all eight orientations, in arrays and one
 level down were each the same after a complete flattening.
 
+Release 1.5
+-----------
+
+Release 1.5's testbench, model and release-aware checks are a patch to
+the release 1.4 sources (``eco/tests.patch``), applied with the RTL
+patch to a copy under ``build/eco/src``. The model reads CTRL bit 3 as
+PPS_FALL, counts the edge ``(s ^ f) & ~(p ^ f)`` of the synchronized
+``pps`` and clamps PPS_LEN at 2^27 - 1; CHIP_ID is DA74 in the model, the
+host queue bench and the four-state check. The ``pps`` run drives an
+active-low pulse (period 20,000 cycles, 2,000 low) and writes PPS_FALL
+four times: 0 to 1 with ``pps`` high after the seconds step, 1 to 0 inside
+the pulse after the step, 0 to 1 inside a pulse (against the host's
+sequence) and 1 to 0 after the pulse. Each write checks the level of
+``pps`` at both ends of its frame and reads CTRL back; PPS_SECONDS and
+PPS_LEN are judged against the model and against the intervals that the
+pulses give (18,000, 20,000, 2,000, 38,000 and 22,000 cycles), two
+records are judged across falling edges, and a reset with PPS_FALL set
+must read CTRL 0 and count a rising edge. The run grows from 238,128 to
+361,169 cycles. With the patch on release 1.4's RTL, ``pps`` fails with
+328 errors (first the read-back of CTRL bit 3), ``reset`` and
+``adc_frame`` fail on CHIP_ID, and the four-state check fails on
+``chip_id``; with both patches every run passes in both simulators. Of
+the mutants drawn on the patched RTL, the two in the PPS time base (18
+and 99) are caught, as are 14 written by hand in the edge expression,
+PPS_FALL's register, reset and read-back and ``pps_last``'s reset.
+
+The bench's pulses never reach the ceiling of 2^27 - 1; the PPS time base
+bench (``check-pps-timebase``, ``tb/atr_pps_tb.sv``) runs the patched time
+base alone at full scale for that: a second of 120,000,000 cycles with a
+low pulse of 12,000,000, the host's sequence both ways (first intervals
+of 108,000,000 and 132,000,000 cycles), a write inside the pulse that
+holds the count at 134,217,727, and writes with ``pps`` high and low that
+make no edge, judged every cycle. It takes about 144 s in the four-state
+simulator, the quickest of the three simulators tried, and its bad case
+(the select applied after the register, so a write makes an edge) fails.
+
 Open cases
 ----------
 
