@@ -173,3 +173,47 @@ while the testbench is still release 1.4's: it expects CHIP_ID DA73 and
 reads DA74 (bit 2 now 1) from the RTL and from both netlists. Release
 1.5's testbench patch was not in ``eco/`` when this sign-off ran, so
 release 1.5 is not signed off by this run.
+
+7 Sign-off with release 1.5's testbench
+=======================================
+
+With ``eco/tests.patch`` and the testbench's own noise generator in
+(``f27970f``), the change was signed off again and its figures recorded
+(``signoff run signoff/atr_chip_metal.toml --record``, 2,023 s, beside
+other runs):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 336 s
+   PASS  equiv        6 of 6 items passed, 340 s
+   PASS  bench        15 of 15 items passed, 398 s
+   PASS  coverage     3 of 3 items passed, 648 s
+   PASS  gatesim      24 of 24 items passed, 932 s
+   PASS  mutants      2 of 2 items passed, 1150 s
+        note: survivor 6 (all): .../rtl/corr/atr_corr.sv:339: u_corr.far_valid is never reset
+        note: survivor 96 (control): .../rtl/chip/atr_cancel.sv:262: 'segment == 5'd19' stuck at 0, in the logic of u_cancel.a_now
+        note: survivor 100 (control): .../rtl/corr/atr_corr_seq.sv:155: the arm 'STATE_RUN : begin' is never taken, in the logic of u_corr.u_seq.ctl_busy
+   PASS  lvs          26 of 26 items passed, 1950 s
+   PASS  drc          3 of 3 items passed, 2015 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS atr_chip_metal: 31 passed; not applicable: rebuilt, faults, record
+
+Figures: cells_added, cells_removed, cells_resized and cells_moved 0,
+nets_rerouted 30, setup +0.335 ns, hold +0.101 ns, power 55.12 mW,
+static drop 0.386%, skew 0.239 ns as sign-off reports it. Mutants 29 of
+30 and 18 of 20: survivors 6 and 96 are release 1.4's (proved equal at
+the pins, run 052), and 100 is release 1.4's mutant 99, which sign-off
+proved there and left undecided here. The two mutants drawn in the PPS
+time base were caught.
+
+The release 1.4 configurations ran their function groups with the new
+noise (``--only lock,design,bench,gatesim,coverage,mutants``): PASS at
+both levels (bench 15 of 15, gatesim 24 of 24, coverage and mutants as
+in release 1.4).
+
+The kit's extra DRC rules (``make drc-extra-metal``) and the fill
+estimate on the change: the fill estimate passed (``make fill-timing``
+with the change's GDS and sign-off output: flat setup +0.335 to +0.330 ns,
+hold +0.101 to +0.097 ns; FILL TIMING PASS, 533 s). The hand-off views
+of the change passed ``make views-metal-check`` (VIEWS CHECK PASS).

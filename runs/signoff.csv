@@ -24,7 +24,7 @@ atr_chip_metal,hold_slack_ns,0.101086
 atr_chip_metal,max_delays_ns,10.333
 atr_chip_metal,multicycles,33
 atr_chip_metal,period_ns,8.333
-atr_chip_metal,power_mw,55.1182
+atr_chip_metal,power_mw,55.1171
 atr_chip_metal,setup_slack_ns,0.335404
 atr_chip_metal,synth_cells,22533
 atr_chip_metal,timed_endpoints,45271
