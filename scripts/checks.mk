@@ -10,6 +10,11 @@ CHECK_OUT          ?= $(BUILD)/signoff
 CHECK_CHIP_DEF     ?= $(BUILD)/atr_chip/final.def
 CHECK_SCAN_LENGTHS ?= $(BUILD)/atr_chip/reports/place/scan_lengths.txt
 CHECK_DIR          ?= $(BUILD)/checks
+# The release-aware check scripts: a change gives its patched copy.
+CHECK_SCRIPTS      ?= scripts
+# The sources that the host queue bench reads: a change gives its
+# patched copy (RTL and bench).
+CHECK_SOURCES      ?= .
 CHECK_CASES        := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
@@ -63,10 +68,10 @@ check-scan-shift:
 
 check-known-outputs:
 	@status=0; for view in rtl netlist; do \
-	    python3 scripts/known_outputs.py prepare $$view $(CHECK_DIR)/known_outputs/$$view || { status=1; continue; }; \
+	    python3 $(CHECK_SCRIPTS)/known_outputs.py prepare $$view $(CHECK_DIR)/known_outputs/$$view || { status=1; continue; }; \
 	    $(call simulate,$(CHECK_DIR)/known_outputs/$$view/files.f,known_outputs_tb,1,) \
 	        > $(CHECK_DIR)/known_outputs/$$view/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(CHECK_DIR)/known_outputs/$$view/sim.log; \
-	    python3 scripts/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
+	    python3 $(CHECK_SCRIPTS)/known_outputs.py judge $$view $(CHECK_DIR)/known_outputs/$$view/sim.log || status=1; \
 	done; exit $$status
 
 # ------------------------------------------------------------------
@@ -82,13 +87,13 @@ host_queue_models = $(kit_refs)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_refs)/
 # $(call host_queue_bench,RTL_ROOT,WORK) as one shell command. It fails
 # unless the run prints its PASS line and no FAIL line.
 host_queue_bench = { mkdir -p $(2) \
-    && printf '%s\n' $(host_queue_models) $(addprefix $(1)/,$(host_queue_rtl)) tb/atr_host_tb.sv > $(2)/files.f \
+    && printf '%s\n' $(host_queue_models) $(addprefix $(1)/,$(host_queue_rtl)) $(or $(3),tb)/atr_host_tb.sv > $(2)/files.f \
     && { $(call simulate,$(2)/files.f,atr_host_tb,1,) > $(2)/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(2)/sim.log; }; \
     grep -E '^(FAIL|HOST QUEUE|SIMULATION EXIT)' $(2)/sim.log || true; \
     grep -qx 'HOST QUEUE PASS' $(2)/sim.log && ! grep -qE '^(FAIL|SIMULATION EXIT)' $(2)/sim.log; }
 
 check-host-queue:
-	@$(call host_queue_bench,.,$(CHECK_DIR)/host_queue)
+	@$(call host_queue_bench,$(CHECK_SOURCES),$(CHECK_DIR)/host_queue,$(CHECK_SOURCES)/tb)
 
 # ------------------------------------------------------------------
 # Spare cells
@@ -162,7 +167,7 @@ checks-bad: check-host-queue-bad check-pps-timebase-bad check-spares-bad
 	$(call expect_failure,$(unrouted) CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing_unrouted \
 	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_unrouted_session.log),flat_timing_unrouted,$(unrouted_setup))
 	$(call expect_failure,python3 scripts/scan_shift.py judge $(CHECK_CASES)/scan_shift_broken.log,scan_shift,$(broken_chain))
-	$(call expect_failure,python3 scripts/known_outputs.py judge rtl $(CHECK_CASES)/known_outputs_unknown.log,known_outputs,$(unknown_output))
+	$(call expect_failure,python3 $(CHECK_SCRIPTS)/known_outputs.py judge rtl $(CHECK_CASES)/known_outputs_unknown.log,known_outputs,$(unknown_output))
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/clock_arrival \
 	    $(call layout_shown,scripts/clock_arrival.tcl,$(CHECK_DIR)/bad/clock_session.log),clock_arrival,$(missing_netlist))
 	$(call expect_failure,$(unrouted) FLAT_EXTRA_SDC=$(CHECK_CASES)/clock_arrival_late_register.sdc \
