@@ -212,8 +212,24 @@ noise (``--only lock,design,bench,gatesim,coverage,mutants``): PASS at
 both levels (bench 15 of 15, gatesim 24 of 24, coverage and mutants as
 in release 1.4).
 
-The kit's extra DRC rules (``make drc-extra-metal``) and the fill
-estimate on the change: the fill estimate passed (``make fill-timing``
+The kit's extra DRC rules passed on the change's GDS
+(``make drc-extra-metal``, 3,686 s, beside other runs):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3686 s
+        note: not counted: 744 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+``make checks-metal`` on the second sign-off's output (240 s): flat
+timing, scan shift (four chains, lengths unchanged), clock arrival,
+current density, IR share, bus slack, host queue bench and the PPS
+bench pass; the four-state check then still took main's script and
+expected DA73. With the check taking the change's patched scripts and
+sources (``1a35840``) it reads ``da74`` on the patched RTL and on the
+change's final netlist and passes (KNOWN OUTPUTS PASS twice), and the
+host queue bench passes on the patched sources.
+
+The fill estimate passed (``make fill-timing``
 with the change's GDS and sign-off output: flat setup +0.335 to +0.330 ns,
 hold +0.101 to +0.097 ns; FILL TIMING PASS, 533 s). The hand-off views
 of the change passed ``make views-metal-check`` (VIEWS CHECK PASS).
