@@ -361,6 +361,8 @@ signoff:
 	$(MAKE) equiv-atr_chip_metal || status=1; \
 	$(MAKE) checks-metal || status=1; \
 	$(MAKE) check-digest-metal || status=1; \
+	$(MAKE) check-spares-metal || status=1; \
+	$(MAKE) equiv-atr_chip_metal-bad || status=1; \
 	exit $$status
 
 # make signoff applies the release bars (SIGNOFF_FLAGS = --release),

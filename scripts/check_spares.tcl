@@ -46,6 +46,7 @@ set reach_listed  8
 # Report
 # ------------------------------------------------------------------
 set report {}
+set used_set {}
 set passed 0
 set failed 0
 proc line {text} { lappend ::report $text }
@@ -162,6 +163,7 @@ item [expr {![llength $misnamed] && ![llength $wrong_masters]}] spare_names \
 proc spares_of {kinds} {
     set found {}
     dict for {name entry} $::spares {
+        if {[dict exists $::used_set $name]} continue
         if {[lindex $entry 1] in $kinds} { lappend found [[ord::get_db_block] findInst $name] }
     }
     return $found
@@ -267,6 +269,34 @@ if {$function_area ne ""} {
 line [format "placed utilization %.2f%% with placement buffers and repair, not judged" \
     [expr {100 * ($placed_area + $macro_area) / $core_area}]]
 line ""
+
+# A metal-only change names the spares it used (SPARE_USED, one name a
+# line). They are function cells now: the checks below judge the rest
+# as spares, and the report gives what is left.
+set used {}
+set used_set {}
+if {[info exists ::env(SPARE_USED)]} {
+    if {![file exists $::env(SPARE_USED)]} {
+        item 0 used_spares "missing $::env(SPARE_USED)"
+    } else {
+        set file [open $::env(SPARE_USED)]
+        set names [lsearch -all -inline -not -exact [split [read $file] \n] {}]
+        close $file
+        set unknown {}
+        foreach name $names {
+            if {![dict exists $spares $name]} { lappend unknown $name; continue }
+            lappend used $name
+            dict set used_set $name 1
+        }
+        item [expr {[llength $names] > 0 && ![llength $unknown]}] used_spares \
+            "[llength $used] spares used by the change[first $used], [llength $unknown] not spares[first $unknown]"
+        set left {}
+        dict for {name entry} $spares {
+            if {![dict exists $used_set $name]} { dict incr left [lindex $entry 1] }
+        }
+        line "Spares left after the change: [join [lmap {kind count} $left {string cat $kind " " $count}] {, }]"
+    }
+}
 
 # ------------------------------------------------------------------
 # Connectivity queries

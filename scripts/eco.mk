@@ -84,6 +84,8 @@ $(METAL)/change.odb: $(METAL)/change.sum
 	$(call layout,flow/atr_chip_metal/change.tcl,$(METAL)/logs/change.log)
 	grep -h '^change: ' $(METAL)/logs/change.log | grep -v ' edit ' || true
 
+$(METAL)/reports/change/properties.txt $(METAL)/reports/change/used_spares.txt: $(METAL)/change.odb ;
+
 .PHONY: atr_chip_metal-change
 atr_chip_metal-change: $(METAL)/change.odb
 
@@ -157,7 +159,7 @@ atr_chip_metal-route: $(METAL)/routed.def
 # Final views and GDS of the change
 # ------------------------------------------------------------------
 $(METAL)/finish.sum: $(METAL)/routed.def $(BUILD)/atr_corr/final.gds FORCE
-	$(call stamp,$@,$(METAL)/routed.def $(BUILD)/atr_corr/final.gds $(metal_common) flow/atr_chip_metal/finish.tcl \
+	$(call stamp,$@,$(METAL)/routed.def $(METAL)/reports/change/properties.txt $(BUILD)/atr_corr/final.gds $(metal_common) flow/atr_chip_metal/finish.tcl \
 	    flow/atr_chip/stream.py flow/atr_chip/fill_front.py flow/atr_chip/fill_gaps.py)
 
 $(METAL)/final.odb: $(METAL)/finish.sum
@@ -179,10 +181,10 @@ METAL_CHECK_DIR := $(BUILD)/checks_metal
 METAL_CHECK_OUT := $(METAL_CHECK_DIR)/out
 
 metal_check_variables = CHECK_OUT=$(METAL_CHECK_OUT) CHECK_DIR=$(METAL_CHECK_DIR) \
-    CHECK_CHIP_DEF=$(METAL)/final.def CHECK_SCRIPTS=$(ECO_SRC)/scripts KNOWN_DESIGN=$(ECO_DESIGN) \
+    CHECK_CHIP_DEF=$(METAL)/final.def CHECK_SCRIPTS=$(ECO_SRC)/scripts CHECK_SOURCES=$(ECO_SRC) KNOWN_DESIGN=$(ECO_DESIGN) \
     KNOWN_NETLISTS="$(METAL_CHECK_OUT)/atr_chip/layout/final.v $(METAL_CHECK_OUT)/atr_corr/layout/final.v"
 
-.PHONY: signoff-atr_chip_metal checks-metal check-digest-metal drc-extra-metal
+.PHONY: signoff-atr_chip_metal checks-metal check-digest-metal drc-extra-metal check-spares-metal check-spares-metal-bad
 signoff-atr_chip_metal: $(METAL)/final.gds $(ECO_DESIGN) $(ECO_DIR)/synth.v $(corr_abstract)
 	$(SIGNOFF) run signoff/atr_chip_metal.toml $(SIGNOFF_FLAGS)
 
@@ -225,3 +227,38 @@ views-metal:
 
 views-metal-check:
 	$(MAKE) --no-print-directory views-check $(METAL_VIEWS)
+
+# The spare check on the change's final database: the spares that the
+# change script used are judged as function cells, the rest as before,
+# and the report gives what is left. Its bad case names a cell that is
+# no spare as used.
+check-spares-metal: $(METAL)/final.odb
+	@mkdir -p $(METAL_CHECK_DIR)/spares
+	SPARE_LEVEL=atr_chip SPARE_DB=$(METAL)/final.odb SPARE_USED=$(METAL)/reports/change/used_spares.txt \
+	    SPARE_REPORT=$(METAL_CHECK_DIR)/spares/atr_chip.txt \
+	    $(call layout_shown,scripts/check_spares.tcl,$(METAL_CHECK_DIR)/spares/atr_chip.log)
+	grep 'left after the change' $(METAL_CHECK_DIR)/spares/atr_chip.txt
+
+check-spares-metal-bad: $(METAL)/final.odb
+	@mkdir -p $(METAL_CHECK_DIR)/bad $(CHECK_DIR)/bad
+	{ cat $(METAL)/reports/change/used_spares.txt; echo '_26919_'; } > $(METAL_CHECK_DIR)/bad/used_spares.txt
+	$(call expect_failure,SPARE_LEVEL=atr_chip SPARE_DB=$(METAL)/final.odb SPARE_USED=$(METAL_CHECK_DIR)/bad/used_spares.txt \
+	    SPARE_REPORT=$(METAL_CHECK_DIR)/bad/spares.txt \
+	    $(call layout_shown,scripts/check_spares.tcl,$(METAL_CHECK_DIR)/bad/spares_session.log),spares_used_not_spare,^FAIL  used_spares .* 1 not spares)
+
+# The change's equivalence bad case: the changed netlist with the
+# write multiplexer's inputs exchanged (PPS_FALL loads its own value
+# on a CTRL write and the write data otherwise) must end in a
+# difference, status 1.
+.PHONY: equiv-atr_chip_metal-bad
+equiv-atr_chip_metal-bad: $(METAL)/change.odb $(ECO_DIR)/synth.v
+	@mkdir -p $(METAL)/bad
+	python3 scripts/netlist_swap_pins.py $(METAL)/change.v $(METAL)/bad/change.v spare_full0_mux0 A0 A1
+	status=0; $(MAKE) --no-print-directory equiv-atr_chip_metal EQUIV_NETLIST=$(METAL)/bad/change.v \
+	    METAL_EQUIV=$(METAL)/equiv_bad > $(METAL)/bad/equiv.txt 2>&1 || status=$$?; \
+	    grep -E 'Verdict|Found difference|equivalence exit' $(METAL)/bad/equiv.txt | head -6; \
+	    if grep -q 'equivalence exit 1' $(METAL)/bad/equiv.txt; then \
+	        echo "PASS  the changed netlist with one connection made wrong gave a difference as it must"; \
+	    else \
+	        echo "FAIL  the changed netlist with one connection made wrong ended in status $$status"; exit 1; \
+	    fi

@@ -17,6 +17,16 @@ set ::report_dir $metal_dir/reports/change
 file mkdir $::report_dir
 read_db $metal_base
 set block [m_block]
+
+# The floorplan's recorded figures ride along to the final database,
+# which is read back from DEF.
+set file [open $::report_dir/properties.txt w]
+foreach name {start_utilization} {
+    set property [odb::dbDoubleProperty_find $block $name]
+    if {$property eq "NULL"} { m_fail "the base database records no $name" }
+    puts $file "$name [$property getValue]"
+}
+close $file
 set report [open $::report_dir/change.txt w]
 proc say {text} { puts $::report $text; puts "change: $text" }
 

@@ -22,12 +22,18 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 set die_side [ord::dbu_to_microns [$die dx]]
 
-# The spares and revision cells stay held as in release 1.4.
+# The spare gates, ties and revision cells stay held as in release 1.4;
+# the spare flops stay free, as the tree builder needs them.
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || [string match {u_host.u_revision.*} [$inst getName]]} {
+    set name [$inst getName]
+    if {([string match spare_* $name] && ![regexp {_flop[0-9]+$} $name])
+            || [string match {u_host.u_revision.*} $name]} {
         $inst setDoNotTouch 1
     }
 }
+set file [open $metal_dir/reports/change/properties.txt]
+foreach line [split [string trim [read $file]] \n] { record_property {*}$line }
+close $file
 
 check_antennas -report_file $::report_dir/antenna.txt
 set antenna [open $::report_dir/antenna.txt]
