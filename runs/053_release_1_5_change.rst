@@ -233,3 +233,37 @@ The fill estimate passed (``make fill-timing``
 with the change's GDS and sign-off output: flat setup +0.335 to +0.330 ns,
 hold +0.101 to +0.097 ns; FILL TIMING PASS, 533 s). The hand-off views
 of the change passed ``make views-metal-check`` (VIEWS CHECK PASS).
+
+8 Spare check and equivalence bad case on the change
+====================================================
+
+The finish stage was run again (``a3a5b94``) to keep release 1.4's holds
+(spare gates, ties and revision cells; spare flops free) and the
+recorded starting utilization on the final database; the final DEF came
+out the same (sha256 21991304...), the GDS was streamed again from it
+and the digest check passed again (30 layers the same, 27 listed). The
+GDS file's bytes differ from the first stream's; the two were not
+compared shape by shape on the changed layers.
+
+``make check-spares-metal`` on the change's final database, with the
+used spares from the change script:
+
+.. code-block:: text
+
+   PASS  used_spares          8 spares used by the change: spare_full0_flop0; spare_full0_mux0; spare_full0_inv0; spare_full0_aoi0; ..., 0 not spares
+   PASS  spare_flops          19 spare flops, 0 faults
+   PASS  gate_inputs          135 spare gates, 0 inputs not on a tie cell
+   PASS  island_ties          18 islands, 0 short of a tie with room
+   spare check of atr_chip: 16 passed, 0 failed
+   Spares left after the change: and 2, flop 19, inv 18, nand 19, nor 22, oai 18, or 2, tiehi 20, tielo 40, xor 20, aoi 17, buf 1, mux 16
+
+Its bad case, a used list that names the edge gate ``_26919_``, fails on
+``used_spares`` as it must. ``make equiv-atr_chip_metal-bad``, the
+changed netlist with the write multiplexer's inputs exchanged:
+
+.. code-block:: text
+
+   netlist_swap_pins: spare_full0_mux0 A0 now on spare_full0_flop0_Q_scan, A1 on \u_host.u_spi.shift_in[2]
+   Found difference for PO: spi_miso (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+   PASS  the changed netlist with one connection made wrong gave a difference as it must
