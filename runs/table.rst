@@ -37,6 +37,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 050   both      sign-off         +0.335   0      +0.104   0         0     768,228    aba08ad
 051   both      release          +0.335   0      +0.104   0         0     768,228    5eb59e1
 052   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        6f92698
+053   atr_chip  metal change     +0.335   0      +0.101   0         0     768,228    a3a5b94
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -72,3 +73,6 @@ the figures recorded; the partition gave +0.280 and +0.140 ns. Run 051
 is the release run of release 1.4 from a clean checkout. Run 052
 ran the mutant checks and proofs on the release 1.4 RTL with the
 testbench of 4856fb7 and the proofs of 6f92698.
+Run 053 is release 1.5's metal-only change on the release 1.4 layout,
+signed off at atr_chip_metal (figures of its recorded sign-off, layout
+scripts as of ``a3a5b94``).
