@@ -641,3 +641,28 @@ that a write alone makes an edge. It must fail with the line
 so after 30,003,004 cycles, in 5 s. The testbench does not write
 PPS_FALL in the cycles in which a transition is taken, nor through CTRL,
 and it reads no record. These are left to the chip testbench.
+
+The metal-only change
+---------------------
+
+Release 1.5 is made on the release 1.4 layout by connections alone,
+with spares of release 1.4: PPS_FALL is a flop of the full island
+spare_full0 by the SPI shift register, written through that island's
+multiplexer on the CTRL write's hold net and read at bit 3 through its
+inverter and AOI21 at the read path's tap; the falling-edge select is
+the NAND2, inverter and multiplexer of the reduced island nearest to the
+edge logic (spare_reduced11), and revision 74 moves three readers of the
+revision cells. The change touches 30 nets (run 053): 7 nets of the
+function that gain or lose pins (the inverses of s and p, the edge net,
+the CTRL hold net, write data bit 3, the read tap and the address-1
+select), the PPS_FALL flop's output, 9 tie nets of the used spares, 7
+new nets and the 6 nets of the three revision bits. A touched net is routed again whole, and the router
+of the change moves no other net, so the bound of its sign-off,
+nets_rerouted at most 100, is the 30 touched nets with room for three
+nets more for each of them (release 1.3 moved about one neighbour for
+every three touched nets); run 053 measured 30.
+
+The change's layers follow from its touched-net report. Two touched
+nets, the edge net and the tie-low net of revision bit 2, had base wires
+on Metal5, so Metal1 to Metal5 and Via1 to Via4 are redrawn; TopMetal1,
+TopMetal2, their vias and every front-end layer are release 1.4's.
