@@ -267,3 +267,14 @@ changed netlist with the write multiplexer's inputs exchanged:
    Found difference for PO: spi_miso (index 0)
    Verdict: NOT-EQUIVALENT (exit 1)
    PASS  the changed netlist with one connection made wrong gave a difference as it must
+
+9 CI
+====
+
+``.ci/run`` from a clean clone of ``a3a5b94`` with an empty build folder
+and an empty HOME, with the fourth stream (release 1.5's configuration:
+lock, design, bench, mutants and coverage on the patched RTL and
+testbench) and the PPS bench in the layout stream, with no other run of
+the project beside it: ``ci exit 0`` in 683 s (11 min 23 s; 84 min of
+CPU on 15 cores). The lock check is N/A in that clone, which lies where
+the locked files are not.
