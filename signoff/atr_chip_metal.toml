@@ -3,8 +3,10 @@
 # ------------------------------------------------------------------
 # Release 1.5 is made on release 1.4's final layout by connections
 # alone. The change's layers are those of its touched-net report
-# (build/atr_chip_metal/reports/change/layers.txt), which the route
-# stage reads; the frozen layers list below must name them exactly.
+# (build/atr_chip_metal/reports/change/layers.txt: Metal1 to Metal5,
+# Via1 to Via4), which the route stage reads. The sign-off's frozen
+# layers are the layers held unchanged, so they list every routing
+# and cut layer outside the change's list.
 include = "signoff/atr_chip.limits.toml"
 design  = "build/eco/atr_chip.json"
 patience = 6
@@ -17,8 +19,8 @@ gds   = "build/atr_chip_metal/final.gds"
 [frozen]
 start  = "build/atr_chip/final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "release 1.5 is a metal-only change: the cells, their places, the fill cells, the clock tree, the ports and the outline are release 1.4's; the touched nets reach Metal5 (the release 1.4 edge net and the revision bit 2 tie-low net have base wires on it), so Metal1 to Metal5 and Via1 to Via4 are redrawn, TopMetal1 and TopMetal2 are not"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.5 is a metal-only change: the cells, their places, the fill cells, the clock tree, the ports and the outline are release 1.4's; the touched nets reach Metal5 (the release 1.4 edge net and the revision bit 2 tie-low net have base wires on it), so Metal1 to Metal5 and Via1 to Via4 are redrawn and TopVia1, TopMetal1, TopVia2 and TopMetal2 are held"
 
 [[goal]]
 figure = "cells_added"
