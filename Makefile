@@ -14,7 +14,6 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/fill.mk
-include scripts/digest.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
@@ -32,12 +31,9 @@ help:
 	@echo "make check-floorplan        floorplan and scan targets"
 	@echo "make check-spares           spare and revision cells (SPARE_LEVELS; -bad: an open input must fail)"
 	@echo "make check-spares-reset-bad a spare flop on the chip's reset pad net must fail"
-	@echo "make check-digest           chip GDS against release 1.4's layer digest (DIGEST_GDS, DIGEST_LAYERS_CHANGED; -bad)"
 	@echo "make sim-LEVEL              testbench run (SEED, PLUSARGS)"
 	@echo "make ci                     the checks that run on every landing"
-	@echo "make signoff                every level from its sources to GDS, and its sign-off; then release 1.5's change"
-	@echo "make atr_chip_metal-gds     release 1.5: the metal-only change on release 1.4's final layout"
-	@echo "make signoff-atr_chip_metal its sign-off (equiv-atr_chip_metal, checks-metal, check-digest-metal)"
+	@echo "make signoff                every level from its sources to GDS, and its sign-off"
 	@echo "make views-check-bad        the views check must fail on a copy with one SPEF net dropped"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -356,13 +352,6 @@ signoff:
 	$(MAKE) signoff-atr_chip SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) equiv-atr_chip || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) check-digest || status=1; \
-	$(MAKE) signoff-atr_chip_metal SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) equiv-atr_chip_metal || status=1; \
-	$(MAKE) checks-metal || status=1; \
-	$(MAKE) check-digest-metal || status=1; \
-	$(MAKE) check-spares-metal || status=1; \
-	$(MAKE) equiv-atr_chip_metal-bad || status=1; \
 	exit $$status
 
 # make signoff applies the release bars (SIGNOFF_FLAGS = --release),
@@ -396,22 +385,17 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 # Three streams run side by side, each sign-off run on four cores: the
 # testbench, mutants and coverage of each level (one build of the
 # testbench serves all three), and the layout stream with the checks
-# that need no routed layout. The PPS bench of release 1.5 runs in the
-# layout stream, about 2.5 minutes on one core.
+# that need no routed layout. The PPS bench runs in the layout stream,
+# about 2.5 minutes on one core.
 CI_CORES ?= 4
 CI_TESTS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_metal ci-layout
+.PHONY: ci ci-tests-atr_corr ci-tests-atr_chip ci-layout
 ci:
-	$(MAKE) -j4 --output-sync=target ci-tests-atr_corr ci-tests-atr_chip ci-tests-atr_chip_metal ci-layout
+	$(MAKE) -j3 --output-sync=target ci-tests-atr_corr ci-tests-atr_chip ci-layout
 
 ci-tests-atr_corr ci-tests-atr_chip:
 	$(SIGNOFF) run signoff/$(@:ci-tests-%=%).toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_$(@:ci-tests-%=%)
-
-# Release 1.5's testbench on the patched RTL, from the change's own
-# configuration; its layout is left to make signoff.
-ci-tests-atr_chip_metal: eco-sources
-	$(SIGNOFF) run signoff/atr_chip_metal.toml --only $(CI_TESTS) -j $(CI_CORES) --out $(BUILD)/ci/tests_atr_chip_metal
 
 ci-layout:
 	$(MAKE) check-host-queue
@@ -446,6 +430,3 @@ drc-extra: $(BUILD)/atr_chip/final.gds $(corr_abstract)
 	    signoff/atr_chip.toml > $(BUILD)/drc_extra/atr_chip_extra.toml
 	grep -q '^extra_rules = true' $(BUILD)/drc_extra/atr_chip_extra.toml
 	$(SIGNOFF) run $(BUILD)/drc_extra/atr_chip_extra.toml --only drc --out $(BUILD)/drc_extra/atr_chip
-
-# Release 1.5, the change on release 1.4 (after the rules it uses)
-include scripts/eco.mk

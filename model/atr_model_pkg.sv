@@ -21,7 +21,7 @@ package atr_model_pkg;
     localparam int PEAKS       = 8;
     localparam int QUEUE_SIZE  = 16;
     localparam int NO_FINGER   = 11'h7FF;
-    localparam int CHIP_ID     = 16'hDA73;
+    localparam int CHIP_ID     = 16'hDA75;
 
     // Peak lists: accepted lags 0 to 799, look-ahead lags 800 to 1,794
     localparam int LIST_ACCEPTED = 0;
@@ -63,9 +63,12 @@ package atr_model_pkg;
     localparam int REG_REC         = 'h40;
     localparam int REG_REC_POP     = 'h4B;
 
-    localparam int CTRL_RUN     = 1;
-    localparam int CTRL_CAPTURE = 2;
-    localparam int CTRL_IRQ_EN  = 4;
+    localparam int CTRL_RUN      = 1;
+    localparam int CTRL_CAPTURE  = 2;
+    localparam int CTRL_IRQ_EN   = 4;
+    localparam int CTRL_PPS_FALL = 8;
+
+    localparam int PPS_CYCLES_MAX = (1 << 27) - 1;
 
     typedef struct packed {
         int re;
@@ -721,8 +724,7 @@ package atr_model_pkg;
         int     pps_seconds;
         int     pps_cycles;
         int     pps_last_len;
-        bit     pps_previous;
-        longint pps_take;
+        bit     pps_history[3];
 
         // Look-ahead store and its counts since reset
         lookahead_store_t store;
@@ -802,8 +804,7 @@ package atr_model_pkg;
             pps_seconds      = 0;
             pps_cycles       = 0;
             pps_last_len     = 0;
-            pps_previous     = 1'b1;
-            pps_take         = -1;
+            pps_history      = '{1'b1, 1'b1, 1'b1};
             ready            = 1'b0;
             ready_pending    = 1'b1;
             ready_exact      = 1'b1;
@@ -852,16 +853,16 @@ package atr_model_pkg;
             end
 
             // Time base
-            if (cycle == pps_take) begin
+            if (pps_edge()) begin
                 pps_seconds  = (pps_seconds + 1) & 16'hFFFF;
-                pps_last_len = pps_cycles + 1;
+                pps_last_len = (pps_cycles < PPS_CYCLES_MAX) ? pps_cycles + 1 : PPS_CYCLES_MAX;
                 pps_cycles   = 0;
-            end else if (pps_cycles < (1 << 27) - 1) begin
+            end else if (pps_cycles < PPS_CYCLES_MAX) begin
                 pps_cycles++;
             end
-            if (pps_level && !pps_previous)
-                pps_take = cycle + 2;
-            pps_previous = pps_level;
+            pps_history[2] = pps_history[1];
+            pps_history[1] = pps_history[0];
+            pps_history[0] = pps_level;
 
             // Window close: host load at the edge that ends the win_close cycle
             if (pending_close >= 0 && cycle == pending_close + 2)
@@ -903,6 +904,18 @@ package atr_model_pkg;
             frame_start = (frame_count == 0);
             irq_pin     = irq_next;
             irq_next    = irq_condition();
+        endfunction
+
+        // pps_history holds the pin as sampled at the last three edges, so
+        // the synchronized level of this edge is entry 1 and its value one
+        // cycle earlier entry 2. PPS_FALL acts with its value before the
+        // writes of this edge. The history starts high, so a pulse already
+        // high at the release is not an edge.
+        function bit pps_edge();
+            bit fall     = ctrl[3];
+            bit level    = pps_history[1];
+            bit previous = pps_history[2];
+            return (level ^ fall) & ~(previous ^ fall);
         endfunction
 
         function void adc_valid(int x0, int x1);
@@ -990,7 +1003,7 @@ package atr_model_pkg;
         // ------------------------------------------------------------------
         function void host_write(int address, int data);
             if (address == REG_CTRL)
-                ctrl = data & 7;
+                ctrl = data & 15;
             else if (address == REG_FLAGS && data[0])
                 overflow = 1'b0;
             else if (address == REG_CONV_PERIOD)

@@ -96,6 +96,39 @@ check-host-queue:
 	@$(call host_queue_bench,$(CHECK_SOURCES),$(CHECK_DIR)/host_queue,$(CHECK_SOURCES)/tb)
 
 # ------------------------------------------------------------------
+# PPS time base
+# ------------------------------------------------------------------
+# The time base alone at full scale: a second of 120,000,000
+# cycles and a low pulse of 12,000,000. The cycle count reaches its
+# ceiling only after 1.118 s without a counted edge, far beyond the
+# pulses of the chip's testbench.
+pps_bench_rtl = rtl/lib/atr_sync2.sv rtl/chip/atr_host_pps.sv
+
+# $(call pps_bench,RTL_ROOT,WORK) as one shell command. It fails
+# unless the run prints its PASS line and no FAIL line.
+pps_bench = { start=$$(date +%s); mkdir -p $(2) \
+    && printf '%s\n' $(addprefix $(1)/,$(pps_bench_rtl)) tb/atr_pps_tb.sv > $(2)/files.f \
+    && { $(call simulate,$(2)/files.f,atr_pps_tb,1,) > $(2)/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(2)/sim.log; }; \
+    grep -E 'FAIL  |^(PPS BENCH|pps bench|SIMULATION EXIT)' $(2)/sim.log || true; \
+    echo "pps bench time: $$(( $$(date +%s) - start )) s"; \
+    grep -qx 'PPS BENCH PASS' $(2)/sim.log && ! grep -qE 'FAIL  |^SIMULATION EXIT' $(2)/sim.log; }
+
+.PHONY: check-pps-timebase check-pps-timebase-bad
+check-pps-timebase:
+	@$(call pps_bench,.,$(CHECK_DIR)/pps_timebase)
+
+# The bench on a copy of the time base that keeps the previous
+# level after the select must fail at the first write with pps high.
+pps_write_edge := FAIL +rise_write_high +edge [0-9]+: PPS_SECONDS 2, expected 1
+
+check-pps-timebase-bad:
+	@rm -rf $(CHECK_DIR)/bad/pps_timebase
+	@mkdir -p $(CHECK_DIR)/bad/pps_timebase
+	cp --parents $(pps_bench_rtl) $(abspath $(CHECK_DIR))/bad/pps_timebase/
+	patch -d $(CHECK_DIR)/bad/pps_timebase -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/pps_select_after_register.patch
+	$(call expect_failure,$(call pps_bench,$(CHECK_DIR)/bad/pps_timebase,$(CHECK_DIR)/bad/pps_timebase/run),pps_timebase,$(pps_write_edge))
+
+# ------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------
 # The spare and revision cells of each level's placement. CI places

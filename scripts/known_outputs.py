@@ -10,7 +10,7 @@ from pathlib import Path
 
 RUN_CYCLES = 20000
 FRAME_CYCLES = 250
-CHIP_ID = 0xDA73
+CHIP_ID = 0xDA75
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 CELL_MODELS = [

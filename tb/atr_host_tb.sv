@@ -10,7 +10,7 @@ module atr_host_tb;
     localparam int  QUEUE_SIZE     = 16;
     localparam int  TIMEOUT_CYCLES = 100000;
 
-    localparam int CHIP_ID     = 16'hDA73;
+    localparam int CHIP_ID     = 16'hDA75;
     localparam int REG_CHIP_ID = 'h00;
     localparam int REG_STATUS  = 'h02;
     localparam int REG_FLAGS   = 'h03;

@@ -5,6 +5,7 @@ module atr_host_pps (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        pps,
+    input  logic        pps_fall,
 
     output logic [15:0] pps_seconds,
     output logic [26:0] pps_cycles,
@@ -18,7 +19,8 @@ module atr_host_pps (
 
     // Like the SPI inputs, pps is sampled through reset. pps_last
     // starts high, so a pulse already high at the release is not
-    // taken as an edge.
+    // taken as an edge while the rising edge is counted (pps_fall 0,
+    // its reset value).
     atr_sync2 #(
         .RESET_VALUE (1'b0)
     ) u_pps_sync (
@@ -28,7 +30,11 @@ module atr_host_pps (
         .q     (pps_sync)
     );
 
-    assign pps_edge    = pps_sync & ~pps_last;
+    // pps_fall selects the counted edge: 0 the rising edge of pps,
+    // 1 the falling edge. The synchronized level and its copy of one
+    // cycle earlier pass through the same select, so a write of
+    // pps_fall makes no edge by itself, whatever level pps has.
+    assign pps_edge    = (pps_sync ^ pps_fall) & ~(pps_last ^ pps_fall);
     assign next_cycles = (&pps_cycles) ? pps_cycles : pps_cycles + 27'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
