@@ -47,7 +47,10 @@ module atr_resbuf (
     logic        direct_write;
     logic        staged_write;
 
-    assign staging      = acq_freeze | moving;
+    // The move starts one cycle after the freeze ends, so freeze_seen
+    // keeps a sample of that cycle in the staging store, behind the
+    // others.
+    assign staging      = acq_freeze | freeze_seen | moving;
     assign rb_accept    = fe0_valid & ~clearing & ~staged[9];
     assign direct_write = rb_accept & ~staging;
     assign staged_write = rb_accept & staging;

@@ -117,7 +117,9 @@ module atr_corr #(
             select_q    <= 3'd0;
         end else begin
             res_valid_q <= res_valid;
-            start_q     <= ctl_start;
+            // The sequencer is idle when it sees a start of the last
+            // busy cycle, so that start is dropped here.
+            start_q     <= ctl_start & ~ctl_busy;
             op_q        <= ctl_op;
             doppler_q   <= ctl_doppler;
             shift_q     <= ctl_shift;
