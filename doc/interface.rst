@@ -39,7 +39,9 @@ adc_rd_n       north  sg13g2_IOPadOut16mA     out   from a register, carries adc
                                                     the two reads of each frame
 spi_sck        east   sg13g2_IOPadIn          in    asynchronous, up to 10 MHz, idle low
 spi_cs_n       east   sg13g2_IOPadIn          in    asynchronous, high for at least 17 ns between
-                                                    frames
+                                                    frames, falls at least 17 ns before the first
+                                                    rising spi_sck edge and rises at least 17 ns
+                                                    after the last
 spi_mosi       east   sg13g2_IOPadIn          in    asynchronous, sampled at the rising edge of
                                                     spi_sck
 spi_miso       east   sg13g2_IOPadOut16mA     out   from a register, changes at most four clk cycles
@@ -143,7 +145,10 @@ Meeting requests
 
 Where two requests meet on one register, resource or cycle, the outcome
 is fixed as in the following table. In every case not listed the requests
-act on different state and their order is free.
+act on different state and their order is free. A load of the shadow
+settings, and the cycle of a window close in the rows on COMMIT, is the
+``win_close`` cycle of a searched close, one cycle after the cycle of the
+sample that ends the window.
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +173,15 @@ act on different state and their order is free.
    * - 256 drops since the last read of DROPPED (from release 1.3)
      - The count wraps from 255 to 0, and the difference of two reads is
        short by 256.
-   * - REC_POP with the queue empty, or within 16 cycles of the push into
-       an empty queue
-     - No effect, because no record has reached the head.
+   * - REC_POP with the queue empty, or before cycle t + 16 after a push
+       into an empty queue in cycle t
+     - No effect, because no record is at the head. The record is at the
+       head from cycle t + 16.
    * - OVERFLOW set by a dropped push and cleared through FLAGS in one cycle
      - OVERFLOW stays set.
    * - shadowed register written during a pass
      - The shadow changes at once and reads back the new value. The active
-       setting keeps its value until the next window close with COMMIT
+       setting keeps its value until the next searched close with COMMIT
        pending.
    * - shadow write in the cycle of a load
      - The load takes the value before the write.
@@ -183,7 +189,8 @@ act on different state and their order is free.
      - The load takes place, and COMMIT then holds the written bit, so a 1
        loads again at the following close.
    * - COMMIT written with 1 in the cycle of a window close while not pending
-     - No load at this close. The settings load at the following close.
+     - No load at this close. The settings load at the following searched
+       close.
    * - PRE_CODE written in the cycle of a load
      - The new code is not part of the load and makes the next load raise
        the code change.
@@ -196,13 +203,15 @@ act on different state and their order is free.
        capture sample arrives less than 180 cycles after the sample that
        completed it.
    * - SPI access that starts in the first cycle after reset
-     - Served, provided spi_cs_n was high in the last two cycles of reset.
+     - Served when spi_cs_n falls after edge r, the first clk edge that
+       samples rst_n high. A frame whose spi_cs_n falls at or before edge r
+       is ignored until spi_cs_n rises.
    * - SPI frame cut by reset
      - Everything before the reset is lost with the reset. After the
        release the rest of the frame is ignored until spi_cs_n rises.
    * - PPS edge in reset, or pps high at the release
-     - Not counted. The next rising edge after pps has been low is counted,
-       because PPS_FALL resets to 0.
+     - Not counted. The next rising edge after pps has been sampled low at
+       edge r or later is counted, because PPS_FALL resets to 0.
    * - PPS_FALL written with pps high or low (from release 1.5)
      - No edge. The first interval runs from the last counted edge of the
        old polarity to the first of the new one. With a low pulse of

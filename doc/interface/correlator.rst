@@ -66,7 +66,8 @@ An operation starts with a one-cycle ``ctl_start`` pulse. ``ctl_op``,
 ``ctl_doppler`` and ``ctl_shift`` are sampled in the cycle of the pulse, and
 ``ctl_code`` must stay stable until ``ctl_done``. ``ctl_busy`` rises two cycles
 after the pulse. ``ctl_done`` is high for one cycle, in the cycle in which
-``ctl_busy`` falls, and ``ctl_exp`` holds the new exponent from that cycle on.
+``ctl_busy`` falls, and ``ctl_exp`` holds the new exponent from that cycle on
+and the exponent of the previous operation before it (0 after reset).
 All writes of the operation have reached the memories by then.
 
 3 Memory ports
@@ -116,6 +117,7 @@ Case                                                Outcome
 ``ctl_start`` while ``ctl_busy`` is high            ignored
 ``ctl_start`` in the cycle after an accepted pulse  ignored, although ``ctl_busy`` is still low
 ``ctl_start`` in the cycle of ``ctl_done``          accepted
+``ctl_start`` in the first cycle with ``rst_n`` high  accepted
 ``ctl_start`` with ``ctl_op`` = 3                   ignored, no ``ctl_busy`` and no ``ctl_done``
 ``pk_list`` or ``pk_sel`` changed while busy        the outputs may show the list while it is
                                                     aligned or merged in inverse stage 10 and the

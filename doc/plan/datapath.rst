@@ -532,7 +532,8 @@ them at half a bin off the grid. The depth is the burst's energy over what is
 left at its positions after the subtraction, for one finger without noise.
 The figures in the following table come from ``scripts/cancel_depth.py``,
 which follows the integer rules of sections 5 and 6 for 50 bursts of random
-code, bits and phase at lag 800 and amplitude 8,000 each (seed 1). Every
+code, bits and phase at lag 800 and amplitude 8,000 each, at a carrier
+offset of 5 bins plus the offset from the grid (seed 1). Every
 burst gave the same depth to 0.1 dB.
 
 =================  ==================  ================  =============
@@ -585,7 +586,9 @@ The close is time-stamped in the cycle in which ``fe0_valid`` delivers the
 sample that ends the window. ``pps_seconds``, ``pps_cycles`` and
 ``pps_last_len`` of that cycle are kept as ``Wsec``, ``Wcyc`` and ``Wlen``, and
 the sample period as ``Ts = P`` in the capture setting or ``30 P`` otherwise,
-where ``P = max(CONV_PERIOD, 40)``. The arrival is the time at which the
+where ``P = max(CONV_PERIOD, 40)``. ``Ts`` is taken from CONV_PERIOD and
+CAPTURE as they stand in the cycle of the closing sample. The arrival is
+the time at which the
 burst's first sample (window position ``L0``) was written:
 
 .. code-block:: text

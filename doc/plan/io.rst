@@ -211,7 +211,8 @@ previous word. Bit 15 appears after the falling spi_sck edge that follows
 that rising edge, and each later falling edge shifts out the next bit. In
 a write frame spi_miso therefore shows the value before the write. At
 every other time, during the command bits and while spi_cs_n is high,
-spi_miso is 0. Reads have no side effects.
+from at most four clk cycles after it rises, spi_miso is 0. Reads have no
+side effects.
 
 A write takes effect at edge e + 2 of the word's 16th rising spi_sck edge
 (three to four clk cycles after that edge). Writes to read-only or unused
@@ -219,7 +220,9 @@ addresses are ignored, and bits not listed for a register are ignored on
 write and read as 0.
 
 spi_cs_n must stay high for at least two clk cycles (17 ns) between two
-frames, and spi_sck must be low when spi_cs_n falls.
+frames, and spi_sck must be low when spi_cs_n falls. spi_cs_n must fall at
+least 17 ns before the first rising edge of spi_sck and rise at least
+17 ns after the last one.
 
 Registers
 ---------
@@ -305,10 +308,12 @@ Shadow settings and COMMIT
 
 THRESHOLD, THRESH_EXP, SHIFTS, PASSES, PRE_CODE, DATA_CODE and the Doppler
 table each have a shadow copy, which SPI writes and reads, and an active
-copy, which the search uses. The active copies change only at a window
-close, and only when COMMIT is pending. In the cycle of a window close
-with COMMIT pending, every active copy is loaded from its shadow at the
-edge that ends that cycle and COMMIT clears. So a host update written
+copy, which the search uses. The active copies change only at a searched
+close, and only when COMMIT is pending. A skipped close loads nothing, and
+COMMIT stays pending. In the ``win_close`` cycle of a searched close, one
+cycle after the cycle of the sample that ends the window, with COMMIT
+pending, every active copy is loaded from its shadow at the edge that ends
+that cycle and COMMIT clears. So a host update written
 first to the shadows and then committed never takes effect half-written,
 even when it spans a window close.
 
@@ -330,7 +335,8 @@ PRE_CODE write and load                          the load raises cfg_code_change
 COMMIT write and load (COMMIT pending)           the load happens, and COMMIT then holds the
                                                  written bit
 COMMIT write of 1 and window close (COMMIT       no load, COMMIT is pending from the next cycle,
-not pending)                                     so the settings load at the following close
+not pending)                                     so the settings load at the following searched
+                                                 close
 ================================================ ==================================================
 
 Writing COMMIT with bit 0 clear withdraws a pending load.
@@ -359,10 +365,11 @@ REC10     5:0                   block exponent of the peak
 A push is judged on the record count at the start of its cycle. A push
 while the count is 16 drops the new record and sets OVERFLOW, even when a
 pop comes in the same cycle. The count in STATUS includes a record from
-the cycle after its push, and the record reaches the head within 16
-cycles. While no record is at the head REC0 to REC10 read 0 and a pop has
-no effect, so the host reads the count in STATUS before it reads a
-record. A push and a pop in one cycle both take effect, and the count
+the cycle after its push. A record pushed into an empty queue in cycle t
+is at the head from cycle t + 16, so a REC_POP in cycle t + 16 or later
+removes it, and one in an earlier cycle has no effect. While no record
+is at the head REC0 to REC10 read 0 and a pop has no effect, so the host
+reads the count in STATUS before it reads a record. A push and a pop in one cycle both take effect, and the count
 stays the same unless the push was dropped. Setting OVERFLOW wins over a
 clear by FLAGS in the same cycle.
 
@@ -411,8 +418,9 @@ After reset every register holds the reset value of the register table
 and every active copy its default, COMMIT is clear, the record queue is
 empty, OVERFLOW is clear and the PPS counters are 0. The pins are held at
 adc_cnv 0, adc_cs_n 2'b11, adc_rd_n 1, spi_miso 0 and irq 0. No port
-accepts a transfer while the logic is in reset. The reset rules at each
-port are as follows.
+accepts a transfer while the logic is in reset. Edge r is the first clk
+edge that samples rst_n high. The reset rules at each port are as
+follows.
 
 * ADC frame: the frame counter holds P - 1 = 249 in reset, so count 0 of
   the first frame is the cycle after the first active edge.
@@ -420,8 +428,9 @@ port are as follows.
 * SPI: the interface arms once it has seen spi_cs_n high after the
   release, so a frame cut by reset is never decoded and its remaining
   bits are ignored until spi_cs_n rises. The SPI synchronizers are not
-  reset, so spi_cs_n held high for the last two cycles of reset arms the
-  interface at the first active edge, and a frame that starts in the
-  first cycle after the release is served.
+  reset. The interface arms at the first active edge when spi_cs_n was
+  high at edge r. A frame whose spi_cs_n falls after edge r is served, and
+  one whose spi_cs_n falls at or before edge r is ignored until spi_cs_n
+  rises.
 * PPS: a pps pulse that is already high at the release is not counted.
-  An edge counts once pps has been sampled low after the release.
+  An edge counts once pps has been sampled low at edge r or later.

@@ -398,11 +398,6 @@ Where the specification leaves a detail open, the model takes the
 following readings, and the runs avoid the cases in which another reading
 would give a different result.
 
-* The host loads the shadow settings at the edge that ends the
-  ``win_close`` cycle, one cycle after the cycle of the closing sample.
-* The sample period ``Ts`` of the arrival time uses the frame period and
-  CAPTURE of the frame that runs in the cycle of the closing sample. The
-  runs change neither within two frames of a close.
 * A candidate finger lies within 16 samples of ``L0`` when the distance is
   at most 16.
 * After a reset STATUS bit 1 is set 11,359 cycles after the first active
