@@ -64,9 +64,11 @@ set_multicycle_path -setup -start 4  -from [get_clocks clk] -to $adc_controls
 set_multicycle_path -hold  -start 11 -from [get_clocks clk] -to $adc_controls
 
 # Every ADC budget counts from the adc_rd_n pin, so the strobe's own
-# delay needs only to stay within the clock cycle after the frame count
-# that starts it. Its 10 pF pad takes most of that cycle, so no external
-# delay is added.
+# delay is bounded only by the next strobe edge. Its edges fall at
+# counts 12, 16, 28 and 32 of the frame, so each edge has two cycles to
+# reach the pin, and the layout, the flat timing check and the hand-off
+# SDC time that path with a two-cycle multicycle path. The 10 pF pad
+# takes most of the first cycle, so no external delay is added.
 set_output_delay -clock clk -max 0.0 [get_ports adc_rd_n]
 set_output_delay -clock clk -min 0.0 [get_ports adc_rd_n]
 
