@@ -92,8 +92,8 @@ in the following table.
 ============ ============== ============ =======================================================
 Address      Name           Access       Reset
 ============ ============== ============ =======================================================
-0x00         CHIP_ID        RO           DA74 (DA73 in release 1.4, DA72 in release 1.3, DA71 in
-                                         releases 1.0 to 1.2)
+0x00         CHIP_ID        RO           DA75 (DA74 in release 1.5, DA73 in release 1.4, DA72 in
+                                         release 1.3, DA71 in releases 1.0 to 1.2)
 0x01         CTRL           RW           0000
 0x02         STATUS         RO           0000
 0x03         FLAGS          RW1C         0000
@@ -129,9 +129,12 @@ Bit    Name      Function
 15:4             read 0
 ====== ========= ===================================================================
 
-Release 1.5 differs from release 1.4 in CTRL bit 3 and the value of
-CHIP_ID. It is a metal-only change on the release 1.4 layout, and every
-other register, bit and behaviour is that of release 1.4. The rules of
+Release 1.6 differs from release 1.5 in the value of CHIP_ID and in two
+outcomes, each given in its table: a sample in the cycle in which the
+freeze ends (residual buffer, RAKE, canceller and acquisition, section
+4) and a ``ctl_start`` in the last busy cycle (correlator interface,
+section 6). Release 1.5 differs from release 1.4
+in CTRL bit 3 and the value of CHIP_ID. The rules of
 PPS_FALL, the ceiling of the cycle count and the host's sequence for a
 change of polarity are given in the Durance-ATR specification, section
 Release 1.5: PPS polarity. Release 1.4 differs from release 1.3 in the

@@ -58,16 +58,17 @@ transform, so a pass of 32 shifts takes about 418,000 cycles against the
 one-lane limit of 450,000, and the sequencer runs at most four passes a
 hydrophone in each window.
 
-This specification describes release 1.5. At the pins and registers it
-differs from release 1.4 in bit 3 of CTRL (PPS_FALL), which selects the
-counted edge of pps, and in the value of CHIP_ID (Release 1.5: PPS
-polarity, below). Release 1.5 is a metal-only change on the release 1.4
-layout. It is made in the metal and via layers alone with the spare and
-revision cells that release 1.4 placed, and no cell is added, removed,
-moved or resized. Release 1.4 holds the function of release 1.3, whose
-dropped-record count is part of its RTL, and both of its levels were
-built again from it with spare and revision cells. The releases and what
-each changed at the pins and registers are given in the following table.
+This specification describes release 1.6, a full mask set whose two
+levels are built from their RTL in the floorplan of release 1.4, with
+spare and revision cells. At the pins and registers it differs from
+release 1.4 in bit 3 of CTRL (PPS_FALL), which selects the counted edge
+of pps (Release 1.5: PPS polarity, below), and in the value of CHIP_ID.
+It also meets two rules that releases 1.4 and 1.5 missed: a sample that
+arrives in the cycle in which a window's freeze ends is staged (datapath
+chapter, section 2.2), and the partition ignores a ``ctl_start`` in the
+last cycle of ``ctl_busy`` (correlator interface, section 6). The releases
+and what each changed at the pins and registers are given in the
+following table.
 
 ======= ======== ===========================================================================
 Release CHIP_ID  Change at the pins and registers
@@ -80,7 +81,9 @@ Release CHIP_ID  Change at the pins and registers
 1.4     DA73     CHIP_ID alone, its low byte from revision cells, with DROPPED in the RTL and
                  spare cells at both levels (Floorplan, Spare and revision cells)
 1.5     DA74     CTRL bit 3 PPS_FALL selects the counted edge of pps, built as a metal-only
-                 change on the release 1.4 layout (Release 1.5: PPS polarity)
+                 change on the release 1.4 layout (Release 1.5: PPS polarity), not released
+1.6     DA75     PPS_FALL in the RTL; a sample in the cycle in which the freeze ends is staged,
+                 and atr_corr ignores a ctl_start in its last busy cycle
 ======= ======== ===========================================================================
 
 Clocks, resets and modes
@@ -425,8 +428,8 @@ of the channel.
 Revision cells
 ~~~~~~~~~~~~~~
 
-The low byte of CHIP_ID is the revision, 73 in release 1.4 and 74 in
-release 1.5, and the high byte (DA) is ordinary logic. Each revision bit i has two kit tie cells
+The low byte of CHIP_ID is the revision, 75 in release 1.6, and the
+high byte (DA) is ordinary logic. Each revision bit i has two kit tie cells
 in the wrapper atr_revision (instance u_host.u_revision), g_bit[i].u_high
 (sg13g2_tiehi) and g_bit[i].u_low (sg13g2_tielo), which drive the nets
 high and low of g_bit[i]. The bit is read from u_high where the revision
@@ -511,11 +514,9 @@ Boards of the next buoy revision carry a GNSS receiver whose timing pulse
 is active low. Its output is high for most of each second and low for
 100 ms, and its on-time edge is the falling edge of pps. Release 1.4
 counts only the rising edge, so on such a board every arrival time would
-be late by the pulse width. Release 1.5 makes the counted edge selectable
-by bit 3 of CTRL and reads CHIP_ID DA74. Every other register, bit and
-behaviour is that of release 1.4. The release 1.5 RTL is the release 1.4
-RTL with the change applied as a patch to a copy, so that release 1.4
-can still be rebuilt as it was.
+be late by the pulse width. From release 1.5 the counted edge is
+selected by bit 3 of CTRL. Every other register and bit is that of
+release 1.4, apart from the value of CHIP_ID.
 
 Registers
 ---------
@@ -523,16 +524,16 @@ Registers
 The registers that change are given in the following table.
 
 ======= ======= ====== ===== ===============================================================
-Address Name    Access Reset Release 1.5
+Address Name    Access Reset From release 1.5
 ======= ======= ====== ===== ===============================================================
-0x00    CHIP_ID RO     DA74  revision 74, DA73 in release 1.4
+0x00    CHIP_ID RO     DA75  revision 75 in release 1.6, DA74 in release 1.5, DA73 in 1.4
 0x01    CTRL    RW     0000  bit 3 PPS_FALL, 0 counts the rising edge of pps and 1 the
                              falling edge. It reads back at bit 3, which reads 0 in release
                              1.4. Bits 2:0 are those of release 1.4.
 ======= ======= ====== ===== ===============================================================
 
-Revision 74 is set in metal by the revision cells (Spare and revision
-cells, in the floorplan chapter).
+The revision is set by the revision cells (Spare and revision cells, in
+the floorplan chapter).
 
 Counted edge
 ------------
@@ -608,7 +609,7 @@ Verification
 The pulses of the chip testbench are far shorter than a second, so the
 time base is also checked alone at full scale by ``make
 check-pps-timebase`` (testbench tb/atr_pps_tb.sv), which runs in ``make
-checks`` and CI. It drives the release 1.5 time base with a second of
+checks`` and CI. It drives the time base with a second of
 120,000,000 cycles and a low pulse of 12,000,000, and drives PPS_FALL
 directly. PPS_SECONDS, the cycle count and PPS_LEN are judged in every
 cycle against the rules of this section and of the PPS time base. Each
@@ -642,17 +643,19 @@ so after 30,003,004 cycles, in 5 s. The testbench does not write
 PPS_FALL in the cycles in which a transition is taken, nor through CTRL,
 and it reads no record. These are left to the chip testbench.
 
-The metal-only change
----------------------
+Release 1.5 as a metal-only change
+----------------------------------
 
-Release 1.5 is made on the release 1.4 layout by connections alone,
-with spares of release 1.4: PPS_FALL is a flop of the full island
+Release 1.5 (commit ``9c8dc9e``) was made on the release 1.4 layout by
+connections alone, and was signed off but not released. Release 1.6
+holds PPS_FALL in its RTL and does not use this change. It was built
+with spares of release 1.4: PPS_FALL took a flop of the full island
 spare_full0 by the SPI shift register, written through that island's
 multiplexer on the CTRL write's hold net and read at bit 3 through its
-inverter and AOI21 at the read path's tap; the falling-edge select is
+inverter and AOI21 at the read path's tap; the falling-edge select took
 the NAND2, inverter and multiplexer of the reduced island nearest to the
-edge logic (spare_reduced11), and revision 74 moves three readers of the
-revision cells. The change touches 30 nets (run 053): 7 nets of the
+edge logic (spare_reduced11), and revision 74 moved three readers of the
+revision cells. The change touched 30 nets (run 053): 7 nets of the
 function that gain or lose pins (the inverses of s and p, the edge net,
 the CTRL hold net, write data bit 3, the read tap and the address-1
 select), the PPS_FALL flop's output, 9 tie nets of the used spares, 7
@@ -664,5 +667,5 @@ every three touched nets); run 053 measured 30.
 
 The change's layers follow from its touched-net report. Two touched
 nets, the edge net and the tie-low net of revision bit 2, had base wires
-on Metal5, so Metal1 to Metal5 and Via1 to Via4 are redrawn; TopMetal1,
-TopMetal2, their vias and every front-end layer are release 1.4's.
+on Metal5, so Metal1 to Metal5 and Via1 to Via4 were redrawn; TopMetal1,
+TopMetal2, their vias and every front-end layer were release 1.4's.

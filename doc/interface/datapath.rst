@@ -166,6 +166,8 @@ residual macro port               never two requests in one cycle. The clear run
                                   while frozen, in turn. An assertion checks it.
 pair write of the closing sample  written in the cycle after the close, before any window read
 staging write and move read       the write goes first, and the read follows in the next free cycle
+sample in the cycle in which the  staged as the next staged sample, behind those staged while frozen,
+freeze ends                       and moved to its own position. The move starts in the next cycle.
 sample while the move ends        the move does not end in that cycle. The sample is staged and
                                   moved, and direct writes resume at an even position.
 sample with 512 staged            discarded, and not counted by the pointer or the window timer

@@ -233,8 +233,9 @@ hexadecimal. A shadowed register reads back its shadow copy.
 ============ ================ ============ ======== ===================================================
 Address      Name             Access       Reset    Content
 ============ ================ ============ ======== ===================================================
-0x00         CHIP_ID          RO           DA74     release 1.5 (DA73 in release 1.4, DA72 in
-                                                    release 1.3, DA71 in releases 1.0 to 1.2)
+0x00         CHIP_ID          RO           DA75     release 1.6 (DA74 in release 1.5, DA73 in
+                                                    release 1.4, DA72 in release 1.3, DA71 in
+                                                    releases 1.0 to 1.2)
 0x01         CTRL             RW           0000     bit 0 RUN, bit 1 CAPTURE, bit 2 IRQ_EN, bit 3
                                                     PPS_FALL (from release 1.5)
 0x02         STATUS           RO           see text bit 0 window frozen, bit 1 preamble spectrum
