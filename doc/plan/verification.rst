@@ -1001,8 +1001,11 @@ flops on the rst_n port.
 Layer digest of the chip GDS
 ----------------------------
 
-A metal-only change must leave the base layers of release 1.4 as they
-are, and the rebuilt base must be release 1.4 itself. The chip GDS of
+The digest check served release 1.5's metal-only change and runs at
+commit ``9c8dc9e``. Release 1.6 is a new mask set, so its build holds
+neither ``make check-digest`` nor the digest. A metal-only change must
+leave the base layers of release 1.4 as they are, and the rebuilt base
+must be release 1.4 itself. The chip GDS of
 release 1.4 is kept as a per-layer digest (digests/atr_chip_1_4.digest,
 written by scripts/gds_digest.py). For each GDS layer and datatype, it
 holds the count of shapes under the top cell, flattened with every
@@ -1036,15 +1039,15 @@ digests of the partition's GDS and of a test layout that places both
 SRAM macros of the chip in all eight orientations, in arrays and one
 level down were each the same after a complete flattening.
 
-Release 1.5
------------
+PPS polarity
+------------
 
-Release 1.5's testbench, model and release-aware checks are a patch to
-the release 1.4 sources (``eco/tests.patch``), applied with the RTL
-patch to a copy under ``build/eco/src``. The model reads CTRL bit 3 as
+The testbench, model and release-aware checks hold PPS_FALL, which
+release 1.5 applied as a patch (``eco/tests.patch``, at ``9c8dc9e``) and
+release 1.6 holds in its sources. The model reads CTRL bit 3 as
 PPS_FALL, counts the edge ``(s ^ f) & ~(p ^ f)`` of the synchronized
-``pps`` and clamps PPS_LEN at 2^27 - 1; CHIP_ID is DA74 in the model, the
-host queue bench and the four-state check. The ``pps`` run drives an
+``pps`` and clamps PPS_LEN at 2^27 - 1; CHIP_ID is DA75 in the model, the
+host queue bench and the four-state check (DA74 in release 1.5). The ``pps`` run drives an
 active-low pulse (period 20,000 cycles, 2,000 low) and writes PPS_FALL
 four times: 0 to 1 with ``pps`` high after the seconds step, 1 to 0 inside
 the pulse after the step, 0 to 1 inside a pulse (against the host's
@@ -1063,8 +1066,8 @@ and 99) are caught, as are 14 written by hand in the edge expression,
 PPS_FALL's register, reset and read-back and ``pps_last``'s reset.
 
 The bench's pulses never reach the ceiling of 2^27 - 1; the PPS time base
-bench (``check-pps-timebase``, ``tb/atr_pps_tb.sv``) runs the patched time
-base alone at full scale for that: a second of 120,000,000 cycles with a
+bench (``check-pps-timebase``, ``tb/atr_pps_tb.sv``) runs the time base
+alone at full scale for that: a second of 120,000,000 cycles with a
 low pulse of 12,000,000, the host's sequence both ways (first intervals
 of 108,000,000 and 132,000,000 cycles), a write inside the pulse that
 holds the count at 134,217,727, and writes with ``pps`` high and low that
