@@ -531,6 +531,48 @@ def generate(folder, run, partition_run, chip_key="atr_chip/final.def"):
     return "\n".join(out)
 
 
+# ------------------------------------------------------------------
+# Update of a document
+# ------------------------------------------------------------------
+# A chunk in the document runs from its marker through its sentence
+# and, where the new chunk has a table, through that table's third
+# rule. Every chunk of the new text must replace exactly one.
+def chunk_end(lines, start, with_table):
+    index = start + 1
+    while index < len(lines) and not lines[index].strip():
+        index += 1
+    while index < len(lines) and lines[index].strip():
+        index += 1
+    if not with_table:
+        return index
+    rules = 0
+    while index < len(lines):
+        if re.fullmatch(r"=+( +=+)*", lines[index].strip()):
+            rules += 1
+            if rules == 3:
+                return index + 1
+        elif rules == 0 and lines[index].strip():
+            raise Unreadable(f"no table after the sentence of the chunk at line {start + 1}")
+        index += 1
+    raise Unreadable(f"table of the chunk at line {start + 1} does not end")
+
+
+def update(document, text):
+    lines = document.read_text().split("\n")
+    for piece in re.split(r"(?m)^(?=\.\. generated: )", text):
+        if not piece.strip():
+            continue
+        name = re.match(r"\.\. generated: ([a-z-]+), run ", piece).group(1)
+        starts = [index for index, line in enumerate(lines) if re.fullmatch(rf"\.\. generated: {name}, run \S+", line)]
+        if len(starts) != 1:
+            raise Unreadable(f"{document}: {len(starts)} chunks named {name}, wanted 1")
+        new = piece.rstrip("\n").split("\n")
+        with_table = any(re.fullmatch(r"=+( +=+)*", line.strip()) for line in new)
+        end = chunk_end(lines, starts[0], with_table)
+        lines[starts[0]:end] = new
+    document.write_text("\n".join(lines))
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -542,13 +584,17 @@ def main():
     parser.add_argument("partition_run", help="number of the partition's sign-off run, such as 012")
     parser.add_argument("--chip-key", default="atr_chip/final.def",
                         help="the name under which the chip's sign-off report lists its final DEF")
+    parser.add_argument("--update", type=Path, help="replace the chunks of this document instead of printing")
     arguments = parser.parse_args()
     try:
         text = generate(arguments.folder, arguments.run, arguments.partition_run, arguments.chip_key)
-    except (Unreadable, OSError, ValueError, KeyError) as error:
+        if arguments.update:
+            update(arguments.update, text)
+    except (Unreadable, OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL  {error}", file=sys.stderr)
         sys.exit(1)
-    print(text, end="")
+    if not arguments.update:
+        print(text, end="")
 
 
 if __name__ == "__main__":
