@@ -66,11 +66,11 @@
       "+test=lookahead",
       "+test=ahead_lists",
       "+test=ahead_loop",
-      "+test=adc_frame",
+      "+test=adc_frame,starts",
       "+test=settings",
       "+test=pps",
       "+test=fingers",
-      "+test=ties"
+      "+test=ties,thaw"
     ]
   },
   "spec": "doc/plan.rst",

@@ -54,6 +54,176 @@ module atr_tb;
     );
 
     // ------------------------------------------------------------------
+    // Correlator partition at its own ports
+    // ------------------------------------------------------------------
+    // A second atr_corr, beside the chip, whose ports the bench drives
+    // and watches itself, with the memories and stations that the
+    // correlator interface gives. Its clock runs only in the run starts,
+    // so the other runs do not evaluate it. Its reset follows rst_n
+    // unless corr_reset holds it.
+    logic         corr_clock_on = 1'b0;
+    logic         corr_reset    = 1'b0;
+    wire          corr_clk      = clk & corr_clock_on;
+    wire          corr_rst_n    = rst_n & ~corr_reset;
+
+    logic         corr_start   = 1'b0;
+    logic [1:0]   corr_op      = 2'd0;
+    logic [7:0]   corr_doppler = 8'd0;
+    logic [4:0]   corr_shift   = 5'd0;
+    logic [126:0] corr_code    = '0;
+    logic         corr_list    = 1'b0;
+    logic [2:0]   corr_select  = 3'd0;
+    wire          corr_busy;
+    wire          corr_done;
+    wire  [5:0]   corr_exp;
+    wire  [3:0]   corr_count;
+    wire  [10:0]  corr_lag;
+    wire  [4:0]   corr_peak_shift;
+    wire  [15:0]  corr_mag;
+    wire  [5:0]   corr_peak_exp;
+    wire  [3:0]   corr_scan_out;
+
+    wire  [3:0]   corr_bank_rd_en;
+    wire  [35:0]  corr_bank_rd_addr;
+    logic [127:0] corr_bank_rd_data;
+    wire  [3:0]   corr_bank_wr_en;
+    wire  [35:0]  corr_bank_wr_addr;
+    wire  [127:0] corr_bank_wr_data;
+    wire          corr_spec_cs;
+    wire          corr_spec_we;
+    wire  [9:0]   corr_spec_addr;
+    wire  [63:0]  corr_spec_wdata;
+    logic [63:0]  corr_spec_rdata;
+    wire          corr_pre_cs;
+    wire          corr_pre_we;
+    wire  [8:0]   corr_pre_addr;
+    wire  [63:0]  corr_pre_wdata;
+    logic [63:0]  corr_pre_rdata;
+    wire          corr_res_req;
+    wire  [9:0]   corr_res_index;
+    logic         corr_res_valid = 1'b0;
+    logic [63:0]  corr_res_data;
+
+    atr_corr u_corr (
+        .clk          (corr_clk),
+        .rst_n        (corr_rst_n),
+        .scan_en      (1'b0),
+        .test_mode    (1'b0),
+        .scan_in      (4'h0),
+        .scan_out     (corr_scan_out),
+        .bank_rd_en   (corr_bank_rd_en),
+        .bank_rd_addr (corr_bank_rd_addr),
+        .bank_rd_data (corr_bank_rd_data),
+        .bank_wr_en   (corr_bank_wr_en),
+        .bank_wr_addr (corr_bank_wr_addr),
+        .bank_wr_data (corr_bank_wr_data),
+        .spec_cs      (corr_spec_cs),
+        .spec_we      (corr_spec_we),
+        .spec_addr    (corr_spec_addr),
+        .spec_wdata   (corr_spec_wdata),
+        .spec_rdata   (corr_spec_rdata),
+        .pre_cs       (corr_pre_cs),
+        .pre_we       (corr_pre_we),
+        .pre_addr     (corr_pre_addr),
+        .pre_wdata    (corr_pre_wdata),
+        .pre_rdata    (corr_pre_rdata),
+        .res_req      (corr_res_req),
+        .res_index    (corr_res_index),
+        .res_valid    (corr_res_valid),
+        .res_data     (corr_res_data),
+        .ctl_start    (corr_start),
+        .ctl_op       (corr_op),
+        .ctl_doppler  (corr_doppler),
+        .ctl_shift    (corr_shift),
+        .ctl_code     (corr_code),
+        .ctl_busy     (corr_busy),
+        .ctl_done     (corr_done),
+        .ctl_exp      (corr_exp),
+        .pk_list      (corr_list),
+        .pk_sel       (corr_select),
+        .pk_count     (corr_count),
+        .pk_lag       (corr_lag),
+        .pk_shift     (corr_peak_shift),
+        .pk_mag       (corr_mag),
+        .pk_exp       (corr_peak_exp)
+    );
+
+    // Banks: read data in the cycle after the address, write at the end
+    // of the cycle
+    logic [31:0] corr_bank[4][512];
+
+    always @(posedge corr_clk) begin
+        for (int bank = 0; bank < 4; bank++) begin
+            if (corr_bank_rd_en[bank])
+                corr_bank_rd_data[32 * bank +: 32] <= corr_bank[bank][corr_bank_rd_addr[9 * bank +: 9]];
+            if (corr_bank_wr_en[bank])
+                corr_bank[bank][corr_bank_wr_addr[9 * bank +: 9]] <= corr_bank_wr_data[32 * bank +: 32];
+        end
+    end
+
+    // Spectrum buffer and u_pre0 behind a station and a capture
+    // register, so that read data reaches the partition's input register
+    // four cycles after its address leaves the partition
+    logic [63:0] corr_spec[1024];
+    logic [63:0] corr_pre[512];
+    logic        spec_station_cs;
+    logic        spec_station_we;
+    logic [9:0]  spec_station_addr;
+    logic [63:0] spec_station_wdata;
+    logic [63:0] spec_read;
+    logic        pre_station_cs;
+    logic        pre_station_we;
+    logic [8:0]  pre_station_addr;
+    logic [63:0] pre_station_wdata;
+    logic [63:0] pre_read;
+
+    always @(posedge corr_clk or negedge corr_rst_n) begin
+        if (!corr_rst_n) begin
+            spec_station_cs <= 1'b0;
+            pre_station_cs  <= 1'b0;
+        end else begin
+            spec_station_cs <= corr_spec_cs;
+            pre_station_cs  <= corr_pre_cs;
+        end
+    end
+
+    always @(posedge corr_clk) begin
+        spec_station_we    <= corr_spec_we;
+        spec_station_addr  <= corr_spec_addr;
+        spec_station_wdata <= corr_spec_wdata;
+        pre_station_we     <= corr_pre_we;
+        pre_station_addr   <= corr_pre_addr;
+        pre_station_wdata  <= corr_pre_wdata;
+        if (spec_station_cs && spec_station_we)
+            corr_spec[spec_station_addr] <= spec_station_wdata;
+        else if (spec_station_cs)
+            spec_read <= corr_spec[spec_station_addr];
+        if (pre_station_cs && pre_station_we)
+            corr_pre[pre_station_addr] <= pre_station_wdata;
+        else if (pre_station_cs)
+            pre_read <= corr_pre[pre_station_addr];
+        corr_spec_rdata <= spec_read;
+        corr_pre_rdata  <= pre_read;
+    end
+
+    // Window stream, answered three cycles after each request
+    cplx_t       corr_window[WINDOW];
+    logic [1:0]  res_answer = 2'b00;
+    logic [9:0]  res_asked[2];
+
+    function automatic logic [31:0] pack_sample(cplx_t value);
+        return {value.re[15:0], value.im[15:0]};
+    endfunction
+
+    always @(posedge corr_clk) begin
+        res_answer   <= {res_answer[0], corr_res_req};
+        res_asked[0] <= corr_res_index;
+        res_asked[1] <= res_asked[0];
+        corr_res_valid <= res_answer[1];
+        corr_res_data  <= {pack_sample(corr_window[res_asked[1] + 1024]), pack_sample(corr_window[res_asked[1]])};
+    end
+
+    // ------------------------------------------------------------------
     // Run settings
     // ------------------------------------------------------------------
     localparam real PERIOD_NS = 8.333;
@@ -336,6 +506,7 @@ module atr_tb;
     int     sampled_mask;
     longint sampled_cycle;
     longint frame_sample_cycle;
+    longint frame_write_cycle;
 
     task automatic sample_word(int address);
         repeat (3) @(posedge clk);
@@ -415,6 +586,7 @@ module atr_tb;
                 if (bit_index == 0) begin
                     if (write && frame_live && resets == frame_resets)
                         model.schedule_write(cycle + 3, word_address, request_data[word_index] & 16'hFFFF);
+                    frame_write_cycle = cycle + 3;
                     fork
                         sample_word((word_address + 1) % 128);
                     join_none
@@ -485,6 +657,16 @@ module atr_tb;
         read_status(status);
         if (frame_sample_cycle != target)
             fail($sformatf("STATUS sampled at edge %0d, meant for %0d", frame_sample_cycle, target));
+    endtask
+
+    // Write that the chip takes at edge target. A frame started at a
+    // falling edge takes its word 287 edges later.
+    task automatic write_at(int address, int data, longint target);
+        while (cycle < target - 287)
+            @(negedge clk);
+        spi_write(address, data);
+        if (frame_write_cycle != target)
+            fail($sformatf("register %02h written at edge %0d, meant for %0d", address, frame_write_cycle, target));
     endtask
 
     task automatic wait_ready();
@@ -1752,6 +1934,444 @@ module atr_tb;
     endtask
 
 
+    // ------------------------------------------------------------------
+    // thaw: samples in the cycle in which the window thaws
+    // ------------------------------------------------------------------
+    // Every searched window holds one tag on hydrophone 0, and is searched
+    // with SHIFTS 1 and PASSES 1, so that each loop takes the same cycles.
+    // During a loop the samples are decimated, until the capture setting
+    // delivers one every 40 cycles for the last 7,000 cycles and on until
+    // the next close. Frames of 41 cycles set their phase, so that in the
+    // loops of closes 3, 4 and 5 one sample arrives one cycle before, in
+    // and one cycle after the first cycle in which the window is no
+    // longer frozen. The burst of the window two closes later starts 60
+    // samples after each of these closes, so its preamble spans the
+    // samples staged around the thaw, and its record shows each of them.
+    //
+    // The loop's cycles and the latencies between the freeze, STATUS and
+    // the model's sample edges are those of the RTL, which the
+    // specification leaves open. A STATUS read at the edge before the
+    // thaw and one at the thaw judge them, so the run fails with its own
+    // message where they change.
+    localparam int THAW_AFTER_CLOSE = 58399;
+
+    task automatic thaw_loop(int offset, int guard_offset, int close_index);
+        longint thaw;
+        longint target;
+        longint first_slow;
+        longint accepted_before;
+        int     frames;
+        int     status;
+
+        while (!model.loop_active)
+            @(negedge clk);
+        thaw   = model.close_sample_cycle + THAW_AFTER_CLOSE;
+        target = thaw + offset;
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_EN);
+
+        // Frames of 41 cycles until the capture samples fall on target
+        spi_write(REG_CONV_PERIOD, 41);
+        while (!(model.frame_count == 0 && model.frame_period == 41))
+            @(negedge clk);
+        first_slow = cycle;
+        frames = int'((target - first_slow - 37 - CAPTURE_DELAY) % 40);
+        if (frames < 8)
+            frames += 40;
+        write_at(REG_CONV_PERIOD, 40, first_slow + 41 * (frames - 1) + 20);
+
+        while (cycle < thaw - 7300)
+            @(negedge clk);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_CAPTURE | CTRL_IRQ_EN);
+
+        fork
+            begin
+                while (cycle < target - 1)
+                    @(negedge clk);
+                accepted_before = model.accepted;
+                @(negedge clk);
+                if (model.accepted != accepted_before + 1 || cycle != target)
+                    fail($sformatf("close %0d: no sample at edge %0d, %0d cycles from the thaw", close_index, target,
+                                   offset));
+            end
+            begin
+                read_status_at(thaw + guard_offset, status);
+                if ((status & 1) != (guard_offset < 0 ? 1 : 0))
+                    fail($sformatf("close %0d: STATUS bit 0 is %0d at edge %0d, %0d from the close, where the thaw is %0d from the close",
+                                   close_index, status & 1, thaw + guard_offset,
+                                   thaw + guard_offset - model.close_sample_cycle, THAW_AFTER_CLOSE));
+            end
+        join
+        case_line("thaw", close_index, $sformatf("sample %0d cycles from the thaw", offset));
+        if (model.loop_active)
+            wait_loop_end(1000);
+    endtask
+
+    // A loop without a case, and the capture setting again once it ends
+    task automatic plain_loop();
+        while (!model.loop_active)
+            @(negedge clk);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_EN);
+        wait_loop_end(3000);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_CAPTURE | CTRL_IRQ_EN);
+    endtask
+
+    task automatic run_thaw();
+        int ids[$];
+        int offsets[3] = '{-1, 0, 1};
+
+        scene.clear();
+        scene.noise = 150.0;
+        raw_scale   = 0.2;
+        void'(scene.add(0, 16'h3A03, window_start(3) + 100, 0.0, 2.0, 3000.0, 0.4));
+        void'(scene.add(0, 16'h4A04, window_start(4) + 560, 0.0, 2.0, 3000.0, 1.3));
+        for (int k = 0; k < 3; k++)
+            void'(scene.add(0, 16'hB003 + k, HOP * (3 + k) + 60, 0.0, 2.0, 3000.0, 0.8 * k));
+
+        reset_chip();
+        wait_ready();
+        configure(10000, 15, 1, 1, '{2});
+        spi_write(REG_CONV_PERIOD, 40);
+        spi_write(REG_CTRL, CTRL_RUN | CTRL_CAPTURE | CTRL_IRQ_EN);
+
+        // Closes 3 to 5 with a sample at the thaw, 6 and 7 for the records
+        // of the last two
+        for (int k = 0; k < 3; k++)
+            thaw_loop(offsets[k], (k == 0) ? -1 : 0, 3 + k);
+        plain_loop();
+        plain_loop();
+
+        read_records(5, ids);
+        expect_id(ids, 16'h3A03, 1, "tag of close 3");
+        expect_id(ids, 16'h4A04, 1, "tag of close 4");
+        for (int k = 0; k < 3; k++) begin
+            int found = 0;
+            foreach (ids[e])
+                if (ids[e] == 16'hB003 + k && record_hydro[e] == 0 && record_lag[e] == 508)
+                    found++;
+            if (found != 1)
+                fail($sformatf("burst 60 samples after close %0d: %0d records %04h at lag 508 of close %0d, expected 1",
+                               3 + k, found, 16'hB003 + k, 5 + k));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // starts: partition starts in the last busy cycle and at ctl_done
+    // ------------------------------------------------------------------
+    // The bench's own atr_corr runs four operations back to back, each
+    // started in the ctl_done cycle of the one before, with a start of
+    // another operation in the cycle before it, the last cycle of
+    // ctl_busy. That start must be ignored after a preamble, a forward
+    // and a shift operation alike. Each operation is judged by its
+    // ctl_busy and ctl_done cycles, the memories and the window stream
+    // it uses, its exponent, and at the end by both peak lists and the
+    // spectrum and u_pre0 words against the model's correlator.
+    localparam int OP_FORWARD  = 0;
+    localparam int OP_PREAMBLE = 1;
+    localparam int OP_SHIFT    = 2;
+
+    // Cycles from ctl_start to ctl_done at one butterfly lane, with the
+    // bench's window latency of 3 and an empty peak list before a shift
+    function automatic int operation_cycles(int op);
+        case (op)
+            OP_FORWARD:  return 11356 + 3;
+            OP_PREAMBLE: return PREAMBLE_OPERATION;
+            default:     return 12384;
+        endcase
+    endfunction
+
+    function automatic string operation_name(int op);
+        case (op)
+            OP_FORWARD:  return "forward";
+            OP_PREAMBLE: return "preamble";
+            OP_SHIFT:    return "shift";
+            default:     return "reserved";
+        endcase
+    endfunction
+
+    // Operations as the ports show them, from one ctl_done to the next
+    typedef struct {
+        longint rise;
+        longint done;
+        int     requests;
+        int     requests_out_of_order;
+        int     spec_reads;
+        int     spec_writes;
+        int     pre_reads;
+        int     pre_writes;
+        int     exponent;
+    } operation_seen_t;
+
+    operation_seen_t operations_seen[$];
+    operation_seen_t operation_now   = '{default: 0};
+    bit              busy_before     = 1'b0;
+    longint          request_before  = -1;
+
+    always @(negedge clk) begin
+        if (corr_clock_on && corr_rst_n) begin
+            if (corr_busy && !busy_before)
+                operation_now.rise = cycle;
+            if (corr_res_req) begin
+                if (corr_res_index != operation_now.requests % 1024
+                    || (operation_now.requests > 0 && request_before != cycle - 1))
+                    operation_now.requests_out_of_order++;
+                operation_now.requests++;
+                request_before = cycle;
+            end
+            if (corr_spec_cs && corr_spec_we)
+                operation_now.spec_writes++;
+            if (corr_spec_cs && !corr_spec_we)
+                operation_now.spec_reads++;
+            if (corr_pre_cs && corr_pre_we)
+                operation_now.pre_writes++;
+            if (corr_pre_cs && !corr_pre_we)
+                operation_now.pre_reads++;
+            if (corr_done && corr_busy)
+                fail("partition: ctl_done while ctl_busy is high");
+            if (!corr_busy && busy_before && !corr_done)
+                fail("partition: ctl_busy fell without ctl_done");
+            if (corr_done) begin
+                operation_now.done     = cycle;
+                operation_now.exponent = corr_exp;
+                operations_seen.push_back(operation_now);
+                operation_now = '{default: 0};
+            end
+            busy_before = corr_busy;
+        end
+    end
+
+    // Pulses on ctl_start in consecutive cycles from cycle first, one
+    // operation each
+    task automatic start_pulses(longint first, int ops[$], int doppler = 0, int shift = 0);
+        while (cycle < first)
+            @(negedge clk);
+        if (cycle != first)
+            fail($sformatf("partition start meant for cycle %0d", first));
+        foreach (ops[k]) begin
+            corr_start   = 1'b1;
+            corr_op      = 2'(ops[k]);
+            corr_doppler = 8'(doppler);
+            corr_shift   = 5'(shift);
+            @(negedge clk);
+        end
+        corr_start = 1'b0;
+    endtask
+
+    function automatic void expect_operation(int index, int op, longint start, int exponent);
+        operation_seen_t seen;
+        string           name;
+        bit              uses_window;
+        bit              reads_buffers;
+
+        name = $sformatf("partition operation %0d, %s started in cycle %0d", index, operation_name(op), start);
+        if (index >= operations_seen.size()) begin
+            if (index == operations_seen.size() && operation_now.rise > start)
+                fail($sformatf("%s: ctl_busy rose in cycle %0d, expected %0d, and no ctl_done by cycle %0d", name,
+                               operation_now.rise, start + 2, cycle));
+            else
+                fail($sformatf("%s: no ctl_done by cycle %0d", name, cycle));
+            return;
+        end
+        seen = operations_seen[index];
+        if (seen.rise != start + 2)
+            fail($sformatf("%s: ctl_busy rose in cycle %0d, expected %0d", name, seen.rise, start + 2));
+        if (seen.done != start + operation_cycles(op))
+            fail($sformatf("%s: ctl_done in cycle %0d, expected %0d", name, seen.done, start + operation_cycles(op)));
+        uses_window   = op == OP_FORWARD;
+        reads_buffers = op == OP_SHIFT;
+        if (seen.requests != (uses_window ? 1024 : 0) || seen.requests_out_of_order != 0)
+            fail($sformatf("%s: %0d window requests, %0d out of order, expected %0d in order", name, seen.requests,
+                           seen.requests_out_of_order, uses_window ? 1024 : 0));
+        if ((seen.spec_reads != 0) != reads_buffers || (seen.pre_reads != 0) != reads_buffers)
+            fail($sformatf("%s: %0d spectrum and %0d preamble reads", name, seen.spec_reads, seen.pre_reads));
+        if (seen.spec_writes != (op == OP_FORWARD ? 1024 : 0) || seen.pre_writes != (op == OP_PREAMBLE ? 512 : 0))
+            fail($sformatf("%s: %0d spectrum and %0d preamble writes", name, seen.spec_writes, seen.pre_writes));
+        if (seen.exponent != exponent)
+            fail($sformatf("%s: ctl_exp %0d, expected %0d", name, seen.exponent, exponent));
+        note($sformatf("%s: busy from cycle %0d, done in cycle %0d, %0d requests, spectrum %0d/%0d and preamble %0d/%0d reads/writes, exponent %0d",
+                       name, seen.rise, seen.done, seen.requests, seen.spec_reads, seen.spec_writes, seen.pre_reads,
+                       seen.pre_writes, seen.exponent));
+    endfunction
+
+    // Every entry of one peak list against the model's
+    task automatic expect_list(atr_correlator expected, int list, string when);
+        @(negedge clk);
+        corr_list   = list[0];
+        corr_select = 3'd0;
+        repeat (3) @(negedge clk);
+        if (corr_count != expected.peak_count[list] || corr_peak_exp != expected.peak_exp)
+            fail($sformatf("partition list %0d %s: %0d entries at exponent %0d, expected %0d at %0d", list, when,
+                           corr_count, corr_peak_exp, expected.peak_count[list], expected.peak_exp));
+        for (int entry = 0; entry < expected.peak_count[list]; entry++) begin
+            corr_select = 3'(entry);
+            repeat (3) @(negedge clk);
+            if (corr_lag != expected.peak_lag[list][entry] || corr_mag != expected.peak_mag[list][entry]
+                || corr_peak_shift != expected.peak_shift[list][entry])
+                fail($sformatf("partition list %0d %s, entry %0d: lag %0d mag %0d shift %0d, expected %0d %0d %0d",
+                               list, when, entry, corr_lag, corr_mag, corr_peak_shift,
+                               expected.peak_lag[list][entry], expected.peak_mag[list][entry],
+                               expected.peak_shift[list][entry]));
+        end
+    endtask
+
+    // Spectrum words {X[k + 1024], X[k]}, and u_pre0 words as the
+    // correlator chapter packs them
+    function automatic void expect_buffers(atr_correlator expected);
+        int wrong_spec = 0;
+        int wrong_pre  = 0;
+        for (int k = 0; k < 1024; k++)
+            if (corr_spec[k] !== {pack_sample(expected.spectrum[k + 1024]), pack_sample(expected.spectrum[k])})
+                wrong_spec++;
+        for (int j = 0; j < 512; j++) begin
+            logic [63:0] word;
+            if (j == 0)
+                word = {expected.preamble[0].re[15:0], expected.preamble[1024].re[15:0],
+                        pack_sample(expected.preamble[512])};
+            else
+                word = {pack_sample(expected.preamble[1024 - j]), pack_sample(expected.preamble[j])};
+            if (corr_pre[j] !== word)
+                wrong_pre++;
+        end
+        if (wrong_spec != 0 || wrong_pre != 0)
+            fail($sformatf("partition buffers: %0d spectrum and %0d u_pre0 words differ from the model", wrong_spec,
+                           wrong_pre));
+    endfunction
+
+    task automatic run_starts();
+        atr_correlator expected = new();
+        logic [126:0]  first_code;
+        logic [126:0]  second_code;
+        longint        start[4];
+        int            exponent[4];
+        int            doppler = -3;
+        int            shift   = 5;
+
+        // Window of a tag at lag 300 and Doppler -3, in noise
+        scene.clear();
+        scene.noise = 150.0;
+        void'(scene.add(0, 16'h5A5A, 300, 0.0, real'(doppler), 3000.0, 0.7));
+        for (int n = 0; n < WINDOW; n++) begin
+            real re;
+            real im;
+            scene.baseband(0, n, re, im);
+            corr_window[n].re = int'(re);
+            corr_window[n].im = int'(im);
+        end
+        first_code  = default_pre_code();
+        second_code = ~first_code;
+
+        // The chip stays idle with CTRL 0. The partition is reset alone.
+        reset_chip();
+        corr_code     = first_code;
+        corr_clock_on = 1'b1;
+        corr_reset    = 1'b1;
+        repeat (4) @(negedge clk);
+        corr_reset = 1'b0;
+        repeat (4) @(negedge clk);
+
+        // Preamble, then forward, shift and preamble, each started in the
+        // ctl_done cycle of the one before, after a start of another
+        // operation in the cycle before it
+        start[0] = cycle + 2;
+        start_pulses(start[0], '{OP_PREAMBLE});
+        expected.load_preamble(first_code);
+        exponent[0] = expected.preamble_exp;
+
+        start[1] = start[0] + operation_cycles(OP_PREAMBLE);
+        start_pulses(start[1] - 1, '{OP_SHIFT, OP_FORWARD}, doppler, shift);
+        expect_operation(0, OP_PREAMBLE, start[0], exponent[0]);
+        expected.forward(corr_window);
+        exponent[1] = expected.spectrum_exp;
+
+        start[2] = start[1] + operation_cycles(OP_FORWARD);
+        start_pulses(start[2] - 1, '{OP_PREAMBLE, OP_SHIFT}, doppler, shift);
+        expect_operation(1, OP_FORWARD, start[1], exponent[1]);
+
+        // The forward operation emptied both lists, and the shift
+        // operation changes them only from its inverse stage 10.
+        repeat (8) @(negedge clk);
+        expect_list(expected, LIST_ACCEPTED, "before the shift operation");
+        expect_list(expected, LIST_AHEAD, "before the shift operation");
+        expected.shift(doppler, shift);
+        exponent[2] = expected.current_exp;
+
+        start[3] = start[2] + operation_cycles(OP_SHIFT);
+        fork
+            start_pulses(start[3] - 1, '{OP_FORWARD, OP_PREAMBLE});
+            begin
+                while (cycle < start[3])
+                    @(negedge clk);
+                corr_code = second_code;
+            end
+        join
+        expected.load_preamble(second_code);
+        exponent[3] = expected.preamble_exp;
+
+        while (operations_seen.size() < 4 && cycle < start[3] + operation_cycles(OP_SHIFT) + 100)
+            @(negedge clk);
+        repeat (10) @(negedge clk);
+        expect_operation(2, OP_SHIFT, start[2], exponent[2]);
+        expect_operation(3, OP_PREAMBLE, start[3], exponent[3]);
+        if (operations_seen.size() != 4)
+            fail($sformatf("partition: %0d operations ran, expected 4", operations_seen.size()));
+
+        // The preamble operation keeps the lists and the spectrum.
+        expect_list(expected, LIST_ACCEPTED, "at the end");
+        expect_list(expected, LIST_AHEAD, "at the end");
+        expect_buffers(expected);
+        corr_clock_on = 1'b0;
+    endtask
+
+
+    // A run may name several runs, separated by commas, which then
+    // follow one another in one simulation, each from its own reset.
+    function automatic void split_names(string text, output string names[$]);
+        int first = 0;
+        names = {};
+        for (int k = 0; k <= text.len(); k++) begin
+            if (k == text.len() || text[k] == ",") begin
+                names.push_back(text.substr(first, k - 1));
+                first = k + 1;
+            end
+        end
+    endfunction
+
+    // Stimulus settings of a run that follows another, as at time 0. The
+    // chip enters reset away from the falling edge at which the pins are
+    // judged, as the model resets at once.
+    task automatic fresh_run();
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        scene.clear();
+        scene.noise = 0.0;
+        raw_scale   = 1.0;
+        frame_index = 0;
+        spike[0].delete();
+        spike[1].delete();
+        quarter_checks = 1'b0;
+    endtask
+
+    task automatic run_one(string name);
+        case (name)
+            "workload":    run_workload();
+            "reset":       run_reset();
+            "late_pass":   run_late_pass();
+            "lags":        run_lags();
+            "lookahead":   run_lookahead();
+            "ahead_lists": run_ahead_lists();
+            "ahead_loop":  run_ahead_loop();
+            "adc_frame":   run_adc_frame();
+            "settings":    run_settings();
+            "pps":         run_pps();
+            "fingers":     run_fingers();
+            "ties":        run_ties();
+            "starts":      run_starts();
+            "thaw":        run_thaw();
+            default:       fail($sformatf("unknown run %s", name));
+        endcase
+    endtask
+
+
     // Power-up reset. Registers behind a closed clock gate take their
     // asynchronous reset only from a falling edge of the synchronized
     // reset, and the synchronizer may start at 0, so rst_n falls before
@@ -1769,24 +2389,18 @@ module atr_tb;
     endtask
 
     initial begin
+        string names[$];
         $timeformat(-9, 1, " ns", 12);
         power_up();
         note($sformatf("run %s, period %.3f ns", test, period_ns));
-        case (test)
-            "workload":    run_workload();
-            "reset":       run_reset();
-            "late_pass":   run_late_pass();
-            "lags":        run_lags();
-            "lookahead":   run_lookahead();
-            "ahead_lists": run_ahead_lists();
-            "ahead_loop":  run_ahead_loop();
-            "adc_frame":   run_adc_frame();
-            "settings":    run_settings();
-            "pps":         run_pps();
-            "fingers":     run_fingers();
-            "ties":        run_ties();
-            default:       fail($sformatf("unknown run %s", test));
-        endcase
+        split_names(test, names);
+        foreach (names[k]) begin
+            if (k > 0) begin
+                note($sformatf("run %s", names[k]));
+                fresh_run();
+            end
+            run_one(names[k]);
+        end
         repeat (10) @(negedge clk);
         note($sformatf("run %s ends after %0d cycles", test, cycle));
         if (model.errors > 0 && errors == 0)
