@@ -11,7 +11,11 @@ specification. The testbench drives ``atr_chip`` (instance ``dut``)
 through its ports only, feeds the model the same ADC samples and register
 writes, and compares every ADC strobe, every SPI bit, ``irq`` and every
 record field with the model. It uses no DPI, writes no files and overrides
-no parameters.
+no parameters. Beside the chip it holds a second correlator partition
+(instance ``u_corr``), whose ports it drives and judges itself, because
+the chip's acquisition sequencer never gives the partition the requests
+that the run ``starts`` needs and the bench may name nothing inside
+``dut``.
 
 Testbench
 ---------
@@ -30,6 +34,10 @@ signal generator   tag bursts, noise and wide-band samples for the front ends
 timeline           steps the model at every active ``clk`` edge
 pin checks         ADC outputs, ``irq`` and ``spi_miso`` in every cycle
 watchdog           ends a run after 4,000,000 cycles (``+timeout_cycles``)
+partition          ``atr_corr`` at its own ports, with banks, spectrum buffer and
+                   ``u_pre0`` behind a station and a capture register, and a window
+                   stream that answers three cycles after each request. Its clock runs
+                   only in the run ``starts``, and its reset follows ``rst_n``.
 ================== =====================================================================
 
 A converter puts its sample on ``adc_d`` 30 ns after the falling edge of
@@ -62,7 +70,12 @@ start a multiple of 62 samples apart.
 
 Each run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
 count of errors. ``+test=NAME`` selects the run, ``+seed=N`` the random
-bus data and noise, and ``+verbose`` prints the model's passes.
+bus data and noise, and ``+verbose`` prints the model's passes. Several
+runs separated by commas (``+test=ties,thaw``) follow one another in one
+simulation, each from its own reset and with the stimulus settings of
+time 0. The sign-off bench check takes twelve entries at most, so the
+fourteen runs stand in twelve entries, with ``starts`` after
+``adc_frame`` and ``thaw`` after ``ties``.
 
 The noise, the wide-band samples and the bus data come from the signal
 generator's own hash of the seed, a stream number and the sample, frame or
@@ -270,6 +283,31 @@ ties         One window searched at Doppler 0, 0 and 40 with THRESHOLD 0 and   n
              in that order, and lag 5 of the third shift then ties them. The
              list must hold lags 0, 1, 3, 5, 6, 10, 14 and 2, and the record
              fingers 0, 1 and 5. The run fails on release 1.1.
+thaw         Closes 3 to 7 searched at Doppler 2 with SHIFTS 1 and PASSES 1,   none
+             one tag on hydrophone 0 in each window, so every loop takes the
+             same cycles. Samples are decimated during a loop, and from 7,000
+             cycles before its end arrive every 40 cycles at the capture
+             setting, their phase set by frames of 41 cycles. In the loops of
+             closes 3, 4 and 5 one sample arrives one cycle before, in, and
+             one cycle after the first cycle in which the window is no longer
+             frozen, the 224th sample staged. A STATUS read at the edge before
+             that cycle (close 3) and at it (close 4) must show bit 0 set and
+             clear. A burst starting 60 samples after each of these closes is
+             recorded at lag 508 two closes later, its preamble over the
+             samples staged around the thaw, and every record is judged
+             against the model.
+starts       The partition ``u_corr`` beside the chip runs a preamble, a       none
+             forward, a shift and a second preamble operation, each started in
+             the ``ctl_done`` cycle of the one before. In the cycle before
+             each start, the last cycle of ``ctl_busy``, a start of another
+             operation is given (shift, preamble, forward), which must be
+             ignored. Each operation is judged by the cycles of ``ctl_busy``
+             and ``ctl_done`` (11,357, 11,359 and 12,384 cycles from the
+             start), its window requests (1,024 in order for a forward
+             operation only), its spectrum and ``u_pre0`` reads and writes and
+             its ``ctl_exp``. Both peak lists are read after the forward
+             operation and at the end, and the spectrum and ``u_pre0`` words
+             are compared with the model's correlator.
 ============ ================================================================= ========
 
 The window of hydrophone 1 in ``ties`` was chosen with the model, which
@@ -416,6 +454,14 @@ would give a different result.
   has ended.
 * No front end output falls within 520 cycles of the first active edge, so
   the end of the clear is not judged.
+* In the run ``thaw`` the window of each loop thaws 58,399 cycles after
+  the edge of the closing sample, the cycles of the RTL's loop of one
+  accepted pass with two fingers and one missed pass. STATUS bit 0 read at
+  an edge shows the freeze of the cycle that follows it, and a sample that
+  the model accepts at an edge is delivered in that cycle. The
+  specification fixes none of these, so the run reads STATUS at the edge
+  before the thaw and at the thaw, and fails with its own message where
+  they move.
 
 Results
 -------
@@ -464,6 +510,50 @@ against 0.9 to 1.1 s before. The sign-off bench check reported 42.7 s
 (partition) and 43.1 s (chip) for all twelve runs at ``04f05a1``, and
 35.2 s and 33.5 s at ``4856fb7`` at a load of 17 to 20, so the added
 cycles do not show above the spread of that figure.
+
+The runs ``thaw`` and ``starts`` were added on the RTL of ``006dd14`` and
+run against it and against the RTL of its parent ``69ff9a7``, in both
+simulators. Their cycles and results are given in the following table.
+The times are the CPU seconds of a Verilator build of the bench run
+alone, and the wall time of ``make sim-atr_chip``.
+
+====== ======= ========= =========== ============================================
+Run    Cycles  Verilator Four-state  Result
+====== ======= ========= =========== ============================================
+thaw   519,287 2.1 s     28 s        pass on ``006dd14``, fails on ``69ff9a7``
+starts 46,552  0.45 s    4 s         pass on ``006dd14``, fails on ``69ff9a7``
+====== ======= ========= =========== ============================================
+
+On ``69ff9a7`` the run ``thaw`` fails first at REC9 of the record of close
+5 and then at REC9 of close 6, as below. Both windows hold the samples
+staged around the thaw of close 4, the case with a sample in the thaw
+cycle. The record of close 7, whose burst spans the case one cycle after
+the thaw, is as the model gives it. The run ``starts`` fails on
+``69ff9a7`` with the lines below, a shift operation running where the
+forward operation was started. With
+the partition's synthesized netlist in place of its RTL (both instances,
+four-state simulator) ``starts`` and ``thaw`` pass on ``006dd14`` and
+``starts`` fails on ``69ff9a7`` in the same way.
+
+.. code-block:: text
+
+   ERROR register 49 read 2a4d, expected 2a4a (mask ffff)
+   ERROR register 49 read 318b, expected 32ed (mask ffff)
+   ERROR partition operation 1, forward started in cycle 11387: ctl_busy rose
+         in cycle 11388, expected 11389, and no ctl_done by cycle 22747
+   ERROR partition operation 2, shift started in cycle 22746: ctl_busy rose
+         in cycle 35131, expected 22748
+
+The sign-off bench check of ``006dd14`` with both runs in its twelve
+entries passed at both levels, and failed at both levels on ``69ff9a7``
+in the entries ``adc_frame,starts`` and ``ties,thaw`` alone. The entry
+``ties,thaw`` takes 769,476 cycles and ``adc_frame,starts`` 62,318. Run
+one after the other at a load of 1 to 3, four runs at a time, the check
+took 38.4 s for the partition and 43.1 s for the chip without the two
+runs, and 42.1 s and 43.2 s with them. The two entries took 0.5 s and
+3.7 to 5.5 s of it, against 0.15 s and 1.3 to 1.7 s for ``adc_frame``
+and ``ties`` alone, so the runs add about 3 to 4 s and the check stands
+above the 40 s guideline.
 
 Nearly all of the time is the chip's own evaluation, about 31,000
 instructions a cycle (callgrind, first 40,000 cycles of run ``ties``). The
@@ -1126,6 +1216,19 @@ The following weaknesses were found and stay open.
   cut bit meets the tag's bit 15 at a 17-chip offset, where its chips sum
   to 2, and one of 128 phase pairs tried makes the missing subtraction
   flip the bit.
+* The run ``thaw`` judges the residual buffer at the pins only, through
+  the records of the windows whose bursts span the samples staged around
+  each thaw. A wrong position changes a record only where it lies in a
+  burst's preamble or where it moves the rounding of the transforms, and
+  no run compares every buffer position with the model. Its cases hold
+  for the loop of 58,399 cycles that its windows give, which depends on
+  the fingers chosen there (a window with fingers 508 and 507 takes
+  58,559), so a change of the RTL's loop, of the model or of the noise
+  makes it fail at its STATUS reads rather than pass without its cases.
+* The run ``starts`` judges the partition at its own ports in a second
+  instance. The chip's own partition is judged through the pins only, as
+  before, since its acquisition sequencer never starts an operation while
+  ``ctl_busy`` is high.
 * The twelve runs take 29.6 s of simulation for the chip and 30.4 s for
   the partition with no other run going (release 1.4, run 051), within
   the 40 s guideline of the sign-off bench check, and up to 51 s beside
