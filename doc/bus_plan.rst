@@ -130,44 +130,42 @@ functional mode. It reports the worst setup slack of every stage, its
 repeaters and the length of its chip-level wires on each layer.
 
 The worst routed stage slack of each bus is given in the following
-table, from run 046 (commit ``2c351f4``), the layout of release 1.3. Its
-buses are routed as in release 1.2, whose run 045 gave the same slacks.
-The layers are those of the chip-level nets on the worst paths to the 64
-worst endpoints of each stage, longest first.
+table, from run 054, the layout of release 1.6. The layers are those of
+the chip-level nets on the worst paths to the 64 worst endpoints of each
+stage, longest first.
 
 ========== ================= ======================================== =========
 Bus        Worst stage slack  Layers used                              Run
 ========== ================= ======================================== =========
-bank       +0.505 ns          Metal2, Metal3, Metal4                   046
-spectrum   +1.011 ns          Metal2, Metal3, Metal4                   046
-preamble   +1.076 ns          Metal2, Metal3, Metal4                   046
-residual   +0.688 ns          Metal2, Metal3, Metal4, Metal5           046
+bank       +0.270 ns          Metal2, Metal3, Metal4                   054
+spectrum   +0.615 ns          Metal2, Metal3, Metal4, Metal5           054
+preamble   +0.910 ns          Metal2, Metal3, Metal4, Metal5           054
+residual   +0.636 ns          Metal2, Metal3, Metal4, Metal5           054
 ========== ================= ======================================== =========
 
-The stage slacks per bus are given in the following table, with the
-repeaters that the flow's repair placed on those paths.
+The stage slacks per bus in run 054 are given in the following table,
+with the repeaters that the flow's repair placed on those paths.
 
 ========== ======================== ========= =========
 Bus        Stage                    Slack     Repeaters
 ========== ======================== ========= =========
-bank       read address and write   +4.245 ns 2
-bank       read data to atr_corr    +0.505 ns 66
-spectrum   atr_corr to station      +4.673 ns 24
-spectrum   station to macros        +4.713 ns 226
-spectrum   macros to capture        +1.011 ns 64
-spectrum   capture to atr_corr      +2.524 ns 83
-preamble   atr_corr to station      +3.888 ns 64
-preamble   station to macro         +5.219 ns 180
-preamble   macro to capture         +1.076 ns 64
-preamble   capture to atr_corr      +4.836 ns 64
-residual   request from atr_corr    +1.023 ns 6
-residual   control to macros        +5.893 ns 199
-residual   macros to capture        +0.688 ns 68
-residual   capture to atr_corr      +1.723 ns 82
+bank       read address and write   +3.492 ns 1
+bank       read data to atr_corr    +0.270 ns 39
+spectrum   atr_corr to station      +4.600 ns 14
+spectrum   station to macros        +5.177 ns 232
+spectrum   macros to capture        +0.615 ns 64
+spectrum   capture to atr_corr      +2.837 ns 98
+preamble   atr_corr to station      +4.193 ns 61
+preamble   station to macro         +4.286 ns 175
+preamble   macro to capture         +0.910 ns 64
+preamble   capture to atr_corr      +4.728 ns 65
+residual   request from atr_corr    +1.562 ns 3
+residual   control to macros        +4.999 ns 180
+residual   macros to capture        +0.636 ns 64
+residual   capture to atr_corr      +1.398 ns 88
 ========== ======================== ========= =========
 
-The bank read data crosses the 40 um channels to atr_corr with the
-repeaters that the flow's repair put on its worst paths; release 1.0's
-layout needed none there. Slack that rests on the SRAMs' timing
-views alone is an estimate, because the macros have no extracted
-internal timing.
+The bank read data crosses the 40 um channels to atr_corr through the
+39 repeaters that the flow's repair placed on its worst paths. Slack
+that rests on the SRAMs' timing views alone is an estimate, because the
+macros have no extracted internal timing.
