@@ -386,7 +386,8 @@ early: $(BUILD)/atr_corr/place.odb $(BUILD)/atr_chip/synth.v $(corr_abstract)
 # testbench, mutants and coverage of each level (one build of the
 # testbench serves all three), and the layout stream with the checks
 # that need no routed layout. The PPS bench runs in the layout stream,
-# about 2.5 minutes on one core.
+# about 2.5 minutes on one core, and the residual buffer bench about
+# 12 s.
 CI_CORES ?= 4
 CI_TESTS := lock,design,bench,mutants,coverage
 
@@ -399,6 +400,7 @@ ci-tests-atr_corr ci-tests-atr_chip:
 
 ci-layout:
 	$(MAKE) check-host-queue
+	$(MAKE) check-resbuf-thaw
 	$(MAKE) check-pps-timebase
 	$(MAKE) atr_corr-place
 	$(MAKE) check-spares SPARE_LEVELS=atr_corr

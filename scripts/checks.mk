@@ -19,7 +19,7 @@ CHECK_CASES        := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
           check-current-density check-ir-share check-bus-slack check-host-queue check-pps-timebase \
-          check-spares
+          check-resbuf-thaw check-spares
 
 .PHONY: checks checks-bad $(CHECKS)
 checks:
@@ -129,6 +129,42 @@ check-pps-timebase-bad:
 	$(call expect_failure,$(call pps_bench,$(CHECK_DIR)/bad/pps_timebase,$(CHECK_DIR)/bad/pps_timebase/run),pps_timebase,$(pps_write_edge))
 
 # ------------------------------------------------------------------
+# Residual buffer around the thaw
+# ------------------------------------------------------------------
+# The residual buffer alone, every position of both hydrophones read
+# back through the window port after a thaw. The chip's sequencer
+# gives no window with a sample in a chosen cycle of the thaw.
+resbuf_bench_rtl    = rtl/lib/atr_clock_gate.sv rtl/lib/atr_sram_1p512x64.sv rtl/chip/atr_resbuf.sv
+resbuf_bench_models = $(host_queue_models) \
+                      $(kit_refs)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(kit_refs)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# $(call resbuf_bench,RTL_ROOT,WORK) as one shell command. It fails
+# unless the run prints its PASS line and no FAIL line.
+resbuf_bench = { start=$$(date +%s); mkdir -p $(2) \
+    && printf '%s\n' $(resbuf_bench_models) $(addprefix $(1)/,$(resbuf_bench_rtl)) tb/atr_resbuf_tb.sv > $(2)/files.f \
+    && { $(call simulate,$(2)/files.f,atr_resbuf_tb,1,) > $(2)/sim.log 2>&1 || echo "SIMULATION EXIT $$?" >> $(2)/sim.log; }; \
+    grep -E '^(FAIL|RESBUF THAW|resbuf thaw|SIMULATION EXIT)' $(2)/sim.log || true; \
+    echo "resbuf bench time: $$(( $$(date +%s) - start )) s"; \
+    grep -qx 'RESBUF THAW PASS' $(2)/sim.log && ! grep -qE '^(FAIL|SIMULATION EXIT)' $(2)/sim.log; }
+
+.PHONY: check-resbuf-thaw check-resbuf-thaw-bad
+check-resbuf-thaw:
+	@$(call resbuf_bench,.,$(CHECK_DIR)/resbuf_thaw)
+
+# The bench on a copy of the residual buffer that writes the sample of
+# the first thawed cycle directly must fail at the first thaw with a
+# staged sample.
+resbuf_thaw_direct := ^FAIL +thaw_k1 +hydro 0 position 801 expected 05000321, got 05000322
+
+check-resbuf-thaw-bad:
+	@rm -rf $(CHECK_DIR)/bad/resbuf_thaw
+	@mkdir -p $(CHECK_DIR)/bad/resbuf_thaw
+	cp --parents $(resbuf_bench_rtl) $(abspath $(CHECK_DIR))/bad/resbuf_thaw/
+	patch -d $(CHECK_DIR)/bad/resbuf_thaw -p1 --quiet --no-backup-if-mismatch < $(CHECK_CASES)/resbuf_thaw_direct_write.patch
+	$(call expect_failure,$(call resbuf_bench,$(CHECK_DIR)/bad/resbuf_thaw,$(CHECK_DIR)/bad/resbuf_thaw/run),resbuf_thaw,$(resbuf_thaw_direct))
+
+# ------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------
 # The spare and revision cells of each level's placement. CI places
@@ -193,7 +229,7 @@ host_saturates      := ^FAIL +wrap +register 0e read 00ff, expected 0000
 untied_spare        := ^FAIL +gate_inputs +[0-9]+ spare gates, 1 inputs not on a tie cell: spare_[a-z0-9]+_nand[0-9]+/A
 pad_reset_spare     := ^FAIL +spare_flops +[0-9]+ spare flops, 1 faults: spare_[a-z0-9]+_flop[0-9]+ RESET_B from port rst_n, not the synchronized reset
 
-checks-bad: check-host-queue-bad check-pps-timebase-bad check-spares-bad
+checks-bad: check-host-queue-bad check-pps-timebase-bad check-resbuf-thaw-bad check-spares-bad
 	@mkdir -p $(CHECK_DIR)/bad
 	$(call expect_failure,CHECK_OUT=$(CHECK_CASES)/signoff_reports_only CHECK_REPORTS=$(CHECK_DIR)/bad/flat_timing \
 	    $(call layout_shown,scripts/flat_timing.tcl,$(CHECK_DIR)/bad/flat_session.log),flat_timing,$(missing_netlist))
