@@ -1165,6 +1165,87 @@ make no edge, judged every cycle. It takes about 144 s in the four-state
 simulator, the quickest of the three simulators tried, and its bad case
 (the select applied after the register, so a write makes an edge) fails.
 
+Residual buffer around the thaw
+-------------------------------
+
+The residual buffer bench (``check-resbuf-thaw``, ``tb/atr_resbuf_tb.sv``)
+runs ``atr_resbuf`` alone, with the kit's cell and SRAM models, and reads
+back every buffer position of both hydrophones after a thaw. It drives the
+front-end, freeze and window read ports itself and holds the RAKE,
+canceller and scan inputs low. Its reference puts the accepted sample
+``c``, counted from the clear, at position ``c mod 2048``, whether it is
+written directly or staged and moved (datapath chapter, sections 1.2, 2.2
+and 2.4). A position that no sample reached must read 0.
+
+Each case runs these steps from its own reset:
+
+#. Reset for 8 cycles, then the clear. A sample offered in reset and four
+   offered during the clear must not be accepted. The first sample
+   arrives in the first cycle in which ``rb_idle`` is high and must go to
+   position 0.
+#. 800 samples, one every 40 cycles, are written directly.
+   ``acq_freeze`` rises in the cycle after the 800th, as at a close, so
+   the window base is 800.
+#. ``k`` samples are staged while the window is frozen, and the edge
+   sample, staged sample ``k``, arrives at the case's phase to the fall
+   of ``acq_freeze``.
+#. Samples go on every 40 cycles through the move and after it. In the
+   cycle of the 1,600th sample ``rb_idle`` must be high.
+#. ``acq_freeze`` rises again in the next cycle (base 1,600). From the
+   eighth frozen cycle ``res_index`` 0 to 1,023 is requested in
+   consecutive cycles with ``acq_hydro`` at 0, and after the last answer
+   again with ``acq_hydro`` at 1. Samples keep arriving and are staged.
+
+The phases of the edge sample are given in the following table.
+
+======== =================================================================
+Case     Edge sample
+======== =================================================================
+before   in the last cycle with ``acq_freeze`` high
+thaw     in the first cycle with ``acq_freeze`` low, in which the window
+         is no longer frozen and the move has not started
+after    one cycle later, in the first cycle of the move
+======== =================================================================
+
+Each phase runs with ``k`` of 0, 1, 6, 7, 300 and 301, 18 cases in all.
+The freeze lasts only ``40 (k + 1)`` cycles, far shorter than any loop,
+because the buffer's rules do not depend on the loop's length. Both
+freezes fall at the first and second closes, which the sequencer skips,
+so that the positions from 1,600 on keep their cleared zeros. A sample
+value holds the case, the hydrophone and the sample number (05000321 is
+sample 801 of hydrophone 0 in case 5), so a lost, repeated or stale
+sample shows at its position. In every cycle ``rb_accept`` must be high
+exactly when a sample is due. Every answer must come three cycles after
+its request, in request order, and answer ``n`` gives positions
+``(1600 + n) mod 2048`` and ``(2624 + n) mod 2048``. A case prints
+``PASS`` with its 4,096 positions, or ``FAIL`` with the count of wrong
+positions after up to four lines that name the hydrophone, the position
+and the expected and returned values. The run ends with
+``RESBUF THAW PASS`` or ``RESBUF THAW FAIL``.
+
+On the RTL of ``cbc37e4`` the bench ran 1,197,918 cycles in 10 to 16 s
+on one core and passed all 18 cases. It runs in ``make checks`` and in
+CI. Its bad case (``check-resbuf-thaw-bad``, in ``make checks-bad`` and
+CI) runs it on a copy of the residual buffer whose staging term lacks
+``freeze_seen``, as before ``006dd14``, so that the sample of the thaw
+cycle is written directly at the pointer. It must fail with the line
+``FAIL thaw_k1 hydro 0 position 801 expected 05000321, got 05000322``,
+and it did so in 11 s. On that copy the thaw cases with 1, 6, 7, 300 and
+301 staged samples fail with 4, 2, 4, 18 and 16 wrong positions. Case
+``thaw_k0`` passes, because with nothing staged the direct write lands
+at its own position, and every ``before`` and ``after`` case passes. The
+residual buffer of ``69ff9a7`` fails in the same cases with the same
+lines.
+
+The bench does not aim a sample at the cycle in which the move ends,
+which the specification does not fix, and it reads no position through
+the RAKE's or the canceller's ports. A copy whose move ends on an odd
+staged count passed, because the last staged sample then waits in the
+pair register and the next direct write completes its word at the same
+position. The SRAM model's timing checks print hold warnings, because
+the macro inputs of the zero-delay RTL change at the clock edge, and the
+bench does not judge them.
+
 Open cases
 ----------
 
@@ -1218,7 +1299,9 @@ The following weaknesses were found and stay open.
   the records of the windows whose bursts span the samples staged around
   each thaw. A wrong position changes a record only where it lies in a
   burst's preamble or where it moves the rounding of the transforms, and
-  no run compares every buffer position with the model. Its cases hold
+  no run of the chip compares every buffer position with the model. The
+  residual buffer bench (Residual buffer around the thaw) does so for the
+  unit alone, without the canceller's writes. Its cases hold
   for the loop of 58,399 cycles that its windows give, which depends on
   the fingers chosen there (a window with fingers 508 and 507 takes
   58,559), so a change of the RTL's loop, of the model or of the noise
