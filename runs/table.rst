@@ -38,6 +38,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 051   both      release          +0.335   0      +0.104   0         0     768,228    5eb59e1
 052   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        6f92698
 053   atr_chip  metal change     +0.335   0      +0.101   0         0     768,228    a3a5b94
+054   both      sign-off         +0.229   0      +0.094   0         0     750,498    cbc37e4
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -76,3 +77,5 @@ testbench of 4856fb7 and the proofs of 6f92698.
 Run 053 is release 1.5's metal-only change on the release 1.4 layout,
 signed off at atr_chip_metal (figures of its recorded sign-off, layout
 scripts as of ``a3a5b94``).
+Run 054 is release 1.6, both levels built again from the mended RTL and
+signed off with the figures recorded.
