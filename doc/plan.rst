@@ -63,7 +63,7 @@ levels are built from their RTL in the floorplan of release 1.4, with
 spare and revision cells. At the pins and registers it differs from
 release 1.4 in bit 3 of CTRL (PPS_FALL), which selects the counted edge
 of pps (Release 1.5: PPS polarity, below), and in the value of CHIP_ID.
-It also meets two rules that releases 1.4 and 1.5 missed: a sample that
+It also meets two rules that releases 1.0 to 1.5 missed: a sample that
 arrives in the cycle in which a window's freeze ends is staged (datapath
 chapter, section 2.2), and the partition ignores a ``ctl_start`` in the
 last cycle of ``ctl_busy`` (correlator interface, section 6). The releases

@@ -13,6 +13,8 @@ Run 054: release 1.6, two RTL faults mended and both levels built
 ========
 
 Two faults of laid-out RTL were found at the pins, one at each level.
+Both were in the RTL from release 1.0 (``69a5ff5`` and ``a4efe3a``) to
+release 1.5.
 
 The residual buffer lost a sample that arrived in the first cycle after
 a window's freeze ended. ``atr_resbuf`` formed ``staging`` as

@@ -111,26 +111,26 @@ the list as it stands, and both lists are final whenever ``ctl_busy`` is low.
 
 The outcome wherever requests meet is given in the following table.
 
-==================================================  ==============================================
-Case                                                Outcome
-==================================================  ==============================================
-``ctl_start`` while ``ctl_busy`` is high            ignored
-``ctl_start`` in the cycle after an accepted pulse  ignored, although ``ctl_busy`` is still low
-``ctl_start`` in the cycle of ``ctl_done``          accepted
-``ctl_start`` in the first cycle with ``rst_n`` high  accepted
-``ctl_start`` with ``ctl_op`` = 3                   ignored, no ``ctl_busy`` and no ``ctl_done``
-``pk_list`` or ``pk_sel`` changed while busy        the outputs may show the list while it is
-                                                    aligned or merged in inverse stage 10 and the
-                                                    update after it; they are final at ``ctl_done``
-forward operation started                           both lists are emptied when the operation is
-                                                    accepted, and ``pk_count`` is 0 at ``ctl_done``
-preamble operation                                  the peak lists and the spectrum buffer are kept
-read and write of one bank address in one cycle     never issued; an assertion in the RTL checks it
-reset during an operation                           the operation ends without ``ctl_done``; while
-                                                    ``rst_n`` is low every enable is low, and after it
-                                                    both lists are empty and ``E_S``, ``E_P`` and
-                                                    ``ctl_exp`` are 0
-==================================================  ==============================================
+======================================================  ==============================================
+Case                                                    Outcome
+======================================================  ==============================================
+``ctl_start`` while ``ctl_busy`` is high                ignored
+``ctl_start`` in the cycle after an accepted pulse      ignored, although ``ctl_busy`` is still low
+``ctl_start`` in the cycle of ``ctl_done``              accepted
+``ctl_start`` in the first cycle with ``rst_n`` high    accepted
+``ctl_start`` with ``ctl_op`` = 3                       ignored, no ``ctl_busy`` and no ``ctl_done``
+``pk_list`` or ``pk_sel`` changed while busy            the outputs may show the list while it is
+                                                        aligned or merged in inverse stage 10 and the
+                                                        update after it; they are final at ``ctl_done``
+forward operation started                               both lists are emptied when the operation is
+                                                        accepted, and ``pk_count`` is 0 at ``ctl_done``
+preamble operation                                      the peak lists and the spectrum buffer are kept
+read and write of one bank address in one cycle         never issued; an assertion in the RTL checks it
+reset during an operation                               the operation ends without ``ctl_done``; while
+                                                        ``rst_n`` is low every enable is low, and after it
+                                                        both lists are empty and ``E_S``, ``E_P`` and
+                                                        ``ctl_exp`` are 0
+======================================================  ==============================================
 
 A shift operation that follows a reset before a forward and a preamble
 operation have run reads whatever the spectrum buffer and ``u_pre0`` hold. The
