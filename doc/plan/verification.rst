@@ -1268,11 +1268,13 @@ The following weaknesses were found and stay open.
   other cycles there would fail them. Only a bench of the partition
   could time the operations at its ports, and it would not count at a
   release.
-* Partition mutants 12, 18, 99 and 108 and chip mutants 6 and 96 are
-  proved equal at the pins and caught by no run, so sign-off still counts
-  them as survivors. Chip mutant 99 is proved as well, and sign-off's own
-  proof decides it at release 1.4, but it stayed undecided there through
-  release 1.3.
+* On the release 1.6 RTL (run 054) partition mutants 12, 18 and 99 and
+  chip mutants 6 and 97 (release 1.4's 96) are proved equal at the pins
+  and caught by no run, so sign-off still counts them as survivors. The
+  run ``starts`` catches partition mutant 109 (``spec_cs`` held high,
+  release 1.4's 108, whose proof ``corr_108`` still passes). Chip mutant
+  99 of release 1.4 is proved as well, and sign-off's own proof decided
+  it at release 1.4, but it stayed undecided there through release 1.3.
 * The case of hydrophone 1 in ``ties``, the exchange case of
   ``ahead_lists``, the tag of hydrophone 1 in ``lookahead`` and the
   five-path window of ``fingers`` each hold for one window only, which
