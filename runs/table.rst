@@ -39,6 +39,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 052   both      bench, mutants   n/a      n/a    n/a      n/a       n/a   n/a        6f92698
 053   atr_chip  metal change     +0.335   0      +0.101   0         0     768,228    a3a5b94
 054   both      sign-off         +0.229   0      +0.094   0         0     750,498    cbc37e4
+055   both      release          +0.229   0      +0.094   0         0     750,498    a42808a
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -79,3 +80,4 @@ signed off at atr_chip_metal (figures of its recorded sign-off, layout
 scripts as of ``a3a5b94``).
 Run 054 is release 1.6, both levels built again from the mended RTL and
 signed off with the figures recorded.
+Run 055 is the release run of release 1.6 from a clean checkout.
