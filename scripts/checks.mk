@@ -8,6 +8,7 @@
 # through the same variables.
 CHECK_OUT          ?= $(BUILD)/signoff
 CHECK_CHIP_DEF     ?= $(BUILD)/atr_chip/final.def
+CHECK_CHIP_GDS     ?= $(BUILD)/atr_chip/final.gds
 CHECK_SCAN_LENGTHS ?= $(BUILD)/atr_chip/reports/place/scan_lengths.txt
 CHECK_DIR          ?= $(BUILD)/checks
 # The release-aware check scripts: a change gives its patched copy.
@@ -19,7 +20,7 @@ CHECK_CASES        := tests/cases
 
 CHECKS := check-flat-timing check-scan-shift check-known-outputs check-clock-arrival \
           check-current-density check-ir-share check-bus-slack check-host-queue check-pps-timebase \
-          check-resbuf-thaw check-spares
+          check-resbuf-thaw check-spares check-tm2-space
 
 .PHONY: checks checks-bad $(CHECKS)
 checks:
@@ -188,6 +189,16 @@ check-ir-share:
 	python3 scripts/ir_share.py $(CHECK_OUT)
 
 # ------------------------------------------------------------------
+# TopMetal2 space beside wide lines (the kit's rule TM2.bR)
+# ------------------------------------------------------------------
+# The kit's deck reports no marker of this rule, so the project's own
+# statement of it runs on the chip's final GDS. The partition draws
+# nothing on TopMetal2.
+.PHONY: check-tm2-space
+check-tm2-space:
+	python3 scripts/tm2_wide_space.py $(CHECK_CHIP_GDS) atr_chip $(CHECK_DIR)/tm2_space
+
+# ------------------------------------------------------------------
 # Bad cases
 # ------------------------------------------------------------------
 # Each check must fail on its own bad input in tests/cases, and the
@@ -227,6 +238,7 @@ over_current        := ^FAIL +VDD +Metal1 .* limit +[0-9.]+ mA
 over_drop           := ^FAIL +total/VDD +[0-9.]+ %
 host_saturates      := ^FAIL +wrap +register 0e read 00ff, expected 0000
 untied_spare        := ^FAIL +gate_inputs +[0-9]+ spare gates, 1 inputs not on a tie cell: spare_[a-z0-9]+_nand[0-9]+/A
+tm2_pairs_gap       := ^FAIL +TM2\.bR +1 markers in tm2_pairs: \(50\.00, 12\.00\)$$
 pad_reset_spare     := ^FAIL +spare_flops +[0-9]+ spare flops, 1 faults: spare_[a-z0-9]+_flop[0-9]+ RESET_B from port rst_n, not the synchronized reset
 
 checks-bad: check-host-queue-bad check-pps-timebase-bad check-resbuf-thaw-bad check-spares-bad
@@ -250,6 +262,9 @@ checks-bad: check-host-queue-bad check-pps-timebase-bad check-resbuf-thaw-bad ch
 	$(call expect_failure,$(unrouted) FLAT_EXTRA_SDC=$(CHECK_CASES)/bus_slack_short_stage.sdc CHECK_CHIP_DEF=none \
 	    CHECK_REPORTS=$(CHECK_DIR)/bad/bus_slack_short_stage \
 	    $(call layout_shown,scripts/bus_slack.tcl,$(CHECK_DIR)/bad/bus_short_session.log),bus_slack_short_stage,$(short_stage))
+	klayout -b -r $(CHECK_CASES)/tm2_wide_space_pairs.py -rd out=$(CHECK_DIR)/bad/tm2_pairs.gds > $(CHECK_DIR)/bad/tm2_pairs.log 2>&1
+	$(call expect_failure,python3 scripts/tm2_wide_space.py $(CHECK_DIR)/bad/tm2_pairs.gds tm2_pairs \
+	    $(CHECK_DIR)/bad/tm2_space,tm2_space,$(tm2_pairs_gap))
 
 # The host bench on a copy of the host's RTL, in which DROPPED stops at
 # 255, must fail at the wrap.
