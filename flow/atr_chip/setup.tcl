@@ -129,8 +129,11 @@ set halo_x 10.0
 set halo_y 5.0
 
 # --- Power grid ---------------------------------------------------
+# The ring's two loops are 10 um lines, so they stand 5 um apart: the
+# kit's rule TM2.bR asks 5.0 um beside a TopMetal2 line wider than
+# 5.0 um over a parallel run of more than 50 um.
 set ring_width    10.0
-set ring_spacing   4.0
+set ring_spacing   5.0
 set ring_offset    4.0
 
 set rail_width     0.44
