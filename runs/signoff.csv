@@ -1,19 +1,19 @@
 name,figure,value
 atr_chip,bench_pass_cycles,418764
-atr_chip,cell_area_um2,750498
+atr_chip,cell_area_um2,763864
 atr_chip,core_area_um2,5.56356e+06
 atr_chip,die_area_um2,9.51402e+06
 atr_chip,excepted_endpoints,114
 atr_chip,exceptions,16
-atr_chip,hold_slack_ns,0.094179
+atr_chip,hold_slack_ns,0.074992
 atr_chip,max_delays_ns,10.333
 atr_chip,multicycles,33
 atr_chip,period_ns,8.333
-atr_chip,power_mw,55.0011
-atr_chip,setup_slack_ns,0.228727
+atr_chip,power_mw,54.9801
+atr_chip,setup_slack_ns,0.25422
 atr_chip,synth_cells,22476
 atr_chip,timed_endpoints,45275
-atr_chip,wire_length_um,3.26934e+06
+atr_chip,wire_length_um,3.31403e+06
 atr_chip_metal,bench_pass_cycles,418764
 atr_chip_metal,cell_area_um2,768228
 atr_chip_metal,core_area_um2,5.56356e+06
