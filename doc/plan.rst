@@ -490,6 +490,8 @@ Power
 -----
 
 A core ring on TopMetal1 and TopMetal2 is fed by the 12 core supply pads.
+Its two loops are 10 um lines 5 um apart, as the kit's rule TM2.bR asks
+beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um.
 TopMetal2 carries horizontal straps and nothing else, TopMetal1 vertical
 straps, and Metal5 stripes cross each SRAM to reach its Metal4 supply pins.
 atr_corr routes its signals on Metal2 to Metal5 and brings its supplies out

@@ -1246,6 +1246,44 @@ position. The SRAM model's timing checks print hold warnings, because
 the macro inputs of the zero-delay RTL change at the clock edge, and the
 bench does not judge them.
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's rule TM2.bR asks 5.0 um of space between TopMetal2 lines where
+at least one line is wider than 5.0 um and the parallel run is more than
+50.0 um. It is one of the kit's recommended rules. The kit's KLayout
+deck, run with its TopMetal2 table alone, flat, and the recommended rules
+on, reported no marker of it on the bad case below nor on the chip GDS
+of the release 1.6 layout (541 s for that table), where the core ring's
+two 10 um loops stood 4 um apart along the south and north sides, and
+the sign-off command, which runs that deck, reported none either. The
+check ``make check-tm2-space`` therefore runs a statement of the rule of
+its own (scripts/tm2_wide_space.drc, run by scripts/tm2_wide_space.py)
+on the chip's final GDS:
+
+#. TopMetal2 is layer 134/0, merged. Its parts wider than 5.0 um are
+   what remains after sizing it 2.5 um down and then 2.5 um up.
+#. Every space or notch narrower than 5.0 um whose facing edges project
+   onto each other over more than 50.0 um is a gap.
+#. A gap that touches a part wider than 5.0 um is a marker.
+
+The check fails on any marker, giving the centre of each, and also when
+the GDS is missing, the deck does not reach its end, its marker database
+cannot be read or the top cell holds no TopMetal2 shape. The partition
+draws nothing on TopMetal2, so the check runs at the chip alone. It runs
+in ``make checks``, in about 10 s.
+
+On the chip GDS of the release 1.6 layout (final DEF ``8522455288f5...``,
+4,524 TopMetal2 polygons) it failed with ``FAIL TM2.bR 2 markers in
+atr_chip: (1542.24, 346.88) (1542.24, 2737.60)``, the 4 um gaps between
+the loops, and on the layout with the loops 5 um apart it passed with no
+gap narrower than 5.0 um over such a run. The bad case
+(``tests/cases/tm2_wide_space_pairs.py``, in ``make checks-bad`` and CI)
+draws four pairs of bars: 10 um wide and 4.0 um apart over 100 um, the
+same 5.0 um apart, 4 um wide and 4.0 um apart, and 10 um wide and 4.0 um
+apart over 40 um. The check must fail on the first pair alone, with
+``FAIL TM2.bR 1 markers in tm2_pairs: (50.00, 12.00)``, and it does.
+
 Open cases
 ----------
 
