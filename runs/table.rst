@@ -40,6 +40,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 053   atr_chip  metal change     +0.335   0      +0.101   0         0     768,228    a3a5b94
 054   both      sign-off         +0.229   0      +0.094   0         0     750,498    cbc37e4
 055   both      release          +0.229   0      +0.094   0         0     750,498    a42808a
+056   both      sign-off         +0.254   0      +0.075   0         0     763,864    0afca75
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -81,3 +82,6 @@ scripts as of ``a3a5b94``).
 Run 054 is release 1.6, both levels built again from the mended RTL and
 signed off with the figures recorded.
 Run 055 is the release run of release 1.6 from a clean checkout.
+Run 056 is release 1.7, the chip laid out again with its core ring loops
+5 um apart and both levels signed off with the figures recorded; the
+partition's layout and figures are those of run 054.
