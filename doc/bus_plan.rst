@@ -130,42 +130,41 @@ functional mode. It reports the worst setup slack of every stage, its
 repeaters and the length of its chip-level wires on each layer.
 
 The worst routed stage slack of each bus is given in the following
-table, from run 054, the layout of release 1.6. The layers are those of
-the chip-level nets on the worst paths to the 64 worst endpoints of each
-stage, longest first.
+table, from run 056. The layers are those of the chip-level nets on the
+worst paths to the 64 worst endpoints of each stage, longest first.
 
-========== ================= ======================================== =========
-Bus        Worst stage slack  Layers used                              Run
-========== ================= ======================================== =========
-bank       +0.270 ns          Metal2, Metal3, Metal4                   054
-spectrum   +0.615 ns          Metal2, Metal3, Metal4, Metal5           054
-preamble   +0.910 ns          Metal2, Metal3, Metal4, Metal5           054
-residual   +0.636 ns          Metal2, Metal3, Metal4, Metal5           054
-========== ================= ======================================== =========
+========== ================= =========================================== =========
+Bus        Worst stage slack  Layers used                                 Run
+========== ================= =========================================== =========
+bank       +0.286 ns          Metal2, Metal3, Metal4                      056
+spectrum   +0.823 ns          Metal2, Metal3, Metal4, Metal5              056
+preamble   +0.982 ns          Metal2, Metal3, Metal4, Metal5              056
+residual   +0.701 ns          Metal2, Metal3, Metal4, Metal5, TopMetal1   056
+========== ================= =========================================== =========
 
-The stage slacks per bus in run 054 are given in the following table,
+The stage slacks per bus in run 056 are given in the following table,
 with the repeaters that the flow's repair placed on those paths.
 
 ========== ======================== ========= =========
 Bus        Stage                    Slack     Repeaters
 ========== ======================== ========= =========
-bank       read address and write   +3.492 ns 1
-bank       read data to atr_corr    +0.270 ns 39
-spectrum   atr_corr to station      +4.600 ns 14
-spectrum   station to macros        +5.177 ns 232
-spectrum   macros to capture        +0.615 ns 64
-spectrum   capture to atr_corr      +2.837 ns 98
-preamble   atr_corr to station      +4.193 ns 61
-preamble   station to macro         +4.286 ns 175
-preamble   macro to capture         +0.910 ns 64
-preamble   capture to atr_corr      +4.728 ns 65
-residual   request from atr_corr    +1.562 ns 3
-residual   control to macros        +4.999 ns 180
-residual   macros to capture        +0.636 ns 64
-residual   capture to atr_corr      +1.398 ns 88
+bank       read address and write   +4.378 ns 0
+bank       read data to atr_corr    +0.286 ns 80
+spectrum   atr_corr to station      +4.806 ns 13
+spectrum   station to macros        +4.831 ns 256
+spectrum   macros to capture        +0.823 ns 64
+spectrum   capture to atr_corr      +2.959 ns 93
+preamble   atr_corr to station      +4.155 ns 61
+preamble   station to macro         +3.631 ns 200
+preamble   macro to capture         +0.982 ns 64
+preamble   capture to atr_corr      +4.773 ns 65
+residual   request from atr_corr    +1.312 ns 3
+residual   control to macros        +5.273 ns 212
+residual   macros to capture        +0.701 ns 64
+residual   capture to atr_corr      +0.837 ns 73
 ========== ======================== ========= =========
 
 The bank read data crosses the 40 um channels to atr_corr through the
-39 repeaters that the flow's repair placed on its worst paths. Slack
+80 repeaters that the flow's repair placed on its worst paths. Slack
 that rests on the SRAMs' timing views alone is an estimate, because the
 macros have no extracted internal timing.

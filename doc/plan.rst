@@ -263,8 +263,8 @@ change of the metal and via layers alone. The spares stand in islands,
 each a compact block of cells on legal row sites, which the place stage
 adds after global placement. The counts in this section were derived on
 the place stage of the release 1.4 layout (run 049), and release 1.6
-keeps them. Where the place stage of release 1.6 (run 054) measures
-otherwise, both figures are given.
+keeps them. Where the place stage of run 056 measures otherwise, both
+figures are given.
 
 Island contents
 ~~~~~~~~~~~~~~~
@@ -363,7 +363,7 @@ the mean position of the flops of the SPI shift register
 register must OR it into the read word there, on a path with little
 slack, so a full island must stand within 100 um of the shift register.
 In run 049 the full islands stand 26 and 25 um from its nearest flop,
-and in run 054 60 and 41 um, one on each side of the revision cells.
+and in run 056 71 and 53 um, one on each side of the revision cells.
 
 The reduced islands of the chip start one in the region of each unit
 that has registers, the host excepted (u_acq, u_adc, u_cancel, u_clkrst,
@@ -378,7 +378,7 @@ island take its legal spot.
 The partition's four reduced islands stand on the centre row of its
 core, one in the middle of each quarter of its width, so they lie about
 395 um apart (at x 200.88, 595.92, 991.44 and 1,386.48 um in runs 049
-and 054).
+and 056).
 The partition holds no macro, so no band is barred there.
 
 Connections
@@ -409,7 +409,7 @@ and so are the tie nets, which get no buffers. Spare flops are not held,
 because the clock tree builder refuses a held sink. The spare flops, 20
 at the chip and 4 in the partition, join the chains like any other flop,
 and the chains stay within the 5% balance (2,376, 2,376, 2,376 and
-2,378 flops in run 054). In
+2,378 flops in run 056). In
 functional mode no spare reaches an output: a spare flop loads a
 constant 0 and drives only the chain, and every spare gate's output is
 open. Every netlist of both levels therefore stays equivalent to the RTL.
@@ -422,13 +422,12 @@ The target is that every function register lies within 400 um
 fix finds a register near the logic that it changes. Where the share
 under 52% cannot reach it, 52% holds, and the registers beyond reach are
 a weakness of the base, which the spare check lists. The partition
-meets the target (333 um at most in run 049, 340 um in run 054). At the
+meets the target (333 um at most in run 049, 340 um in run 056). At the
 chip 84 of the 7,420 registers lay beyond 400 um in run 049, the
-farthest at 663 um, and 83 of the 7,421 in run 054, the farthest at
-568 um. The farthest of them stand in the bank channel between u_bank2 and u_bank3 and
-atr_corr, which the barred bands of its two edges cover, so their
-nearest spare flops stand beyond atr_corr or beyond the macro rows south
-of the channel.
+farthest at 663 um, and 51 of the 7,421 in run 056, the farthest at
+460 um. The farthest of them stand in the east column south of the full
+islands, with their nearest spare flop in full1, and in row S4 west of
+u_bank2, with their nearest spare flop at the west end of S2.
 
 Revision cells
 ~~~~~~~~~~~~~~
@@ -441,7 +440,7 @@ high and low of g_bit[i]. The bit is read from u_high where the revision
 holds a 1 and from u_low where it holds a 0, and the other cell is left
 open. Synthesis keeps all 16 cells and their nets, and the layout holds
 them (dont_touch) in a block of two rows beside the SPI shift register,
-11 to 27 um from its nearest flop in run 049 and 50 to 64 um in run 054.
+11 to 27 um from its nearest flop in run 049 and 57 to 69 um in run 056.
 A later revision is set by
 moving the connection of each changed bit to the other cell, in metal
 alone (Durance-ATR integration notes, section 8.3).
