@@ -143,8 +143,11 @@ enable into ``u_pre0.u_mem/A_WEN`` (+0.075 ns at the fast corner).
 =================
 
 The release run of release 1.7 from a clean checkout had not run when
-this record was written. The kit's extra DRC rules, the fill estimate
-and the hand-off views of this layout are given in the README. Only
+this record was written. Beside and after the sign-off, on the same
+build: ``make drc-extra`` passed (the kit's extra rules, 4,426 s with
+the sign-off running beside it), ``make fill-timing`` passed (flat setup
++0.254 to +0.180 ns with the fill, hold +0.075 to +0.081 ns, 610 s), and
+``make views views-check views-check-bad`` passed (22 files, 48 s). Only
 TM2.bR among the deck's recommended rules was tried on a bad input. The
 bench entries took 51 s at the partition and 52 s at the chip, above the
 40 s guideline, with the kit's extra rules running beside them.
