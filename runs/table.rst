@@ -41,6 +41,7 @@ Run   Level     Stage reached    WNS      TNS    Hold     Overflow  DRC   Area  
 054   both      sign-off         +0.229   0      +0.094   0         0     750,498    cbc37e4
 055   both      release          +0.229   0      +0.094   0         0     750,498    a42808a
 056   both      sign-off         +0.254   0      +0.075   0         0     763,864    0afca75
+057   both      release          +0.254   0      +0.075   0         0     763,864    41e6921
 ===== ========= ================ ======== ====== ======== ========= ===== ========== =========
 
 Run 010 and 011 used the flow files committed later in ca0102b on top of
@@ -85,3 +86,4 @@ Run 055 is the release run of release 1.6 from a clean checkout.
 Run 056 is release 1.7, the chip laid out again with its core ring loops
 5 um apart and both levels signed off with the figures recorded; the
 partition's layout and figures are those of run 054.
+Run 057 is the release run of release 1.7 from a clean checkout.
